@@ -1,0 +1,156 @@
+Architecture
+============
+
+Nefyn-LFX extracts named fields from log lines. Lines arrive on a 128-bit
+AXI4-Stream. The distributor cuts the stream into lines and writes each whole
+line into the line buffer of one of eight matcher tiles. Each tile runs a
+bit-parallel NFA over its line at two bytes per cycle and returns the winning
+capture offsets of up to eight fields. The crossbar then slices those fields
+out of the line buffers into typed columns on a 128-bit output stream, in line
+order. Pattern tables are loaded over a 32-bit AHB-Lite slave.
+
+The design is closed at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with hold
+closed at FF, in ASAP7.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Clocks
+   * - Tile
+     - ``lfx_tile``
+     - ``u_tile_0`` to ``u_tile_7``
+     - ``clk``
+   * - Top
+     - ``lfx_top``
+     - 1
+     - ``clk``, ``hclk``
+
+The tile is hardened once and placed eight times. Its NFA size is the
+parameter ``NFA_STATES``, set after the first synthesis so that the tile comes
+nearest its planned 25,000 cells.
+
+Data flow
+---------
+
+The distributor registers each input beat, finds the newline bytes and
+rotates each line so that it begins at byte 0 of a fresh word. It ends at
+most one line per cycle. A line goes to a buffer that has room for the
+longest parsed line (128 words) and a free line slot. Among those, the tile
+with the fewest bytes left to stream is chosen, in rotation on ties, so a
+tile that is about to run dry gets the next line. The tile number is pushed
+into the line-order queue.
+
+Each line buffer holds one ``fakeram_256x128`` used as a ring of 256 words,
+which holds two lines of 2048 bytes or many short ones. The line's
+descriptor and the tile's result are kept in line slots beside the ring, so
+the result never needs the memory port. The port has three users, in this
+order of priority:
+
+1. The streamer, when it is down to its last word. It reads one word every
+   eight cycles and feeds the tile two bytes per cycle.
+2. The distributor's writes, through a two-word queue that lowers
+   ``s_axis_tready`` when it fills.
+3. The crossbar's reads.
+
+A 128-byte line costs 8 writes, 8 stream reads and at most 10 crossbar reads,
+26 of the 65 port cycles that its tile spends on it.
+
+The crossbar takes lines in line order. It reads a line's words that hold
+field bytes once each, in address order, and can work on two lines from two
+buffers at once, so the output sets the rate. Fields leave in the order of
+their start offsets, packed without gaps.
+
+A line longer than 2048 bytes is found at its 2049th byte. Its first 2048
+bytes become the head of an overlong record, the streamer ends that line
+early and its result is dropped. The rest of the line is cut into chunks of
+up to 2048 bytes that take the next places in the rotation. The crossbar
+sends the head and its chunks back to back as one record of raw bytes, so the
+input is never held for it.
+
+Throughput
+----------
+
+The input and the output carry 16 bytes per cycle, and the eight tiles
+together consume 16 bytes per cycle. A tile spends one extra cycle to close a
+line whose last word is full, so a 128-byte line takes 65 cycles and the
+tiles' rate on such lines is 8 x 128 / 65 = 15.75 bytes per cycle. The
+specification's 14 bytes per cycle on every stream of lines of 128 bytes or
+more therefore leaves 11% for line gaps, port conflicts and turnarounds.
+
+Tile pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - T0
+     - ``line_*`` inputs registered at the tile boundary
+   * - T1
+     - Classifier: both bytes through a 256-entry table of 4-bit classes
+   * - T2
+     - Reach: both classes through a 16-entry table of ``NFA_STATES``-bit
+       masks
+   * - T3
+     - State and tag update for both bytes in one cycle
+   * - T4 and on
+     - Line end only: selection among each field's four result slots
+   * - last
+     - ``res_*`` outputs registered at the tile boundary
+
+T3 is the only loop. Its rules are given in the Matching section. The result
+leaves at most 8 cycles after the line's last word is registered, which the
+requirements fix.
+
+Each state carries three 12-bit offsets (match start, capture start and
+capture end), so 12 bits hold an end offset of 2048. The tables are
+registers without reset: the classifier (1,024 bits), the reach table (16 by
+``NFA_STATES`` bits), eight structure bits per state and 32 result-slot bits.
+Each 32-bit table word has its own clock gate, enabled by a write to that
+word.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 943 ps
+     - Streams, line buffers, tiles, crossbar, registers
+   * - ``hclk``
+     - 2.5 ns, asynchronous to ``clk``
+     - AHB-Lite slave
+   * - both, in shift mode
+     - 10 ns
+     - Scan shift
+
+Register accesses cross from ``hclk`` to ``clk`` through a four-phase request
+and acknowledge handshake with two-flop synchronizers, and the address and
+data are held stable while the request is up. Table writes are broadcast to
+all tiles over a pipelined configuration bus in the middle channel, and the
+acknowledge returns only when the farthest tile has the word.
+
+``rst_n`` is asynchronous at the pin. Its synchronizer asserts at once and
+releases after two ``clk`` edges, and its output holds ``s_axis_tready`` and
+``m_axis_tvalid`` low directly. ``hresetn`` is released synchronously to
+``hclk`` and reaches the fabric flops directly, so the transfer in the first
+cycle after it is taken. Every other register with a reset uses it
+synchronously, because ASAP7's scan flops have no asynchronous reset. The
+flops of the ``rst_n`` synchronizer are the only flops that are not scanned.
+
+Scan is mux-D on every other flop. Each tile has four chains on ``clk``, and
+the top has two chains on ``clk`` and one on ``hclk``. No chain mixes clocks,
+so no lockup latch is needed, and chains of one clock within a level are
+balanced to within 10%. The clock gates are ICG cells behind
+``lfx_clock_gate``, with their test enable on ``scan_en``.

@@ -1,0 +1,427 @@
+Interface
+=========
+
+Nefyn-LFX has two clock domains. The main domain (``clk``, 943 ps) carries
+both streams, the line buffers, the tiles and the crossbar. The fabric domain
+(``hclk``, 2.5 ns, asynchronous to ``clk``) carries the AHB-Lite slave. Scan
+shift drives both clock ports at 10 ns.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Main reset, active low, asynchronous at the pin
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Fabric clock
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - Fabric reset, active low, asserted and released on ``hclk`` edges
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - ``clk``
+     - Input bytes, byte 0 in bits 7:0 and first in stream order
+   * - ``s_axis_tkeep``
+     - in
+     - 16
+     - ``clk``
+     - Valid input bytes. The valid bytes of a beat must be contiguous from
+       byte 0. A beat with no valid byte is allowed.
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - End of a stream. An open line ends after the last valid byte.
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - ``clk``
+     - Output bytes, packed from byte 0
+   * - ``m_axis_tkeep``
+     - out
+     - 16
+     - ``clk``
+     - Valid output bytes, contiguous from byte 0
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - Last beat of a record
+   * - ``m_axis_tuser``
+     - out
+     - 72
+     - ``clk``
+     - Column and start mark of each byte lane, record flags on the last beat
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     -
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``ahb_hsel`` ... ``ahb_hresp``
+     - 
+     -
+     - ``hclk``
+     - AHB-Lite slave (``haddr[15:0]``, ``hwdata``/``hrdata[31:0]``)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 35
+     -
+     - Chains 0 to 31 are the tiles' (tile *t* owns chains 4\ *t* to
+       4\ *t*\ +3), chains 32 and 33 are the top's ``clk`` chains and chain 34
+       is the top's ``hclk`` chain. The outputs are tied low in the RTL.
+
+Input stream
+------------
+
+A line is the bytes between two newline bytes (0x0A). The newline is not part
+of either line. ``s_axis_tlast`` also ends an open line, after the last valid
+byte of its beat, and the record of such a line carries the flag ``TLAST``. A
+beat with ``s_axis_tlast`` and no open line ends nothing. Empty lines are
+records too.
+
+The distributor handles at most one line end per cycle. A beat that holds
+*n* line ends is held with ``s_axis_tready`` low for *n* - 1 extra cycles,
+so short lines are slower but never lost.
+
+A line longer than 2048 bytes is overlong. Its record holds the line's raw
+bytes, as one string in column 0, with the flag ``OVERLONG``. The line is not
+parsed.
+
+Output records
+--------------
+
+Each line gives exactly one record, in line order. A record is one or more
+beats, and ``m_axis_tlast`` marks its last beat.
+
+Found fields leave in the order of their capture start offsets. Fields with
+equal start offsets leave in field order. The bytes of the fields are packed
+without gaps from byte 0 of the record's first beat. Every beat but the last
+is full, and the last beat holds at least one byte, unless the record has no
+byte at all. A record with no byte is one beat with ``m_axis_tkeep`` zero.
+
+A field of type string leaves as its captured bytes. A field of type decimal
+or hex leaves as the binary value of its digits, little endian, in the fewest
+bytes that hold the value and at least one byte.
+
+* Decimal digits are ``0`` to ``9``. Hex digits are ``0`` to ``9``, ``a`` to
+  ``f`` and ``A`` to ``F``.
+* The value is the digits read most significant first, modulo 2\ :sup:`64`,
+  so an integer field is at most 8 bytes.
+* A byte that is not a digit counts as digit 0 and sets the record's
+  ``CONVERT`` flag. A value of 2\ :sup:`64` or more also sets it.
+* The result is never longer than the field's text, because a value of
+  *d* digits needs at most *d* bytes.
+
+Fields may overlap in the line. Each field's bytes are then sent once for
+each field, so a record can hold up to eight times the bytes of its line.
+
+``m_axis_tuser`` layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 4\ *i*\ +2 to 4\ *i*
+     - ``COLUMN``
+     - Field number of byte lane *i* (0 where the lane is not valid)
+   * - 4\ *i*\ +3
+     - ``START``
+     - Byte lane *i* holds the first byte of its field
+   * - 64
+     - ``OVERLONG``
+     - Last beat only. The line was longer than 2048 bytes.
+   * - 65
+     - ``CONVERT``
+     - Last beat only. A decimal or hex field held a non-digit or overflowed.
+   * - 66
+     - ``TLAST``
+     - Last beat only. The line was ended by ``s_axis_tlast``.
+   * - 71 to 67
+     -
+     - Zero
+
+Bits 64 to 71 are zero on every beat but the last.
+
+Registers
+---------
+
+All registers are 32 bits wide and lie in the main domain. Only word
+accesses (``hsize`` = 2) to word-aligned addresses are accepted. Any other
+access, an address not listed, or a write to a read-only register gets an
+ERROR response and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - bit 0 ``ENABLE``. Reset value 0.
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - bit 0 ``RUNNING`` (lines are being accepted), bit 1 ``DRAINED``
+       (disabled, and no line is left in the block)
+   * - 0x0008
+     - ``FIELD_TYPE``
+     - RW, drained only
+     - bits 2\ *f*\ +1 to 2\ *f*: type of field *f* (0 string, 1 decimal,
+       2 hex, 3 string). Reset value 0. Keeps its value through ``rst_n``.
+   * - 0x000C
+     - ``TILE_SEL``
+     - RW
+     - bits 2 to 0: the tile whose tables are read at ``TABLE``
+   * - 0x0010
+     - ``RECORDS``
+     - RO
+     - Records sent since reset, modulo 2\ :sup:`32`
+   * - 0x0014
+     - ``CONFIG``
+     - RO
+     - bits 7 to 0 ``NFA_STATES``, bits 11 to 8 the number of tiles (8)
+   * - 0x1000 to 0x17FC
+     - ``TABLE``
+     - RW, write drained only
+     - Tile table word (address - 0x1000) / 4. A write goes to all eight
+       tiles. A read returns the word of the tile in ``TILE_SEL``.
+
+Writes to ``FIELD_TYPE`` and ``TABLE`` are accepted only while ``ENABLE`` is 0
+and ``DRAINED`` is 1. Otherwise they get an ERROR response and change
+nothing. A table write that ends in ERROR because of ``rst_n`` leaves its word
+undefined in every tile.
+
+Enabling and disabling
+----------------------
+
+After ``rst_n``, ``ENABLE`` is 0 and ``s_axis_tready`` is low. Writing 1
+lets lines in. Writing 0 takes effect at the next line end or
+``s_axis_tlast``. From then on ``s_axis_tready`` stays low. Bytes of the
+accepted beat that follow that line end stay in the distributor's input
+register. They do not count against draining, and they begin the first line
+after ``ENABLE`` is set again. ``DRAINED`` rises when every accepted line has
+left as a record.
+
+AHB-Lite slave
+--------------
+
+Every access to the main domain crosses through a four-phase request and
+acknowledge handshake, so each access has wait states. ``ahb_hresp`` is OKAY
+or ERROR, and ERROR is the usual two-cycle response. ``ahb_hburst`` and
+``ahb_hprot`` are ignored, and IDLE and BUSY transfers get a zero-wait OKAY.
+
+Resets
+------
+
+``rst_n`` alone resets the main domain. Its synchronizer asserts at once and
+releases after two ``clk`` edges, and while it is asserted ``s_axis_tready``
+and ``m_axis_tvalid`` are low, so no beat is taken or offered from the moment
+the pin falls. Lines in the block and a record in progress are lost. Tables
+and ``FIELD_TYPE`` keep their contents. An AHB access that is in flight, or
+that starts while the main domain is in reset, ends in ERROR. The main
+domain keeps a flag set from ``rst_n`` until the fabric side has seen it, so
+even a pulse shorter than an ``hclk`` period ends the access in flight.
+
+``hresetn`` alone resets the fabric domain. It is released synchronously to
+``hclk``, so the transfer in the first cycle after it is taken. An access
+that the main domain has started completes there, and its response is
+dropped.
+
+After either reset, the main side serves no request until it has seen the
+request low, and the fabric side raises none until it has seen the
+acknowledge low.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Line buffer port
+     - stream read, distributor write, crossbar read
+     - The stream read wins when the streamer holds one word or less. The
+       distributor's write comes next, then the crossbar's read. Results are
+       not kept in the buffer, so they never wait for the port.
+   * - ``TABLE`` word
+     - AHB write, tile read by the NFA
+     - A write is accepted only while drained, when no line is in a tile.
+   * - ``TABLE`` word
+     - AHB write, AHB read
+     - AHB accesses are served one at a time in order.
+   * - Main domain
+     - ``rst_n``, AHB access in flight
+     - The access ends in ERROR.
+   * - Main domain
+     - ``rst_n``, beat offered in the same cycle
+     - The beat is not taken (``s_axis_tready`` is low).
+   * - Fabric domain
+     - ``hresetn``, access in flight
+     - The access is dropped. The main domain completes it and discards the
+       acknowledge.
+
+Tile ports
+----------
+
+Every tile port is registered on both sides of the tile boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - Main clock and the synchronized main reset
+   * - ``line_valid``
+     - in
+     - 1
+     - A word of the current line
+   * - ``line_data``
+     - in
+     - 16
+     - Two bytes, the first in bits 7:0
+   * - ``line_count``
+     - in
+     - 2
+     - Valid bytes in the word (0, 1 or 2). 0 only in the last word of an
+       empty line.
+   * - ``line_last``
+     - in
+     - 1
+     - Last word of the line
+   * - ``res_valid``
+     - out
+     - 1
+     - One-cycle pulse with the line's result, at most 8 cycles after the
+       last word is registered in the tile
+   * - ``res_found``
+     - out
+     - 8
+     - Field *f* was found
+   * - ``res_start``
+     - out
+     - 96
+     - Capture start offset of field *f* in bits 12\ *f*\ +11 to 12\ *f*
+   * - ``res_end``
+     - out
+     - 96
+     - Capture end offset (one past the last byte) of field *f*
+   * - ``cfg_valid``
+     - in
+     - 1
+     - Table access
+   * - ``cfg_write``
+     - in
+     - 1
+     - Write, else read
+   * - ``cfg_addr``
+     - in
+     - 9
+     - Table word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``cfg_rvalid``
+     - out
+     - 1
+     - Read data valid, exactly 2 cycles after ``cfg_valid``
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - Read data
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Scan, outputs tied low in the RTL
+
+After a ``line_last`` word with ``line_count`` of 2, the next cycle must have
+``line_valid`` low. The tile uses that cycle to close the line.
+
+Tile tables
+-----------
+
+Table words are addressed in 32-bit words. Words beyond ``NFA_STATES`` read
+as 0 and ignore writes. The tables have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word address
+     - Table
+     - Layout
+   * - 0x000 to 0x01F
+     - Classifier
+     - Word *w*, bits 4\ *k*\ +3 to 4\ *k*: class of byte value 8\ *w*\ +\ *k*
+   * - 0x040 to 0x07F
+     - Reach
+     - Word 0x040 + 4\ *c* + *j*, bit *b*: class *c* reaches state
+       32\ *j* + *b*
+   * - 0x100 to 0x11F
+     - Structure
+     - Word 0x100 + *s*/4, bits 8(*s* mod 4)+7 to 8(*s* mod 4): flags of state
+       *s*
+   * - 0x180
+     - Result slots
+     - Bit 4\ *f* + *k*: slot *k* of field *f* is in use
+
+Structure flags of a state, by bit: 0 ``PREV`` (entered from state *s*-1),
+1 ``SELF`` (repeats), 2 ``SKIP`` (entered from state *s*-2), 3 ``ENTRY``
+(starts a match), 4 ``ANCHOR_START`` (``ENTRY`` only at offset 0),
+5 ``ANCHOR_END`` (a result state that takes ``PREV`` and ``SKIP`` only when the line
+closes), 6 ``CAP_OPEN`` (the capture opens here), 7 ``CAP_IN`` (inside the
+capture).
+
+The matching rules are in the tile section of the specification.

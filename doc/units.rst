@@ -1,0 +1,151 @@
+Units
+=====
+
+Module list
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances in ``lfx_top``
+     - Work
+   * - ``lfx_tile``
+     - ``u_tile_0`` to ``u_tile_7``
+     - Classifier, reach table, NFA, field selection, tables
+   * - ``lfx_distributor``
+     - ``u_distributor``
+     - Input register, newline finder, rotator, tile choice, overlong chunks
+   * - ``lfx_line_buffer``
+     - ``u_lbuf_0`` to ``u_lbuf_7``
+     - Ring of 256 words, write queue, streamer, port arbitration, line
+       descriptors and results
+   * - ``lfx_line_ram``
+     - ``u_ram`` in each line buffer
+     - Wrapper around ``fakeram_256x128``
+   * - ``lfx_order_queue``
+     - ``u_order``
+     - Tile numbers in line order
+   * - ``lfx_crossbar``
+     - ``u_crossbar``
+     - Field order, word fetch, byte slicing, converters and packer
+   * - ``lfx_dec_converter``, ``lfx_hex_converter``
+     - inside the crossbar
+     - Digit strings to binary
+   * - ``lfx_ahb_slave``
+     - ``u_ahb``
+     - AHB-Lite slave and the fabric side of the handshake
+   * - ``lfx_csr``
+     - ``u_csr``
+     - Main side of the handshake, registers, table access
+   * - ``lfx_cfg_bus``
+     - ``u_cfg_bus``
+     - Pipelined table bus to the eight tiles
+   * - ``lfx_reset_sync``
+     - ``u_rst_sync``
+     - ``rst_n`` synchronizer, asserts at once, releases after two edges
+   * - ``lfx_sync``
+     - several
+     - Two-flop synchronizer wrapper
+   * - ``lfx_clock_gate``
+     - several
+     - Wrapper around ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``
+
+Distributor to line buffers
+---------------------------
+
+Signals of buffer *t* carry the suffix ``[t]`` as unpacked arrays or
+flattened vectors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``room``
+     - buffer
+     - The buffer can take a new line: 128 free ring words and a free line
+       slot
+   * - ``stream_left`` (16)
+     - buffer
+     - Bytes written and not yet streamed to the tile
+   * - ``wr_ready``
+     - buffer
+     - The two-word write queue can take a word this cycle
+   * - ``wr_valid``, ``wr_data`` (128)
+     - distributor
+     - A word of the current line or chunk, byte 0 first
+   * - ``wr_first``
+     - distributor
+     - First word of a line or chunk. It opens a line slot.
+   * - ``end_valid``
+     - distributor
+     - The open line or chunk is complete. May come with or after its last
+       word, and for an empty line with no word at all.
+   * - ``end_length`` (12)
+     - distributor
+     - Bytes in the line or chunk, 0 to 2048
+   * - ``end_flags`` (4)
+     - distributor
+     - 0 overlong head, 1 continuation chunk, 2 last chunk of an overlong
+       line, 3 ended by ``s_axis_tlast``
+
+An empty line opens and closes its slot with ``wr_first`` and ``end_valid`` in
+one cycle and no ``wr_valid``. A line slot holds its descriptor (first word,
+length, flags) and its result. The streamer streams heads and normal lines and
+skips continuation chunks. It ends an overlong head early, and its result is
+dropped. It streams a line while it is being written, and never sends the word
+that it has not yet seen written, or the last word before ``end_valid``.
+
+Line buffers to crossbar
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``head_valid``
+     - buffer
+     - The oldest line slot is complete: all bytes written and its result
+       in, or no result needed (overlong head, chunk)
+   * - ``head_first`` (8)
+     - buffer
+     - Ring address of the line's first word
+   * - ``head_length`` (12), ``head_flags`` (4)
+     - buffer
+     - As written by the distributor
+   * - ``head_found`` (8), ``head_start`` (96), ``head_end`` (96)
+     - buffer
+     - The tile's result for the line
+   * - ``rd_req``, ``rd_addr`` (8)
+     - crossbar
+     - Read a ring word. Held until granted.
+   * - ``rd_gnt``
+     - buffer
+     - The read was taken this cycle
+   * - ``rd_valid``, ``rd_data`` (128)
+     - buffer
+     - Read data, exactly two cycles after ``rd_gnt``
+   * - ``release``
+     - crossbar
+     - One-cycle pulse. The oldest line slot is done and its words are free.
+
+Distributor to order queue to crossbar
+--------------------------------------
+
+The distributor pushes (``push``, ``push_tile`` (3), ``push_chunk``) with each
+``wr_first``. The queue holds 64 entries, more than the line slots of all
+buffers, so it never overflows. The crossbar sees the first two entries
+(``valid``, ``tile``, ``chunk`` for each) and pops them.
+
+Control and status
+------------------
+
+``lfx_csr`` drives ``enable`` to the distributor and ``field_type`` (16) to the
+crossbar. ``DRAINED`` is ``enable`` low and the ``idle`` outputs of the
+distributor, every line buffer, every tile's pipeline (as seen by its buffer)
+and the crossbar all high. The crossbar counts records for ``RECORDS``
+(``record_done`` pulse).

@@ -1,0 +1,1 @@
+NFA_STATES = 64
