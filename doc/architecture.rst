@@ -58,8 +58,9 @@ order of priority:
    ``s_axis_tready`` when it fills.
 3. The crossbar's reads.
 
-A 128-byte line costs 8 writes, 8 stream reads and at most 10 crossbar reads,
-26 of the 65 port cycles that its tile spends on it.
+A 128-byte line costs 8 writes, 8 stream reads and at most 8 crossbar reads
+when its fields do not overlap, 24 of the 65 port cycles that its tile spends
+on it.
 
 The crossbar takes lines in line order. It reads a line's words that hold
 field bytes once each, in address order, and can work on two lines from two
@@ -105,12 +106,12 @@ Tile pipeline
    * - last
      - ``res_*`` outputs registered at the tile boundary
 
-T3 is the only loop. Its rules are given in the Matching section. The result
-leaves at most 8 cycles after the line's last word is registered, which the
-requirements fix.
+T3 is the only loop, and its rules are given in Matching. The result leaves
+at most 8 cycles after the line's last word is registered, which is the
+specification's limit.
 
 Each state carries three 12-bit offsets (match start, capture start and
-capture end), so 12 bits hold an end offset of 2048. The tables are
+capture end), wide enough for an end offset of 2048. The tables are
 registers without reset: the classifier (1,024 bits), the reach table (16 by
 ``NFA_STATES`` bits), eight structure bits per state and 32 result-slot bits.
 Each 32-bit table word has its own clock gate, enabled by a write to that
@@ -149,7 +150,7 @@ cycle after it is taken. Every other register with a reset uses it
 synchronously, because ASAP7's scan flops have no asynchronous reset. The
 flops of the ``rst_n`` synchronizer are the only flops that are not scanned.
 
-Scan is mux-D on every other flop. Each tile has four chains on ``clk``, and
+All other flops are mux-D scan flops. Each tile has four chains on ``clk``, and
 the top has two chains on ``clk`` and one on ``hclk``. No chain mixes clocks,
 so no lockup latch is needed, and chains of one clock within a level are
 balanced to within 10%. The clock gates are ICG cells behind

@@ -94,7 +94,7 @@ Top-level ports
      - ``clk``
      -
    * - ``ahb_hsel`` ... ``ahb_hresp``
-     - 
+     -
      -
      - ``hclk``
      - AHB-Lite slave (``haddr[15:0]``, ``hwdata``/``hrdata[31:0]``)
@@ -217,11 +217,12 @@ ERROR response and changes nothing.
    * - 0x000C
      - ``TILE_SEL``
      - RW
-     - bits 2 to 0: the tile whose tables are read at ``TABLE``
+     - bits 2 to 0: the tile whose tables are read at ``TABLE``. Reset
+       value 0.
    * - 0x0010
      - ``RECORDS``
      - RO
-     - Records sent since reset, modulo 2\ :sup:`32`
+     - Records sent since ``rst_n``, modulo 2\ :sup:`32`
    * - 0x0014
      - ``CONFIG``
      - RO
@@ -290,7 +291,7 @@ Requests that meet
      - stream read, distributor write, crossbar read
      - The stream read wins when the streamer holds one word or less. The
        distributor's write comes next, then the crossbar's read. Results are
-       not kept in the buffer, so they never wait for the port.
+       kept in line slots outside the SRAM, so they never wait for the port.
    * - ``TABLE`` word
      - AHB write, tile read by the NFA
      - A write is accepted only while drained, when no line is in a tile.
@@ -393,8 +394,10 @@ After a ``line_last`` word with ``line_count`` of 2, the next cycle must have
 Tile tables
 -----------
 
-Table words are addressed in 32-bit words. Words beyond ``NFA_STATES`` read
-as 0 and ignore writes. The tables have no reset.
+Table words are addressed in 32-bit words. Bits for states at or beyond
+``NFA_STATES``, and every word of the window that the table below does not
+list, read as 0 and ignore writes, and such accesses get OKAY. The tables
+have no reset.
 
 .. list-table::
    :header-rows: 1
@@ -417,11 +420,38 @@ as 0 and ignore writes. The tables have no reset.
      - Result slots
      - Bit 4\ *f* + *k*: slot *k* of field *f* is in use
 
-Structure flags of a state, by bit: 0 ``PREV`` (entered from state *s*-1),
-1 ``SELF`` (repeats), 2 ``SKIP`` (entered from state *s*-2), 3 ``ENTRY``
-(starts a match), 4 ``ANCHOR_START`` (``ENTRY`` only at offset 0),
-5 ``ANCHOR_END`` (a result state that takes ``PREV`` and ``SKIP`` only when the line
-closes), 6 ``CAP_OPEN`` (the capture opens here), 7 ``CAP_IN`` (inside the
-capture).
+The structure flags of a state are:
 
-The matching rules are in the tile section of the specification.
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+     - Meaning
+   * - 0
+     - ``PREV``
+     - Entered from state *s* - 1
+   * - 1
+     - ``SELF``
+     - Repeats
+   * - 2
+     - ``SKIP``
+     - Entered from state *s* - 2
+   * - 3
+     - ``ENTRY``
+     - Starts a match
+   * - 4
+     - ``ANCHOR_START``
+     - ``ENTRY`` only at offset 0
+   * - 5
+     - ``ANCHOR_END``
+     - A result state that takes ``PREV`` and ``SKIP`` only when the line
+       closes
+   * - 6
+     - ``CAP_OPEN``
+     - The capture opens here
+   * - 7
+     - ``CAP_IN``
+     - Inside the capture
+
+The matching rules are given in Matching.

@@ -1,0 +1,209 @@
+Verification
+============
+
+The design is verified against the reference model, which was written from
+this specification before the RTL. The model compiles the field expressions
+into tables, runs one tile from those tables alone, splits the input stream
+into lines and builds the output records. It writes the vectors of every
+testbench run, and the self-checking top-level testbench compares the
+block's output with them beat by beat.
+
+Reference model
+---------------
+
+The model's own tests run under pytest and must all pass before vectors are
+regenerated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - Comparison with a backtracking matcher
+     - The tables of every case, and of 250 random accepted expressions,
+       give the same found flag and capture offsets as Python's ``re``
+       module on every line. Each case adds 200 mutated and 200 random lines
+       to its own, and each random expression gets 60 random lines.
+   * - Leftmost-greedy example
+     - ``path=.+/(\w+)`` on ``path=a/b/c`` gives offsets 9 to 10
+   * - Broken table
+     - A result state with its ``SELF`` flag cleared is reported by the
+       comparison, so the comparison can fail
+   * - Rejections
+     - Every construct outside the accepted subset is rejected with its
+       message
+   * - Structure and layout
+     - Structure flags, the slot formula and the table words at
+       ``NFA_STATES`` of 48, 56, 64, 72 and 80, and every case compiles at
+       each of them. The workload tables use every state.
+   * - Records
+     - Conversions, overflow, packing, ``m_axis_tuser``, flags and the order
+       of fields with equal starts
+   * - Lines
+     - Splitting on newlines and ``s_axis_tlast``, empty beats and empty
+       lines
+   * - Vectors
+     - Every committed vector file equals a fresh generation, and a file
+       with one changed digit is reported as stale
+
+Testbench
+---------
+
+The testbench drives ``lfx_top`` with ``clk`` at the period given by
+``+period_ns`` (943 ps by default) and ``hclk`` at 2.5 ns, started out of
+phase with ``clk``. Each run loads its case from the model's vectors,
+programs the tables over AHB-Lite, reads back ``CONFIG`` and table words of
+every tile through ``TILE_SEL``, streams the input and compares every output
+beat (``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and
+``m_axis_tlast``) with the model's. It ends by disabling the block, waiting
+for ``DRAINED`` and checking ``RECORDS``. Assertions check that
+``s_axis_tready`` and ``m_axis_tvalid`` are low while ``rst_n`` is asserted
+and that no stream control output is unknown once a reset has acted. A run
+passes when it prints ``BENCH PASS`` and no ``BENCH FAIL``. A watchdog ends
+a run that hangs as a failure.
+
+A run is chosen with ``+test=NAME``. The Findings column names the entries
+of Design review that the run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Run
+     - Case and stimulus
+     - Covers
+     - Findings
+   * - ``tput128``
+     - 300 log lines of exactly 128 bytes, eight fields
+     - Throughput on the shortest lines that the limit covers
+     - O1, O3, B3
+   * - ``tputmix``
+     - 48 lines with lengths drawn evenly from 128 to 2048 bytes
+     - Throughput on mixed lengths, port priority
+     - O2, O4, B3
+   * - ``tputalt``
+     - 110 lines alternating between 512 and 128 bytes
+     - Throughput with tiles out of step
+     - O2, B3
+   * - ``tput2049``
+     - 24 overlong lines of 2049 bytes
+     - Overlong heads and one-byte chunks at full rate
+     - L3, B3
+   * - ``tput4096``
+     - 12 overlong lines of 4096 bytes
+     - Overlong lines of several chunks
+     - L3, B3
+   * - ``tputlong``
+     - 24 lines alternating between 2048 and 1920 bytes, one field that
+       captures the whole line
+     - Two long lines in one ring, tile choice by bytes left
+     - R2, B3
+   * - ``starve``
+     - One 1024-byte line, 55 lines of 128 bytes and one of 2048 bytes
+     - Results of short lines while a long line holds its buffer
+     - R1
+   * - ``workload``
+     - 300 lines of 128 bytes of alternating letter and digit runs, with
+       tables that use every state and fields that overlap
+     - Peak activity for power and IR drop
+     -
+   * - ``fields``
+     - Directed lines for every matching rule, conversion and flag, lines of
+       2048 and 2049 bytes, disabling in mid-stream, a table write while
+       drained, then the rest of the stream
+     - Matching and records
+     - R3
+   * - ``short``
+     - 400 short and empty lines, lines split across beats or ended by
+       ``s_axis_tlast``, empty beats, input gaps and a random
+       ``m_axis_tready``
+     - Many line ends per beat, ERROR cases, table writes while enabled,
+       while draining and while drained
+     - L4, R6
+   * - ``backpressure``
+     - The ``tput128`` case with ``m_axis_tready`` held low for 12 to 41
+       cycles, at least three times, then mixed lines with input gaps
+     - Output back-pressure
+     - O5
+   * - ``resets``
+     - Mixed lines with a random ``m_axis_tready``. ``rst_n`` during a table
+       read, a transfer in the first ``hclk`` cycle after ``rst_n``,
+       ``hresetn`` during a read with a write offered in reset, a transfer
+       in the first cycle after ``hresetn``, ``rst_n`` in the cycle a write
+       starts, a 0.5 ns ``rst_n`` pulse during a read, and ``rst_n`` during
+       a table write at five delays with readback of every tile
+     - Each reset alone in mid-traffic, and fresh traffic after them
+     - L1, L2, L5, R4, R5
+
+The six runs whose names begin with ``tput`` print a line
+``FIGURE throughput_bytes_per_cycle`` followed by the rate with three
+decimals. The rate is the input bytes, newlines included, divided by the cycles from
+the first accepted input beat to the last output beat. The output is always
+ready in these runs. The sign-off command takes the lowest figure of all
+runs, which must be at least 14.0. The ``starve`` and ``workload`` runs
+print their rate as well, but not as a figure. Every run prints ``FIGURE
+cycles``, and the ``workload`` run gives the activity for power.
+
+Coverage and mutants
+--------------------
+
+The sign-off command runs all twelve runs on the RTL, and on the
+synthesized and final netlists from three random starting states and from
+all ones.
+All runs together must reach 90% of the RTL's lines and branches. Of the
+mutants that it draws from the RTL, the runs must catch 26 of 30 over all
+modules and 14 of 20 in control logic. A mutant that survives is answered
+with a better test. Exclusions and mutants kept out of the draw are listed
+in the sign-off configuration, each with its reason.
+
+Sign-off checks
+---------------
+
+Equivalence, clock-domain crossings, setup and hold in both modes at the
+slow and fast corners, port budgets, electrical limits, the layout, the
+power grid and static IR drop, DRC and LVS are checked by the sign-off
+command at each level. The project's own scripts cover what it does not
+measure. Each of them fails when it cannot run or cannot read a report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - What it does
+   * - Scan shift
+     - Simulates shift mode on the netlist of each level. A pattern is
+       shifted through every one of the 35 chains of the top and the four of
+       the tile and must arrive at ``scan_out`` after exactly the chain's
+       length. Chain lengths of one clock within a level must lie within
+       10% of each other.
+   * - Reset
+     - A short four-state simulation of the netlist, in which every control
+       output (``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``ahb_hreadyout`` and ``ahb_hresp``) must be known once each reset
+       has acted.
+   * - Flat timing
+     - Times the top with every tile's netlist and parasitics in place, in
+       both modes at both corners, so that paths across the tile boundary are
+       timed on both sides.
+   * - IR drop per instance
+     - Adds the top's worst drop at each tile instance's supply pins to the
+       tile's own worst drop, for each rail of each of the eight instances,
+       under the ``workload`` activity with each SRAM at 3 mW. The sum must
+       stay within 2.4% of the supply. Figures are estimates, because they
+       include the SRAM figure.
+   * - Vt mix
+     - SLVT cells must be at most 32% of each level's cells.
+   * - Utilization
+     - The tile at 58% of its core less the keep-out, the top at 52% of its
+       core less the tile footprints.
+   * - Channel widths
+     - Every channel between tiles is at most 12 um wide.
+   * - Floorplan and scan
+     - Holds the placed design and the flow's settings to the floorplan:
+       the tile's outline at 2:1, the keep-out with no cell, pin sides,
+       macro orientations, routing layers (tile M1 to M6, top to M7) and the
+       scan chains. It runs in CI after global placement.
+
+A check that has not passed yet is listed with its figure among the pending
+items of the sign-off configuration until it does.
