@@ -1,0 +1,84 @@
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# the line buffer SRAMs have a typical view only, so their cells get twice the usual derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# scan_en is low in functional operation, so the scan muxes and clock gate test enables stay on their functional inputs
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set main [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# stream in
+set stream_in [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$main -max 400 $stream_in
+set_input_delay {*}$main -min 0 $stream_in
+set_output_delay {*}$main -max 400 [get_ports s_axis_tready]
+set_output_delay {*}$main -min 0 [get_ports s_axis_tready]
+
+# stream out
+set stream_out [get_ports {m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser* m_axis_tvalid}]
+set_output_delay {*}$main -max 470 $stream_out
+set_output_delay {*}$main -min 0 $stream_out
+set_input_delay {*}$main -max 470 [get_ports m_axis_tready]
+set_input_delay {*}$main -min 0 [get_ports m_axis_tready]
+
+# ahb-lite
+set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_input_delay {*}$fabric -max 1100 $ahb_in
+set_input_delay {*}$fabric -min 0 $ahb_in
+set_output_delay {*}$fabric -max 1100 $ahb_out
+set_output_delay {*}$fabric -min 0 $ahb_out
+
+# scan chains
+# chains 0 to 33 shift on clk and chain 34 on hclk
+set main_scan_in {}
+set main_scan_out {}
+for {set chain 0} {$chain < 34} {incr chain} {
+    lappend main_scan_in "scan_in\[$chain\]"
+    lappend main_scan_out "scan_out\[$chain\]"
+}
+# scan ports are idle in functional operation and get 30% of the main clock
+set scan_budget [expr {0.3 * 943}]
+set_input_delay {*}$main -max $scan_budget [get_ports $main_scan_in]
+set_input_delay {*}$main -min 0 [get_ports $main_scan_in]
+set_output_delay {*}$main -max $scan_budget [get_ports $main_scan_out]
+set_output_delay {*}$main -min 0 [get_ports $main_scan_out]
+set_input_delay {*}$fabric -max $scan_budget [get_ports {scan_in[34]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[34]}]
+set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[34]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[34]}]
+
+# resets
+# hresetn is asserted and released on hclk edges, so it takes the bus budget like an ahb_ input
+set_input_delay {*}$fabric -max 1100 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+
+# rst_n may fall at any time and its synchronizer asserts at once, so it has no clock and is bounded to one main clock period instead
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+# the synchronizer releases on clk edges, so no hold requirement applies from the asynchronous pin
+set_false_path -hold -from [get_ports rst_n]
+
+# clock domain crossings
+# the handshake holds data stable while the request is up, so request, acknowledge and data need only reach the far side within one main clock period
+set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# every crossing ends on a two-flop synchronizer or on data held by the handshake, so hold between the clocks has no meaning
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
