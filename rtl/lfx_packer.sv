@@ -1,0 +1,187 @@
+module lfx_packer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  input  logic [127:0] in_data,
+  input  logic [47:0]  in_columns,
+  input  logic [15:0]  in_starts,
+  input  logic [4:0]   in_count,
+  input  logic         in_last,
+  input  logic         in_overlong,
+  input  logic         in_tlast,
+  input  logic         in_convert,
+  output logic         in_accept,
+  output logic [127:0] m_axis_tdata,
+  output logic [15:0]  m_axis_tkeep,
+  output logic         m_axis_tlast,
+  output logic [71:0]  m_axis_tuser,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic         record_done,
+  output logic         idle
+);
+
+  logic [4:0]   fill;
+  logic [127:0] part_data;
+  logic [63:0]  part_user;
+  logic         record_convert;
+
+  logic         flush_valid;
+  logic [127:0] flush_data;
+  logic [63:0]  flush_user;
+  logic [4:0]   flush_count;
+  logic [2:0]   flush_flags;
+
+  logic [216:0] beat;
+  logic [216:0] held_beat [2];
+  logic         write_slot;
+  logic         read_slot;
+  logic [1:0]   held_count;
+  logic         out_valid;
+  logic         full;
+  logic         taken;
+
+  logic [63:0]  in_user;
+  logic [127:0] rotated_data;
+  logic [63:0]  rotated_user;
+  logic [127:0] merged_data;
+  logic [63:0]  merged_user;
+  logic [5:0]   total;
+  logic         emit_full;
+  logic         would_emit;
+  logic         can_emit;
+  logic         flush_emit;
+  logic         beat_valid;
+  logic [2:0]   in_flags;
+  logic [127:0] beat_data;
+  logic [63:0]  beat_user;
+  logic [4:0]   beat_count;
+  logic         beat_last;
+  logic [2:0]   beat_flags;
+  logic [15:0]  beat_keep;
+  logic [63:0]  kept_user;
+
+  for (genvar l = 0; l < 16; l++) begin : g_user
+    assign in_user[4*l +: 4] = {in_starts[l], in_columns[3*l +: 3]};
+  end
+
+  // place the item after the bytes already held
+  always_comb begin
+    for (int l = 0; l < 16; l++) begin
+      logic [3:0] source;
+      source = 4'(l) - fill[3:0];
+      rotated_data[8*l +: 8] = in_data[8*source +: 8];
+      rotated_user[4*l +: 4] = in_user[4*source +: 4];
+      merged_data[8*l +: 8] = {1'b0, 4'(l)} < fill ? part_data[8*l +: 8] : rotated_data[8*l +: 8];
+      merged_user[4*l +: 4] = {1'b0, 4'(l)} < fill ? part_user[4*l +: 4] : rotated_user[4*l +: 4];
+    end
+  end
+
+  // a full beat waits for the next byte so that the last beat is never empty
+  assign total = {1'b0, fill} + {1'b0, in_count};
+  assign emit_full = total > 6'd16;
+  assign would_emit = emit_full || in_last;
+  assign can_emit = !full && !flush_valid;
+  assign in_accept = in_valid && (!would_emit || can_emit);
+  assign flush_emit = flush_valid && !full;
+  assign beat_valid = flush_emit || (in_accept && would_emit);
+  assign in_flags = {in_tlast, record_convert || in_convert, in_overlong};
+
+  always_comb begin
+    if (flush_valid) begin
+      beat_data = flush_data;
+      beat_user = flush_user;
+      beat_count = flush_count;
+      beat_last = 1'b1;
+      beat_flags = flush_flags;
+    end else begin
+      beat_data = merged_data;
+      beat_user = merged_user;
+      beat_count = emit_full ? 5'd16 : total[4:0];
+      beat_last = !emit_full;
+      beat_flags = emit_full ? 3'd0 : in_flags;
+    end
+  end
+
+  for (genvar l = 0; l < 16; l++) begin : g_keep
+    assign beat_keep[l] = 5'(l) < beat_count;
+    assign kept_user[4*l +: 4] = beat_keep[l] ? beat_user[4*l +: 4] : 4'd0;
+  end
+
+  assign beat = {beat_data, beat_keep, beat_last, {5'd0, beat_flags}, kept_user};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= '0;
+      flush_valid <= 1'b0;
+      record_convert <= 1'b0;
+    end else begin
+      if (flush_emit) begin
+        flush_valid <= 1'b0;
+      end
+      if (in_accept) begin
+        if (in_last) begin
+          fill <= '0;
+          record_convert <= 1'b0;
+          flush_valid <= emit_full;
+        end else begin
+          fill <= emit_full ? 5'(total - 6'd16) : total[4:0];
+          record_convert <= record_convert || in_convert;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_accept) begin
+      if (emit_full) begin
+        part_data <= rotated_data;
+        part_user <= rotated_user;
+      end else begin
+        part_data <= merged_data;
+        part_user <= merged_user;
+      end
+    end
+    if (in_accept && in_last && emit_full) begin
+      flush_data <= rotated_data;
+      flush_user <= rotated_user;
+      flush_count <= 5'(total - 6'd16);
+      flush_flags <= in_flags;
+    end
+  end
+
+  // two held beats, so that tready moves only the read side
+  assign out_valid = held_count != 2'd0;
+  assign full = held_count == 2'd2;
+  assign taken = out_valid && m_axis_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      held_count <= '0;
+    end else begin
+      if (beat_valid) begin
+        write_slot <= !write_slot;
+      end
+      if (taken) begin
+        read_slot <= !read_slot;
+      end
+      held_count <= held_count + {1'b0, beat_valid} - {1'b0, taken};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      held_beat[write_slot] <= beat;
+    end
+  end
+
+  assign {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser} = held_beat[read_slot];
+
+  // the synchronized reset drops tvalid at once
+  assign m_axis_tvalid = out_valid && rst_n;
+  assign record_done = m_axis_tvalid && m_axis_tready && m_axis_tlast;
+  assign idle = fill == 5'd0 && !flush_valid && !out_valid;
+
+endmodule

@@ -1,0 +1,301 @@
+module lfx_word_fetcher (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         plan_ready,
+  output logic         plan_take,
+  input  logic [2:0]   plan_tile,
+  input  logic [7:0]   plan_first,
+  input  logic         plan_raw,
+  input  logic         plan_raw_head,
+  input  logic         plan_raw_last,
+  input  logic         plan_tlast,
+  input  logic [7:0]   plan_raw_words,
+  input  logic [3:0]   plan_raw_tail,
+  input  logic [3:0]   plan_used_count,
+  input  logic [7:0]   plan_used,
+  input  logic [23:0]  plan_rank,
+  input  logic [7:1]   plan_break_by_rank,
+  input  logic [7:0]   plan_integer,
+  input  logic [7:0]   plan_hex,
+  input  logic [7:0]   plan_empty,
+  input  logic [95:0]  plan_start,
+  input  logic [95:0]  plan_last,
+  input  logic         space,
+  input  logic         read_granted,
+  output logic         issue_valid,
+  output logic         issue_read,
+  output logic [2:0]   issue_tile,
+  output logic [7:0]   issue_address,
+  output logic         issue_leaving,
+  output logic [85:0]  issue_item,
+  output logic         issue_release,
+  output logic         busy
+);
+
+  logic        active;
+  logic [2:0]  tile;
+  logic [7:0]  first;
+  logic        raw;
+  logic        raw_head;
+  logic        raw_last;
+  logic        tlast;
+  logic [3:0]  raw_tail;
+  logic [3:0]  used_count;
+  logic [7:0]  used;
+  logic [23:0] rank;
+  logic [7:1]  break_by_rank;
+  logic [7:0]  integer_field;
+  logic [7:0]  hex_field;
+  logic [7:0]  empty_field;
+  logic [95:0] field_start;
+  logic [95:0] field_last;
+  logic        raw_tlast;
+
+  logic [7:0]  in_pass;
+  logic [2:0]  last_rank;
+  logic [7:0]  word;
+  logic [7:0]  end_word;
+  logic        pass_integer;
+  logic        pass_hex;
+  logic [2:0]  pass_column;
+  logic        no_words;
+  logic        final_pass;
+
+  logic [7:0]  next_in_pass;
+  logic [2:0]  next_last_rank;
+  logic [7:0]  next_first_word;
+  logic [7:0]  next_end_word;
+  logic        next_integer;
+  logic        next_hex;
+  logic [2:0]  next_column;
+  logic        next_no_words;
+  logic        next_final;
+
+  logic [7:0]  new_in_pass;
+  logic [2:0]  new_last_rank;
+  logic [7:0]  new_first_word;
+  logic [7:0]  new_end_word;
+  logic        new_integer;
+  logic        new_hex;
+  logic [2:0]  new_column;
+  logic        new_no_words;
+  logic        new_final;
+
+  logic        load;
+  logic        last_word;
+  logic        line_end;
+  logic        record_end;
+  logic [15:0] mask;
+  logic [47:0] columns;
+  logic [15:0] starts;
+  logic [15:0] raw_mask;
+  logic        item_tlast;
+
+  // next pass of the current line, and first pass of the waiting plan
+  lfx_pass_select u_next_pass (
+    .first_rank    (last_rank + 3'd1),
+    .used_count    (used_count),
+    .used          (used),
+    .rank          (rank),
+    .break_by_rank (break_by_rank),
+    .integer_field (integer_field),
+    .hex_field     (hex_field),
+    .empty_field   (empty_field),
+    .field_start   (field_start),
+    .field_last    (field_last),
+    .in_pass       (next_in_pass),
+    .last_rank     (next_last_rank),
+    .first_word    (next_first_word),
+    .last_word     (next_end_word),
+    .pass_integer  (next_integer),
+    .pass_hex      (next_hex),
+    .pass_column   (next_column),
+    .no_words      (next_no_words),
+    .final_pass    (next_final)
+  );
+
+  lfx_pass_select u_new_pass (
+    .first_rank    (3'd0),
+    .used_count    (plan_used_count),
+    .used          (plan_used),
+    .rank          (plan_rank),
+    .break_by_rank (plan_break_by_rank),
+    .integer_field (plan_integer),
+    .hex_field     (plan_hex),
+    .empty_field   (plan_empty),
+    .field_start   (plan_start),
+    .field_last    (plan_last),
+    .in_pass       (new_in_pass),
+    .last_rank     (new_last_rank),
+    .first_word    (new_first_word),
+    .last_word     (new_end_word),
+    .pass_integer  (new_integer),
+    .pass_hex      (new_hex),
+    .pass_column   (new_column),
+    .no_words      (new_no_words),
+    .final_pass    (new_final)
+  );
+
+  // issue slot
+  assign issue_leaving = issue_valid && (!issue_read || read_granted);
+  assign load = (!issue_valid || issue_leaving) && space && active;
+  assign last_word = no_words || word == end_word;
+  assign line_end = last_word && final_pass;
+  assign record_end = line_end && (!raw || raw_last);
+  assign plan_take = plan_ready && (!active || (load && line_end));
+  assign busy = active || issue_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      issue_valid <= 1'b0;
+      raw_tlast <= 1'b0;
+    end else begin
+      if (plan_take) begin
+        active <= 1'b1;
+      end else if (load && line_end) begin
+        active <= 1'b0;
+      end
+      if (load) begin
+        issue_valid <= 1'b1;
+      end else if (issue_leaving) begin
+        issue_valid <= 1'b0;
+      end
+      if (load && record_end) begin
+        raw_tlast <= 1'b0;
+      end else if (load && raw && tlast) begin
+        raw_tlast <= 1'b1;
+      end
+    end
+  end
+
+  // line and pass state
+  always_ff @(posedge clk) begin
+    if (plan_take) begin
+      tile <= plan_tile;
+      first <= plan_first;
+      raw <= plan_raw;
+      raw_head <= plan_raw_head;
+      raw_last <= plan_raw_last;
+      tlast <= plan_tlast;
+      raw_tail <= plan_raw_tail;
+      used_count <= plan_used_count;
+      used <= plan_used;
+      rank <= plan_rank;
+      break_by_rank <= plan_break_by_rank;
+      integer_field <= plan_integer;
+      hex_field <= plan_hex;
+      empty_field <= plan_empty;
+      field_start <= plan_start;
+      field_last <= plan_last;
+      if (plan_raw) begin
+        in_pass <= '0;
+        last_rank <= '0;
+        word <= '0;
+        end_word <= plan_raw_words - 8'd1;
+        pass_integer <= 1'b0;
+        pass_hex <= 1'b0;
+        pass_column <= '0;
+        no_words <= plan_raw_words == 8'd0;
+        final_pass <= 1'b1;
+      end else if (plan_used_count == 4'd0) begin
+        in_pass <= '0;
+        last_rank <= '0;
+        word <= '0;
+        end_word <= '0;
+        pass_integer <= 1'b0;
+        pass_hex <= 1'b0;
+        pass_column <= '0;
+        no_words <= 1'b1;
+        final_pass <= 1'b1;
+      end else begin
+        in_pass <= new_in_pass;
+        last_rank <= new_last_rank;
+        word <= new_first_word;
+        end_word <= new_end_word;
+        pass_integer <= new_integer;
+        pass_hex <= new_hex;
+        pass_column <= new_column;
+        no_words <= new_no_words;
+        final_pass <= new_final;
+      end
+    end else if (load && last_word) begin
+      in_pass <= next_in_pass;
+      last_rank <= next_last_rank;
+      word <= next_first_word;
+      end_word <= next_end_word;
+      pass_integer <= next_integer;
+      pass_hex <= next_hex;
+      pass_column <= next_column;
+      no_words <= next_no_words;
+      final_pass <= next_final;
+    end else if (load) begin
+      word <= word + 8'd1;
+    end
+  end
+
+  // byte lanes of the word
+  always_comb begin
+    mask = '0;
+    columns = '0;
+    starts = '0;
+    for (int f = 0; f < 8; f++) begin
+      logic [7:0]  start_word;
+      logic [7:0]  stop_word;
+      logic        touched;
+      logic [15:0] from_start;
+      logic [15:0] to_last;
+      logic [15:0] covered;
+
+      start_word = field_start[12*f + 4 +: 8];
+      stop_word = field_last[12*f + 4 +: 8];
+      touched = in_pass[f] && word >= start_word && word <= stop_word;
+      from_start = word == start_word ? 16'hFFFF << field_start[12*f +: 4] : 16'hFFFF;
+      to_last = word == stop_word ? 16'hFFFF >> (4'd15 - field_last[12*f +: 4]) : 16'hFFFF;
+      covered = {16{touched}} & from_start & to_last;
+      mask = mask | covered;
+      starts = starts | ({16{touched && word == start_word}} & (16'd1 << field_start[12*f +: 4]));
+      for (int l = 0; l < 16; l++) begin
+        columns[3*l +: 3] = columns[3*l +: 3] | ({3{covered[l]}} & 3'(f));
+      end
+    end
+  end
+
+  assign raw_mask = (word != end_word || raw_tail == 4'd0) ? 16'hFFFF : ~(16'hFFFF << raw_tail);
+
+  assign item_tlast = raw ? raw_tlast || tlast : tlast;
+
+  // item: integer, hex, field last, mask, columns, starts, record last, overlong, tlast
+  always_ff @(posedge clk) begin
+    if (load) begin
+      issue_read <= !no_words;
+      issue_release <= line_end;
+      issue_tile <= tile;
+      issue_address <= first + word;
+      issue_item[85] <= pass_integer;
+      issue_item[84] <= pass_hex;
+      issue_item[83] <= last_word;
+      if (no_words) begin
+        issue_item[82:67] <= '0;
+        issue_item[66:19] <= {16{pass_column}};
+        issue_item[18:3] <= '0;
+      end else if (raw) begin
+        issue_item[82:67] <= raw_mask;
+        issue_item[66:19] <= '0;
+        issue_item[18:3] <= {15'd0, raw_head && word == 8'd0};
+      end else if (pass_integer) begin
+        issue_item[82:67] <= mask;
+        issue_item[66:19] <= {16{pass_column}};
+        issue_item[18:3] <= '0;
+      end else begin
+        issue_item[82:67] <= mask;
+        issue_item[66:19] <= columns;
+        issue_item[18:3] <= starts;
+      end
+      issue_item[2] <= record_end;
+      issue_item[1] <= raw;
+      issue_item[0] <= item_tlast && record_end;
+    end
+  end
+
+endmodule
