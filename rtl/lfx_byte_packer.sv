@@ -1,0 +1,128 @@
+module lfx_byte_packer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  input  logic [127:0] in_data,
+  input  logic [15:0]  in_keep,
+  input  logic         in_last,
+  output logic         in_pop,
+  input  logic         out_space,
+  output logic         out_push,
+  output logic [127:0] out_data,
+  output logic [15:0]  out_newline,
+  output logic [4:0]   out_count,
+  output logic         out_last,
+  output logic         flushing
+);
+
+  logic [3:0]   fill;
+  logic         flush;
+  logic [127:0] held_data;
+  logic [15:0]  held_newline;
+
+  logic [4:0]   in_count;
+  logic [7:0]   rotate_bits;
+  logic [4:0]   rotate_lanes;
+  logic [127:0] rotated_data;
+  logic [15:0]  rotated_keep;
+  logic [15:0]  rotated_newline;
+  logic [15:0]  below_fill;
+  logic [127:0] merged_data;
+  logic [15:0]  merged_newline;
+  logic [5:0]   total;
+  logic         total_full;
+
+  // valid bytes are contiguous from byte 0
+  always_comb begin
+    in_count = 5'd0;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (in_keep[lane]) begin
+        in_count = 5'(lane + 1);
+      end
+    end
+  end
+
+  // rotate the beat up by the number of bytes already held
+  assign rotate_lanes = 5'd16 - {1'b0, fill};
+  assign rotate_bits = {rotate_lanes, 3'b000};
+  assign rotated_data = 128'({in_data, in_data} >> rotate_bits);
+  assign rotated_keep = 16'({in_keep, in_keep} >> rotate_lanes);
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      rotated_newline[lane] = rotated_keep[lane] && (rotated_data[8*lane +: 8] == 8'h0a);
+      below_fill[lane] = 4'(lane) < fill;
+      merged_data[8*lane +: 8] = below_fill[lane] ? held_data[8*lane +: 8] : rotated_data[8*lane +: 8];
+      merged_newline[lane] = below_fill[lane] ? held_newline[lane] : rotated_newline[lane];
+    end
+  end
+
+  assign total = {2'b00, fill} + {1'b0, in_count};
+  assign total_full = total >= 6'd16;
+
+  // a held tail goes out as a last beat of its own
+  always_comb begin
+    out_push = 1'b0;
+    in_pop = 1'b0;
+    out_data = merged_data;
+    out_newline = merged_newline;
+    out_count = 5'd16;
+    out_last = 1'b0;
+    if (flush) begin
+      out_push = out_space;
+      out_data = held_data;
+      out_newline = held_newline & below_fill;
+      out_count = {1'b0, fill};
+      out_last = 1'b1;
+    end else if (in_valid) begin
+      if (total_full) begin
+        out_push = out_space;
+        in_pop = out_space;
+        out_last = in_last && (total == 6'd16);
+      end else if (in_last) begin
+        out_push = out_space;
+        in_pop = out_space;
+        out_count = total[4:0];
+        out_last = 1'b1;
+      end else begin
+        in_pop = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= 4'd0;
+      flush <= 1'b0;
+    end else if (flush) begin
+      if (out_space) begin
+        fill <= 4'd0;
+        flush <= 1'b0;
+      end
+    end else if (in_pop) begin
+      if (total_full) begin
+        fill <= total[3:0];
+        flush <= in_last && (total != 6'd16);
+      end else if (in_last) begin
+        fill <= 4'd0;
+      end else begin
+        fill <= total[3:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!flush && in_pop) begin
+      if (total_full) begin
+        held_data <= rotated_data;
+        held_newline <= rotated_newline;
+      end else begin
+        held_data <= merged_data;
+        held_newline <= merged_newline;
+      end
+    end
+  end
+
+  assign flushing = flush;
+
+endmodule

@@ -1,0 +1,397 @@
+module lfx_distributor #(
+  parameter int TILES = 8
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                enable,
+
+  input  logic [127:0]        s_axis_tdata,
+  input  logic [15:0]         s_axis_tkeep,
+  input  logic                s_axis_tlast,
+  input  logic                s_axis_tvalid,
+  output logic                s_axis_tready,
+
+  input  logic [TILES-1:0]    room,
+  input  logic [16*TILES-1:0] stream_left,
+  input  logic [TILES-1:0]    wr_ready,
+  output logic [TILES-1:0]    wr_valid,
+  output logic [127:0]        wr_data,
+  output logic [TILES-1:0]    wr_first,
+  output logic [TILES-1:0]    end_valid,
+  output logic [11:0]         end_length,
+  output logic [3:0]          end_flags,
+
+  output logic                push,
+  output logic [2:0]          push_tile,
+  output logic                push_chunk,
+
+  output logic                idle
+);
+
+  localparam int ENTRY = 3*TILES + 128 + 12 + 4;
+
+  // input register
+  logic         input_space;
+  logic         input_valid;
+  logic [144:0] input_entry;
+  logic         input_pop;
+  logic         ready;
+
+  lfx_skid_buffer #(
+    .WIDTH (145)
+  ) u_input (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (s_axis_tvalid && ready),
+    .push_data  ({s_axis_tlast, s_axis_tkeep, s_axis_tdata}),
+    .space      (input_space),
+    .pop        (input_pop),
+    .head_valid (input_valid),
+    .head_data  (input_entry)
+  );
+
+  // packing of partial beats
+  logic         packed_space;
+  logic         packed_push;
+  logic [127:0] packed_data;
+  logic [15:0]  packed_newline;
+  logic [4:0]   packed_count;
+  logic         packed_last;
+  logic         packer_flushing;
+
+  lfx_byte_packer u_packer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (input_valid),
+    .in_data     (input_entry[127:0]),
+    .in_keep     (input_entry[143:128]),
+    .in_last     (input_entry[144]),
+    .in_pop      (input_pop),
+    .out_space   (packed_space),
+    .out_push    (packed_push),
+    .out_data    (packed_data),
+    .out_newline (packed_newline),
+    .out_count   (packed_count),
+    .out_last    (packed_last),
+    .flushing    (packer_flushing)
+  );
+
+  logic         beat_valid;
+  logic [149:0] beat_entry;
+  logic [127:0] beat_data;
+  logic [15:0]  beat_newline;
+  logic [4:0]   beat_count;
+  logic         beat_last;
+  logic         beat_pop;
+
+  lfx_skid_buffer #(
+    .WIDTH (150)
+  ) u_beat (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (packed_push),
+    .push_data  ({packed_last, packed_count, packed_newline, packed_data}),
+    .space      (packed_space),
+    .pop        (beat_pop),
+    .head_valid (beat_valid),
+    .head_data  (beat_entry)
+  );
+
+  assign beat_data = beat_entry[127:0];
+  assign beat_newline = beat_entry[143:128];
+  assign beat_count = beat_entry[148:144];
+  assign beat_last = beat_entry[149];
+
+  // segment state: a line or a chunk of an overlong line
+  logic [3:0]   seg_start;
+  logic         seg_in_beat;
+  logic [7:0]   seg_words;
+  logic         seg_chunk;
+  logic         seg_tiled;
+  logic [2:0]   seg_tile;
+  logic [127:0] prev_data;
+
+  logic [3:0]   scan_from;
+  logic [15:0]  newline_ahead;
+  logic         newline_found;
+  logic [3:0]   newline_pos;
+  logic         newline_more;
+  logic [4:0]   end_pos;
+  logic [4:0]   prev_bytes;
+  logic         has_bytes;
+  logic         line_end;
+  logic         tlast_end;
+  logic         seg_full;
+  logic         seg_near;
+  logic [4:0]   complete_pos;
+  logic         complete;
+  logic         split;
+  logic [4:0]   final_bytes;
+  logic         boundary;
+
+  assign scan_from = seg_in_beat ? seg_start : 4'd0;
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      newline_ahead[lane] = beat_newline[lane] && (4'(lane) >= scan_from);
+    end
+  end
+
+  always_comb begin
+    newline_pos = 4'd0;
+    for (int lane = 15; lane >= 0; lane--) begin
+      if (newline_ahead[lane]) begin
+        newline_pos = 4'(lane);
+      end
+    end
+  end
+
+  assign newline_found = |newline_ahead;
+  assign newline_more = |(newline_ahead & (newline_ahead - 16'd1));
+  assign end_pos = newline_found ? {1'b0, newline_pos} : beat_count;
+  assign prev_bytes = (!seg_in_beat && (seg_start != 4'd0)) ? (5'd16 - {1'b0, seg_start}) : 5'd0;
+  assign has_bytes = (seg_words != 8'd0) || (prev_bytes != 5'd0);
+  assign line_end = newline_found || (beat_last && (has_bytes || seg_chunk || (beat_count > {1'b0, scan_from})));
+  assign tlast_end = !newline_found;
+  assign seg_full = !seg_in_beat && (seg_words == 8'd128);
+  assign seg_near = !seg_in_beat && (seg_words == 8'd127) && (seg_start != 4'd0);
+  assign complete_pos = (seg_start == 4'd0) ? 5'd16 : {1'b0, seg_start};
+  assign complete = !seg_in_beat && !seg_full && (end_pos >= complete_pos);
+  assign final_bytes = prev_bytes + end_pos - {1'b0, scan_from};
+  assign boundary = !seg_chunk && (seg_words == 8'd0) && (seg_in_beat || (seg_start == 4'd0));
+
+  // The 2049th byte of a segment that is not its newline starts a chunk.
+  // The cut falls on a word boundary, so the chunk keeps the rotation.
+  always_comb begin
+    if (seg_full) begin
+      split = (beat_count != 5'd0) && !(newline_found && (newline_pos == 4'd0));
+    end else begin
+      split = seg_near && complete && (end_pos > {1'b0, seg_start});
+    end
+  end
+
+  // one step: at most one word, one segment end and one line end
+  logic         step_word;
+  logic         step_end;
+  logic         step_hold;
+  logic         after_end;
+  logic         next_in_beat;
+  logic [3:0]   next_start;
+  logic [7:0]   next_words;
+  logic         next_chunk;
+
+  always_comb begin
+    step_word = 1'b0;
+    step_end = 1'b0;
+    step_hold = 1'b0;
+    after_end = 1'b0;
+    next_in_beat = seg_in_beat;
+    next_start = seg_start;
+    next_words = seg_words;
+    next_chunk = seg_chunk;
+    if (split) begin
+      step_word = !seg_full;
+      step_end = 1'b1;
+      step_hold = 1'b1;
+      next_in_beat = !seg_full;
+      next_words = 8'd0;
+      next_chunk = 1'b1;
+    end else if (complete) begin
+      step_word = 1'b1;
+      next_words = seg_words + 8'd1;
+      if (line_end && (end_pos == complete_pos)) begin
+        step_end = 1'b1;
+        after_end = 1'b1;
+      end else if (line_end) begin
+        step_hold = 1'b1;
+        next_in_beat = 1'b1;
+      end else begin
+        next_in_beat = 1'b0;
+      end
+    end else if (line_end) begin
+      step_word = final_bytes != 5'd0;
+      step_end = 1'b1;
+      after_end = 1'b1;
+    end else begin
+      next_in_beat = 1'b0;
+      if (beat_last) begin
+        next_start = 4'd0;
+      end
+    end
+    if (after_end) begin
+      next_words = 8'd0;
+      next_chunk = 1'b0;
+      if (tlast_end || (newline_pos == 4'd15)) begin
+        next_in_beat = 1'b0;
+        next_start = 4'd0;
+      end else if (newline_more || (beat_last && (beat_count > ({1'b0, newline_pos} + 5'd1)))) begin
+        step_hold = 1'b1;
+        next_in_beat = 1'b1;
+        next_start = newline_pos + 4'd1;
+      end else if (beat_last) begin
+        next_in_beat = 1'b0;
+        next_start = 4'd0;
+      end else begin
+        next_in_beat = 1'b0;
+        next_start = newline_pos + 4'd1;
+      end
+    end
+  end
+
+  // word of the segment that completes in this beat
+  logic [127:0] low_data;
+  logic [127:0] funnel;
+
+  assign low_data = (seg_in_beat || (seg_start == 4'd0)) ? beat_data : prev_data;
+  assign funnel = 128'({beat_data, low_data} >> {seg_start, 3'b000});
+
+  logic [11:0] step_length;
+  logic [3:0]  step_flags;
+
+  assign step_length = split ? 12'd2048 : ({seg_words, 4'b0000} + {7'd0, final_bytes});
+  assign step_flags = {!split && tlast_end, seg_chunk && !split, seg_chunk, split && !seg_chunk};
+
+  // tile choice and output queue
+  logic             choice_valid;
+  logic [2:0]       choice_tile;
+  logic             emit;
+  logic             step_go;
+  logic [2:0]       step_tile;
+  logic [TILES-1:0] step_onehot;
+  logic             out_space;
+  logic             out_valid;
+  logic [ENTRY-1:0] out_entry;
+  logic             out_pop;
+  logic [TILES-1:0] out_word;
+  logic [TILES-1:0] out_first;
+  logic [TILES-1:0] out_end;
+  logic [TILES-1:0] first_sent;
+
+  assign emit = step_word || step_end;
+  assign step_tile = seg_tiled ? seg_tile : choice_tile;
+
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      step_onehot[tile] = step_tile == 3'(tile);
+    end
+  end
+
+  // A segment starts only while enabled, and waits for a tile and for queue space.
+  assign step_go = beat_valid && !(boundary && !enable) && !(emit && !out_space) && !(emit && !seg_tiled && !choice_valid);
+  assign beat_pop = step_go && !step_hold;
+
+  lfx_tile_chooser #(
+    .TILES (TILES)
+  ) u_chooser (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .room         (room),
+    .stream_left  (stream_left),
+    .take         (step_go && emit && !seg_tiled),
+    .take_tile    (choice_tile),
+    .first_sent   (first_sent),
+    .choice_valid (choice_valid),
+    .choice_tile  (choice_tile)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seg_start <= 4'd0;
+      seg_in_beat <= 1'b0;
+      seg_words <= 8'd0;
+      seg_chunk <= 1'b0;
+      seg_tiled <= 1'b0;
+      seg_tile <= 3'd0;
+    end else if (step_go) begin
+      seg_start <= next_start;
+      seg_in_beat <= next_in_beat;
+      seg_words <= next_words;
+      seg_chunk <= next_chunk;
+      if (step_end) begin
+        seg_tiled <= 1'b0;
+      end else if (emit) begin
+        seg_tiled <= 1'b1;
+        seg_tile <= step_tile;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pop) begin
+      prev_data <= beat_data;
+    end
+  end
+
+  lfx_skid_buffer #(
+    .WIDTH (ENTRY)
+  ) u_output (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (step_go && emit),
+    .push_data  ({step_word ? step_onehot : '0,
+                  seg_tiled ? '0 : step_onehot,
+                  step_end ? step_onehot : '0,
+                  funnel,
+                  step_length,
+                  step_flags}),
+    .space      (out_space),
+    .pop        (out_pop),
+    .head_valid (out_valid),
+    .head_data  (out_entry)
+  );
+
+  assign out_word = out_entry[ENTRY-1 -: TILES];
+  assign out_first = out_entry[ENTRY-1-TILES -: TILES];
+  assign out_end = out_entry[ENTRY-1-2*TILES -: TILES];
+
+  // an entry with a word waits for its buffer's queue
+  assign out_pop = out_valid && (!(|out_word) || (|(out_word & wr_ready)));
+  assign first_sent = out_pop ? out_first : '0;
+
+  assign wr_valid = out_valid ? out_word : '0;
+  assign wr_first = out_valid ? out_first : '0;
+  assign end_valid = out_valid ? out_end : '0;
+  assign wr_data = out_entry[143:16];
+  assign end_length = out_entry[15:4];
+  assign end_flags = out_entry[3:0];
+
+  // order queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push <= 1'b0;
+      push_tile <= 3'd0;
+      push_chunk <= 1'b0;
+    end else begin
+      push <= step_go && emit && !seg_tiled;
+      push_tile <= choice_tile;
+      push_chunk <= seg_chunk;
+    end
+  end
+
+  // Beats are taken while enabled. Once disabled, one beat at a time is taken
+  // until the open line ends, so the bytes left over fit in the input register.
+  logic mid_line;
+
+  assign mid_line = !boundary;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else if (enable) begin
+      ready <= (input_pop && input_valid) || (input_space && !(s_axis_tvalid && ready && input_valid));
+    end else begin
+      ready <= mid_line && !input_valid && !beat_valid && !packed_push && !packer_flushing && !(s_axis_tvalid && ready);
+    end
+  end
+
+  assign s_axis_tready = ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= boundary && !out_valid && !push;
+    end
+  end
+
+endmodule
