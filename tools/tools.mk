@@ -17,9 +17,12 @@ PNR_CHECKS_stitch := timed
 PNR_CHECKS_place := placement power_grid timed
 PNR_CHECKS_abstract :=
 PNR_CHECKS_check :=
+# Flat timing reads netlists that may hold tap cells, which have no timing view.
+PNR_FLAT_RUN = $(PNR) --no-guess --allow STA-0198 -exit -no_splash -threads $(PNR_THREADS) tools/stage.tcl
 
 # simulation
 SIM := poppy
+SIM_RUN := tools/simulate.sh
 
 # equivalence
 EQUIV := eqcheck
