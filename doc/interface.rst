@@ -207,13 +207,16 @@ ERROR response and changes nothing.
    * - 0x0004
      - ``STATUS``
      - RO
-     - bit 0 ``RUNNING`` (lines are being accepted), bit 1 ``DRAINED``
-       (disabled, and no line is left in the block)
+     - bit 0 ``RUNNING`` (``ENABLE`` is set or the distributor still holds an
+       open line), bit 1 ``DRAINED`` (disabled, and no line is left in the
+       distributor, the line buffers, the tiles, the line-order queue or the
+       crossbar)
    * - 0x0008
      - ``FIELD_TYPE``
      - RW, drained only
      - bits 2\ *f*\ +1 to 2\ *f*: type of field *f* (0 string, 1 decimal,
-       2 hex, 3 string). Reset value 0. Keeps its value through ``rst_n``.
+       2 hex, 3 string). No reset, like the tables, so it must be written
+       before the first enable.
    * - 0x000C
      - ``TILE_SEL``
      - RW
@@ -268,6 +271,9 @@ and ``FIELD_TYPE`` keep their contents. An AHB access that is in flight, or
 that starts while the main domain is in reset, ends in ERROR. The main
 domain keeps a flag set from ``rst_n`` until the fabric side has seen it, so
 even a pulse shorter than an ``hclk`` period ends the access in flight.
+Because the fabric side sees the main reset through synchronizers, an access
+that starts up to three ``hclk`` cycles after ``rst_n`` is released can still
+end in ERROR. Software retries such an access.
 
 ``hresetn`` alone resets the fabric domain. It is released synchronously to
 ``hclk``, so the transfer in the first cycle after it is taken. An access

@@ -38,6 +38,7 @@ module lfx_packer (
   logic         read_slot;
   logic [1:0]   held_count;
   logic         out_valid;
+  logic         held_last;
   logic         full;
   logic         taken;
 
@@ -177,7 +178,10 @@ module lfx_packer (
     end
   end
 
-  assign {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser} = held_beat[read_slot];
+  assign {m_axis_tdata, m_axis_tkeep, held_last, m_axis_tuser} = held_beat[read_slot];
+
+  // the held beats have no reset, so tlast is gated to stay known after reset
+  assign m_axis_tlast = held_last && m_axis_tvalid;
 
   // the synchronized reset drops tvalid at once
   assign m_axis_tvalid = out_valid && rst_n;

@@ -1,0 +1,109 @@
+{
+  "top": "lfx_top",
+  "files": [
+    "rtl/lfx_clock_gate.sv",
+    "rtl/lfx_classifier.sv",
+    "rtl/lfx_reach.sv",
+    "rtl/lfx_nfa_state.sv",
+    "rtl/lfx_nfa.sv",
+    "rtl/lfx_field_select.sv",
+    "rtl/lfx_tile_tables.sv",
+    "rtl/lfx_tile.sv",
+    "rtl/lfx_ahb_slave.sv",
+    "rtl/lfx_byte_compactor.sv",
+    "rtl/lfx_byte_packer.sv",
+    "rtl/lfx_cfg_bus.sv",
+    "rtl/lfx_compact_step.sv",
+    "rtl/lfx_crossbar.sv",
+    "rtl/lfx_csr.sv",
+    "rtl/lfx_dec_converter.sv",
+    "rtl/lfx_digit_decoder.sv",
+    "rtl/lfx_digit_reader.sv",
+    "rtl/lfx_distributor.sv",
+    "rtl/lfx_field_planner.sv",
+    "rtl/lfx_hex_converter.sv",
+    "rtl/lfx_line_buffer.sv",
+    "rtl/lfx_line_ram.sv",
+    "rtl/lfx_order_queue.sv",
+    "rtl/lfx_packer.sv",
+    "rtl/lfx_pass_select.sv",
+    "rtl/lfx_reset_sync.sv",
+    "rtl/lfx_skid_buffer.sv",
+    "rtl/lfx_sync.sv",
+    "rtl/lfx_tile_chooser.sv",
+    "rtl/lfx_word_fetcher.sv",
+    "rtl/lfx_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "lfx_tb",
+    "files": [
+      "tb/lfx_tb_source.sv",
+      "tb/lfx_tb_sink.sv",
+      "tb/lfx_tb_ahb.sv",
+      "tb/lfx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": null,
+    "plusargs": [
+      "+test=tput128",
+      "+test=tputmix",
+      "+test=tputalt",
+      "+test=tput2049",
+      "+test=tput4096",
+      "+test=workload",
+      "+test=fields",
+      "+test=short",
+      "+test=backpressure",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lfx_model.py",
+  "macros": [
+    {
+      "name": "fakeram_256x128",
+      "model": "tb/models/fakeram_256x128.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": []
+  },
+  "goal": {
+    "figure": "bench_min_throughput_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
