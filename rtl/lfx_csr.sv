@@ -1,5 +1,5 @@
 module lfx_csr #(
-  parameter int NFA_STATES = 64
+  parameter int NFA_STATES = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,
