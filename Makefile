@@ -61,6 +61,53 @@ tile-check: $(TILE)/6_place.odb scripts/check_floorplan.tcl
 tile-eqcheck: $(TILE)/5_stitch.odb
 	tools/eqcheck_tile.sh $(TILE) $(TILE_RTL)
 
+# lfx_tile from the clock tree to its views
+.PHONY: tile-cts tile-route tile-final tile-gds tile-views tile-picture
+TILE_SHIFT_SDC := constraints/lfx_tile_shift.sdc
+TILE_LATE_FLOW := flow/lfx_tile/settings.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) tools/stage.tcl
+TILE_VIEWS := $(TILE)/views/lfx_tile_ss.lib $(TILE)/views/lfx_tile_tt.lib $(TILE)/views/lfx_tile_ff.lib
+PYTHON_EXE ?= python3
+KIT := $(FLOW_HOME)/platforms/asap7
+
+# stage NAME, script, input, output; later stages also read the shift constraints
+define tile_late_stage
+	SHIFT_SDC=$(TILE_SHIFT_SDC) PNR_ALLOW="$(PNR_ALLOW_$(1))" $(call tile_stage,$(1),$(2),$(3),$(4))
+endef
+
+tile-cts: $(TILE)/7_cts.odb
+tile-route: $(TILE)/8_route.odb
+tile-final: $(TILE)/9_final.odb
+tile-gds: $(TILE)/lfx_tile.gds
+tile-views: $(TILE_VIEWS) $(TILE)/views/lfx_tile.lef
+tile-picture: $(TILE)/layout.png
+
+$(TILE)/7_cts.odb: $(TILE)/6_place.odb flow/lfx_tile/cts.tcl $(TILE_LATE_FLOW)
+	$(call tile_late_stage,cts,cts,$<,$@)
+
+$(TILE)/8_route.odb: $(TILE)/7_cts.odb flow/lfx_tile/route.tcl $(TILE_LATE_FLOW)
+	$(call tile_late_stage,route,route,$<,$@)
+
+# also writes 9_final.def, 9_final.v and 9_final.spef
+$(TILE)/9_final.odb: $(TILE)/8_route.odb flow/lfx_tile/finish.tcl $(TILE_LATE_FLOW)
+	$(call tile_late_stage,final,finish,$<,$@)
+
+$(TILE)/lfx_tile.gds: $(TILE)/9_final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(TILE)/9_final.def --tech $(KIT)/KLayout/asap7.lyt \
+	    --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	    --cells $(foreach flavour,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	    --out $@ > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; exit 1; }
+
+# one session for each corner; the slow one also writes the abstract
+$(TILE)/views/lfx_tile_%.lib: $(TILE)/9_final.odb flow/lfx_tile/views.tcl $(TILE_LATE_FLOW)
+	mkdir -p $(TILE)/views
+	CORNER=$* $(call tile_late_stage,views,views,$<,$@)
+
+$(TILE)/views/lfx_tile.lef: $(TILE)/views/lfx_tile_ss.lib ;
+
+$(TILE)/layout.png: $(TILE)/9_final.odb scripts/layout_picture.tcl
+	LAYOUT_DEF=$(TILE)/9_final.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash scripts/layout_picture.tcl > $(TILE)/picture.log 2>&1 || { tail -20 $(TILE)/picture.log; exit 1; }
+
 # lfx_top
 TOP := build/lfx_top
 TOP_SDC := constraints/lfx_top_func.sdc
@@ -75,8 +122,8 @@ $(TOP)/synth/lfx_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 	|| { tail -20 $(TOP)/synth/log.txt; exit 1; }
 
 # lfx_top layout
-.PHONY: top-floorplan top-grid top-scan top-gpl top-place top-bumps top-picture
-TOP_FLOW := flow/libraries.tcl flow/lfx_top/settings.tcl flow/lfx_top/macros.tcl $(TOP_SDC) tools/stage.tcl
+.PHONY: top-floorplan top-grid top-scan top-gpl top-place top-check top-bumps top-picture
+TOP_FLOW := flow/libraries.tcl flow/lfx_top/settings.tcl flow/lfx_top/views.tcl $(TOP_SDC) tools/stage.tcl
 TOP_TILE_LEF := $(TILE)/lfx_tile.lef
 TOP_TILE_LIB := $(wildcard $(TILE)/lfx_tile.lib)
 
@@ -112,6 +159,9 @@ $(TOP)/5_stitch.odb: $(TOP)/4_gpl.odb flow/lfx_top/scan_stitch.tcl $(TOP_FLOW)
 $(TOP)/6_place.odb: $(TOP)/5_stitch.odb flow/lfx_top/place.tcl $(TOP_FLOW)
 	$(call top_stage,place,place,$<,$@)
 
+top-check: $(TOP)/6_place.odb scripts/check_top_floorplan.tcl flow/lfx_top/settings.tcl
+	STAGE=scripts/check_top_floorplan.tcl INPUT=$< PNR_CHECKS="$(PNR_CHECKS_check)" $(PNR_RUN)
+
 # The grid step writes the feed points of its landings and stops when they differ from the committed list.
 top-bumps:
 	cp $(TOP)/2_grid.bumps.toml flow/lfx_top/bump_sources.toml
@@ -119,3 +169,49 @@ top-bumps:
 top-picture:
 	TOP_DEF=$(lastword $(wildcard $(TOP)/[1-6]_*.def)) TILE_LEF=$(TOP_TILE_LEF) TOP_IMAGE=$(TOP)/layout.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/top_picture.tcl > $(TOP)/picture.log 2>&1
+
+# project checks
+.PHONY: project-checks check-scan check-reset check-reset-netlist check-vt check-flat check-ir
+CHECKS := build/checks
+CHECK_TILE_NETLIST ?= $(TILE)/lfx_tile_gpl.v
+CHECK_TOP_NETLIST ?= $(TOP)/lfx_top_gpl.v
+CHECK_SRAM_MODEL := tb/models/fakeram_256x128.v
+FLAT_TILE ?= build/signoff/lfx_tile
+FLAT_TOP ?= build/signoff/lfx_top
+FLAT_SPEF_slow := SS.spef
+FLAT_SPEF_fast := FF.spef
+
+project-checks: check-scan check-reset check-vt check-flat check-ir
+
+check-scan:
+	SIM_RUN=$(SIM_RUN) python3 scripts/scan_shift_sim.py --top lfx_tile --netlist $(CHECK_TILE_NETLIST) \
+	--folder $(CHECKS)/scan_lfx_tile
+	SIM_RUN=$(SIM_RUN) python3 scripts/scan_shift_sim.py --top lfx_top --netlist $(CHECK_TOP_NETLIST) \
+	--netlist $(CHECK_TILE_NETLIST) --model $(CHECK_SRAM_MODEL) --folder $(CHECKS)/scan_lfx_top
+
+check-reset:
+	SIM_RUN=$(SIM_RUN) python3 scripts/reset_xcheck.py --rtl $(TOP_RTL) --model $(CHECK_SRAM_MODEL) \
+	--folder $(CHECKS)/reset_rtl
+
+check-reset-netlist:
+	SIM_RUN=$(SIM_RUN) python3 scripts/reset_xcheck.py --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_TILE_NETLIST) \
+	--model $(CHECK_SRAM_MODEL) --folder $(CHECKS)/reset_netlist
+
+check-vt:
+	python3 scripts/vt_mix.py lfx_tile=$(CHECK_TILE_NETLIST) lfx_top=$(CHECK_TOP_NETLIST)
+
+check-flat:
+	mkdir -p $(CHECKS)/flat
+	for mode in func shift; do for corner in slow fast; do \
+	  spef=$$([ $$corner = slow ] && echo $(FLAT_SPEF_slow) || echo $(FLAT_SPEF_fast)); \
+	  STAGE=scripts/flat_timing.tcl FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  TOP_NETLIST=$(FLAT_TOP)/layout/final.v TILE_NETLIST=$(FLAT_TILE)/layout/final.v \
+	  TOP_SPEF=$(FLAT_TOP)/parasitics/$$spef TILE_SPEF=$(FLAT_TILE)/parasitics/$$spef \
+	  REPORT=$(CHECKS)/flat/$$mode.$$corner.rpt $(PNR_FLAT_RUN) > $(CHECKS)/flat/$$mode.$$corner.log 2>&1 \
+	  || { tail -5 $(CHECKS)/flat/$$mode.$$corner.log; exit 1; }; \
+	  head -3 $(CHECKS)/flat/$$mode.$$corner.rpt; \
+	done; done
+
+check-ir:
+	python3 scripts/ir_per_instance.py --top-ir $(FLAT_TOP)/ir --tile-report $(FLAT_TILE)/report.json \
+	--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz

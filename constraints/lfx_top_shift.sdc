@@ -72,6 +72,8 @@ set_false_path -hold -from [get_ports rst_n]
 # the handshake holds data stable while the request is up, so request, acknowledge and data need only reach the far side within one main clock period
 set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# hresetn reaches the main domain only through a synchronizer, so its bound is its input budget plus one main clock period
+set_max_delay [expr {$scan_budget + 943}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 # every crossing ends on a two-flop synchronizer or on data held by the handshake, so hold between the clocks has no meaning
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -40,3 +40,36 @@ set max_utilization 0.70
 set max_slvt_share 0.32
 set supply_pin_layer M6
 set top_signal_layer M6
+
+# timing corners
+# From the clock tree on, setup is repaired at the slow corner and hold at the fast one. These stages
+# read both corners themselves and repeat the cell choice of the libraries.
+set corners {ss SS ff FF}
+set corner_groups {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib}
+set dont_use_cells {*_ASAP7_75t_R DFF*_SL DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQ* DHL* DLL* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7*}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 20
+set setup_margin 10
+set hold_margin 5
+
+# routing
+# M1 carries the rails and the cells' own pins, so signal routing starts on M2
+set routing_adjustment 0.25
+set routing_bottom M2
+set routing_top M6
+
+# fill
+# Fillers of every flavour, since a gap takes the implant of its neighbours. No decap cells, which placed
+# after routing can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set netlist_skip_cells [concat $fill_cells TAPCELL_ASAP7_75t_L]
+
+# views
+# each corner's Liberty is written in a session of its own
+set view_corners {ss SS tt TT ff FF}

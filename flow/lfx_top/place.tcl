@@ -1,0 +1,72 @@
+source flow/libraries.tcl
+source flow/lfx_top/settings.tcl
+source flow/lfx_top/views.tcl
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of new cells
+global_connect
+set faults {}
+foreach name {VDD VSS} {
+    if {[catch {check_power_grid -net $name} message]} {
+        lappend faults "supply $name: $message"
+    }
+}
+
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+
+# utilization over the core less the tile footprints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cells 0.0
+set rams 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getName] eq "lfx_tile"} {
+        set free [expr {$free - $area}]
+    } elseif {[$master isBlock]} {
+        set rams [expr {$rams + $area}]
+    } elseif {![$master isFiller]} {
+        set cells [expr {$cells + $area}]
+    }
+}
+
+estimate_parasitics -placement
+file mkdir $::env(REPORTS)
+set report [open $::env(REPORTS)/summary.txt w]
+puts $report [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core less tiles %.0f um2)" \
+    [expr {100 * ($cells + $rams) / $free}] $cells $rams $free]
+puts $report [format "setup wns %.1f ps, tns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins} -digits 1 \
+    > $::env(REPORTS)/paths.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+# constraints that leave paths open
+sta::with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+if {[regexp {There are (\d+) unconstrained endpoints} $text -> open_ends]} {
+    puts $text
+    lappend faults "$open_ends unconstrained endpoints"
+}
+if {[get_lib_cells -quiet */lfx_tile] eq ""} {
+    lappend faults "the tile has no timing view, so its pins are not timed"
+}
+if {[llength $faults]} {
+    error "placement: [join $faults {; }]"
+}

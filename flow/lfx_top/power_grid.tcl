@@ -1,0 +1,123 @@
+source flow/libraries.tcl
+source flow/lfx_top/settings.tcl
+source flow/lfx_top/views.tcl
+read_db $::env(INPUT)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {int(round($value * $::dbu))} }
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bump landings
+# VDD and VSS alternate on a checkerboard from the lower-left corner. Each landing is a pin of its net on M9
+# and is cut back at the die edge.
+set die [$block getDieArea]
+set die_w [um [$die xMax]]
+set die_h [um [$die yMax]]
+set m9 [$tech findLayer M9]
+set bumps {}
+for {set row 0} {$bump_origin + $row * $bump_pitch < $die_h} {incr row} {
+    for {set column 0} {$bump_origin + $column * $bump_pitch < $die_w} {incr column} {
+        set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+        set x [expr {$bump_origin + $column * $bump_pitch}]
+        set y [expr {$bump_origin + $row * $bump_pitch}]
+        lappend bumps [list $net $x $y]
+    }
+}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    $net setSpecial
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $name]
+    }
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    set wire($name) [odb::dbSWire_create $net ROUTED]
+}
+foreach bump $bumps {
+    lassign $bump name x y
+    set half [expr {$bump_size / 2}]
+    set x0 [dbu [expr {max(0.0, $x - $half)}]]
+    set y0 [dbu [expr {max(0.0, $y - $half)}]]
+    set x1 [dbu [expr {min($die_w, $x + $half)}]]
+    set y1 [dbu [expr {min($die_h, $y + $half)}]]
+    odb::dbSBox_create $wire($name) $m9 $x0 $y0 $x1 $y1 STRIPE
+    set pin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
+    $pin setPlacementStatus FIRM
+}
+define_pdn_grid -existing -name bumps
+
+# core grid
+# Rails on M1 and M2 join M7 directly. M8 runs under the landings, and M9 stands only in the gaps between
+# bump columns, because every column alternates VDD and VSS landings.
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+
+# One VDD and VSS pair of M7 straps lies in the middle of every channel between tiles, and so of the side
+# columns too, which the floorplan makes as wide as the channels. Two more sets at a third of the pitch
+# carry the tiles' current.
+set channel_center [expr {([um [[[$block findInst u_tile_0] getBBox] xMax]] + [um [[[$block findInst u_tile_1] getBBox] xMin]]) / 2}]
+set m7_pitch [[odb::dbDoubleProperty_find $block m7_strap_pitch] getValue]
+set m7_offset [expr {fmod($channel_center - $core_x0 - $m7_width - $m7_spacing / 2, $m7_pitch)}]
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+foreach shift $m7_shifts {
+    add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+        -offset [expr {fmod($m7_offset + $shift * $m7_pitch, $m7_pitch)}]
+}
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset 1.0 -extend_to_boundary
+for {set gap [expr {$bump_origin + $bump_size / 2}]} {$gap + $m9_clearance < $die_w} {set gap [expr {$gap + $bump_pitch}]} {
+    add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+        -offset [expr {$gap + $m9_clearance + $m9_width / 2 - $core_x0}] -number_of_straps $m9_pairs -extend_to_boundary
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid bumps -layers {M8 M9} -cut_pitch 0.114
+
+# tiles
+# The tiles bring their grid up to M6 pins. V6 cuts are spread, since pdngen's own array breaks V6 spacing.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells lfx_tile -halo 0
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# line buffer SRAMs
+# Turned, their M4 supply pins run north and south, so M6 straps cross them and reach M7.
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeram_256x128 -halo 0
+add_pdn_stripe -grid rams -layer M6 -width $ram_strap_width -pitch $ram_strap_pitch -offset 1.0
+add_pdn_connect -grid rams -layers {M4 M6}
+add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
+
+pdngen -dont_add_pins
+
+foreach name {VDD VSS} {
+    check_power_grid -net $name
+}
+
+# feed points for sign-off
+# The committed list must match the landings just drawn.
+source scripts/top_bumps.tcl
+set built [file rootname $::env(OUTPUT)].bumps.toml
+set count [write_bump_sources $block 2.0 $built [file rootname $::env(OUTPUT)] $supply_volts]
+puts "power grid: [llength $bumps] bumps, $count feed points"
+if {[catch {exec cmp -s $built flow/lfx_top/bump_sources.toml}]} {
+    puts "power grid: flow/lfx_top/bump_sources.toml differs from $built"
+    set stale 1
+}
+
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+if {[info exists stale]} {
+    error "power grid: the committed bump list is out of date"
+}

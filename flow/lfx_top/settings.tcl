@@ -1,0 +1,47 @@
+# floorplan
+set utilization 0.52
+set max_utilization 0.70
+set channel_min 5.0
+set channel_target 6.0
+set channel_max 12.0
+set middle_channel 6.0
+set strip_min 22.0
+set die_margin 2.16
+set keepout_size 10.0
+set macro_halo 1.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_layer_h M4
+set pin_layer_v M5
+
+# power grid
+set rail_width 0.018
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_spacing 1.0
+set m7_shifts {0.0 0.333 0.667}
+set m8_width 1.6
+set m8_pitch 5.2
+set m9_width 1.6
+set m9_spacing 1.6
+set m9_pitch 6.4
+set m9_pairs 4
+set m9_clearance 3.0
+set ram_strap_width 0.288
+set ram_strap_pitch 5.4
+set bump_origin 10.0
+set bump_pitch 50.0
+set bump_size 20.0
+set supply_volts 0.70
+
+# scan
+set scan_twin_prefix SDFH
+set scan_exclude {u_rst_sync.*}
+set chains {clk {32 33} hclk {34}}
+set chain_tolerance 0.10
+set scan_enable_fanout 16
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
