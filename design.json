@@ -62,9 +62,9 @@
   "bench": {
     "top": "lfx_tb",
     "files": [
+      "tb/lfx_tb_ahb.sv",
       "tb/lfx_tb_source.sv",
       "tb/lfx_tb_sink.sv",
-      "tb/lfx_tb_ahb.sv",
       "tb/lfx_tb.sv"
     ],
     "inc": [],
@@ -78,12 +78,15 @@
       "+test=tputalt",
       "+test=tput2049",
       "+test=tput4096",
+      "+test=tputlong",
+      "+test=starve",
       "+test=workload",
       "+test=fields",
       "+test=short",
       "+test=backpressure",
       "+test=resets"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/lfx_model.py",
@@ -91,12 +94,18 @@
     {
       "name": "fakeram_256x128",
       "model": "tb/models/fakeram_256x128.v"
+    },
+    {
+      "name": "lfx_tile"
     }
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lfx_top_func.sdc",
+      "constraints/lfx_top_shift.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_min_throughput_bytes_per_cycle",

@@ -50,9 +50,9 @@
       "rtl/lfx_tile_chooser.sv",
       "rtl/lfx_word_fetcher.sv",
       "rtl/lfx_top.sv",
+      "tb/lfx_tb_ahb.sv",
       "tb/lfx_tb_source.sv",
       "tb/lfx_tb_sink.sv",
-      "tb/lfx_tb_ahb.sv",
       "tb/lfx_tb.sv"
     ],
     "inc": [],
@@ -67,12 +67,15 @@
       "+test=tputalt",
       "+test=tput2049",
       "+test=tput4096",
+      "+test=tputlong",
+      "+test=starve",
       "+test=workload",
       "+test=fields",
       "+test=short",
       "+test=backpressure",
       "+test=resets"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/matching.rst",
   "model": "model/lfx_model.py",
@@ -84,8 +87,11 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": []
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lfx_tile_func.sdc",
+      "constraints/lfx_tile_shift.sdc"
+    ]
   },
   "goal": {
     "figure": null,

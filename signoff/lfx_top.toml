@@ -1,0 +1,35 @@
+include = ["signoff/lfx_top.limits.toml", "flow/lfx_top/bump_sources.toml"]
+design = "design.json"
+
+[files]
+synth = "build/lfx_top/synth/lfx_top.v"
+def = "build/lfx_top/9_final.def"
+gds = "build/lfx_top/lfx_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lfx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lfx_top_shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "lfx_tile"
+lef = "build/lfx_tile/views/lfx_tile.lef"
+gds = "build/lfx_tile/lfx_tile.gds"
+lib = { slow = "build/lfx_tile/views/lfx_tile_ss.lib", typical = "build/lfx_tile/views/lfx_tile_tt.lib", fast = "build/lfx_tile/views/lfx_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into chains after synthesis"

@@ -1,0 +1,951 @@
+module lfx_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [15:0] CTRL = 16'h0000;
+  localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] FIELD_TYPE = 16'h0008;
+  localparam logic [15:0] TILE_SEL = 16'h000C;
+  localparam logic [15:0] RECORDS = 16'h0010;
+  localparam logic [15:0] CONFIG = 16'h0014;
+  localparam logic [15:0] TABLE = 16'h1000;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int DROPPED = 2;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALLS = 2;
+
+  localparam int TILES = 8;
+  localparam int TABLE_LINES = 2048;
+  localparam int FAILURE_LIMIT = 8;
+
+  // hclk does not divide evenly into clk and starts out of phase with it
+  localparam real HCLK_PERIOD = 2.5;
+  localparam real HCLK_PHASE = 0.37;
+  localparam real WATCHDOG_NS = 60000.0;
+
+  real clk_period;
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  longint cycle;
+
+  logic [127:0] s_axis_tdata;
+  logic [15:0] s_axis_tkeep;
+  logic s_axis_tlast;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic [15:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic [71:0] m_axis_tuser;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic scan_en;
+  logic [34:0] scan_in;
+  logic [34:0] scan_out;
+
+  lfx_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // reset tracking
+  int main_low_edges;
+  int fabric_low_edges;
+  bit main_acted;
+  bit fabric_acted;
+  logic main_reset_window;
+  int release_count;
+  logic judge;
+
+  initial begin
+    main_low_edges = 0;
+    fabric_low_edges = 0;
+    main_acted = 0;
+    fabric_acted = 0;
+    release_count = 0;
+    main_reset_window = 1'b1;
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n === 1'b0) begin
+      main_low_edges++;
+      if (main_low_edges >= 2)
+        main_acted = 1;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn === 1'b0) begin
+      fabric_low_edges++;
+      if (fabric_low_edges >= 2)
+        fabric_acted = 1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_count <= 0;
+      main_reset_window <= 1'b1;
+    end else if (release_count < 3) begin
+      release_count <= release_count + 1;
+    end else begin
+      main_reset_window <= 1'b0;
+    end
+  end
+
+  assign judge = main_acted && rst_n === 1'b1;
+
+  lfx_tb_ahb u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .fabric_acted(fabric_acted),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hburst(ahb_hburst),
+    .hprot(ahb_hprot),
+    .hwdata(ahb_hwdata),
+    .hready(ahb_hready),
+    .hreadyout(ahb_hreadyout),
+    .hrdata(ahb_hrdata),
+    .hresp(ahb_hresp)
+  );
+
+  lfx_tb_source u_source (
+    .clk(clk),
+    .cycle(cycle),
+    .tdata(s_axis_tdata),
+    .tkeep(s_axis_tkeep),
+    .tlast(s_axis_tlast),
+    .tvalid(s_axis_tvalid),
+    .tready(s_axis_tready)
+  );
+
+  lfx_tb_sink u_sink (
+    .clk(clk),
+    .cycle(cycle),
+    .judge(judge),
+    .reset_window(main_reset_window),
+    .tdata(m_axis_tdata),
+    .tkeep(m_axis_tkeep),
+    .tlast(m_axis_tlast),
+    .tuser(m_axis_tuser),
+    .tvalid(m_axis_tvalid),
+    .tready(m_axis_tready)
+  );
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.943;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #(HCLK_PHASE);
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // reset rules
+  assert property (@(posedge clk) main_acted |-> !$isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast}))
+    else $error("s_axis_tready, m_axis_tvalid or m_axis_tlast unknown after rst_n");
+
+  assert property (@(posedge clk) main_acted && !rst_n |-> !s_axis_tready && !m_axis_tvalid)
+    else $error("stream handshake open while rst_n is asserted");
+
+  always @(negedge rst_n) begin
+    #0.001;
+    if (main_acted && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
+      fail("s_axis_tready or m_axis_tvalid still high just after rst_n fell");
+  end
+
+  // verdict
+  int failures;
+
+  task automatic finish_run();
+    int total;
+    total = failures + u_sink.mismatches + u_sink.load_errors + u_source.load_errors;
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failed checks", total);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL: %s (at %t)", message, $realtime);
+    if (failures >= FAILURE_LIMIT)
+      finish_run();
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog: the run did not end");
+    finish_run();
+  end
+
+  // register access
+  function automatic string outcome_name(input int outcome);
+    return u_ahb.outcome_name(outcome);
+  endfunction
+
+  task automatic ahb_access(input logic write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output int outcome);
+    @(posedge hclk);
+    u_ahb.access(write, address, wdata, 3'd2, NONSEQ, rdata, outcome);
+  endtask
+
+  task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input int want);
+    logic [31:0] unused;
+    int outcome;
+    ahb_access(1'b1, address, data, unused, outcome);
+    if (outcome != want)
+      fail($sformatf("write of %h to %h ended %s, expected %s", data, address,
+                     outcome_name(outcome), outcome_name(want)));
+  endtask
+
+  task automatic read_expect(input logic [15:0] address, output logic [31:0] data, input int want);
+    int outcome;
+    ahb_access(1'b0, address, 32'h0, data, outcome);
+    if (outcome != want)
+      fail($sformatf("read of %h ended %s, expected %s", address, outcome_name(outcome), outcome_name(want)));
+    else if (outcome == OKAY && $isunknown(data))
+      fail($sformatf("read of %h returned unknown bits %h", address, data));
+  endtask
+
+  task automatic read_check(input logic [15:0] address, input logic [31:0] want, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    read_expect(address, data, OKAY);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("%s read %h, expected %h (mask %h)", what, data, want, mask));
+  endtask
+
+  // after rst_n the fabric side may still see the main reset for a few hclk cycles
+  task automatic read_after_reset(input logic [15:0] address, output logic [31:0] data);
+    int outcome;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      ahb_access(1'b0, address, 32'h0, data, outcome);
+      if (outcome == OKAY)
+        return;
+      if (outcome != ERROR)
+        fail($sformatf("read of %h after rst_n ended %s", address, outcome_name(outcome)));
+    end
+    fail($sformatf("read of %h still ends in ERROR long after rst_n", address));
+  endtask
+
+  // tables
+  logic [47:0] table_lines [0:TABLE_LINES-1];
+  logic [31:0] table_value [0:511];
+  bit table_loaded [0:511];
+  int written [0:511];
+  int written_count;
+  int table_count;
+  logic [31:0] field_type;
+  logic [31:0] config_value;
+  int nfa_states;
+
+  task automatic load_tables(input string path);
+    int word;
+    for (int i = 0; i < TABLE_LINES; i++)
+      table_lines[i] = '1;
+    for (int w = 0; w < 512; w++) begin
+      table_loaded[w] = 0;
+      table_value[w] = '0;
+    end
+    written_count = 0;
+    field_type = '0;
+    $readmemh(path, table_lines);
+    table_count = -1;
+    for (int i = 0; i < TABLE_LINES && table_count < 0; i++) begin
+      if ($isunknown(table_lines[i])) begin
+        fail($sformatf("%s entry %0d cannot be parsed", path, i));
+        table_count = i;
+      end else if (table_lines[i] == 48'hFFFF_FFFF_FFFF) begin
+        table_count = i;
+      end else if (table_lines[i][47:32] == FIELD_TYPE) begin
+        field_type = table_lines[i][31:0];
+      end else if (table_lines[i][47:32] >= TABLE && table_lines[i][47:32] <= 16'h17FC
+                   && table_lines[i][33:32] == 2'b00) begin
+        word = (table_lines[i][47:32] - TABLE) / 4;
+        if (!table_loaded[word]) begin
+          written[written_count] = word;
+          written_count++;
+        end
+        table_loaded[word] = 1;
+        table_value[word] = table_lines[i][31:0];
+      end else begin
+        fail($sformatf("%s entry %0d has address %h outside FIELD_TYPE and TABLE", path, i,
+                       table_lines[i][47:32]));
+      end
+    end
+    if (table_count <= 0 || written_count == 0) begin
+      fail($sformatf("%s holds no table write or no end marker", path));
+      finish_run();
+    end
+  endtask
+
+  task automatic program_tables();
+    for (int i = 0; i < table_count; i++)
+      write_expect(table_lines[i][47:32], table_lines[i][31:0], OKAY);
+  endtask
+
+  // Bits of states at or beyond NFA_STATES are not compared. A word that holds
+  // no state below NFA_STATES must read as 0.
+  task automatic word_expectation(input int word, output logic [31:0] value, output logic [31:0] mask);
+    int first_state;
+    value = table_value[word];
+    mask = '1;
+    if (word >= 'h040 && word <= 'h07F) begin
+      first_state = 32 * (word & 3);
+      for (int b = 0; b < 32; b++)
+        if (first_state + b >= nfa_states)
+          mask[b] = 1'b0;
+    end else if (word >= 'h100 && word <= 'h11F) begin
+      first_state = 4 * (word - 'h100);
+      for (int k = 0; k < 4; k++)
+        if (first_state + k >= nfa_states)
+          mask[8*k +: 8] = 8'h00;
+    end
+    if (mask == 32'h0) begin
+      value = '0;
+      mask = '1;
+    end
+  endtask
+
+  task automatic check_word(input int tile, input int word);
+    logic [31:0] value;
+    logic [31:0] mask;
+    word_expectation(word, value, mask);
+    read_check(TABLE + 16'(4 * word), value, mask, $sformatf("tile %0d table word %h", tile, word));
+  endtask
+
+  task automatic select_tile(input int tile);
+    write_expect(TILE_SEL, 32'(tile), OKAY);
+  endtask
+
+  task automatic check_tables(input int per_tile);
+    int stride;
+    stride = (written_count + per_tile - 1) / per_tile;
+    if (stride == 0)
+      stride = 1;
+    for (int tile = 0; tile < TILES; tile++) begin
+      select_tile(tile);
+      if (tile == 0)
+        read_check(TILE_SEL, 32'(tile), 32'h7, "TILE_SEL");
+      for (int k = 0; k < per_tile; k++)
+        check_word(tile, written[(tile * 7 + k * stride) % written_count]);
+      if (table_loaded['h180])
+        check_word(tile, 'h180);
+    end
+    read_check(FIELD_TYPE, field_type, 32'h0000_FFFF, "FIELD_TYPE");
+  endtask
+
+  // status
+  task automatic wait_drained(input string when);
+    logic [31:0] status;
+    for (int poll = 0; poll < 400; poll++) begin
+      read_expect(STATUS, status, OKAY);
+      if (status[1] === 1'b1) begin
+        if (status[0] !== 1'b0)
+          fail($sformatf("STATUS %h is DRAINED and RUNNING at once %s", status, when));
+        return;
+      end
+    end
+    fail($sformatf("DRAINED never rose %s", when));
+    finish_run();
+  endtask
+
+  task automatic wait_cycles_until_records(input int records, input int limit);
+    for (int waited = 0; u_sink.records < records; waited++) begin
+      if (waited >= limit) begin
+        fail($sformatf("only %0d of %0d records after %0d cycles", u_sink.records, records, limit));
+        finish_run();
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  int records_base;
+
+  task automatic check_records_register(input string when);
+    read_check(RECORDS, 32'(records_base + u_sink.records), '1, $sformatf("RECORDS %s", when));
+  endtask
+
+  // stream phases
+  string test_name;
+  string case_name;
+  string case_folder;
+
+  task automatic load_case(input string name);
+    case_name = name;
+    case_folder = {"tests/cases/", name, "/"};
+    u_source.load({case_folder, "in.hex"});
+    u_sink.load({case_folder, "out.hex"});
+    load_tables({case_folder, "tables.hex"});
+    if (u_source.load_errors != 0 || u_sink.load_errors != 0)
+      finish_run();
+    $display("case %s: %0d input beats, %0d output beats, %0d records, %0d table writes",
+             name, u_source.count, u_sink.count, u_sink.records_expected, table_count);
+  endtask
+
+  task automatic startup_reset();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (6) @(posedge hclk);
+    #0.2;
+    hresetn = 1'b1;
+    repeat (3) @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic bring_up(input string name);
+    logic [31:0] data;
+    load_case(name);
+    read_expect(CONFIG, config_value, OKAY);
+    nfa_states = config_value[7:0];
+    $display("CONFIG %h: %0d tiles of %0d states", config_value, config_value[11:8], nfa_states);
+    if (config_value[11:8] != 4'(TILES) || nfa_states < 48 || nfa_states > 80 || nfa_states % 8 != 0)
+      fail($sformatf("CONFIG reads %h: expected 8 tiles and NFA_STATES a multiple of 8 from 48 to 80",
+                     config_value));
+    read_check(CTRL, 32'h0, 32'h1, "CTRL after reset");
+    wait_drained("after reset");
+    program_tables();
+    check_tables(4);
+  endtask
+
+  task automatic reload(input string name);
+    records_base += u_sink.records;
+    load_case(name);
+    program_tables();
+    check_tables(2);
+  endtask
+
+  task automatic start_stream(input int gaps, input int ready_mode, input int ready_percent);
+    u_sink.ready_mode = ready_mode;
+    u_sink.ready_percent = ready_percent;
+    u_sink.restart();
+    u_source.restart(0, gaps);
+    write_expect(CTRL, 32'h1, OKAY);
+  endtask
+
+  task automatic finish_stream(input int limit);
+    for (int waited = 0; !(u_sink.finished() && u_source.done()); waited++) begin
+      if (waited >= limit) begin
+        fail($sformatf("stream of %s incomplete after %0d cycles: %0d of %0d beats taken, %0d of %0d records out",
+                       case_name, limit, u_source.next_beat, u_source.count, u_sink.records,
+                       u_sink.records_expected));
+        finish_run();
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic settle_and_drain(input string when);
+    repeat (40) @(posedge clk);
+    write_expect(CTRL, 32'h0, OKAY);
+    wait_drained(when);
+    check_records_register(when);
+  endtask
+
+  task automatic report_throughput(input bit figure);
+    longint cycles;
+    real rate;
+    cycles = u_sink.last_cycle - u_source.first_cycle + 1;
+    rate = real'(u_source.bytes) / real'(cycles);
+    $display("%s: %0d bytes in %0d cycles", case_name, u_source.bytes, cycles);
+    if (figure)
+      $display("FIGURE throughput_bytes_per_cycle %0.3f", rate);
+    else
+      $display("rate %0.3f bytes per cycle (not a throughput figure)", rate);
+  endtask
+
+  // runs
+  task automatic run_throughput(input string name, input bit figure);
+    bring_up(name);
+    start_stream(0, READY_ALWAYS, 100);
+    finish_stream(40000);
+    report_throughput(figure);
+    settle_and_drain("after the stream");
+  endtask
+
+  // The first beat from this one on with a newline before its last valid
+  // byte, so that the disabling line end falls inside a beat.
+  task automatic find_mid_beat_line_end(input int from, output int index);
+    logic [147:0] beat;
+    for (int i = from; i < u_source.count; i++) begin
+      beat = u_source.beats[i];
+      for (int lane = 0; lane < 15; lane++)
+        if (beat[128 + lane] && beat[129 + lane] && beat[8*lane +: 8] == 8'h0A) begin
+          index = i;
+          return;
+        end
+    end
+    fail("no beat of the case holds a newline before its last valid byte");
+    index = u_source.count / 2;
+  endtask
+
+  task automatic run_fields();
+    int pause_at;
+    logic [31:0] status;
+    bring_up("fields");
+    find_mid_beat_line_end(u_source.count / 8, pause_at);
+    start_stream(0, READY_ALWAYS, 100);
+    u_source.pause_at = pause_at;
+    for (int waited = 0; u_source.next_beat < pause_at; waited++) begin
+      if (waited > 20000) begin
+        fail("stream never reached the disable point");
+        finish_run();
+      end
+      @(posedge clk);
+    end
+
+    // disable between beats, then offer the rest
+    write_expect(CTRL, 32'h0, OKAY);
+    $display("ENABLE cleared at %t with the input paused before beat %0d", $realtime, pause_at);
+    u_source.pause_at = -1;
+    wait_drained("after disabling in mid-stream");
+    if (u_sink.finished() || u_source.done())
+      fail("disabling did not stop the stream before its end");
+    repeat (4) @(posedge clk);
+    for (int i = 0; i < 24; i++) begin
+      @(posedge clk);
+      if (s_axis_tready !== 1'b0 || s_axis_tvalid !== 1'b1) begin
+        fail("disabled input is not holding a beat with s_axis_tready low");
+        break;
+      end
+    end
+    read_check(STATUS, 32'h2, 32'h3, "STATUS while disabled and drained");
+    check_records_register("while disabled in mid-stream");
+    $display("disabled after %0d of %0d records, %0d of %0d beats taken",
+             u_sink.records, u_sink.records_expected, u_source.next_beat, u_source.count);
+
+    // drained table writes are taken
+    write_expect(TABLE + 16'(4 * written[0]), table_value[written[0]], OKAY);
+    write_expect(FIELD_TYPE, field_type, OKAY);
+    check_tables(1);
+
+    write_expect(CTRL, 32'h1, OKAY);
+    finish_stream(40000);
+    settle_and_drain("after the stream");
+  endtask
+
+  task automatic run_short();
+    int word;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] status;
+    int outcome;
+
+    bring_up("short");
+    if (u_source.beats[u_source.count - 1][144] !== 1'b1)
+      fail("the short case does not end its stream with s_axis_tlast");
+    word = written[written_count / 2];
+    value = table_value[word];
+
+    // table writes while enabled
+    u_sink.ready_mode = READY_RANDOM;
+    u_sink.ready_percent = 70;
+    u_sink.restart();
+    write_expect(CTRL, 32'h1, OKAY);
+    write_expect(TABLE + 16'(4 * word), ~value, ERROR);
+    write_expect(FIELD_TYPE, ~field_type, ERROR);
+
+    // accesses that must fail
+    write_expect(STATUS, 32'h0, ERROR);
+    write_expect(RECORDS, 32'h5, ERROR);
+    write_expect(CONFIG, 32'h0, ERROR);
+    read_expect(16'h0018, data, ERROR);
+    read_expect(16'h0802, data, ERROR);
+    read_expect(16'h0006, data, ERROR);
+    read_expect(TABLE + 16'h0800, data, ERROR);
+    @(posedge hclk);
+    u_ahb.access(1'b1, CTRL, 32'h0, 3'd0, NONSEQ, data, outcome);
+    if (outcome != ERROR)
+      fail($sformatf("byte write to CTRL ended %s", outcome_name(outcome)));
+    @(posedge hclk);
+    u_ahb.access(1'b0, CTRL, 32'h0, 3'd1, NONSEQ, data, outcome);
+    if (outcome != ERROR)
+      fail($sformatf("halfword read of CTRL ended %s", outcome_name(outcome)));
+    @(posedge hclk);
+    u_ahb.access(1'b1, CTRL, 32'h0, 3'd2, IDLE, data, outcome);
+    @(posedge hclk);
+    u_ahb.access(1'b1, CTRL, 32'h0, 3'd2, BUSY, data, outcome);
+    read_check(CTRL, 32'h1, 32'h1, "CTRL after refused writes");
+    read_check(STATUS, 32'h1, 32'h1, "STATUS while enabled");
+    select_tile(5);
+    check_word(5, word);
+    read_check(FIELD_TYPE, field_type, 32'h0000_FFFF, "FIELD_TYPE after a refused write");
+
+    // lines with gaps and a stalled output
+    u_source.restart(0, 25);
+    wait_cycles_until_records(u_sink.records_expected / 2, 30000);
+    u_sink.hold = 1;
+    repeat (150) @(posedge clk);
+
+    // table writes while draining
+    write_expect(CTRL, 32'h0, OKAY);
+    read_expect(STATUS, status, OKAY);
+    if (status[1] !== 1'b0)
+      fail("DRAINED is set while records are held at the output");
+    write_expect(TABLE + 16'(4 * word), ~value, ERROR);
+    write_expect(FIELD_TYPE, ~field_type, ERROR);
+    read_expect(STATUS, status, OKAY);
+    if (status[1] !== 1'b0)
+      fail("the block drained during the refused writes, so they did not test draining");
+    u_sink.hold = 0;
+    wait_drained("after the held output was released");
+    for (int tile = 0; tile < TILES; tile++) begin
+      select_tile(tile);
+      check_word(tile, word);
+    end
+    read_check(FIELD_TYPE, field_type, 32'h0000_FFFF, "FIELD_TYPE after refused writes");
+    check_records_register("while disabled");
+
+    // a drained write is taken by every tile
+    write_expect(TABLE + 16'(4 * word), ~value, OKAY);
+    table_value[word] = ~value;
+    for (int tile = 0; tile < TILES; tile += 7) begin
+      select_tile(tile);
+      check_word(tile, word);
+    end
+    write_expect(TABLE + 16'(4 * word), value, OKAY);
+    table_value[word] = value;
+    for (int tile = 0; tile < TILES; tile++) begin
+      select_tile(tile);
+      check_word(tile, word);
+    end
+
+    write_expect(CTRL, 32'h1, OKAY);
+    finish_stream(40000);
+
+    // the stream ended in mid-line with s_axis_tlast
+    settle_and_drain("after a stream ended by s_axis_tlast");
+    write_expect(TABLE + 16'(4 * written[0]), table_value[written[0]], OKAY);
+  endtask
+
+  task automatic run_backpressure();
+    bring_up("tput128");
+    start_stream(0, READY_STALLS, 75);
+    finish_stream(40000);
+    if (u_sink.long_stalls < 3)
+      fail($sformatf("only %0d output stalls of 12 cycles or more with a beat waiting", u_sink.long_stalls));
+    $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
+    settle_and_drain("after 128-byte lines");
+
+    reload("traffic");
+    start_stream(20, READY_STALLS, 60);
+    finish_stream(40000);
+    $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
+    settle_and_drain("after mixed lines");
+  endtask
+
+  // resets
+  task automatic wait_data_phase();
+    while (!u_ahb.data_phase)
+      #0.05;
+  endtask
+
+  task automatic assert_main_reset();
+    u_sink.armed = 0;
+    records_base = 0;
+    rst_n = 1'b0;
+  endtask
+
+  task automatic check_after_main_reset();
+    logic [31:0] data;
+    for (int i = 0; i < 16; i++) begin
+      @(posedge clk);
+      if (s_axis_tready !== 1'b0)
+        fail("s_axis_tready high after rst_n with ENABLE clear");
+    end
+    read_check(CTRL, 32'h0, '1, "CTRL after rst_n");
+    wait_drained("after rst_n");
+    read_check(RECORDS, 32'h0, '1, "RECORDS after rst_n");
+  endtask
+
+  task automatic run_resets();
+    int word;
+    logic [31:0] data;
+    int outcome;
+    int hits;
+    real delays [0:4];
+
+    bring_up("traffic");
+
+    // rst_n in mid-traffic with a table read in flight
+    start_stream(0, READY_RANDOM, 90);
+    wait_cycles_until_records(4, 20000);
+    word = written[written_count - 1];
+    select_tile(3);
+    fork
+      begin
+        @(posedge hclk);
+        u_ahb.access(1'b0, TABLE + 16'(4 * word), 32'h0, 3'd2, NONSEQ, data, outcome);
+      end
+      begin
+        wait_data_phase();
+        #1.1;
+        $display("rst_n asserted at %t after %0d records, beat %0d offered", $realtime, u_sink.records,
+                 u_source.next_beat);
+        assert_main_reset();
+        repeat (2) @(posedge clk);
+        u_source.restart(0, 0);
+        repeat (3) @(posedge clk);
+      end
+    join
+    if (outcome != ERROR)
+      fail($sformatf("table read in flight at rst_n ended %s", outcome_name(outcome)));
+
+    // a transfer in the first hclk cycle after rst_n, then the other checks
+    @(posedge hclk);
+    fork
+      begin
+        u_ahb.access(1'b0, CONFIG, 32'h0, 3'd2, NONSEQ, data, outcome);
+      end
+      begin
+        #0.2;
+        rst_n = 1'b1;
+      end
+    join
+    if (outcome == OKAY && data !== config_value)
+      fail($sformatf("CONFIG read just after rst_n returned %h, expected %h", data, config_value));
+    else if (outcome != OKAY && outcome != ERROR)
+      fail($sformatf("CONFIG read just after rst_n ended %s", outcome_name(outcome)));
+    read_after_reset(CONFIG, data);
+    if (data !== config_value)
+      fail($sformatf("CONFIG after rst_n reads %h, expected %h", data, config_value));
+    check_after_main_reset();
+    check_tables(2);
+
+    // fresh traffic, with hresetn in the middle of it
+    u_sink.restart();
+    write_expect(CTRL, 32'h1, OKAY);
+    wait_cycles_until_records(4, 20000);
+    fork
+      begin
+        @(posedge hclk);
+        u_ahb.access(1'b0, STATUS, 32'h0, 3'd2, NONSEQ, data, outcome);
+      end
+      begin
+        wait_data_phase();
+        @(posedge hclk);
+        #0.1;
+        hresetn = 1'b0;
+        $display("hresetn asserted at %t after %0d records", $realtime, u_sink.records);
+        u_ahb.offer(1'b1, CTRL, 32'h0);
+      end
+    join
+    if (outcome != DROPPED)
+      fail($sformatf("read in flight at hresetn ended %s", outcome_name(outcome)));
+    repeat (3) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    u_ahb.access(1'b0, CTRL, 32'h0, 3'd2, NONSEQ, data, outcome);
+    if (u_ahb.address_waits != 1)
+      fail("transfer in the first cycle after hresetn was not taken in that cycle");
+    if (outcome != OKAY)
+      fail($sformatf("transfer in the first cycle after hresetn ended %s", outcome_name(outcome)));
+    else if (data[0] !== 1'b1)
+      fail($sformatf("CTRL reads %h after hresetn: the write offered in reset was taken", data));
+    finish_stream(40000);
+    settle_and_drain("after hresetn");
+
+    // rst_n in the cycle a write starts
+    @(posedge hclk);
+    fork
+      begin
+        u_ahb.access(1'b1, CTRL, 32'h1, 3'd2, NONSEQ, data, outcome);
+      end
+      begin
+        #0.2;
+        assert_main_reset();
+        repeat (4) @(posedge clk);
+        #(clk_period * 0.45);
+        rst_n = 1'b1;
+      end
+    join
+    if (outcome != ERROR)
+      fail($sformatf("write of CTRL starting with rst_n ended %s", outcome_name(outcome)));
+    read_after_reset(CTRL, data);
+    if (data !== 32'h0)
+      fail($sformatf("CTRL reads %h after a write refused in reset", data));
+
+    // a 0.5 ns rst_n pulse during an access
+    fork
+      begin
+        @(posedge hclk);
+        u_ahb.access(1'b0, CONFIG, 32'h0, 3'd2, NONSEQ, data, outcome);
+      end
+      begin
+        wait_data_phase();
+        #1.0;
+        assert_main_reset();
+        #0.5;
+        rst_n = 1'b1;
+      end
+    join
+    if (outcome != ERROR)
+      fail($sformatf("read during a 0.5 ns rst_n pulse ended %s", outcome_name(outcome)));
+    read_after_reset(CONFIG, data);
+    if (data !== config_value)
+      fail($sformatf("CONFIG after a short rst_n reads %h, expected %h", data, config_value));
+    check_after_main_reset();
+
+    // rst_n during a broadcast table write
+    word = written[written_count / 3];
+    delays[0] = 1.3;
+    delays[1] = 4.1;
+    delays[2] = 7.7;
+    delays[3] = 12.9;
+    delays[4] = 19.3;
+    hits = 0;
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      bit in_flight;
+      in_flight = 0;
+      fork
+        begin
+          @(posedge hclk);
+          u_ahb.access(1'b1, TABLE + 16'(4 * word), ~table_value[word], 3'd2, NONSEQ, data, outcome);
+        end
+        begin
+          wait_data_phase();
+          #(delays[attempt]);
+          if (u_ahb.data_phase && ahb_hreadyout === 1'b0) begin
+            in_flight = 1;
+            assert_main_reset();
+            repeat (3) @(posedge clk);
+            #(clk_period * 0.3);
+            rst_n = 1'b1;
+          end
+        end
+      join
+      if (outcome == ERROR && in_flight)
+        hits++;
+      else if (outcome != OKAY)
+        fail($sformatf("table write ended %s", outcome_name(outcome)));
+      read_after_reset(CONFIG, data);
+      wait_drained("after rst_n during a table write");
+
+      // a write that ended OKAY reached every tile
+      if (outcome == OKAY) begin
+        table_value[word] = ~table_value[word];
+        for (int tile = 0; tile < TILES; tile++) begin
+          select_tile(tile);
+          check_word(tile, word);
+        end
+        table_value[word] = ~table_value[word];
+      end
+      for (int tile = 0; tile < TILES; tile++) begin
+        select_tile(tile);
+        read_expect(TABLE + 16'(4 * word), data, OKAY);
+        check_word(tile, written[0]);
+        check_word(tile, written[written_count - 1]);
+      end
+      write_expect(TABLE + 16'(4 * word), table_value[word], OKAY);
+      $display("table write with rst_n %0.1f ns into its data phase: %s", delays[attempt],
+               in_flight ? outcome_name(outcome) : "completed first");
+    end
+    if (hits == 0)
+      fail("no table write in flight at rst_n ended in ERROR");
+    for (int tile = 0; tile < TILES; tile++) begin
+      select_tile(tile);
+      check_word(tile, word);
+    end
+
+    // fresh traffic after the resets
+    start_stream(0, READY_RANDOM, 90);
+    finish_stream(40000);
+    settle_and_drain("after the resets");
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 10);
+    failures = 0;
+    records_base = 0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    startup_reset();
+    case (test_name)
+      "tput128", "tputmix", "tputalt", "tput2049", "tput4096", "tputlong":
+        run_throughput(test_name, 1);
+      "starve", "workload":
+        run_throughput(test_name, 0);
+      "fields":
+        run_fields();
+      "short":
+        run_short();
+      "backpressure":
+        run_backpressure();
+      "resets":
+        run_resets();
+      default:
+        fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+endmodule
