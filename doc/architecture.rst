@@ -52,11 +52,17 @@ descriptor and the tile's result are kept in line slots beside the ring, so
 the result never needs the memory port. The port has three users, in this
 order of priority:
 
-1. The streamer, when it is down to its last word. It reads one word every
-   eight cycles and feeds the tile two bytes per cycle.
-2. The distributor's writes, through a two-word queue that lowers
-   ``s_axis_tready`` when it fills.
+1. The distributor's writes, from one write register shared by all buffers.
+   A buffer that cannot take the word lowers ``s_axis_tready``.
+2. The streamer, which reads one word every eight cycles and feeds the tile
+   two bytes per cycle. While its own buffer takes a write burst the tile
+   waits, and a stream read that has waited 7 cycles takes the port ahead of
+   the writes.
 3. The crossbar's reads.
+
+The tiles have 12.5% more capacity than the specification needs, so a tile
+can wait during a burst into its own buffer without lowering the input rate.
+Continuation chunks of overlong lines are never streamed.
 
 A 128-byte line costs 8 writes, 8 stream reads and at most 8 crossbar reads
 when its fields do not overlap, 24 of the 65 port cycles that its tile spends

@@ -246,10 +246,11 @@ Enabling and disabling
 
 After ``rst_n``, ``ENABLE`` is 0 and ``s_axis_tready`` is low. Writing 1
 lets lines in. Writing 0 takes effect at the next line end or
-``s_axis_tlast``. From then on ``s_axis_tready`` stays low. Bytes of the
-accepted beat that follow that line end stay in the distributor's input
-register. They do not count against draining, and they begin the first line
-after ``ENABLE`` is set again. ``DRAINED`` rises when every accepted line has
+``s_axis_tlast``, also when no line is open at the time of the write. From
+then on ``s_axis_tready`` stays low. The bytes accepted after that line end
+stay in the distributor, at most 78 bytes from at most five beats. They do
+not count against draining, and they begin the first line after ``ENABLE``
+is set again. ``DRAINED`` rises when every accepted line has
 left as a record.
 
 AHB-Lite slave
@@ -295,9 +296,10 @@ Requests that meet
      - Outcome
    * - Line buffer port
      - stream read, distributor write, crossbar read
-     - The stream read wins when the streamer holds one word or less. The
-       distributor's write comes next, then the crossbar's read. Results are
-       kept in line slots outside the SRAM, so they never wait for the port.
+     - The distributor's write wins, then the stream read, then the
+       crossbar's read. A stream read that has waited 7 cycles takes the
+       port ahead of the write. Results are kept in line slots outside the
+       SRAM, so they never wait for the port.
    * - ``TABLE`` word
      - AHB write, tile read by the NFA
      - A write is accepted only while drained, when no line is in a tile.

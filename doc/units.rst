@@ -72,13 +72,22 @@ flattened vectors.
      - Bytes written and not yet streamed to the tile
    * - ``wr_ready``
      - buffer
-     - The two-word write queue can take a word this cycle
-   * - ``wr_valid``, ``wr_data`` (128)
+     - The buffer takes the word offered this cycle. It depends only on the
+       buffer's registers.
+   * - ``wr_valid``
      - distributor
-     - A word of the current line or chunk, byte 0 first
+     - A word of the current line or chunk is offered
+   * - ``wr_data`` (128)
+     - distributor
+     - The distributor's shared write register, byte 0 first, valid in the
+       cycle after ``wr_valid`` and ``wr_ready`` and written to the SRAM then
    * - ``wr_first``
      - distributor
      - First word of a line or chunk. It opens a line slot.
+   * - ``wr_chunk``
+     - distributor
+     - Comes with ``wr_first`` and marks a continuation chunk, which is never
+       streamed
    * - ``end_valid``
      - distributor
      - The open line or chunk is complete. May come with or after its last
@@ -128,7 +137,8 @@ Line buffers to crossbar
      - The read was taken this cycle
    * - ``rd_valid``, ``rd_data`` (128)
      - buffer
-     - Read data, exactly two cycles after ``rd_gnt``
+     - Read data, exactly two cycles after ``rd_gnt``. ``rd_data`` is the
+       SRAM's output and holds only while ``rd_valid`` is high.
    * - ``release``
      - crossbar
      - One-cycle pulse. The oldest line slot is done and its words are free.

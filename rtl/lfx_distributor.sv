@@ -17,6 +17,7 @@ module lfx_distributor #(
   output logic [TILES-1:0]    wr_valid,
   output logic [127:0]        wr_data,
   output logic [TILES-1:0]    wr_first,
+  output logic                wr_chunk,
   output logic [TILES-1:0]    end_valid,
   output logic [11:0]         end_length,
   output logic [3:0]          end_flags,
@@ -28,7 +29,7 @@ module lfx_distributor #(
   output logic                idle
 );
 
-  localparam int ENTRY = 3*TILES + 128 + 12 + 4;
+  localparam int ENTRY = 3*TILES + 1 + 128 + 12 + 4;
 
   // input register
   logic         input_space;
@@ -231,6 +232,10 @@ module lfx_distributor #(
       end else if (beat_last) begin
         next_in_beat = 1'b0;
         next_start = 4'd0;
+      end else if (!enable) begin
+        step_hold = 1'b1;
+        next_in_beat = 1'b1;
+        next_start = newline_pos + 4'd1;
       end else begin
         next_in_beat = 1'b0;
         next_start = newline_pos + 4'd1;
@@ -276,8 +281,25 @@ module lfx_distributor #(
     end
   end
 
-  // A segment starts only while enabled, and waits for a tile and for queue space.
-  assign step_go = beat_valid && !(boundary && !enable) && !(emit && !out_space) && !(emit && !seg_tiled && !choice_valid);
+  // Clearing ENABLE stops the input at the next line end, so after it a line
+  // may still start and run to its end.
+  logic stopping;
+  logic stopped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stopping <= 1'b0;
+    end else if (enable) begin
+      stopping <= 1'b1;
+    end else if (step_go && after_end) begin
+      stopping <= 1'b0;
+    end
+  end
+
+  assign stopped = !enable && !stopping;
+
+  // A segment starts only while running, and waits for a tile and for queue space.
+  assign step_go = beat_valid && !(boundary && stopped) && !(emit && !out_space) && !(emit && !seg_tiled && !choice_valid);
   assign beat_pop = step_go && !step_hold;
 
   lfx_tile_chooser #(
@@ -331,6 +353,7 @@ module lfx_distributor #(
     .push_data  ({step_word ? step_onehot : '0,
                   seg_tiled ? '0 : step_onehot,
                   step_end ? step_onehot : '0,
+                  seg_chunk,
                   funnel,
                   step_length,
                   step_flags}),
@@ -350,8 +373,17 @@ module lfx_distributor #(
 
   assign wr_valid = out_valid ? out_word : '0;
   assign wr_first = out_valid ? out_first : '0;
+  assign wr_chunk = out_entry[144];
   assign end_valid = out_valid ? out_end : '0;
-  assign wr_data = out_entry[143:16];
+
+  // The word goes to the SRAM in the cycle after its buffer takes it, from this
+  // one register that all buffers share.
+  always_ff @(posedge clk) begin
+    if (|(out_word & wr_ready) && out_valid) begin
+      wr_data <= out_entry[143:16];
+    end
+  end
+
   assign end_length = out_entry[15:4];
   assign end_flags = out_entry[3:0];
 
@@ -372,7 +404,7 @@ module lfx_distributor #(
   // until the open line ends, so the bytes left over fit in the input register.
   logic mid_line;
 
-  assign mid_line = !boundary;
+  assign mid_line = !boundary || !stopped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,5 +1,5 @@
 module lfx_line_buffer #(
-  parameter int SLOTS = 4
+  parameter int SLOTS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -7,6 +7,7 @@ module lfx_line_buffer #(
   input  logic         wr_valid,
   input  logic [127:0] wr_data,
   input  logic         wr_first,
+  input  logic         wr_chunk,
   input  logic         end_valid,
   input  logic [11:0]  end_length,
   input  logic [3:0]   end_flags,
@@ -41,14 +42,14 @@ module lfx_line_buffer #(
 );
 
   localparam int SW = $clog2(SLOTS);
-  localparam int RESULT_DEPTH = 8;
 
   // line slots
   logic [8:0]    slot_first [SLOTS];
-  logic          slot_ended [SLOTS];
   logic [11:0]   slot_length [SLOTS];
   logic [3:0]    slot_flags [SLOTS];
-  logic          slot_done [SLOTS];
+  logic [SLOTS-1:0] slot_ended;
+  logic [SLOTS-1:0] slot_chunk;
+  logic [SLOTS-1:0] slot_done;
   logic [7:0]    slot_found [SLOTS];
   logic [95:0]   slot_start [SLOTS];
   logic [95:0]   slot_end [SLOTS];
@@ -58,68 +59,113 @@ module lfx_line_buffer #(
   logic [SW:0]   read_ptr;
   logic          line_open;
   logic [SW-1:0] open_slot;
-
-  // ring pointers, one bit wider than the address
-  logic [8:0]    enq_ptr;
+  logic [SW-1:0] alloc_slot;
   logic [8:0]    wr_ptr;
 
-  // port users
-  logic          op_valid;
-  logic          op_read;
-  logic [7:0]    op_addr;
-  logic [4:0]    op_bytes;
-  logic          op_last;
-  logic          op_cut;
-  logic [SW-1:0] op_slot;
-  logic          port_stream;
-  logic          port_write;
-  logic          port_cross;
+  // Slot pointers count up to SLOTS and then flip their top bit, because
+  // SLOTS need not be a power of two.
+  function automatic logic [SW:0] advance(input logic [SW:0] pointer);
+    if (pointer[SW-1:0] == SW'(SLOTS - 1)) begin
+      return {~pointer[SW], {SW{1'b0}}};
+    end
+    return pointer + 1'b1;
+  endfunction
 
-  // distributor side
-  logic          word_take;
+  function automatic logic [SW:0] occupancy(input logic [SW:0] ahead, input logic [SW:0] behind);
+    if (ahead[SW] == behind[SW]) begin
+      return {1'b0, ahead[SW-1:0]} - {1'b0, behind[SW-1:0]};
+    end
+    return {1'b0, ahead[SW-1:0]} + (SW+1)'(SLOTS) - {1'b0, behind[SW-1:0]};
+  endfunction
+
+  assign alloc_slot = alloc_ptr[SW-1:0];
+
+  // port choice, one cycle ahead of the SRAM
+  logic          stream_go;
+  logic          starving;
+  logic [2:0]    hungry;
+  logic          write_go;
+  logic          cross_go;
   logic          event_take;
   logic          open_take;
   logic          end_take;
   logic [SW-1:0] end_slot;
-  logic          queue_valid;
-  logic [135:0]  queue_entry;
-  logic          queue_space;
+  logic [7:0]    stream_addr;
 
-  // A first or end flag that rides with a word is taken with the word.
-  assign word_take = wr_valid && wr_ready;
+  assign wr_ready = !starving;
+  assign write_go = wr_valid && wr_ready;
+  assign cross_go = rd_req && !wr_valid && !stream_go;
+  assign rd_gnt = cross_go;
+
   assign event_take = !wr_valid || wr_ready;
   assign open_take = wr_first && event_take;
   assign end_take = end_valid && event_take;
-  assign end_slot = open_take ? alloc_ptr[SW-1:0] : open_slot;
+  assign end_slot = open_take ? alloc_slot : open_slot;
 
-  lfx_skid_buffer #(
-    .WIDTH (136)
-  ) u_write_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (word_take),
-    .push_data  ({enq_ptr[7:0], wr_data}),
-    .space      (queue_space),
-    .pop        (port_write),
-    .head_valid (queue_valid),
-    .head_data  (queue_entry)
-  );
-
-  assign wr_ready = queue_space;
+  logic          port_enable;
+  logic          port_write;
+  logic          port_cross;
+  logic [7:0]    port_addr;
+  logic [127:0]  ram_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      port_enable <= 1'b0;
+      port_write <= 1'b0;
+      port_cross <= 1'b0;
+    end else begin
+      port_enable <= stream_go || write_go || cross_go;
+      port_write <= write_go;
+      port_cross <= cross_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_go) begin
+      port_addr <= stream_addr;
+    end else if (write_go) begin
+      port_addr <= wr_ptr[7:0];
+    end else if (cross_go) begin
+      port_addr <= rd_addr;
+    end
+  end
+
+  // write data comes from the distributor's own port register
+  lfx_line_ram u_ram (
+    .clk        (clk),
+    .enable     (port_enable),
+    .write      (port_write),
+    .address    (port_addr),
+    .write_data (wr_data),
+    .read_data  (ram_read)
+  );
+
+  // The SRAM output goes to the crossbar unregistered, since the crossbar
+  // registers it in the second cycle after the grant.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= port_cross;
+    end
+  end
+
+  assign rd_data = ram_read;
+
+  // slot bookkeeping
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       alloc_ptr <= '0;
-      enq_ptr <= 9'd0;
+      wr_ptr <= 9'd0;
       line_open <= 1'b0;
       open_slot <= '0;
     end else begin
-      if (word_take) begin
-        enq_ptr <= enq_ptr + 9'd1;
+      if (write_go) begin
+        wr_ptr <= wr_ptr + 9'd1;
       end
       if (open_take) begin
-        alloc_ptr <= alloc_ptr + 1'b1;
-        open_slot <= alloc_ptr[SW-1:0];
+        alloc_ptr <= advance(alloc_ptr);
+        open_slot <= alloc_slot;
       end
       if (end_take) begin
         line_open <= 1'b0;
@@ -131,8 +177,8 @@ module lfx_line_buffer #(
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (open_take && (alloc_ptr[SW-1:0] == SW'(slot))) begin
-        slot_first[slot] <= enq_ptr;
+      if (open_take && (alloc_slot == SW'(slot))) begin
+        slot_first[slot] <= wr_ptr;
       end
       if (end_take && (end_slot == SW'(slot))) begin
         slot_length[slot] <= end_length;
@@ -141,255 +187,252 @@ module lfx_line_buffer #(
     end
   end
 
-  // port: stream read first, then the write queue, then the crossbar
-  logic          cross_valid;
-  logic [7:0]    cross_addr;
-  logic          cross_wait;
-  logic          ram_enable;
-  logic [7:0]    ram_address;
-  logic [127:0]  ram_read;
+  // results come back in line order; those of cut lines are dropped
+  logic [SW:0]   result_fifo [SLOTS];
+  logic [SW:0]   result_put;
+  logic [SW:0]   result_get;
+  logic          result_empty;
+  logic [SW:0]   result_head;
+  logic          result_take;
+  logic          send;
+  logic          send_last;
+  logic          word_keep;
+  logic [SW-1:0] word_slot;
 
-  assign port_stream = op_valid && op_read;
-  assign port_write = !port_stream && queue_valid;
-  assign port_cross = !port_stream && !queue_valid && cross_valid;
-  assign ram_enable = port_stream || port_write || port_cross;
-  assign ram_address = port_stream ? op_addr : (port_write ? queue_entry[135:128] : cross_addr);
-  assign rd_gnt = port_cross;
-
-  lfx_line_ram u_ram (
-    .clk        (clk),
-    .enable     (ram_enable),
-    .write      (port_write),
-    .address    (ram_address),
-    .write_data (queue_entry[127:0]),
-    .read_data  (ram_read)
-  );
+  assign result_empty = result_put == result_get;
+  assign result_head = result_fifo[result_get[SW-1:0]];
+  assign result_take = res_valid && !result_empty && result_head[SW];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_ptr <= 9'd0;
-    end else if (port_write) begin
-      wr_ptr <= wr_ptr + 9'd1;
-    end
-  end
-
-  // The request is held until granted, so a copy is not taken in the grant cycle.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cross_valid <= 1'b0;
-    end else if (port_cross) begin
-      cross_valid <= 1'b0;
-    end else if (!cross_valid) begin
-      cross_valid <= rd_req;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!cross_valid && !port_cross) begin
-      cross_addr <= rd_addr;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cross_wait <= 1'b0;
-      rd_valid <= 1'b0;
+      result_put <= '0;
+      result_get <= '0;
     end else begin
-      cross_wait <= port_cross;
-      rd_valid <= cross_wait;
+      if (send && send_last) begin
+        result_put <= advance(result_put);
+      end
+      if (res_valid && !result_empty) begin
+        result_get <= advance(result_get);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cross_wait) begin
-      rd_data <= ram_read;
+    if (send && send_last) begin
+      result_fifo[result_put[SW-1:0]] <= {word_keep, word_slot};
     end
   end
 
-  // stream reads, planned one cycle ahead
-  logic          store_valid;
-  logic          store_space;
-  logic [134+SW:0] store_entry;
-  logic          store_pop;
-  logic [127:0]  front_data;
-  logic [4:0]    front_bytes;
-  logic          front_last;
-  logic          front_cut;
-  logic [SW-1:0] front_slot;
-  logic [2:0]    pair;
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (result_take && (result_head[SW-1:0] == SW'(slot))) begin
+        slot_found[slot] <= res_found;
+        slot_start[slot] <= res_start;
+        slot_end[slot] <= res_end;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_ended <= '0;
+      slot_chunk <= '0;
+      slot_done <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (open_take && (alloc_slot == SW'(slot))) begin
+          slot_ended[slot] <= 1'b0;
+          slot_chunk[slot] <= wr_chunk;
+          slot_done[slot] <= 1'b0;
+        end
+        if (end_take && (end_slot == SW'(slot))) begin
+          slot_ended[slot] <= 1'b1;
+        end
+        if (result_take && (result_head[SW-1:0] == SW'(slot))) begin
+          slot_done[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The streamer holds one word. The next is read when three pairs or fewer
+  // are left, so that it lands as the last pair goes out.
   logic [SW-1:0] read_slot;
   logic          read_has_slot;
-  logic [8:0]    read_addr;
   logic [8:0]    read_first;
   logic          read_ended;
   logic [11:0]   read_length;
+  logic          read_skip;
   logic          read_cut;
-  logic [7:0]    read_words;
   logic [7:0]    read_index;
+  logic [7:0]    read_words;
   logic [11:0]   read_remain;
   logic [4:0]    read_bytes;
-  logic          read_written;
-  logic          read_ahead;
-  logic [1:0]    store_count;
-  logic          store_room;
-  logic          plan_valid;
+  logic [8:0]    read_written;
+  logic          read_available;
+  logic          fetch_free;
+  logic [3:0]    word_pairs;
+
   logic          plan_read;
+  logic          plan_fake;
   logic          plan_last;
-  logic          plan_cut;
-  logic          plan_skip;
+  logic          plan_keep;
+  logic [4:0]    plan_bytes;
   logic          plan_next_slot;
+  logic          plan_skip;
 
   assign read_slot = read_ptr[SW-1:0];
   assign read_has_slot = read_ptr != alloc_ptr;
   assign read_first = slot_first[read_slot];
   assign read_ended = slot_ended[read_slot];
   assign read_length = slot_length[read_slot];
-  assign read_cut = read_ended && (slot_flags[read_slot][0] || slot_flags[read_slot][1]);
+  assign read_cut = read_ended && slot_flags[read_slot][0];
+  assign read_skip = slot_chunk[read_slot] || (read_cut && (read_index == 8'd0));
   assign read_words = 8'((read_length + 12'd15) >> 4);
-  assign read_index = 8'(read_addr - read_first);
   assign read_remain = read_length - {read_index, 4'b0000};
   assign read_bytes = (read_remain >= 12'd16) ? 5'd16 : read_remain[4:0];
-  assign read_written = read_addr != wr_ptr;
-  assign read_ahead = (wr_ptr - read_addr) >= 9'd2;
+  assign read_written = wr_ptr - read_first;
+  assign read_available = read_ended ? (read_index < read_words)
+                                     : ((read_written - {1'b0, read_index}) >= 9'd2);
 
-  // words in the store or on their way
-  logic          pend_valid;
-  logic          store_urgent;
-  logic          port_quiet;
-  logic [4:0]    front_left;
+  // The read check is registered to keep it off the grant path. It is one
+  // cycle late, so it is not used in the cycle after the slot moves on or
+  // opens, nor while a read is in flight.
+  logic          available_seen;
+  logic          slot_moved;
 
-  assign store_room = ({1'b0, store_count} + {1'b0, op_valid} + {1'b0, pend_valid}) < 3'd2;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      available_seen <= 1'b0;
+      slot_moved <= 1'b0;
+    end else begin
+      available_seen <= read_has_slot && read_available;
+      slot_moved <= plan_skip || plan_next_slot;
+    end
+  end
 
-  // A read takes a free port at once, and goes ahead of the writes only when
-  // the streamer is down to its last three pairs, so short write bursts are
-  // never broken up.
-  assign front_left = front_bytes - {1'b0, pair, 1'b0};
-  assign store_urgent = !op_valid && !pend_valid && (!store_valid || ((store_count == 2'd1) && (front_left <= 5'd6)));
-  assign port_quiet = !queue_valid && !word_take;
+  assign stream_addr = 8'(read_first) + read_index;
 
-  // Heads and chunks that are known before their first word are skipped.
-  // One that becomes known later ends at the next word read.
+  logic          fetch_port;
+  logic          fetch_data;
+
+  assign fetch_free = !fetch_port && !fetch_data && (word_pairs <= 4'd3);
+
+  // An empty line and the early end of an overlong head pass through the
+  // fetch pipeline without a read, as a word of one pair.
   always_comb begin
-    plan_valid = 1'b0;
     plan_read = 1'b0;
+    plan_fake = 1'b0;
     plan_last = 1'b0;
-    plan_cut = 1'b0;
-    plan_skip = 1'b0;
+    plan_keep = 1'b1;
+    plan_bytes = 5'd16;
     plan_next_slot = 1'b0;
-    if (read_has_slot && (store_urgent || port_quiet)) begin
-      if (read_cut && (read_index == 8'd0)) begin
+    plan_skip = 1'b0;
+    if (read_has_slot) begin
+      if (read_skip) begin
         plan_skip = 1'b1;
-        plan_next_slot = 1'b1;
-      end else if (read_ended && (read_words == 8'd0)) begin
-        plan_valid = store_room;
-        plan_last = 1'b1;
-        plan_next_slot = store_room;
       end else if (read_cut) begin
-        plan_valid = store_room && read_written;
-        plan_read = 1'b1;
-        plan_cut = 1'b1;
-        plan_next_slot = plan_valid;
-      end else if (read_ended) begin
-        plan_valid = store_room && read_written;
-        plan_read = 1'b1;
-        plan_last = read_index == (read_words - 8'd1);
-        plan_next_slot = plan_valid && plan_last;
+        plan_fake = fetch_free;
+        plan_last = 1'b1;
+        plan_keep = 1'b0;
+        plan_bytes = 5'd2;
+        plan_next_slot = fetch_free;
+      end else if (read_ended && (read_words == 8'd0)) begin
+        plan_fake = fetch_free;
+        plan_last = 1'b1;
+        plan_bytes = 5'd0;
+        plan_next_slot = fetch_free;
       end else begin
-        plan_valid = store_room && read_ahead;
-        plan_read = 1'b1;
+        plan_read = fetch_free && available_seen && !slot_moved;
+        plan_last = read_ended && (read_index == (read_words - 8'd1));
+        plan_bytes = read_ended ? read_bytes : 5'd16;
+        plan_next_slot = stream_go && plan_last;
       end
+    end
+  end
+
+  // During a write burst into this buffer the tile waits. A stream read goes
+  // ahead of a write only after it has waited seven cycles, which the burst of
+  // a 128-byte line never reaches.
+  assign starving = hungry == 3'd7;
+  assign stream_go = plan_read && (!wr_valid || starving);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hungry <= 3'd0;
+    end else if (plan_read && !stream_go) begin
+      hungry <= hungry + 3'd1;
+    end else begin
+      hungry <= 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ptr <= '0;
-      read_addr <= 9'd0;
-      op_valid <= 1'b0;
-      op_read <= 1'b0;
-    end else begin
-      op_valid <= plan_valid;
-      op_read <= plan_valid && plan_read;
-      if (plan_next_slot) begin
-        read_ptr <= read_ptr + 1'b1;
-      end
-      if (plan_skip || (plan_valid && plan_cut)) begin
-        read_addr <= read_first + {1'b0, read_words};
-      end else if (plan_valid && plan_read) begin
-        read_addr <= read_addr + 9'd1;
-      end
+      read_index <= 8'd0;
+    end else if (plan_skip || plan_next_slot) begin
+      read_ptr <= advance(read_ptr);
+      read_index <= 8'd0;
+    end else if (stream_go) begin
+      read_index <= read_index + 8'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (plan_valid) begin
-      op_addr <= read_addr[7:0];
-      op_bytes <= plan_read ? (read_ended ? read_bytes : 5'd16) : 5'd0;
-      op_last <= plan_last;
-      op_cut <= plan_cut;
-      op_slot <= read_slot;
-    end
-  end
-
-  // word store, filled the cycle after the read
-  logic [4:0]    pend_bytes;
-  logic          pend_last;
-  logic          pend_cut;
-  logic [SW-1:0] pend_slot;
+  // fetch pipeline: port cycle, then data cycle
+  logic [4:0]    port_bytes;
+  logic          port_last;
+  logic          port_keep;
+  logic          port_read;
+  logic [SW-1:0] port_slot;
+  logic [4:0]    data_bytes;
+  logic          data_last;
+  logic          data_keep;
+  logic          data_read;
+  logic [SW-1:0] data_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pend_valid <= 1'b0;
+      fetch_port <= 1'b0;
+      fetch_data <= 1'b0;
     end else begin
-      pend_valid <= op_valid;
+      fetch_port <= stream_go || plan_fake;
+      fetch_data <= fetch_port;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (op_valid) begin
-      pend_bytes <= op_bytes;
-      pend_last <= op_last;
-      pend_cut <= op_cut;
-      pend_slot <= op_slot;
+    if (stream_go || plan_fake) begin
+      port_bytes <= plan_bytes;
+      port_last <= plan_last;
+      port_keep <= plan_keep;
+      port_read <= stream_go;
+      port_slot <= read_slot;
+    end
+    if (fetch_port) begin
+      data_bytes <= port_bytes;
+      data_last <= port_last;
+      data_keep <= port_keep;
+      data_read <= port_read;
+      data_slot <= port_slot;
     end
   end
 
-  lfx_skid_buffer #(
-    .WIDTH (135 + SW)
-  ) u_store (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (pend_valid),
-    .push_data  ({pend_slot, pend_cut, pend_last, pend_bytes, ram_read}),
-    .space      (store_space),
-    .pop        (store_pop),
-    .head_valid (store_valid),
-    .head_data  (store_entry)
-  );
-
-  assign store_count = {1'b0, store_valid} + {1'b0, !store_space};
-
-  // two bytes a cycle to the tile
+  // word register, two bytes a cycle to the tile
+  logic [127:0]  word_data;
+  logic [2:0]    pair;
+  logic [1:0]    word_final_count;
+  logic          word_last;
   logic          gap;
-  logic [4:0]    pair_left;
   logic [1:0]    send_count;
-  logic          send_last;
-  logic          send;
 
-  assign front_data = store_entry[127:0];
-  assign front_bytes = store_entry[132:128];
-  assign front_last = store_entry[133];
-  assign front_cut = store_entry[134];
-  assign front_slot = store_entry[135 +: SW];
-
-  assign send = store_valid && !gap;
-  assign pair_left = front_bytes - {1'b0, pair, 1'b0};
-  assign send_count = (front_bytes == 5'd0) ? 2'd0 : ((pair_left >= 5'd2) ? 2'd2 : 2'd1);
-  assign send_last = front_cut || (front_last && (pair_left <= 5'd2));
-  assign store_pop = send && (front_cut || (pair_left <= 5'd2));
+  assign send = (word_pairs != 4'd0) && !gap;
+  assign send_count = (word_pairs == 4'd1) ? word_final_count : 2'd2;
+  assign send_last = word_last && (word_pairs == 4'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      word_pairs <= 4'd0;
       pair <= 3'd0;
       gap <= 1'b0;
       line_valid <= 1'b0;
@@ -400,95 +443,40 @@ module lfx_line_buffer #(
       line_count <= send ? send_count : 2'd0;
       line_last <= send && send_last;
       gap <= send && send_last && (send_count == 2'd2);
-      if (store_pop) begin
+      if (fetch_data) begin
+        word_pairs <= (data_bytes == 5'd0) ? 4'd1 : 4'((data_bytes + 5'd1) >> 1);
         pair <= 3'd0;
       end else if (send) begin
+        word_pairs <= word_pairs - 4'd1;
         pair <= pair + 3'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (fetch_data) begin
+      word_final_count <= (data_bytes == 5'd0) ? 2'd0 : (data_bytes[0] ? 2'd1 : 2'd2);
+      word_last <= data_last;
+      word_keep <= data_keep;
+      word_slot <= data_slot;
+    end
+    if (fetch_data && data_read) begin
+      word_data <= ram_read;
+    end
     if (send) begin
-      line_data <= front_data[16*pair +: 16];
-    end
-  end
-
-  // results come back in line order; those of cut lines are dropped
-  logic [SW:0]   result_fifo [RESULT_DEPTH];
-  logic [3:0]    result_put;
-  logic [3:0]    result_get;
-  logic          result_empty;
-  logic [SW:0]   result_head;
-
-  assign result_empty = result_put == result_get;
-  assign result_head = result_fifo[result_get[2:0]];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_put <= 4'd0;
-      result_get <= 4'd0;
-    end else begin
-      if (send && send_last) begin
-        result_put <= result_put + 4'd1;
-      end
-      if (res_valid && !result_empty) begin
-        result_get <= result_get + 4'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (send && send_last) begin
-      result_fifo[result_put[2:0]] <= {!front_cut, front_slot};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (res_valid && !result_empty && result_head[SW] && (result_head[SW-1:0] == SW'(slot))) begin
-        slot_found[slot] <= res_found;
-        slot_start[slot] <= res_start;
-        slot_end[slot] <= res_end;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_ended[slot] <= 1'b0;
-        slot_done[slot] <= 1'b0;
-      end
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (open_take && (alloc_ptr[SW-1:0] == SW'(slot))) begin
-          slot_ended[slot] <= 1'b0;
-          slot_done[slot] <= 1'b0;
-        end
-        if (end_take && (end_slot == SW'(slot))) begin
-          slot_ended[slot] <= 1'b1;
-        end
-        if (res_valid && !result_empty && result_head[SW] && (result_head[SW-1:0] == SW'(slot))) begin
-          slot_done[slot] <= 1'b1;
-        end
-      end
+      line_data <= word_data[16*pair +: 16];
     end
   end
 
   // oldest line to the crossbar
   logic [SW-1:0] oldest_slot;
   logic          oldest_in_use;
-  logic [7:0]    oldest_words;
-  logic          oldest_written;
   logic          oldest_ready;
 
   assign oldest_slot = oldest_ptr[SW-1:0];
   assign oldest_in_use = oldest_ptr != alloc_ptr;
-  assign oldest_words = 8'((slot_length[oldest_slot] + 12'd15) >> 4);
-  assign oldest_written = (wr_ptr - slot_first[oldest_slot]) >= {1'b0, oldest_words};
-  assign oldest_ready = oldest_in_use && slot_ended[oldest_slot] && oldest_written
-                        && (slot_done[oldest_slot] || slot_flags[oldest_slot][0] || slot_flags[oldest_slot][1]);
+  assign oldest_ready = oldest_in_use && slot_ended[oldest_slot]
+                        && (slot_done[oldest_slot] || slot_chunk[oldest_slot] || slot_flags[oldest_slot][0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -496,7 +484,7 @@ module lfx_line_buffer #(
       head_valid <= 1'b0;
     end else begin
       if (head_release) begin
-        oldest_ptr <= oldest_ptr + 1'b1;
+        oldest_ptr <= advance(oldest_ptr);
       end
       head_valid <= oldest_ready && !head_release;
     end
@@ -514,11 +502,13 @@ module lfx_line_buffer #(
   logic [8:0]    reserved_to;
   logic [8:0]    used_words;
   logic [SW:0]   used_slots;
+  logic [8:0]    stream_from;
 
-  assign free_from = oldest_in_use ? slot_first[oldest_slot] : enq_ptr;
-  assign reserved_to = line_open ? (slot_first[open_slot] + 9'd128) : enq_ptr;
+  assign free_from = oldest_in_use ? slot_first[oldest_slot] : wr_ptr;
+  assign reserved_to = line_open ? (slot_first[open_slot] + 9'd128) : wr_ptr;
   assign used_words = reserved_to - free_from;
-  assign used_slots = alloc_ptr - oldest_ptr;
+  assign used_slots = occupancy(alloc_ptr, oldest_ptr);
+  assign stream_from = read_has_slot ? (read_first + {1'b0, read_index}) : wr_ptr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -527,8 +517,9 @@ module lfx_line_buffer #(
       idle <= 1'b0;
     end else begin
       room <= (used_words <= 9'd128) && (used_slots < (SW+1)'(SLOTS));
-      stream_left <= {3'd0, (enq_ptr - read_addr) + {7'd0, store_count}, 4'd0};
-      idle <= !oldest_in_use && !line_open && !store_valid && !op_valid && !pend_valid && result_empty;
+      stream_left <= {3'd0, wr_ptr - stream_from, 4'd0};
+      idle <= !oldest_in_use && !line_open && !fetch_port && !fetch_data
+              && (word_pairs == 4'd0) && result_empty;
     end
   end
 

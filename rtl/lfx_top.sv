@@ -153,6 +153,7 @@ module lfx_top (
   logic [7:0]   wr_valid;
   logic [127:0] wr_data;
   logic [7:0]   wr_first;
+  logic         wr_chunk;
   logic [7:0]   end_valid;
   logic [11:0]  end_length;
   logic [3:0]   end_flags;
@@ -175,6 +176,7 @@ module lfx_top (
     .wr_valid      (wr_valid),
     .wr_data       (wr_data),
     .wr_first      (wr_first),
+    .wr_chunk      (wr_chunk),
     .end_valid     (end_valid),
     .end_length    (end_length),
     .end_flags     (end_flags),
@@ -239,6 +241,7 @@ module lfx_top (
     .wr_valid     (wr_valid[0]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[0]),
+    .wr_chunk     (wr_chunk),
     .end_valid    (end_valid[0]),
     .end_length   (end_length),
     .end_flags    (end_flags),
@@ -297,6 +300,7 @@ module lfx_top (
     .wr_valid     (wr_valid[1]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[1]),
+    .wr_chunk     (wr_chunk),
     .end_valid    (end_valid[1]),
     .end_length   (end_length),
     .end_flags    (end_flags),
@@ -355,6 +359,7 @@ module lfx_top (
     .wr_valid     (wr_valid[2]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[2]),
+    .wr_chunk     (wr_chunk),
     .end_valid    (end_valid[2]),
     .end_length   (end_length),
     .end_flags    (end_flags),
@@ -413,6 +418,7 @@ module lfx_top (
     .wr_valid     (wr_valid[3]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[3]),
+    .wr_chunk     (wr_chunk),
     .end_valid    (end_valid[3]),
     .end_length   (end_length),
     .end_flags    (end_flags),
@@ -471,6 +477,7 @@ module lfx_top (
     .wr_valid     (wr_valid[4]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[4]),
+    .wr_chunk     (wr_chunk),
     .end_valid    (end_valid[4]),
     .end_length   (end_length),
     .end_flags    (end_flags),
@@ -529,6 +536,7 @@ module lfx_top (
     .wr_valid     (wr_valid[5]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[5]),
+    .wr_chunk     (wr_chunk),
     .end_valid    (end_valid[5]),
     .end_length   (end_length),
     .end_flags    (end_flags),
@@ -587,6 +595,7 @@ module lfx_top (
     .wr_valid     (wr_valid[6]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[6]),
+    .wr_chunk     (wr_chunk),
     .end_valid    (end_valid[6]),
     .end_length   (end_length),
     .end_flags    (end_flags),
@@ -645,6 +654,7 @@ module lfx_top (
     .wr_valid     (wr_valid[7]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[7]),
+    .wr_chunk     (wr_chunk),
     .end_valid    (end_valid[7]),
     .end_length   (end_length),
     .end_flags    (end_flags),
