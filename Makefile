@@ -111,21 +111,24 @@ $(TILE)/layout.png: $(TILE)/9_final.odb scripts/layout_picture.tcl
 # lfx_top
 TOP := build/lfx_top
 TOP_SDC := constraints/lfx_top_func.sdc
-TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(wildcard $(TILE)/lfx_tile.lib)
+TOP_TILE_SLOW := $(TILE)/views/lfx_tile_ss.lib
+TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(TOP_TILE_SLOW)
+# the tile enters synthesis by its Liberty view alone, which refuses its RTL beside it
+TOP_SYNTH_RTL := $(filter-out $(filter-out rtl/lfx_clock_gate.sv,$(TILE_RTL)),$(TOP_RTL))
 
 top-synth: $(TOP)/synth/lfx_top.v
 
-$(TOP)/synth/lfx_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+$(TOP)/synth/lfx_top.v: $(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_TILE_SLOW)
 	mkdir -p $(TOP)/synth
-	printf '%s\n' $(TOP_RTL) > $(TOP)/synth/sources.f
+	printf '%s\n' $(TOP_SYNTH_RTL) > $(TOP)/synth/sources.f
 	$(SYNTH_RUN) lfx_top $(TOP)/synth/sources.f $(TOP_SDC) $(TOP)/synth $(TOP_MACRO_LIBS) > $(TOP)/synth/log.txt 2>&1 \
 	|| { tail -20 $(TOP)/synth/log.txt; exit 1; }
 
 # lfx_top layout
 .PHONY: top-floorplan top-grid top-scan top-gpl top-place top-check top-bumps top-picture
 TOP_FLOW := flow/libraries.tcl flow/lfx_top/settings.tcl flow/lfx_top/views.tcl $(TOP_SDC) tools/stage.tcl
-TOP_TILE_LEF := $(TILE)/lfx_tile.lef
-TOP_TILE_LIB := $(wildcard $(TILE)/lfx_tile.lib)
+TOP_TILE_LEF := $(TILE)/views/lfx_tile.lef
+TOP_TILE_LIB := $(TOP_TILE_SLOW)
 
 # stage NAME, script, input, output
 define top_stage
@@ -169,6 +172,41 @@ top-bumps:
 top-picture:
 	TOP_DEF=$(lastword $(wildcard $(TOP)/[1-6]_*.def)) TILE_LEF=$(TOP_TILE_LEF) TOP_IMAGE=$(TOP)/layout.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/top_picture.tcl > $(TOP)/picture.log 2>&1
+
+# lfx_top from the clock tree to GDS
+.PHONY: top-cts top-route top-final top-gds
+TOP_SHIFT_SDC := constraints/lfx_top_shift.sdc
+TOP_TILE_VIEWS := $(TILE)/views
+TOP_LATE_FLOW := flow/lfx_top/settings.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) tools/stage.tcl \
+                 $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)/lfx_tile_ss.lib $(TOP_TILE_VIEWS)/lfx_tile_ff.lib
+
+# stage NAME, script, input, output; later stages read both corners and the shift constraints
+define top_late_stage
+	SHIFT_SDC=$(TOP_SHIFT_SDC) TILE_VIEWS=$(TOP_TILE_VIEWS) PNR_ALLOW="$(PNR_ALLOW_$(1))" $(call top_stage,$(1),$(2),$(3),$(4))
+endef
+
+top-cts: $(TOP)/7_cts.odb
+top-route: $(TOP)/8_route.odb
+top-final: $(TOP)/9_final.odb
+top-gds: $(TOP)/lfx_top.gds
+
+$(TOP)/7_cts.odb: $(TOP)/6_place.odb flow/lfx_top/cts.tcl $(TOP_LATE_FLOW)
+	$(call top_late_stage,cts,cts,$<,$@)
+
+$(TOP)/8_route.odb: $(TOP)/7_cts.odb flow/lfx_top/route.tcl $(TOP_LATE_FLOW)
+	$(call top_late_stage,route,route,$<,$@)
+
+# also writes 9_final.def, 9_final.v and 9_final.spef
+$(TOP)/9_final.odb: $(TOP)/8_route.odb flow/lfx_top/finish.tcl $(TOP_LATE_FLOW)
+	$(call top_late_stage,final,finish,$<,$@)
+
+# The kit has no layout of the SRAM, so it stays an empty cell of its own name, as a black box.
+$(TOP)/lfx_top.gds: $(TOP)/9_final.odb $(TILE)/lfx_tile.gds scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(TOP)/9_final.def --tech $(KIT)/KLayout/asap7.lyt \
+	    --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	    $(KIT)/lef/fakeram_256x128.lef $(TOP_TILE_LEF) \
+	    --cells $(foreach flavour,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(TILE)/lfx_tile.gds \
+	    --black-box fakeram_256x128 --out $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
 
 # project checks
 .PHONY: project-checks check-scan check-reset check-reset-netlist check-vt check-flat check-ir

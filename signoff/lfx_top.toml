@@ -14,6 +14,12 @@ sdc = ["constraints/lfx_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/lfx_top_shift.sdc"]
 
+# The power-virus run gives the peak workload, and each line buffer SRAM counts at the specification's 3 mW,
+# so the power and drop figures are estimates.
+[power]
+workload = "test=workload"
+macro_mw.fakeram_256x128 = 3.0
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"

@@ -54,6 +54,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 20
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set slew_margin 10
 set setup_margin 10
 set hold_margin 5
 

@@ -45,3 +45,33 @@ set scan_enable_fanout 16
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+
+# timing corners
+# From the clock tree on, setup is repaired at the slow corner and hold at the fast one, each corner with the
+# tile's own view of it.
+set corners {ss SS ff FF}
+set corner_groups {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib}
+set dont_use_cells {*_ASAP7_75t_R DFF*_SL DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQ* DHL* DLL* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7*}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 25
+set ram_master fakeram_256x128
+set ram_clock_pin clk
+set ram_clock_buffer BUFx12_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 5
+
+# routing
+# M1 carries the rails, and M8 and M9 carry only the supply from the bumps
+set routing_adjustment 0.25
+set routing_bottom M2
+set routing_top M7
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set netlist_skip_cells [concat $fill_cells TAPCELL_ASAP7_75t_L]

@@ -1,0 +1,84 @@
+source flow/lfx_tile/settings.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# technology, cells and corners
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+define_corners {*}[dict keys $corners]
+dict for {corner suffix} $corners {
+    foreach flavour {LVT SLVT RVT} {
+        foreach group $corner_groups {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $suffix]
+        }
+    }
+}
+set_dont_use $dont_use_cells
+read_db $::env(INPUT)
+
+# the tree is built, so port delays count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_bottom-$routing_top $routing_adjustment
+
+# global route
+global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
+
+# repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# shift hold, as after the clock tree
+delete_clock [all_clocks]
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $hold_margin
+delete_clock [all_clocks]
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay min_max -format end -group_path_count 5 -digits 1 > $::env(REPORTS)/grt_func.txt
+
+# detailed route
+detailed_route -bottom_routing_layer $routing_bottom -top_routing_layer $routing_top \
+    -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+
+# antennas
+# A net that breaks a rule is bridged on higher metal and routed again. The kit's technology file states
+# no antenna rule on any layer, and then the check has nothing to judge.
+set rule_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+        incr rule_layers
+    }
+}
+if {$rule_layers} {
+    set antenna_violations [check_antennas -report_file $::env(REPORTS)/antenna.rpt]
+    if {$antenna_violations > 0} {
+        repair_antennas -jumper_only
+        detailed_route -bottom_routing_layer $routing_bottom -top_routing_layer $routing_top \
+            -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+        set antenna_violations [check_antennas -report_file $::env(REPORTS)/antenna.rpt]
+    }
+    puts "route: $antenna_violations antenna violations"
+} else {
+    puts "route: no layer has an antenna rule"
+}
+global_connect
+
+write_db $::env(OUTPUT)
