@@ -39,22 +39,30 @@ module lfx_crossbar (
   logic         plan_raw_head;
   logic         plan_raw_last;
   logic         plan_tlast;
-  logic [7:0]   plan_raw_words;
   logic [3:0]   plan_raw_tail;
-  logic [3:0]   plan_used_count;
-  logic [7:0]   plan_used;
-  logic [23:0]  plan_rank;
+  logic [8:1]   plan_end_rank;
+  logic [63:0]  plan_rank_fields;
   logic [7:1]   plan_break_by_rank;
   logic [7:0]   plan_integer;
   logic [7:0]   plan_hex;
   logic [7:0]   plan_empty;
   logic [95:0]  plan_start;
   logic [95:0]  plan_last;
+  logic [7:0]   pass_in_pass;
+  logic [7:0]   pass_last_rank;
+  logic [7:0]   pass_first_word;
+  logic [7:0]   pass_end_word;
+  logic         pass_integer;
+  logic         pass_hex;
+  logic [2:0]   pass_column;
+  logic         pass_no_words;
+  logic         pass_final;
 
   logic         space;
   logic         issue_valid;
   logic         issue_read;
   logic [2:0]   issue_tile;
+  logic [7:0]   issue_tile_hot;
   logic [7:0]   issue_address;
   logic         issue_leaving;
   logic [85:0]  issue_item;
@@ -62,14 +70,25 @@ module lfx_crossbar (
   logic         fetch_busy;
 
   logic         delay_valid [2];
-  logic [85:0]  delay_item [2];
+  logic [21:0]  delay_head [2];
+  logic [21:0]  issue_head;
   logic         delay_release [2];
   logic [2:0]   delay_tile [2];
   logic [127:0] read_data;
+  logic [63:0]  arrived_digits;
+  logic [15:0]  arrived_bad;
+  logic [127:0] arrived_data;
 
-  logic [213:0] queue [Depth];
-  logic [2:0]   queue_read;
-  logic [2:0]   queue_write;
+  logic [63:0]  queue_lanes [Depth];
+  logic [127:0] queue_data [Depth];
+  logic [21:0]  queue_heads [Depth];
+  logic [Depth-1:0] queue_read;
+  logic [Depth-1:0] queue_allocate;
+  logic [Depth-1:0] queue_write;
+  logic [21:0]  following_head;
+  logic [21:0]  head_item;
+  logic [63:0]  head_lanes;
+  logic [127:0] head_data;
   logic [2:0]   queue_count;
   logic         queue_pop;
   logic         queue_pop_ready;
@@ -83,6 +102,9 @@ module lfx_crossbar (
   logic [4:0]   item_count;
   logic [15:0]  item_mask;
   logic [3:0]   item_start_lane;
+  logic [3:0]   item_next_high;
+  logic         item_next_empty;
+  logic         item_next_hex;
   logic         item_loading;
   logic [3:0]   item_high_lane;
   logic [5:0]   item_flags;
@@ -106,6 +128,11 @@ module lfx_crossbar (
   logic [2:0]   pack_record_flags;
   logic         pack_convert;
   logic         pack_accept;
+  logic [4:0]   pack_room;
+  logic         pack_emit_ready;
+  logic         pack_fill_ready;
+  logic         item_emits;
+  logic         item_accept;
   logic         pack_idle;
 
   // line order and plan
@@ -133,17 +160,24 @@ module lfx_crossbar (
     .plan_raw_head      (plan_raw_head),
     .plan_raw_last      (plan_raw_last),
     .plan_tlast         (plan_tlast),
-    .plan_raw_words     (plan_raw_words),
     .plan_raw_tail      (plan_raw_tail),
-    .plan_used_count    (plan_used_count),
-    .plan_used          (plan_used),
-    .plan_rank          (plan_rank),
+    .plan_end_rank      (plan_end_rank),
+    .plan_rank_fields   (plan_rank_fields),
     .plan_break_by_rank (plan_break_by_rank),
     .plan_integer       (plan_integer),
     .plan_hex           (plan_hex),
     .plan_empty         (plan_empty),
     .plan_start         (plan_start),
-    .plan_last          (plan_last)
+    .plan_last          (plan_last),
+    .pass_in_pass       (pass_in_pass),
+    .pass_last_rank     (pass_last_rank),
+    .pass_first_word    (pass_first_word),
+    .pass_end_word      (pass_end_word),
+    .pass_integer       (pass_integer),
+    .pass_hex           (pass_hex),
+    .pass_column        (pass_column),
+    .pass_no_words      (pass_no_words),
+    .pass_final         (pass_final)
   );
 
   // word reads
@@ -158,22 +192,30 @@ module lfx_crossbar (
     .plan_raw_head      (plan_raw_head),
     .plan_raw_last      (plan_raw_last),
     .plan_tlast         (plan_tlast),
-    .plan_raw_words     (plan_raw_words),
     .plan_raw_tail      (plan_raw_tail),
-    .plan_used_count    (plan_used_count),
-    .plan_used          (plan_used),
-    .plan_rank          (plan_rank),
+    .plan_end_rank      (plan_end_rank),
+    .plan_rank_fields   (plan_rank_fields),
     .plan_break_by_rank (plan_break_by_rank),
     .plan_integer       (plan_integer),
     .plan_hex           (plan_hex),
     .plan_empty         (plan_empty),
     .plan_start         (plan_start),
     .plan_last          (plan_last),
+    .pass_in_pass       (pass_in_pass),
+    .pass_last_rank     (pass_last_rank),
+    .pass_first_word    (pass_first_word),
+    .pass_end_word      (pass_end_word),
+    .pass_integer_in    (pass_integer),
+    .pass_hex_in        (pass_hex),
+    .pass_column_in     (pass_column),
+    .pass_no_words      (pass_no_words),
+    .pass_final         (pass_final),
     .space              (space),
-    .read_granted       (rd_gnt[issue_tile]),
+    .read_granted       (|(rd_gnt & issue_tile_hot)),
     .issue_valid        (issue_valid),
     .issue_read         (issue_read),
     .issue_tile         (issue_tile),
+    .issue_tile_hot     (issue_tile_hot),
     .issue_address      (issue_address),
     .issue_leaving      (issue_leaving),
     .issue_item         (issue_item),
@@ -182,7 +224,7 @@ module lfx_crossbar (
   );
 
   for (genvar t = 0; t < 8; t++) begin : g_request
-    assign rd_req[t] = issue_valid && issue_read && issue_tile == 3'(t);
+    assign rd_req[t] = issue_valid && issue_read && issue_tile_hot[t];
   end
   assign rd_addr = issue_address;
 
@@ -202,10 +244,10 @@ module lfx_crossbar (
   end
 
   always_ff @(posedge clk) begin
-    delay_item[0] <= issue_item;
+    delay_head[0] <= issue_head;
     delay_release[0] <= issue_release;
     delay_tile[0] <= issue_tile;
-    delay_item[1] <= delay_item[0];
+    delay_head[1] <= delay_head[0];
     delay_release[1] <= delay_release[0];
     delay_tile[1] <= delay_tile[0];
   end
@@ -217,26 +259,79 @@ module lfx_crossbar (
     end
   end
 
+  // digits of integer words are decoded as they arrive, a byte lane each as {invalid, 0, value}
+  lfx_digit_decoder u_decoder (
+    .word   (read_data),
+    .mask   (delay_head[1][18:3]),
+    .hex    (delay_head[1][20]),
+    .digits (arrived_digits),
+    .bad    (arrived_bad)
+  );
+
+  for (genvar l = 0; l < 16; l++) begin : g_arrived
+    assign arrived_data[8*l +: 8] = delay_head[1][21] ? {arrived_bad[l], 3'd0, arrived_digits[4*l +: 4]}
+                                                      : read_data[8*l +: 8];
+  end
+
   // word queue, sized for every item in flight
+  // Lane columns are written as the read leaves and the data as it returns, so only the small head
+  // part waits in the delay stages. The head part of the oldest entry is also held in its own register,
+  // so the compactor's counts start from flops and not from the read select.
+  assign issue_head = {issue_item[85:67], issue_item[2:0]};
+
+  for (genvar k = 0; k < Depth; k++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (issue_leaving && queue_allocate[k]) begin
+        queue_lanes[k] <= issue_item[66:3];
+      end
+      if (delay_valid[1] && queue_write[k]) begin
+        queue_data[k] <= arrived_data;
+        queue_heads[k] <= delay_head[1];
+      end
+    end
+  end
+
+  always_comb begin
+    following_head = '0;
+    for (int k = 0; k < Depth; k++) begin
+      following_head = following_head | ({22{queue_read[(k + Depth - 1) % Depth]}} & queue_heads[k]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (delay_valid[1]) begin
-      queue[queue_write] <= {read_data, delay_item[1]};
+    if (queue_pop) begin
+      head_item <= queue_count == 3'd1 ? delay_head[1] : following_head;
+    end else if (queue_count == 3'd0) begin
+      head_item <= delay_head[1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_read <= '0;
-      queue_write <= '0;
+      queue_read <= Depth'(1);
+      queue_allocate <= Depth'(1);
+      queue_write <= Depth'(1);
       queue_count <= '0;
     end else begin
+      if (issue_leaving) begin
+        queue_allocate <= {queue_allocate[Depth-2:0], queue_allocate[Depth-1]};
+      end
       if (delay_valid[1]) begin
-        queue_write <= queue_write == 3'(Depth - 1) ? 3'd0 : queue_write + 3'd1;
+        queue_write <= {queue_write[Depth-2:0], queue_write[Depth-1]};
       end
       if (queue_pop) begin
-        queue_read <= queue_read == 3'(Depth - 1) ? 3'd0 : queue_read + 3'd1;
+        queue_read <= {queue_read[Depth-2:0], queue_read[Depth-1]};
       end
       queue_count <= queue_count + {2'd0, delay_valid[1]} - {2'd0, queue_pop};
+    end
+  end
+
+  always_comb begin
+    head_lanes = '0;
+    head_data = '0;
+    for (int k = 0; k < Depth; k++) begin
+      head_lanes = head_lanes | ({64{queue_read[k]}} & queue_lanes[k]);
+      head_data = head_data | ({128{queue_read[k]}} & queue_data[k]);
     end
   end
 
@@ -250,8 +345,8 @@ module lfx_crossbar (
     .clk           (clk),
     .rst_n         (rst_n),
     .in_valid      (queue_count != 3'd0),
-    .in_data       (queue[queue_read][213:86]),
-    .in_item       (queue[queue_read][85:0]),
+    .in_data       (head_data),
+    .in_item       ({head_item[21:3], head_lanes, head_item[2:0]}),
     .in_ready      (queue_pop_ready),
     .out_valid     (item_valid),
     .out_consume   (item_consume),
@@ -262,6 +357,9 @@ module lfx_crossbar (
     .out_mask      (item_mask),
     .next_loading    (item_loading),
     .next_start_lane (item_start_lane),
+    .next_high_lane  (item_next_high),
+    .next_empty      (item_next_empty),
+    .next_hex        (item_next_hex),
     .out_high_lane (item_high_lane),
     .out_flags     (item_flags)
   );
@@ -280,6 +378,9 @@ module lfx_crossbar (
     .item_loading        (item_loading),
     .item_start_lane     (item_start_lane),
     .item_high_lane      (item_high_lane),
+    .next_high_lane      (item_next_high),
+    .next_empty          (item_next_empty),
+    .next_hex            (item_next_hex),
     .item_column         (item_columns[2:0]),
     .item_hex            (item_flags[4]),
     .item_last           (item_flags[3]),
@@ -304,7 +405,11 @@ module lfx_crossbar (
   assign pack_record_flags = result_valid ? result_record_flags : item_flags[2:0];
   assign pack_convert = result_valid && result_convert;
   assign result_accept = result_valid && pack_accept;
-  assign item_consume = item_integer ? digit_consume : !result_pending && pack_accept;
+
+  // string items are accepted from the packer's state directly, to keep the result select off the consume chain
+  assign item_emits = item_count > pack_room || item_flags[2];
+  assign item_accept = item_valid && !result_pending && (item_emits ? pack_emit_ready : pack_fill_ready);
+  assign item_consume = item_integer ? digit_consume : item_accept;
 
   lfx_packer u_packer (
     .clk           (clk),
@@ -319,6 +424,9 @@ module lfx_crossbar (
     .in_tlast      (pack_record_flags[0]),
     .in_convert    (pack_convert),
     .in_accept     (pack_accept),
+    .room          (pack_room),
+    .emit_ready    (pack_emit_ready),
+    .fill_ready    (pack_fill_ready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tkeep  (m_axis_tkeep),
     .m_axis_tlast  (m_axis_tlast),

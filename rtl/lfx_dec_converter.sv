@@ -3,31 +3,48 @@ module lfx_dec_converter (
   input  logic [55:0] groups,
   input  logic [3:0]  lane,
   input  logic        group_step,
-  input  logic [63:0] value,
-  output logic [63:0] next_value,
-  output logic        overflow
+  input  logic [71:0] sum_in,
+  input  logic [71:0] carry_in,
+  output logic [71:0] sum_out,
+  output logic [71:0] carry_out
 );
 
-  logic [13:0] group_value;
-  logic [63:0] group_sum;
-  logic [63:0] digit_sum;
+  // the value stays in carry-save form across steps, so the loop holds no carry chain
+  function automatic logic [143:0] compress(input logic [71:0] a, input logic [71:0] b, input logic [71:0] c);
+    logic [71:0] bits;
+    logic [71:0] carries;
+    bits = a ^ b ^ c;
+    carries = (a & b) | (a & c) | (b & c);
+    return {bits, carries[70:0], 1'b0};
+  endfunction
 
-  assign group_value = groups[14*lane[3:2] +: 14];
+  logic [71:0]  pair_value;
+  logic [71:0]  digit_value;
+  logic [143:0] group_first;
+  logic [143:0] group_second;
+  logic [143:0] group_third;
+  logic [143:0] group_fourth;
+  logic [143:0] group_last;
+  logic [143:0] digit_first;
+  logic [143:0] digit_second;
+  logic [143:0] digit_last;
 
-  // value times 10000 or 10, plus the new digits
-  assign group_sum = (value << 13)
-                   + (value << 10)
-                   + (value << 9)
-                   + (value << 8)
-                   + (value << 4)
-                   + {50'd0, group_value};
-  assign digit_sum = (value << 3)
-                   + (value << 1)
-                   + {60'd0, digits[4*lane +: 4]};
+  assign pair_value = {65'd0, groups[7*lane[3:1] +: 7]};
+  assign digit_value = {68'd0, digits[4*lane +: 4]};
 
-  // overflow by comparing against the largest value that still fits, off the adder's carry chain
-  assign next_value = group_step ? group_sum : digit_sum;
-  assign overflow = group_step ? value > 64'd1844674407370955 || (value == 64'd1844674407370955 && group_value >= 14'd1616)
-                               : value > 64'd1844674407370955161 || (value == 64'd1844674407370955161 && digits[4*lane +: 4] >= 4'd6);
+  // times 100 is shifts of 6, 5 and 2
+  assign group_first = compress(sum_in << 6, sum_in << 5, sum_in << 2);
+  assign group_second = compress(carry_in << 6, carry_in << 5, carry_in << 2);
+  assign group_third = compress(group_first[143:72], group_first[71:0], group_second[143:72]);
+  assign group_fourth = compress(group_third[143:72], group_third[71:0], group_second[71:0]);
+  assign group_last = compress(group_fourth[143:72], group_fourth[71:0], pair_value);
+
+  // times 10 is shifts of 3 and 1
+  assign digit_first = compress(sum_in << 3, sum_in << 1, carry_in << 3);
+  assign digit_second = compress(digit_first[143:72], digit_first[71:0], carry_in << 1);
+  assign digit_last = compress(digit_second[143:72], digit_second[71:0], digit_value);
+
+  assign sum_out = group_step ? group_last[143:72] : digit_last[143:72];
+  assign carry_out = group_step ? group_last[71:0] : digit_last[71:0];
 
 endmodule

@@ -3,11 +3,8 @@ module lfx_digit_decoder (
   input  logic [15:0]  mask,
   input  logic         hex,
   output logic [63:0]  digits,
-  output logic [55:0]  decimal_groups,
-  output logic         invalid
+  output logic [15:0]  bad
 );
-
-  logic [15:0] bad;
 
   // digit values, masked lanes read as zero
   for (genvar l = 0; l < 16; l++) begin : g_lane
@@ -22,16 +19,6 @@ module lfx_digit_decoder (
     assign is_digit = is_decimal || (hex && is_letter);
     assign digits[4*l +: 4] = !(mask[l] && is_digit) ? 4'd0 : is_decimal ? character[3:0] : character[3:0] + 4'd9;
     assign bad[l] = mask[l] && !is_digit;
-  end
-
-  assign invalid = |bad;
-
-  // decimal value of each aligned group of four
-  for (genvar k = 0; k < 4; k++) begin : g_group
-    assign decimal_groups[14*k +: 14] = 14'd1000 * {10'd0, digits[16*k +: 4]}
-                                      + 14'd100 * {10'd0, digits[16*k + 4 +: 4]}
-                                      + 14'd10 * {10'd0, digits[16*k + 8 +: 4]}
-                                      + {10'd0, digits[16*k + 12 +: 4]};
   end
 
 endmodule

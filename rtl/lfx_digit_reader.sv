@@ -7,6 +7,9 @@ module lfx_digit_reader (
   input  logic         item_loading,
   input  logic [3:0]   item_start_lane,
   input  logic [3:0]   item_high_lane,
+  input  logic [3:0]   next_high_lane,
+  input  logic         next_empty,
+  input  logic         next_hex,
   input  logic [2:0]   item_column,
   input  logic         item_hex,
   input  logic         item_last,
@@ -23,30 +26,46 @@ module lfx_digit_reader (
 );
 
   logic [3:0]  lane;
-  logic [63:0] value;
+  logic [71:0] partial_sum;
+  logic [71:0] partial_carry;
+  logic [36:0] low_value;
+  logic [35:0] high_value;
+  logic [35:0] high_value_carried;
+  logic [71:0] value;
+  logic        decimal_field;
   logic        overflow;
   logic        invalid;
   logic        finishing;
   logic        group_step;
   logic [4:0]  next_lane;
   logic        word_done;
+  logic        step_group_step;
+  logic [4:0]  step_next_lane;
+  logic        step_word_done;
+  logic        load_group_step;
+  logic [4:0]  load_next_lane;
+  logic        load_word_done;
   logic        empty;
-  logic [63:0] base_value;
-  logic [63:0] decimal_value;
-  logic [63:0] hex_value;
-  logic        decimal_overflow;
+  logic [71:0] decimal_sum;
+  logic [71:0] decimal_carry;
+  logic [71:0] hex_sum;
+  logic [71:0] hex_carry;
   logic        hex_overflow;
   logic        step;
-  logic [63:0] step_value;
   logic        step_overflow;
   logic        step_invalid;
 
-  // lane walk: aligned groups of four while whole, then single digits, from the lane set as the word arrives
+  // lane walk: aligned groups while whole, then single digits, from the lane set as the word arrives
   assign empty = item_mask == 16'd0;
-  assign group_step = {1'b0, lane} + 5'd3 <= {1'b0, item_high_lane};
-  assign next_lane = {1'b0, lane} + (group_step ? 5'd4 : 5'd1);
-  assign word_done = empty || next_lane > {1'b0, item_high_lane};
-  assign base_value = value;
+
+  // the walk's decisions for the next lane are registered with it, to keep them off the consume chain
+  assign step_group_step = {1'b0, next_lane[3:0]} + (item_hex ? 5'd3 : 5'd1) <= {1'b0, item_high_lane};
+  assign step_next_lane = {1'b0, next_lane[3:0]} + (step_group_step ? (item_hex ? 5'd4 : 5'd2) : 5'd1);
+  assign step_word_done = empty || step_next_lane > {1'b0, item_high_lane};
+  assign load_group_step = {1'b0, item_start_lane} + (next_hex ? 5'd3 : 5'd1) <= {1'b0, next_high_lane};
+  assign load_next_lane = {1'b0, item_start_lane} + (load_group_step ? (next_hex ? 5'd4 : 5'd2) : 5'd1);
+  assign load_word_done = next_empty || load_next_lane > {1'b0, next_high_lane};
+  assign next_lane = {1'b0, lane} + (group_step ? (item_hex ? 5'd4 : 5'd2) : 5'd1);
 
   // item data holds the decoded digits, the decimal groups and the invalid flag
   lfx_dec_converter u_decimal (
@@ -54,32 +73,44 @@ module lfx_digit_reader (
     .groups     (item_data[119:64]),
     .lane       (lane),
     .group_step (group_step),
-    .value      (base_value),
-    .next_value (decimal_value),
-    .overflow   (decimal_overflow)
+    .sum_in     (partial_sum),
+    .carry_in   (partial_carry),
+    .sum_out    (decimal_sum),
+    .carry_out  (decimal_carry)
   );
 
   lfx_hex_converter u_hex (
     .digits     (item_data[63:0]),
     .lane       (lane),
     .group_step (group_step),
-    .value      (base_value),
-    .next_value (hex_value),
+    .sum_in     (partial_sum),
+    .carry_in   (partial_carry),
+    .sum_out    (hex_sum),
+    .carry_out  (hex_carry),
     .overflow   (hex_overflow)
   );
 
-  assign step = item_valid && !result_valid && !finishing;
-  assign step_value = empty ? base_value : item_hex ? hex_value : decimal_value;
-  assign step_overflow = !empty && (item_hex ? hex_overflow : decimal_overflow);
+  assign step = item_valid && !result_pending;
+  assign step_overflow = !empty && item_hex && hex_overflow;
   assign step_invalid = item_data[120];
   assign item_consume = step && word_done;
+
+  // The value is kept as 72-bit sum and carry words. A decimal value below 2^64 is less than 2^71 after
+  // a step, so both words stay exact, and an overflow shows in their high bits within two steps or in
+  // the final sum. The final sum selects its high half by the low half's carry, to halve the chain.
+  assign low_value = {1'b0, partial_sum[35:0]} + {1'b0, partial_carry[35:0]};
+  assign high_value = partial_sum[71:36] + partial_carry[71:36];
+  assign high_value_carried = partial_sum[71:36] + partial_carry[71:36] + 36'd1;
+  assign value = {low_value[36] ? high_value_carried : high_value, low_value[35:0]};
 
   // the value starts from zero, so every field must end in a result
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finishing <= 1'b0;
       result_valid <= 1'b0;
-      value <= '0;
+      partial_sum <= '0;
+      partial_carry <= '0;
+      decimal_field <= 1'b0;
       overflow <= 1'b0;
       invalid <= 1'b0;
     end else begin
@@ -90,13 +121,23 @@ module lfx_digit_reader (
         result_valid <= 1'b0;
       end
       if (result_accept) begin
-        value <= '0;
-        overflow <= 1'b0;
+        partial_sum <= '0;
+        partial_carry <= '0;
+        decimal_field <= 1'b0;
+          overflow <= 1'b0;
         invalid <= 1'b0;
-      end else if (step) begin
-        value <= step_value;
-        overflow <= overflow | step_overflow;
-        invalid <= invalid | step_invalid;
+      end else begin
+        if (step && !empty) begin
+          partial_sum <= item_hex ? hex_sum : decimal_sum;
+          partial_carry <= item_hex ? hex_carry : decimal_carry;
+          decimal_field <= !item_hex;
+        end
+        overflow <= overflow | (step && step_overflow)
+                  | (decimal_field && (|partial_sum[71:64] || |partial_carry[71:64]))
+                  | (finishing && decimal_field && |value[71:64]);
+        if (step) begin
+          invalid <= invalid | step_invalid;
+        end
       end
     end
   end
@@ -104,8 +145,12 @@ module lfx_digit_reader (
   always_ff @(posedge clk) begin
     if (item_loading) begin
       lane <= item_start_lane;
+      group_step <= load_group_step;
+      word_done <= load_word_done;
     end else if (step) begin
       lane <= next_lane[3:0];
+      group_step <= step_group_step;
+      word_done <= step_word_done;
     end
     if (item_consume && item_last) begin
       result_column <= item_column;
@@ -116,6 +161,7 @@ module lfx_digit_reader (
   // fewest bytes, at least one
   always_ff @(posedge clk) begin
     if (finishing) begin
+      result_value <= value[63:0];
       result_count <= 5'd1;
       for (int b = 1; b < 8; b++) begin
         if (value[8*b +: 8] != 8'd0) begin
@@ -126,7 +172,6 @@ module lfx_digit_reader (
   end
 
   assign result_pending = finishing || result_valid;
-  assign result_value = value;
   assign result_convert = overflow || invalid;
 
 endmodule

@@ -22,26 +22,43 @@ module lfx_field_planner (
   output logic         plan_raw_head,
   output logic         plan_raw_last,
   output logic         plan_tlast,
-  output logic [7:0]   plan_raw_words,
   output logic [3:0]   plan_raw_tail,
-  output logic [3:0]   plan_used_count,
-  output logic [7:0]   plan_used,
-  output logic [23:0]  plan_rank,
+  output logic [8:1]   plan_end_rank,
+  output logic [63:0]  plan_rank_fields,
   output logic [7:1]   plan_break_by_rank,
   output logic [7:0]   plan_integer,
   output logic [7:0]   plan_hex,
   output logic [7:0]   plan_empty,
   output logic [95:0]  plan_start,
-  output logic [95:0]  plan_last
+  output logic [95:0]  plan_last,
+  output logic [7:0]   pass_in_pass,
+  output logic [7:0]   pass_last_rank,
+  output logic [7:0]   pass_first_word,
+  output logic [7:0]   pass_end_word,
+  output logic         pass_integer,
+  output logic         pass_hex,
+  output logic [2:0]   pass_column,
+  output logic         pass_no_words,
+  output logic         pass_final
 );
 
   logic        loaded;
+  logic        selected;
+  logic        ordered;
+  logic [63:0] earlier_by_field;
+  logic [63:0] compared;
+  logic [7:0]  used_now;
+  logic [7:0]  empty_now;
+  logic [7:0]  overlapped_now;
   logic        ready;
   logic [7:0]  in_use;
   logic [7:0]  release_seen;
   logic        take_line;
   logic        next_valid;
-  logic [2:0]  next_tile;
+  logic [7:0]  next_tile;
+  logic        next_ready;
+  logic [226:0] head;
+  logic [7:0]  line_tile;
   logic [3:0]  flags;
   logic [11:0] length;
   logic [7:0]  found;
@@ -56,8 +73,21 @@ module lfx_field_planner (
   logic [7:0]  overlapped;
   logic [7:1]  break_by_rank;
   logic [3:0]  used_count;
+  logic [63:0] rank_fields;
+  logic [8:1]  end_rank;
+  logic [7:0]  raw_words;
 
-  // the next tile number is held in a register ahead of the head select
+  logic [7:0]  first_in_pass;
+  logic [7:0]  first_last_rank;
+  logic [7:0]  first_first_word;
+  logic [7:0]  first_end_word;
+  logic        first_integer;
+  logic        first_hex;
+  logic [2:0]  first_column;
+  logic        first_no_words;
+  logic        first_final;
+
+  // the next tile number is held one-hot ahead of the head select
   assign order_pop = order_valid && (!next_valid || take_line);
 
   always_ff @(posedge clk) begin
@@ -70,25 +100,31 @@ module lfx_field_planner (
 
   always_ff @(posedge clk) begin
     if (order_pop) begin
-      next_tile <= order_tile;
+      next_tile <= 8'd1 << order_tile;
     end
   end
 
   // take the next line once its buffer shows it
-  assign take_line = next_valid && head_valid[next_tile] && !in_use[next_tile] && !loaded;
+  assign next_ready = |(next_tile & head_valid & ~in_use);
+  assign take_line = next_valid && next_ready && !loaded;
 
+  // the line's head stays in its buffer until release, so it is selected, not copied
   always_ff @(posedge clk) begin
     if (take_line) begin
-      plan_tile <= next_tile;
-      plan_first <= head_first[8*next_tile +: 8];
-      length <= head_length[12*next_tile +: 12];
-      flags <= head_flags[4*next_tile +: 4];
-      found <= head_found[8*next_tile +: 8];
-      plan_start <= head_start[96*next_tile +: 96];
-      field_end <= head_end[96*next_tile +: 96];
+      line_tile <= next_tile;
       types <= field_type;
     end
   end
+
+  always_comb begin
+    head = '0;
+    for (int t = 0; t < 8; t++) begin
+      head = head | ({227{line_tile[t]}} & {3'(t), head_first[8*t +: 8], head_length[12*t +: 12], head_flags[4*t +: 4],
+                                            head_found[8*t +: 8], head_start[96*t +: 96], head_end[96*t +: 96]});
+    end
+  end
+
+  assign {plan_tile, plan_first, length, flags, found, plan_start, field_end} = head;
 
   // a buffer's head moves on the cycle after its release is seen
   always_ff @(posedge clk) begin
@@ -97,28 +133,30 @@ module lfx_field_planner (
       release_seen <= '0;
     end else begin
       release_seen <= line_release;
-      for (int t = 0; t < 8; t++) begin
-        if (take_line && next_tile == 3'(t)) begin
-          in_use[t] <= 1'b1;
-        end else if (release_seen[t]) begin
-          in_use[t] <= 1'b0;
-        end
-      end
+      in_use <= (in_use & ~release_seen) | ({8{take_line}} & next_tile);
     end
   end
 
+  // the plan takes three cycles: comparisons, order, then ready
+  // The selected head, the comparisons and the types stay as they are until the next line is taken,
+  // which is after the plan is taken, so only the order is registered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded <= 1'b0;
+      selected <= 1'b0;
+      ordered <= 1'b0;
       ready <= 1'b0;
     end else begin
       if (take_line) begin
         loaded <= 1'b1;
-        ready <= 1'b0;
       end else if (plan_take) begin
         loaded <= 1'b0;
+      end
+      selected <= take_line;
+      ordered <= selected;
+      if (plan_take) begin
         ready <= 1'b0;
-      end else if (loaded) begin
+      end else if (ordered) begin
         ready <= 1'b1;
       end
     end
@@ -131,67 +169,155 @@ module lfx_field_planner (
   for (genvar f = 0; f < 8; f++) begin : g_field
     logic [11:0] start;
     logic [11:0] stop;
-    logic [7:0]  earlier;
     logic [7:0]  covers;
+    logic [11:0] borrow;
 
     assign start = plan_start[12*f +: 12];
     assign stop = field_end[12*f +: 12];
     assign integer_field[f] = types[2*f +: 2] == 2'd1 || types[2*f +: 2] == 2'd2;
     assign hex_field[f] = types[2*f +: 2] == 2'd2;
-    assign empty_field[f] = stop <= start;
-    assign used[f] = found[f] && (integer_field[f] || !empty_field[f]);
-    assign field_last[12*f +: 12] = stop - 12'd1;
+    assign empty_now[f] = stop <= start;
+    assign used_now[f] = found[f] && (integer_field[f] || !empty_now[f]);
+
+    // one below the end, with the borrow of each bit as a reduction so that it does not ripple
+    for (genvar b = 0; b < 12; b++) begin : g_bit
+      if (b == 0) begin : g_low
+        assign borrow[b] = 1'b1;
+      end else begin : g_high
+        assign borrow[b] = ~|stop[b-1:0];
+      end
+      assign field_last[12*f + b] = stop[b] ^ borrow[b];
+    end
 
     for (genvar g = 0; g < 8; g++) begin : g_other
       if (g < f) begin : g_lower
-        assign earlier[g] = used[g] && plan_start[12*g +: 12] <= start;
+        assign compared[8*f + g] = used_now[g] && plan_start[12*g +: 12] <= start;
       end else if (g > f) begin : g_higher
-        assign earlier[g] = used[g] && plan_start[12*g +: 12] < start;
+        assign compared[8*f + g] = used_now[g] && plan_start[12*g +: 12] < start;
       end else begin : g_self
-        assign earlier[g] = 1'b0;
+        assign compared[8*f + g] = 1'b0;
       end
-      assign covers[g] = earlier[g] && !integer_field[g] && field_end[12*g +: 12] > start;
+      assign covers[g] = compared[8*f + g] && !integer_field[g] && field_end[12*g +: 12] > start;
     end
+
+    assign overlapped_now[f] = |covers;
 
     always_comb begin
       rank[3*f +: 3] = '0;
       for (int g = 0; g < 8; g++) begin
-        rank[3*f +: 3] = rank[3*f +: 3] + {2'd0, earlier[g]};
+        rank[3*f +: 3] = rank[3*f +: 3] + {2'd0, earlier_by_field[8*f + g]};
       end
     end
+  end
 
-    assign overlapped[f] = |covers;
+  // comparisons are registered ahead of the ranks
+  always_ff @(posedge clk) begin
+    if (selected) begin
+      earlier_by_field <= compared;
+      used <= used_now;
+      empty_field <= empty_now;
+      overlapped <= overlapped_now;
+    end
   end
 
   always_comb begin
     used_count = '0;
     break_by_rank = '0;
+    rank_fields = '0;
     for (int f = 0; f < 8; f++) begin
       used_count = used_count + {3'd0, used[f]};
       if (used[f] && (integer_field[f] || overlapped[f]) && rank[3*f +: 3] != 3'd0) begin
         break_by_rank[rank[3*f +: 3]] = 1'b1;
+      end
+      if (used[f]) begin
+        rank_fields[8*rank[3*f +: 3] + f] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    end_rank = '0;
+    for (int r = 1; r < 9; r++) begin
+      if (used_count == 4'(r)) begin
+        end_rank[r] = 1'b1;
       end
     end
   end
 
   // overlong heads and chunks pass as raw bytes
 
+  assign plan_integer = integer_field;
+  assign plan_hex = hex_field;
+  assign plan_empty = empty_field;
+  assign plan_last = field_last;
+  assign plan_raw = |flags[2:0];
+  assign plan_raw_head = flags[0];
+  assign plan_raw_last = flags[2];
+  assign plan_tlast = flags[3];
+  assign raw_words = 8'((length + 12'd15) >> 4);
+  assign plan_raw_tail = length[3:0];
+
   always_ff @(posedge clk) begin
-    if (loaded && !ready) begin
-      plan_used <= used;
-      plan_rank <= rank;
+    if (ordered) begin
+      plan_rank_fields <= rank_fields;
       plan_break_by_rank <= break_by_rank;
-      plan_used_count <= used_count;
-      plan_integer <= integer_field;
-      plan_hex <= hex_field;
-      plan_empty <= empty_field;
-      plan_last <= field_last;
-      plan_raw <= |flags[2:0];
-      plan_raw_head <= flags[0];
-      plan_raw_last <= flags[2];
-      plan_tlast <= flags[3];
-      plan_raw_words <= 8'((length + 12'd15) >> 4);
-      plan_raw_tail <= length[3:0];
+      plan_end_rank <= end_rank;
+    end
+  end
+
+  // first pass of the line, taken by the fetcher with the plan
+  lfx_pass_select u_first_pass (
+    .first_rank    (8'd1),
+    .end_rank      (plan_end_rank),
+    .rank_fields   (plan_rank_fields),
+    .break_by_rank (plan_break_by_rank),
+    .integer_field (plan_integer),
+    .hex_field     (plan_hex),
+    .empty_field   (plan_empty),
+    .field_start   (plan_start),
+    .field_last    (plan_last),
+    .in_pass       (first_in_pass),
+    .last_rank     (first_last_rank),
+    .first_word    (first_first_word),
+    .last_word     (first_end_word),
+    .pass_integer  (first_integer),
+    .pass_hex      (first_hex),
+    .pass_column   (first_column),
+    .no_words      (first_no_words),
+    .final_pass    (first_final)
+  );
+
+  always_comb begin
+    if (plan_raw) begin
+      pass_in_pass = '0;
+      pass_last_rank = 8'd1;
+      pass_first_word = '0;
+      pass_end_word = raw_words - 8'd1;
+      pass_integer = 1'b0;
+      pass_hex = 1'b0;
+      pass_column = '0;
+      pass_no_words = raw_words == 8'd0;
+      pass_final = 1'b1;
+    end else if (plan_end_rank == '0) begin
+      pass_in_pass = '0;
+      pass_last_rank = 8'd1;
+      pass_first_word = '0;
+      pass_end_word = '0;
+      pass_integer = 1'b0;
+      pass_hex = 1'b0;
+      pass_column = '0;
+      pass_no_words = 1'b1;
+      pass_final = 1'b1;
+    end else begin
+      pass_in_pass = first_in_pass;
+      pass_last_rank = first_last_rank;
+      pass_first_word = first_first_word;
+      pass_end_word = first_end_word;
+      pass_integer = first_integer;
+      pass_hex = first_hex;
+      pass_column = first_column;
+      pass_no_words = first_no_words;
+      pass_final = first_final;
     end
   end
 

@@ -11,6 +11,9 @@ module lfx_packer (
   input  logic         in_tlast,
   input  logic         in_convert,
   output logic         in_accept,
+  output logic [4:0]   room,
+  output logic         emit_ready,
+  output logic         fill_ready,
   output logic [127:0] m_axis_tdata,
   output logic [15:0]  m_axis_tkeep,
   output logic         m_axis_tlast,
@@ -27,9 +30,7 @@ module lfx_packer (
   logic         record_convert;
 
   logic         flush_valid;
-  logic [127:0] flush_data;
-  logic [63:0]  flush_user;
-  logic [4:0]   flush_count;
+  logic [15:0]  flush_keep;
   logic [2:0]   flush_flags;
 
   logic [216:0] beat;
@@ -56,7 +57,9 @@ module lfx_packer (
   logic [2:0]   in_flags;
   logic [127:0] beat_data;
   logic [63:0]  beat_user;
-  logic [4:0]   beat_count;
+  logic [15:0]  in_keep;
+  logic [15:0]  rotated_keep;
+  logic [15:0]  fill_lanes;
   logic         beat_last;
   logic [2:0]   beat_flags;
   logic [15:0]  beat_keep;
@@ -66,6 +69,11 @@ module lfx_packer (
     assign in_user[4*l +: 4] = {in_starts[l], in_columns[3*l +: 3]};
   end
 
+  for (genvar l = 0; l < 16; l++) begin : g_lane
+    assign in_keep[l] = 5'(l) < in_count;
+    assign fill_lanes[l] = 5'(l) < fill;
+  end
+
   // place the item after the bytes already held
   always_comb begin
     for (int l = 0; l < 16; l++) begin
@@ -73,39 +81,46 @@ module lfx_packer (
       source = 4'(l) - fill[3:0];
       rotated_data[8*l +: 8] = in_data[8*source +: 8];
       rotated_user[4*l +: 4] = in_user[4*source +: 4];
-      merged_data[8*l +: 8] = {1'b0, 4'(l)} < fill ? part_data[8*l +: 8] : rotated_data[8*l +: 8];
-      merged_user[4*l +: 4] = {1'b0, 4'(l)} < fill ? part_user[4*l +: 4] : rotated_user[4*l +: 4];
+      rotated_keep[l] = in_keep[source];
+      merged_data[8*l +: 8] = fill_lanes[l] ? part_data[8*l +: 8] : rotated_data[8*l +: 8];
+      merged_user[4*l +: 4] = fill_lanes[l] ? part_user[4*l +: 4] : rotated_user[4*l +: 4];
     end
   end
 
   // a full beat waits for the next byte so that the last beat is never empty
+  // The room left in the beat is kept beside the fill, so that no adder sits on the accept chain.
   assign total = {1'b0, fill} + {1'b0, in_count};
-  assign emit_full = total > 6'd16;
+  assign emit_full = in_count > room;
   assign would_emit = emit_full || in_last;
   assign can_emit = !full && !flush_valid;
-  assign in_accept = in_valid && (!would_emit || can_emit);
+  // an item that only fills may pass a flush only as the flush leaves, since both use the partial beat
+  assign in_accept = in_valid && (would_emit ? can_emit : !(flush_valid && full));
+  assign emit_ready = can_emit;
+  assign fill_ready = !(flush_valid && full);
   assign flush_emit = flush_valid && !full;
   assign beat_valid = flush_emit || (in_accept && would_emit);
   assign in_flags = {in_tlast, record_convert || in_convert, in_overlong};
 
+  // a flush sends the remainder held in the partial beat
+  // Kept lanes come from the item's own count rotated with its bytes, so the sum of fill and count
+  // stays off the beat.
   always_comb begin
     if (flush_valid) begin
-      beat_data = flush_data;
-      beat_user = flush_user;
-      beat_count = flush_count;
+      beat_data = part_data;
+      beat_user = part_user;
+      beat_keep = flush_keep;
       beat_last = 1'b1;
       beat_flags = flush_flags;
     end else begin
       beat_data = merged_data;
       beat_user = merged_user;
-      beat_count = emit_full ? 5'd16 : total[4:0];
+      beat_keep = emit_full ? 16'hFFFF : fill_lanes | rotated_keep;
       beat_last = !emit_full;
       beat_flags = emit_full ? 3'd0 : in_flags;
     end
   end
 
   for (genvar l = 0; l < 16; l++) begin : g_keep
-    assign beat_keep[l] = 5'(l) < beat_count;
     assign kept_user[4*l +: 4] = beat_keep[l] ? beat_user[4*l +: 4] : 4'd0;
   end
 
@@ -114,6 +129,7 @@ module lfx_packer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= '0;
+      room <= 5'd16;
       flush_valid <= 1'b0;
       record_convert <= 1'b0;
     end else begin
@@ -123,10 +139,12 @@ module lfx_packer (
       if (in_accept) begin
         if (in_last) begin
           fill <= '0;
+          room <= 5'd16;
           record_convert <= 1'b0;
           flush_valid <= emit_full;
         end else begin
           fill <= emit_full ? 5'(total - 6'd16) : total[4:0];
+          room <= emit_full ? 5'(6'd32 - total) : 5'(6'd16 - total);
           record_convert <= record_convert || in_convert;
         end
       end
@@ -144,9 +162,7 @@ module lfx_packer (
       end
     end
     if (in_accept && in_last && emit_full) begin
-      flush_data <= rotated_data;
-      flush_user <= rotated_user;
-      flush_count <= 5'(total - 6'd16);
+      flush_keep <= rotated_keep & fill_lanes;
       flush_flags <= in_flags;
     end
   end
@@ -172,8 +188,9 @@ module lfx_packer (
     end
   end
 
+  // the free slot takes every beat, so its enable stays off the accept chain
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
+    if (!full) begin
       held_beat[write_slot] <= beat;
     end
   end

@@ -1,8 +1,7 @@
 module lfx_pass_select (
-  input  logic [2:0]  first_rank,
-  input  logic [3:0]  used_count,
-  input  logic [7:0]  used,
-  input  logic [23:0] rank,
+  input  logic [7:0]  first_rank,
+  input  logic [8:1]  end_rank,
+  input  logic [63:0] rank_fields,
   input  logic [7:1]  break_by_rank,
   input  logic [7:0]  integer_field,
   input  logic [7:0]  hex_field,
@@ -10,7 +9,7 @@ module lfx_pass_select (
   input  logic [95:0] field_start,
   input  logic [95:0] field_last,
   output logic [7:0]  in_pass,
-  output logic [2:0]  last_rank,
+  output logic [7:0]  last_rank,
   output logic [7:0]  first_word,
   output logic [7:0]  last_word,
   output logic        pass_integer,
@@ -20,41 +19,64 @@ module lfx_pass_select (
   output logic        final_pass
 );
 
+  // ranks are one-hot here, and rank_fields[8*r +: 8] holds the one-hot field at rank r
   logic [7:0] at_first;
   logic [7:0] at_last;
-  logic [7:0] later_break;
-  logic [3:0] break_rank;
+  logic [7:0] after_first;
+  logic [8:1] stops;
+  logic [8:1] below_stop;
+  logic [8:1] stop_rank;
+  logic [7:0] after_last;
+  logic [7:0] ranks_in_pass;
 
-  for (genvar f = 0; f < 8; f++) begin : g_first
-    assign at_first[f] = used[f] && rank[3*f +: 3] == first_rank;
+  always_comb begin
+    at_first = '0;
+    for (int r = 0; r < 8; r++) begin
+      at_first = at_first | ({8{first_rank[r]}} & rank_fields[8*r +: 8]);
+    end
   end
 
   assign pass_integer = |(at_first & integer_field);
   assign pass_hex = |(at_first & hex_field);
   assign no_words = |(at_first & empty_field) && pass_integer;
 
-  // a pass runs up to the rank before the next break
-  assign later_break[0] = 1'b0;
+  // a pass runs up to the rank before the next break, or to the last used rank
+  assign after_first[0] = 1'b0;
 
-  for (genvar r = 1; r < 8; r++) begin : g_later
-    assign later_break[r] = break_by_rank[r] && 3'(r) > first_rank;
+  for (genvar r = 1; r < 8; r++) begin : g_after
+    assign after_first[r] = after_first[r-1] || first_rank[r-1];
   end
+
+  for (genvar r = 1; r < 8; r++) begin : g_stop
+    assign stops[r] = (break_by_rank[r] && after_first[r]) || end_rank[r];
+  end
+  assign stops[8] = end_rank[8];
+
+  assign below_stop[1] = 1'b0;
+
+  for (genvar r = 2; r < 9; r++) begin : g_below
+    assign below_stop[r] = below_stop[r-1] || stops[r-1];
+  end
+
+  assign stop_rank = stops & ~below_stop;
+  assign last_rank = pass_integer ? first_rank : stop_rank[8:1];
+  assign final_pass = |(last_rank & end_rank[8:1]);
+
+  assign after_last[0] = 1'b0;
+
+  for (genvar r = 1; r < 8; r++) begin : g_after_last
+    assign after_last[r] = after_last[r-1] || last_rank[r-1];
+  end
+
+  assign ranks_in_pass = (after_first | first_rank) & ~after_last;
 
   always_comb begin
-    break_rank = used_count;
-    for (int r = 7; r >= 0; r--) begin
-      if (later_break[r]) begin
-        break_rank = 4'(r);
-      end
+    in_pass = '0;
+    at_last = '0;
+    for (int r = 0; r < 8; r++) begin
+      in_pass = in_pass | ({8{ranks_in_pass[r]}} & rank_fields[8*r +: 8]);
+      at_last = at_last | ({8{last_rank[r]}} & rank_fields[8*r +: 8]);
     end
-  end
-
-  assign last_rank = pass_integer ? first_rank : 3'(break_rank - 4'd1);
-  assign final_pass = {1'b0, last_rank} == used_count - 4'd1;
-
-  for (genvar f = 0; f < 8; f++) begin : g_member
-    assign in_pass[f] = used[f] && rank[3*f +: 3] >= first_rank && rank[3*f +: 3] <= last_rank;
-    assign at_last[f] = used[f] && rank[3*f +: 3] == last_rank;
   end
 
   always_comb begin

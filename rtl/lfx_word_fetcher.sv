@@ -9,22 +9,30 @@ module lfx_word_fetcher (
   input  logic         plan_raw_head,
   input  logic         plan_raw_last,
   input  logic         plan_tlast,
-  input  logic [7:0]   plan_raw_words,
   input  logic [3:0]   plan_raw_tail,
-  input  logic [3:0]   plan_used_count,
-  input  logic [7:0]   plan_used,
-  input  logic [23:0]  plan_rank,
+  input  logic [8:1]   plan_end_rank,
+  input  logic [63:0]  plan_rank_fields,
   input  logic [7:1]   plan_break_by_rank,
   input  logic [7:0]   plan_integer,
   input  logic [7:0]   plan_hex,
   input  logic [7:0]   plan_empty,
   input  logic [95:0]  plan_start,
   input  logic [95:0]  plan_last,
+  input  logic [7:0]   pass_in_pass,
+  input  logic [7:0]   pass_last_rank,
+  input  logic [7:0]   pass_first_word,
+  input  logic [7:0]   pass_end_word,
+  input  logic         pass_integer_in,
+  input  logic         pass_hex_in,
+  input  logic [2:0]   pass_column_in,
+  input  logic         pass_no_words,
+  input  logic         pass_final,
   input  logic         space,
   input  logic         read_granted,
   output logic         issue_valid,
   output logic         issue_read,
   output logic [2:0]   issue_tile,
+  output logic [7:0]   issue_tile_hot,
   output logic [7:0]   issue_address,
   output logic         issue_leaving,
   output logic [85:0]  issue_item,
@@ -40,9 +48,8 @@ module lfx_word_fetcher (
   logic        raw_last;
   logic        tlast;
   logic [3:0]  raw_tail;
-  logic [3:0]  used_count;
-  logic [7:0]  used;
-  logic [23:0] rank;
+  logic [8:1]  end_rank;
+  logic [63:0] rank_fields;
   logic [7:1]  break_by_rank;
   logic [7:0]  integer_field;
   logic [7:0]  hex_field;
@@ -52,7 +59,7 @@ module lfx_word_fetcher (
   logic        raw_tlast;
 
   logic [7:0]  in_pass;
-  logic [2:0]  last_rank;
+  logic [7:0]  last_rank;
   logic [7:0]  word;
   logic [7:0]  end_word;
   logic        pass_integer;
@@ -62,7 +69,7 @@ module lfx_word_fetcher (
   logic        final_pass;
 
   logic [7:0]  next_in_pass;
-  logic [2:0]  next_last_rank;
+  logic [7:0]  next_last_rank;
   logic [7:0]  next_first_word;
   logic [7:0]  next_end_word;
   logic        next_integer;
@@ -70,16 +77,6 @@ module lfx_word_fetcher (
   logic [2:0]  next_column;
   logic        next_no_words;
   logic        next_final;
-
-  logic [7:0]  new_in_pass;
-  logic [2:0]  new_last_rank;
-  logic [7:0]  new_first_word;
-  logic [7:0]  new_end_word;
-  logic        new_integer;
-  logic        new_hex;
-  logic [2:0]  new_column;
-  logic        new_no_words;
-  logic        new_final;
 
   logic        load;
   logic        last_word;
@@ -91,12 +88,11 @@ module lfx_word_fetcher (
   logic [15:0] raw_mask;
   logic        item_tlast;
 
-  // next pass of the current line, and first pass of the waiting plan
+  // next pass of the current line
   lfx_pass_select u_next_pass (
-    .first_rank    (last_rank + 3'd1),
-    .used_count    (used_count),
-    .used          (used),
-    .rank          (rank),
+    .first_rank    ({last_rank[6:0], 1'b0}),
+    .end_rank      (end_rank),
+    .rank_fields   (rank_fields),
     .break_by_rank (break_by_rank),
     .integer_field (integer_field),
     .hex_field     (hex_field),
@@ -112,28 +108,6 @@ module lfx_word_fetcher (
     .pass_column   (next_column),
     .no_words      (next_no_words),
     .final_pass    (next_final)
-  );
-
-  lfx_pass_select u_new_pass (
-    .first_rank    (3'd0),
-    .used_count    (plan_used_count),
-    .used          (plan_used),
-    .rank          (plan_rank),
-    .break_by_rank (plan_break_by_rank),
-    .integer_field (plan_integer),
-    .hex_field     (plan_hex),
-    .empty_field   (plan_empty),
-    .field_start   (plan_start),
-    .field_last    (plan_last),
-    .in_pass       (new_in_pass),
-    .last_rank     (new_last_rank),
-    .first_word    (new_first_word),
-    .last_word     (new_end_word),
-    .pass_integer  (new_integer),
-    .pass_hex      (new_hex),
-    .pass_column   (new_column),
-    .no_words      (new_no_words),
-    .final_pass    (new_final)
   );
 
   // issue slot
@@ -179,46 +153,23 @@ module lfx_word_fetcher (
       raw_last <= plan_raw_last;
       tlast <= plan_tlast;
       raw_tail <= plan_raw_tail;
-      used_count <= plan_used_count;
-      used <= plan_used;
-      rank <= plan_rank;
+      end_rank <= plan_end_rank;
+      rank_fields <= plan_rank_fields;
       break_by_rank <= plan_break_by_rank;
       integer_field <= plan_integer;
       hex_field <= plan_hex;
       empty_field <= plan_empty;
       field_start <= plan_start;
       field_last <= plan_last;
-      if (plan_raw) begin
-        in_pass <= '0;
-        last_rank <= '0;
-        word <= '0;
-        end_word <= plan_raw_words - 8'd1;
-        pass_integer <= 1'b0;
-        pass_hex <= 1'b0;
-        pass_column <= '0;
-        no_words <= plan_raw_words == 8'd0;
-        final_pass <= 1'b1;
-      end else if (plan_used_count == 4'd0) begin
-        in_pass <= '0;
-        last_rank <= '0;
-        word <= '0;
-        end_word <= '0;
-        pass_integer <= 1'b0;
-        pass_hex <= 1'b0;
-        pass_column <= '0;
-        no_words <= 1'b1;
-        final_pass <= 1'b1;
-      end else begin
-        in_pass <= new_in_pass;
-        last_rank <= new_last_rank;
-        word <= new_first_word;
-        end_word <= new_end_word;
-        pass_integer <= new_integer;
-        pass_hex <= new_hex;
-        pass_column <= new_column;
-        no_words <= new_no_words;
-        final_pass <= new_final;
-      end
+      in_pass <= pass_in_pass;
+      last_rank <= pass_last_rank;
+      word <= pass_first_word;
+      end_word <= pass_end_word;
+      pass_integer <= pass_integer_in;
+      pass_hex <= pass_hex_in;
+      pass_column <= pass_column_in;
+      no_words <= pass_no_words;
+      final_pass <= pass_final;
     end else if (load && last_word) begin
       in_pass <= next_in_pass;
       last_rank <= next_last_rank;
@@ -271,6 +222,7 @@ module lfx_word_fetcher (
       issue_read <= !no_words;
       issue_release <= line_end;
       issue_tile <= tile;
+      issue_tile_hot <= 8'd1 << tile;
       issue_address <= first + word;
       issue_item[85] <= pass_integer;
       issue_item[84] <= pass_hex;
