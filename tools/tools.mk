@@ -17,6 +17,16 @@ PNR_CHECKS_stitch := timed
 PNR_CHECKS_place := placement power_grid timed
 PNR_CHECKS_abstract :=
 PNR_CHECKS_check :=
+PNR_CHECKS_cts := placement power_grid clocked timed
+PNR_CHECKS_route := placement power_grid clocked routed route_violations
+PNR_CHECKS_final := placement power_grid clocked routed route_violations timed
+PNR_CHECKS_views :=
+# From the clock tree on, a session holds the slow and the fast corner, and the end checks that name
+# no corner take the first (STA-1556). The router also reads density rules of the technology file
+# that it has no use for (DRT-9890).
+PNR_ALLOW_cts := STA-1556
+PNR_ALLOW_route := STA-1556 DRT-9890
+PNR_ALLOW_final := STA-1556 DRT-9890
 # Flat timing reads netlists that may hold tap cells, which have no timing view.
 PNR_FLAT_RUN = $(PNR) --no-guess --allow STA-0198 -exit -no_splash -threads $(PNR_THREADS) tools/stage.tcl
 
