@@ -34,6 +34,13 @@ module lfx_tile #(
 
   assign scan_out = '0;
 
+  // the reset is registered at the boundary like every other tile input
+  logic reset_q_n;
+
+  always_ff @(posedge clk) begin
+    reset_q_n <= rst_n;
+  end
+
   // tables
   logic [1023:0]            class_table;
   logic [16*NFA_STATES-1:0] reach_table;
@@ -44,7 +51,7 @@ module lfx_tile #(
     .NFA_STATES (NFA_STATES)
   ) u_tables (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_q_n),
     .scan_en     (scan_en),
     .cfg_valid   (cfg_valid),
     .cfg_write   (cfg_write),
@@ -65,7 +72,7 @@ module lfx_tile #(
   logic        line_last_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q_n) begin
       line_valid_q <= 1'b0;
     end else begin
       line_valid_q <= line_valid;
@@ -89,7 +96,7 @@ module lfx_tile #(
   assign word_offset = word_first ? 12'd0 : position_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q_n) begin
       in_line_q       <= 1'b0;
       close_pending_q <= 1'b0;
     end else begin
@@ -124,7 +131,7 @@ module lfx_tile #(
   logic [3:0]  t1_class [2];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q_n) begin
       t1_valid <= 1'b0;
     end else begin
       t1_valid <= line_valid_q | close_pending_q;
@@ -194,7 +201,7 @@ module lfx_tile #(
   logic [23:0]             t2_offset_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q_n) begin
       t2_valid <= 1'b0;
     end else begin
       t2_valid <= t1_valid;
@@ -242,7 +249,7 @@ module lfx_tile #(
     .NFA_STATES (NFA_STATES)
   ) u_nfa (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_q_n),
     .scan_en            (scan_en),
     .structure          (structure),
     .word_valid         (t2_valid),
@@ -264,7 +271,7 @@ module lfx_tile #(
   logic closed_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q_n) begin
       closed_q <= 1'b0;
     end else begin
       closed_q <= t2_valid & t2_done;
@@ -296,7 +303,7 @@ module lfx_tile #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_q_n) begin
       res_valid <= 1'b0;
       res_found <= '0;
     end else begin
