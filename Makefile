@@ -144,7 +144,7 @@ top-scan: $(TOP)/3_scan.odb
 top-gpl: $(TOP)/5_stitch.odb
 top-place: $(TOP)/6_place.odb
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth/lfx_top.v $(TOP_TILE_LEF) flow/lfx_top/floorplan.tcl $(TOP_FLOW)
+$(TOP)/1_floorplan.odb: $(TOP)/synth/lfx_top.v $(TOP_TILE_LEF) flow/lfx_top/floorplan.tcl flow/lfx_top/macros.tcl $(TOP_FLOW)
 	$(call top_stage,floorplan,floorplan,$<,$@)
 
 $(TOP)/2_grid.odb: $(TOP)/1_floorplan.odb flow/lfx_top/power_grid.tcl scripts/top_bumps.tcl $(wildcard flow/lfx_top/bump_sources.toml) $(TOP_FLOW)

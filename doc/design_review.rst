@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, and the
 findings were fixed in the plan. A second reading of the plan found six more
-cases (R1 to R6). The table keeps each failing case, its severity, the fix or
+cases (R1 to R6), and the top's first layout showed two faults of its
+floorplan (F1 and F2). The table keeps each failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. A run named in the
 last column is a run of the top-level testbench (``+test=NAME``) unless it
 names a flow stage or a check of the sign-off command.
@@ -207,3 +208,27 @@ Second reading
        do not count against draining, and begin the first line after
        enabling again.
      - ``short``
+   * - F1
+     - The SRAMs were turned (R90 and MYR90) into strips over their tiles.
+       Their pins are M4 squares on the west edge inside an M4 obstruction
+       over the whole macro, so turned they lay on a horizontal edge where
+       horizontal M4 cannot reach them and no via can land. The router found
+       no access to any of the 2,136 SRAM pins.
+     - high
+     - The SRAMs stand upright in two columns at each end of the tile array,
+       pin edge toward the array (MY at the west end, R0 at the east end),
+       with gaps free of rows for the pin wires.
+     - Top floorplan check (orientation, pin edge), pin access on the placed
+       top, the top's detailed route
+   * - F2
+     - Global routing of the strip floorplan overflowed over 56% of the die.
+       Nothing runs east and west over the tiles, and the crossbar took each
+       buffer's read data and head on wires of their own, so 4,908 nets had to
+       cross the edge of one tile column against 3,095 tracks.
+     - high
+     - The west and east groups of buffers each share one read bus and one
+       head bus, for about 400 wires between the halves, and the floorplan
+       sizes the strips and the middle channel from the tile buses and the
+       crossing nets. Not yet fixed: the floorplan at 52% still overflows
+       with the first netlist's 1,626 crossing nets.
+     - The top's global route (overflow 0 before detailed routing)

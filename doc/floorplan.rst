@@ -26,16 +26,106 @@ Top
 
 The eight tiles sit in two rows of four. The top row is placed R0 and the
 bottom row is mirrored (MX), so every tile faces outward and every keep-out
-lies on the middle channel. North of the top row and south of the bottom row
-a strip holds each tile's SRAM, rotated so that its pin edge faces the tile,
-with the line buffer controllers in the gaps between SRAMs. The configuration
-bus runs in the middle channel. The distributor sits at the west edge with
-``s_axis_*``, the crossbar at the east edge with ``m_axis_*`` and the AHB
-slave at the south edge with ``ahb_*``.
+lies on the middle channel. The line buffer SRAMs stand upright in two columns
+at each end of the tile array, four at the west end for tiles 0, 1, 4 and 5
+and four at the east end for tiles 2, 3, 6 and 7. The SRAMs of the top row's
+tiles fill the upper half of an end and those of the bottom row's tiles the
+lower half, and the tiles of the outer array columns (0, 3, 4 and 7) take the
+inner SRAM column. Every SRAM turns its pin edge toward the array, so the west
+SRAMs are mirrored (MY) and the east ones are placed R0. The SRAM's signal
+pins are M4 squares on its west edge inside an obstruction of M1 to M4 over
+the whole macro, and only an upright SRAM lets horizontal M4 reach them.
 
-Channels between tiles are at most 12 um wide. Top signals use M1 to M7, and
-M8 and M9 carry power only. Top utilization is its own cells and the SRAMs
-over its core less the tile footprints, and 52% sets the outline.
+A strip north of the top row and one south of the bottom row carry each
+tile's ``line_``, ``res_`` and ``cfg_`` buses to its pin edge, and hold the
+line buffer controllers beside their tiles. The middle channel carries the
+nets between the west and east groups of units. No region holds the
+distributor or the crossbar, and placement draws them toward their stream
+pins. The streams enter and leave in the
+band between the upper and lower SRAMs, which lines up with the middle
+channel: ``s_axis_*``, ``clk`` and ``rst_n`` on the west edge and
+``m_axis_*`` on the east edge. AHB-Lite, ``hclk`` and ``hresetn`` are on the
+south edge and the scan ports on the north edge. Side pins use M4 and M6 and
+the others M5.
+
+Top signals use M1 to M7, and M8 and M9 carry power only. Over a tile only M7
+is free for top wires, and it runs north and south, so every east-west wire
+takes a strip or the middle channel. The gaps between SRAM columns and
+between the inner column and the array hold no rows. They carry only the SRAM
+pin wires, which leave on M4 and climb to M5 and M6, and M6 crosses the inner
+SRAM column for the outer one. The channels between tiles hold no cells,
+because the wires between the strips and the middle channel need their
+vertical tracks.
+
+Sizes
+~~~~~
+
+The floorplan script derives every size from the netlist and the macros. Top
+utilization is the top's cells (flops counted as their scan twins) and the
+SRAMs over the core less the tile footprints, and 52% sets the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Size
+     - Rule
+     - Value
+   * - Tile pitch
+     - Tile width plus a channel of 5 to 12 um, a whole number of M7 strap
+       pitches, nearest a 6 um channel
+     - 152.496 um (channel 6.156 um)
+   * - Strip
+     - SRAM height less tile height, in whole rows, so that an SRAM spans a
+       tile row and its strip
+     - 11.070 um
+   * - Middle channel
+     - Nets between the west and east groups over the horizontal track
+       density of M4 and M6 after the router's 25% reserve (27.3 a um),
+       at most 12 um, in whole rows
+     - 11.880 um
+   * - Core height
+     - Two tile rows, two strips and the middle channel
+     - 180.360 um
+   * - SRAM end columns
+     - Width that gives 52% at that height, but at least two SRAMs and two
+       gaps of 2.7 um for the pin wires, in steps of the 0.432 um tile grid
+     - 38.880 um (gaps 2.720 um)
+   * - Core
+     - Array width plus both ends, 2.16 um inside the die
+     - 681.588 x 180.360 um
+   * - Die
+     -
+     - 685.908 x 184.680 um
+
+The netlist of the first full synthesis has 8,119 um\ :sup:`2` of top cells
+with scan flops and 11,236 um\ :sup:`2` of SRAM, which gives 51.9% over the
+37,270 um\ :sup:`2` beside the tiles. At exactly 52% the gaps would be
+2.67 um, so the 2.7 um minimum and the tile grid set the end columns, and the
+outline comes out just under 52%.
+
+The SRAMs sit on rows whose origin is a multiple of 48 nm, so that every pin
+lies on an M4 track.
+
+Routing capacity
+~~~~~~~~~~~~~~~~
+
+A tile's buses are 297 wires (``line_`` 20, ``res_`` 201, ``cfg_`` 76). At
+each end of the array the north strip carries the buses of two tiles (594
+wires) and the south strip the other two, against about 300 tracks of M4 and
+M6 in an 11 um strip. Every east-west cut through the array crosses only the
+strips and the middle channel, 34 um in all, which the global router counts
+as about 2,600 tracks of M2, M4 and M6 before its reserve. The nets between
+the west and east groups of units must stay near 400, with the distributor's
+write bus (153 wires) among them, so that a cut at the end of the array holds
+the four tiles' buses as well.
+
+The first netlist has 1,626 such nets, because the crossbar reads every
+buffer over wires of its own. Its global route over this floorplan did not
+close. The router found 4,249 nets across the edge of tile column 1 against
+2,627 tracks, and the overflow lay in the strips and the middle channel,
+mostly on the crossbar's reads of the west buffers and on the configuration
+bus. Detailed routing was not run.
 
 Power grid
 ----------
@@ -45,7 +135,9 @@ starting 10 um in from its lower-left corner, so four rows (y = 10, 60, 110
 and 160 um) and ten columns cover it and both tile rows lie between two bump
 rows. Each bump is a 20 um landing on M9 that feeds the straps under it. The
 top grid is M9 (vertical) and M8 (horizontal) from the bumps, and M7
-(vertical) down to the tiles' M6 supply pins and the top's own cell rails.
+(vertical) down to the tiles' M6 supply pins and the top's own cell rails. The
+upright SRAMs' M4 supply pins run east and west under the M7 straps and are
+joined to them by stacked vias.
 
 IR drop budget
 --------------

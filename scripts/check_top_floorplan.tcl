@@ -108,8 +108,11 @@ foreach inst [$block getInsts] {
 }
 
 # line buffer SRAMs
-# Each lies in its strip over its tile, turned so that its pins face the tile, on the placement grid.
+# Each stands upright at the end of the array nearer its tile, west for tile columns 0 and 1 and east for
+# columns 2 and 3, with every signal pin on the edge that faces the array, on the placement grid.
 set rams 0
+set array_x0 [[[dict get $tiles 0] getBBox] xMin]
+set array_x1 [[[dict get $tiles 3] getBBox] xMax]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "lfx_tile"} {
         continue
@@ -120,7 +123,8 @@ foreach inst [$block getInsts] {
         fail "SRAM $name belongs to no line buffer"
         continue
     }
-    set want [expr {$index < 4 ? "R90" : "MYR90"}]
+    set west [expr {$index % 4 < 2}]
+    set want [expr {$west ? "MY" : "R0"}]
     if {[$inst getOrient] ne $want} {
         fail "$name is [$inst getOrient], not $want"
     }
@@ -129,23 +133,22 @@ foreach inst [$block getInsts] {
         fail "$name is off the placement grid"
     }
     set box [$inst getBBox]
-    set tile [[dict get $tiles $index] getBBox]
-    if {[$box xMax] <= [$tile xMin] || [$box xMin] >= [$tile xMax]} {
-        fail "$name does not lie over u_tile_$index"
+    if {$west ? [$box xMax] > $array_x0 : [$box xMin] < $array_x1} {
+        fail "$name does not lie at the [expr {$west ? "west" : "east"}] end of the tile array"
     }
-    set facing [expr {$index < 4 ? [$box yMin] >= [$tile yMax] : [$box yMax] <= [$tile yMin]}]
+    set edge [expr {$west ? [$box xMax] : [$box xMin]}]
+    set facing 1
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
             continue
         }
         set pin [$iterm getBBox]
-        set edge [expr {$index < 4 ? [$pin yMin] == [$box yMin] : [$pin yMax] == [$box yMax]}]
-        if {!$edge} {
+        if {[$pin xMin] != $edge && [$pin xMax] != $edge} {
             set facing 0
         }
     }
     if {!$facing} {
-        fail "$name does not face u_tile_$index with its pins"
+        fail "$name does not face the tile array with its pins"
     }
 }
 if {$rams != 8} {
@@ -174,11 +177,9 @@ if {$off_track} {
 }
 
 # pin sides
-set sides {
-    west  {s_axis_* clk rst_n}
-    east  {m_axis_*}
-    south {ahb_* hclk hresetn}
-    north {scan_*}
+set sides {}
+dict for {edge patterns} $pin_sides {
+    dict set sides [dict get {left west right east bottom south top north} $edge] $patterns
 }
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]

@@ -29,8 +29,8 @@ set tile_master [[dict get $tiles 0] getMaster]
 set ram_master [[dict get $rams 0] getMaster]
 set tile_w [um [$tile_master getWidth]]
 set tile_h [um [$tile_master getHeight]]
-set ram_long [um [$ram_master getHeight]]
-set ram_short [um [$ram_master getWidth]]
+set ram_w [um [$ram_master getWidth]]
+set ram_h [um [$ram_master getHeight]]
 
 # area with scan flops
 set site_master [[$db findMaster $tap_cell] getSite]
@@ -55,10 +55,52 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
+# wires that must pass the tiles
+# Over a tile only M7 is free, and it runs north and south, so every east-west wire takes a strip or the
+# middle channel. A tile's own buses run in its strip, and the nets between the west and east groups of
+# units cross the middle of the array.
+set tile_wires 0
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && ![regexp {^(scan_|clk$|rst_n$)} [$mterm getName]]} {
+        incr tile_wires
+    }
+}
+set side_of {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_(tile|lbuf)_([0-7])\M} $name -> kind index]} {
+        dict set side_of $inst [expr {$index % 4 < 2 ? "west" : "east"}]
+    } elseif {[regexp $west_units $name]} {
+        dict set side_of $inst west
+    } elseif {[regexp $east_units $name]} {
+        dict set side_of $inst east
+    }
+}
+set crossing 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set sides {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $side_of $inst]} {
+            dict set sides [dict get $side_of $inst] 1
+        }
+    }
+    if {[dict size $sides] == 2} {
+        incr crossing
+    }
+}
+set tech [$db getTech]
+set track_density 0.0
+foreach layer $bus_layers {
+    set track_density [expr {$track_density + 1.0 / [um [[$tech findLayer $layer] getPitch]]}]
+}
+set track_density [expr {$track_density * (1 - $routing_adjustment)}]
+
 # outline
-# The tile pitch is a whole number of M7 strap pitches, and the side columns are as wide as the channels
-# between tiles, so that every column of rows outside the tiles is crossed by the same VDD and VSS pair of M7
-# straps. Utilization then sets the height of the SRAM strips.
+# The tile pitch is a whole number of M7 strap pitches. Each SRAM spans a tile row and its strip, so the
+# SRAM height sets the strips. The middle channel takes the crossing nets up to the channel limit, and
+# utilization then sets the width of the SRAM columns at the two ends.
 set tile_grid [expr {8 * $site_w}]
 set best {}
 for {set steps [expr {int(ceil(($tile_w + $channel_min) / $tile_grid))}]} {$steps * $tile_grid <= $tile_w + $channel_max} {incr steps} {
@@ -78,25 +120,33 @@ if {![llength $best]} {
     error "floorplan: no tile pitch gives a channel of $channel_min to $channel_max um and a whole number of M7 straps"
 }
 lassign $best cost tile_pitch strap_pitch
-set side [expr {round(($tile_pitch - $tile_w) / $tile_grid) * $tile_grid}]
-set core_w [expr {3 * $tile_pitch + $tile_w + 2 * $side}]
-set core_w [expr {ceil($core_w / $site_w) * $site_w}]
-set free_needed [expr {($cell_area + $ram_area) / $utilization}]
-set core_h [expr {($free_needed + 8 * $tile_w * $tile_h) / $core_w}]
-set strip_height [expr {max($strip_min, ($core_h - 2 * $tile_h - $middle_channel) / 2)}]
-set strip_height [expr {ceil($strip_height / $row_h) * $row_h}]
+set array_w [expr {3 * $tile_pitch + $tile_w}]
+set strip_height [expr {ceil(($ram_h - $tile_h) / $row_h) * $row_h}]
+set middle_channel [expr {min($channel_max, max($channel_min, $crossing / $track_density))}]
+set middle_channel [expr {floor($middle_channel / $row_h) * $row_h}]
 set core_h [expr {2 * $tile_h + $middle_channel + 2 * $strip_height}]
 set core_h [expr {ceil($core_h / $row_h) * $row_h}]
-set margin_x [expr {round($die_margin / $site_w) * $site_w}]
+set free_needed [expr {($cell_area + $ram_area) / $utilization}]
+set end_w [expr {(($free_needed + 8 * $tile_w * $tile_h) / $core_h - $array_w) / 2}]
+set ram_gap [expr {max($ram_gap_min, ($end_w - 2 * $ram_w) / 2)}]
+set end_w [expr {ceil((2 * $ram_w + 2 * $ram_gap) / $tile_grid) * $tile_grid}]
+set ram_gap [expr {($end_w - 2 * $ram_w) / 2}]
+set core_w [expr {$array_w + 2 * $end_w}]
+set margin_x [expr {round($die_margin / $tile_grid) * $tile_grid}]
 set margin_y [expr {round($die_margin / $row_h) * $row_h}]
 set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]
+set share [expr {($cell_area + $ram_area) / ($core_w * $core_h - 8 * $tile_w * $tile_h)}]
 puts [format "floorplan: cells %.0f um2 with scan, SRAMs %.0f um2, core %.3f x %.3f, die %.3f x %.3f" \
     $cell_area $ram_area $core_w $core_h $die_w $die_h]
-puts [format "floorplan: M7 strap pitch %.3f" $strap_pitch]
-puts [format "floorplan: tile pitch %.3f, channels %.3f, side columns %.3f, strips %.3f, utilization %.1f%%" \
-    $tile_pitch [expr {$tile_pitch - $tile_w}] $side $strip_height \
-    [expr {100 * ($cell_area + $ram_area) / ($core_w * $core_h - 8 * $tile_w * $tile_h)}]]
+puts [format "floorplan: tile pitch %.3f, channels %.3f, M7 strap pitch %.3f" \
+    $tile_pitch [expr {$tile_pitch - $tile_w}] $strap_pitch]
+puts [format "floorplan: strips %.3f, middle channel %.3f, SRAM columns %.3f with gaps %.3f, utilization %.1f%%" \
+    $strip_height $middle_channel $end_w $ram_gap [expr {100 * $share}]]
+puts [format "floorplan: %d tile wires, %d crossing nets, %.1f tracks/um on %s; strip cut %.0f%% full, middle %.0f%% full" \
+    $tile_wires $crossing $track_density [join $bus_layers /] \
+    [expr {100 * 2 * $tile_wires / ($strip_height * $track_density)}] \
+    [expr {100 * $crossing / ($middle_channel * $track_density)}]]
 
 initialize_floorplan -site [$site_master getName] \
     -die_area [list 0 0 $die_w $die_h] \
@@ -109,6 +159,7 @@ proc snap {value grid} { expr {round($value / $grid) * $grid} }
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 
 proc place_macro {inst x y orient} {
@@ -121,79 +172,23 @@ proc place_macro {inst x y orient} {
 # tiles
 # Tiles 0 to 3 form the top row and face north. Tiles 4 to 7 are mirrored so that their pins face south
 # and every keep-out lies on the middle channel.
-set bottom_y [expr {$core_y0 + $strip_height}]
-set top_y [expr {$bottom_y + $tile_h + $middle_channel}]
+set array_x0 [expr {$core_x0 + $end_w}]
+set bottom_y [snap [expr {$core_y0 + $strip_height}] $row_h]
+set top_y [snap [expr {$bottom_y + $tile_h + $middle_channel}] $row_h]
 dict for {index inst} $tiles {
-    set column [expr {$index % 4}]
-    set x [expr {$core_x0 + $side + $column * $tile_pitch}]
+    set x [expr {$array_x0 + ($index % 4) * $tile_pitch}]
     if {$index < 4} {
-        place_macro $inst $x [snap $top_y $row_h] R0
+        place_macro $inst $x $top_y R0
     } else {
-        place_macro $inst $x [snap $bottom_y $row_h] MX
+        place_macro $inst $x $bottom_y MX
     }
 }
 
-# line buffer SRAMs
-# Each lies along the core edge over its tile, turned so that its pins face the tile across the strip's free band.
-# A shift of whole sites puts the pins on M5 tracks.
-set m5_pitch 0.048
-set m5_offset 0.012
-proc on_track_shift {inst} {
-    set best 0
-    set best_count -1
-    for {set step 0} {$step < 8} {incr step} {
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL"} continue
-            set box [$iterm getBBox]
-            set center [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]] + $step * $::site_w}]
-            set phase [expr {fmod($center - $::m5_offset + 1e-6, $::m5_pitch)}]
-            if {$phase < 2e-6} { incr count }
-        }
-        if {$count > $best_count} {
-            set best $step
-            set best_count $count
-        }
-    }
-    return $best
-}
-dict for {index inst} $rams {
-    set tile [dict get $tiles $index]
-    set tile_box [$tile getBBox]
-    set center [um [expr {([$tile_box xMin] + [$tile_box xMax]) / 2}]]
-    set x [expr {$core_x0 + [snap [expr {$center - $ram_long / 2 - $core_x0}] $site_w]}]
-    if {$index < 4} {
-        set y [expr {$core_y1 - [snap $ram_short $row_h]}]
-        if {$y + $ram_short > $core_y1} { set y [expr {$y - $row_h}] }
-        place_macro $inst $x $y R90
-    } else {
-        place_macro $inst $x $core_y0 MYR90
-    }
-    set step [on_track_shift $inst]
-    place_macro $inst [expr {$x + $step * $site_w}] [um [lindex [$inst getLocation] 1]] [$inst getOrient]
-}
-
-# SRAM pins must face their tile
-dict for {index inst} $rams {
-    set box [$inst getBBox]
-    set pin_y {}
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-        lappend pin_y [um [[$iterm getBBox] yMin]]
-    }
-    set low [tcl::mathfunc::min {*}$pin_y]
-    set high [tcl::mathfunc::max {*}$pin_y]
-    set facing [expr {$index < 4 ? abs($low - [um [$box yMin]]) < 0.1 : abs($high - [um [$box yMax]]) < 0.2}]
-    if {!$facing || $high - $low > 0.2} {
-        error "floorplan: [$inst getName] in [$inst getOrient] does not face its tile"
-    }
-}
+source flow/lfx_top/macros.tcl
 
 # keep-outs
 # The corner keep-out of every tile takes no top cell and no top wire below M7.
 set keepout_layers {M1 M2 M3 M4 M5 M6}
-set tech [$db getTech]
 dict for {index inst} $tiles {
     set box [$inst getBBox]
     set x0 [um [$box xMin]]
@@ -214,9 +209,42 @@ dict for {index inst} $tiles {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The rows left in the gaps beside the SRAMs and in the channels between tiles go, with their taps. The gaps
+# carry only the SRAM pin wires, and the channels the wires between the strips and the middle channel on M3,
+# M5 and M7, whose tracks the cells placed there had taken.
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        dict lappend taps [lindex [$inst getLocation] 1] $inst
+    }
+}
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [um [$box xMin]]
+    set x1 [um [$box xMax]]
+    if {$x1 - $x0 < $channel_max} {
+        if {[dict exists $taps [$box yMin]]} {
+            set kept {}
+            foreach inst [dict get $taps [$box yMin]] {
+                set x [lindex [$inst getLocation] 0]
+                if {$x >= [$box xMin] && $x < [$box xMax]} {
+                    odb::dbInst_destroy $inst
+                } else {
+                    lappend kept $inst
+                }
+            }
+            dict set taps [$box yMin] $kept
+        }
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "floorplan: $removed rows removed beside the SRAMs and between tiles"
+
 # pins by interface
-# Stream input and the main clock enter on the west edge, stream output leaves on the east edge and AHB-Lite
-# is on the south edge. The scan ports take the north edge.
+# The streams enter and leave in the band between the upper and lower SRAMs, which lines up with the middle
+# channel. AHB-Lite is on the south edge and the scan ports take the north edge.
 proc ports_matching {patterns} {
     set found {}
     foreach pattern $patterns {
@@ -226,22 +254,23 @@ proc ports_matching {patterns} {
     }
     return $found
 }
-set west [ports_matching {s_axis_* clk rst_n}]
-set east [ports_matching {m_axis_*}]
-set south [ports_matching {ahb_* hclk hresetn}]
-set north [ports_matching {scan_*}]
-set sided [concat $west $east $south $north]
+set sided {}
+dict for {side patterns} $pin_sides {
+    dict set ports $side [ports_matching $patterns]
+    lappend sided {*}[dict get $ports $side]
+}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     if {[$bterm getName] ni $sided} {
         error "floorplan: port [$bterm getName] has no side"
     }
 }
-set_io_pin_constraint -region left:* -pin_names $west
-set_io_pin_constraint -region right:* -pin_names $east
-set_io_pin_constraint -region bottom:* -pin_names $south
-set_io_pin_constraint -region top:* -pin_names $north
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+set band "[expr {$bottom_y + $tile_h}]-$top_y"
+set_io_pin_constraint -region left:$band -pin_names [dict get $ports left]
+set_io_pin_constraint -region right:$band -pin_names [dict get $ports right]
+set_io_pin_constraint -region bottom:* -pin_names [dict get $ports bottom]
+set_io_pin_constraint -region top:* -pin_names [dict get $ports top]
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layer_v -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks
 
 report_design_area
 write_db $::env(OUTPUT)

@@ -6,9 +6,30 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# pin sides
+# The constraints live only in the session, so the floorplan's are set again, with the streams in the band
+# between the tile rows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band_y0 [expr {double([[[$block findInst u_tile_4] getBBox] yMax]) / $dbu}]
+set band_y1 [expr {double([[[$block findInst u_tile_0] getBBox] yMin]) / $dbu}]
+proc ports_matching {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            lappend found [get_full_name $port]
+        }
+    }
+    return $found
+}
+dict for {side patterns} $pin_sides {
+    set region [expr {$side in {left right} ? "$side:$band_y0-$band_y1" : "$side:*"}]
+    set_io_pin_constraint -region $region -pin_names [ports_matching $patterns]
+}
+
 # pins follow the first placement within their sides
 global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layer_v -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks
 
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -63,9 +63,8 @@ define_pdn_grid -existing -name bumps
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 
-# One VDD and VSS pair of M7 straps lies in the middle of every channel between tiles, and so of the side
-# columns too, which the floorplan makes as wide as the channels. Two more sets at a third of the pitch
-# carry the tiles' current.
+# One VDD and VSS pair of M7 straps lies in the middle of every channel between tiles. Two more sets at a
+# third of the pitch carry the tiles' current.
 set channel_center [expr {([um [[[$block findInst u_tile_0] getBBox] xMax]] + [um [[[$block findInst u_tile_1] getBBox] xMin]]) / 2}]
 set m7_pitch [[odb::dbDoubleProperty_find $block m7_strap_pitch] getValue]
 set m7_offset [expr {fmod($channel_center - $core_x0 - $m7_width - $m7_spacing / 2, $m7_pitch)}]
@@ -93,11 +92,9 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells lfx_tile -halo 0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # line buffer SRAMs
-# Turned, their M4 supply pins run north and south, so M6 straps cross them and reach M7.
+# Upright, their M4 supply pins run east and west under the M7 straps, which reach them through stacked vias.
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeram_256x128 -halo 0
-add_pdn_stripe -grid rams -layer M6 -width $ram_strap_width -pitch $ram_strap_pitch -offset 1.0
-add_pdn_connect -grid rams -layers {M4 M6}
-add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid rams -layers {M4 M7} -cut_pitch 0.078
 
 pdngen -dont_add_pins
 

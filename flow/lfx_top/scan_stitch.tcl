@@ -89,15 +89,24 @@ dict for {clock numbers} $chains {
             set previous [[$flop findITerm QN] getNet]
         }
 
-        # the last QN drives scan_out, whose tie cell from the RTL goes
+        # The last QN drives scan_out. The constant behind it goes, back through any buffers, up to a net that
+        # still has other loads.
         set port [$block findBTerm "scan_out\[$chain\]"]
         set tied [$port getNet]
         $port disconnect
         $port connect $previous
-        foreach term [$tied getITerms] {
-            odb::dbInst_destroy [$term getInst]
+        while {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && ![llength [$tied getBTerms]]} {
+            set driver [[lindex [$tied getITerms] 0] getInst]
+            set input NULL
+            foreach term [$driver getITerms] {
+                if {[$term isInputSignal]} {
+                    set input [$term getNet]
+                }
+            }
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $tied
+            set tied $input
         }
-        odb::dbNet_destroy $tied
         dict set lengths $chain [list $clock [llength $order]]
         set position 0
         foreach flop $order {
@@ -117,13 +126,32 @@ dict for {clock numbers} $chains {
 }
 
 # tile chains
-# Tile t owns chains 4t to 4t+3, which pass straight between its scan pins and the top's ports.
+# Tile t owns chains 4t to 4t+3, which pass between its scan pins and the top's ports through wire and the
+# buffers that placement put in.
+proc through_buffers {net direction} {
+    while 1 {
+        set next NULL
+        foreach term [$net getITerms] {
+            set master [[$term getInst] getMaster]
+            if {[$master isBlock] || ![regexp {^BUF} [$master getName]]} continue
+            if {$direction eq "forward" && [$term isInputSignal]} {
+                set next [[[$term getInst] findITerm Y] getNet]
+            } elseif {$direction eq "backward" && [$term isOutputSignal]} {
+                set next [[[$term getInst] findITerm A] getNet]
+            }
+        }
+        if {$next eq "NULL"} {
+            return $net
+        }
+        set net $next
+    }
+}
 for {set tile 0} {$tile < 8} {incr tile} {
     set inst [$block findInst u_tile_$tile]
     for {set bit 0} {$bit < 4} {incr bit} {
         set chain [expr {4 * $tile + $bit}]
-        set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        set in_net [through_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet] forward]
+        set out_net [through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet] backward]
         if {[[$inst findITerm "scan_in\[$bit\]"] getNet] ne $in_net || [[$inst findITerm "scan_out\[$bit\]"] getNet] ne $out_net} {
             error "scan stitch: u_tile_$tile scan chain $bit is not wired to scan_in\[$chain\] and scan_out\[$chain\]"
         }

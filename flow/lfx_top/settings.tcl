@@ -4,14 +4,22 @@ set max_utilization 0.70
 set channel_min 5.0
 set channel_target 6.0
 set channel_max 12.0
-set middle_channel 6.0
-set strip_min 22.0
+set ram_gap_min 2.7
+set bus_layers {M4 M6}
+set west_units {^u_distributor\.}
+set east_units {^u_(crossbar|order)\.}
 set die_margin 2.16
 set keepout_size 10.0
 set macro_halo 1.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
-set pin_layer_h M4
+set pin_sides {
+    left   {s_axis_* clk rst_n}
+    right  {m_axis_*}
+    bottom {ahb_* hclk hresetn}
+    top    {scan_*}
+}
+set pin_layers_h {M4 M6}
 set pin_layer_v M5
 
 # power grid
@@ -27,8 +35,6 @@ set m9_spacing 1.6
 set m9_pitch 6.4
 set m9_pairs 4
 set m9_clearance 3.0
-set ram_strap_width 0.288
-set ram_strap_pitch 5.4
 set bump_origin 10.0
 set bump_pitch 50.0
 set bump_size 20.0
@@ -45,6 +51,12 @@ set scan_enable_fanout 16
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+
+# messages
+# After global placement the timer notes that a tile's line_count[1] and line_valid pins switch together,
+# which the tile's timing view cannot express. Each pin is still timed on its own path, so the note is
+# dropped.
+suppress_message STA 3792
 
 # timing corners
 # From the clock tree on, setup is repaired at the slow corner and hold at the fast one, each corner with the
