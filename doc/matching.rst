@@ -57,7 +57,9 @@ numbers
 
 An expression ends in its field's slot state, which repeats on every class
 and so keeps the best match of the line. A slot that is not in use is an
-ordinary state. *N* must be a multiple of 8 from 48 to 80.
+ordinary state. An in-use slot must have neither ``CAP_OPEN`` nor ``CAP_IN``, and a
+capture must open before it closes. The result of tables that break these
+rules is not defined. *N* must be a multiple of 8 from 48 to 80.
 
 A result state is entered from its predecessor one byte after the
 expression's last byte, so every line ends with a close step. The close step

@@ -29,7 +29,7 @@ module lfx_tb;
   // hclk does not divide evenly into clk and starts out of phase with it
   localparam real HCLK_PERIOD = 2.5;
   localparam real HCLK_PHASE = 0.37;
-  localparam real WATCHDOG_NS = 60000.0;
+  localparam real WATCHDOG_NS = 120000.0;
 
   real clk_period;
   logic clk;
@@ -222,10 +222,9 @@ module lfx_tb;
     int total;
     total = failures + u_sink.mismatches + u_sink.load_errors + u_source.load_errors;
     $display("FIGURE cycles %0d", cycle);
-    if (total == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d failed checks", total);
+    if (total != 0)
+      $fatal(1, "BENCH FAIL: %0d failed checks", total);
+    $display("BENCH PASS");
     $finish;
   endtask
 
@@ -304,16 +303,20 @@ module lfx_tb;
   int nfa_states;
 
   task automatic load_tables(input string path);
-    int word;
     for (int i = 0; i < TABLE_LINES; i++)
       table_lines[i] = '1;
+    $readmemh(path, table_lines);
+    index_tables(path);
+  endtask
+
+  task automatic index_tables(input string path);
+    int word;
     for (int w = 0; w < 512; w++) begin
       table_loaded[w] = 0;
       table_value[w] = '0;
     end
     written_count = 0;
     field_type = '0;
-    $readmemh(path, table_lines);
     table_count = -1;
     for (int i = 0; i < TABLE_LINES && table_count < 0; i++) begin
       if ($isunknown(table_lines[i])) begin
@@ -380,6 +383,15 @@ module lfx_tb;
 
   task automatic select_tile(input int tile);
     write_expect(TILE_SEL, 32'(tile), OKAY);
+  endtask
+
+  task automatic check_all_tables();
+    for (int tile = 0; tile < TILES; tile++) begin
+      select_tile(tile);
+      for (int k = 0; k < written_count; k++)
+        check_word(tile, written[k]);
+    end
+    read_check(FIELD_TYPE, field_type, 32'h0000_FFFF, "FIELD_TYPE");
   endtask
 
   task automatic check_tables(input int per_tile);
@@ -545,29 +557,102 @@ module lfx_tb;
     index = u_source.count / 2;
   endtask
 
-  task automatic run_fields();
-    int pause_at;
-    logic [31:0] status;
-    bring_up("fields");
-    find_mid_beat_line_end(u_source.count / 8, pause_at);
-    start_stream(0, READY_ALWAYS, 100);
-    u_source.pause_at = pause_at;
-    for (int waited = 0; u_source.next_beat < pause_at; waited++) begin
+  // Stops the input before the given beat, and waits until the distributor
+  // has handled every line end that it holds.
+  task automatic pause_input(input int index);
+    u_source.pause_at = index;
+    for (int waited = 0; u_source.next_beat < index || s_axis_tready !== 1'b1; waited++) begin
       if (waited > 20000) begin
-        fail("stream never reached the disable point");
+        fail($sformatf("input never paused before beat %0d", index));
         finish_run();
       end
       @(posedge clk);
     end
+  endtask
 
-    // disable between beats, then offer the rest
+  // input after ENABLE is cleared
+  bit stop_watch;
+  bit stop_line_open;
+  int stop_beats;
+  int stop_line_ends;
+
+  function automatic int line_ends_in(input logic [127:0] data, input logic [15:0] keep, input logic last,
+                                      inout bit line_open);
+    int ends;
+    ends = 0;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (keep[lane] && data[8*lane +: 8] == 8'h0A) begin
+        ends++;
+        line_open = 0;
+      end else if (keep[lane]) begin
+        line_open = 1;
+      end
+    end
+    if (last && line_open)
+      ends++;
+    if (last)
+      line_open = 0;
+    return ends;
+  endfunction
+
+  // Line ends in beats [0, upto), and whether a line is open after them
+  function automatic int line_ends_before(input int upto, output bit line_open);
+    int ends;
+    logic [147:0] beat;
+    ends = 0;
+    line_open = 0;
+    for (int i = 0; i < upto; i++) begin
+      beat = u_source.beats[i];
+      ends += line_ends_in(beat[127:0], beat[143:128], beat[144], line_open);
+    end
+    return ends;
+  endfunction
+
+  initial begin
+    stop_watch = 0;
+    stop_line_open = 0;
+    stop_beats = 0;
+    stop_line_ends = 0;
+  end
+
+  always @(posedge clk) begin
+    if (stop_watch && s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+      if (stop_line_ends > 0) begin
+        fail($sformatf("beat %0d past the pause taken after the line end that follows clearing ENABLE", stop_beats + 1));
+        stop_watch = 0;
+      end
+      stop_beats++;
+      stop_line_ends += line_ends_in(s_axis_tdata, s_axis_tkeep, s_axis_tlast, stop_line_open);
+    end
+  end
+
+  // The input must be paused with no line end left in the distributor.
+  task automatic clear_enable_paused();
+    int unused;
+    unused = line_ends_before(u_source.next_beat, stop_line_open);
+    stop_beats = 0;
+    stop_line_ends = 0;
     write_expect(CTRL, 32'h0, OKAY);
-    $display("ENABLE cleared at %t with the input paused before beat %0d", $realtime, pause_at);
+    stop_watch = 1;
+    $display("ENABLE cleared at %t with the input paused before beat %0d", $realtime, u_source.next_beat);
     u_source.pause_at = -1;
-    wait_drained("after disabling in mid-stream");
-    if (u_sink.finished() || u_source.done())
-      fail("disabling did not stop the stream before its end");
-    repeat (4) @(posedge clk);
+  endtask
+
+  // The input took beats up to the first line end and no further, and every
+  // line ended before that point left as a record. The bytes after that line
+  // end stay in the distributor, so no record of them may appear yet.
+  task automatic check_stopped_input();
+    int records;
+    bit line_open;
+    stop_watch = 0;
+    if (stop_line_ends == 0) begin
+      fail($sformatf("input stopped after clearing ENABLE with no line end: %0d beats taken", stop_beats));
+      return;
+    end
+    records = line_ends_before(u_source.next_beat - 1, line_open) + 1;
+    if (u_sink.records != records)
+      fail($sformatf("%0d records out with the input stopped after beat %0d, expected %0d",
+                     u_sink.records, u_source.next_beat - 1, records));
     for (int i = 0; i < 24; i++) begin
       @(posedge clk);
       if (s_axis_tready !== 1'b0 || s_axis_tvalid !== 1'b1) begin
@@ -575,6 +660,163 @@ module lfx_tb;
         break;
       end
     end
+    $display("input stopped after %0d beats past the pause, %0d records out", stop_beats, u_sink.records);
+  endtask
+
+  // As above, but the beat before it is partial and holds no newline, so
+  // that the line open at the pause has its bytes in a partial beat.
+  task automatic find_open_partial_line(input int from, output int index);
+    logic [147:0] previous;
+    bit line_open;
+    for (int i = from; i < u_source.count; i++) begin
+      find_mid_beat_line_end(i, index);
+      previous = u_source.beats[index - 1];
+      if (previous[143] === 1'b0 && previous[128] === 1'b1 && previous[144] === 1'b0
+          && line_ends_in(previous[127:0], previous[143:128], 1'b0, line_open) == 0)
+        return;
+      i = index;
+    end
+    fail("no beat of the case ends a line opened in a partial beat");
+  endtask
+
+  // The case is sent several times over, so that with an odd number of lines
+  // each line meets a different tile every time.
+  task automatic repeat_case(input int times);
+    int beats;
+    int outputs;
+    bit line_open;
+    beats = u_source.count;
+    outputs = u_sink.count;
+    if (line_ends_before(beats, line_open) % 2 == 0 || line_open)
+      fail($sformatf("case %s must end its last line and hold an odd number of lines", case_name));
+    for (int copy = 1; copy < times; copy++) begin
+      for (int i = 0; i < beats; i++)
+        u_source.beats[copy * beats + i] = u_source.beats[i];
+      for (int i = 0; i < outputs; i++)
+        u_sink.expected[copy * outputs + i] = u_sink.expected[i];
+    end
+    u_source.count = times * beats;
+    u_sink.count = times * outputs;
+    u_sink.records_expected = times * u_sink.records_expected;
+  endtask
+
+  // Tables of random content, whose outcome no case file gives. Flags that
+  // anchor a state are kept rare so that most states can be reached. A state
+  // that opens the capture is also inside it, and a result slot in use takes
+  // no capture action, so that every capture lies within its line with its
+  // start no later than its end.
+  // The draw has its own generator (xorshift), so that every simulator sees
+  // the same tables and lines.
+  int random_seed;
+  int unsigned random_state;
+
+  function automatic int unsigned draw(input int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return (limit == 0) ? random_state : random_state % limit;
+  endfunction
+
+  task automatic random_tables();
+    int line;
+    logic [7:0] flags;
+    logic [31:0] value;
+    logic [31:0] slots;
+    bit slot_state [0:127];
+    int state;
+    if (!$value$plusargs("random_seed=%d", random_seed))
+      random_seed = 14;
+    random_state = 32'h9E37_79B9 ^ random_seed;
+    slots = draw(0);
+    for (int s = 0; s < 128; s++)
+      slot_state[s] = 0;
+    for (int f = 0; f < 8; f++)
+      for (int k = 0; k < 4; k++)
+        if (slots[4 * f + k])
+          slot_state[k * nfa_states / 4 + nfa_states / 4 - 1 - (7 - f) * nfa_states / 32] = 1;
+    line = 0;
+    for (int w = 0; w < 32; w++) begin
+      table_lines[line] = {TABLE + 16'(4 * w), draw(0)};
+      line++;
+    end
+    for (int w = 'h040; w < 'h080; w++) begin
+      table_lines[line] = {TABLE + 16'(4 * w), draw(0) | draw(0)};
+      line++;
+    end
+    for (int w = 'h100; w < 'h100 + (nfa_states + 3) / 4; w++) begin
+      for (int k = 0; k < 4; k++) begin
+        state = 4 * (w - 'h100) + k;
+        flags = 8'(draw(0));
+        if (draw(8) != 0)
+          flags[4] = 1'b0;
+        if (draw(4) != 0)
+          flags[5] = 1'b0;
+        if (flags[6])
+          flags[7] = 1'b1;
+        if (slot_state[state])
+          flags[7:6] = 2'b00;
+        value[8*k +: 8] = flags;
+      end
+      table_lines[line] = {TABLE + 16'(4 * w), value};
+      line++;
+    end
+    table_lines[line] = {TABLE + 16'h0600, slots};
+    table_lines[line + 1] = {FIELD_TYPE, 16'h0, 16'(draw(0))};
+    table_lines[line + 2] = '1;
+    index_tables("random tables");
+  endtask
+
+  // Random lines, the given number of them sent several times over. Most are
+  // short, and a few are long enough for offsets of 512 and more.
+  task automatic random_stream(input int lines, input int passes);
+    logic [7:0] text [$];
+    logic [7:0] stream [$];
+    int length;
+    logic [147:0] beat;
+    int beats;
+    for (int i = 0; i < lines; i++) begin
+      length = (i % 16 == 5) ? 520 + draw(381) : draw(41);
+      for (int b = 0; b < length; b++) begin
+        text.push_back(8'(draw(256)));
+        if (text[$] == 8'h0A)
+          text[$] = 8'h20;
+      end
+      text.push_back(8'h0A);
+    end
+    for (int pass = 0; pass < passes; pass++)
+      foreach (text[i])
+        stream.push_back(text[i]);
+    beats = (stream.size() + 15) / 16;
+    for (int i = 0; i < beats; i++) begin
+      beat = '0;
+      for (int lane = 0; lane < 16 && 16 * i + lane < stream.size(); lane++) begin
+        beat[8*lane +: 8] = stream[16 * i + lane];
+        beat[128 + lane] = 1'b1;
+      end
+      beat[144] = i == beats - 1;
+      u_source.beats[i] = beat;
+    end
+    u_source.count = beats;
+    u_sink.count = 0;
+    u_sink.records_expected = lines * passes;
+    u_sink.learn_records = lines;
+  endtask
+
+  task automatic run_fields();
+    int pause_at;
+    logic [31:0] status;
+    bring_up("fields");
+    repeat_case(TILES);
+    find_mid_beat_line_end(u_source.count / 8, pause_at);
+    start_stream(0, READY_ALWAYS, 100);
+    pause_input(pause_at);
+
+    // disable between beats, then offer the rest
+    clear_enable_paused();
+    wait_drained("after disabling in mid-stream");
+    if (u_sink.finished() || u_source.done())
+      fail("disabling did not stop the stream before its end");
+    check_stopped_input();
     read_check(STATUS, 32'h2, 32'h3, "STATUS while disabled and drained");
     check_records_register("while disabled in mid-stream");
     $display("disabled after %0d of %0d records, %0d of %0d beats taken",
@@ -583,14 +825,76 @@ module lfx_tb;
     // drained table writes are taken
     write_expect(TABLE + 16'(4 * written[0]), table_value[written[0]], OKAY);
     write_expect(FIELD_TYPE, field_type, OKAY);
-    check_tables(1);
+    check_all_tables();
 
     write_expect(CTRL, 32'h1, OKAY);
     finish_stream(40000);
     settle_and_drain("after the stream");
+
+    // every tile must give a line the same record
+    records_base += u_sink.records;
+    case_name = "random";
+    random_tables();
+    program_tables();
+    check_tables(2);
+    random_stream(63, TILES);
+    $display("random tables of seed %0d: %0d lines sent %0d times in %0d beats", random_seed, 63, TILES,
+             u_source.count);
+    start_stream(10, READY_RANDOM, 80);
+    finish_stream(40000);
+    settle_and_drain("after random tables");
+    u_sink.learn_records = 0;
+  endtask
+
+  // An overlong line ended by s_axis_tlast, which no case holds, is added
+  // after the case. Its record is its raw bytes in column 0 with OVERLONG and
+  // TLAST on the last beat.
+  task automatic append_overlong_line(input int length);
+    logic [147:0] beat;
+    logic [219:0] want;
+    int beats;
+    int bytes;
+    beats = (length + 15) / 16;
+    for (int b = 0; b < beats; b++) begin
+      bytes = (b == beats - 1) ? length - 16 * b : 16;
+      beat = '0;
+      want = '0;
+      for (int lane = 0; lane < bytes; lane++) begin
+        beat[8*lane +: 8] = 8'h21 + 8'((16 * b + lane) % 90);
+        beat[128 + lane] = 1'b1;
+      end
+      beat[144] = b == beats - 1;
+      want[143:0] = beat[143:0];
+      want[144 + 3] = b == 0;
+      if (b == beats - 1) begin
+        want[216] = 1'b1;
+        want[144 + 64] = 1'b1;
+        want[144 + 66] = 1'b1;
+      end
+      u_source.beats[u_source.count + b] = beat;
+      u_sink.expected[u_sink.count + b] = want;
+    end
+    u_source.count += beats;
+    u_sink.count += beats;
+    u_sink.records_expected++;
+  endtask
+
+  // Words of the window outside every table read as 0 and ignore writes.
+  task automatic check_unlisted_words();
+    int words [0:4];
+    words[0] = 'h020;
+    words[1] = 'h0A3;
+    words[2] = 'h120;
+    words[3] = 'h181;
+    words[4] = 'h1FF;
+    for (int i = 0; i < 5; i++) begin
+      write_expect(TABLE + 16'(4 * words[i]), 32'hFFFF_FFFF, OKAY);
+      read_check(TABLE + 16'(4 * words[i]), 32'h0, '1, $sformatf("unlisted table word %h", words[i]));
+    end
   endtask
 
   task automatic run_short();
+    int pause_at;
     int word;
     logic [31:0] value;
     logic [31:0] data;
@@ -600,6 +904,7 @@ module lfx_tb;
     bring_up("short");
     if (u_source.beats[u_source.count - 1][144] !== 1'b1)
       fail("the short case does not end its stream with s_axis_tlast");
+    append_overlong_line(2100);
     word = written[written_count / 2];
     value = table_value[word];
 
@@ -637,14 +942,16 @@ module lfx_tb;
     check_word(5, word);
     read_check(FIELD_TYPE, field_type, 32'h0000_FFFF, "FIELD_TYPE after a refused write");
 
-    // lines with gaps and a stalled output
+    // lines with gaps, then a stalled output and a paused input
     u_source.restart(0, 25);
     wait_cycles_until_records(u_sink.records_expected / 2, 30000);
+    find_open_partial_line(u_source.next_beat + 4, pause_at);
+    pause_input(pause_at);
     u_sink.hold = 1;
-    repeat (150) @(posedge clk);
+    repeat (20) @(posedge clk);
 
     // table writes while draining
-    write_expect(CTRL, 32'h0, OKAY);
+    clear_enable_paused();
     read_expect(STATUS, status, OKAY);
     if (status[1] !== 1'b0)
       fail("DRAINED is set while records are held at the output");
@@ -655,12 +962,15 @@ module lfx_tb;
       fail("the block drained during the refused writes, so they did not test draining");
     u_sink.hold = 0;
     wait_drained("after the held output was released");
+    check_stopped_input();
     for (int tile = 0; tile < TILES; tile++) begin
       select_tile(tile);
       check_word(tile, word);
     end
     read_check(FIELD_TYPE, field_type, 32'h0000_FFFF, "FIELD_TYPE after refused writes");
     check_records_register("while disabled");
+
+    check_unlisted_words();
 
     // a drained write is taken by every tile
     write_expect(TABLE + 16'(4 * word), ~value, OKAY);
@@ -933,7 +1243,9 @@ module lfx_tb;
     case (test_name)
       "tput128", "tputmix", "tputalt", "tput2049", "tput4096", "tputlong":
         run_throughput(test_name, 1);
-      "starve", "workload":
+      "starve":
+        run_throughput(test_name, 1);
+      "workload":
         run_throughput(test_name, 0);
       "fields":
         run_fields();

@@ -36,6 +36,8 @@ module lfx_tb_sink (
   int stall_length;
   int long_stalls;
   longint last_cycle;
+  int learn_records;
+  int learned_beats;
 
   initial begin
     count = 0;
@@ -53,6 +55,8 @@ module lfx_tb_sink (
     stall_length = 0;
     long_stalls = 0;
     last_cycle = 0;
+    learn_records = 0;
+    learned_beats = 0;
     tready = 1'b1;
   end
 
@@ -84,6 +88,7 @@ module lfx_tb_sink (
     next_beat = 0;
     records = 0;
     beat_in_record = 0;
+    learned_beats = 0;
     armed = 1;
   endtask
 
@@ -102,30 +107,45 @@ module lfx_tb_sink (
     mismatches++;
     $display("BENCH FAIL: %s at %t, record %0d beat %0d (output beat %0d)",
              what, $realtime, records, beat_in_record, next_beat);
-    if (mismatches >= MISMATCH_LIMIT) begin
-      $display("BENCH FAIL: stopping after %0d output mismatches", mismatches);
-      $finish;
-    end
+    if (mismatches >= MISMATCH_LIMIT)
+      $fatal(1, "BENCH FAIL: stopping after %0d output mismatches", mismatches);
   endtask
 
   // record checker
+  // With learn_records set, the records of the first pass of that many lines
+  // are kept, and every later pass must repeat them.
   logic [219:0] want;
+
+  function automatic bit differs(input logic [219:0] reference);
+    return tlast !== reference[216] || tuser !== reference[215:144] || tkeep !== reference[143:128]
+           || (tdata & lane_mask(tkeep)) !== reference[127:0];
+  endfunction
 
   always @(posedge clk) begin
     if (judge && tvalid === 1'b1 && !armed) begin
       mismatch("m_axis_tvalid with no line sent since the last reset");
     end else if (judge && tvalid === 1'b1 && tready === 1'b1) begin
-      if (next_beat >= count) begin
+      if (learn_records > 0 && learned_beats == 0) begin
+        if ($isunknown({tlast, tuser, tkeep, tdata & lane_mask(tkeep)}))
+          mismatch("unknown bits in an output beat");
+        expected[next_beat] = {4'b0000, tlast, tuser, tkeep, tdata & lane_mask(tkeep)};
+        if (tlast === 1'b1 && records + 1 == learn_records)
+          learned_beats = next_beat + 1;
+      end else if (learn_records > 0) begin
+        want = expected[next_beat % learned_beats];
+        if (differs(want))
+          mismatch($sformatf("record differs from the first pass\n  first last=%b user=%h keep=%h data=%h\n  seen  last=%b user=%h keep=%h data=%h",
+                             want[216], want[215:144], want[143:128], want[127:0],
+                             tlast, tuser, tkeep, tdata & lane_mask(tkeep)));
+      end else if (next_beat >= count) begin
         mismatch($sformatf("beat beyond the expected output: last=%b keep=%h user=%h data=%h",
                            tlast, tkeep, tuser, tdata & lane_mask(tkeep)));
       end else begin
         want = expected[next_beat];
-        if (tlast !== want[216] || tuser !== want[215:144] || tkeep !== want[143:128]
-            || (tdata & lane_mask(tkeep)) !== want[127:0]) begin
+        if (differs(want))
           mismatch($sformatf("output mismatch\n  expected last=%b user=%h keep=%h data=%h\n  seen     last=%b user=%h keep=%h data=%h",
                              want[216], want[215:144], want[143:128], want[127:0],
                              tlast, tuser, tkeep, tdata & lane_mask(tkeep)));
-        end
       end
       next_beat++;
       beat_in_record++;
