@@ -520,16 +520,28 @@ module lfx_tb;
     check_records_register(when);
   endtask
 
+  // The figure is the rate at which lines are completed once the first record
+  // has left, so it leaves out the latency of the first line and counts the
+  // wait for the last one. The whole-stream rate is printed beside it.
   task automatic report_throughput(input bit figure);
     longint cycles;
+    longint steady_cycles;
     real rate;
+    real steady_rate;
     cycles = u_sink.last_cycle - u_source.first_cycle + 1;
     rate = real'(u_source.bytes) / real'(cycles);
-    $display("%s: %0d bytes in %0d cycles", case_name, u_source.bytes, cycles);
+    steady_cycles = u_sink.last_cycle - u_sink.first_record_cycle;
+    if (steady_cycles <= 0)
+      fail($sformatf("%s: no cycles between the first and the last record", case_name));
+    steady_rate = real'(u_source.bytes - u_source.first_line_bytes) / real'(steady_cycles);
+    $display("%s: %0d bytes in %0d cycles, %0.3f bytes per cycle from the first beat in to the last beat out",
+             case_name, u_source.bytes, cycles, rate);
+    $display("%s: %0d bytes after the first line in %0d cycles after the first record", case_name,
+             u_source.bytes - u_source.first_line_bytes, steady_cycles);
     if (figure)
-      $display("FIGURE throughput_bytes_per_cycle %0.3f", rate);
+      $display("FIGURE throughput_bytes_per_cycle %0.3f", steady_rate);
     else
-      $display("rate %0.3f bytes per cycle (not a throughput figure)", rate);
+      $display("rate %0.3f bytes per cycle (not a throughput figure)", steady_rate);
   endtask
 
   // runs

@@ -36,6 +36,7 @@ module lfx_tb_sink (
   int stall_length;
   int long_stalls;
   longint last_cycle;
+  longint first_record_cycle;
   int learn_records;
   int learned_beats;
 
@@ -55,6 +56,7 @@ module lfx_tb_sink (
     stall_length = 0;
     long_stalls = 0;
     last_cycle = 0;
+    first_record_cycle = 0;
     learn_records = 0;
     learned_beats = 0;
     tready = 1'b1;
@@ -151,6 +153,8 @@ module lfx_tb_sink (
       beat_in_record++;
       last_cycle = cycle;
       if (tlast === 1'b1) begin
+        if (records == 0)
+          first_record_cycle = cycle;
         records++;
         beat_in_record = 0;
       end
