@@ -135,14 +135,18 @@ of Design review that the run covers.
      - Each reset alone in mid-traffic, and fresh traffic after them
      - L1, L2, L5, R4, R5
 
-The six runs whose names begin with ``tput`` print a line
-``FIGURE throughput_bytes_per_cycle`` followed by the rate with three
-decimals. The rate is the input bytes, newlines included, divided by the cycles from
-the first accepted input beat to the last output beat. The output is always
-ready in these runs. The sign-off command takes the lowest figure of all
-runs, which must be at least 14.0. The ``starve`` and ``workload`` runs
-print their rate as well, but not as a figure. Every run prints ``FIGURE
-cycles``, and the ``workload`` run gives the activity for power.
+The six runs whose names begin with ``tput`` and the ``starve`` run print a
+line ``FIGURE throughput_bytes_per_cycle`` followed by the sustained rate with
+three decimals. The sustained rate is the input bytes after the first line,
+newlines included, divided by the cycles from the end of the first record to
+the end of the last record, so the latency of the first line through an empty
+block is left out and the wait for the last line is counted. The output is
+always ready in these runs. The runs also print the whole-stream rate (all
+input bytes over the cycles from the first input beat to the last output
+beat). The sign-off command takes the lowest figure of all runs, which must
+be at least 14.0. The ``workload`` run prints its rate, but not as a figure.
+Every run prints ``FIGURE cycles``, and the ``workload`` run gives the
+activity for power.
 
 Coverage and mutants
 --------------------
