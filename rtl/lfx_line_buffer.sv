@@ -256,7 +256,8 @@ module lfx_line_buffer #(
   end
 
   // The streamer holds one word. The next is read when three pairs or fewer
-  // are left, so that it lands as the last pair goes out.
+  // are left, so that it lands as the last pair goes out. The gap cycle after
+  // a two-byte line end sends nothing, so it counts as one more pair.
   logic [SW-1:0] read_slot;
   logic          read_has_slot;
   logic [8:0]    read_first;
@@ -316,7 +317,7 @@ module lfx_line_buffer #(
   logic          fetch_port;
   logic          fetch_data;
 
-  assign fetch_free = !fetch_port && !fetch_data && (word_pairs <= 4'd3);
+  assign fetch_free = !fetch_port && !fetch_data && ((word_pairs + {3'd0, gap}) <= 4'd3);
 
   // An empty line and the early end of an overlong head pass through the
   // fetch pipeline without a read, as a word of one pair.
