@@ -35,7 +35,9 @@
       "rtl/lfx_csr.sv",
       "rtl/lfx_dec_converter.sv",
       "rtl/lfx_digit_decoder.sv",
+      "rtl/lfx_digit_queue.sv",
       "rtl/lfx_digit_reader.sv",
+      "rtl/lfx_hex_reader.sv",
       "rtl/lfx_distributor.sv",
       "rtl/lfx_field_planner.sv",
       "rtl/lfx_hex_converter.sv",

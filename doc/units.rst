@@ -110,6 +110,13 @@ that it has not yet seen written, or the last word before ``end_valid``.
 Line buffers to crossbar
 ------------------------
 
+Each buffer drives the signals below. The buffers sit in two groups, west
+(tiles 0, 1, 4 and 5) and east (tiles 2, 3, 6 and 7). Because the crossbar
+reads one word per cycle and takes one head at a time, each group ORs its
+buffers' read data (zero while a buffer's ``rd_valid`` is low) and selects
+the head of the buffer that the crossbar names with ``head_select``, so one
+read bus and one head bus of each group reach the crossbar.
+
 .. list-table::
    :header-rows: 1
 

@@ -3,43 +3,47 @@ module lfx_byte_compactor (
   input  logic         rst_n,
   input  logic         in_valid,
   input  logic [127:0] in_data,
-  input  logic [85:0]  in_item,
+  input  logic [106:0] in_item,
   output logic         in_ready,
+  input  logic         value_valid,
+  input  logic [63:0]  value_data,
+  input  logic [4:0]   value_count,
+  input  logic         value_convert,
+  output logic         value_accept,
   output logic         out_valid,
   input  logic         out_consume,
   output logic [127:0] out_data,
   output logic [47:0]  out_columns,
   output logic [15:0]  out_starts,
   output logic [4:0]   out_count,
-  output logic [15:0]  out_mask,
-  output logic         next_loading,
-  output logic [3:0]   next_start_lane,
-  output logic [3:0]   next_high_lane,
-  output logic         next_empty,
-  output logic         next_hex,
-  output logic [3:0]   out_high_lane,
-  output logic [5:0]   out_flags
+  output logic [3:0]   out_flags
 );
 
+  logic         entry_valid;
+  logic         entry_load;
+  logic [127:0] entry_data;
+  logic [15:0]  entry_mask;
+  logic [15:0]  entry_starts;
+  logic [47:0]  entry_columns;
+  logic [3:0]   entry_flags;
   logic         middle_valid;
   logic         middle_load;
   logic         out_load;
-  logic [5:0]   in_flags;
+  logic         value_use;
+  logic         value_pop;
+  logic [4:0]   value_offset;
+  logic         value_ready;
+  logic [3:0]   in_flags;
+  logic [15:0]  digit_lanes;
+  logic [15:0]  value_lanes;
   logic [15:0]  in_mask;
   logic [47:0]  in_columns;
   logic [15:0]  in_starts;
+  logic [127:0] kept_data;
   logic [3:0]   drop [16];
   logic [2:0]   nibble_kept [4];
   logic [2:0]   nibble_dropped [4];
   logic [4:0]   kept_count;
-  logic [3:0]   low_lane;
-  logic [3:0]   high_lane;
-  logic [3:0]   group_start;
-  logic [4:0]   group_end;
-  logic [3:0]   start_lane;
-  logic [63:0]  digits;
-  logic [55:0]  decimal_groups;
-  logic         invalid;
 
   logic [271:0] entry_lanes;
   logic [271:0] first_lanes;
@@ -48,33 +52,36 @@ module lfx_byte_compactor (
   logic [271:0] third_lanes;
   logic [271:0] final_lanes;
   logic [4:0]   middle_count;
-  logic [15:0]  middle_mask;
-  logic [3:0]   middle_start_lane;
-  logic [3:0]   middle_high;
-  logic [5:0]   middle_flags;
+  logic [3:0]   middle_flags;
 
-  // flags: integer, hex, field last, record last, overlong, tlast
-  assign in_flags = {in_item[85:83], in_item[2:0]};
-  assign in_mask = in_item[82:67];
+  assign value_use = in_item[105];
+  assign value_pop = in_item[104];
+  assign value_offset = in_item[103:99];
+  assign digit_lanes = in_item[98:83];
   assign in_columns = in_item[66:19];
   assign in_starts = in_item[18:3];
 
+  // a word that holds the first digits of an integer field waits for its value
+  assign value_ready = !value_use || value_valid;
+  assign in_flags = {value_pop && value_convert, in_item[2:0]};
+
   assign out_load = !out_valid || out_consume;
   assign middle_load = !middle_valid || out_load;
-  assign in_ready = middle_load;
-  assign next_loading = out_load && middle_valid;
-  assign next_start_lane = middle_start_lane;
-  assign next_high_lane = middle_high;
-  assign next_empty = middle_mask == 16'd0;
-  assign next_hex = middle_flags[4];
+  assign entry_load = !entry_valid || middle_load;
+  assign in_ready = entry_load && value_ready;
+  assign value_accept = in_valid && entry_load && value_pop && value_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      entry_valid <= 1'b0;
       middle_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
+      if (entry_load) begin
+        entry_valid <= in_valid && value_ready;
+      end
       if (middle_load) begin
-        middle_valid <= in_valid;
+        middle_valid <= entry_valid;
       end
       if (out_load) begin
         out_valid <= middle_valid;
@@ -82,10 +89,32 @@ module lfx_byte_compactor (
     end
   end
 
+  // the value takes the lanes of the field's first digits, little endian, and its other digits are dropped
+  for (genvar l = 0; l < 16; l++) begin : g_value
+    logic [4:0] index;
+
+    assign index = 5'(l) - value_offset;
+    assign value_lanes[l] = value_use && index < value_count;
+    assign kept_data[8*l +: 8] = value_lanes[l] ? value_data[8*index[2:0] +: 8] : in_data[8*l +: 8];
+  end
+
+  assign in_mask = (in_item[82:67] & ~digit_lanes) | value_lanes;
+
+  // the value is placed a stage ahead of the drop counts, to keep the value select off them
+  always_ff @(posedge clk) begin
+    if (entry_load) begin
+      entry_data <= kept_data;
+      entry_mask <= in_mask;
+      entry_starts <= in_starts;
+      entry_columns <= in_columns;
+      entry_flags <= in_flags;
+    end
+  end
+
   // bytes kept and dropped below each lane, counted by nibbles so that no count ripples across the word
   for (genvar n = 0; n < 4; n++) begin : g_nibble
-    assign nibble_kept[n] = {2'd0, in_mask[4*n]} + {2'd0, in_mask[4*n+1]} + {2'd0, in_mask[4*n+2]}
-                          + {2'd0, in_mask[4*n+3]};
+    assign nibble_kept[n] = {2'd0, entry_mask[4*n]} + {2'd0, entry_mask[4*n+1]} + {2'd0, entry_mask[4*n+2]}
+                          + {2'd0, entry_mask[4*n+3]};
     assign nibble_dropped[n] = 3'd4 - nibble_kept[n];
   end
 
@@ -98,11 +127,11 @@ module lfx_byte_compactor (
     if (l % 4 == 0) begin : g_first
       assign dropped_in_nibble = 2'd0;
     end else if (l % 4 == 1) begin : g_second
-      assign dropped_in_nibble = {1'b0, !in_mask[l-1]};
+      assign dropped_in_nibble = {1'b0, !entry_mask[l-1]};
     end else if (l % 4 == 2) begin : g_third
-      assign dropped_in_nibble = {1'b0, !in_mask[l-1]} + {1'b0, !in_mask[l-2]};
+      assign dropped_in_nibble = {1'b0, !entry_mask[l-1]} + {1'b0, !entry_mask[l-2]};
     end else begin : g_fourth
-      assign dropped_in_nibble = {1'b0, !in_mask[l-1]} + {1'b0, !in_mask[l-2]} + {1'b0, !in_mask[l-3]};
+      assign dropped_in_nibble = {1'b0, !entry_mask[l-1]} + {1'b0, !entry_mask[l-2]} + {1'b0, !entry_mask[l-3]};
     end
 
     // one sum of every count below the lane, so that it is built as a single tree
@@ -118,37 +147,16 @@ module lfx_byte_compactor (
     end
   end
 
-  always_comb begin
-    low_lane = '0;
-    high_lane = '0;
-    for (int l = 15; l >= 0; l--) begin
-      if (in_mask[l]) begin
-        low_lane = 4'(l);
-      end
-    end
-    for (int l = 0; l < 16; l++) begin
-      if (in_mask[l]) begin
-        high_lane = 4'(l);
-      end
-    end
-  end
-
-  // the digit walk starts on a whole group where one fits, four hex digits or two decimal ones
-  assign group_start = in_flags[4] ? {low_lane[3:2], 2'd0} : {low_lane[3:1], 1'b0};
-  assign group_end = {1'b0, group_start} + (in_flags[4] ? 5'd3 : 5'd1);
-  assign start_lane = group_end <= {1'b0, high_lane} ? group_start : low_lane;
-
-  // integer words keep their lanes, and arrive with digit values in place of characters
   for (genvar l = 0; l < 16; l++) begin : g_entry
-    assign entry_lanes[17*l +: 17] = {in_flags[5] || in_mask[l],
-                                      in_flags[5] ? 4'd0 : drop[l],
-                                      in_starts[l], in_columns[3*l +: 3], in_data[8*l +: 8]};
+    assign entry_lanes[17*l +: 17] = {entry_mask[l], drop[l], entry_starts[l], entry_columns[3*l +: 3], entry_data[8*l +: 8]};
   end
 
   // each kept byte moves down by its drop count, one bit of it per step, after the register
   always_ff @(posedge clk) begin
     if (middle_load) begin
       middle_lanes <= entry_lanes;
+      middle_count <= kept_count;
+      middle_flags <= entry_flags;
     end
   end
 
@@ -173,48 +181,13 @@ module lfx_byte_compactor (
   );
 
   always_ff @(posedge clk) begin
-    if (middle_load) begin
-      middle_count <= kept_count;
-      middle_mask <= in_mask;
-      middle_start_lane <= start_lane;
-      middle_high <= high_lane;
-      middle_flags <= in_flags;
-    end
-  end
-
-  // digit values and the decimal value of each aligned pair
-  for (genvar l = 0; l < 16; l++) begin : g_digit
-    assign digits[4*l +: 4] = middle_lanes[17*l +: 4];
-  end
-
-  always_comb begin
-    invalid = 1'b0;
-    for (int l = 0; l < 16; l++) begin
-      invalid = invalid | middle_lanes[17*l + 7];
-    end
-  end
-
-  for (genvar k = 0; k < 8; k++) begin : g_pair
-    assign decimal_groups[7*k +: 7] = {digits[8*k +: 4], 3'd0} + {2'd0, digits[8*k +: 4], 1'b0}
-                                    + {3'd0, digits[8*k + 4 +: 4]};
-  end
-
-  always_ff @(posedge clk) begin
     if (out_load) begin
-      if (middle_flags[5]) begin
-        out_data <= {7'd0, invalid, decimal_groups, digits};
-      end else begin
-        for (int l = 0; l < 16; l++) begin
-          out_data[8*l +: 8] <= final_lanes[17*l +: 8];
-        end
-      end
       for (int l = 0; l < 16; l++) begin
+        out_data[8*l +: 8] <= final_lanes[17*l +: 8];
         out_columns[3*l +: 3] <= final_lanes[17*l + 16] ? final_lanes[17*l + 8 +: 3] : 3'd0;
         out_starts[l] <= final_lanes[17*l + 16] && final_lanes[17*l + 11];
       end
       out_count <= middle_count;
-      out_mask <= middle_mask;
-      out_high_lane <= middle_high;
       out_flags <= middle_flags;
     end
   end

@@ -54,6 +54,13 @@ module lfx_digit_reader (
   logic        step;
   logic        step_overflow;
   logic        step_invalid;
+  logic [71:0] final_sum;
+  logic [71:0] final_carry;
+  logic        final_decimal;
+  logic        final_flags;
+  logic        counting;
+  logic [63:0] counted_value;
+  logic        counted_convert;
 
   // lane walk: aligned groups while whole, then single digits, from the lane set as the word arrives
   assign empty = item_mask == 16'd0;
@@ -90,7 +97,8 @@ module lfx_digit_reader (
     .overflow   (hex_overflow)
   );
 
-  assign step = item_valid && !result_pending;
+  // the next field's digits go on while a result waits, and only its last step waits for the result to leave
+  assign step = item_valid && !(item_last && word_done && result_pending);
   assign step_overflow = !empty && item_hex && hex_overflow;
   assign step_invalid = item_data[120];
   assign item_consume = step && word_done;
@@ -98,15 +106,16 @@ module lfx_digit_reader (
   // The value is kept as 72-bit sum and carry words. A decimal value below 2^64 is less than 2^71 after
   // a step, so both words stay exact, and an overflow shows in their high bits within two steps or in
   // the final sum. The final sum selects its high half by the low half's carry, to halve the chain.
-  assign low_value = {1'b0, partial_sum[35:0]} + {1'b0, partial_carry[35:0]};
-  assign high_value = partial_sum[71:36] + partial_carry[71:36];
-  assign high_value_carried = partial_sum[71:36] + partial_carry[71:36] + 36'd1;
+  assign low_value = {1'b0, final_sum[35:0]} + {1'b0, final_carry[35:0]};
+  assign high_value = final_sum[71:36] + final_carry[71:36];
+  assign high_value_carried = final_sum[71:36] + final_carry[71:36] + 36'd1;
   assign value = {low_value[36] ? high_value_carried : high_value, low_value[35:0]};
 
   // the value starts from zero, so every field must end in a result
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finishing <= 1'b0;
+      counting <= 1'b0;
       result_valid <= 1'b0;
       partial_sum <= '0;
       partial_carry <= '0;
@@ -115,16 +124,17 @@ module lfx_digit_reader (
       invalid <= 1'b0;
     end else begin
       finishing <= item_consume && item_last;
-      if (finishing) begin
+      counting <= finishing;
+      if (counting) begin
         result_valid <= 1'b1;
       end else if (result_accept) begin
         result_valid <= 1'b0;
       end
-      if (result_accept) begin
+      if (item_consume && item_last) begin
         partial_sum <= '0;
         partial_carry <= '0;
         decimal_field <= 1'b0;
-          overflow <= 1'b0;
+        overflow <= 1'b0;
         invalid <= 1'b0;
       end else begin
         if (step && !empty) begin
@@ -133,8 +143,7 @@ module lfx_digit_reader (
           decimal_field <= !item_hex;
         end
         overflow <= overflow | (step && step_overflow)
-                  | (decimal_field && (|partial_sum[71:64] || |partial_carry[71:64]))
-                  | (finishing && decimal_field && |value[71:64]);
+                  | (decimal_field && (|partial_sum[71:64] || |partial_carry[71:64]));
         if (step) begin
           invalid <= invalid | step_invalid;
         end
@@ -158,20 +167,36 @@ module lfx_digit_reader (
     end
   end
 
-  // fewest bytes, at least one
+  // the last step leaves its sum in its own registers, so the next field can start at once
+  always_ff @(posedge clk) begin
+    if (item_consume && item_last) begin
+      final_sum <= item_hex ? hex_sum : decimal_sum;
+      final_carry <= item_hex ? hex_carry : decimal_carry;
+      final_decimal <= !item_hex;
+      final_flags <= overflow | (step_overflow && !empty) | step_invalid | invalid
+                   | (decimal_field && (|partial_sum[71:64] || |partial_carry[71:64]));
+    end
+  end
+
+  // the sum is added up, then its bytes counted a cycle later, fewest bytes and at least one
   always_ff @(posedge clk) begin
     if (finishing) begin
-      result_value <= value[63:0];
+      counted_convert <= final_flags | (final_decimal && (|final_sum[71:64] || |final_carry[71:64] || |value[71:64]));
+      counted_value <= value[63:0];
+    end
+    if (counting) begin
+      result_convert <= counted_convert;
+      result_value <= counted_value;
       result_count <= 5'd1;
       for (int b = 1; b < 8; b++) begin
-        if (value[8*b +: 8] != 8'd0) begin
+        if (counted_value[8*b +: 8] != 8'd0) begin
           result_count <= 5'(b + 1);
         end
       end
     end
   end
 
-  assign result_pending = finishing || result_valid;
-  assign result_convert = overflow || invalid;
+  assign result_pending = finishing || counting || result_valid;
+
 
 endmodule

@@ -5,12 +5,9 @@ module lfx_field_planner (
   input  logic [2:0]   order_tile,
   output logic         order_pop,
   input  logic [7:0]   head_valid,
-  input  logic [63:0]  head_first,
-  input  logic [95:0]  head_length,
-  input  logic [31:0]  head_flags,
-  input  logic [63:0]  head_found,
-  input  logic [767:0] head_start,
-  input  logic [767:0] head_end,
+  output logic [7:0]   head_select,
+  input  logic [223:0] head_west,
+  input  logic [223:0] head_east,
   input  logic [15:0]  field_type,
   input  logic [7:0]   line_release,
   input  logic         plan_take,
@@ -31,6 +28,7 @@ module lfx_field_planner (
   output logic [7:0]   plan_empty,
   output logic [95:0]  plan_start,
   output logic [95:0]  plan_last,
+  output logic [63:0]  plan_value_end,
   output logic [7:0]   pass_in_pass,
   output logic [7:0]   pass_last_rank,
   output logic [7:0]   pass_first_word,
@@ -44,12 +42,19 @@ module lfx_field_planner (
 
   logic        loaded;
   logic        selected;
+  logic        captured;
+  logic [7:0]  value_short_now;
+  logic [63:0] value_stop_now;
+  logic [7:0]  value_short;
+  logic [63:0] value_stop_word;
   logic        ordered;
   logic [63:0] earlier_by_field;
   logic [63:0] compared;
   logic [7:0]  used_now;
   logic [7:0]  empty_now;
   logic [7:0]  overlapped_now;
+  logic [7:0]  shared_now;
+  logic [7:0]  shared;
   logic        ready;
   logic [7:0]  in_use;
   logic [7:0]  release_seen;
@@ -57,7 +62,7 @@ module lfx_field_planner (
   logic        next_valid;
   logic [7:0]  next_tile;
   logic        next_ready;
-  logic [226:0] head;
+  logic [223:0] head;
   logic [7:0]  line_tile;
   logic [3:0]  flags;
   logic [11:0] length;
@@ -116,15 +121,24 @@ module lfx_field_planner (
     end
   end
 
-  always_comb begin
-    head = '0;
-    for (int t = 0; t < 8; t++) begin
-      head = head | ({227{line_tile[t]}} & {3'(t), head_first[8*t +: 8], head_length[12*t +: 12], head_flags[4*t +: 4],
-                                            head_found[8*t +: 8], head_start[96*t +: 96], head_end[96*t +: 96]});
+  // each buffer group returns the head of the selected tile, and zero when it holds none of it
+  assign head_select = line_tile;
+
+  // the head crosses the die from its buffer group, so it is registered before any use
+  always_ff @(posedge clk) begin
+    if (selected) begin
+      head <= head_west | head_east;
     end
   end
 
-  assign {plan_tile, plan_first, length, flags, found, plan_start, field_end} = head;
+  assign {plan_first, length, flags, found, plan_start, field_end} = head;
+
+  always_comb begin
+    plan_tile = '0;
+    for (int t = 0; t < 8; t++) begin
+      plan_tile = plan_tile | ({3{line_tile[t]}} & 3'(t));
+    end
+  end
 
   // a buffer's head moves on the cycle after its release is seen
   always_ff @(posedge clk) begin
@@ -137,13 +151,14 @@ module lfx_field_planner (
     end
   end
 
-  // the plan takes three cycles: comparisons, order, then ready
-  // The selected head, the comparisons and the types stay as they are until the next line is taken,
+  // the plan takes four cycles: head, comparisons, order, then ready
+  // The head, the comparisons and the types stay as they are until the next line is taken,
   // which is after the plan is taken, so only the order is registered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded <= 1'b0;
       selected <= 1'b0;
+      captured <= 1'b0;
       ordered <= 1'b0;
       ready <= 1'b0;
     end else begin
@@ -153,7 +168,8 @@ module lfx_field_planner (
         loaded <= 1'b0;
       end
       selected <= take_line;
-      ordered <= selected;
+      captured <= selected;
+      ordered <= captured;
       if (plan_take) begin
         ready <= 1'b0;
       end else if (ordered) begin
@@ -170,7 +186,9 @@ module lfx_field_planner (
     logic [11:0] start;
     logic [11:0] stop;
     logic [7:0]  covers;
+    logic [7:0]  shares;
     logic [11:0] borrow;
+    logic [11:0] value_stop;
 
     assign start = plan_start[12*f +: 12];
     assign stop = field_end[12*f +: 12];
@@ -189,6 +207,11 @@ module lfx_field_planner (
       assign field_last[12*f + b] = stop[b] ^ borrow[b];
     end
 
+    // the value of an integer field replaces its first digits, at most eight of them
+    assign value_stop = start + 12'd7;
+    assign value_short_now[f] = start + 12'd8 < stop;
+    assign value_stop_now[8*f +: 8] = value_stop[11:4];
+
     for (genvar g = 0; g < 8; g++) begin : g_other
       if (g < f) begin : g_lower
         assign compared[8*f + g] = used_now[g] && plan_start[12*g +: 12] <= start;
@@ -197,10 +220,14 @@ module lfx_field_planner (
       end else begin : g_self
         assign compared[8*f + g] = 1'b0;
       end
-      assign covers[g] = compared[8*f + g] && !integer_field[g] && field_end[12*g +: 12] > start;
+      // two integer fields may not share a word within a pass, so the word start is compared for them
+      assign covers[g] = compared[8*f + g] && field_end[12*g +: 12] > start;
+      assign shares[g] = compared[8*f + g] && integer_field[g] && integer_field[f]
+                      && field_end[12*g +: 12] > {start[11:4], 4'd0};
     end
 
     assign overlapped_now[f] = |covers;
+    assign shared_now[f] = |shares;
 
     always_comb begin
       rank[3*f +: 3] = '0;
@@ -212,11 +239,14 @@ module lfx_field_planner (
 
   // comparisons are registered ahead of the ranks
   always_ff @(posedge clk) begin
-    if (selected) begin
+    if (captured) begin
       earlier_by_field <= compared;
+      value_short <= value_short_now;
+      value_stop_word <= value_stop_now;
       used <= used_now;
       empty_field <= empty_now;
       overlapped <= overlapped_now;
+      shared <= shared_now;
     end
   end
 
@@ -226,7 +256,7 @@ module lfx_field_planner (
     rank_fields = '0;
     for (int f = 0; f < 8; f++) begin
       used_count = used_count + {3'd0, used[f]};
-      if (used[f] && (integer_field[f] || overlapped[f]) && rank[3*f +: 3] != 3'd0) begin
+      if (used[f] && ((integer_field[f] && empty_field[f]) || overlapped[f] || shared[f]) && rank[3*f +: 3] != 3'd0) begin
         break_by_rank[rank[3*f +: 3]] = 1'b1;
       end
       if (used[f]) begin
@@ -262,6 +292,9 @@ module lfx_field_planner (
       plan_rank_fields <= rank_fields;
       plan_break_by_rank <= break_by_rank;
       plan_end_rank <= end_rank;
+      for (int f = 0; f < 8; f++) begin
+        plan_value_end[8*f +: 8] <= value_short[f] ? value_stop_word[8*f +: 8] : field_last[12*f + 4 +: 8];
+      end
     end
   end
 

@@ -59,7 +59,7 @@ module lfx_pass_select (
   end
 
   assign stop_rank = stops & ~below_stop;
-  assign last_rank = pass_integer ? first_rank : stop_rank[8:1];
+  assign last_rank = no_words ? first_rank : stop_rank[8:1];
   assign final_pass = |(last_rank & end_rank[8:1]);
 
   assign after_last[0] = 1'b0;

@@ -709,6 +709,35 @@ module lfx_top (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // shared buses of the west (tiles 0, 1, 4, 5) and east (2, 3, 6, 7) buffer groups
+  // The crossbar reads one word a cycle and plans one line at a time, so each group sends one read
+  // word and the head of the selected tile, and zero when neither is its own.
+  logic [7:0]   head_select;
+  logic [223:0] head_west;
+  logic [223:0] head_east;
+  logic [127:0] read_west;
+  logic [127:0] read_east;
+
+  always_comb begin
+    head_west = '0;
+    head_east = '0;
+    read_west = '0;
+    read_east = '0;
+    for (int t = 0; t < 8; t++) begin
+      logic [223:0] head;
+
+      head = {head_first[8*t +: 8], head_length[12*t +: 12], head_flags[4*t +: 4], head_found[8*t +: 8],
+              head_start[96*t +: 96], head_end[96*t +: 96]};
+      if (t % 4 < 2) begin
+        head_west = head_west | ({224{head_select[t]}} & head);
+        read_west = read_west | ({128{rd_valid[t]}} & rd_data[128*t +: 128]);
+      end else begin
+        head_east = head_east | ({224{head_select[t]}} & head);
+        read_east = read_east | ({128{rd_valid[t]}} & rd_data[128*t +: 128]);
+      end
+    end
+  end
+
   // output crossbar
   logic crossbar_tvalid;
   logic crossbar_idle;
@@ -721,17 +750,14 @@ module lfx_top (
     .order_tile    (order_tile),
     .order_pop     (order_pop),
     .head_valid    (head_valid),
-    .head_first    (head_first),
-    .head_length   (head_length),
-    .head_flags    (head_flags),
-    .head_found    (head_found),
-    .head_start    (head_start),
-    .head_end      (head_end),
+    .head_select   (head_select),
+    .head_west     (head_west),
+    .head_east     (head_east),
     .rd_req        (rd_req),
     .rd_addr       (rd_addr),
     .rd_gnt        (rd_gnt),
-    .rd_valid      (rd_valid),
-    .rd_data       (rd_data),
+    .read_west     (read_west),
+    .read_east     (read_east),
     .rd_release    (rd_release),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tkeep  (m_axis_tkeep),

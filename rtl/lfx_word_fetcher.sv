@@ -18,6 +18,7 @@ module lfx_word_fetcher (
   input  logic [7:0]   plan_empty,
   input  logic [95:0]  plan_start,
   input  logic [95:0]  plan_last,
+  input  logic [63:0]  plan_value_end,
   input  logic [7:0]   pass_in_pass,
   input  logic [7:0]   pass_last_rank,
   input  logic [7:0]   pass_first_word,
@@ -28,6 +29,7 @@ module lfx_word_fetcher (
   input  logic         pass_no_words,
   input  logic         pass_final,
   input  logic         space,
+  input  logic [1:0]   converter_space,
   input  logic         read_granted,
   output logic         issue_valid,
   output logic         issue_read,
@@ -35,7 +37,12 @@ module lfx_word_fetcher (
   output logic [7:0]   issue_tile_hot,
   output logic [7:0]   issue_address,
   output logic         issue_leaving,
-  output logic [85:0]  issue_item,
+  output logic [106:0] issue_item,
+  output logic         issue_queue,
+  output logic         issue_digits,
+  output logic         issue_converter,
+  output logic         issue_hex,
+  output logic         issue_digits_last,
   output logic         issue_release,
   output logic         busy
 );
@@ -56,6 +63,7 @@ module lfx_word_fetcher (
   logic [7:0]  empty_field;
   logic [95:0] field_start;
   logic [95:0] field_last;
+  logic [63:0] value_end;
   logic        raw_tlast;
 
   logic [7:0]  in_pass;
@@ -86,6 +94,16 @@ module lfx_word_fetcher (
   logic [47:0] columns;
   logic [15:0] starts;
   logic [15:0] raw_mask;
+  logic [15:0] digit_lanes;
+  logic        digit_hex;
+  logic        digit_last;
+  logic        value_use;
+  logic        value_pop;
+  logic [4:0]  value_offset;
+  logic        to_queue;
+  logic        digits_touched;
+  logic        string_touched;
+  logic        to_converter;
   logic        item_tlast;
 
   // next pass of the current line
@@ -112,7 +130,8 @@ module lfx_word_fetcher (
 
   // issue slot
   assign issue_leaving = issue_valid && (!issue_read || read_granted);
-  assign load = (!issue_valid || issue_leaving) && space && active;
+  assign load = (!issue_valid || issue_leaving) && active && (space || !to_queue)
+             && (converter_space[digit_hex] || !to_converter);
   assign last_word = no_words || word == end_word;
   assign line_end = last_word && final_pass;
   assign record_end = line_end && (!raw || raw_last);
@@ -161,6 +180,7 @@ module lfx_word_fetcher (
       empty_field <= plan_empty;
       field_start <= plan_start;
       field_last <= plan_last;
+      value_end <= plan_value_end;
       in_pass <= pass_in_pass;
       last_rank <= pass_last_rank;
       word <= pass_first_word;
@@ -190,9 +210,18 @@ module lfx_word_fetcher (
     mask = '0;
     columns = '0;
     starts = '0;
+    digit_lanes = '0;
+    digit_hex = 1'b0;
+    digit_last = 1'b0;
+    value_use = 1'b0;
+    value_pop = 1'b0;
+    value_offset = '0;
+    digits_touched = 1'b0;
+    string_touched = 1'b0;
     for (int f = 0; f < 8; f++) begin
       logic [7:0]  start_word;
       logic [7:0]  stop_word;
+      logic        value_word;
       logic        touched;
       logic [15:0] from_start;
       logic [15:0] to_last;
@@ -209,37 +238,61 @@ module lfx_word_fetcher (
       for (int l = 0; l < 16; l++) begin
         columns[3*l +: 3] = columns[3*l +: 3] | ({3{covered[l]}} & 3'(f));
       end
+
+      // a word of a pass holds digits of one integer field at most
+      value_word = in_pass[f] && integer_field[f] && word >= start_word && word <= value_end[8*f +: 8];
+      // a field of a pass holds bytes in every word from its first to its last
+      digits_touched = digits_touched | (touched && integer_field[f]);
+      string_touched = string_touched | (touched && !integer_field[f]);
+      if (integer_field[f]) begin
+        digit_lanes = digit_lanes | covered;
+        digit_hex = digit_hex | (touched && hex_field[f]);
+        digit_last = digit_last | (touched && word == stop_word);
+      end
+      value_use = value_use | value_word;
+      value_pop = value_pop | (value_word && word == value_end[8*f +: 8]);
+      value_offset = value_offset | ({5{value_word}} & {word != start_word, field_start[12*f +: 4]});
     end
   end
+
+  // digits go to the converters, and only words with bytes to pack go to the queue
+  assign to_converter = !raw && !no_words && digits_touched;
+  assign to_queue = raw || no_words || line_end || value_use || string_touched;
 
   assign raw_mask = (word != end_word || raw_tail == 4'd0) ? 16'hFFFF : ~(16'hFFFF << raw_tail);
 
   assign item_tlast = raw ? raw_tlast || tlast : tlast;
 
-  // item: integer, hex, field last, mask, columns, starts, record last, overlong, tlast
+  // item: value use, value pop, value offset, digit lanes, mask, columns, starts, record last, overlong, tlast
   always_ff @(posedge clk) begin
     if (load) begin
-      issue_read <= !no_words;
+      issue_read <= !no_words && (to_queue || to_converter);
+      issue_queue <= to_queue;
+      issue_digits <= to_converter;
+      issue_converter <= digit_hex;
+      issue_hex <= digit_hex;
+      issue_digits_last <= digit_last;
       issue_release <= line_end;
       issue_tile <= tile;
       issue_tile_hot <= 8'd1 << tile;
       issue_address <= first + word;
-      issue_item[85] <= pass_integer;
-      issue_item[84] <= pass_hex;
-      issue_item[83] <= last_word;
+      issue_item[106] <= digit_hex;
+      issue_item[105] <= value_use && !raw && !no_words;
+      issue_item[104] <= value_pop && !raw && !no_words;
+      issue_item[103:99] <= value_offset;
+      // an empty integer field leaves as one zero byte, which a word that is not read supplies
       if (no_words) begin
-        issue_item[82:67] <= '0;
+        issue_item[98:83] <= '0;
+        issue_item[82:67] <= {15'd0, pass_integer};
         issue_item[66:19] <= {16{pass_column}};
-        issue_item[18:3] <= '0;
+        issue_item[18:3] <= {15'd0, pass_integer};
       end else if (raw) begin
+        issue_item[98:83] <= '0;
         issue_item[82:67] <= raw_mask;
         issue_item[66:19] <= '0;
         issue_item[18:3] <= {15'd0, raw_head && word == 8'd0};
-      end else if (pass_integer) begin
-        issue_item[82:67] <= mask;
-        issue_item[66:19] <= {16{pass_column}};
-        issue_item[18:3] <= '0;
       end else begin
+        issue_item[98:83] <= digit_lanes;
         issue_item[82:67] <= mask;
         issue_item[66:19] <= columns;
         issue_item[18:3] <= starts;
