@@ -253,3 +253,30 @@ check-flat:
 check-ir:
 	python3 scripts/ir_per_instance.py --top-ir $(FLAT_TOP)/ir --tile-report $(FLAT_TILE)/report.json \
 	--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
+
+# tests, early constraint checks, sign-off and hand-off
+.PHONY: test early signoff handoff
+
+test:
+	python3 -m pytest -q model
+
+$(TILE)/5_stitch.def: $(TILE)/5_stitch.odb flow/export_def.tcl
+	STAGE=flow/export_def.tcl INPUT=$< OUTPUT=$@ $(PNR_RUN) > $(TILE)/5_stitch_def.log 2>&1 \
+	|| { tail -20 $(TILE)/5_stitch_def.log; exit 1; }
+
+early: $(TILE)/5_stitch.def $(TOP)/synth/lfx_top.v
+	signoff run signoff/lfx_tile.toml --early $(TILE)/5_stitch.def
+	signoff run signoff/lfx_top.toml --early $(TOP)/synth/lfx_top.v
+
+signoff: tile-gds tile-views top-gds
+	signoff run signoff/lfx_tile.toml
+	signoff run signoff/lfx_top.toml
+	$(MAKE) project-checks
+
+HANDOFF := build/handoff
+handoff: tile-gds tile-views top-gds
+	mkdir -p $(HANDOFF)/lfx_tile $(HANDOFF)/lfx_top
+	cp $(TILE)/lfx_tile.gds $(TILE)/views/lfx_tile.lef $(TILE_VIEWS) $(TILE)/9_final.v $(TILE)/9_final.spef $(HANDOFF)/lfx_tile/
+	cp constraints/lfx_tile_func.sdc constraints/lfx_tile_shift.sdc $(HANDOFF)/lfx_tile/
+	cp $(TOP)/lfx_top.gds $(TOP)/9_final.v $(TOP)/9_final.spef $(HANDOFF)/lfx_top/
+	cp constraints/lfx_top_func.sdc constraints/lfx_top_shift.sdc $(HANDOFF)/lfx_top/
