@@ -316,6 +316,7 @@ module lfx_line_buffer #(
 
   logic          fetch_port;
   logic          fetch_data;
+  logic          gap;
 
   assign fetch_free = !fetch_port && !fetch_data && ((word_pairs + {3'd0, gap}) <= 4'd3);
 
@@ -424,7 +425,6 @@ module lfx_line_buffer #(
   logic [2:0]    pair;
   logic [1:0]    word_final_count;
   logic          word_last;
-  logic          gap;
   logic [1:0]    send_count;
 
   assign send = (word_pairs != 4'd0) && !gap;
