@@ -105,8 +105,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/lfx_top_func.sdc",
-      "constraints/lfx_top_shift.sdc"
+      "constraints/lfx_top_func.sdc"
     ]
   },
   "goal": {

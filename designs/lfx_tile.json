@@ -91,8 +91,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/lfx_tile_func.sdc",
-      "constraints/lfx_tile_shift.sdc"
+      "constraints/lfx_tile_func.sdc"
     ]
   },
   "goal": {

@@ -25,6 +25,26 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# hresetn is released on hclk edges, so it takes the AHB-Lite budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+
+# scan ports are idle in functional operation and get 30% of the main clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2829]
+output_ns = [0.0, 0.2829]
+
+# in shift mode every port gets 30% of the 10 ns shift clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[macro]]
 name = "fakeram_256x128"
 
