@@ -115,7 +115,9 @@ Each buffer drives the signals below. The buffers sit in two groups, west
 reads one word per cycle and takes one head at a time, each group ORs its
 buffers' read data (zero while a buffer's ``rd_valid`` is low) and selects
 the head of the buffer that the crossbar names with ``head_select``, so one
-read bus and one head bus of each group reach the crossbar.
+read bus and one head bus of each group reach the crossbar. Both are
+registered once near the crossbar, so the crossbar sees read data three
+cycles after ``rd_gnt``.
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,7 @@ module lfx_crossbar (
   output logic          idle
 );
 
-  localparam int Depth = 10;
+  localparam int Depth = 11;
 
   logic         plan_take;
   logic         plan_ready;
@@ -72,13 +72,13 @@ module lfx_crossbar (
   logic         issue_release;
   logic         fetch_busy;
 
-  logic         delay_valid [2];
-  logic         delay_queue [2];
-  logic         delay_digits [2];
-  logic         delay_converter [2];
-  logic         delay_hex [2];
-  logic         delay_digits_last [2];
-  logic [42:0]  delay_head [2];
+  logic         delay_valid [3];
+  logic         delay_queue [3];
+  logic         delay_digits [3];
+  logic         delay_converter [3];
+  logic         delay_hex [3];
+  logic         delay_digits_last [3];
+  logic [42:0]  delay_head [3];
   logic [42:0]  issue_head;
   logic         delay_release [2];
   logic [2:0]   delay_tile [2];
@@ -246,15 +246,18 @@ module lfx_crossbar (
   end
   assign rd_addr = issue_address;
 
-  // items wait two cycles for their read data
+  // items wait three cycles for their read data, two in the buffer and one in the group register
+  // A line's words are freed as its last word leaves the SRAM, a cycle before it reaches the queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_valid[0] <= 1'b0;
       delay_valid[1] <= 1'b0;
+      delay_valid[2] <= 1'b0;
       rd_release <= '0;
     end else begin
       delay_valid[0] <= issue_leaving;
       delay_valid[1] <= delay_valid[0];
+      delay_valid[2] <= delay_valid[1];
       for (int t = 0; t < 8; t++) begin
         rd_release[t] <= delay_valid[1] && delay_release[1] && delay_tile[1] == 3'(t);
       end
@@ -278,26 +281,34 @@ module lfx_crossbar (
     delay_digits_last[1] <= delay_digits_last[0];
     delay_release[1] <= delay_release[0];
     delay_tile[1] <= delay_tile[0];
+    delay_head[2] <= delay_head[1];
+    delay_queue[2] <= delay_queue[1];
+    delay_digits[2] <= delay_digits[1];
+    delay_converter[2] <= delay_converter[1];
+    delay_hex[2] <= delay_hex[1];
+    delay_digits_last[2] <= delay_digits_last[1];
   end
 
   // each buffer group drives zero unless it returns the word
   assign read_data = read_west | read_east;
 
   // word queue, sized for every item in flight
-  // Lane columns are written as the read leaves and the data as it returns, so only the small head
+  // Lane columns are written before the read leaves and the data as it returns, so only the small head
   // part waits in the delay stages. The head part of the oldest entry is also held in its own register,
   // so the compactor's counts start from flops and not from the read select.
   assign issue_head = {issue_item[106:67], issue_item[2:0]};
-  assign queue_written = delay_valid[1] && delay_queue[1];
+  assign queue_written = delay_valid[2] && delay_queue[2];
 
+  // The issue slot's entry is reserved by the space count, so its lanes are written while it waits
+  // for the grant. That keeps the grant, which crosses the die, off the queue's clock gates.
   for (genvar k = 0; k < Depth; k++) begin : g_queue
     always_ff @(posedge clk) begin
-      if (issue_leaving && issue_queue && queue_allocate[k]) begin
+      if (issue_valid && issue_queue && queue_allocate[k]) begin
         queue_lanes[k] <= issue_item[66:3];
       end
       if (queue_written && queue_write[k]) begin
         queue_data[k] <= read_data;
-        queue_heads[k] <= delay_head[1];
+        queue_heads[k] <= delay_head[2];
       end
     end
   end
@@ -311,9 +322,9 @@ module lfx_crossbar (
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      head_item <= queue_count == 4'd1 ? delay_head[1] : following_head;
+      head_item <= queue_count == 4'd1 ? delay_head[2] : following_head;
     end else if (queue_count == 4'd0) begin
-      head_item <= delay_head[1];
+      head_item <= delay_head[2];
     end
   end
 
@@ -348,14 +359,14 @@ module lfx_crossbar (
 
   // the count leaves out this cycle's pop, to keep the ready chain off the fetcher
   assign outstanding = {4'd0, issue_valid && issue_queue} + {4'd0, delay_valid[0] && delay_queue[0]}
-                     + {4'd0, queue_written} + {1'd0, queue_count};
+                     + {4'd0, delay_valid[1] && delay_queue[1]} + {4'd0, queue_written} + {1'd0, queue_count};
   assign space = outstanding < 5'(Depth);
 
   // integer digits are decoded as they arrive and go to the two converters in turn, a field each
   lfx_digit_decoder u_decoder (
     .word   (read_data),
-    .mask   (delay_head[1][34:19]),
-    .hex    (delay_hex[1]),
+    .mask   (delay_head[2][34:19]),
+    .hex    (delay_hex[2]),
     .digits (arrived_digits),
     .bad    (arrived_bad)
   );
@@ -364,13 +375,14 @@ module lfx_crossbar (
   for (genvar c = 0; c < 2; c++) begin : g_converter
     logic arriving;
 
-    assign arriving = delay_valid[1] && delay_digits[1] && delay_converter[1] == 1'(c);
+    assign arriving = delay_valid[2] && delay_digits[2] && delay_converter[2] == 1'(c);
 
-    // a converter takes two words at most, counted from the issue on
+    // a converter holds three words at most, counted from the issue on
     assign converter_pending[c] = {2'd0, issue_valid && issue_digits && issue_converter == 1'(c)}
                                 + {2'd0, delay_valid[0] && delay_digits[0] && delay_converter[0] == 1'(c)}
+                                + {2'd0, delay_valid[1] && delay_digits[1] && delay_converter[1] == 1'(c)}
                                 + {2'd0, arriving} + {1'd0, digit_held[c]};
-    assign converter_space[c] = converter_pending[c] < 3'd2;
+    assign converter_space[c] = converter_pending[c] < 3'd3;
 
     lfx_digit_queue u_queue (
       .clk             (clk),
@@ -378,9 +390,9 @@ module lfx_crossbar (
       .in_valid        (arriving),
       .in_digits       (arrived_digits),
       .in_bad          (arrived_bad),
-      .in_mask         (delay_head[1][34:19]),
+      .in_mask         (delay_head[2][34:19]),
       .in_hex          (1'(c)),
-      .in_last         (delay_digits_last[1]),
+      .in_last         (delay_digits_last[2]),
       .out_valid       (digit_valid[c]),
       .out_consume     (digit_consume[c]),
       .out_data        (digit_data[c]),
@@ -509,7 +521,7 @@ module lfx_crossbar (
     .idle          (pack_idle)
   );
 
-  assign idle = !plan_busy && !fetch_busy && !delay_valid[0] && !delay_valid[1] && queue_count == 4'd0
+  assign idle = !plan_busy && !fetch_busy && !delay_valid[0] && !delay_valid[1] && !delay_valid[2] && queue_count == 4'd0
              && !item_valid && digit_valid == '0 && digit_held[0] == '0 && digit_held[1] == '0
              && result_pending == '0 && pack_idle;
 

@@ -24,6 +24,18 @@ module lfx_digit_queue (
   output logic [1:0]   held
 );
 
+  logic        front_valid;
+  logic [63:0] front_digits;
+  logic        front_invalid;
+  logic [15:0] front_mask;
+  logic        front_hex;
+  logic        front_last;
+  logic        source_valid;
+  logic [63:0] source_digits;
+  logic        source_invalid;
+  logic [15:0] source_mask;
+  logic        source_hex;
+  logic        source_last;
   logic        middle_valid;
   logic        middle_load;
   logic        out_load;
@@ -52,15 +64,32 @@ module lfx_digit_queue (
   assign next_high_lane = middle_high;
   assign next_empty = middle_mask == 16'd0;
   assign next_hex = middle_hex;
-  assign held = {1'b0, middle_valid} + {1'b0, out_valid};
+  assign held = {1'b0, front_valid} + {1'b0, middle_valid} + {1'b0, out_valid};
+
+  // A word that finds the middle entry busy waits in the front entry. The third entry covers the
+  // cycle that the read register adds between issue and arrival.
+  assign source_valid = front_valid || in_valid;
+  assign source_digits = front_valid ? front_digits : in_digits;
+  assign source_invalid = front_valid ? front_invalid : |in_bad;
+  assign source_mask = front_valid ? front_mask : in_mask;
+  assign source_hex = front_valid ? front_hex : in_hex;
+  assign source_last = front_valid ? front_last : in_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      front_valid <= 1'b0;
       middle_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
+      if (front_valid) begin
+        if (middle_load) begin
+          front_valid <= in_valid;
+        end
+      end else begin
+        front_valid <= in_valid && !middle_load;
+      end
       if (middle_load) begin
-        middle_valid <= in_valid;
+        middle_valid <= source_valid;
       end
       if (out_load) begin
         out_valid <= middle_valid;
@@ -68,16 +97,26 @@ module lfx_digit_queue (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (front_valid ? middle_load : !middle_load) begin
+      front_digits <= in_digits;
+      front_invalid <= |in_bad;
+      front_mask <= in_mask;
+      front_hex <= in_hex;
+      front_last <= in_last;
+    end
+  end
+
   always_comb begin
     low_lane = '0;
     high_lane = '0;
     for (int l = 15; l >= 0; l--) begin
-      if (in_mask[l]) begin
+      if (source_mask[l]) begin
         low_lane = 4'(l);
       end
     end
     for (int l = 0; l < 16; l++) begin
-      if (in_mask[l]) begin
+      if (source_mask[l]) begin
         high_lane = 4'(l);
       end
     end
@@ -86,28 +125,28 @@ module lfx_digit_queue (
   always_comb begin
     width = '0;
     for (int l = 0; l < 16; l++) begin
-      width = width + {4'd0, in_mask[l]};
+      width = width + {4'd0, source_mask[l]};
     end
   end
 
   // the digit walk starts on a whole group where one fits, four hex digits or two decimal ones
-  assign group_start = in_hex ? {low_lane[3:2], 2'd0} : {low_lane[3:1], 1'b0};
-  assign group_end = {1'b0, group_start} + (in_hex ? 5'd3 : 5'd1);
+  assign group_start = source_hex ? {low_lane[3:2], 2'd0} : {low_lane[3:1], 1'b0};
+  assign group_end = {1'b0, group_start} + (source_hex ? 5'd3 : 5'd1);
   assign start_lane = group_end <= {1'b0, high_lane} ? group_start : low_lane;
 
   always_ff @(posedge clk) begin
     if (middle_load) begin
-      middle_digits <= in_digits;
-      middle_invalid <= |in_bad;
-      middle_mask <= in_mask;
+      middle_digits <= source_digits;
+      middle_invalid <= source_invalid;
+      middle_mask <= source_mask;
       middle_start_lane <= start_lane;
       middle_high <= high_lane;
       middle_width <= width;
       for (int n = 0; n < 16; n++) begin
         middle_lost[n] <= 5'(n) + width >= 5'd16;
       end
-      middle_hex <= in_hex;
-      middle_last <= in_last;
+      middle_hex <= source_hex;
+      middle_last <= source_last;
     end
   end
 

@@ -124,12 +124,9 @@ module lfx_field_planner (
   // each buffer group returns the head of the selected tile, and zero when it holds none of it
   assign head_select = line_tile;
 
-  // the head crosses the die from its buffer group, so it is registered before any use
-  always_ff @(posedge clk) begin
-    if (selected) begin
-      head <= head_west | head_east;
-    end
-  end
+  // Each group's head arrives registered, one cycle after the select. It holds while the select
+  // and the buffer's oldest slot do, which is until the next line is taken.
+  assign head = head_west | head_east;
 
   assign {plan_first, length, flags, found, plan_start, field_end} = head;
 

@@ -202,7 +202,16 @@ module lfx_packer (
 
   // the synchronized reset drops tvalid at once
   assign m_axis_tvalid = out_valid && rst_n;
-  assign record_done = m_axis_tvalid && m_axis_tready && m_axis_tlast;
-  assign idle = fill == 5'd0 && !flush_valid && !out_valid;
+  // The record pulse is registered to keep m_axis_tready off the counter's clock gate, and the
+  // block stays busy until the pulse has left.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_done <= 1'b0;
+    end else begin
+      record_done <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+    end
+  end
+
+  assign idle = fill == 5'd0 && !flush_valid && !out_valid && !record_done;
 
 endmodule

@@ -713,29 +713,42 @@ module lfx_top (
   // The crossbar reads one word a cycle and plans one line at a time, so each group sends one read
   // word and the head of the selected tile, and zero when neither is its own.
   logic [7:0]   head_select;
+  logic [223:0] head_west_bus;
+  logic [223:0] head_east_bus;
+  logic [127:0] read_west_bus;
+  logic [127:0] read_east_bus;
   logic [223:0] head_west;
   logic [223:0] head_east;
   logic [127:0] read_west;
   logic [127:0] read_east;
 
   always_comb begin
-    head_west = '0;
-    head_east = '0;
-    read_west = '0;
-    read_east = '0;
+    head_west_bus = '0;
+    head_east_bus = '0;
+    read_west_bus = '0;
+    read_east_bus = '0;
     for (int t = 0; t < 8; t++) begin
       logic [223:0] head;
 
       head = {head_first[8*t +: 8], head_length[12*t +: 12], head_flags[4*t +: 4], head_found[8*t +: 8],
               head_start[96*t +: 96], head_end[96*t +: 96]};
       if (t % 4 < 2) begin
-        head_west = head_west | ({224{head_select[t]}} & head);
-        read_west = read_west | ({128{rd_valid[t]}} & rd_data[128*t +: 128]);
+        head_west_bus = head_west_bus | ({224{head_select[t]}} & head);
+        read_west_bus = read_west_bus | ({128{rd_valid[t]}} & rd_data[128*t +: 128]);
       end else begin
-        head_east = head_east | ({224{head_select[t]}} & head);
-        read_east = read_east | ({128{rd_valid[t]}} & rd_data[128*t +: 128]);
+        head_east_bus = head_east_bus | ({224{head_select[t]}} & head);
+        read_east_bus = read_east_bus | ({128{rd_valid[t]}} & rd_data[128*t +: 128]);
       end
     end
+  end
+
+  // Both group buses cross the die, so each is registered once near the crossbar. The planner
+  // uses the head registers as its own, and the read pipeline counts the read register's cycle.
+  always_ff @(posedge clk) begin
+    head_west <= head_west_bus;
+    head_east <= head_east_bus;
+    read_west <= read_west_bus;
+    read_east <= read_east_bus;
   end
 
   // output crossbar

@@ -76,7 +76,7 @@ foreach shift $m7_shifts {
         -offset [expr {fmod($m7_offset + $shift * $m7_pitch, $m7_pitch)}]
 }
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset 1.0 -extend_to_boundary
-for {set gap [expr {$bump_origin + $bump_size / 2}]} {$gap + $m9_clearance < $die_w} {set gap [expr {$gap + $bump_pitch}]} {
+for {set gap [expr {$bump_origin + $bump_size / 2}]} {$gap + $m9_clearance + ($m9_pairs - 1) * $m9_pitch + 2 * $m9_width + $m9_spacing < $die_w - 2 * $core_x0} {set gap [expr {$gap + $bump_pitch}]} {
     add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
         -offset [expr {$gap + $m9_clearance + $m9_width / 2 - $core_x0}] -number_of_straps $m9_pairs -extend_to_boundary
 }
