@@ -50,7 +50,8 @@ set scan_enable_fanout 16
 # placement
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.62
+# the scan twins fill 62% of the free area, so the target density sits above that share
+set place_density 0.68
 
 # messages
 # After global placement the timer notes that a tile's line_count[1] and line_valid pins switch together,
