@@ -45,9 +45,9 @@ except at synthesis.
      - 0
      - 0
      - 45,290, 60.3%
-   * - Tile with registered reset
+   * - Tile with registered reset (record: Tile whole sign-off run)
      - tile
-     - GDS, sign-off slack, clocks, routing, placement
+     - GDS, whole sign-off run
      - +45.9 ps (sign-off)
      - 0
      - +10.1 ps (sign-off)
@@ -90,6 +90,15 @@ except at synthesis.
      -
      -
      - 47,966 (synthesis), 69.2%
+   * - Top with registered group buses (record: Crossbar single pass and registered group buses)
+     - top
+     - placement
+     - -117.8 ps
+     - -2.2 ns
+     -
+     -
+     -
+     - 49,978 (synthesis), 76.9%
    * - Testbench on the integrated top (record: Testbench on the integrated top)
      - top
      - RTL simulation
