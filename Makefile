@@ -264,7 +264,7 @@ $(TILE)/5_stitch.def: $(TILE)/5_stitch.odb flow/export_def.tcl
 	STAGE=flow/export_def.tcl INPUT=$< OUTPUT=$@ $(PNR_RUN) > $(TILE)/5_stitch_def.log 2>&1 \
 	|| { tail -20 $(TILE)/5_stitch_def.log; exit 1; }
 
-early: $(TILE)/5_stitch.def $(TOP)/synth/lfx_top.v
+early: $(TILE)/5_stitch.def $(TOP)/synth/lfx_top.v $(TILE_VIEWS)
 	signoff run signoff/lfx_tile.toml --early $(TILE)/5_stitch.def
 	signoff run signoff/lfx_top.toml --early $(TOP)/synth/lfx_top.v
 
