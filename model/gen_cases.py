@@ -38,6 +38,17 @@ DIRECTED_FIELDS = [
     ("domain", "string", r"@(?P<domain>\w+)"),
 ]
 
+TAG_FIELDS = [
+    ("word", "hex", r"(?P<word>[0-9a-f]+)="),
+    ("open", "decimal", r"_(?P<open>[0-9]+)"),
+    ("key", "decimal", r"k(?P<key>[0-9]+)"),
+    ("tie", "string", r"[a-z]*(?P<tie>[a-z])[a-z]+!|(?P<tie>[A-Z]+)#[0-9]+;"),
+    ("value", "decimal", r"v(?P<value>[0-9]+)"),
+    ("code", "hex", r"c(?P<code>[0-9a-f]+)"),
+    ("name", "string", r"@(?P<name>[A-Z]+)"),
+    ("rest", "hex", r"%(?P<rest>.+)$"),
+]
+
 LEVELS = ["INFO", "WARN", "ERROR", "DEBUG", "TRACE"]
 HOSTS = ["web", "db", "cache", "api", "edge", "queue", "auth"]
 USERS = ["alice", "bob", "carol", "dave", "erin", "frank", "grace", "heidi", "mallory", "root",
@@ -251,6 +262,15 @@ def case_fields(rng):
         b"see /srv/data//",
         b"...",
         b"n=5",
+        # values at or beyond 2^72, whose overflow shows only while the digits are read
+        b"n=4722366482869645213696",
+        b"n=9444732965739290427392000",
+        b"n=1208925819614629174706176",
+        b"n=4722366482869645213703",
+        b"n=1" + b"0" * 72,
+        b"n=1" + b"0" * 73,
+        b"n=3" + b"0" * 80,
+        b"n=7" + b"0" * 90 + b"5",
         b"[DEBUG] user=bob@corp n=77 x=beef t=q9 path=/srv/data/blob tail",
     ]
     for pad in range(1, 18):
@@ -265,6 +285,34 @@ def case_fields(rng):
     return DIRECTED_FIELDS, segments
 
 
+def case_tags(_rng):
+    lines = []
+
+    # ties between a repeat and its predecessor, captures opened at odd offsets
+    for pad in range(16):
+        lines.append(b"." * pad + b"abcdefgh"[:3 + pad % 5] + b"!")
+        lines.append(b"." * pad + b"QRS"[:1 + pad % 3] + b"#" + b"7" * (1 + pad % 2) + b";")
+
+    # capture starts from 512 on, in every field and slot
+    for pad in (511, 601, 1024, 1600, 2000):
+        lines.append(b"-" * pad + b"XY#1; _42 k7 beef= v99 cbeef @ABC %2a")
+        lines.append(b"-" * (pad + 1) + b"abcd!")
+
+    # every integer field ending in every lane of the last word
+    for pad in range(16):
+        for number, key in enumerate([b"_", b"k", b"v", b"c", b"%", b"0"]):
+            digits = b"9876543210"[:1 + (pad + number) % 7]
+            if key == b"0":
+                lines.append(b" " * pad + digits + b"=")
+            else:
+                lines.append(b" " * pad + key + digits)
+        lines.append(b"_1 k2 v3 c4 " + b" " * pad + b"%" + b"12345"[:1 + pad % 5])
+
+    # empty lines and one-byte last words
+    lines += [b"", b"a", b"", b"k", b"_1", b"%", b"@Z"]
+    return TAG_FIELDS, [(line + b"\n", None) for line in lines]
+
+
 CASES = {
     "tput128": case_tput128,
     "tputmix": case_tputmix,
@@ -275,6 +323,7 @@ CASES = {
     "starve": case_starve,
     "workload": case_workload,
     "fields": case_fields,
+    "tags": case_tags,
     "short": case_short,
     "traffic": case_traffic,
 }
@@ -331,7 +380,7 @@ def case_files(name, states):
     for number, entry in enumerate(tables.fields):
         rows.append(f"// field {number} {entry.name} {entry.kind} {entry.pattern}")
     names = [entry.name for entry in tables.fields]
-    detail = name in ("fields", "short")
+    detail = name in ("fields", "short", "tags")
     for index, result in enumerate(outcome):
         flags = [label for bit, label in ((64, "OVERLONG"), (65, "CONVERT"), (66, "TLAST"))
                  if result.flags >> bit & 1]

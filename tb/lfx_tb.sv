@@ -843,6 +843,13 @@ module lfx_tb;
     finish_stream(40000);
     settle_and_drain("after the stream");
 
+    // tag ties, late captures and integer ends in every tile
+    reload("tags");
+    repeat_case(TILES);
+    start_stream(0, READY_ALWAYS, 100);
+    finish_stream(40000);
+    settle_and_drain("after the tag case");
+
     // every tile must give a line the same record
     records_base += u_sink.records;
     case_name = "random";
