@@ -4,8 +4,9 @@ import random
 import sys
 
 from params import NFA_STATES
-from lfx_compiler import compile_fields, slot_state
-from lfx_model import pack_stream, run_stream
+from lfx_compiler import (ANCHOR_END, ANCHOR_START, CAP_IN, CAP_OPEN, ENTRY, PREV, SELF, SKIP, Field,
+                          Tables, compile_fields, slot_state)
+from lfx_model import TileModel, pack_stream, run_stream
 
 SEED = 20260314
 COMMAND = "python3 model/gen_cases.py"
@@ -313,6 +314,142 @@ def case_tags(_rng):
     return TAG_FIELDS, [(line + b"\n", None) for line in lines]
 
 
+# random tables within the matching rules
+
+RANDOM_ALPHABET = b"aab1_ -\xae\xae"
+RANDOM_SLOTS = [4, 1, 3, 2, 4, 1, 2, 3]
+UNOPENED = "unopened"
+OPENED = "opened"
+
+
+def random_classifier(rng):
+    classifier = [rng.randrange(16) for _ in range(256)]
+    classes = rng.sample(range(16), len(set(RANDOM_ALPHABET)))
+    for value, byte_class in zip(sorted(set(RANDOM_ALPHABET)), classes):
+        classifier[value] = byte_class
+    return classifier
+
+
+def random_flags(rng, state, used, feeds_slot):
+    value = 0
+    if state >= 1 and rng.random() < 0.8:
+        value |= PREV
+    if rng.random() < (0.8 if used else 0.4):
+        value |= SELF
+    if state >= 2 and rng.random() < 0.4:
+        value |= SKIP
+    if used:
+        if rng.random() < 0.3:
+            value |= ANCHOR_END
+        return value
+    if rng.random() < 0.5:
+        value |= ENTRY
+        if rng.random() < 0.25:
+            value |= ANCHOR_START
+    roll = rng.random() * (0.7 if feeds_slot else 1.0)
+    if roll < 0.3:
+        value |= CAP_OPEN | CAP_IN
+    elif roll < 0.6:
+        value |= CAP_IN
+    return value
+
+
+def random_tables(rng, states):
+    # An in-use slot takes only candidates that passed an opening state, so
+    # every capture it holds starts before it ends. Edges that could bring an
+    # unopened candidate into a slot are dropped.
+    slot_word = 0
+    used_states = set()
+    for number, count in enumerate(RANDOM_SLOTS):
+        for slot in sorted(rng.sample(range(4), count)):
+            slot_word |= 1 << (4 * number + slot)
+            used_states.add(slot_state(number, slot, states))
+    flags = []
+    phases = []
+    for state in range(states):
+        used = state in used_states
+        feeds_slot = state + 1 in used_states or state + 2 in used_states
+        value = random_flags(rng, state, used, feeds_slot)
+        if used and value & PREV and UNOPENED in phases[state - 1]:
+            value &= ~PREV
+        if used and value & SKIP and UNOPENED in phases[state - 2]:
+            value &= ~SKIP
+        incoming = set()
+        if value & PREV:
+            incoming |= phases[state - 1]
+        if value & SKIP:
+            incoming |= phases[state - 2]
+        if value & ENTRY:
+            incoming.add(UNOPENED)
+        if value & CAP_IN and UNOPENED in incoming:
+            value |= CAP_OPEN
+        if value & CAP_OPEN and incoming:
+            incoming = {OPENED}
+        flags.append(value)
+        phases.append(incoming)
+
+    classifier = random_classifier(rng)
+    reach = []
+    full = (1 << states) - 1
+    for _ in range(16):
+        mask = sum(1 << state for state in range(states) if rng.random() < 0.6)
+        for state in used_states:
+            if rng.random() < 0.9:
+                mask |= 1 << state
+        reach.append(mask & full)
+    kinds = ["string", "string", "string", "decimal", "string", "string", "hex", "string"]
+    fields = [Field(f"r{number}", kind, "random") for number, kind in enumerate(kinds)]
+    field_type = 0
+    for number, kind in enumerate(kinds):
+        field_type |= {"string": 0, "decimal": 1, "hex": 2}[kind] << (2 * number)
+    return Tables(states, classifier, 16, reach, flags, slot_word, field_type, fields, [])
+
+
+def random_line(rng):
+    roll = rng.random()
+    if roll < 0.1:
+        length = rng.randint(0, 3)
+    elif roll < 0.3:
+        length = rng.randint(4, 20)
+    else:
+        length = rng.randint(21, 200)
+    return bytes(rng.choice(RANDOM_ALPHABET) for _ in range(length))
+
+
+def coverage(tables, lines):
+    # count the lines on which each state is active after some byte, and each field found
+    tile = TileModel(dict(tables.table_writes()), tables.states)
+    states = [0] * tables.states
+    fields = [0] * 8
+    for line in lines:
+        seen = 0
+        active = 0
+        tags = {}
+        for offset, value in enumerate(line):
+            active, tags = tile.step(active, tags, offset, tile.reach[tile.classifier[value]], False)
+            seen |= active
+        for state in range(tables.states):
+            states[state] += seen >> state & 1
+        for number, (found, _, _) in enumerate(tile.run(line)):
+            fields[number] += found
+    return states, fields
+
+
+def case_random(rng, states):
+    # keep the draw that reaches the most states with every field found on a few lines
+    best = None
+    for _ in range(40):
+        tables = random_tables(rng, states)
+        lines = [random_line(rng) for _ in range(61)]
+        reached, found = coverage(tables, lines)
+        score = sum(1 for count in reached if count)
+        if min(found) >= 5 and (best is None or score > best[0]):
+            best = (score, tables, lines)
+    if best is None:
+        raise SystemExit("no random tables find every field")
+    return best[1], [(line + b"\n", None) for line in best[2]]
+
+
 CASES = {
     "tput128": case_tput128,
     "tputmix": case_tputmix,
@@ -326,19 +463,23 @@ CASES = {
     "tags": case_tags,
     "short": case_short,
     "traffic": case_traffic,
+    "random": case_random,
 }
 
 
 def case_fields_and_segments(name, states):
     rng = random.Random(f"{SEED}-{name}")
-    if name == "workload":
+    if name in ("workload", "random"):
         return CASES[name](rng, states)
     return CASES[name](rng)
 
 
 def build_case(name, states):
     fields, segments = case_fields_and_segments(name, states)
-    tables = compile_fields(fields, states)
+    if isinstance(fields, Tables):
+        tables = fields
+    else:
+        tables = compile_fields(fields, states)
     words = dict(tables.table_writes())
     in_beats = pack_stream(segments)
     outcome = run_stream(words, tables.field_type, in_beats, states)
@@ -380,7 +521,12 @@ def case_files(name, states):
     for number, entry in enumerate(tables.fields):
         rows.append(f"// field {number} {entry.name} {entry.kind} {entry.pattern}")
     names = [entry.name for entry in tables.fields]
-    detail = name in ("fields", "short", "tags")
+    if name == "random":
+        labels = ["PREV", "SELF", "SKIP", "ENTRY", "ANCHOR_START", "ANCHOR_END", "CAP_OPEN", "CAP_IN"]
+        for state, value in enumerate(tables.flags):
+            rows.append(f"// state {state} " + " ".join(label for bit, label in enumerate(labels)
+                                                          if value >> bit & 1))
+    detail = name in ("fields", "short", "tags", "random")
     for index, result in enumerate(outcome):
         flags = [label for bit, label in ((64, "OVERLONG"), (65, "CONVERT"), (66, "TLAST"))
                  if result.flags >> bit & 1]

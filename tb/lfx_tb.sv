@@ -850,9 +850,16 @@ module lfx_tb;
     finish_stream(40000);
     settle_and_drain("after the tag case");
 
+    // random structure flags, captures and classes, every line in every tile
+    reload("random");
+    repeat_case(TILES);
+    start_stream(0, READY_ALWAYS, 100);
+    finish_stream(40000);
+    settle_and_drain("after the random case");
+
     // every tile must give a line the same record
     records_base += u_sink.records;
-    case_name = "random";
+    case_name = "random draw";
     random_tables();
     program_tables();
     check_tables(2);

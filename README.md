@@ -18,7 +18,7 @@ VDD and VSS bumps on a 50 um checkerboard.
 ## Status
 
 Not signed off. The tile is routed to GDS, and its whole sign-off run passes
-every check but mutants (12 of 30 caught) and the record, which needs a
+every check but mutants (15 of 30 caught in the latest run) and the record, which needs a
 recorded run. The top is placed on a designed floorplan but misses timing by
 118 ps and does not route yet. Figures come from commit cef3e7c (the tile's RTL is unchanged since its reset was registered), in the runs
 named in the last column (records in `runs/`).
@@ -38,7 +38,7 @@ named in the last column (records in `runs/`).
 | Static IR drop | 3% at 1.25 times peak; 0.8% tile and 1.6% top at peak | tile 0.44% (3.06 mV); top not run | tile whole sign-off |
 | Cells | tile 25,000 and top 14,000 (estimates) | tile 35,676 at 48 states (synthesis), 45,349 placed; top 49,978 (synthesis) | first syntheses |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 99.8% and 99.6% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | tile 12 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 in control | tile 15 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | sign-off mutants |
 
 ## Closed and open
 
@@ -58,7 +58,7 @@ Open, each listed in `signoff/pending` or in `runs/`:
   buffers is still combinational. Global routing overflows in the strips and
   the middle channel, where every tile's result and line buses run east and
   west to its SRAM.
-- Mutants at the tile are below the bar (12 of 30).
+- Mutants at the tile are below the bar (15 of 30).
 - Cell counts are over the plan's estimates at both levels.
 - The top's clock tree, routing, GDS, whole sign-off run, per-instance IR drop
   and flat timing across the hierarchy have not been run on the final RTL.
