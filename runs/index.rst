@@ -108,4 +108,12 @@ except at synthesis.
      -
      -
      -
-
+   * - Mutant check at both levels (record: Mutants)
+     - both
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
