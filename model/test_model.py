@@ -171,7 +171,11 @@ def test_leftmost_greedy_example():
     assert tile.run(b"path=a/b/c")[0] == (True, 9, 10)
 
 
-@pytest.mark.parametrize("name", sorted(gen_cases.CASES))
+# the random case draws its tables directly, with no expression to compile or to give to re
+COMPILED_CASES = sorted(name for name in gen_cases.CASES if name != "random")
+
+
+@pytest.mark.parametrize("name", COMPILED_CASES)
 def test_case_tables_against_re(name):
     rng = random.Random(name)
     fields, segments = gen_cases.case_fields_and_segments(name, NFA_STATES)
@@ -380,7 +384,7 @@ def test_vector_files(name):
 
 @pytest.mark.parametrize("states", SIZES)
 def test_cases_compile_at_every_size(states):
-    for name in gen_cases.CASES:
+    for name in COMPILED_CASES:
         fields, _ = gen_cases.case_fields_and_segments(name, states)
         tables = compile_fields(fields, states)
         if name == "workload":
