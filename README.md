@@ -20,7 +20,7 @@ VDD and VSS bumps on a 50 um checkerboard.
 Not signed off. The tile is routed to GDS, and its whole sign-off run passes
 every check but mutants (15 of 30 caught in the latest run) and the record, which needs a
 recorded run. The top is placed on a designed floorplan but misses timing by
-118 ps and does not route yet. Figures come from commit cef3e7c (the tile's RTL is unchanged since its reset was registered), and the mutant figures from 07a4b12, which changed only the testbench and its cases, in the runs
+118 ps and has not been routed (global routing overflowed on earlier netlists). Figures come from commit cef3e7c (the tile's RTL is unchanged since its reset was registered), and the mutant figures from 07a4b12, which changed only the testbench and its cases, in the runs
 named in the last column (records in `runs/`).
 
 | Target | Specification | Measured | Run |
