@@ -66,7 +66,8 @@ flattened vectors.
    * - ``room``
      - buffer
      - The buffer can take a new line: 128 free ring words and a free line
-       slot
+       slot. It lags the buffer's state by two cycles, and the chooser
+       applies it one cycle after the other inputs of a choice.
    * - ``stream_left`` (16)
      - buffer
      - Bytes written and not yet streamed to the tile

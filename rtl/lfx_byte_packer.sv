@@ -24,7 +24,7 @@ module lfx_byte_packer (
   logic [7:0]   rotate_bits;
   logic [4:0]   rotate_lanes;
   logic [127:0] rotated_data;
-  logic [15:0]  rotated_keep;
+  logic [15:0]  in_newline;
   logic [15:0]  rotated_newline;
   logic [15:0]  below_fill;
   logic [127:0] merged_data;
@@ -46,11 +46,18 @@ module lfx_byte_packer (
   assign rotate_lanes = 5'd16 - {1'b0, fill};
   assign rotate_bits = {rotate_lanes, 3'b000};
   assign rotated_data = 128'({in_data, in_data} >> rotate_bits);
-  assign rotated_keep = 16'({in_keep, in_keep} >> rotate_lanes);
+
+  // newlines are found before the rotation, which keeps the compare off the fill path
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      in_newline[lane] = in_keep[lane] && (in_data[8*lane +: 8] == 8'h0a);
+    end
+  end
+
+  assign rotated_newline = 16'({in_newline, in_newline} >> rotate_lanes);
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      rotated_newline[lane] = rotated_keep[lane] && (rotated_data[8*lane +: 8] == 8'h0a);
       below_fill[lane] = 4'(lane) < fill;
       merged_data[8*lane +: 8] = below_fill[lane] ? held_data[8*lane +: 8] : rotated_data[8*lane +: 8];
       merged_newline[lane] = below_fill[lane] ? held_newline[lane] : rotated_newline[lane];

@@ -243,12 +243,27 @@ module lfx_distributor #(
     end
   end
 
-  // word of the segment that completes in this beat
+  // Word of the segment that completes in this beat. Each quarter of the
+  // funnel has its own copy of the segment start, because one copy cannot
+  // drive all 128 shifter columns in time.
+  logic [3:0]   funnel_start [4];
+  logic [3:0]   funnel_low;
   logic [127:0] low_data;
+  logic [255:0] shifted [4];
   logic [127:0] funnel;
 
-  assign low_data = (seg_in_beat || (seg_start == 4'd0)) ? beat_data : prev_data;
-  assign funnel = 128'({beat_data, low_data} >> {seg_start, 3'b000});
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      low_data[32*quarter +: 32] = funnel_low[quarter] ? beat_data[32*quarter +: 32] : prev_data[32*quarter +: 32];
+    end
+  end
+
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      shifted[quarter] = {beat_data, low_data} >> {funnel_start[quarter], 3'b000};
+      funnel[32*quarter +: 32] = shifted[quarter][32*quarter +: 32];
+    end
+  end
 
   logic [11:0] step_length;
   logic [3:0]  step_flags;
@@ -339,6 +354,20 @@ module lfx_distributor #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        funnel_start[quarter] <= 4'd0;
+        funnel_low[quarter] <= 1'b1;
+      end
+    end else if (step_go) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        funnel_start[quarter] <= next_start;
+        funnel_low[quarter] <= next_in_beat || (next_start == 4'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (beat_pop) begin
       prev_data <= beat_data;
     end
@@ -403,16 +432,29 @@ module lfx_distributor #(
   // Beats are taken while enabled. Once disabled, one beat at a time is taken
   // until the open line ends, so the bytes left over fit in the input register.
   logic mid_line;
+  logic ready_if_idle;
+  logic ready_if_valid;
 
   assign mid_line = !boundary || !stopped;
+
+  // s_axis_tvalid arrives late, so it only picks between two prepared values
+  always_comb begin
+    if (enable) begin
+      ready_if_idle = (input_pop && input_valid) || input_space;
+      ready_if_valid = (input_pop && input_valid) || (input_space && !(ready && input_valid));
+    end else begin
+      ready_if_idle = mid_line && !input_valid && !beat_valid && !packed_push && !packer_flushing;
+      ready_if_valid = ready_if_idle && !ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
-    end else if (enable) begin
-      ready <= (input_pop && input_valid) || (input_space && !(s_axis_tvalid && ready && input_valid));
+    end else if (s_axis_tvalid) begin
+      ready <= ready_if_valid;
     end else begin
-      ready <= mid_line && !input_valid && !beat_valid && !packed_push && !packer_flushing && !(s_axis_tvalid && ready);
+      ready <= ready_if_idle;
     end
   end
 

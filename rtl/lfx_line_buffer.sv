@@ -50,20 +50,21 @@ module lfx_line_buffer #(
   logic [SLOTS-1:0] slot_ended;
   logic [SLOTS-1:0] slot_chunk;
   logic [SLOTS-1:0] slot_done;
+  logic [SLOTS-1:0] slot_plain;
   logic [7:0]    slot_found [SLOTS];
   logic [95:0]   slot_start [SLOTS];
   logic [95:0]   slot_end [SLOTS];
 
-  logic [SW:0]   alloc_ptr;
-  logic [SW:0]   oldest_ptr;
-  logic [SW:0]   read_ptr;
+  logic [SW-1:0] alloc_ptr;
+  logic [SW-1:0] oldest_ptr;
+  logic [SW-1:0] read_ptr;
   logic          line_open;
   logic [SW-1:0] open_slot;
   logic [SW-1:0] alloc_slot;
   logic [8:0]    wr_ptr;
 
-  // Slot pointers count up to SLOTS and then flip their top bit, because
-  // SLOTS need not be a power of two.
+  // The result pointers count up to SLOTS and then flip their top bit,
+  // because SLOTS need not be a power of two.
   function automatic logic [SW:0] advance(input logic [SW:0] pointer);
     if (pointer[SW-1:0] == SW'(SLOTS - 1)) begin
       return {~pointer[SW], {SW{1'b0}}};
@@ -71,14 +72,14 @@ module lfx_line_buffer #(
     return pointer + 1'b1;
   endfunction
 
-  function automatic logic [SW:0] occupancy(input logic [SW:0] ahead, input logic [SW:0] behind);
-    if (ahead[SW] == behind[SW]) begin
-      return {1'b0, ahead[SW-1:0]} - {1'b0, behind[SW-1:0]};
+  function automatic logic [SW-1:0] next_slot(input logic [SW-1:0] slot);
+    if (slot == SW'(SLOTS - 1)) begin
+      return '0;
     end
-    return {1'b0, ahead[SW-1:0]} + (SW+1)'(SLOTS) - {1'b0, behind[SW-1:0]};
+    return slot + 1'b1;
   endfunction
 
-  assign alloc_slot = alloc_ptr[SW-1:0];
+  assign alloc_slot = alloc_ptr;
 
   // port choice, one cycle ahead of the SRAM
   logic          stream_go;
@@ -164,7 +165,7 @@ module lfx_line_buffer #(
         wr_ptr <= wr_ptr + 9'd1;
       end
       if (open_take) begin
-        alloc_ptr <= advance(alloc_ptr);
+        alloc_ptr <= next_slot(alloc_ptr);
         open_slot <= alloc_slot;
       end
       if (end_take) begin
@@ -255,6 +256,23 @@ module lfx_line_buffer #(
     end
   end
 
+  // A plain slot is streamed word by word: not a chunk, not cut and not
+  // empty. The flag is kept beside the descriptor, so that the read grant
+  // does not wait for the descriptor's mux and compares.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_plain <= '1;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (open_take && (alloc_slot == SW'(slot))) begin
+          slot_plain[slot] <= !wr_chunk && !(end_take && (end_flags[0] || (end_length == 12'd0)));
+        end else if (end_take && (end_slot == SW'(slot))) begin
+          slot_plain[slot] <= !slot_chunk[slot] && !end_flags[0] && (end_length != 12'd0);
+        end
+      end
+    end
+  end
+
   // The streamer holds one word. The next is read when three pairs or fewer
   // are left, so that it lands as the last pair goes out. The gap cycle after
   // a two-byte line end sends nothing, so it counts as one more pair.
@@ -282,8 +300,23 @@ module lfx_line_buffer #(
   logic          plan_next_slot;
   logic          plan_skip;
 
-  assign read_slot = read_ptr[SW-1:0];
-  assign read_has_slot = read_ptr != alloc_ptr;
+  logic [SW:0]   unread_slots;
+
+  // The slots waiting for the streamer and those in use are counted, not
+  // compared from the pointers, which fan out too widely to reach the room,
+  // head and stream registers in time.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unread_slots <= '0;
+    end else if (open_take && !(plan_skip || plan_next_slot)) begin
+      unread_slots <= unread_slots + 1'b1;
+    end else if ((plan_skip || plan_next_slot) && !open_take) begin
+      unread_slots <= unread_slots - 1'b1;
+    end
+  end
+
+  assign read_slot = read_ptr;
+  assign read_has_slot = unread_slots != '0;
   assign read_first = slot_first[read_slot];
   assign read_ended = slot_ended[read_slot];
   assign read_length = slot_length[read_slot];
@@ -320,10 +353,11 @@ module lfx_line_buffer #(
 
   assign fetch_free = !fetch_port && !fetch_data && ((word_pairs + {3'd0, gap}) <= 4'd3);
 
+  assign plan_read = read_has_slot && slot_plain[read_slot] && fetch_free && available_seen && !slot_moved;
+
   // An empty line and the early end of an overlong head pass through the
   // fetch pipeline without a read, as a word of one pair.
   always_comb begin
-    plan_read = 1'b0;
     plan_fake = 1'b0;
     plan_last = 1'b0;
     plan_keep = 1'b1;
@@ -345,7 +379,6 @@ module lfx_line_buffer #(
         plan_bytes = 5'd0;
         plan_next_slot = fetch_free;
       end else begin
-        plan_read = fetch_free && available_seen && !slot_moved;
         plan_last = read_ended && (read_index == (read_words - 8'd1));
         plan_bytes = read_ended ? read_bytes : 5'd16;
         plan_next_slot = stream_go && plan_last;
@@ -374,7 +407,7 @@ module lfx_line_buffer #(
       read_ptr <= '0;
       read_index <= 8'd0;
     end else if (plan_skip || plan_next_slot) begin
-      read_ptr <= advance(read_ptr);
+      read_ptr <= next_slot(read_ptr);
       read_index <= 8'd0;
     end else if (stream_go) begin
       read_index <= read_index + 8'd1;
@@ -471,11 +504,22 @@ module lfx_line_buffer #(
 
   // oldest line to the crossbar
   logic [SW-1:0] oldest_slot;
+  logic [SW:0]   used_slots;
   logic          oldest_in_use;
   logic          oldest_ready;
 
-  assign oldest_slot = oldest_ptr[SW-1:0];
-  assign oldest_in_use = oldest_ptr != alloc_ptr;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used_slots <= '0;
+    end else if (open_take && !head_release) begin
+      used_slots <= used_slots + 1'b1;
+    end else if (head_release && !open_take) begin
+      used_slots <= used_slots - 1'b1;
+    end
+  end
+
+  assign oldest_slot = oldest_ptr;
+  assign oldest_in_use = used_slots != '0;
   assign oldest_ready = oldest_in_use && slot_ended[oldest_slot]
                         && (slot_done[oldest_slot] || slot_chunk[oldest_slot] || slot_flags[oldest_slot][0]);
 
@@ -485,31 +529,100 @@ module lfx_line_buffer #(
       head_valid <= 1'b0;
     end else begin
       if (head_release) begin
-        oldest_ptr <= advance(oldest_ptr);
+        oldest_ptr <= next_slot(oldest_ptr);
       end
       head_valid <= oldest_ready && !head_release;
     end
   end
 
-  assign head_first = slot_first[oldest_slot][7:0];
-  assign head_length = slot_length[oldest_slot];
-  assign head_flags = slot_flags[oldest_slot];
-  assign head_found = slot_found[oldest_slot];
-  assign head_start = slot_start[oldest_slot];
-  assign head_end = slot_end[oldest_slot];
+  // The head bus is selected by seven copies of a one-hot oldest slot, each
+  // driving 32 bits, because a single select cannot fan out to all of them in
+  // time.
+  localparam int HEAD = 224;
+  localparam int COPIES = HEAD / 32;
+
+  logic [SLOTS-1:0] oldest_select [COPIES];
+  logic [HEAD-1:0]  slot_head [SLOTS];
+  logic [HEAD-1:0]  head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int copy = 0; copy < COPIES; copy++) begin
+        oldest_select[copy] <= SLOTS'(1);
+      end
+    end else if (head_release) begin
+      for (int copy = 0; copy < COPIES; copy++) begin
+        oldest_select[copy] <= {oldest_select[copy][SLOTS-2:0], oldest_select[copy][SLOTS-1]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_head[slot] = {slot_first[slot][7:0], slot_length[slot], slot_flags[slot], slot_found[slot],
+                         slot_start[slot], slot_end[slot]};
+    end
+  end
+
+  always_comb begin
+    head = '0;
+    for (int copy = 0; copy < COPIES; copy++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        head[32*copy +: 32] = head[32*copy +: 32] | ({32{oldest_select[copy][slot]}} & slot_head[slot][32*copy +: 32]);
+      end
+    end
+  end
+
+  assign head_first = head[216 +: 8];
+  assign head_length = head[204 +: 12];
+  assign head_flags = head[200 +: 4];
+  assign head_found = head[192 +: 8];
+  assign head_start = head[96 +: 96];
+  assign head_end = head[0 +: 96];
 
   // An open line reserves the longest line's words until its end is known.
+  // Room takes two register stages. The chooser applies it one cycle later
+  // than its other inputs, so that its age there is unchanged.
   logic [8:0]    free_from;
   logic [8:0]    reserved_to;
-  logic [8:0]    used_words;
-  logic [SW:0]   used_slots;
-  logic [8:0]    stream_from;
+  logic [8:0]    free_from_seen;
+  logic [8:0]    reserved_to_seen;
+  logic          slots_full_seen;
 
   assign free_from = oldest_in_use ? slot_first[oldest_slot] : wr_ptr;
   assign reserved_to = line_open ? (slot_first[open_slot] + 9'd128) : wr_ptr;
-  assign used_words = reserved_to - free_from;
-  assign used_slots = occupancy(alloc_ptr, oldest_ptr);
-  assign stream_from = read_has_slot ? (read_first + {1'b0, read_index}) : wr_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slots_full_seen <= 1'b1;
+    end else begin
+      slots_full_seen <= used_slots == (SW+1)'(SLOTS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_from_seen <= free_from;
+    reserved_to_seen <= reserved_to;
+  end
+
+  // The next word for the streamer is kept as an address of its own, so
+  // that the stream count needs no slot mux or adder.
+  logic [SW-1:0] read_next;
+  logic [8:0]    read_from;
+
+  assign read_next = next_slot(read_ptr);
+
+  always_ff @(posedge clk) begin
+    if (!read_has_slot || plan_skip || plan_next_slot) begin
+      if (open_take && (alloc_slot == (read_has_slot ? read_next : read_ptr))) begin
+        read_from <= wr_ptr;
+      end else begin
+        read_from <= slot_first[read_has_slot ? read_next : read_ptr];
+      end
+    end else if (stream_go) begin
+      read_from <= read_from + 9'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -517,8 +630,8 @@ module lfx_line_buffer #(
       stream_left <= 16'd0;
       idle <= 1'b0;
     end else begin
-      room <= (used_words <= 9'd128) && (used_slots < (SW+1)'(SLOTS));
-      stream_left <= {3'd0, wr_ptr - stream_from, 4'd0};
+      room <= (9'(reserved_to_seen - free_from_seen) <= 9'd128) && !slots_full_seen;
+      stream_left <= {3'd0, read_has_slot ? 9'(wr_ptr - read_from) : 9'd0, 4'd0};
       idle <= !oldest_in_use && !line_open && !fetch_port && !fetch_data
               && (word_pairs == 4'd0) && result_empty;
     end

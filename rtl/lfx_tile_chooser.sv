@@ -12,21 +12,26 @@ module lfx_tile_chooser #(
   output logic [2:0]            choice_tile
 );
 
-  localparam int KEY = 13;
+  localparam int ORDER = 12;
+  localparam int PAIRS = TILES * (TILES - 1) / 2;
+
+  function automatic int pair_index(input int low, input int high);
+    return low * (2 * TILES - low - 1) / 2 + high - low - 1;
+  endfunction
 
   logic [TILES-1:0]  room_seen;
   logic [8:0]        load_seen [TILES];
   logic [2:0]        hold [TILES];
   logic [TILES-1:0]  pending;
+  logic [TILES-1:0]  pending_seen;
   logic [2:0]        last_tile;
 
-  logic [KEY-1:0]    key [TILES];
-  logic [KEY-1:0]    pair_key [TILES/2];
-  logic [2:0]        pair_tile [TILES/2];
-  logic [KEY-1:0]    pair_key_seen [TILES/2];
-  logic [2:0]        pair_tile_seen [TILES/2];
-  logic [KEY-1:0]    half_key [2];
-  logic [2:0]        half_tile [2];
+  logic [ORDER-1:0]  order [TILES];
+  logic [PAIRS-1:0]  lower;
+  logic [PAIRS-1:0]  lower_seen;
+  logic [TILES-1:0]  eligible;
+  logic [TILES-1:0]  winner;
+  logic [TILES-1:0]  best_onehot;
   logic [2:0]        best_tile;
   logic              best_valid;
 
@@ -75,44 +80,55 @@ module lfx_tile_chooser #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pending_seen <= '0;
+    end else begin
+      pending_seen <= pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       last_tile <= 3'(TILES - 1);
     end else if (take) begin
       last_tile <= take_tile;
     end
   end
 
-  // key: not eligible, then load, then place in the rotation after the last tile
+  // order among eligible tiles: load, then place in the rotation after the last tile
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
-      key[tile] = {!(room_seen[tile] && !pending[tile]), load_seen[tile], 3'(tile) - last_tile - 3'd1};
+      order[tile] = {load_seen[tile], 3'(tile) - last_tile - 3'd1};
     end
   end
 
+  // Every pair of tiles is ordered in one cycle, and the first eligible tile
+  // is found in the next. No two orders are equal, because their rotation
+  // fields differ. Eligibility is applied in the second cycle, from room one
+  // cycle later and pending one cycle earlier, so that both are as old as in
+  // a key compared in the first.
   always_comb begin
-    for (int pair = 0; pair < TILES/2; pair++) begin
-      if (key[2*pair+1] < key[2*pair]) begin
-        pair_key[pair] = key[2*pair+1];
-        pair_tile[pair] = 3'(2*pair+1);
-      end else begin
-        pair_key[pair] = key[2*pair];
-        pair_tile[pair] = 3'(2*pair);
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int other = tile + 1; other < TILES; other++) begin
+        lower[pair_index(tile, other)] = order[tile] < order[other];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_key_seen <= pair_key;
-    pair_tile_seen <= pair_tile;
+    lower_seen <= lower;
   end
 
+  assign eligible = room_seen & ~pending_seen;
+
   always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      if (pair_key_seen[2*half+1] < pair_key_seen[2*half]) begin
-        half_key[half] = pair_key_seen[2*half+1];
-        half_tile[half] = pair_tile_seen[2*half+1];
-      end else begin
-        half_key[half] = pair_key_seen[2*half];
-        half_tile[half] = pair_tile_seen[2*half];
+    for (int tile = 0; tile < TILES; tile++) begin
+      winner[tile] = eligible[tile];
+      for (int other = 0; other < TILES; other++) begin
+        if (other > tile) begin
+          winner[tile] = winner[tile] && (!eligible[other] || lower_seen[pair_index(tile, other)]);
+        end else if (other < tile) begin
+          winner[tile] = winner[tile] && (!eligible[other] || !lower_seen[pair_index(other, tile)]);
+        end
       end
     end
   end
@@ -120,18 +136,21 @@ module lfx_tile_chooser #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
+      best_onehot <= '0;
       best_tile <= 3'd0;
     end else begin
-      if (half_key[1] < half_key[0]) begin
-        best_tile <= half_tile[1];
-      end else begin
-        best_tile <= half_tile[0];
+      best_valid <= |eligible;
+      best_onehot <= winner;
+      best_tile <= 3'd0;
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (winner[tile]) begin
+          best_tile <= 3'(tile);
+        end
       end
-      best_valid <= !(half_key[0][KEY-1] && half_key[1][KEY-1]);
     end
   end
 
-  assign choice_valid = best_valid && !pending[best_tile];
+  assign choice_valid = best_valid && !(|(best_onehot & pending));
   assign choice_tile = best_tile;
 
 endmodule
