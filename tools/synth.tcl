@@ -47,7 +47,13 @@ if {$top eq "lfx_top"} {
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+# Every clock gate starts a branch of the clock tree, and the tree balances gated branches only coarsely. The
+# tile's gates follow its 32-bit table words; at the top only registers of 32 bits or more get a gate.
+if {$top eq "lfx_top"} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32
+} else {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+}
 set_keep_hierarchy -all -across
 read_sdc -read_dir /opt/signoff $sdc
 

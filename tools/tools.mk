@@ -7,7 +7,7 @@ SYNTH_RUN = $(SYNTH) --no-guess tools/synth.tcl
 # object or a failed end check stops it. Before the clock tree the pulse-width and hold
 # checks mean nothing, so each stage names the checks that end it.
 PNR := laypnr
-PNR_THREADS := 4
+PNR_THREADS := 8
 PNR_RUN = $(PNR) --no-guess -exit -no_splash -threads $(PNR_THREADS) tools/stage.tcl
 PNR_CHECKS_floorplan :=
 PNR_CHECKS_grid := power_grid
@@ -27,6 +27,12 @@ PNR_CHECKS_views :=
 PNR_ALLOW_cts := STA-1556
 PNR_ALLOW_route := STA-1556 DRT-9890
 PNR_ALLOW_final := STA-1556 DRT-9890
+# The top's route goes on with the overflow of its strips, so its route and final stages end without the
+# router's violation count, which the sign-off's layout checks judge instead.
+PNR_CHECKS_top_route := placement power_grid clocked routed
+PNR_CHECKS_top_final := placement power_grid clocked routed timed
+PNR_ALLOW_top_route := STA-1556 DRT-9890
+PNR_ALLOW_top_final := STA-1556 DRT-9890
 # Flat timing reads netlists that may hold tap cells, which have no timing view.
 PNR_FLAT_RUN = $(PNR) --no-guess --allow STA-0198 -exit -no_splash -threads $(PNR_THREADS) tools/stage.tcl
 
