@@ -194,11 +194,11 @@ $(TOP)/7_cts.odb: $(TOP)/6_place.odb flow/lfx_top/cts.tcl $(TOP_LATE_FLOW)
 	$(call top_late_stage,cts,cts,$<,$@)
 
 $(TOP)/8_route.odb: $(TOP)/7_cts.odb flow/lfx_top/route.tcl $(TOP_LATE_FLOW)
-	$(call top_late_stage,route,route,$<,$@)
+	$(call top_late_stage,top_route,route,$<,$@)
 
 # also writes 9_final.def, 9_final.v and 9_final.spef
 $(TOP)/9_final.odb: $(TOP)/8_route.odb flow/lfx_top/finish.tcl $(TOP_LATE_FLOW)
-	$(call top_late_stage,final,finish,$<,$@)
+	$(call top_late_stage,top_final,finish,$<,$@)
 
 # The kit has no layout of the SRAM, so it stays an empty cell of its own name, as a black box.
 $(TOP)/lfx_top.gds: $(TOP)/9_final.odb $(TILE)/lfx_tile.gds scripts/merge_gds.py

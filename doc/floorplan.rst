@@ -36,17 +36,16 @@ SRAMs are mirrored (MY) and the east ones are placed R0. The SRAM's signal
 pins are M4 squares on its west edge inside an obstruction of M1 to M4 over
 the whole macro, and only an upright SRAM lets horizontal M4 reach them.
 
-A strip north of the top row and one south of the bottom row carry each
-tile's ``line_``, ``res_`` and ``cfg_`` buses to its pin edge, and hold the
-line buffer controllers beside their tiles. The middle channel carries the
-nets between the west and east groups of units. No region holds the
-distributor or the crossbar, and placement draws them toward their stream
-pins. The streams enter and leave in the
-band between the upper and lower SRAMs, which lines up with the middle
-channel: ``s_axis_*``, ``clk`` and ``rst_n`` on the west edge and
-``m_axis_*`` on the east edge. AHB-Lite, ``hclk`` and ``hresetn`` are on the
-south edge and the scan ports on the north edge. Side pins use M4 and M6 and
-the others M5.
+A strip north of the top row and one south of the bottom row hold the line
+buffer controllers beside their tiles, with each tile's ``line_``, ``res_``
+and ``cfg_`` pins facing them. The middle channel carries the nets between
+the west and east groups of units and holds the distributor and most of the
+crossbar. No region holds a unit, and placement draws each toward its
+neighbours and its stream pins. The streams enter and leave in the band
+between the upper and lower SRAMs, which lines up with the middle channel:
+``s_axis_*``, ``clk`` and ``rst_n`` on the west edge and ``m_axis_*`` on the
+east edge. AHB-Lite, ``hclk`` and ``hresetn`` are on the south edge and the
+scan ports on the north edge. Side pins use M4 and M6 and the others M5.
 
 Top signals use M1 to M7, and M8 and M9 carry power only. Over a tile only M7
 is free for top wires, and it runs north and south, so every east-west wire
@@ -60,9 +59,11 @@ vertical tracks.
 Sizes
 ~~~~~
 
-The floorplan script derives every size from the netlist and the macros. Top
-utilization is the top's cells (flops counted as their scan twins) and the
-SRAMs over the core less the tile footprints, and 52% sets the outline.
+The floorplan script derives every size from the netlist and the macros.
+Every east-west wire passes the tile rows in the strips or the middle
+channel, so the outline gives them all the height that 52% utilization
+leaves. Top utilization is the top's cells (flops counted as their scan
+twins) and the SRAMs over the core less the tile footprints.
 
 .. list-table::
    :header-rows: 1
@@ -74,58 +75,40 @@ SRAMs over the core less the tile footprints, and 52% sets the outline.
    * - Tile pitch
      - Tile width plus a channel of 5 to 12 um, a whole number of M7 strap
        pitches, nearest a 6 um channel
-     - 152.496 um (channel 6.156 um)
-   * - Strip
-     - SRAM height less tile height, in whole rows, so that an SRAM spans a
-       tile row and its strip
-     - 11.070 um
-   * - Middle channel
-     - Nets between the west and east groups over the horizontal track
-       density of M4 and M6 after the router's 25% reserve (27.3 a um),
-       at most 12 um, in whole rows
-     - 11.880 um
-   * - Core height
-     - Two tile rows, two strips and the middle channel
-     - 180.360 um
+     - 153.360 um (channel 6.480 um)
    * - SRAM end columns
-     - Width that gives 52% at that height, but at least two SRAMs and two
-       gaps of 2.7 um for the pin wires, in steps of the 0.432 um tile grid
+     - Two SRAMs and two gaps of at least 2.7 um for their pin wires, in
+       steps of the 0.432 um tile grid
      - 38.880 um (gaps 2.720 um)
+   * - Middle channel
+     - The channel limit of 12 um, in whole rows
+     - 11.880 um
+   * - Strips
+     - Half the core height that 52% utilization gives, less the tile rows
+       and the middle channel, in whole rows. An SRAM must fit beside a tile
+       row and its strip.
+     - 12.960 um
    * - Core
-     - Array width plus both ends, 2.16 um inside the die
-     - 681.588 x 180.360 um
+     - Array width plus both ends, by two tile rows, two strips and the
+       middle channel, 2.16 um inside the die
+     - 684.720 x 184.680 um
    * - Die
      -
-     - 685.908 x 184.680 um
+     - 689.040 x 189.000 um
 
-The netlist of the first full synthesis has 8,119 um\ :sup:`2` of top cells
-with scan flops and 11,236 um\ :sup:`2` of SRAM, which gives 51.9% over the
-37,270 um\ :sup:`2` beside the tiles. At exactly 52% the gaps would be
-2.67 um, so the 2.7 um minimum and the tile grid set the end columns, and the
-outline comes out just under 52%.
-
-The SRAMs sit on rows whose origin is a multiple of 48 nm, so that every pin
-lies on an M4 track.
+The netlist of the final synthesis has 9,687 um\ :sup:`2` of top cells with
+scan flops and 11,236 um\ :sup:`2` of SRAM, which gives 52.1% over the
+40,170 um\ :sup:`2` beside the tiles.
 
 Routing capacity
 ~~~~~~~~~~~~~~~~
 
-A tile's buses are 297 wires (``line_`` 20, ``res_`` 201, ``cfg_`` 76). At
-each end of the array the north strip carries the buses of two tiles (594
-wires) and the south strip the other two, against about 300 tracks of M4 and
-M6 in an 11 um strip. Every east-west cut through the array crosses only the
-strips and the middle channel, 34 um in all, which the global router counts
-as about 2,600 tracks of M2, M4 and M6 before its reserve. The nets between
-the west and east groups of units must stay near 400, with the distributor's
-write bus (153 wires) among them, so that a cut at the end of the array holds
-the four tiles' buses as well.
-
-The first netlist has 1,626 such nets, because the crossbar reads every
-buffer over wires of its own. Its global route over this floorplan did not
-close. The router found 4,249 nets across the edge of tile column 1 against
-2,627 tracks, and the overflow lay in the strips and the middle channel,
-mostly on the crossbar's reads of the west buffers and on the configuration
-bus. Detailed routing was not run.
+The strips and the middle channel together are 37.8 um high. The global
+router counts about 2,400 tracks of M2, M4 and M6 across any north-south
+cut through the array before its reserve. An earlier outline with 10.8 um
+strips and a 7.8 um middle channel, at the same utilization, left 29.4 um,
+and wider gaps beside the SRAMs took the difference. The run records give
+the overflow of each outline.
 
 Power grid
 ----------

@@ -98,9 +98,10 @@ foreach layer $bus_layers {
 set track_density [expr {$track_density * (1 - $routing_adjustment)}]
 
 # outline
-# The tile pitch is a whole number of M7 strap pitches. Each SRAM spans a tile row and its strip, so the
-# SRAM height sets the strips. The middle channel takes the crossing nets up to the channel limit, and
-# utilization then sets the width of the SRAM columns at the two ends.
+# The tile pitch is a whole number of M7 strap pitches. Every east-west wire must pass the tiles in the strips
+# or the middle channel, so the SRAM columns at the two ends keep only the gaps that their pin wires need, the
+# middle channel takes the channel limit, and utilization then sets the core height, whose rest beyond the
+# tile rows goes to the two strips.
 set tile_grid [expr {8 * $site_w}]
 set best {}
 for {set steps [expr {int(ceil(($tile_w + $channel_min) / $tile_grid))}]} {$steps * $tile_grid <= $tile_w + $channel_max} {incr steps} {
@@ -121,16 +122,16 @@ if {![llength $best]} {
 }
 lassign $best cost tile_pitch strap_pitch
 set array_w [expr {3 * $tile_pitch + $tile_w}]
-set strip_height [expr {ceil(($ram_h - $tile_h) / $row_h) * $row_h}]
-set middle_channel [expr {min($channel_max, max($channel_min, $crossing / $track_density))}]
-set middle_channel [expr {floor($middle_channel / $row_h) * $row_h}]
-set core_h [expr {2 * $tile_h + $middle_channel + 2 * $strip_height}]
-set core_h [expr {ceil($core_h / $row_h) * $row_h}]
-set free_needed [expr {($cell_area + $ram_area) / $utilization}]
-set end_w [expr {(($free_needed + 8 * $tile_w * $tile_h) / $core_h - $array_w) / 2}]
-set ram_gap [expr {max($ram_gap_min, ($end_w - 2 * $ram_w) / 2)}]
-set end_w [expr {ceil((2 * $ram_w + 2 * $ram_gap) / $tile_grid) * $tile_grid}]
+set end_w [expr {ceil((2 * $ram_w + 2 * $ram_gap_min) / $tile_grid) * $tile_grid}]
 set ram_gap [expr {($end_w - 2 * $ram_w) / 2}]
+set middle_channel [expr {floor($channel_max / $row_h) * $row_h}]
+set free_needed [expr {($cell_area + $ram_area) / $utilization}]
+set core_h_needed [expr {($free_needed + 8 * $tile_w * $tile_h) / ($array_w + 2 * $end_w)}]
+set strip_height [expr {round(($core_h_needed - 2 * $tile_h - $middle_channel) / 2 / $row_h) * $row_h}]
+if {$strip_height < $ram_h - $tile_h} {
+    error "floorplan: strips of $strip_height um leave no room for an SRAM beside a tile row"
+}
+set core_h [expr {2 * $tile_h + $middle_channel + 2 * $strip_height}]
 set core_w [expr {$array_w + 2 * $end_w}]
 set margin_x [expr {round($die_margin / $tile_grid) * $tile_grid}]
 set margin_y [expr {round($die_margin / $row_h) * $row_h}]
@@ -203,6 +204,16 @@ dict for {index inst} $tiles {
     foreach layer $keepout_layers {
         odb::dbObstruction_create $block [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     }
+}
+
+# middle channel
+# The middle channel carries the nets between the west and east groups, so cells may fill only part of it.
+set middle_y0 [expr {$bottom_y + $tile_h}]
+set middle_y1 $top_y
+if {$middle_density < 1.0} {
+    set middle [odb::dbBlockage_create $block [dbu $array_x0] [dbu $middle_y0] [dbu [expr {$array_x0 + $array_w}]] [dbu $middle_y1]]
+    $middle setSoft
+    $middle setMaxDensity [expr {100 * $middle_density}]
 }
 
 # rows and taps

@@ -46,8 +46,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_bottom-$routing_top $routing_adjustment
 
 # global route
+# The strips and the middle channel carry more east-west wires than their tracks hold (design review F2), so
+# the route goes on with the overflow that is left and the detailed router's time is bounded. The violations
+# left are reported here and judged at sign-off.
 file mkdir $::env(REPORTS)
-global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
+global_route -allow_congestion -congestion_report_file $::env(REPORTS)/congestion.rpt
 
 # repair on global routes
 estimate_parasitics -global_routing
@@ -75,7 +78,7 @@ report_worst_slack -min -digits 1
 
 # detailed route
 detailed_route -bottom_routing_layer $routing_bottom -top_routing_layer $routing_top \
-    -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+    -droute_time_limit $route_time_limit -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
 
 # antennas
 # A net that breaks a rule is bridged on higher metal and routed again. The kit's technology file states
@@ -91,7 +94,7 @@ if {$rule_layers} {
     if {$antenna_violations > 0} {
         repair_antennas -jumper_only
         detailed_route -bottom_routing_layer $routing_bottom -top_routing_layer $routing_top \
-            -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
+            -droute_time_limit $route_time_limit -output_drc $::env(REPORTS)/route_drc.rpt -verbose 1
         set antenna_violations [check_antennas -report_file $::env(REPORTS)/antenna.rpt]
     }
     puts "route: $antenna_violations antenna violations"

@@ -4,6 +4,7 @@ set max_utilization 0.70
 set channel_min 5.0
 set channel_target 6.0
 set channel_max 12.0
+set middle_density 1.0
 set ram_gap_min 2.7
 set bus_layers {M4 M6}
 set west_units {^u_distributor\.}
@@ -79,10 +80,13 @@ set setup_margin 10
 set hold_margin 5
 
 # routing
-# M1 carries the rails, and M8 and M9 carry only the supply from the bumps
-set routing_adjustment 0.25
+# M1 carries the rails, and M8 and M9 carry only the supply from the bumps. The strips leave the global
+# router short of tracks at any reserve (0.25 left 165,000 tracks of overflow on the first outline of 37.8 um
+# and 0.10 left 64,000), so it keeps a small one and the detailed router takes the rest.
+set routing_adjustment 0.15
 set routing_bottom M2
 set routing_top M7
+set route_time_limit 3600
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
