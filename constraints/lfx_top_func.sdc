@@ -39,13 +39,17 @@ set_input_delay {*}$main -max 470 [get_ports m_axis_tready]
 set_input_delay {*}$main -min 0 [get_ports m_axis_tready]
 
 # ahb-lite
-# The slave makes single transfers and reads neither the burst type nor the protection bits, and
-# HTRANS[0] only tells SEQ from NONSEQ, so those inputs end nowhere and take no delay: once the delays
-# count from a register's clock pin, a delay on a port without a load reads as an unconstrained endpoint.
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans[1] ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+# The slave makes single transfers and reads neither the burst type nor the protection bits, and HTRANS[0]
+# only tells SEQ from NONSEQ, so those inputs have no load. Their delay counts from the clock's own edge,
+# because after the tree a delay from a register's clock pin on a port without a load reads as an
+# unconstrained endpoint.
+set ahb_unread [get_ports {ahb_hburst* ahb_hprot* ahb_htrans[0]}]
 set ahb_out [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_input_delay {*}$fabric -max 1100 $ahb_in
 set_input_delay {*}$fabric -min 0 $ahb_in
+set_input_delay -clock hclk -max 1100 $ahb_unread
+set_input_delay -clock hclk -min 0 $ahb_unread
 set_output_delay {*}$fabric -max 1100 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 

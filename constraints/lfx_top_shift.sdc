@@ -47,10 +47,12 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[34]}]
 # the streams and the bus keep their wiring in shift, so they get the scan budget on their own clock
 set main_in [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready}]
 set main_out [get_ports {s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser* m_axis_tvalid}]
-# The slave makes single transfers and reads neither the burst type nor the protection bits, and
-# HTRANS[0] only tells SEQ from NONSEQ, so those inputs end nowhere and take no delay: once the delays
-# count from a register's clock pin, a delay on a port without a load reads as an unconstrained endpoint.
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans[1] ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+# The slave makes single transfers and reads neither the burst type nor the protection bits, and HTRANS[0]
+# only tells SEQ from NONSEQ, so those inputs have no load. Their delay counts from the clock's own edge,
+# because after the tree a delay from a register's clock pin on a port without a load reads as an
+# unconstrained endpoint.
+set ahb_unread [get_ports {ahb_hburst* ahb_hprot* ahb_htrans[0]}]
 set ahb_out [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_input_delay {*}$main -max $scan_budget $main_in
 set_input_delay {*}$main -min 0 $main_in
@@ -58,6 +60,8 @@ set_output_delay {*}$main -max $scan_budget $main_out
 set_output_delay {*}$main -min 0 $main_out
 set_input_delay {*}$fabric -max $scan_budget $ahb_in
 set_input_delay {*}$fabric -min 0 $ahb_in
+set_input_delay -clock hclk -max $scan_budget $ahb_unread
+set_input_delay -clock hclk -min 0 $ahb_unread
 set_output_delay {*}$fabric -max $scan_budget $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
