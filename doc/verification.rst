@@ -20,9 +20,9 @@ regenerated.
    * - Check
      - What it shows
    * - Comparison with a backtracking matcher
-     - The tables of every case, and of 250 random accepted expressions,
-       give the same found flag and capture offsets as Python's ``re``
-       module on every line. Each case adds 200 mutated and 200 random lines
+     - The tables of every compiled case, and of 250 random accepted
+       expressions, give the same found flag and capture offsets as Python's
+       ``re`` module on every line. Each case adds 200 mutated and 200 random lines
        to its own, and each random expression gets 60 random lines.
    * - Leftmost-greedy example
      - ``path=.+/(\w+)`` on ``path=a/b/c`` gives offsets 9 to 10
@@ -42,9 +42,68 @@ regenerated.
    * - Lines
      - Splitting on newlines and ``s_axis_tlast``, empty beats and empty
        lines
+   * - Classifier and anchor cases
+     - Flipping any bit of a classifier entry changes the record of that
+       byte value's line, and dropping ``ANCHOR_END`` changes a record of
+       each anchor case
    * - Vectors
      - Every committed vector file equals a fresh generation, and a file
        with one changed digit is reported as stale
+
+Test cases
+----------
+
+Most cases are log lines with tables from the model's compiler. The NFA's
+candidate order, its skip and anchor logic and the classifier need more than
+such tables reach, so the ``fields`` run adds cases whose tables are built
+for them. Every case is written by the model's case generator, which also
+gives every record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Tables
+     - Lines
+   * - ``tags``
+     - Compiled. Repeats tied with their predecessors, captures opened at odd
+       offsets, late captures in every field.
+     - Directed
+   * - ``ties``, ``ties2``
+     - Compiled, with each alternative pinned to a chosen result slot, so
+       that a skip candidate beats its predecessor on the capture end or
+       start, a predecessor beats a repeat on the capture start, two
+       alternatives of one field match from one start, and a result state
+       takes a later capture of the match that it holds, on chosen states in
+       both places of a word
+     - Drawn from a small alphabet and kept for the comparisons they decide,
+       then the same chains from every start offset below 48
+   * - ``anchors``, ``anchors2``
+     - ``ANCHOR_END`` with ``PREV`` and ``SKIP`` on the state before each
+       slot of two fields, and on the slots of four fields
+     - Entry bytes at both places of a word, with and without a line end
+       after them
+   * - ``classes``, ``classes2``
+     - Fields 0 to 3 are found when a bit of the class of byte 0 is set, and
+       fields 4 to 7 for byte 1. The second case inverts every class.
+     - Every byte value but the newline, twice
+   * - ``random``, ``random2`` to ``random7``
+     - Structure flags, capture actions, classes and slots drawn within the
+       matching rules
+     - Drawn from a small alphabet, up to 200 bytes
+
+The drawn sets after ``random`` are chosen by the comparisons that decide
+their records. The generator follows each tag back through the candidate
+comparisons that chose it, named by state, byte place in the word, the two
+candidates, the first tag that differs and the winner. The comparisons
+behind a found field's capture count for its line, as does an edge into a
+state that an anchor or a missing flag held back when it would have changed
+that state. Each set keeps, out of several draws, the tables and 61 lines
+that add the most comparisons to those of the sets before it.
+
+The tests take ``ANCHOR_END`` on a state that is not a result state to hold
+back its ``PREV`` and ``SKIP`` candidates outside the close step, as the
+model does.
 
 Testbench
 ---------
@@ -110,7 +169,9 @@ of Design review that the run covers.
    * - ``fields``
      - Directed lines for every matching rule, conversion and flag, lines of
        2048 and 2049 bytes, disabling in mid-stream, a table write while
-       drained, then the rest of the stream
+       drained, then the rest of the stream. Then the tag, tie, anchor and
+       classifier cases and seven drawn table sets, each checked record by
+       record against the model.
      - Matching and records
      - R3
    * - ``short``
@@ -157,8 +218,9 @@ all ones.
 All runs together must reach 90% of the RTL's lines and branches. Of the
 mutants that it draws from the RTL, the runs must catch 26 of 30 over all
 modules and 14 of 20 in control logic. A mutant that survives is answered
-with a better test. Exclusions and mutants kept out of the draw are listed
-in the sign-off configuration, each with its reason.
+with a better test where one can show it, and the mutant record gives every
+survivor with its reason. Exclusions and mutants kept out of the draw are
+listed in the sign-off configuration, each with its reason.
 
 Sign-off checks
 ---------------

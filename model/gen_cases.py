@@ -1,12 +1,14 @@
 import argparse
+import functools
 import os
 import random
 import sys
 
 from params import NFA_STATES
-from lfx_compiler import (ANCHOR_END, ANCHOR_START, CAP_IN, CAP_OPEN, ENTRY, PREV, SELF, SKIP, Field,
-                          Tables, compile_fields, slot_state)
-from lfx_model import TileModel, pack_stream, run_stream
+import lfx_compiler
+from lfx_compiler import (ANCHOR_END, ANCHOR_START, CAP_IN, CAP_OPEN, ENTRY, PREV, SELF, SKIP, CompileError,
+                          Field, Placement, Tables, compile_fields, slot_state)
+from lfx_model import NEWLINE, TileModel, bits_of, pack_stream, run_stream
 
 SEED = 20260314
 COMMAND = "python3 model/gen_cases.py"
@@ -314,10 +316,180 @@ def case_tags(_rng):
     return TAG_FIELDS, [(line + b"\n", None) for line in lines]
 
 
+# equal-start chains pinned to chosen slots
+
+# Each alternative is pinned to a slot, so that its tie lands on a chosen
+# state at N = 48: an optional atom between a capture and its successor
+# (the skip candidate wins on the capture end or start), a capture that
+# repeats after a repeated atom (the predecessor wins on the capture start)
+# alternatives of one field that match from one start, and a result state
+# that takes a later capture of the match that it holds. The last entry
+# of a field gives the slot of each of its alternatives.
+TIE_SETS = [
+    [
+        ("t0", "string", r"(?P<t0>b)a", [1]),
+        ("t1", "string", r"(?P<t1>y)", [0]),
+        ("t2", "string", r"a*(?P<t2>\w)x?y", [2]),
+        ("t3", "string", r"(?P<t3>xa)", [1]),
+        ("t4", "string", r"a+(?P<t4>\w+)x?\w+.", [3]),
+        ("t5", "string", r"(?P<t5>\w+)x?y", [0]),
+        ("t6", "string", r"b+(?P<t6>\w+)", [1]),
+        ("t7", "string", r"(?P<t7>\w+)b?\w+", [2]),
+    ],
+    [
+        ("u0", "string", r"(?P<u0>b)a", [1]),
+        ("u1", "string", r"(?P<u1>y)", [0]),
+        ("u2", "string", r"(?P<u2>a+)|a(?P<u2>\w)", [1, 3]),
+        ("u3", "string", r"(?P<u3>\w+)x?", [2]),
+        ("u4", "string", r"(?P<u4>\w+)x?y", [0]),
+        ("u5", "string", r"a+(?P<u5>\w+)", [1]),
+        ("u6", "string", r"[ab]*(?P<u6>\w)x?y", [2]),
+        ("u7", "string", r"[ax]*(?P<u7>\w)|(?P<u7>\w+)x?\w+", [1, 3]),
+    ],
+]
+TIE_ALPHABET = b"aaxyb-"
+TIE_LINES = 61
+TIE_POOL = 400
+TIE_SWEEP = b"aaaxyaabxy"
+
+
+def compile_pinned(entries, states):
+    slots = [entry[3] for entry in entries]
+
+    def pinned(fields, _states):
+        placements = []
+        used = 0
+        for number, entry in enumerate(fields):
+            for index, slot in enumerate(slots[number]):
+                end = slot_state(number, slot, states)
+                first = end - len(entry.alternatives[index].atoms)
+                span = ((1 << (end - first + 1)) - 1) << first
+                if first < 0 or used & span:
+                    raise CompileError(f"field {entry.name} does not fit slot {slot} of {states} states")
+                used |= span
+                placements.append(Placement(number, index, slot, first))
+        return placements
+
+    # the compiler's own placement is swapped for the pinned one while it builds the tables
+    saved = lfx_compiler.place
+    lfx_compiler.place = pinned
+    try:
+        return compile_fields([entry[:3] for entry in entries], states)
+    finally:
+        lfx_compiler.place = saved
+
+
+def case_ties(number, states):
+    rng = random.Random(f"{SEED}-ties{number}")
+    tables = compile_pinned(TIE_SETS[number], states)
+    tile = TileModel(dict(tables.table_writes()), states)
+    index = DecisionIndex()
+    pool = [bytes(rng.choice(TIE_ALPHABET) for _ in range(rng.randint(0, 64))) for _ in range(TIE_POOL)]
+    reached = [decisive_comparisons(tile, index, line) for line in pool]
+    lines = []
+    gained = 0
+    while len(lines) < TIE_LINES:
+        pick = max(range(len(pool)), key=lambda item: bin(reached[item] & ~gained).count("1"))
+        lines.append(pool.pop(pick))
+        gained |= reached.pop(pick)
+
+    # the same chains from every start offset below 48, for ties on every low bit of a start
+    lines += [b"-" * pad + TIE_SWEEP for pad in range(48)]
+    return tables, [(line + b"\n", None) for line in lines]
+
+
+# ANCHOR_END on ordinary and on result states
+
+def case_anchors(on_slots, states):
+    # Without on_slots, the state before each slot of fields 2 and 6 holds
+    # PREV, SKIP and ANCHOR_END, between an entry two states back and the
+    # in-use slot after it. The anchor keeps it out of every byte step and
+    # its reach keeps it out of the close, so no field is ever found. With
+    # on_slots, the slots of fields 0, 2, 4 and 6 hold the anchor and skip
+    # the state before them, so a field is found only on a line that ends
+    # with its entry byte. The lines put the entry byte at both places in a
+    # word.
+    quarter = states // 4
+    flags = [0] * states
+    reach = [0] * 16
+    slot_word = 0
+    for number in ((0, 2, 4, 6) if on_slots else (2, 6)):
+        for slot in range(4):
+            result = slot_state(number, slot, states)
+            entry = result - 2 if on_slots else result - 3
+            if entry < 0:
+                continue
+            if any(flags[state] for state in range(entry, result + 1)):
+                raise SystemExit(f"the anchored states do not fit {states} states")
+            slot_word |= 1 << (4 * number + slot)
+            flags[entry] = ENTRY | CAP_OPEN | CAP_IN
+            reach[1] |= 1 << entry
+            if on_slots:
+                flags[result] = PREV | SKIP | SELF | ANCHOR_END
+            else:
+                flags[result - 1] = PREV | SKIP | ANCHOR_END | CAP_IN
+                flags[result] = PREV | SELF
+                reach[2] |= 1 << (result - 1)
+            for byte_class in range(16):
+                reach[byte_class] |= 1 << result
+    classifier = [0] * 256
+    classifier[ord("a")] = 1
+    classifier[ord("b")] = 2
+    fields = [Field(f"a{number}", "string", "anchored") for number in range(8)]
+    tables = Tables(states, classifier, 16, reach, flags, slot_word, 0, fields, [])
+    lines = []
+    for pad in range(quarter):
+        lines.append(b"-" * pad + b"ab-")
+        lines.append(b"-" * pad + b"abb-a")
+    lines.append(b"ab" * quarter)
+    return tables, [(line + b"\n", None) for line in lines]
+
+
+# every byte value through the classifier
+
+def case_classes(inverted, states):
+    # Fields 0 to 3 are found when bit f of the class of byte 0 is set, and
+    # fields 4 to 7 when bit f - 4 of the class of byte 1 is set, so that every
+    # bit of every classifier entry shows in the record of its line. The
+    # second case inverts every class, so that each bit is seen at 0 and at 1.
+    rng = random.Random(f"{SEED}-classes")
+    classifier = [rng.randrange(16) ^ (15 if inverted else 0) for _ in range(256)]
+    flags = [0] * states
+    reach = [0] * 16
+    slot_word = 0
+    for number in range(8):
+        slot = number % 4
+        result = slot_state(number, slot, states)
+        slot_word |= 1 << (4 * number + slot)
+        flags[result] = PREV | SELF
+        chain = [result - 1] if number < 4 else [result - 2, result - 1]
+        if number >= 4:
+            flags[chain[0]] = ENTRY | ANCHOR_START
+            flags[chain[1]] = PREV | CAP_OPEN | CAP_IN
+        else:
+            flags[chain[0]] = ENTRY | ANCHOR_START | CAP_OPEN | CAP_IN
+        for byte_class in range(16):
+            reach[byte_class] |= 1 << result
+            if number >= 4:
+                reach[byte_class] |= 1 << chain[0]
+            if byte_class >> (number % 4) & 1:
+                reach[byte_class] |= 1 << chain[-1]
+    if sum(1 for value in flags if value) != 20:
+        raise SystemExit(f"the class decoder's states overlap at {states} states")
+    fields = [Field(f"c{number}", "string", "class bit") for number in range(8)]
+    tables = Tables(states, classifier, 16, reach, flags, slot_word, 0, fields, [])
+    lines = [bytes([value, value]) for value in range(256) if value != NEWLINE]
+    return tables, [(line + b"\n", None) for line in lines]
+
+
 # random tables within the matching rules
 
 RANDOM_ALPHABET = b"aab1_ -\xae\xae"
 RANDOM_SLOTS = [4, 1, 3, 2, 4, 1, 2, 3]
+RANDOM_SETS = 6
+RANDOM_DRAWS = 5
+RANDOM_LINES = 61
+RANDOM_POOL = 100
 UNOPENED = "unopened"
 OPENED = "opened"
 
@@ -330,7 +502,7 @@ def random_classifier(rng):
     return classifier
 
 
-def random_flags(rng, state, used, feeds_slot):
+def random_flags(rng, state, used, feeds_slot, ordinary_anchors):
     value = 0
     if state >= 1 and rng.random() < 0.8:
         value |= PREV
@@ -346,6 +518,8 @@ def random_flags(rng, state, used, feeds_slot):
         value |= ENTRY
         if rng.random() < 0.25:
             value |= ANCHOR_START
+    if ordinary_anchors and rng.random() < ordinary_anchors:
+        value |= ANCHOR_END
     roll = rng.random() * (0.7 if feeds_slot else 1.0)
     if roll < 0.3:
         value |= CAP_OPEN | CAP_IN
@@ -354,13 +528,14 @@ def random_flags(rng, state, used, feeds_slot):
     return value
 
 
-def random_tables(rng, states):
+def random_tables(rng, states, slot_counts=None, ordinary_anchors=0.0):
     # An in-use slot takes only candidates that passed an opening state, so
     # every capture it holds starts before it ends. Edges that could bring an
     # unopened candidate into a slot are dropped.
     slot_word = 0
     used_states = set()
-    for number, count in enumerate(RANDOM_SLOTS):
+    for number in range(8):
+        count = slot_counts[number] if slot_counts else rng.randint(1, 4)
         for slot in sorted(rng.sample(range(4), count)):
             slot_word |= 1 << (4 * number + slot)
             used_states.add(slot_state(number, slot, states))
@@ -369,7 +544,7 @@ def random_tables(rng, states):
     for state in range(states):
         used = state in used_states
         feeds_slot = state + 1 in used_states or state + 2 in used_states
-        value = random_flags(rng, state, used, feeds_slot)
+        value = random_flags(rng, state, used, feeds_slot, ordinary_anchors)
         if used and value & PREV and UNOPENED in phases[state - 1]:
             value &= ~PREV
         if used and value & SKIP and UNOPENED in phases[state - 2]:
@@ -435,11 +610,12 @@ def coverage(tables, lines):
     return states, fields
 
 
-def case_random(rng, states):
+def case_random(states):
     # keep the draw that reaches the most states with every field found on a few lines
+    rng = random.Random(f"{SEED}-random")
     best = None
     for _ in range(40):
-        tables = random_tables(rng, states)
+        tables = random_tables(rng, states, RANDOM_SLOTS)
         lines = [random_line(rng) for _ in range(61)]
         reached, found = coverage(tables, lines)
         score = sum(1 for count in reached if count)
@@ -448,6 +624,164 @@ def case_random(rng, states):
     if best is None:
         raise SystemExit("no random tables find every field")
     return best[1], [(line + b"\n", None) for line in best[2]]
+
+
+# Decisive comparisons. Every tag carries the set of comparisons that chose
+# it, each named by state, offset parity (the byte's place in its word), the
+# two candidates, the first tag that differed and the winner. The comparisons
+# behind the captures of a found field are decisive for that line. An edge
+# that ANCHOR_END holds back, or that a missing flag keeps out of an in-use
+# slot, also counts when it would have changed its state. Drawn tables and
+# lines are kept for the decisive comparisons that they add.
+
+class DecisionIndex:
+    def __init__(self):
+        self.bits = {}
+
+    def bit(self, key):
+        if key not in self.bits:
+            self.bits[key] = 1 << len(self.bits)
+        return self.bits[key]
+
+
+def candidate_order(tags):
+    match_start, capture_start, capture_end = tags
+    return (match_start, -capture_start, -capture_end)
+
+
+def decisive_step(tile, index, active, tags, offset, reach, close, parity):
+    prev_mask = tile.prev_mask
+    skip_mask = tile.skip_mask
+    if not close:
+        prev_mask &= ~tile.anchor_end_mask
+        skip_mask &= ~tile.anchor_end_mask
+    if close:
+        entry_mask = 0
+    elif offset == 0:
+        entry_mask = tile.entry_mask
+    else:
+        entry_mask = tile.entry_mask & ~tile.anchor_start_mask
+    from_prev = (active << 1) & prev_mask
+    from_self = active & tile.self_mask
+    from_skip = (active << 2) & skip_mask
+    new_active = (from_prev | from_self | from_skip | entry_mask) & reach
+    new_tags = {}
+    extra = 0
+    blocked = (tile.close_reach | tile.anchor_end_mask) & ((active << 1) | (active << 2))
+    for state in bits_of(new_active | (blocked & ((1 << tile.states) - 1))):
+        bit = 1 << state
+        opens = tile.open_mask & bit
+        inside = tile.in_mask & bit
+        candidates = []
+        for name, source, origin in (("prev", from_prev, state - 1), ("self", from_self, state),
+                                     ("skip", from_skip, state - 2)):
+            if source & bit:
+                match_start, capture_start, capture_end, history = tags[origin]
+                if opens and name != "self":
+                    capture_start = offset
+                if inside:
+                    capture_end = offset + 1
+                candidates.append((name, (match_start, capture_start, capture_end), history))
+        if entry_mask & bit:
+            candidates.append(("entry", (offset, offset if opens else 0, offset + 1 if inside else 0), 0))
+        best = None
+        for candidate in candidates:
+            if best is None or candidate_order(candidate[1]) < candidate_order(best[1]):
+                best = candidate
+        if new_active & bit:
+            history = best[2]
+            if len(candidates) == 1:
+                history |= index.bit((state, parity, best[0], "alone"))
+            for name, value, _ in candidates:
+                if name == best[0]:
+                    continue
+                decided = next((tag for tag, left, right in zip(("ms", "cs", "ce"), best[1], value)
+                                if left != right), "equal")
+                history |= index.bit((state, parity, best[0], name, decided))
+            new_tags[state] = best[1] + (history,)
+        # edges that an anchor leaves out, or that the flags leave out of an in-use slot
+        for name, origin, flagged, enabled in (("prev", state - 1, tile.prev_mask, from_prev),
+                                               ("skip", state - 2, tile.skip_mask, from_skip)):
+            if origin < 0 or enabled & bit or not active >> origin & 1:
+                continue
+            if flagged & bit:
+                reason = "anchored"
+            elif tile.close_reach & bit:
+                reason = "missing"
+            else:
+                continue
+            value = tags[origin][:3]
+            if not new_active & bit and reach & bit:
+                extra |= index.bit((state, parity, name, reason))
+            elif new_active & bit and candidate_order(value) < candidate_order(best[1]):
+                extra |= index.bit((state, parity, name, reason))
+    return new_active, new_tags, extra
+
+
+def decisive_comparisons(tile, index, line):
+    active = 0
+    tags = {}
+    found = 0
+    for offset, value in enumerate(line):
+        active, tags, extra = decisive_step(tile, index, active, tags, offset,
+                                            tile.reach[tile.classifier[value]], False, offset % 2)
+        found |= extra
+    for parity in ((0, 1) if not line else (len(line) % 2,)):
+        active, tags, extra = decisive_step(tile, index, active, tags, len(line), tile.close_reach, True,
+                                            parity)
+        found |= extra
+    for used in tile.slots:
+        best = None
+        for slot, state in used:
+            if active >> state & 1 and (best is None or (tags[state][0], slot) < best[0]):
+                best = ((tags[state][0], slot), tags[state][3])
+        if best is not None:
+            found |= best[1]
+    return found
+
+
+def random_sets(states):
+    # each set keeps the draw and the lines that add the most decisive
+    # comparisons to those of the sets before it
+    rng = random.Random(f"{SEED}-random-sets")
+    index = DecisionIndex()
+    covered = 0
+    chosen = []
+    for _ in range(RANDOM_SETS):
+        best = None
+        for _ in range(RANDOM_DRAWS):
+            tables = random_tables(rng, states, ordinary_anchors=0.1)
+            tile = TileModel(dict(tables.table_writes()), tables.states)
+            pool = [random_line(rng) for _ in range(RANDOM_POOL)]
+            reached = [decisive_comparisons(tile, index, line) for line in pool]
+            lines = []
+            gained = covered
+            while len(lines) < RANDOM_LINES:
+                pick = max(range(len(pool)), key=lambda item: bin(reached[item] & ~gained).count("1"))
+                lines.append(pool.pop(pick))
+                gained |= reached.pop(pick)
+            found = [0] * 8
+            for line in lines:
+                for number, (hit, _, _) in enumerate(tile.run(line)):
+                    found[number] += hit
+            score = bin(gained & ~covered).count("1")
+            if sum(1 for count in found if count) >= 6 and (best is None or score > best[0]):
+                best = (score, tables, lines, gained)
+        if best is None:
+            raise SystemExit("no random tables find six fields")
+        covered = best[3]
+        chosen.append((best[1], best[2]))
+    return chosen
+
+
+RANDOM_CACHE = {}
+
+
+def case_random_set(number, states):
+    if states not in RANDOM_CACHE:
+        RANDOM_CACHE[states] = random_sets(states)
+    tables, lines = RANDOM_CACHE[states][number]
+    return tables, [(line + b"\n", None) for line in lines]
 
 
 CASES = {
@@ -463,13 +797,27 @@ CASES = {
     "tags": case_tags,
     "short": case_short,
     "traffic": case_traffic,
-    "random": case_random,
+    "ties": functools.partial(case_ties, 0),
+    "ties2": functools.partial(case_ties, 1),
+    "anchors": functools.partial(case_anchors, False),
+    "anchors2": functools.partial(case_anchors, True),
+    "classes": functools.partial(case_classes, False),
+    "classes2": functools.partial(case_classes, True),
 }
+CASES["random"] = case_random
+for number in range(RANDOM_SETS):
+    CASES[f"random{number + 2}"] = functools.partial(case_random_set, number)
+
+# cases whose tables are drawn directly, with no expression to compile or to give to re
+DRAWN_CASES = ["anchors", "anchors2", "classes", "classes2"]
+DRAWN_CASES += [name for name in CASES if name.startswith("random")]
 
 
 def case_fields_and_segments(name, states):
     rng = random.Random(f"{SEED}-{name}")
-    if name in ("workload", "random"):
+    if name in DRAWN_CASES or name.startswith("ties"):
+        return CASES[name](states)
+    if name == "workload":
         return CASES[name](rng, states)
     return CASES[name](rng)
 
@@ -521,12 +869,12 @@ def case_files(name, states):
     for number, entry in enumerate(tables.fields):
         rows.append(f"// field {number} {entry.name} {entry.kind} {entry.pattern}")
     names = [entry.name for entry in tables.fields]
-    if name == "random":
+    if name in DRAWN_CASES:
         labels = ["PREV", "SELF", "SKIP", "ENTRY", "ANCHOR_START", "ANCHOR_END", "CAP_OPEN", "CAP_IN"]
         for state, value in enumerate(tables.flags):
             rows.append(f"// state {state} " + " ".join(label for bit, label in enumerate(labels)
                                                           if value >> bit & 1))
-    detail = name in ("fields", "short", "tags", "random")
+    detail = name in ["fields", "short", "tags", "ties", "ties2"] + DRAWN_CASES
     for index, result in enumerate(outcome):
         flags = [label for bit, label in ((64, "OVERLONG"), (65, "CONVERT"), (66, "TLAST"))
                  if result.flags >> bit & 1]

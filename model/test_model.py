@@ -8,7 +8,7 @@ import pytest
 
 import gen_cases
 from lfx_compiler import (CAP_IN, CAP_OPEN, ENTRY, PREV, SELF, SKIP, STRUCTURE_BASE, CompileError,
-                          compile_fields, python_pattern, slot_state)
+                          Tables, compile_fields, python_pattern, slot_state)
 from lfx_model import (FLAG_CONVERT, FLAG_OVERLONG, FLAG_TLAST, Line, TileModel, convert,
                        pack_stream, record_beats, record_items, run_stream, split_lines)
 from params import NFA_STATES
@@ -171,21 +171,53 @@ def test_leftmost_greedy_example():
     assert tile.run(b"path=a/b/c")[0] == (True, 9, 10)
 
 
-# the random case draws its tables directly, with no expression to compile or to give to re
-COMPILED_CASES = sorted(name for name in gen_cases.CASES if name != "random")
+# drawn cases have no expression to compile or to give to re, and the tie
+# cases come compiled with their alternatives pinned to chosen slots
+COMPILED_CASES = sorted(name for name in gen_cases.CASES if name not in gen_cases.DRAWN_CASES)
+
+
+def case_tables(name, states):
+    fields, segments = gen_cases.case_fields_and_segments(name, states)
+    if isinstance(fields, Tables):
+        return fields, segments
+    return compile_fields(fields, states), segments
 
 
 @pytest.mark.parametrize("name", COMPILED_CASES)
 def test_case_tables_against_re(name):
     rng = random.Random(name)
-    fields, segments = gen_cases.case_fields_and_segments(name, NFA_STATES)
-    tables = compile_fields(fields)
+    tables, segments = case_tables(name, NFA_STATES)
     lines = [line for line in b"".join(data for data, _ in segments).split(b"\n") if len(line) <= 2048]
     lines = lines[:60]
     alphabet = sorted(set(b"".join(lines)) | set(b" =/@.-[]09afAFxz"))
     lines += [mutate(rng, rng.choice(lines), alphabet) for _ in range(200)]
     lines += [bytes(rng.choice(alphabet) for _ in range(rng.randint(0, 30))) for _ in range(200)]
     assert compare_with_re(tables, lines) == []
+
+
+def test_classes_show_every_classifier_bit():
+    tables, segments = gen_cases.case_classes(False, NFA_STATES)
+    words = dict(tables.table_writes())
+    tile = TileModel(words)
+    for data, _ in segments:
+        line = data[:-1]
+        value = line[0]
+        want = tile.run(line)
+        for bit in range(4):
+            flipped = dict(words)
+            flipped[value // 8] ^= 1 << (4 * (value % 8) + bit)
+            assert TileModel(flipped).run(line) != want, (value, bit)
+
+
+def test_anchors_hold_back_every_anchored_edge():
+    for on_slots in (False, True):
+        tables, segments = gen_cases.case_anchors(on_slots, NFA_STATES)
+        words = dict(tables.table_writes())
+        unanchored = TileModel(words)
+        unanchored.anchor_end_mask = 0
+        tile = TileModel(words)
+        lines = [data[:-1] for data, _ in segments]
+        assert any(tile.run(line) != unanchored.run(line) for line in lines)
 
 
 ATOMS = ["a", "b", "1", "/", "=", ".", r"\w", r"\d", "[ab]", "[^a]", r"\s", r"\S", "[a1]", r"\W"]
@@ -385,7 +417,6 @@ def test_vector_files(name):
 @pytest.mark.parametrize("states", SIZES)
 def test_cases_compile_at_every_size(states):
     for name in COMPILED_CASES:
-        fields, _ = gen_cases.case_fields_and_segments(name, states)
-        tables = compile_fields(fields, states)
+        tables, _ = case_tables(name, states)
         if name == "workload":
             assert all(tables.flags), "the workload uses every state"

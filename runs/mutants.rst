@@ -27,6 +27,14 @@ control logic, and the testbench's runs must catch 26 and 14 of them.
      -
      - 15 of 30
      - 17 of 20
+   * - With the tie, anchor, classifier and drawn-set cases
+     - not run
+     - not run
+     - 29 of 30
+     - 17 of 20
+
+Top
+---
 
 At the top, the tags case put a repeat-against-predecessor tie on state 3,
 captures opening at odd offsets on state 13, capture starts from 511 to
@@ -34,15 +42,106 @@ captures opening at odd offsets on state 13, capture starts from 511 to
 case gained decimal values of 2\ :sup:`72` and more. Two top survivors
 remain. One changes the close step's reach from the in-use slots to every
 state, which no output shows because selection masks the other states and
-the state vector is cleared at the line end; the command's proof did not
+the state vector is cleared at the line end. The command's proof did not
 finish on a design this large, so this rests on reading the RTL. The other
 changes the tile that the rotation starts from after reset, which no record,
 flag or register shows.
 
-The tile's draw falls mostly on the NFA's candidate ordering (PREV against
-SKIP against SELF at equal match starts), the skip enable in the second byte
-step, one classifier bit and three control bits of the tile's pipeline. The
-random-table case, checked record by record against the model in all eight
-tiles, reaches 35 of the 48 states, but its captures are mostly one byte
-long and few ties reach the results. Longer chains with equal match starts
-and a classifier entry chosen for the surviving bit are the next tests.
+Tile
+----
+
+With the random-table case the tile's draw still left 15 survivors: the
+candidate order of the NFA state (``PREV`` against ``SKIP`` against
+``SELF`` at equal match starts) on states 6, 7, 9, 23, 27, 36, 39, 40 and
+41, the skip enable of the second byte step on state 26, the anchor gate of
+the first step's skip enable on state 7, a forced skip enable on state 35,
+one classifier bit (class bit 1 of byte value 0xAE in the second byte
+place) and three control bits of the tile's pipeline. Most of these need a
+tie on one state, in one byte place of the word, that decides a record.
+The compiled tables place no such chain on most states, and the random
+draw reached 35 of the 48 states with mostly one-byte captures.
+
+The ``fields`` run now adds these cases, each checked record by record
+against the model:
+
+* ``ties`` and ``ties2``, compiled with each alternative pinned to a chosen
+  slot, so that equal-start chains land on chosen states (a skip candidate
+  that wins on the capture end or start, a predecessor that wins on the
+  capture start, two alternatives of one field from one start, a result
+  state that takes a later capture of its match), from every start offset
+  below 48
+* ``anchors`` and ``anchors2``, with ``ANCHOR_END``, ``PREV`` and ``SKIP`` on
+  ordinary states and on result states
+* ``classes`` and ``classes2``, in which every class bit of every byte value
+  decides a found flag in both byte places, with the classes inverted in the
+  second
+* ``random2`` to ``random7``, drawn tables kept for the candidate
+  comparisons that decide their records (Verification, Test cases)
+
+The run's simulated time rose from 77 us to 132 us. The command's report::
+
+   FAIL  mutants      2 of 3 items passed, 419 s
+   all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+   pending  nothing fails under the pending row lfx_tile:mutants: remove the row
+
+The check fails only on that pending row, which must now be removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Before
+     - After
+   * - Tile mutants caught, all modules
+     - 15 of 30
+     - 29 of 30
+   * - Tile mutants caught, control
+     - 17 of 20
+     - 17 of 20
+   * - ``fields`` run, simulated
+     - 77 us
+     - 132 us
+   * - Twelve runs in Verilator, together
+     - 23.3 s
+     - 30.8 s
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - ``lfx_nfa_state``, state 36, second byte step: bit 1 of the repeat's
+       capture end stuck at 0 in the skip-against-repeat comparison
+     - Not killed, and not shown to be unreachable. It shows only when the
+       repeat holds a capture end one or two above the skip candidate's,
+       with equal match and capture starts. Over all cases a repeat beat a
+       skip candidate on the capture end once, on state 28.
+   * - ``lfx_tile``, ``reset_q_n`` stuck at 1 in the reset of ``res_valid``
+       and ``res_found``
+     - Unobservable at the top. ``closed_q`` is cleared by the first edge of
+       the tile's registered reset, so ``res_valid`` can be high at most one
+       cycle after it. The line buffer leaves its own reset one cycle
+       earlier, with an empty result queue that fills only when a new line
+       is streamed, so it drops that pulse. ``res_found`` is read only with
+       a result taken.
+   * - ``lfx_tile``, ``closed_q`` stuck at 1 as the enable of ``res_start``
+       and ``res_end``
+     - Unobservable at the top. Both versions load the selection on the edge
+       where ``closed_q`` is high, which is the cycle of ``res_valid``, the
+       only cycle in which the line buffer reads them. The difference is
+       seen only at the tile's ports between results.
+   * - ``lfx_tile``, ``line_valid_q`` stuck at 1 as the enable of
+       ``position_q``
+     - Unobservable at the top. The streamer drives ``line_count`` to 0
+       whenever ``line_valid`` is low, so inside a line ``position_q`` keeps
+       its value, and outside a line it becomes 0, which no step reads. The
+       first word of a line takes offset 0 from ``in_line_q``, and the close
+       after a full last word reads ``position_q`` before it is reloaded.
+       Only a ``line_count`` other than 0 with ``line_valid`` low at the
+       tile's ports would show it.
+
+The mutants at the top were not run again with these cases.

@@ -25,11 +25,12 @@ module lfx_tb;
   localparam int TILES = 8;
   localparam int TABLE_LINES = 2048;
   localparam int FAILURE_LIMIT = 8;
+  localparam int RANDOM_SETS = 6;
 
   // hclk does not divide evenly into clk and starts out of phase with it
   localparam real HCLK_PERIOD = 2.5;
   localparam real HCLK_PHASE = 0.37;
-  localparam real WATCHDOG_NS = 120000.0;
+  localparam real WATCHDOG_NS = 200000.0;
 
   real clk_period;
   logic clk;
@@ -455,8 +456,8 @@ module lfx_tb;
     load_tables({case_folder, "tables.hex"});
     if (u_source.load_errors != 0 || u_sink.load_errors != 0)
       finish_run();
-    $display("case %s: %0d input beats, %0d output beats, %0d records, %0d table writes",
-             name, u_source.count, u_sink.count, u_sink.records_expected, table_count);
+    $display("case %s at %t: %0d input beats, %0d output beats, %0d records, %0d table writes",
+             name, $realtime, u_source.count, u_sink.count, u_sink.records_expected, table_count);
   endtask
 
   task automatic startup_reset();
@@ -486,7 +487,11 @@ module lfx_tb;
     check_tables(4);
   endtask
 
+  // The source is stopped first, or it would offer the new case's beats from
+  // where the last stream ended, and the block still takes beats up to the
+  // next line end after ENABLE is cleared.
   task automatic reload(input string name);
+    u_source.stop();
     records_base += u_sink.records;
     load_case(name);
     program_tables();
@@ -814,6 +819,14 @@ module lfx_tb;
     u_sink.learn_records = lines;
   endtask
 
+  task automatic send_case(input string name, input int times);
+    reload(name);
+    repeat_case(times);
+    start_stream(0, READY_ALWAYS, 100);
+    finish_stream(40000);
+    settle_and_drain($sformatf("after the %s case", name));
+  endtask
+
   task automatic run_fields();
     int pause_at;
     logic [31:0] status;
@@ -856,6 +869,22 @@ module lfx_tb;
     start_stream(0, READY_ALWAYS, 100);
     finish_stream(40000);
     settle_and_drain("after the random case");
+
+    // equal-start chains on chosen states
+    send_case("ties", 1);
+    send_case("ties2", 1);
+
+    // ANCHOR_END on ordinary states, which no line may enter, and on result states
+    send_case("anchors", 1);
+    send_case("anchors2", 1);
+
+    // every classifier entry at both byte places in every tile, then once inverted
+    send_case("classes", TILES);
+    send_case("classes2", 1);
+
+    // more drawn tables, each chosen for the tag comparisons that decide its records
+    for (int set = 2; set < 2 + RANDOM_SETS; set++)
+      send_case($sformatf("random%0d", set), 1);
 
     // every tile must give a line the same record
     records_base += u_sink.records;
