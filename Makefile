@@ -208,18 +208,29 @@ $(TOP)/lfx_top.gds: $(TOP)/9_final.odb $(TILE)/lfx_tile.gds scripts/merge_gds.py
 	    --cells $(foreach flavour,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(TILE)/lfx_tile.gds \
 	    --black-box fakeram_256x128 --out $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
 
+# the top's views for hand-off, one session for each corner; the slow one also writes the abstract
+TOP_HANDOFF_VIEWS := $(TOP)/views/lfx_top_ss.lib $(TOP)/views/lfx_top_tt.lib $(TOP)/views/lfx_top_ff.lib
+.PHONY: top-views
+top-views: $(TOP_HANDOFF_VIEWS) $(TOP)/views/lfx_top.lef
+
+$(TOP)/views/lfx_top_%.lib: $(TOP)/9_final.odb flow/lfx_top/handoff_views.tcl $(TOP_LATE_FLOW) $(TILE_VIEWS)
+	mkdir -p $(TOP)/views
+	CORNER=$* $(call top_late_stage,views,handoff_views,$<,$@)
+
+$(TOP)/views/lfx_top.lef: $(TOP)/views/lfx_top_ss.lib ;
+
 # project checks
 .PHONY: project-checks check-scan check-reset check-reset-netlist check-vt check-flat check-ir
 CHECKS := build/checks
-CHECK_TILE_NETLIST ?= $(TILE)/lfx_tile_gpl.v
-CHECK_TOP_NETLIST ?= $(TOP)/lfx_top_gpl.v
+CHECK_TILE_NETLIST ?= $(TILE)/9_final.v
+CHECK_TOP_NETLIST ?= $(TOP)/9_final.v
 CHECK_SRAM_MODEL := tb/models/fakeram_256x128.v
 FLAT_TILE ?= build/signoff/lfx_tile
 FLAT_TOP ?= build/signoff/lfx_top
 FLAT_SPEF_slow := SS.spef
 FLAT_SPEF_fast := FF.spef
 
-project-checks: check-scan check-reset check-vt check-flat check-ir
+project-checks: check-scan check-reset check-reset-netlist check-vt check-flat check-ir
 
 check-scan:
 	SIM_RUN=$(SIM_RUN) python3 scripts/scan_shift_sim.py --top lfx_tile --netlist $(CHECK_TILE_NETLIST) \
@@ -268,15 +279,15 @@ early: $(TILE)/5_stitch.def $(TOP)/synth/lfx_top.v $(TILE_VIEWS)
 	signoff run signoff/lfx_tile.toml --early $(TILE)/5_stitch.def
 	signoff run signoff/lfx_top.toml --early $(TOP)/synth/lfx_top.v
 
-signoff: tile-gds tile-views top-gds
+signoff: tile-gds tile-views top-gds top-views
 	signoff run signoff/lfx_tile.toml
 	signoff run signoff/lfx_top.toml
 	$(MAKE) project-checks
 
 HANDOFF := build/handoff
-handoff: tile-gds tile-views top-gds
+handoff: tile-gds tile-views top-gds top-views
 	mkdir -p $(HANDOFF)/lfx_tile $(HANDOFF)/lfx_top
 	cp $(TILE)/lfx_tile.gds $(TILE)/views/lfx_tile.lef $(TILE_VIEWS) $(TILE)/9_final.v $(TILE)/9_final.spef $(HANDOFF)/lfx_tile/
 	cp constraints/lfx_tile_func.sdc constraints/lfx_tile_shift.sdc $(HANDOFF)/lfx_tile/
-	cp $(TOP)/lfx_top.gds $(TOP)/9_final.v $(TOP)/9_final.spef $(HANDOFF)/lfx_top/
+	cp $(TOP)/lfx_top.gds $(TOP)/views/lfx_top.lef $(TOP_HANDOFF_VIEWS) $(TOP)/9_final.v $(TOP)/9_final.spef $(HANDOFF)/lfx_top/
 	cp constraints/lfx_top_func.sdc constraints/lfx_top_shift.sdc $(HANDOFF)/lfx_top/

@@ -52,25 +52,8 @@ set_global_routing_layer_adjustment $routing_bottom-$routing_top $routing_adjust
 file mkdir $::env(REPORTS)
 global_route -allow_congestion -congestion_report_file $::env(REPORTS)/congestion.rpt
 
-# repair on global routes
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# shift hold, as after the clock tree
-delete_clock [all_clocks]
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin $hold_margin
-delete_clock [all_clocks]
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
-detailed_placement
-check_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt
+# No repair on global routes: the overflowed routes detour, and repair_design sized 41,678 cells and added
+# 70,598 buffers on their estimates, which the strips then had to carry as well. The tree's repair stands.
 estimate_parasitics -global_routing
 report_checks -path_delay min_max -format end -group_path_count 5 -digits 1 > $::env(REPORTS)/grt_func.txt
 report_worst_slack -max -digits 1

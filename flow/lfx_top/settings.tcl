@@ -64,6 +64,8 @@ suppress_message STA 3792
 # From the clock tree on, setup is repaired at the slow corner and hold at the fast one, each corner with the
 # tile's own view of it.
 set corners {ss SS ff FF}
+# hand-off views are written for the typical corner as well
+set view_corners {ss SS tt TT ff FF}
 set corner_groups {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                    SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib}
 set dont_use_cells {*_ASAP7_75t_R DFF*_SL DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQ* DHL* DLL* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7*}
@@ -86,7 +88,7 @@ set hold_margin 5
 set routing_adjustment 0.15
 set routing_bottom M2
 set routing_top M7
-set route_time_limit 3600
+set route_time_limit 2400
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
