@@ -64,9 +64,10 @@ rules is not defined. *N* must be a multiple of 8 from 48 to 80.
 A result state is entered from its predecessor one byte after the
 expression's last byte, so every line ends with a close step. The close step
 uses offset *o* equal to the line length, has no byte and no ``ENTRY``
-candidate, and its reach word is the mask of in-use result slots. A result
-state with ``ANCHOR_END`` takes its ``PREV`` and ``SKIP`` candidates only in the close step,
-which implements ``$``.
+candidate, and its reach word is the mask of in-use result slots. Any state
+with ``ANCHOR_END`` takes its ``PREV`` and ``SKIP`` candidates only in the close step. The
+compiler sets it on result states, where it implements ``$``, and drawn tables
+also set it on other states.
 
 In a word with one byte the second step is the close step. In the word of an
 empty line both steps are close steps. After a last word with two bytes the
