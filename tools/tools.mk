@@ -28,9 +28,10 @@ PNR_ALLOW_cts := STA-1556
 PNR_ALLOW_route := STA-1556 DRT-9890
 PNR_ALLOW_final := STA-1556 DRT-9890
 # The top's route goes on with the overflow of its strips, so its route and final stages end without the
-# router's violation count, which the sign-off's layout checks judge instead.
-PNR_CHECKS_top_route := placement power_grid clocked routed
-PNR_CHECKS_top_final := placement power_grid clocked routed timed
+# router's violation count and without the check that every net is routed, which the sign-off's layout
+# checks judge instead.
+PNR_CHECKS_top_route := placement power_grid clocked
+PNR_CHECKS_top_final := placement power_grid clocked timed
 PNR_ALLOW_top_route := STA-1556 DRT-9890
 PNR_ALLOW_top_final := STA-1556 DRT-9890
 # Flat timing reads netlists that may hold tap cells, which have no timing view.
