@@ -88,7 +88,7 @@ set hold_margin 5
 set routing_adjustment 0.15
 set routing_bottom M2
 set routing_top M7
-set route_time_limit 2400
+set route_time_limit 1200
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
