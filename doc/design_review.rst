@@ -249,9 +249,12 @@ Second reading
        cross the edge of one tile column against 3,095 tracks.
      - high
      - The west and east groups of buffers each share one read bus and one
-       head bus, for about 400 wires between the halves, and the floorplan
-       sizes the strips and the middle channel from the tile buses and the
-       crossing nets. Not yet fixed: the floorplan at 52% still overflows
-       with the first netlist's 1,626 crossing nets.
+       head bus, and the outline gives the strips and the middle channel all
+       the height that 52% leaves (37.8 um, was 29.4). Not fixed: the global
+       route still overflows (about 51,000 tracks at a 15% reserve), and the
+       detailed route leaves over 100,000 violations. Each buffer's 224-bit
+       head bus and its SRAM's read word still cross the strips; keeping
+       results in the SRAM's result words, as the plan has them, or sending the
+       head in slices would remove most of them.
      - The top's global route (overflow 0 before detailed routing)
        Open.

@@ -6,6 +6,10 @@ FF for hold, in the func mode, from the flow's own timing unless the row
 says the sign-off command. Cells are placed cells without fill and taps,
 except at synthesis.
 
+``signoff.csv`` is written by the sign-off command (``signoff run --record``)
+and holds the main figures of the last recorded whole run of each level. The
+record check holds later whole runs to within 2% of it.
+
 .. list-table::
    :header-rows: 1
 
@@ -99,6 +103,42 @@ except at synthesis.
      -
      -
      - 49,978 (synthesis), 76.9%
+   * - Top at 2,593 and 454 clock gates, outlines and fences (record: Top outline and clock gates)
+     - top
+     - placement and global route
+     - -699.9 to +19.2 ps
+     -
+     -
+     - 164,737 to 1,339,075 tracks
+     -
+     - 49,617 (synthesis)
+   * - Top with the line buffer and chooser rework (record: Line buffer and chooser timing)
+     - top
+     - placement, earlier outline
+     - -65.3 ps
+     - -0.67 ns
+     -
+     -
+     -
+     - 50,821 (synthesis)
+   * - Crossbar in two lanes, not merged (record: Crossbar in two lanes)
+     - top
+     - RTL simulation, placement
+     - -66 to -295 ps
+     -
+     -
+     -
+     -
+     - 63,094 (synthesis)
+   * - Tile rebuilt on eight threads, whole sign-off with record (record: Tile sign-off record)
+     - tile
+     - GDS, whole sign-off runs
+     - +45.9 ps (sign-off)
+     - 0
+     - +10.1 ps (sign-off)
+     - 0
+     - 0
+     - 42,281 (synthesis), cell area 6,275 um2
    * - Testbench on the integrated top (record: Testbench on the integrated top)
      - top
      - RTL simulation
