@@ -58,27 +58,31 @@ write_def $base.def
 write_verilog -remove_cells $netlist_skip_cells $base.v
 
 # parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $base.spef
-read_spef $base.spef
+# The router leaves the top with shorts (design review F2), and extraction refuses a layout with shorts
+# (RCX-0577), so the top's final timing then comes from the sign-off command's own extraction alone.
+if {$final_extraction} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $base.spef
+    read_spef $base.spef
 
-# timing on extracted wires, each corner in both modes
-proc report_corners {mode} {
-    foreach corner [dict keys $::corners] {
-        set file $::env(REPORTS)/final_${mode}_$corner.txt
-        report_checks -scenes $corner -path_delay max -group_path_count 5 -digits 1 > $file
-        report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 1 >> $file
-        puts [format "final: %s %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $mode $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner]]
+    # timing on extracted wires, each corner in both modes
+    proc report_corners {mode} {
+        foreach corner [dict keys $::corners] {
+            set file $::env(REPORTS)/final_${mode}_$corner.txt
+            report_checks -scenes $corner -path_delay max -group_path_count 5 -digits 1 > $file
+            report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 1 >> $file
+            puts [format "final: %s %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $mode $corner \
+                [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+                [worst_slack -min -corner $corner]]
+        }
     }
+    report_corners func
+    report_clock_skew -include_internal_latency > $::env(REPORTS)/final_clock.txt
+    report_clock_latency -include_internal_latency >> $::env(REPORTS)/final_clock.txt
+    delete_clock [all_clocks]
+    read_sdc $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    report_corners shift
 }
-report_corners func
-report_clock_skew -include_internal_latency > $::env(REPORTS)/final_clock.txt
-report_clock_latency -include_internal_latency >> $::env(REPORTS)/final_clock.txt
-delete_clock [all_clocks]
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-report_corners shift
 report_design_area > $::env(REPORTS)/final_area.txt
 report_cell_usage >> $::env(REPORTS)/final_area.txt

@@ -89,6 +89,8 @@ set routing_adjustment 0.15
 set routing_bottom M2
 set routing_top M7
 set route_time_limit 1200
+# extraction and timing at the end of the flow, off while the route leaves shorts
+set final_extraction 0
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
