@@ -250,7 +250,7 @@ Second reading
      - high
      - The west and east groups of buffers each share one read bus and one
        head bus, and the outline gives the strips and the middle channel all
-       the height that 52% leaves (37.8 um, was 29.4). Not fixed: the global
+       the height that 52% leaves (38.3 um, was 29.4). Not fixed: the global
        route still overflows (about 51,000 tracks at a 15% reserve), and the
        detailed route leaves over 100,000 violations. Each buffer's 224-bit
        head bus and its SRAM's read word still cross the strips; keeping

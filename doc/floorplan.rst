@@ -87,23 +87,23 @@ twins) and the SRAMs over the core less the tile footprints.
      - Half the core height that 52% utilization gives, less the tile rows
        and the middle channel, in whole rows. An SRAM must fit beside a tile
        row and its strip.
-     - 12.960 um
+     - 13.230 um
    * - Core
      - Array width plus both ends, by two tile rows, two strips and the
        middle channel, 2.16 um inside the die
-     - 684.720 x 184.680 um
+     - 684.720 x 185.220 um
    * - Die
      -
-     - 689.040 x 189.000 um
+     - 689.040 x 189.540 um
 
-The netlist of the final synthesis has 9,687 um\ :sup:`2` of top cells with
+The netlist of the final synthesis has 9,888 um\ :sup:`2` of top cells with
 scan flops and 11,236 um\ :sup:`2` of SRAM, which gives 52.1% over the
-40,170 um\ :sup:`2` beside the tiles.
+40,530 um\ :sup:`2` beside the tiles.
 
 Routing capacity
 ~~~~~~~~~~~~~~~~
 
-The strips and the middle channel together are 37.8 um high. The global
+The strips and the middle channel together are 38.3 um high. The global
 router counts about 2,400 tracks of M2, M4 and M6 across any north-south
 cut through the array before its reserve. An earlier outline with 10.8 um
 strips and a 7.8 um middle channel, at the same utilization, left 29.4 um,
