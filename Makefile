@@ -279,11 +279,14 @@ early: $(TILE)/5_stitch.def $(TOP)/synth/lfx_top.v $(TILE_VIEWS)
 	signoff run signoff/lfx_tile.toml --early $(TILE)/5_stitch.def
 	signoff run signoff/lfx_top.toml --early $(TOP)/synth/lfx_top.v
 
-signoff: tile-gds tile-views top-gds top-views
-	signoff run signoff/lfx_tile.toml
-	signoff run signoff/lfx_top.toml
-	$(MAKE) project-checks
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: tile-gds tile-views top-gds
+	signoff run signoff/lfx_tile.toml; tile=$$?; \
+	signoff run signoff/lfx_top.toml; top=$$?; \
+	$(MAKE) -k project-checks; checks=$$?; \
+	exit $$(( tile || top || checks ))
 
+# The top's views and SPEF need an extracted layout, which a route with shorts does not give.
 HANDOFF := build/handoff
 handoff: tile-gds tile-views top-gds top-views
 	mkdir -p $(HANDOFF)/lfx_tile $(HANDOFF)/lfx_top
