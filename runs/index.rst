@@ -6,6 +6,10 @@ FF for hold, in the func mode, from the flow's own timing unless the row
 says the sign-off command. Cells are placed cells without fill and taps,
 except at synthesis.
 
+The RTL is frozen at commit 1b86fdd, the line buffer and chooser rework.
+Every layout and sign-off run after it reads that RTL, and a later RTL
+change needs a reason from a report, a review or a failing test.
+
 ``signoff.csv`` is written by the sign-off command (``signoff run --record``)
 and holds the main figures of the last recorded whole run of each level. The
 record check holds later whole runs to within 2% of it.

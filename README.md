@@ -17,51 +17,63 @@ VDD and VSS bumps on a 50 um checkerboard.
 
 ## Status
 
-Not signed off. The tile is routed to GDS, and its whole sign-off run passes
-every check but mutants (15 of 30 caught in the latest run) and the record, which needs a
-recorded run. The top is placed on a designed floorplan but misses timing by
-118 ps and has not been routed (global routing overflowed on earlier netlists). Figures come from commit cef3e7c (the tile's RTL is unchanged since its reset was registered), and the mutant figures from 07a4b12, which changed only the testbench and its cases, in the runs
-named in the last column (records in `runs/`).
+The tile is signed off: its whole sign-off run passes every check (SIGNOFF
+PASS at commit 9d4c7f7, record in `runs/`). The top is not signed off. It is
+placed, clock-tree built and routed to GDS on a redesigned outline, but the
+router leaves over 100,000 violations, because the strips between the tile
+rows carry more east-west wires than their tracks hold. Its whole sign-off run
+is recorded in `runs/` with the checks that fail. The throughput goal is not
+met. The RTL is frozen at commit 1b86fdd (see below). Figures come from
+commits 9d4c7f7 (tile) and a5d5337 (top layout), in the runs named in the last
+column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +45.9 ps (sign-off, both modes); top -117.8 ps placed, TNS -2.2 ns | tile whole sign-off; top placement |
-| Hold at FF | slack >= 0 | tile +10.1 ps (sign-off); top not routed | tile whole sign-off |
-| Fabric clock, scan shift clock | 400 MHz, 100 MHz | constrained in func and shift; tile shift setup +3.26 ns | tile whole sign-off |
-| Uncertainty, port delays | 30/8 ps; 400, 470, 1,100 ps | in the SDCs; the sign-off command's sdc check passes at both levels | early runs of both levels |
-| Throughput on lines of 128 bytes or more | >= 14.0 bytes per cycle | lowest 5.77 (starve); tput128 13.58, tputmix 10.56, tputalt 10.53, tput2049 14.63, tput4096 15.40, tputlong 14.65 | testbench on the RTL |
+| Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +45.9 ps (sign-off, both modes); top -78.3 ps placed, -38.6 ps after the clock tree (flow's timing) | tile sign-off record; top routed |
+| Hold at FF | slack >= 0 | tile +10.1 ps (sign-off); top +5.3 ps after the clock tree (flow's timing) | tile sign-off record; top routed |
+| Fabric clock, scan shift clock | 400 MHz, 100 MHz | constrained in func and shift at both levels | tile sign-off record |
+| Uncertainty, port delays | 30/8 ps; 400, 470, 1,100 ps | in the SDCs; the tile's sdc and constrained checks pass | tile sign-off record |
+| Throughput on lines of 128 bytes or more | >= 14.0 bytes per cycle | lowest 5.77 (starve); tputalt 10.53, tputmix 10.56, tput128 13.58, tput2049 14.63, tput4096 15.40, tputlong 14.65 | testbench on the RTL |
 | Result latency from the last word | <= 8 cycles | 5 to 6 cycles | tile directed test |
-| Vt mix | SLVT <= 32% of cells | tile 6.2% (routed), top 14.4% (placed) | tile routed, top placement |
-| Starting utilization | tile 58% beside the keep-out, top 52% | tile 58.7% (placed), top 52.0% (floorplan) | floorplan checks |
-| Channels between tiles | <= 12 um | 6.48 um, middle channel 7.83 um | top floorplan check |
-| Layers | tile M1 to M6; top to M7, M8 and M9 power | tile routed on M1 to M6 (sign-off routing check); top not routed | tile whole sign-off |
-| Static IR drop | 3% at 1.25 times peak; 0.8% tile and 1.6% top at peak | tile 0.44% (3.06 mV); top not run | tile whole sign-off |
-| Cells | tile 25,000 and top 14,000 (estimates) | tile 35,676 at 48 states (synthesis), 45,349 placed; top 49,978 (synthesis) | first syntheses |
-| Coverage | 90% of lines and branches | tile 100% and 100%; top 99.8% and 99.6% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | tile 15 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | sign-off mutants |
+| Vt mix | SLVT <= 32% of cells | tile 6.2% (routed), top 13.2% (after global placement) | check-vt |
+| Starting utilization | tile 58% beside the keep-out, top 52% | tile 58.7%, top 52.1% (floorplan) | floorplan checks |
+| Channels between tiles | <= 12 um | 6.48 um, middle channel 11.88 um | top floorplan |
+| Layers | tile M1 to M6; top to M7, M8 and M9 power | tile routed on M1 to M6 (sign-off routing check); top routed on M2 to M7 with violations | tile sign-off record; top routed |
+| Static IR drop | 3% at 1.25 times peak; 0.8% tile and 1.6% top at peak | tile 0.44% (3.06 mV on VSS) | tile sign-off record |
+| Cells | tile 25,000 and top 14,000 (estimates) | tile 35,676 at 48 states (synthesis), 45,349 placed; top 49,947 (synthesis) | first syntheses, top routed |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | sign-off mutants |
+| Testbench | twelve runs under 40 s, also in the four-state simulator | all twelve pass, about 31 s in Verilator and 29 s in the four-state simulator | testbench |
 
 ## Closed and open
 
 Closed: the specification and its review table, the reference model with its
 compiler, the full RTL at both levels with eight tiles and eight SRAMs, the
-testbench (all twelve runs pass), constraints by mode, the tile's flow to
-GDS with its views, and the top's floorplan with upright SRAMs, bump-fed grid
-and scan chains through placement.
+testbench (all twelve runs pass in both simulators), constraints by mode, the
+tile from RTL to GDS and its views with a passing whole sign-off run, and the
+top's floorplan, grid, scan chains, clock tree and a route to GDS.
 
 Open, each listed in `signoff/pending` or in `runs/`:
 
-- Throughput below 14 bytes per cycle on mixed, alternating and short-line
-  streams. The crossbar reads one word per cycle for all buffers and
-  converts decimal digits two at a time.
-- The top misses 943 ps by 118 ps after placement. The reset synchronizer's
-  output crosses the die to the stream ports, and the grant from the west
-  buffers is still combinational. Global routing overflows in the strips and
-  the middle channel, where every tile's result and line buses run east and
-  west to its SRAM.
-- Mutants at the tile are below the bar (15 of 30).
+- The top's route does not close (design review F2). Each line buffer's
+  224-bit head bus and its SRAM's read word cross the strips to the crossbar,
+  and the global route still overflows by about 51,000 tracks. Keeping each
+  line's result in its SRAM's result words, as the plan has them, or sending
+  the head in slices would remove most of those wires.
+- The top's whole sign-off run fails the checks that the route's shorts and
+  opens reach, and the flat timing and per-instance IR drop, which read its
+  extraction, could not be computed.
+- Throughput is below 14 bytes per cycle. A crossbar with two fetch lanes
+  (branch `crossbar-two-lanes`) raises tput128 to 15.19 and tputalt to 13.17,
+  but the parsing order and the line slots per buffer still hold the lowest
+  runs down, and it adds 13,000 cells to a top that does not route.
 - Cell counts are over the plan's estimates at both levels.
-- The top's clock tree, routing, GDS, whole sign-off run, per-instance IR drop
-  and flat timing across the hierarchy have not been run on the final RTL.
+
+## RTL freeze
+
+The RTL is frozen at commit 1b86fdd. Later commits change the testbench, its
+cases, the constraints, the flow and the documents. After the freeze an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Building
 
@@ -75,6 +87,8 @@ and judges every level. `build/` holds every generated file.
     make tile-gds tile-views  # tile to GDS, with its LEF and Liberty views
     make top-place            # top through placement on the tile's views
     make early                # constraints of both levels before routing
+    make top-gds              # top to GDS
+    make top-views            # the top's LEF and Liberty (need a layout that extracts)
     make signoff              # both levels to GDS, sign-off and the project's checks
     make handoff              # GDS, LEF, Liberty, netlist, SPEF and SDC
 
