@@ -64,3 +64,32 @@ reason = "the flops are swapped for scan flops and stitched into chains after sy
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the AHB-Lite slave makes single transfers, so it reads neither the burst type nor the protection bits, and HTRANS[1] alone tells a transfer from IDLE and BUSY"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.cross_req", "u_ahb.reset_flag_ack", "u_csr.cross_ack", "u_csr.reset_flag"]
+reason = "the four-phase request and acknowledge of register access, and the main domain's reset flag with its acknowledge, each enter the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.rst_sync_n", "u_rst_sync.stage"]
+modes = ["func"]
+reason = "rst_n asserts at once and releases through the main domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_csr.u_fabric_reset_sync.stage"]
+modes = ["func"]
+reason = "hresetn is released on hclk edges and reaches the main domain only through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cross_wdata", "u_ahb.cross_addr", "u_ahb.cross_write"]
+reason = "the access's address, data and direction are held while the request is up, and the main domain loads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.cross_error", "u_csr.cross_rdata"]
+reason = "the response is held while the acknowledge is up, and the fabric domain takes it only after its synchronized acknowledge"
