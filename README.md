@@ -20,17 +20,19 @@ VDD and VSS bumps on a 50 um checkerboard.
 The tile is signed off: its whole sign-off run passes every check (SIGNOFF
 PASS at commit 9d4c7f7, record in `runs/`). The top is not signed off. It is
 placed, clock-tree built and routed to GDS on a redesigned outline, but the
-router leaves over 100,000 violations, because the strips between the tile
-rows carry more east-west wires than their tracks hold. Its whole sign-off run
-is recorded in `runs/` with the checks that fail. The throughput goal is not
-met. The RTL is frozen at commit 1b86fdd (see below). Figures come from
-commits 9d4c7f7 (tile) and a5d5337 (top layout), in the runs named in the last
-column.
+route does not close: the strips between the tile rows carry more east-west
+wires than their tracks hold, and the router leaves 138,743 violations. The
+top's whole sign-off run (commit f57dfb0) ends in SIGNOFF FAIL: its function,
+floorplan, grid, macro and structure checks pass, its routing, DRC and LVS
+checks fail, and its timing, power and IR checks cannot read the extraction
+of the shorted layout. The throughput goal is not met. The RTL is frozen at
+commit 1b86fdd (see below). Figures come from commits 9d4c7f7 (tile) and
+a5d5337 (top layout), in the runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +45.9 ps (sign-off, both modes); top -78.3 ps placed, -38.6 ps after the clock tree (flow's timing) | tile sign-off record; top routed |
-| Hold at FF | slack >= 0 | tile +10.1 ps (sign-off); top +5.3 ps after the clock tree (flow's timing) | tile sign-off record; top routed |
+| Hold at FF | slack >= 0 | tile +10.1 ps (sign-off); top +5.3 ps after the clock tree (flow's timing); the top's sign-off timing could not run | tile sign-off record; top routed; top whole sign-off run |
 | Fabric clock, scan shift clock | 400 MHz, 100 MHz | constrained in func and shift at both levels | tile sign-off record |
 | Uncertainty, port delays | 30/8 ps; 400, 470, 1,100 ps | in the SDCs; the tile's sdc and constrained checks pass | tile sign-off record |
 | Throughput on lines of 128 bytes or more | >= 14.0 bytes per cycle | lowest 5.77 (starve); tputalt 10.53, tputmix 10.56, tput128 13.58, tput2049 14.63, tput4096 15.40, tputlong 14.65 | testbench on the RTL |
@@ -38,10 +40,10 @@ column.
 | Vt mix | SLVT <= 32% of cells | tile 6.2% (routed), top 13.2% (after global placement) | check-vt |
 | Starting utilization | tile 58% beside the keep-out, top 52% | tile 58.7%, top 52.1% (floorplan) | floorplan checks |
 | Channels between tiles | <= 12 um | 6.48 um, middle channel 11.88 um | top floorplan |
-| Layers | tile M1 to M6; top to M7, M8 and M9 power | tile routed on M1 to M6 (sign-off routing check); top routed on M2 to M7 with violations | tile sign-off record; top routed |
-| Static IR drop | 3% at 1.25 times peak; 0.8% tile and 1.6% top at peak | tile 0.44% (3.06 mV on VSS) | tile sign-off record |
+| Layers | tile M1 to M6; top to M7, M8 and M9 power | tile routed on M1 to M6 (sign-off routing check); top routed on M2 to M7 with 138,743 violations | tile sign-off record; top whole sign-off run |
+| Static IR drop | 3% at 1.25 times peak; 0.8% tile and 1.6% top at peak | tile 0.44% (3.06 mV on VSS); top not computed | tile sign-off record; top whole sign-off run |
 | Cells | tile 25,000 and top 14,000 (estimates) | tile 35,676 at 48 states (synthesis), 45,349 placed; top 49,947 (synthesis) | first syntheses, top routed |
-| Coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | sign-off coverage |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | sign-off coverage, in CI |
 | Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | sign-off mutants |
 | Testbench | twelve runs under 40 s, also in the four-state simulator | all twelve pass, about 31 s in Verilator and 29 s in the four-state simulator | testbench |
 
@@ -61,8 +63,9 @@ Open, each listed in `signoff/pending` or in `runs/`:
   line's result in its SRAM's result words, as the plan has them, or sending
   the head in slices would remove most of those wires.
 - The top's whole sign-off run fails the checks that the route's shorts and
-  opens reach, and the flat timing and per-instance IR drop, which read its
-  extraction, could not be computed.
+  opens reach (1,731 shorts and 58 opens in LVS), and its timing, power and
+  IR checks, the flat timing across the hierarchy and the per-instance IR
+  drop, which all read its extraction, could not be computed.
 - Throughput is below 14 bytes per cycle. A crossbar with two fetch lanes
   (branch `crossbar-two-lanes`) raises tput128 to 15.19 and tputalt to 13.17,
   but the parsing order and the line slots per buffer still hold the lowest
