@@ -143,6 +143,24 @@ record check holds later whole runs to within 2% of it.
      - 0
      - 0
      - 42,281 (synthesis), cell area 6,275 um2
+   * - Top on the final RTL (record: Top routed with overflow)
+     - top
+     - GDS, with violations
+     - -78.3 ps placed, -38.6 ps after the tree
+     - -0.59 ns after the tree
+     - +5.3 ps after the tree
+     - about 51,000 tracks
+     - 185,889 (router)
+     - 49,947 (synthesis)
+   * - Top whole sign-off run (record: Top whole sign-off run)
+     - top
+     - whole sign-off run, FAIL
+     - not judged (no readable parasitics)
+     -
+     - not judged
+     -
+     - 138,743 (router), 138,476 (deck)
+     - 87,611 placed, 87.5% of the rows
    * - Testbench on the integrated top (record: Testbench on the integrated top)
      - top
      - RTL simulation
