@@ -62,7 +62,8 @@ filled.
 
 The crossings check found 1,223 crossings with no entry in the configuration.
 Entries for the handshake's synchronizers, both resets and the held request
-and response data were added after the run. The levels check failed because
+and response data were added after the run, and the crossings check alone
+then passed all 7 items (commit 39b8c62). The levels check failed because
 the tile's passing run (Tile sign-off record) had been overwritten in the
 build folder by a run that was stopped, so no tile run stood beside the
 tile's GDS when the top was judged. The record check has no row for the top,
