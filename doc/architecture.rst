@@ -160,4 +160,7 @@ All other flops are mux-D scan flops. Each tile has four chains on ``clk``, and
 the top has two chains on ``clk`` and one on ``hclk``. No chain mixes clocks,
 so no lockup latch is needed, and chains of one clock within a level are
 balanced to within 10%. The clock gates are ICG cells behind
-``lfx_clock_gate``, with their test enable on ``scan_en``.
+``lfx_clock_gate``, with their test enable on ``scan_en``. Synthesis adds
+gates for registers with an enable, of four bits or more in the tile and of
+32 bits or more at the top, where narrower gates would give the clock tree
+hundreds of branches that it balances only coarsely.
