@@ -279,12 +279,14 @@ early: $(TILE)/5_stitch.def $(TOP)/synth/lfx_top.v $(TILE_VIEWS)
 	signoff run signoff/lfx_tile.toml --early $(TILE)/5_stitch.def
 	signoff run signoff/lfx_top.toml --early $(TOP)/synth/lfx_top.v
 
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, and the target fails at the end if any of them failed. The sub-make has a line of its
+# own, because make -n runs every line that names it.
 signoff: tile-gds tile-views top-gds
-	signoff run signoff/lfx_tile.toml; tile=$$?; \
-	signoff run signoff/lfx_top.toml; top=$$?; \
-	$(MAKE) -k project-checks; checks=$$?; \
-	exit $$(( tile || top || checks ))
+	mkdir -p $(CHECKS)
+	signoff run signoff/lfx_tile.toml; echo $$? > $(CHECKS)/signoff_lfx_tile.status
+	signoff run signoff/lfx_top.toml; echo $$? > $(CHECKS)/signoff_lfx_top.status
+	$(MAKE) -k project-checks; echo $$? > $(CHECKS)/project_checks.status
+	! grep -qv '^0$$' $(CHECKS)/signoff_lfx_tile.status $(CHECKS)/signoff_lfx_top.status $(CHECKS)/project_checks.status
 
 # The top's views and SPEF need an extracted layout, which a route with shorts does not give.
 HANDOFF := build/handoff
