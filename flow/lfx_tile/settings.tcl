@@ -30,8 +30,10 @@ set chain_count 4
 set chain_tolerance 0.10
 
 # placement
-set signal_layers M2-M6
-set clock_layers M4-M6
+# Tile signals keep to M2 to M5. M6 over the tile then carries only the supply straps, and the top's east-west
+# wires run over the tile rows there, since the strips and the middle channel alone cannot hold them.
+set signal_layers M2-M5
+set clock_layers M4-M5
 set place_density 0.68
 set scan_enable_fanout 16
 
@@ -63,7 +65,7 @@ set hold_margin 5
 # M1 carries the rails and the cells' own pins, so signal routing starts on M2
 set routing_adjustment 0.25
 set routing_bottom M2
-set routing_top M6
+set routing_top M5
 
 # fill
 # Fillers of every flavour, since a gap takes the implant of its neighbours. No decap cells, which placed

@@ -33,6 +33,44 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name lfx_tile_$corner -cell_name lfx_tile $::env(OUTPUT)
 
 # the abstract does not depend on the corner
+# M6 holds the supply straps and the keep-out's obstruction alone, so the abstract blocks M6 only over the
+# keep-out and leaves the rest to the top's wires. A signal wire on M6 would make that untrue.
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $views/lfx_tile.lef
+    set source [open [file rootname $::env(INPUT)].def]
+    set def [read $source]
+    close $source
+    set start [string first "\nNETS " $def]
+    set end [string first "\nEND NETS" $def]
+    if {$start < 0 || $end < $start} {
+        error "views: no NETS section in the tile's DEF"
+    }
+    if {[regexp {[ (]M6[ )]} [string range $def $start $end]]} {
+        error "views: a signal net of the tile is routed on M6"
+    }
+    unset def
+
+    set lef $views/lfx_tile.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set block [ord::get_db_block]
+    set keepout {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M6"} {
+            lappend keepout [format "     RECT  %s %s %s %s ;" {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                ord::dbu_to_microns $value
+            }]]
+        }
+    }
+    if {![llength $keepout]} {
+        error "views: no M6 obstruction over the keep-out"
+    }
+    set source [open $lef]
+    set text [read $source]
+    close $source
+    if {[regsub {(\n    LAYER M6 ;\n)     RECT [^\n]*\n} $text "\\1[join $keepout \n]\n" text] != 1} {
+        error "views: the abstract has no single M6 obstruction to replace"
+    }
+    set target [open $lef w]
+    puts -nonewline $target $text
+    close $target
 }
