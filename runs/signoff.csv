@@ -1,15 +1,15 @@
 name,figure,value
 lfx_tile,bench_cycles,6959
 lfx_tile,bench_throughput_bytes_per_cycle,13.581
-lfx_tile,cell_area_um2,6275.44
+lfx_tile,cell_area_um2,6286.21
 lfx_tile,core_area_um2,10315.6
 lfx_tile,die_area_um2,10786.9
 lfx_tile,excepted_endpoints,0
 lfx_tile,exceptions,2
-lfx_tile,hold_slack_ns,0.010064
+lfx_tile,hold_slack_ns,0.007773
 lfx_tile,period_ns,0.943
-lfx_tile,power_mw,5.30774
-lfx_tile,setup_slack_ns,0.045911
+lfx_tile,power_mw,5.62689
+lfx_tile,setup_slack_ns,0.049171
 lfx_tile,synth_cells,42281
 lfx_tile,timed_endpoints,19304
-lfx_tile,wire_length_um,352223
+lfx_tile,wire_length_um,348899
