@@ -27,12 +27,13 @@ PNR_CHECKS_views :=
 PNR_ALLOW_cts := STA-1556
 PNR_ALLOW_route := STA-1556 DRT-9890
 PNR_ALLOW_final := STA-1556 DRT-9890
-# The top's route goes on with the overflow of its strips, so its route and final stages end without the
-# router's violation count and without the check that every net is routed, which the sign-off's layout
-# checks judge instead.
-PNR_CHECKS_top_route := placement power_grid clocked
-PNR_CHECKS_top_final := placement power_grid clocked timed
+# The top's route stage, its timing repair on the routed layout and its final stage end with the same checks
+# as the tile's.
+PNR_CHECKS_top_route := placement power_grid clocked routed route_violations
+PNR_CHECKS_top_eco := placement power_grid clocked routed route_violations timed
+PNR_CHECKS_top_final := placement power_grid clocked routed route_violations timed
 PNR_ALLOW_top_route := STA-1556 DRT-9890
+PNR_ALLOW_top_eco := STA-1556 DRT-9890
 PNR_ALLOW_top_final := STA-1556 DRT-9890
 # Flat timing reads netlists that may hold tap cells, which have no timing view.
 PNR_FLAT_RUN = $(PNR) --no-guess --allow STA-0198 -exit -no_splash -threads $(PNR_THREADS) tools/stage.tcl
