@@ -174,7 +174,7 @@ top-picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/top_picture.tcl > $(TOP)/picture.log 2>&1
 
 # lfx_top from the clock tree to GDS
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-eco top-final top-gds
 TOP_SHIFT_SDC := constraints/lfx_top_shift.sdc
 TOP_TILE_VIEWS := $(TILE)/views
 TOP_LATE_FLOW := flow/lfx_top/settings.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) tools/stage.tcl \
@@ -187,6 +187,7 @@ endef
 
 top-cts: $(TOP)/7_cts.odb
 top-route: $(TOP)/8_route.odb
+top-eco: $(TOP)/8_eco.odb
 top-final: $(TOP)/9_final.odb
 top-gds: $(TOP)/lfx_top.gds
 
@@ -196,8 +197,12 @@ $(TOP)/7_cts.odb: $(TOP)/6_place.odb flow/lfx_top/cts.tcl $(TOP_LATE_FLOW)
 $(TOP)/8_route.odb: $(TOP)/7_cts.odb flow/lfx_top/route.tcl $(TOP_LATE_FLOW)
 	$(call top_late_stage,top_route,route,$<,$@)
 
+# timing repair on the routed and extracted top
+$(TOP)/8_eco.odb: $(TOP)/8_route.odb flow/lfx_top/eco.tcl $(TOP_LATE_FLOW)
+	$(call top_late_stage,top_eco,eco,$<,$@)
+
 # also writes 9_final.def, 9_final.v and 9_final.spef
-$(TOP)/9_final.odb: $(TOP)/8_route.odb flow/lfx_top/finish.tcl $(TOP_LATE_FLOW)
+$(TOP)/9_final.odb: $(TOP)/8_eco.odb flow/lfx_top/finish.tcl $(TOP_LATE_FLOW)
 	$(call top_late_stage,top_final,finish,$<,$@)
 
 # The kit has no layout of the SRAM, so it stays an empty cell of its own name, as a black box.

@@ -17,8 +17,12 @@ edge in groups by interface (``line_``, ``res_``, ``cfg_``, ``scan_``, clock
 and reset). Inside, the classifier sits near the pins, the reach table and the
 NFA in the middle, and the field selection beside the result pins.
 
-Tile signals use M1 to M6. The tile's grid has M1 and M2 rails and M5 and M6
-straps, and its supply pins are on M6. Around the keep-out the straps stop at
+Tile signals use M2 to M5, inside the M1 to M6 that the tile may take, so
+that M6 over the tile holds only the supply straps and is left to the top's
+east-west wires. The tile's grid has M1 and M2 rails and M5 and M6 straps,
+and its supply pins are on M6. The tile's abstract blocks M1 to M5 over the
+whole tile and M6 only over the keep-out, and the step that writes it fails
+if a tile signal is routed on M6. Around the keep-out the straps stop at
 its edge and are joined on both sides.
 
 Top
@@ -47,9 +51,9 @@ between the upper and lower SRAMs, which lines up with the middle channel:
 east edge. AHB-Lite, ``hclk`` and ``hresetn`` are on the south edge and the
 scan ports on the north edge. Side pins use M4 and M6 and the others M5.
 
-Top signals use M1 to M7, and M8 and M9 carry power only. Over a tile only M7
-is free for top wires, and it runs north and south, so every east-west wire
-takes a strip or the middle channel. The gaps between SRAM columns and
+Top signals use M1 to M7, and M8 and M9 carry power only. Over a tile the
+top's wires take M6 east and west, between the tile's supply straps, and M7
+north and south. The keep-outs stay free of top wires below M7. The gaps between SRAM columns and
 between the inner column and the array hold no rows. They carry only the SRAM
 pin wires, which leave on M4 and climb to M5 and M6, and M6 crosses the inner
 SRAM column for the outer one. The channels between tiles hold no cells,
@@ -105,10 +109,15 @@ Routing capacity
 
 The strips and the middle channel together are 38.3 um high. The global
 router counts about 2,400 tracks of M2, M4 and M6 across any north-south
-cut through the array before its reserve. An earlier outline with 10.8 um
-strips and a 7.8 um middle channel, at the same utilization, left 29.4 um,
-and wider gaps beside the SRAMs took the difference. The run records give
-the overflow of each outline.
+cut through the array there before its reserve. M6 over the two tile rows
+adds about 2,290 tracks at its 64 nm pitch, less the tile's supply straps
+(0.288 um every 5.4 um). With the strips and the middle channel alone the
+global route overflowed by about 51,000 tracks, and with M6 over the tiles
+it left a few crowded places at the west SRAM columns (run record: Top
+routed over the tile rows). An earlier outline with 10.8 um strips and a
+7.8 um middle channel, at the same utilization, left 29.4 um for the strips
+and the middle channel, and wider gaps beside the SRAMs took the
+difference.
 
 Power grid
 ----------

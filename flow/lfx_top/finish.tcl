@@ -58,8 +58,7 @@ write_def $base.def
 write_verilog -remove_cells $netlist_skip_cells $base.v
 
 # parasitics
-# The router leaves the top with shorts (design review F2), and extraction refuses a layout with shorts
-# (RCX-0577), so the top's final timing then comes from the sign-off command's own extraction alone.
+# Extraction refuses a layout with shorts (RCX-0577), so a run whose route leaves any can turn it off.
 if {$final_extraction} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $base.spef

@@ -56,9 +56,10 @@ foreach inst [$block getInsts] {
 }
 
 # wires that must pass the tiles
-# Over a tile only M7 is free, and it runs north and south, so every east-west wire takes a strip or the
-# middle channel. A tile's own buses run in its strip, and the nets between the west and east groups of
-# units cross the middle of the array.
+# Tile signals keep to M5, so over a tile the top has M6 for east-west wires and M7 for north-south ones.
+# The cells of the strips and the middle channel reach M6 over the tile rows beside them. A tile's own
+# buses run in its strip, and the nets between the west and east groups of units cross the middle of the
+# array. The estimate below counts the strips' and the middle channel's tracks alone.
 set tile_wires 0
 foreach mterm [$tile_master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL" && ![regexp {^(scan_|clk$|rst_n$)} [$mterm getName]]} {

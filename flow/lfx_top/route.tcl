@@ -46,14 +46,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_bottom-$routing_top $routing_adjustment
 
 # global route
-# The strips and the middle channel carry more east-west wires than their tracks hold (design review F2), so
-# the route goes on with the overflow that is left and the detailed router's time is bounded. The violations
-# left are reported here and judged at sign-off.
+# M6 over the tile rows leaves the global router a few crowded places near the west SRAM columns, which the
+# detailed router clears, so the route goes on from a congested global route.
 file mkdir $::env(REPORTS)
 global_route -allow_congestion -congestion_report_file $::env(REPORTS)/congestion.rpt
 
-# No repair on global routes: the overflowed routes detour, and repair_design sized 41,678 cells and added
-# 70,598 buffers on their estimates, which the strips then had to carry as well. The tree's repair stands.
+# No repair on global routes. The setup repair there ran, but the step after it stayed 25 minutes on one core
+# without a result, so setup, hold and slew are repaired on the extracted layout by the ECO stage.
 estimate_parasitics -global_routing
 report_checks -path_delay min_max -format end -group_path_count 5 -digits 1 > $::env(REPORTS)/grt_func.txt
 report_worst_slack -max -digits 1

@@ -82,15 +82,15 @@ set setup_margin 10
 set hold_margin 5
 
 # routing
-# M1 carries the rails, and M8 and M9 carry only the supply from the bumps. The strips leave the global
-# router short of tracks at any reserve (0.25 left 165,000 tracks of overflow on the first outline of 37.8 um
-# and 0.10 left 64,000), so it keeps a small one and the detailed router takes the rest.
+# M1 carries the rails, and M8 and M9 carry only the supply from the bumps. With M6 over the tile rows the
+# global router keeps a small reserve and leaves a few crowded places at the west SRAM columns, which the
+# detailed router clears within its time limit.
 set routing_adjustment 0.15
 set routing_bottom M2
 set routing_top M7
-set route_time_limit 1200
-# extraction and timing at the end of the flow, off while the route leaves shorts
-set final_extraction 0
+set route_time_limit 3600
+# extraction and timing at the end of the flow
+set final_extraction 1
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

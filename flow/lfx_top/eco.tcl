@@ -1,0 +1,75 @@
+source flow/lfx_top/settings.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# technology, cells, macros and corners
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/$ram_master.lef
+read_lef $::env(TILE_LEF)
+define_corners {*}[dict keys $corners]
+dict for {corner suffix} $corners {
+    foreach flavour {LVT SLVT RVT} {
+        foreach group $corner_groups {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $suffix]
+        }
+    }
+    # The SRAM has a typical view only, which serves both corners under its own derate. A library is read
+    # once, so later corners read a copy of it under a name of their own.
+    set ram_lib $platform/lib/NLDM/$ram_master.lib
+    if {$corner ne [lindex [dict keys $corners] 0]} {
+        set source [open $ram_lib]
+        set text [read $source]
+        close $source
+        regsub {library\s*\(\s*(\w+)\s*\)} $text "library (\\1_$corner)" text
+        set ram_lib [file dirname $::env(OUTPUT)]/${ram_master}_$corner.lib
+        set target [open $ram_lib w]
+        puts -nonewline $target $text
+        close $target
+    }
+    read_liberty -corner $corner $ram_lib
+    read_liberty -corner $corner $::env(TILE_VIEWS)/lfx_tile_$corner.lib
+}
+set_dont_use $dont_use_cells
+read_db $::env(INPUT)
+
+# the tree is built, so port delays count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.147
+set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.147
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_bottom-$routing_top $routing_adjustment
+
+# timing repair on the extracted layout
+# The clock tree's gated branches come out later on routed wires than in the tree builder's estimate, so hold
+# at the tiles' result ports and slew on long routed wires are repaired here, where the wires are known.
+# Each round is extracted, routed again and kept only if it gains. The kit's technology file states no antenna
+# rule, so the rounds skip the antenna check.
+set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set route_args [list -bottom_routing_layer $routing_bottom -top_routing_layer $routing_top \
+    -droute_time_limit $route_time_limit]
+repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -skip_antennas \
+    -extract_args $extract_args -route_args $route_args
+
+# shift hold
+delete_clock [all_clocks]
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+repair_routed_timing -skip_design -hold_margin $hold_margin -skip_antennas \
+    -extract_args $extract_args -route_args $route_args
+delete_clock [all_clocks]
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+file mkdir $::env(REPORTS)
+report_checks -path_delay min_max -format end -group_path_count 5 -digits 1 > $::env(REPORTS)/eco_func.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_connect
+
+write_db $::env(OUTPUT)
