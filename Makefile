@@ -254,17 +254,19 @@ check-reset-netlist:
 check-vt:
 	python3 scripts/vt_mix.py lfx_tile=$(CHECK_TILE_NETLIST) lfx_top=$(CHECK_TOP_NETLIST)
 
+# Every mode and corner runs, and the target fails at the end if any of them failed.
 check-flat:
 	mkdir -p $(CHECKS)/flat
-	for mode in func shift; do for corner in slow fast; do \
+	status=0; for mode in func shift; do for corner in slow fast; do \
 	  spef=$$([ $$corner = slow ] && echo $(FLAT_SPEF_slow) || echo $(FLAT_SPEF_fast)); \
+	  rm -f $(CHECKS)/flat/$$mode.$$corner.rpt; \
 	  STAGE=scripts/flat_timing.tcl FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	  TOP_NETLIST=$(FLAT_TOP)/layout/final.v TILE_NETLIST=$(FLAT_TILE)/layout/final.v \
 	  TOP_SPEF=$(FLAT_TOP)/parasitics/$$spef TILE_SPEF=$(FLAT_TILE)/parasitics/$$spef \
 	  REPORT=$(CHECKS)/flat/$$mode.$$corner.rpt $(PNR_FLAT_RUN) > $(CHECKS)/flat/$$mode.$$corner.log 2>&1 \
-	  || { tail -5 $(CHECKS)/flat/$$mode.$$corner.log; exit 1; }; \
-	  head -3 $(CHECKS)/flat/$$mode.$$corner.rpt; \
-	done; done
+	  || { tail -3 $(CHECKS)/flat/$$mode.$$corner.log; status=1; }; \
+	  head -3 $(CHECKS)/flat/$$mode.$$corner.rpt 2>/dev/null; \
+	done; done; exit $$status
 
 check-ir:
 	python3 scripts/ir_per_instance.py --top-ir $(FLAT_TOP)/ir --tile-report $(FLAT_TILE)/report.json \

@@ -71,7 +71,7 @@ foreach {check delay} {setup max hold min} {
         continue
     }
     set slack [get_property [lindex $paths 0] slack]
-    set worst [get_property [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] slack]
+    set worst [get_property [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0] slack]
     set line [format "%s: worst slack %.1f ps across the tile boundary, %.1f ps over the whole design" $check $slack $worst]
     puts $line
     puts $report $line
