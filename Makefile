@@ -198,7 +198,7 @@ $(TOP)/8_route.odb: $(TOP)/7_cts.odb flow/lfx_top/route.tcl $(TOP_LATE_FLOW)
 	$(call top_late_stage,top_route,route,$<,$@)
 
 # timing repair on the routed and extracted top
-$(TOP)/8_eco.odb: $(TOP)/8_route.odb flow/lfx_top/eco.tcl $(TOP_LATE_FLOW)
+$(TOP)/8_eco.odb: $(TOP)/8_route.odb flow/lfx_top/eco.tcl tools/routed_repair.tcl $(TOP_LATE_FLOW)
 	$(call top_late_stage,top_eco,eco,$<,$@)
 
 # also writes 9_final.def, 9_final.v and 9_final.spef

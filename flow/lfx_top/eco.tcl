@@ -45,23 +45,38 @@ set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.147
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_bottom-$routing_top $routing_adjustment
 
+# port buffers
+# Sign-off wants a buffer between every port and the logic behind it, and the AHB-Lite inputs had none.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# scan enable
+# The functional constraints hold scan_en at 0, which hides its tree from the slew repair. Its slew is
+# repaired with the case analysis lifted, and the constraints are then read again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+
 # timing repair on the extracted layout
 # The clock tree's gated branches come out later on routed wires than in the tree builder's estimate, so hold
 # at the tiles' result ports and slew on long routed wires are repaired here, where the wires are known.
-# Each round is extracted, routed again and kept only if it gains. The kit's technology file states no antenna
-# rule, so the rounds skip the antenna check.
+# Flat timing across the hierarchy read hold at the tiles' result ports 8 ps worse than the tile's timing view,
+# so the ECO keeps more hold in hand than the earlier stages.
+source tools/routed_repair.tcl
+set eco_hold_margin 12
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set route_args [list -bottom_routing_layer $routing_bottom -top_routing_layer $routing_top \
     -droute_time_limit $route_time_limit]
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -skip_antennas \
-    -extract_args $extract_args -route_args $route_args
+routed_repair $eco_hold_margin $extract_args $route_args
 
 # shift hold
 delete_clock [all_clocks]
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-repair_routed_timing -skip_design -hold_margin $hold_margin -skip_antennas \
-    -extract_args $extract_args -route_args $route_args
+routed_repair $eco_hold_margin $extract_args $route_args -skip_design
 delete_clock [all_clocks]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
