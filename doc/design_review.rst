@@ -250,11 +250,11 @@ Second reading
      - high
      - The west and east groups of buffers each share one read bus and one
        head bus, and the outline gives the strips and the middle channel all
-       the height that 52% leaves (38.3 um, was 29.4). Not fixed: the global
-       route still overflows (about 51,000 tracks at a 15% reserve), and the
-       detailed route leaves over 100,000 violations. Each buffer's 224-bit
-       head bus and its SRAM's read word still cross the strips; keeping
-       results in the SRAM's result words, as the plan has them, or sending the
-       head in slices would remove most of them.
-     - The top's global route (overflow 0 before detailed routing)
-       Open.
+       the height that 52% leaves (38.3 um, was 29.4). Tile signals keep to
+       M2 to M5, so M6 over the tile rows carries the top's east-west wires
+       between the tile's supply straps (about 2,290 more tracks across the
+       array).
+     - The top's global and detailed route
+       With M6 over the tiles the global route's congestion fell from 47,761
+       to 2,758 tracks over capacity, and the detailed route ends with no
+       violation (record: Top routed over the tile rows).

@@ -67,7 +67,8 @@ What the chip provides
      - The thermal and process monitor is placed in the 10 by 10 um
        keep-out at the south-west corner of each tile. The bottom row of
        tiles is mirrored, so all eight keep-outs lie on the middle channel.
-       A keep-out holds no cell of the block and no tile wire on M1 to M6.
+       A keep-out holds no cell of the block and no wire of the tile or the
+       top on M1 to M6.
 
 The timing views assume that every port is driven by a
 ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. The top routes signals up to M7,

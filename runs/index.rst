@@ -179,3 +179,21 @@ record check holds later whole runs to within 2% of it.
      -
      -
      -
+   * - Tile on M2 to M5, whole sign-off with record (record: Tile routed on M2 to M5)
+     - tile
+     - GDS, whole sign-off run, PASS
+     - +49.2 ps (sign-off)
+     - 0
+     - +7.8 ps (sign-off)
+     - 0
+     - 0
+     - 42,281 (synthesis), cell area 6,286 um2
+   * - Top with M6 free over the tiles (record: Top routed over the tile rows)
+     - top
+     - GDS, clean route, ECO on the extracted layout
+     - -5.3 ps placed, +2.0 ps after the tree, -89.9 ps routed and extracted
+     - -3.12 ns routed
+     - +5.0 ps routed
+     - 2,758 tracks
+     - 0 (router)
+     - 49,947 (synthesis)

@@ -13,36 +13,36 @@ VDD and VSS bumps on a 50 um checkerboard.
 
 ![The routed tile, with the monitor keep-out at its south-west corner](doc/images/lfx_tile.png)
 
-![The placed top: two rows of four tiles, SRAM columns at both ends, bump landings](doc/images/lfx_top.png)
+![The routed top: two rows of four tiles, SRAM columns at both ends, bump landings](doc/images/lfx_top.png)
 
 ## Status
 
 The tile is signed off: its whole sign-off run passes every check (SIGNOFF
-PASS at commit 9d4c7f7, record in `runs/`). The top is not signed off. It is
-placed, clock-tree built and routed to GDS on a redesigned outline, but the
-route does not close: the strips between the tile rows carry more east-west
-wires than their tracks hold, and the router leaves 138,743 violations. The
-top's whole sign-off run (commit f57dfb0) ends in SIGNOFF FAIL: its function,
-floorplan, grid, macro and structure checks pass, its routing, DRC and LVS
-checks fail, and its timing, power and IR checks cannot read the extraction
-of the shorted layout. The throughput goal is not met. The RTL is frozen at
-commit 1b86fdd (see below). Figures come from commits 9d4c7f7 (tile) and
-a5d5337 (top layout), in the runs named in the last column.
+PASS at commit b04a1f4, record in `runs/`). The top is not signed off. It is
+placed, clock-tree built, routed with no violation and repaired on its
+extracted layout, and its whole sign-off run (commit 1b2b38f) passes 16
+checks and every item of LVS, routing, parasitics, corners, clocks, power,
+IR and levels; it misses setup by 87.8 ps, the slew limit on the scan
+enable's tree, a buffer on 35 AHB-Lite ports, two grid rules of the DRC
+deck, the locked cell count and the throughput goal. The RTL is frozen at
+commit 1b86fdd (see below). Figures come from commits b04a1f4 (tile) and
+1b2b38f (top), in the runs named in the last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +45.9 ps (sign-off, both modes); top -78.3 ps placed, -38.6 ps after the clock tree (flow's timing) | tile sign-off record; top routed |
-| Hold at FF | slack >= 0 | tile +10.1 ps (sign-off); top +5.3 ps after the clock tree (flow's timing); the top's sign-off timing could not run | tile sign-off record; top routed; top whole sign-off run |
-| Fabric clock, scan shift clock | 400 MHz, 100 MHz | constrained in func and shift at both levels | tile sign-off record |
-| Uncertainty, port delays | 30/8 ps; 400, 470, 1,100 ps | in the SDCs; the tile's sdc and constrained checks pass | tile sign-off record |
+| Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +49.2 ps (sign-off, both modes); top -5.3 ps placed, -87.8 ps routed (sign-off), -88.1 ps flat | tile routed on M2 to M5; top whole sign-off on a clean route |
+| Hold at FF | slack >= 0 | tile +7.8 ps (sign-off); top +0.4 ps (sign-off, tile by its view), -2.7 ps flat at the tiles' result ports | as above |
+| Fabric clock, scan shift clock | 400 MHz, 100 MHz | constrained in func and shift; both levels' sdc, constrained and clocks checks pass | as above |
+| Uncertainty, port delays | 30/8 ps; 400, 470, 1,100 ps | in the SDCs; sdc and constrained checks pass at both levels | as above |
 | Throughput on lines of 128 bytes or more | >= 14.0 bytes per cycle | lowest 5.77 (starve); tputalt 10.53, tputmix 10.56, tput128 13.58, tput2049 14.63, tput4096 15.40, tputlong 14.65 | testbench on the RTL |
 | Result latency from the last word | <= 8 cycles | 5 to 6 cycles | tile directed test |
 | Vt mix | SLVT <= 32% of cells | tile 6.2% (routed), top 13.2% (after global placement) | check-vt |
 | Starting utilization | tile 58% beside the keep-out, top 52% | tile 58.7%, top 52.1% (floorplan) | floorplan checks |
 | Channels between tiles | <= 12 um | 6.48 um, middle channel 11.88 um | top floorplan |
-| Layers | tile M1 to M6; top to M7, M8 and M9 power | tile routed on M1 to M6 (sign-off routing check); top routed on M2 to M7 with 138,743 violations | tile sign-off record; top whole sign-off run |
-| Static IR drop | 3% at 1.25 times peak; 0.8% tile and 1.6% top at peak | tile 0.44% (3.06 mV on VSS); top not computed | tile sign-off record; top whole sign-off run |
-| Cells | tile 25,000 and top 14,000 (estimates) | tile 35,676 at 48 states (synthesis), 45,349 placed; top 49,947 (synthesis) | first syntheses, top routed |
+| Layers | tile M1 to M6; top to M7, M8 and M9 power | tile signals on M2 to M5; top signals on M2 to M7, no net above M7 (sign-off routing) | as above |
+| Static IR drop per instance | 3% at 1.25 times peak; 0.8% tile and 1.6% top at peak | worst instance u_tile_7 VSS 0.868% at peak (top 0.466% + tile 0.401%), 1.085% at 1.25 times; top alone 0.506% | per-instance IR script on the top's sign-off run |
+| Peak-workload power | reported | 116.7 mW at TT on the power-virus run, an estimate where it rests on the SRAM figure | top whole sign-off on a clean route |
+| Cells | tile 25,000 and top 14,000 (estimates) | tile 35,676 at 48 states (synthesis), 45,349 placed; top 49,947 (synthesis), 49,686 counted by sign-off | first syntheses, top sign-off |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | sign-off coverage, in CI |
 | Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | sign-off mutants |
 | Testbench | twelve runs under 40 s, also in the four-state simulator | all twelve pass, about 31 s in Verilator and 29 s in the four-state simulator | testbench |
@@ -52,25 +52,30 @@ a5d5337 (top layout), in the runs named in the last column.
 Closed: the specification and its review table, the reference model with its
 compiler, the full RTL at both levels with eight tiles and eight SRAMs, the
 testbench (all twelve runs pass in both simulators), constraints by mode, the
-tile from RTL to GDS and its views with a passing whole sign-off run, and the
-top's floorplan, grid, scan chains, clock tree and a route to GDS.
+tile from RTL to GDS and its views with a passing whole sign-off run, the
+top's floorplan, grid, scan chains, clock tree and a clean route to GDS, and
+the per-instance IR drop.
 
 Open, each listed in `signoff/pending` or in `runs/`:
 
-- The top's route does not close (design review F2). Each line buffer's
-  224-bit head bus and its SRAM's read word cross the strips to the crossbar,
-  and the global route still overflows by about 51,000 tracks. Keeping each
-  line's result in its SRAM's result words, as the plan has them, or sending
-  the head in slices would remove most of those wires.
-- The top's whole sign-off run fails the checks that the route's shorts and
-  opens reach (1,731 shorts and 58 opens in LVS), and its timing, power and
-  IR checks, the flat timing across the hierarchy and the per-instance IR
-  drop, which all read its extraction, could not be computed.
+- Top setup: -87.8 ps on the paths from the west group's read and head
+  registers across the die into the crossbar, with 76 ps of clock skew
+  against them. The ECO's rounds gain nothing on them; a register stage at
+  the crossbar's end of those buses, or a clock tree that balances the
+  gated branches, is the next step.
+- Top electrical: the scan enable's slew and 35 unbuffered ports. The ECO
+  stage now repairs both; its layout has not had a sign-off run yet.
+- Top DRC: the grid's M2 to M7 via arrays break V6 spacing (111,801
+  markers) and the bump landings break the M9 width limit (21). Both need
+  the top's grid drawn again.
+- Flat timing across the hierarchy: -88.1 ps setup at SS and -2.7 ps hold at
+  FF at the tiles' result ports.
 - Throughput is below 14 bytes per cycle. A crossbar with two fetch lanes
   (branch `crossbar-two-lanes`) raises tput128 to 15.19 and tputalt to 13.17,
   but the parsing order and the line slots per buffer still hold the lowest
-  runs down, and it adds 13,000 cells to a top that does not route.
-- Cell counts are over the plan's estimates at both levels.
+  runs down, and it adds 13,000 cells.
+- Cell counts are over the plan's estimates at both levels, and the top over
+  the locked limit.
 
 ## RTL freeze
 
