@@ -33,8 +33,9 @@ PNR_CHECKS_top_route := placement power_grid clocked routed route_violations
 PNR_CHECKS_top_eco := placement power_grid clocked routed route_violations timed
 PNR_CHECKS_top_final := placement power_grid clocked routed route_violations timed
 PNR_ALLOW_top_route := STA-1556 DRT-9890
-# The ECO's rounds check antennas, and the kit's technology file states no antenna rule (ANT-9700).
-PNR_ALLOW_top_eco := STA-1556 DRT-9890 ANT-9700
+# The ECO's rounds check antennas, and the kit's technology file states no antenna rule (ANT-9700). Its
+# first repairs leave the nets they change without wires (GRT-1347) for its own rounds to route again.
+PNR_ALLOW_top_eco := STA-1556 DRT-9890 ANT-9700 GRT-1347
 PNR_ALLOW_top_final := STA-1556 DRT-9890
 # Flat timing reads netlists that may hold tap cells, which have no timing view.
 PNR_FLAT_RUN = $(PNR) --no-guess --allow STA-0198 -exit -no_splash -threads $(PNR_THREADS) tools/stage.tcl
