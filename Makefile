@@ -170,7 +170,7 @@ top-bumps:
 	cp $(TOP)/2_grid.bumps.toml flow/lfx_top/bump_sources.toml
 
 top-picture:
-	TOP_DEF=$(lastword $(wildcard $(TOP)/[1-6]_*.def)) TILE_LEF=$(TOP_TILE_LEF) TOP_IMAGE=$(TOP)/layout.png \
+	TOP_DEF=$(lastword $(wildcard $(TOP)/[1-6]_*.def $(TOP)/9_final.def)) TILE_LEF=$(TOP_TILE_LEF) TOP_IMAGE=$(TOP)/layout.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/top_picture.tcl > $(TOP)/picture.log 2>&1
 
 # lfx_top from the clock tree to GDS

@@ -11,9 +11,9 @@ The tile (`lfx_tile`) is hardened once and placed eight times in the top
 (`lfx_top`), which also holds the eight line-buffer SRAMs and a grid fed from
 VDD and VSS bumps on a 50 um checkerboard.
 
-![The routed tile, with the monitor keep-out at its south-west corner](doc/images/lfx_tile.png)
+![The routed tile: M5 wiring under the M6 supply straps, with the monitor keep-out at its south-west corner](doc/images/lfx_tile.png)
 
-![The routed top: two rows of four tiles, SRAM columns at both ends, bump landings](doc/images/lfx_top.png)
+![The routed top with its signal layers hidden: two rows of four tiles, SRAM columns at both ends, M9 straps and bump landings](doc/images/lfx_top.png)
 
 ## Status
 
