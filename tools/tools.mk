@@ -27,6 +27,9 @@ PNR_CHECKS_views :=
 PNR_ALLOW_cts := STA-1556
 PNR_ALLOW_route := STA-1556 DRT-9890
 PNR_ALLOW_final := STA-1556 DRT-9890
+# The top's timing views leave out its exceptions with -through or -to (the crossing bounds), so they are
+# tighter than the top's own timing there (LPN-0006), which is safe for a view.
+PNR_ALLOW_views := LPN-0006
 # The top's route stage, its timing repair on the routed layout and its final stage end with the same checks
 # as the tile's.
 PNR_CHECKS_top_route := placement power_grid clocked routed route_violations
