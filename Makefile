@@ -295,7 +295,7 @@ signoff: tile-gds tile-views top-gds
 	$(MAKE) -k project-checks; echo $$? > $(CHECKS)/project_checks.status
 	! grep -qv '^0$$' $(CHECKS)/signoff_lfx_tile.status $(CHECKS)/signoff_lfx_top.status $(CHECKS)/project_checks.status
 
-# The top's views and SPEF need an extracted layout, which a route with shorts does not give.
+# The hand-off views of both levels, with each level's SPEF from its final stage.
 HANDOFF := build/handoff
 handoff: tile-gds tile-views top-gds top-views
 	mkdir -p $(HANDOFF)/lfx_tile $(HANDOFF)/lfx_top

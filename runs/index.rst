@@ -197,3 +197,21 @@ record check holds later whole runs to within 2% of it.
      - 2,758 tracks
      - 0 (router)
      - 49,947 (synthesis)
+   * - Top whole sign-off on the clean route (record: Top whole sign-off on a clean route)
+     - top
+     - whole sign-off run, FAIL on stale pending rows
+     - -87.8 ps (sign-off)
+     - -2.12 ns (sign-off)
+     - +0.4 ps (sign-off)
+     -
+     - 0 (router), 111,822 (deck, two grid rules)
+     - 49,686 counted, 13,473 um2
+   * - Top after the ECO's port buffers and scan enable repair, second whole sign-off (same record)
+     - top
+     - whole sign-off run, OPEN (24 pass)
+     - -90.2 ps (sign-off)
+     - -2.28 ns (sign-off)
+     - +4.7 ps (sign-off)
+     -
+     - 0 (router), 111,857 (deck, two grid rules)
+     - 49,686 counted, 13,685 um2

@@ -120,3 +120,71 @@ buffers the ports, repairs the scan enable's tree with its case analysis
 lifted, and keeps 12 ps of hold in hand. The grid's two rule breaks need
 the grid drawn again: a cut pitch of 0.078 um on the M2 to M7 connection,
 as the tile's grid has, and landings made of strips no wider than 2 um.
+
+Second run
+----------
+
+The ECO stage then buffered the ports (25 inputs and 288 outputs got a
+buffer), repaired the scan enable's tree with its case analysis lifted, and
+kept 12 ps of hold in hand. Its rounds ended at -92.4 ps of setup and
++6.7 ps of hold in the flow's own extraction. The sign-off command ran whole
+again on that layout, at commit d6f4435:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1448 s
+   PASS  parasitics   3 of 3 items passed, 1455 s
+   OPEN  slack        41 of 42 items passed, 1473 s
+   PASS  corners      11 of 11 items passed, 1473 s
+   PASS  power        4 of 4 items passed, 1644 s
+   PASS  lvs          7 of 7 items passed, 1749 s
+   PASS  ir           2 of 2 items passed, 2387 s
+   PASS  clocks       16 of 16 items passed, 2662 s
+   PASS  routing      5 of 5 items passed, 2671 s
+   OPEN  drc          3 of 5 items passed, 3354 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN lfx_top (not signed off): 24 passed; open: size, drc, slack, electrical, goals, record; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (1b2b38f)
+     - Second run (d6f4435)
+   * - Setup at SS, func
+     - -87.8 ps, 66 endpoints, -2.12 ns
+     - -90.2 ps, 74 endpoints, -2.28 ns
+   * - Hold, worst corner
+     - +0.4 ps
+     - +4.7 ps
+   * - Pins over the slew limit at SS
+     - 562 (scan enable)
+     - 9 (a tile's result port into its buffer's three slots,
+       worst 0.412 ns)
+   * - Ports with no buffer
+     - 35
+     - 0
+   * - V6 and M9 rule markers
+     - 111,801 and 21
+     - 111,836 and 21
+   * - Power at TT, power-virus workload
+     - 116.7 mW
+     - 116.8 mW
+   * - Cell area
+     - 13,473 um2
+     - 13,685 um2
+
+The per-instance IR drop was unchanged: worst ``u_tile_7`` on VSS at 0.868%,
+1.085% at 1.25 times peak. The check was also run on a copy of the top's
+voltages with one pin of ``u_tile_3`` 4% low, and failed there (4.664% on
+VDD). Flat timing on the new layout:
+
+.. code-block:: text
+
+   func  slow  setup: -27.8 ps across the tile boundary, -90.5 ps over the whole design
+               hold:  +21.9 ps across the tile boundary, +10.3 ps over the whole design
+   func  fast  setup: +326.1 ps, +116.1 ps; hold: +3.8 ps, +3.8 ps; 3 pins over the slew limit
+   shift slow  setup and hold pass; 4 pins over the slew limit
+   shift fast  hold: +3.8 ps; 3 pins over the slew limit
+
+Hold now holds in flat timing too. Setup and the few slew misses remain.

@@ -20,18 +20,19 @@ VDD and VSS bumps on a 50 um checkerboard.
 The tile is signed off: its whole sign-off run passes every check (SIGNOFF
 PASS at commit b04a1f4, record in `runs/`). The top is not signed off. It is
 placed, clock-tree built, routed with no violation and repaired on its
-extracted layout, and its whole sign-off run (commit 1b2b38f) passes 16
-checks and every item of LVS, routing, parasitics, corners, clocks, power,
-IR and levels; it misses setup by 87.8 ps, the slew limit on the scan
-enable's tree, a buffer on 35 AHB-Lite ports, two grid rules of the DRC
-deck, the locked cell count and the throughput goal. The RTL is frozen at
-commit 1b86fdd (see below). Figures come from commits b04a1f4 (tile) and
-1b2b38f (top), in the runs named in the last column.
+extracted layout. Its whole sign-off run at commit d6f4435 ends SIGNOFF OPEN
+with 24 checks passing, LVS, routing, parasitics, corners, clocks, power, IR
+and levels among them, and six open: setup misses by 90.2 ps, 9 pins are
+over the slew limit, two grid rules of the DRC deck fail, the cell count is
+over the locked limit, the throughput goal is missed, and the record has no
+row for the top. The RTL is frozen at commit 1b86fdd (see below). Figures
+come from commits b04a1f4 (tile) and d6f4435 (top), in the runs named in the
+last column.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +49.2 ps (sign-off, both modes); top -5.3 ps placed, -87.8 ps routed (sign-off), -88.1 ps flat | tile routed on M2 to M5; top whole sign-off on a clean route |
-| Hold at FF | slack >= 0 | tile +7.8 ps (sign-off); top +0.4 ps (sign-off, tile by its view), -2.7 ps flat at the tiles' result ports | as above |
+| Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +49.2 ps (sign-off, both modes); top -5.3 ps placed, -90.2 ps routed (sign-off), -90.5 ps flat | tile routed on M2 to M5; top whole sign-off on a clean route (second run) |
+| Hold at FF | slack >= 0 | tile +7.8 ps (sign-off); top +4.7 ps (sign-off, worst corner), +3.8 ps flat | as above |
 | Fabric clock, scan shift clock | 400 MHz, 100 MHz | constrained in func and shift; both levels' sdc, constrained and clocks checks pass | as above |
 | Uncertainty, port delays | 30/8 ps; 400, 470, 1,100 ps | in the SDCs; sdc and constrained checks pass at both levels | as above |
 | Throughput on lines of 128 bytes or more | >= 14.0 bytes per cycle | lowest 5.77 (starve); tputalt 10.53, tputmix 10.56, tput128 13.58, tput2049 14.63, tput4096 15.40, tputlong 14.65 | testbench on the RTL |
@@ -41,7 +42,7 @@ commit 1b86fdd (see below). Figures come from commits b04a1f4 (tile) and
 | Channels between tiles | <= 12 um | 6.48 um, middle channel 11.88 um | top floorplan |
 | Layers | tile M1 to M6; top to M7, M8 and M9 power | tile signals on M2 to M5; top signals on M2 to M7, no net above M7 (sign-off routing) | as above |
 | Static IR drop per instance | 3% at 1.25 times peak; 0.8% tile and 1.6% top at peak | worst instance u_tile_7 VSS 0.868% at peak (top 0.466% + tile 0.401%), 1.085% at 1.25 times; top alone 0.506% | per-instance IR script on the top's sign-off run |
-| Peak-workload power | reported | 116.7 mW at TT on the power-virus run, an estimate where it rests on the SRAM figure | top whole sign-off on a clean route |
+| Peak-workload power | reported | 116.8 mW at TT on the power-virus run, an estimate where it rests on the SRAM figure | top whole sign-off on a clean route (second run) |
 | Cells | tile 25,000 and top 14,000 (estimates) | tile 35,676 at 48 states (synthesis), 45,349 placed; top 49,947 (synthesis), 49,686 counted by sign-off | first syntheses, top sign-off |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | sign-off coverage, in CI |
 | Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | sign-off mutants |
@@ -58,18 +59,17 @@ the per-instance IR drop.
 
 Open, each listed in `signoff/pending` or in `runs/`:
 
-- Top setup: -87.8 ps on the paths from the west group's read and head
-  registers across the die into the crossbar, with 76 ps of clock skew
-  against them. The ECO's rounds gain nothing on them; a register stage at
-  the crossbar's end of those buses, or a clock tree that balances the
-  gated branches, is the next step.
-- Top electrical: the scan enable's slew and 35 unbuffered ports. The ECO
-  stage now repairs both; its layout has not had a sign-off run yet.
-- Top DRC: the grid's M2 to M7 via arrays break V6 spacing (111,801
+- Top setup: -90.2 ps on the paths from the west group's read and head
+  registers across the die into the crossbar, with about 76 ps of clock
+  skew against them. The ECO's rounds gain nothing on them; a register
+  stage at the crossbar's end of those buses, or a clock tree that balances
+  the gated branches, is the next step.
+- Top slew: 9 pins over the limit at SS, where a tile's result port drives
+  its line buffer's three slots.
+- Top DRC: the grid's M2 to M7 via arrays break V6 spacing (111,836
   markers) and the bump landings break the M9 width limit (21). Both need
   the top's grid drawn again.
-- Flat timing across the hierarchy: -88.1 ps setup at SS and -2.7 ps hold at
-  FF at the tiles' result ports.
+- Flat timing across the hierarchy: -90.5 ps setup at SS; hold passes.
 - Throughput is below 14 bytes per cycle. A crossbar with two fetch lanes
   (branch `crossbar-two-lanes`) raises tput128 to 15.19 and tputalt to 13.17,
   but the parsing order and the line slots per buffer still hold the lowest
@@ -96,7 +96,7 @@ and judges every level. `build/` holds every generated file.
     make top-place            # top through placement on the tile's views
     make early                # constraints of both levels before routing
     make top-gds              # top to GDS
-    make top-views            # the top's LEF and Liberty (need a layout that extracts)
+    make top-views            # the top's LEF and Liberty for each corner
     make signoff              # both levels to GDS, sign-off and the project's checks
     make handoff              # GDS, LEF, Liberty, netlist, SPEF and SDC
 
