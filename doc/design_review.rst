@@ -141,7 +141,10 @@ Budgets
        middle channel, strips are about 22 um, and buses are registered only
        where wire delay needs it.
      - Top global route (overflow) and cell count
-       Open: global routing still overflows, 49,978 cells.
+       The global route leaves 2,758 tracks of congestion, which the
+       detailed route clears with no violation, once M6 over the tiles
+       carries east-west wires (see F2). The cell count stays open: 49,686
+       cells counted by the sign-off command.
    * - B3
      - The output was budgeted only at the input, so 129-byte lines with
        full fields ran at 12.9 bytes a cycle.
