@@ -25,12 +25,6 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# hresetn is released on hclk edges, so it takes the AHB-Lite budget
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.0, 1.1]
-
 # scan ports are idle in functional operation and get 30% of the main clock
 [[timing.port]]
 name = "scan_*"
