@@ -24,16 +24,21 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 
 # The die is aspect_ratio times as wide as it is high and the core holds cells at the target utilization
 # beside the keep-out, so with h the core height: (h + 2m) * aspect_ratio - 2m times h equals the area.
+# That outline is printed for the record; the die itself keeps the outline frozen in the settings.
 set needed [expr {$cell_area / $utilization + $keepout_size * $keepout_size}]
 set m $core_margin
 set a $aspect_ratio
 set b [expr {2 * $m * $a - 2 * $m}]
 set core_height [expr {(-$b + sqrt($b * $b + 4 * $a * $needed)) / (2 * $a)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set die_height [expr {$rows * $row_height + 2 * $m}]
-set die_width [expr {$a * $die_height}]
+set derived_height [expr {ceil($core_height / $row_height) * $row_height + 2 * $m}]
+puts [format "floorplan: cell area %.1f um2, outline at %.0f%% would be %.3f x %.3f um" \
+    $cell_area [expr {100 * $utilization}] [expr {$a * $derived_height}] $derived_height]
+
+set rows [expr {int(round(($die_height - 2 * $m) / $row_height))}]
 set sites [expr {int(round(($die_width - 2 * $m) / $site_width))}]
-puts [format "floorplan: cell area %.1f um2, die %.3f x %.3f um, %d rows of %d sites" $cell_area $die_width $die_height $rows $sites]
+set free_area [expr {$rows * $row_height * $sites * $site_width - $keepout_size * $keepout_size}]
+puts [format "floorplan: frozen die %.3f x %.3f um (%.1f um2), %d rows of %d sites, utilization %.1f%%" \
+    $die_width $die_height [expr {$die_width * $die_height}] $rows $sites [expr {100 * $cell_area / $free_area}]]
 initialize_floorplan -site [$site getName] \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]

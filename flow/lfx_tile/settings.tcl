@@ -3,6 +3,10 @@ set utilization 0.58
 set aspect_ratio 2.0
 set core_margin 1.08
 set keepout_size 10.0
+
+# outline frozen at the first RTL freeze (58% of the area left by the keep-out)
+set die_width 146.880
+set die_height 73.440
 set scan_twin SDFHx1_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
