@@ -50,3 +50,4 @@ SIM_RUN := tools/simulate.sh
 # equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
+EQUIV_TILE_RUN := tools/eqcheck_tile.sh
