@@ -268,8 +268,9 @@ check-flat:
 	  head -3 $(CHECKS)/flat/$$mode.$$corner.rpt 2>/dev/null; \
 	done; done; exit $$status
 
+# power, bumps and drop of each tile instance, from both levels' sign-off runs
 check-ir:
-	python3 scripts/ir_per_instance.py --top-ir $(FLAT_TOP)/ir --tile-report $(FLAT_TILE)/report.json \
+	python3 scripts/ir_per_instance.py --top $(FLAT_TOP) --tile $(FLAT_TILE) --bumps flow/lfx_top/bump_sources.toml \
 	--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
 
 # tests, early constraint checks, sign-off and hand-off
