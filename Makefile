@@ -1,7 +1,28 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: tile-synth tile-floorplan tile-grid tile-scan tile-gpl tile-place tile-abstract tile-check tile-eqcheck top-synth
+.PHONY: tile-synth tile-floorplan tile-grid tile-scan tile-gpl tile-place tile-abstract tile-check tile-equivalence top-synth
+
+# content stamps
+# A generated file depends on the stamp of the sources that its stage reads and on the digest (FILE.sum) of
+# each generated file that it reads. A stamp holds the digests of the scripts, of the files that they source
+# and of the constraints, and of a settings file only the values that the scripts name. Stamps and digests are
+# rewritten only when their text changes, so a new date alone, or an edit to a setting that a stage does not
+# read, runs nothing, and a stage whose output comes out the same stops the run there. The stamp lines start
+# with +, so that a dry run (make -n) renews them as well. It then lists the stages whose own inputs changed,
+# and not those after them, which run only if an output changes.
+STAMPS := build/stamps
+STAMP := tclsh scripts/stamp.tcl
+
+# stamp NAME, sources, options: the stamp's file, for a list of prerequisites
+stamp = $(eval $(STAMPS)/$(1): $(2))$(eval $(STAMPS)/$(1): STAMP_OPTIONS := $(3))$(STAMPS)/$(1)
+
+.PHONY: FORCE
+$(STAMPS)/%: FORCE
+	+@$(STAMP) $@ $(filter-out FORCE,$^) -- $(STAMP_OPTIONS)
+
+build/%.sum: build/%
+	+@$(STAMP) --sum $<
 
 TILE_RTL := rtl/lfx_tile.sv rtl/lfx_classifier.sv rtl/lfx_reach.sv rtl/lfx_nfa.sv rtl/lfx_nfa_state.sv \
             rtl/lfx_field_select.sv rtl/lfx_tile_tables.sv rtl/lfx_clock_gate.sv
@@ -12,9 +33,12 @@ TILE := build/lfx_tile
 TILE_SDC := constraints/lfx_tile_func.sdc
 TILE_FLOW := flow/libraries.tcl flow/lfx_tile/settings.tcl $(TILE_SDC) tools/stage.tcl
 
+# the stamp of stage NAME with its script and the options of its run
+tile_stamp = $(call stamp,tile_$(1),flow/lfx_tile/$(2).tcl $(TILE_FLOW) $(3),$(PNR_RUN) $(PNR_CHECKS_$(1)))
+
 # stage NAME, script, input, output
 define tile_stage
-	STAGE=flow/lfx_tile/$(2).tcl INPUT=$(3) OUTPUT=$(4) SDC=$(TILE_SDC) NETLIST=$(TILE)/lfx_tile_gpl.v \
+	STAGE=flow/lfx_tile/$(2).tcl INPUT=$(3:.sum=) OUTPUT=$(4) SDC=$(TILE_SDC) NETLIST=$(TILE)/lfx_tile_gpl.v \
 	REPORTS=$(TILE)/reports PNR_CHECKS="$(PNR_CHECKS_$(1))" $(PNR_RUN) > $(basename $(4)).log 2>&1 \
 	|| { tail -20 $(basename $(4)).log; exit 1; }
 endef
@@ -27,44 +51,45 @@ tile-gpl: $(TILE)/5_stitch.odb
 tile-place: $(TILE)/6_place.odb
 tile-abstract: $(TILE)/lfx_tile.lef
 
-$(TILE)/synth/lfx_tile.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
+$(TILE)/synth/lfx_tile.v: $(call stamp,tile_synth,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(SYNTH_RUN))
 	mkdir -p $(TILE)/synth
 	printf '%s\n' $(TILE_RTL) > $(TILE)/synth/sources.f
 	$(SYNTH_RUN) lfx_tile $(TILE)/synth/sources.f $(TILE_SDC) $(TILE)/synth > $(TILE)/synth/log.txt 2>&1 \
 	|| { tail -20 $(TILE)/synth/log.txt; exit 1; }
 
-$(TILE)/1_floorplan.odb: $(TILE)/synth/lfx_tile.v flow/lfx_tile/floorplan.tcl $(TILE_FLOW)
+$(TILE)/1_floorplan.odb: $(TILE)/synth/lfx_tile.v.sum $(call tile_stamp,floorplan,floorplan)
 	$(call tile_stage,floorplan,floorplan,$<,$@)
 
-$(TILE)/2_grid.odb: $(TILE)/1_floorplan.odb flow/lfx_tile/power_grid.tcl $(TILE_FLOW)
+$(TILE)/2_grid.odb: $(TILE)/1_floorplan.odb.sum $(call tile_stamp,grid,power_grid)
 	$(call tile_stage,grid,power_grid,$<,$@)
 
-$(TILE)/3_scan.odb: $(TILE)/2_grid.odb flow/lfx_tile/scan_swap.tcl $(TILE_FLOW)
+$(TILE)/3_scan.odb: $(TILE)/2_grid.odb.sum $(call tile_stamp,scan,scan_swap)
 	$(call tile_stage,scan,scan_swap,$<,$@)
 
-$(TILE)/4_gpl.odb: $(TILE)/3_scan.odb flow/lfx_tile/global_place.tcl $(TILE_FLOW)
+$(TILE)/4_gpl.odb: $(TILE)/3_scan.odb.sum $(call tile_stamp,gpl,global_place)
 	$(call tile_stage,gpl,global_place,$<,$@)
 
-$(TILE)/5_stitch.odb: $(TILE)/4_gpl.odb flow/lfx_tile/scan_stitch.tcl $(TILE_FLOW)
+$(TILE)/5_stitch.odb: $(TILE)/4_gpl.odb.sum $(call tile_stamp,stitch,scan_stitch)
 	$(call tile_stage,stitch,scan_stitch,$<,$@)
 
-$(TILE)/6_place.odb: $(TILE)/5_stitch.odb flow/lfx_tile/place.tcl $(TILE_FLOW)
+$(TILE)/6_place.odb: $(TILE)/5_stitch.odb.sum $(call tile_stamp,place,place)
 	mkdir -p $(TILE)/reports
 	$(call tile_stage,place,place,$<,$@)
 
-$(TILE)/lfx_tile.lef: $(TILE)/2_grid.odb flow/lfx_tile/abstract.tcl $(TILE_FLOW)
+$(TILE)/lfx_tile.lef: $(TILE)/2_grid.odb.sum $(call tile_stamp,abstract,abstract)
 	$(call tile_stage,abstract,abstract,$<,$@)
 
 tile-check: $(TILE)/6_place.odb scripts/check_floorplan.tcl
 	STAGE=scripts/check_floorplan.tcl INPUT=$< SETTINGS=flow/lfx_tile/settings.tcl PNR_CHECKS="$(PNR_CHECKS_check)" $(PNR_RUN)
 
-tile-eqcheck: $(TILE)/5_stitch.odb
-	tools/eqcheck_tile.sh $(TILE) $(TILE_RTL)
+tile-equivalence: $(TILE)/5_stitch.odb
+	$(EQUIV_TILE_RUN) $(TILE) $(TILE_RTL)
 
 # lfx_tile from the clock tree to its views
 .PHONY: tile-cts tile-route tile-final tile-gds tile-views tile-picture
 TILE_SHIFT_SDC := constraints/lfx_tile_shift.sdc
 TILE_LATE_FLOW := flow/lfx_tile/settings.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) tools/stage.tcl
+tile_late_stamp = $(call stamp,tile_$(1),flow/lfx_tile/$(2).tcl $(TILE_LATE_FLOW),$(PNR_RUN) $(PNR_CHECKS_$(1)) $(PNR_ALLOW_$(1)))
 TILE_VIEWS := $(TILE)/views/lfx_tile_ss.lib $(TILE)/views/lfx_tile_tt.lib $(TILE)/views/lfx_tile_ff.lib
 PYTHON_EXE ?= python3
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -81,30 +106,30 @@ tile-gds: $(TILE)/lfx_tile.gds
 tile-views: $(TILE_VIEWS) $(TILE)/views/lfx_tile.lef
 tile-picture: $(TILE)/layout.png
 
-$(TILE)/7_cts.odb: $(TILE)/6_place.odb flow/lfx_tile/cts.tcl $(TILE_LATE_FLOW)
+$(TILE)/7_cts.odb: $(TILE)/6_place.odb.sum $(call tile_late_stamp,cts,cts)
 	$(call tile_late_stage,cts,cts,$<,$@)
 
-$(TILE)/8_route.odb: $(TILE)/7_cts.odb flow/lfx_tile/route.tcl $(TILE_LATE_FLOW)
+$(TILE)/8_route.odb: $(TILE)/7_cts.odb.sum $(call tile_late_stamp,route,route)
 	$(call tile_late_stage,route,route,$<,$@)
 
 # also writes 9_final.def, 9_final.v and 9_final.spef
-$(TILE)/9_final.odb: $(TILE)/8_route.odb flow/lfx_tile/finish.tcl $(TILE_LATE_FLOW)
+$(TILE)/9_final.odb: $(TILE)/8_route.odb.sum $(call tile_late_stamp,final,finish)
 	$(call tile_late_stage,final,finish,$<,$@)
 
-$(TILE)/lfx_tile.gds: $(TILE)/9_final.odb scripts/merge_gds.py
+$(TILE)/lfx_tile.gds: $(TILE)/9_final.odb.sum $(call stamp,tile_gds,scripts/merge_gds.py)
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(TILE)/9_final.def --tech $(KIT)/KLayout/asap7.lyt \
 	    --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	    --cells $(foreach flavour,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 	    --out $@ > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; exit 1; }
 
 # one session for each corner; the slow one also writes the abstract
-$(TILE)/views/lfx_tile_%.lib: $(TILE)/9_final.odb flow/lfx_tile/views.tcl $(TILE_LATE_FLOW)
+$(TILE)/views/lfx_tile_%.lib: $(TILE)/9_final.odb.sum $(call tile_late_stamp,views,views)
 	mkdir -p $(TILE)/views
 	CORNER=$* $(call tile_late_stage,views,views,$<,$@)
 
 $(TILE)/views/lfx_tile.lef: $(TILE)/views/lfx_tile_ss.lib ;
 
-$(TILE)/layout.png: $(TILE)/9_final.odb scripts/layout_picture.tcl
+$(TILE)/layout.png: $(TILE)/9_final.odb.sum $(call stamp,tile_picture,scripts/layout_picture.tcl)
 	LAYOUT_DEF=$(TILE)/9_final.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash scripts/layout_picture.tcl > $(TILE)/picture.log 2>&1 || { tail -20 $(TILE)/picture.log; exit 1; }
 
@@ -118,7 +143,8 @@ TOP_SYNTH_RTL := $(filter-out $(filter-out rtl/lfx_clock_gate.sv,$(TILE_RTL)),$(
 
 top-synth: $(TOP)/synth/lfx_top.v
 
-$(TOP)/synth/lfx_top.v: $(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_TILE_SLOW)
+$(TOP)/synth/lfx_top.v: $(TOP_TILE_SLOW).sum \
+                        $(call stamp,top_synth,$(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl $(firstword $(TOP_MACRO_LIBS)),$(SYNTH_RUN))
 	mkdir -p $(TOP)/synth
 	printf '%s\n' $(TOP_SYNTH_RTL) > $(TOP)/synth/sources.f
 	$(SYNTH_RUN) lfx_top $(TOP)/synth/sources.f $(TOP_SDC) $(TOP)/synth $(TOP_MACRO_LIBS) > $(TOP)/synth/log.txt 2>&1 \
@@ -129,10 +155,11 @@ $(TOP)/synth/lfx_top.v: $(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_TILE_S
 TOP_FLOW := flow/libraries.tcl flow/lfx_top/settings.tcl flow/lfx_top/views.tcl $(TOP_SDC) tools/stage.tcl
 TOP_TILE_LEF := $(TILE)/views/lfx_tile.lef
 TOP_TILE_LIB := $(TOP_TILE_SLOW)
+top_stamp = $(call stamp,top_$(1),flow/lfx_top/$(2).tcl $(TOP_FLOW) $(3),$(PNR_RUN) $(PNR_CHECKS_$(1)))
 
 # stage NAME, script, input, output
 define top_stage
-	STAGE=flow/lfx_top/$(2).tcl INPUT=$(3) OUTPUT=$(4) SDC=$(TOP_SDC) NETLIST=$(TOP)/lfx_top_gpl.v \
+	STAGE=flow/lfx_top/$(2).tcl INPUT=$(3:.sum=) OUTPUT=$(4) SDC=$(TOP_SDC) NETLIST=$(TOP)/lfx_top_gpl.v \
 	TILE_LEF=$(TOP_TILE_LEF) TILE_LIB="$(TOP_TILE_LIB)" REPORTS=$(TOP)/reports \
 	PNR_CHECKS="$(PNR_CHECKS_$(1))" $(PNR_RUN) > $(basename $(4)).log 2>&1 \
 	|| { tail -20 $(basename $(4)).log; exit 1; }
@@ -144,22 +171,23 @@ top-scan: $(TOP)/3_scan.odb
 top-gpl: $(TOP)/5_stitch.odb
 top-place: $(TOP)/6_place.odb
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth/lfx_top.v $(TOP_TILE_LEF) flow/lfx_top/floorplan.tcl flow/lfx_top/macros.tcl $(TOP_FLOW)
+$(TOP)/1_floorplan.odb: $(TOP)/synth/lfx_top.v.sum $(TOP_TILE_LEF).sum $(TOP_TILE_LIB).sum $(call top_stamp,floorplan,floorplan)
 	$(call top_stage,floorplan,floorplan,$<,$@)
 
-$(TOP)/2_grid.odb: $(TOP)/1_floorplan.odb flow/lfx_top/power_grid.tcl scripts/top_bumps.tcl $(wildcard flow/lfx_top/bump_sources.toml) $(TOP_FLOW)
+$(TOP)/2_grid.odb: $(TOP)/1_floorplan.odb.sum $(TOP_TILE_LEF).sum $(TOP_TILE_LIB).sum \
+                   $(call top_stamp,grid,power_grid,$(wildcard flow/lfx_top/bump_sources.toml))
 	$(call top_stage,grid,power_grid,$<,$@)
 
-$(TOP)/3_scan.odb: $(TOP)/2_grid.odb flow/lfx_top/scan_swap.tcl $(TOP_FLOW)
+$(TOP)/3_scan.odb: $(TOP)/2_grid.odb.sum $(TOP_TILE_LEF).sum $(TOP_TILE_LIB).sum $(call top_stamp,scan,scan_swap)
 	$(call top_stage,scan,scan_swap,$<,$@)
 
-$(TOP)/4_gpl.odb: $(TOP)/3_scan.odb flow/lfx_top/global_place.tcl $(TOP_FLOW)
+$(TOP)/4_gpl.odb: $(TOP)/3_scan.odb.sum $(TOP_TILE_LEF).sum $(TOP_TILE_LIB).sum $(call top_stamp,gpl,global_place)
 	$(call top_stage,gpl,global_place,$<,$@)
 
-$(TOP)/5_stitch.odb: $(TOP)/4_gpl.odb flow/lfx_top/scan_stitch.tcl $(TOP_FLOW)
+$(TOP)/5_stitch.odb: $(TOP)/4_gpl.odb.sum $(TOP_TILE_LEF).sum $(TOP_TILE_LIB).sum $(call top_stamp,stitch,scan_stitch)
 	$(call top_stage,stitch,scan_stitch,$<,$@)
 
-$(TOP)/6_place.odb: $(TOP)/5_stitch.odb flow/lfx_top/place.tcl $(TOP_FLOW)
+$(TOP)/6_place.odb: $(TOP)/5_stitch.odb.sum $(TOP_TILE_LEF).sum $(TOP_TILE_LIB).sum $(call top_stamp,place,place)
 	$(call top_stage,place,place,$<,$@)
 
 top-check: $(TOP)/6_place.odb scripts/check_top_floorplan.tcl flow/lfx_top/settings.tcl
@@ -177,8 +205,9 @@ top-picture:
 .PHONY: top-cts top-route top-eco top-final top-gds
 TOP_SHIFT_SDC := constraints/lfx_top_shift.sdc
 TOP_TILE_VIEWS := $(TILE)/views
-TOP_LATE_FLOW := flow/lfx_top/settings.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) tools/stage.tcl \
-                 $(TOP_TILE_LEF) $(TOP_TILE_VIEWS)/lfx_tile_ss.lib $(TOP_TILE_VIEWS)/lfx_tile_ff.lib
+TOP_LATE_FLOW := flow/lfx_top/settings.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) tools/stage.tcl
+TOP_LATE_VIEWS := $(TOP_TILE_LEF).sum $(TOP_TILE_VIEWS)/lfx_tile_ss.lib.sum $(TOP_TILE_VIEWS)/lfx_tile_ff.lib.sum
+top_late_stamp = $(call stamp,top_$(1),flow/lfx_top/$(2).tcl $(TOP_LATE_FLOW) $(3),$(PNR_RUN) $(PNR_CHECKS_$(1)) $(PNR_ALLOW_$(1)))
 
 # stage NAME, script, input, output; later stages read both corners and the shift constraints
 define top_late_stage
@@ -191,22 +220,22 @@ top-eco: $(TOP)/8_eco.odb
 top-final: $(TOP)/9_final.odb
 top-gds: $(TOP)/lfx_top.gds
 
-$(TOP)/7_cts.odb: $(TOP)/6_place.odb flow/lfx_top/cts.tcl $(TOP_LATE_FLOW)
+$(TOP)/7_cts.odb: $(TOP)/6_place.odb.sum $(TOP_LATE_VIEWS) $(call top_late_stamp,cts,cts)
 	$(call top_late_stage,cts,cts,$<,$@)
 
-$(TOP)/8_route.odb: $(TOP)/7_cts.odb flow/lfx_top/route.tcl $(TOP_LATE_FLOW)
+$(TOP)/8_route.odb: $(TOP)/7_cts.odb.sum $(TOP_LATE_VIEWS) $(call top_late_stamp,top_route,route)
 	$(call top_late_stage,top_route,route,$<,$@)
 
 # timing repair on the routed and extracted top
-$(TOP)/8_eco.odb: $(TOP)/8_route.odb flow/lfx_top/eco.tcl tools/routed_repair.tcl $(TOP_LATE_FLOW)
+$(TOP)/8_eco.odb: $(TOP)/8_route.odb.sum $(TOP_LATE_VIEWS) $(call top_late_stamp,top_eco,eco,tools/routed_repair.tcl)
 	$(call top_late_stage,top_eco,eco,$<,$@)
 
 # also writes 9_final.def, 9_final.v and 9_final.spef
-$(TOP)/9_final.odb: $(TOP)/8_eco.odb flow/lfx_top/finish.tcl $(TOP_LATE_FLOW)
+$(TOP)/9_final.odb: $(TOP)/8_eco.odb.sum $(TOP_LATE_VIEWS) $(call top_late_stamp,top_final,finish)
 	$(call top_late_stage,top_final,finish,$<,$@)
 
 # The kit has no layout of the SRAM, so it stays an empty cell of its own name, as a black box.
-$(TOP)/lfx_top.gds: $(TOP)/9_final.odb $(TILE)/lfx_tile.gds scripts/merge_gds.py
+$(TOP)/lfx_top.gds: $(TOP)/9_final.odb.sum $(TILE)/lfx_tile.gds.sum $(TOP_TILE_LEF).sum $(call stamp,top_gds,scripts/merge_gds.py)
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(TOP)/9_final.def --tech $(KIT)/KLayout/asap7.lyt \
 	    --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L SL R,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	    $(KIT)/lef/fakeram_256x128.lef $(TOP_TILE_LEF) \
@@ -218,7 +247,8 @@ TOP_HANDOFF_VIEWS := $(TOP)/views/lfx_top_ss.lib $(TOP)/views/lfx_top_tt.lib $(T
 .PHONY: top-views
 top-views: $(TOP_HANDOFF_VIEWS) $(TOP)/views/lfx_top.lef
 
-$(TOP)/views/lfx_top_%.lib: $(TOP)/9_final.odb flow/lfx_top/handoff_views.tcl $(TOP_LATE_FLOW) $(TILE_VIEWS)
+$(TOP)/views/lfx_top_%.lib: $(TOP)/9_final.odb.sum $(TOP_TILE_LEF).sum $(addsuffix .sum,$(TILE_VIEWS)) \
+                            $(call top_late_stamp,views,handoff_views)
 	mkdir -p $(TOP)/views
 	CORNER=$* $(call top_late_stage,views,handoff_views,$<,$@)
 
@@ -274,17 +304,22 @@ check-ir:
 	--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
 
 # tests, early constraint checks, sign-off and hand-off
-.PHONY: test early signoff handoff
+.PHONY: test early early-tile early-top signoff handoff
 
 test:
 	python3 -m pytest -q model
 
-$(TILE)/5_stitch.def: $(TILE)/5_stitch.odb flow/export_def.tcl
-	STAGE=flow/export_def.tcl INPUT=$< OUTPUT=$@ $(PNR_RUN) > $(TILE)/5_stitch_def.log 2>&1 \
+$(TILE)/5_stitch.def: $(TILE)/5_stitch.odb.sum $(call stamp,tile_def,flow/export_def.tcl,$(PNR_RUN))
+	STAGE=flow/export_def.tcl INPUT=$(TILE)/5_stitch.odb OUTPUT=$@ $(PNR_RUN) > $(TILE)/5_stitch_def.log 2>&1 \
 	|| { tail -20 $(TILE)/5_stitch_def.log; exit 1; }
 
-early: $(TILE)/5_stitch.def $(TOP)/synth/lfx_top.v $(TILE_VIEWS)
+early: early-tile early-top
+
+early-tile: $(TILE)/5_stitch.def
 	signoff run signoff/lfx_tile.toml --early $(TILE)/5_stitch.def
+
+# the top's synthesis and its timing read the tile's routed views
+early-top: $(TOP)/synth/lfx_top.v $(TILE_VIEWS)
 	signoff run signoff/lfx_top.toml --early $(TOP)/synth/lfx_top.v
 
 # Every check runs, and the target fails at the end if any of them failed. The sub-make has a line of its
@@ -296,11 +331,18 @@ signoff: tile-gds tile-views top-gds
 	$(MAKE) -k project-checks; echo $$? > $(CHECKS)/project_checks.status
 	! grep -qv '^0$$' $(CHECKS)/signoff_lfx_tile.status $(CHECKS)/signoff_lfx_top.status $(CHECKS)/project_checks.status
 
-# The hand-off views of both levels, with each level's SPEF from its final stage.
+# Both levels' views from their final databases, renamed after the level. The kit's extraction rules hold one
+# corner, so each level has one SPEF, which serves the SS, TT and FF timing corners alike.
 HANDOFF := build/handoff
 handoff: tile-gds tile-views top-gds top-views
-	mkdir -p $(HANDOFF)/lfx_tile $(HANDOFF)/lfx_top
-	cp $(TILE)/lfx_tile.gds $(TILE)/views/lfx_tile.lef $(TILE_VIEWS) $(TILE)/9_final.v $(TILE)/9_final.spef $(HANDOFF)/lfx_tile/
-	cp constraints/lfx_tile_func.sdc constraints/lfx_tile_shift.sdc $(HANDOFF)/lfx_tile/
-	cp $(TOP)/lfx_top.gds $(TOP)/views/lfx_top.lef $(TOP_HANDOFF_VIEWS) $(TOP)/9_final.v $(TOP)/9_final.spef $(HANDOFF)/lfx_top/
-	cp constraints/lfx_top_func.sdc constraints/lfx_top_shift.sdc $(HANDOFF)/lfx_top/
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for level in lfx_tile lfx_top; do \
+	  mkdir $(HANDOFF)/$$level; \
+	  cp build/$$level/$$level.gds build/$$level/views/$$level.lef build/$$level/views/$${level}_??.lib $(HANDOFF)/$$level/; \
+	  cp build/$$level/9_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/9_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	cd $(HANDOFF) && sha1sum */* > contents.sha1
+	cat $(HANDOFF)/contents.sha1
