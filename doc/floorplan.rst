@@ -1,6 +1,12 @@
 Floorplan and power
 ===================
 
+The block places eight copies of the hardened tile in two rows of four, with
+the line buffer SRAMs standing in columns at both ends and the top's own
+logic in strips beside the tile rows. Supply comes only from bumps over the
+whole block, through a grid that the top and the tile each draw for
+themselves.
+
 Tile
 ----
 
@@ -97,8 +103,8 @@ twins) and the SRAMs over the core less the tile footprints.
        middle channel, 2.16 um inside the die
      - 684.720 x 185.220 um
    * - Die
-     -
-     - 689.040 x 189.540 um
+     - Core plus 2.16 um on each side
+     - given in Integration, section Outline
 
 The netlist of the final synthesis has 9,888 um\ :sup:`2` of top cells with
 scan flops and 11,236 um\ :sup:`2` of SRAM, which gives 52.1% over the
@@ -123,13 +129,16 @@ Power grid
 ----------
 
 VDD and VSS bumps alternate on a 50 um checkerboard over the whole die,
-starting 10 um in from its lower-left corner, so four rows (y = 10, 60, 110
-and 160 um) and ten columns cover it and both tile rows lie between two bump
-rows. Each bump is a 20 um landing on M9 that feeds the straps under it. The
-top grid is M9 (vertical) and M8 (horizontal) from the bumps, and M7
-(vertical) down to the tiles' M6 supply pins and the top's own cell rails. The
-upright SRAMs' M4 supply pins run east and west under the M7 straps and are
-joined to them by stacked vias.
+starting 10 um in from its lower-left corner. The grid script derives the
+rows and columns from the die, which gives four rows (y = 10, 60, 110 and
+160 um) and 14 columns (x = 10 to 660 um). Each bump is a 20 um landing on
+M9 that feeds the straps under it. The top row of tiles lies under two bump
+rows and the bottom row under one, so each bottom tile has half the bumps of
+a top tile, and the drop per instance is reported with the bumps over it.
+The top grid is M9 (vertical) and M8 (horizontal) from the bumps, and M7
+(vertical) down to the tiles' M6 supply pins and the top's own cell rails.
+The upright SRAMs' M4 supply pins run east and west under the M7 straps and
+are joined to them by stacked vias.
 
 IR drop budget
 --------------

@@ -34,6 +34,7 @@ Documents
    * - Verification
      - Reference model, testbench runs and sign-off checks
    * - Integration
-     - Hand-off views, what the chip provides, table loading and resets
+     - Outline, pins, bumps, keep-outs, clocks, resets, scan, port budgets,
+       hand-off views and the limits of the design
    * - Design review
      - Faults found in the plan, their fixes and the runs that cover them
