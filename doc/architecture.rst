@@ -40,45 +40,50 @@ Data flow
 
 The distributor registers each input beat, finds the newline bytes and
 rotates each line so that it begins at byte 0 of a fresh word. It ends at
-most one line per cycle. A line goes to a buffer that has room for the
-longest parsed line (128 words) and a free line slot. Among those, the tile
-with the fewest bytes left to stream is chosen, in rotation on ties, so a
-tile that is about to run dry gets the next line. The tile number is pushed
-into the line-order queue.
+most one line per cycle and holds ``s_axis_tready`` low for a beat that holds
+more. ``s_axis_tlast`` also ends an open line. A tile is offered a new line
+whenever its ring has room for the line's two result words and a first data
+word. Among those tiles, the one whose queued parsing ends first (the bytes
+written to its buffer and not yet parsed) gets the line, in rotation on
+ties. The tile number is pushed into the line-order queue.
 
-Each line buffer holds one ``fakeram_256x128`` used as a ring of 256 words,
-which holds two lines of 2048 bytes or many short ones. The line's
-descriptor and the tile's result are kept in line slots beside the ring, so
-the result never needs the memory port. The port has three users, in this
-order of priority:
+Each line buffer holds one ``fakeram_256x128`` used as a ring of 256 words. A
+line takes two words for its result and then its bytes, so the number of
+lines in a buffer is bounded by its words alone. If the ring fills in
+mid-line, ``s_axis_tready`` is held low until the crossbar frees words. This
+cannot deadlock, because every line ahead of the one being written is whole
+and leaves in line order. The tile holds its result until the buffer has
+written it into the line's result words, and the streamer sends a line's last
+bytes only when that result register is free.
 
-1. The distributor's writes, from one write register shared by all buffers.
-   A buffer that cannot take the word lowers ``s_axis_tready``.
-2. The streamer, which reads one word every eight cycles and feeds the tile
-   two bytes per cycle. While its own buffer takes a write burst the tile
-   waits, and a stream read that has waited 7 cycles takes the port ahead of
-   the writes.
-3. The crossbar's reads.
+The SRAM port has four users, in this order of priority:
 
-The tiles have 12.5% more capacity than the specification needs, so a tile
-can wait during a burst into its own buffer without lowering the input rate.
-Continuation chunks of overlong lines are never streamed.
+1. The streamer, when it is down to its last word. It reads one word every
+   eight cycles, holds two words and feeds the tile two bytes per cycle.
+2. The result write, two words for each line.
+3. The distributor's writes, which reach the buffer through a write queue.
+4. The crossbar's reads.
 
-A 128-byte line costs 8 writes, 8 stream reads and at most 8 crossbar reads
-when its fields do not overlap, 24 of the 65 port cycles that its tile spends
-on it.
+The distributor sends a word only against a credit for that queue. A far
+buffer's credit loop runs through the cross-die register stages both ways,
+so each queue holds at least the loop's length in cycles plus two words, and
+a far line is still written at one word per cycle.
 
-The crossbar takes lines in line order. It reads a line's words that hold
-field bytes once each, in address order, and can work on two lines from two
-buffers at once, so the output sets the rate. Fields leave in the order of
-their start offsets, packed without gaps.
+A 128-byte line costs 2 result writes, 8 data writes, 8 stream reads and at
+most 10 crossbar reads, 28 of the 65 port cycles that its tile spends on it.
+
+The crossbar has two fetch lanes that take lines in turn. Each lane reads the
+words of a line that hold field bytes once each, in address order, and the
+two lanes can read two buffers in the same cycle, so the output sets the
+rate. Fields leave in the order of their start offsets, packed without gaps,
+and records leave in line order.
 
 A line longer than 2048 bytes is found at its 2049th byte. Its first 2048
 bytes become the head of an overlong record, the streamer ends that line
-early and its result is dropped. The rest of the line is cut into chunks of
-up to 2048 bytes that take the next places in the rotation. The crossbar
-sends the head and its chunks back to back as one record of raw bytes, so the
-input is never held for it.
+early and its result is ignored. The rest of the line is cut into chunks of
+up to 2048 bytes that take the next places in the rotation, and streamers
+skip them. The crossbar sends the head and its chunks back to back as one
+record of raw bytes, so the input is never held for it.
 
 Throughput
 ----------
@@ -89,6 +94,14 @@ line whose last word is full, so a 128-byte line takes 65 cycles and the
 tiles' rate on such lines is 8 x 128 / 65 = 15.75 bytes per cycle. The
 specification's 14 bytes per cycle on every stream of lines of 128 bytes or
 more therefore leaves 11% for line gaps, port conflicts and turnarounds.
+
+The hardest sustained order is a long line followed by many short ones,
+because records leave in line order. While one 2048-byte line parses for
+about 1,031 cycles, about 14 bytes per cycle keep arriving, about 900 words
+with their result words, and they must wait in the other seven rings, which
+hold 1,792 words. A ring bounded by its words alone therefore keeps the input
+moving, and the output link, which can send one beat per cycle, recovers the
+time lost behind the long line.
 
 Tile pipeline
 -------------
