@@ -336,7 +336,7 @@ targets holds are not repeated here.
        lines.
      - The crossbar reads one word per cycle, records wait in line order
        for a long line's parse, and each buffer has three line slots.
-     - Testbench on the integrated top; Crossbar in two lanes (not merged)
+     - Testbench on the integrated top, Crossbar in two lanes (not merged)
    * - Scan shift takes 8,743 cycles, not about 1,200.
      - The top's flops form two ``clk`` chains, each over seven times a
        tile chain, so the scan ports are too few for chains of one length.

@@ -22,29 +22,29 @@ typical-only model.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +49.2 ps; top -90.2 ps (74 endpoints), -90.5 ps in flat timing | Tile routed on M2 to M5; Top whole sign-off on a clean route, second run |
-| Hold at FF | slack >= 0 | tile +7.8 ps; top +4.7 ps, +3.8 ps in flat timing | as above |
-| Fabric clock and scan shift clock | 400 MHz and 100 MHz | constrained in both modes; the sign-off sdc, constrained and clocks checks pass at both levels | as above |
-| Clock uncertainty | setup 30 ps, hold 8 ps | in every SDC; the sdc check passes at both levels | as above |
-| Port delays | stream in 400 ps, stream out 470 ps, AHB-Lite 1.1 ns | in every SDC; the constrained check passes at both levels | as above |
-| Modes, full scan and clock gating | func and shift | every flop but the reset synchronizer's two on 35 chains; the scan shift check passes on the final netlists | Top routed with overflow (check-scan) |
+| Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +49.2 ps, top -90.2 ps (74 endpoints), -90.5 ps in flat timing | Tile routed on M2 to M5 and Top whole sign-off on a clean route, second run |
+| Hold at FF | slack >= 0 | tile +7.8 ps, top +4.7 ps, +3.8 ps in flat timing | as above |
+| Fabric clock and scan shift clock | 400 MHz and 100 MHz | constrained in both modes, the sign-off sdc, constrained and clocks checks pass at both levels | as above |
+| Clock uncertainty | setup 30 ps, hold 8 ps | in every SDC, the sdc check passes at both levels | as above |
+| Port delays | stream in 400 ps, stream out 470 ps, AHB-Lite 1.1 ns | in every SDC, the constrained check passes at both levels | as above |
+| Modes, full scan and clock gating | func and shift | every flop but the reset synchronizer's two on 35 chains, the scan shift check passes on the final netlists | Top routed with overflow (check-scan) |
 | Vt mix | SLVT at most 32% of cells | tile 6.2% (routed), top 13.2% (after global placement) | check-vt |
 | Starting utilization | tile 58% beside the keep-out, top 52% | tile 58.7%, top 52.1% | tile-check, top-check |
-| Tile outline | 2:1 with a 10 um keep-out at one corner; at most 10,787 um2, the outline of the first RTL freeze | 146.88 x 73.44 um (10,787 um2), keep-out at the south-west corner | tile-check |
+| Tile outline | 2:1 with a 10 um keep-out at one corner, at most 10,787 um2, the outline of the first RTL freeze | 146.88 x 73.44 um (10,787 um2), keep-out at the south-west corner | tile-check |
 | Channels between tiles | at most 12 um | 6.48 um, middle channel 11.88 um | top-check |
-| Layers | tile signals M1 to M6; top to M7, M8 and M9 power | tile signals M2 to M5; top signals M2 to M7, no net above M7 | Top whole sign-off on a clean route |
+| Layers | tile signals M1 to M6, top to M7, M8 and M9 power | tile signals M2 to M5, top signals M2 to M7, no net above M7 | Top whole sign-off on a clean route |
 | Static IR drop per instance | 3% at 1.25 times peak on each rail | worst u_tile_7 VSS 0.868% at peak, 1.085% at 1.25 times (*estimate*) | check-ir on the top's sign-off run |
-| Peak-workload power | reported per instance | each tile 5.627 mW, its line buffer 0.40 to 0.41 mW and its SRAM 3.0 mW (*estimate*); top 116.8 mW in all at TT (*estimate*) | check-ir; Top whole sign-off on a clean route, second run |
-| Throughput, lines of 128 bytes or more | at least 14.0 bytes per cycle | lowest 5.77 (starve); tputalt 10.53, tputmix 10.56, tput128 13.58, tput2049 14.63, tput4096 15.40, tputlong 14.65 | Testbench on the integrated top |
+| Peak-workload power | reported per instance | each tile 5.627 mW, its line buffer 0.40 to 0.41 mW and its SRAM 3.0 mW (*estimate*), top 116.8 mW in all at TT (*estimate*) | check-ir and Top whole sign-off on a clean route, second run |
+| Throughput, lines of 128 bytes or more | at least 14.0 bytes per cycle | lowest 5.77 (starve), tputalt 10.53, tputmix 10.56, tput128 13.58, tput2049 14.63, tput4096 15.40, tputlong 14.65 | Testbench on the integrated top |
 | Result latency from the last word | at most 8 cycles | 5 to 6 cycles | tile directed test |
-| Cells | tile 25,000, top 14,000 (estimates); locked ceilings 50,000 and 100,000 | tile 35,676 at 48 states (synthesis), 45,349 placed; top 49,947 (synthesis), 49,686 counted by sign-off | Tile first synthesis; Top whole sign-off on a clean route |
+| Cells | tile 25,000, top 14,000 (estimates), locked ceilings 50,000 and 100,000 | tile 35,676 at 48 states (synthesis), 45,349 placed, top 49,947 (synthesis), 49,686 counted by sign-off | Tile first synthesis and Top whole sign-off on a clean route |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in CI |
-| Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30 and 17 of 20; top 28 of 30 and 18 of 20 | Mutants |
+| Mutants | 26 of 30, 14 of 20 in control | tile 29 of 30 and 17 of 20, top 28 of 30 and 18 of 20 | Mutants |
 | Testbench | twelve runs under 40 s, also in four states | all twelve pass, about 31 s, and 29 s in four states | Testbench on the integrated top |
 
 ## Closed and open
 
-The tile is signed off: its whole sign-off run ends SIGNOFF PASS. The top is
+The tile is signed off, and its whole sign-off run ends SIGNOFF PASS. The top is
 not signed off. Its last whole sign-off run ended SIGNOFF OPEN with 24 checks
 passing. Of its six open checks, the cell count has since been held to the
 renewed locked ceiling of 100,000 cells and is closed, and the other five
