@@ -1,5 +1,5 @@
-# Sourced by the top's power grid step. Each bump landing, a VDD or VSS pin on M9, becomes a 3 by 3 set of
-# feed points, because one point in the middle of a landing overstates the drop on thin M9.
+# Sourced by the top's power grid step. Each stripe of a bump landing, on VDD or VSS on M9, gives three feed
+# points along its length, because one point in the middle of a landing overstates the drop on thin M9.
 proc bump_points {block inset} {
     set dbu [$block getDbUnitsPerMicron]
     set points {}
@@ -9,14 +9,11 @@ proc bump_points {block inset} {
                 if {[[$box getTechLayer] getName] ne "M9"} {
                     continue
                 }
-                set x0 [expr {double([$box xMin]) / $dbu + $inset}]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
                 set y0 [expr {double([$box yMin]) / $dbu + $inset}]
-                set x1 [expr {double([$box xMax]) / $dbu - $inset}]
                 set y1 [expr {double([$box yMax]) / $dbu - $inset}]
-                foreach x [list $x0 [expr {($x0 + $x1) / 2}] $x1] {
-                    foreach y [list $y0 [expr {($y0 + $y1) / 2}] $y1] {
-                        lappend points [list $name [format %.3f $x] [format %.3f $y]]
-                    }
+                foreach y [list $y0 [expr {($y0 + $y1) / 2}] $y1] {
+                    lappend points [list $name [format %.3f $x] [format %.3f $y]]
                 }
             }
         }

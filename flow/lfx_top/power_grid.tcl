@@ -17,8 +17,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bump landings
-# VDD and VSS alternate on a checkerboard from the lower-left corner. Each landing is a pin of its net on M9
-# and is cut back at the die edge.
+# VDD and VSS alternate on a checkerboard from the lower-left corner. Each landing is one pin of its net,
+# drawn as parallel M9 stripes within the width limit, and is cut back at the die edge.
 set die [$block getDieArea]
 set die_w [um [$die xMax]]
 set die_h [um [$die yMax]]
@@ -43,16 +43,24 @@ foreach name {VDD VSS} {
     $bterm setSigType [$net getSigType]
     set wire($name) [odb::dbSWire_create $net ROUTED]
 }
+set stripes [expr {int(floor(($bump_size + $landing_spacing) / ($landing_width + $landing_spacing) + 1e-6))}]
+set landing_span [expr {$stripes * $landing_width + ($stripes - 1) * $landing_spacing}]
+if {$landing_width > $m9_max_width || $stripes < 1} {
+    error "power grid: landing stripes of $landing_width um break the M9 width limit of $m9_max_width um"
+}
 foreach bump $bumps {
     lassign $bump name x y
-    set half [expr {$bump_size / 2}]
-    set x0 [dbu [expr {max(0.0, $x - $half)}]]
-    set y0 [dbu [expr {max(0.0, $y - $half)}]]
-    set x1 [dbu [expr {min($die_w, $x + $half)}]]
-    set y1 [dbu [expr {min($die_h, $y + $half)}]]
-    odb::dbSBox_create $wire($name) $m9 $x0 $y0 $x1 $y1 STRIPE
     set pin [odb::dbBPin_create [$block findBTerm $name]]
-    odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
+    set y0 [dbu [expr {max(0.0, $y - $bump_size / 2)}]]
+    set y1 [dbu [expr {min($die_h, $y + $bump_size / 2)}]]
+    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+        set left [expr {$x - $landing_span / 2 + $stripe * ($landing_width + $landing_spacing)}]
+        set x0 [dbu [expr {max(0.0, $left)}]]
+        set x1 [dbu [expr {min($die_w, $left + $landing_width)}]]
+        if {$x1 - $x0 < [dbu [expr {$landing_width / 2}]]} continue
+        odb::dbSBox_create $wire($name) $m9 $x0 $y0 $x1 $y1 STRIPE
+        odb::dbBox_create $pin $m9 $x0 $y0 $x1 $y1
+    }
     $pin setPlacementStatus FIRM
 }
 define_pdn_grid -existing -name bumps
@@ -68,6 +76,15 @@ set core_x0 [um [$core xMin]]
 set channel_center [expr {([um [[[$block findInst u_tile_0] getBBox] xMax]] + [um [[[$block findInst u_tile_1] getBBox] xMin]]) / 2}]
 set m7_pitch [[odb::dbDoubleProperty_find $block m7_strap_pitch] getValue]
 set m7_offset [expr {fmod($channel_center - $core_x0 - $m7_width - $m7_spacing / 2, $m7_pitch)}]
+# via arrays at the cut pitch of every layer they pass
+proc stack_pitch {bottom top} {
+    set tech [ord::get_db_tech]
+    set pitch 0.0
+    for {set level [[$tech findLayer $bottom] getRoutingLevel]} {$level < [[$tech findLayer $top] getRoutingLevel]} {incr level} {
+        set pitch [expr {max($pitch, [dict get $::cut_pitch V$level])}]
+    }
+    return $pitch
+}
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
@@ -80,21 +97,21 @@ for {set gap [expr {$bump_origin + $bump_size / 2}]} {$gap + $m9_clearance + ($m
     add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
         -offset [expr {$gap + $m9_clearance + $m9_width / 2 - $core_x0}] -number_of_straps $m9_pairs -extend_to_boundary
 }
-add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
-add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
-add_pdn_connect -grid bumps -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M1 M2} -cut_pitch [stack_pitch M1 M2]
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch [stack_pitch M2 M7]
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch [stack_pitch M7 M8]
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch [stack_pitch M8 M9]
+add_pdn_connect -grid bumps -layers {M8 M9} -cut_pitch [stack_pitch M8 M9]
 
 # tiles
-# The tiles bring their grid up to M6 pins. V6 cuts are spread, since pdngen's own array breaks V6 spacing.
+# The tiles bring their grid up to M6 pins.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells lfx_tile -halo 0
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch [stack_pitch M6 M7]
 
 # line buffer SRAMs
 # Upright, their M4 supply pins run east and west under the M7 straps, which reach them through stacked vias.
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells fakeram_256x128 -halo 0
-add_pdn_connect -grid rams -layers {M4 M7} -cut_pitch 0.078
+add_pdn_connect -grid rams -layers {M4 M7} -cut_pitch [stack_pitch M4 M7]
 
 pdngen -dont_add_pins
 

@@ -38,8 +38,16 @@ set m9_pairs 4
 set m9_clearance 3.0
 set bump_origin 10.0
 set bump_pitch 50.0
-set bump_size 20.0
+set bump_size 16.0
+# M9 may be at most 2 um wide, so a landing is a group of upright stripes 1.04 um apart, over the 1 um that
+# long M9 edges need
+set landing_width 1.8
+set landing_spacing 1.04
+set m9_max_width 2.0
 set supply_volts 0.70
+# cut pitch of each via layer, the cut's width and the deck's least spacing added; a stacked via takes the
+# largest of its layers. V8 keeps 0.114, above the deck's 0.097, which the grid has passed the GDS checks with.
+set cut_pitch {V1 0.036 V2 0.036 V3 0.036 V4 0.057 V5 0.057 V6 0.078 V7 0.078 V8 0.114}
 
 # scan
 set scan_twin_prefix SDFH
