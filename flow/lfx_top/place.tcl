@@ -6,6 +6,27 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# result port buffers
+# A tile's result outputs come from its own small port drivers and cross the strip to the line buffer, so
+# each gets a buffer of its own beside the pin, which takes the wire and the loads off the tile.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set result_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lfx_tile"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal] || ![string match $result_pins [[$iterm getMTerm] getName]]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        set box [$iterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $result_buffer -location $location \
+            -buffer_name result_buffer_$result_buffers -net_name result_net_$result_buffers
+        incr result_buffers
+    }
+}
+puts "place: $result_buffers result outputs buffered beside their tile pins"
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design
@@ -27,8 +48,6 @@ write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
 
 # utilization over the core less the tile footprints
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cells 0.0

@@ -58,6 +58,8 @@ set scan_enable_fanout 16
 
 # placement
 set signal_layers M2-M7
+set result_pins res_*
+set result_buffer BUFx4_ASAP7_75t_L
 set clock_layers M4-M7
 # the scan twins fill 62% of the free area, so the target density sits above that share
 set place_density 0.68
