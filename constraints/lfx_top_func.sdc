@@ -54,23 +54,26 @@ set_output_delay {*}$fabric -max 1100 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
 # scan chains
-# chains 0 to 33 shift on clk and chain 34 on hclk
+# the last chain shifts on hclk and every other one on clk, however many the scan ports hold
+set scan_chains [llength [get_ports {scan_in[*]}]]
 set main_scan_in {}
 set main_scan_out {}
-for {set chain 0} {$chain < 34} {incr chain} {
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
     lappend main_scan_in "scan_in\[$chain\]"
     lappend main_scan_out "scan_out\[$chain\]"
 }
+set fabric_scan_in "scan_in\[[expr {$scan_chains - 1}]\]"
+set fabric_scan_out "scan_out\[[expr {$scan_chains - 1}]\]"
 # scan ports are idle in functional operation and get 30% of the main clock
 set scan_budget [expr {0.3 * 943}]
 set_input_delay {*}$main -max $scan_budget [get_ports $main_scan_in]
 set_input_delay {*}$main -min 0 [get_ports $main_scan_in]
 set_output_delay {*}$main -max $scan_budget [get_ports $main_scan_out]
 set_output_delay {*}$main -min 0 [get_ports $main_scan_out]
-set_input_delay {*}$fabric -max $scan_budget [get_ports {scan_in[34]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$fabric -max $scan_budget [get_ports {scan_out[34]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[34]}]
+set_input_delay {*}$fabric -max $scan_budget [get_ports $fabric_scan_in]
+set_input_delay {*}$fabric -min 0 [get_ports $fabric_scan_in]
+set_output_delay {*}$fabric -max $scan_budget [get_ports $fabric_scan_out]
+set_output_delay {*}$fabric -min 0 [get_ports $fabric_scan_out]
 
 # resets
 # hresetn is asserted and released on hclk edges, so it takes the bus budget like an ahb_ input

@@ -8,6 +8,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 
+# chains from the scan ports
+# The tiles' chains come first, tile by tile, then the top's clk chains, and the hclk chains last.
+set tile_master [[$block findInst u_tile_0] getMaster]
+set tile_chains [llength [lsearch -all -glob [lmap mterm [$tile_master getMTerms] {$mterm getName}] {scan_in\[*}]]
+set tiles [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {^u_tile_\d+$}]]
+set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+set clk_chains [expr {$ports - $tiles * $tile_chains - $hclk_chains}]
+if {$clk_chains < 1} {
+    error "scan stitch: $ports scan ports leave no clk chain beside $tiles tiles of $tile_chains chains"
+}
+if {$clk_chains != $top_clk_chains} {
+    puts "scan stitch: the netlist's $ports scan ports give $clk_chains clk chains, the settings ask for $top_clk_chains"
+}
+set first [expr {$tiles * $tile_chains}]
+set chains [dict create clk {} hclk {}]
+for {set chain $first} {$chain < $ports} {incr chain} {
+    dict lappend chains [expr {$chain < $first + $clk_chains ? "clk" : "hclk"}] $chain
+}
+
 # flops by clock
 set domain {}
 foreach clock [dict keys $chains] {
@@ -126,8 +145,8 @@ dict for {clock numbers} $chains {
 }
 
 # tile chains
-# Tile t owns chains 4t to 4t+3, which pass between its scan pins and the top's ports through wire and the
-# buffers that placement put in.
+# Each tile owns its run of chains, which pass between its scan pins and the top's ports through wire and
+# the buffers that placement put in.
 proc through_buffers {net direction} {
     while 1 {
         set next NULL
@@ -146,10 +165,10 @@ proc through_buffers {net direction} {
         set net $next
     }
 }
-for {set tile 0} {$tile < 8} {incr tile} {
+for {set tile 0} {$tile < $tiles} {incr tile} {
     set inst [$block findInst u_tile_$tile]
-    for {set bit 0} {$bit < 4} {incr bit} {
-        set chain [expr {4 * $tile + $bit}]
+    for {set bit 0} {$bit < $tile_chains} {incr bit} {
+        set chain [expr {$tile_chains * $tile + $bit}]
         set in_net [through_buffers [[$block findBTerm "scan_in\[$chain\]"] getNet] forward]
         set out_net [through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet] backward]
         if {[[$inst findITerm "scan_in\[$bit\]"] getNet] ne $in_net || [[$inst findITerm "scan_out\[$bit\]"] getNet] ne $out_net} {

@@ -52,7 +52,11 @@ set cut_pitch {V1 0.036 V2 0.036 V3 0.036 V4 0.057 V5 0.057 V6 0.078 V7 0.078 V8
 # scan
 set scan_twin_prefix SDFH
 set scan_exclude {u_rst_sync.*}
-set chains {clk {32 33} hclk {34}}
+# The top's clk chains come nearest the tile's chains of 1,161 flops, its clk flops over that length, so that
+# every clk chain of both levels is within the tolerance of one length. The scan ports take this width at
+# the RTL freeze, and the stitch follows the ports of the netlist that it is given.
+set top_clk_chains 15
+set hclk_chains 1
 set chain_tolerance 0.10
 set scan_enable_fanout 16
 
