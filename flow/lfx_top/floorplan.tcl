@@ -134,6 +134,27 @@ if {$strip_height < $ram_h - $tile_h} {
 }
 set core_h [expr {2 * $tile_h + $middle_channel + 2 * $strip_height}]
 set core_w [expr {$array_w + 2 * $end_w}]
+puts [format "floorplan: outline at %.0f%% utilization: core %.3f x %.3f, strips %.3f" \
+    [expr {100 * $utilization}] $core_w $core_h $strip_height]
+
+# held outline
+# The outline is derived once at each RTL freeze and then held, so later netlists change the utilization,
+# not the die. DERIVE_OUTLINE=1 takes the derived one instead, to be copied into the settings.
+set derive [expr {[info exists ::env(DERIVE_OUTLINE)] && $::env(DERIVE_OUTLINE)}]
+if {!$derive && [llength $core_outline]} {
+    lassign $core_outline held_w held_h
+    if {abs($held_w - $core_w) > 1e-3} {
+        error "floorplan: the held core width $held_w differs from the tile array's $core_w"
+    }
+    set strip_height [expr {($held_h - 2 * $tile_h - $middle_channel) / 2}]
+    if {abs($strip_height / $row_h - round($strip_height / $row_h)) > 1e-6 || $strip_height < $ram_h - $tile_h} {
+        error "floorplan: the held core height $held_h leaves strips of $strip_height um"
+    }
+    set core_h $held_h
+    puts [format "floorplan: held outline: core %.3f x %.3f, strips %.3f" $core_w $core_h $strip_height]
+} else {
+    puts [format "floorplan: derived outline for the settings: set core_outline {%.3f %.3f}" $core_w $core_h]
+}
 set margin_x [expr {round($die_margin / $tile_grid) * $tile_grid}]
 set margin_y [expr {round($die_margin / $row_h) * $row_h}]
 set die_w [expr {$core_w + 2 * $margin_x}]
