@@ -427,18 +427,19 @@ def main():
         failures.append(f"{flops - len(on_chains)} of {flops} scan flops are on no chain")
 
     # length and balance
+    # Every chain of one clock, the hardened blocks' chains and the top's own alike, must be within the
+    # tolerance of the others, because the longest sets the shift time of the whole chip.
     print(f"{'chain':>5} {'clock':>6} {'flops':>6} {'own':>6} {'inverting':>9}")
-    own_lengths = {}
+    lengths_by_clock = {}
     for index, chain in chains.items():
         own = sum(1 for name, _ in chain["flops"] if "/" not in name)
         clock = ",".join(chain["clocks"]) or "-"
         print(f"{index:>5} {clock:>6} {len(chain['flops']):>6} {own:>6} {'yes' if chain['inversions'] % 2 else 'no':>9}")
-        if own:
-            own_lengths.setdefault(clock, []).append(own)
-    for clock, lengths in sorted(own_lengths.items()):
+        lengths_by_clock.setdefault(clock, []).append(len(chain["flops"]))
+    for clock, lengths in sorted(lengths_by_clock.items()):
         spread = (max(lengths) - min(lengths)) / min(lengths)
         verdict = "within" if spread <= arguments.tolerance else "over"
-        print(f"balance on {clock}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} own flops, "
+        print(f"balance on {clock}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
               f"{100 * spread:.1f}% ({verdict} {100 * arguments.tolerance:.0f}%)")
         if spread > arguments.tolerance:
             failures.append(f"chains on {clock} differ by {100 * spread:.1f}%")
