@@ -107,6 +107,68 @@ foreach inst [$block getInsts] {
     }
 }
 
+# top wires over the keep-outs
+# On a routed layout (ROUTED=1) no top wire or via below M7, signal or supply, may reach into a keep-out. An
+# unrouted layout has nothing to judge here, which the run says.
+set m7_level [[$tech findLayer M7] getRoutingLevel]
+proc below_m7 {shape} {
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            # block vias: getVia on a routed wire's shape, getBlockVia on a special wire's box
+            set via [expr {[string match *dbShape* $shape] ? [$shape getVia] : [$shape getBlockVia]}]
+        }
+        set layer [$via getBottomLayer]
+    } else {
+        set layer [$shape getTechLayer]
+    }
+    expr {[$layer getRoutingLevel] < $::m7_level}
+}
+proc wire_shapes {wire} {
+    set shapes {}
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while 1 {
+        set shape [odb::dbShape]
+        if {![$iterator next $shape]} break
+        lappend shapes $shape
+    }
+    return $shapes
+}
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
+set wired_nets 0
+set crossings {}
+foreach net [$block getNets] {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        incr wired_nets
+        set shapes [wire_shapes $wire]
+    }
+    foreach swire [$net getSWires] {
+        lappend shapes {*}[$swire getWires]
+    }
+    foreach shape $shapes {
+        dict for {index keepout} $keepouts {
+            if {[overlaps $shape $keepout] && [below_m7 $shape]} {
+                dict lappend crossings $index [$net getName]
+            }
+        }
+    }
+}
+if {$routed && !$wired_nets} {
+    fail "the layout has no routed signal net, so the keep-outs' wires cannot be judged"
+} elseif {!$routed} {
+    puts "keep-out wires: judged on the routed layout only (ROUTED=1)"
+}
+dict for {index names} $crossings {
+    set names [lsort -unique $names]
+    fail "[llength $names] top nets have wires below M7 in the keep-out of u_tile_$index, first [lindex $names 0]"
+}
+if {$routed} {
+    puts "keep-out wires: $wired_nets routed nets read"
+}
+
 # line buffer SRAMs
 # Each stands upright at the end of the array nearer its tile, west for tile columns 0 and 1 and east for
 # columns 2 and 3, with every signal pin on the edge that faces the array, on the placement grid.
@@ -205,23 +267,39 @@ foreach bterm [$block getBTerms] {
 }
 
 # bumps
-# Each supply pin is an M9 landing on the checkerboard, VDD where row and column add up to an even number.
+# Each supply pin is an M9 landing on the checkerboard, VDD where row and column add up to an even number,
+# drawn as stripes within the M9 width limit. Its middle is taken from its stripes.
+set stripes [expr {int(floor(($bump_size + $landing_spacing) / ($landing_width + $landing_spacing) + 1e-6))}]
+set landing_span [expr {$stripes * $landing_width + ($stripes - 1) * $landing_spacing}]
 set bumps 0
 foreach name {VDD VSS} {
     foreach pin [[$block findBTerm $name] getBPins] {
+        incr bumps
+        set x0 {}
         foreach shape [$pin getBoxes] {
-            incr bumps
             set layer [[$shape getTechLayer] getName]
-            # landings are cut back only at the north and east edges
-            set x [expr {[microns [$shape xMin]] + $bump_size / 2}]
-            set y [expr {[microns [$shape yMin]] + $bump_size / 2}]
-            set column [expr {round(($x - $bump_origin) / $bump_pitch)}]
-            set row [expr {round(($y - $bump_origin) / $bump_pitch)}]
-            set want [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-            if {$layer ne "M9" || $want ne $name || abs($x - $bump_origin - $column * $bump_pitch) > 0.01
-                || abs($y - $bump_origin - $row * $bump_pitch) > 0.01} {
-                fail [format "%s pin at %.3f %.3f on %s is off the bump lattice" $name $x $y $layer]
+            set width [microns [expr {min([$shape getDX], [$shape getDY])}]]
+            if {$layer ne "M9" || $width > $m9_max_width} {
+                fail [format "%s landing stripe at %.3f %.3f is %.3f um wide on %s" $name \
+                    [microns [$shape xMin]] [microns [$shape yMin]] $width $layer]
             }
+            if {$x0 eq ""} {
+                lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+            }
+            set x0 [expr {min($x0, [$shape xMin])}]
+            set y0 [expr {min($y0, [$shape yMin])}]
+            set x1 [expr {max($x1, [$shape xMax])}]
+            set y1 [expr {max($y1, [$shape yMax])}]
+        }
+        # landings are cut back only at the north and east edges
+        set x [expr {[microns $x0] + $landing_span / 2}]
+        set y [expr {[microns $y0] + $bump_size / 2}]
+        set column [expr {round(($x - $bump_origin) / $bump_pitch)}]
+        set row [expr {round(($y - $bump_origin) / $bump_pitch)}]
+        set want [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+        if {$want ne $name || abs($x - $bump_origin - $column * $bump_pitch) > 0.01
+            || abs($y - $bump_origin - $row * $bump_pitch) > 0.01 || [microns [expr {$x1 - $x0}]] > $landing_span + 0.01} {
+            fail [format "%s landing at %.3f %.3f is off the bump lattice" $name $x $y]
         }
     }
 }
@@ -238,7 +316,7 @@ foreach net [$block getNets] {
     if {$wire eq "NULL" || [$net isSpecial]} {
         continue
     }
-    foreach shape [$wire getShapes] {
+    foreach shape [wire_shapes $wire] {
         if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [[$tech findLayer M7] getRoutingLevel]} {
             fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
             break
@@ -278,6 +356,19 @@ if {$share < $utilization - 0.01 || $share > $max_utilization} {
 }
 
 # scan chains
+# The chains follow the scan ports: the tiles' chains first, then the top's clk chains, and the hclk chains
+# last. The top's clk chains must also number what the settings give.
+set tile_chains [llength [lsearch -all -glob [lmap mterm [[[dict get $tiles 0] getMaster] getMTerms] {$mterm getName}] {scan_in\[*}]]
+set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+set first [expr {[dict size $tiles] * $tile_chains}]
+set clk_chains [expr {$ports - $first - $hclk_chains}]
+if {$clk_chains != $top_clk_chains} {
+    fail "$ports scan ports give $clk_chains clk chains at the top, not $top_clk_chains"
+}
+set chains [dict create clk {} hclk {}]
+for {set chain $first} {$chain < $ports} {incr chain} {
+    dict lappend chains [expr {$chain < $first + $clk_chains ? "clk" : "hclk"}] $chain
+}
 # Each chain is followed from its scan input through buffers and inverters to the next SI.
 set flops {}
 foreach inst [$block getInsts] {
@@ -353,8 +444,8 @@ if {[dict size $flops]} {
     fail "[dict size $flops] scan flops are on no chain"
 }
 dict for {index inst} $tiles {
-    for {set bit 0} {$bit < 4} {incr bit} {
-        set chain [expr {4 * $index + $bit}]
+    for {set bit 0} {$bit < $tile_chains} {incr bit} {
+        set chain [expr {$tile_chains * $index + $bit}]
         lassign [reached [[$block findBTerm "scan_in\[$chain\]"] getNet]] next ports
         if {[llength $next] != 1 || [[lindex $next 0] getInst] ne $inst || [[[lindex $next 0] getMTerm] getName] ne "scan_in\[$bit\]"} {
             fail "scan_in\[$chain\] does not reach u_tile_$index scan_in\[$bit\] alone"
