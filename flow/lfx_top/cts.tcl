@@ -102,46 +102,106 @@ proc register_nets {port} {
 }
 
 # SRAMs on the register tree
-# Each SRAM gets a buffer of its own beside the nearest leaf buffer and fed from the same net, so that it
-# sees the arrival of the flops around it without slowing their edges.
+# Each SRAM gets a buffer of its own fed from the input net of a tree buffer near it, so that it sees the
+# arrival of the flops around it without slowing their edges. Of the nearest tree buffers, the one that
+# brings the SRAM's arrival closest to the registers' mean at the slow corner is kept. Wire delay does not
+# shrink at the fast corner as the cells' delay does, so each micron of wire to a tap counts against it.
 set leaves [register_nets clk]
 if {![llength $leaves]} {
     error "cts: no leaf net of the clk tree reaches a register"
 }
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "is_register_clock==1"]
+set register_sum 0.0
+set register_count 0
+foreach pin $register_pins {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in [list lfx_tile $ram_master]} continue
+    set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
+    incr register_count
+}
+set register_mean [expr {$register_sum / $register_count}]
+set taps {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]} {
+            lappend taps $driver
+            lappend queue [[$driver findITerm Y] getNet]
+        }
+    }
+}
 set index 0
 foreach inst $rams {
     set pin [$inst findITerm $ram_clock_pin]
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best {}
-    foreach net $leaves {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] driver_x driver_y
-                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-                if {![llength $best] || $distance < [lindex $best 0]} {
-                    set best [list $distance [$iterm getInst]]
-                }
-            }
-        }
+    set near {}
+    foreach tap $taps {
+        lassign [$tap getLocation] driver_x driver_y
+        lappend near [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $tap]
     }
-    lassign $best distance leaf
-    set feed [[$leaf findITerm A] getNet]
     set buffer [odb::dbInst_create $block [$db findMaster $ram_clock_buffer] ram_clock_buffer_$index]
     set net [odb::dbNet_create $block ram_clock_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $pin connect $net
+    set best {}
+    foreach candidate [lrange [lsort -integer -index 0 $near] 0 [expr {$ram_tap_choices - 1}]] {
+        lassign $candidate distance leaf
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+        $buffer setLocation {*}[$leaf getLocation]
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set error [expr {abs([get_property [get_pins [$inst getName]/$ram_clock_pin] arrival_max_rise] - $register_mean)
+            + $ram_tap_wire_cost * $distance / $dbu}]
+        if {![llength $best] || $error < [lindex $best 0]} {
+            set best [list $error $leaf $distance]
+        }
+    }
+    lassign $best error leaf distance
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
     $buffer setLocation {*}[$leaf getLocation]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked beside %s, %.1f um away" [$inst getName] [$leaf getName] \
-        [expr {$distance / double($dbu)}]]
+    puts [format "cts: %s clocked beside %s, %.1f um away, cost %.1f ps" [$inst getName] \
+        [$leaf getName] [expr {$distance / double($dbu)}] $error]
     incr index
 }
+# tile clock pins
+# The tree builder counts each tile's insertion delay from its view, but coarsely. A tile whose registers,
+# its pin's arrival and the middle of its insertion delay at the slow corner, come earlier than the top's
+# mean by more than half a buffer gets buffers ahead of its clock pin, one at a time.
+source flow/lfx_top/clock_views.tcl
+lassign [read_insertion $::env(TILE_VIEWS)/lfx_tile_[lindex [dict keys $corners] 0].lib] insertion_min insertion_max
+proc tile_error {inst} {
+    set pin [get_pins [$inst getName]/clk]
+    set slew [get_property $pin slew_max_rise]
+    set insertion [expr {([interpolate $::insertion_min $slew] + [interpolate $::insertion_max $slew]) / 2}]
+    expr {[get_property $pin arrival_max_rise] + $insertion - $::register_mean}
+}
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lfx_tile"} continue
+    set before [tile_error $inst]
+    set error $before
+    set added 0
+    while {$error < -$tile_trim_step / 2 && $added < $tile_trim_limit} {
+        insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell $tile_trim_buffer \
+            -buffer_name [$inst getName]_clock_trim -net_name [$inst getName]_clock_trim
+        incr added
+        estimate_parasitics -placement
+        set error [tile_error $inst]
+    }
+    puts [format "cts: %s registers %.1f ps from the registers' mean arrival, %.1f ps after %d buffers" \
+        [$inst getName] $before $error $added]
+}
+
 global_connect
 detailed_placement
 

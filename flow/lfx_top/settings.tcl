@@ -91,9 +91,18 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 25
+# registers that exchange data, across the tile boundary and between distant units, must see one arrival
+set exchange_skew 30
 set ram_master fakeram_256x128
 set ram_clock_pin clk
 set ram_clock_buffer BUFx12_ASAP7_75t_L
+set ram_tap_choices 12
+# ps for each um from the tap to the SRAM, about what that wire loses at the fast corner
+set ram_tap_wire_cost 0.3
+# a tile that arrives early takes up to four of these, about 25 ps each at the slow corner
+set tile_trim_buffer BUFx4_ASAP7_75t_L
+set tile_trim_step 25
+set tile_trim_limit 4
 set setup_margin 10
 set hold_margin 5
 
