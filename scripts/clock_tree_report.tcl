@@ -158,10 +158,13 @@ set failures {}
 foreach {group delay} {boundary max boundary min cross max cross min} {
     if {$group eq "boundary"} {
         set paths [find_timing_paths -path_delay $delay -through $tile_pins -group_path_count 4000 -endpoint_path_count 1]
+        set searched [llength $paths]
     } else {
         set paths {}
+        set searched 0
         foreach path_end [find_timing_paths -path_delay $delay -from [all_registers -clock clk -edge_triggered] \
                 -to [all_registers -clock clk -edge_triggered] -group_path_count 20000 -endpoint_path_count 1] {
+            incr searched
             lassign [location [get_property $path_end startpoint]] x0 y0
             lassign [location [get_property $path_end endpoint]] x1 y1
             if {abs($x1 - $x0) + abs($y1 - $y0) > $cross_span} {
@@ -180,7 +183,7 @@ foreach {group delay} {boundary max boundary min cross max cross min} {
         }
     }
     if {![llength $skews]} {
-        puts $report "\n$group paths ($delay): none found"
+        puts $report "\n$group paths ($delay): none among the $searched worst"
         continue
     }
     set over [llength [lmap skew $skews {expr {abs($skew) > $exchange_skew ? 1 : [continue]}}]]
