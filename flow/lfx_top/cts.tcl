@@ -191,7 +191,7 @@ foreach inst [$block getInsts] {
     set before [tile_error $inst]
     set error $before
     set added 0
-    while {$error < -$tile_trim_step / 2 && $added < $tile_trim_limit} {
+    while {$error < -$tile_trim_step / 2.0 && $added < $tile_trim_limit} {
         insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell $tile_trim_buffer \
             -buffer_name [$inst getName]_clock_trim -net_name [$inst getName]_clock_trim
         incr added
