@@ -1,77 +1,107 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and the
-findings were fixed in the plan. A second reading of the plan found six more
-cases (R1 to R6), and the top's first layout showed two faults of its
-floorplan (F1 and F2). The table keeps each failing case, its severity, the fix or
-the reason for none, and the test or run that covers it. A run named in the
-last column is a run of the top-level testbench (``+test=NAME``) unless it
-names a flow stage or a check of the sign-off command.
+The plan was reviewed against the requirements before design work began,
+and every finding was fixed in the plan. A second reading of the plan found
+six more cases (R1 to R6), and the top's first layout showed two faults of
+its floorplan (F1 and F2). After the first full pass through the flow the
+plan was revised, and the revised plan was reviewed twice more against the
+requirements alone (S1 to S5, then the worked cases from O6 on).
 
-Ordinary operation
-------------------
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. A run in the Covered by column is
+a run of the top-level testbench (``+test=NAME``, listed in Verification)
+unless it names a make target, a project script or a check of the sign-off
+command. The status is one of these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 20 80
+
+   * - Status
+     - Meaning
+   * - fixed
+     - The fix is in the design and its test passes.
+   * - already handled
+     - The design met the case before the finding, and the test named
+       shows it.
+   * - open
+     - The fix or its test is planned but not done, or the test does not
+       pass yet.
+   * - wrong
+     - The case does not fail, for the reason given.
+
+Review of the plan
+------------------
+
+Ordinary operation
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - O1
-     - The crossbar read each field separately, about 10 reads for a 128-byte
-       line against 9.14 cycles a line at 14 bytes a cycle.
+     - The crossbar read each field separately, about 10 reads for a
+       128-byte line against 9.14 cycles a line at 14 bytes a cycle.
      - high
      - Each word that holds field bytes is read once, in address order.
-       Fields leave in start-offset order, and two lines can be in progress.
-     - ``tput128``
-       Open: 13.58 bytes a cycle.
+       Fields leave in start-offset order, and two lines can be in
+       progress.
+     - ``tput128`` gives 13.58 bytes a cycle.
+     - open
    * - O2
      - Strict rotation with two fixed slots per tile gave about 10 bytes a
        cycle on lines alternating 512 and 128 bytes.
      - high
      - Each buffer is a ring of whole lines, the tile choice passes over a
        buffer without room, and a line-order queue feeds the crossbar.
-     - ``tputmix``, ``tputalt``
-       Open: 10.56 and 10.53 bytes a cycle.
+     - ``tputmix`` and ``tputalt`` give 10.56 and 10.53 bytes a cycle.
+     - open
    * - O3
      - A descriptor beat per record used the whole 12.5% margin.
      - medium
      - Descriptors travel in ``m_axis_tuser``, and integers leave in the
        fewest bytes, so a record never exceeds the text of its fields.
-     - ``tput128`` with fields that fill the line
-       Open: 13.58 bytes a cycle.
+     - ``tput128``, whose fields fill the line, gives 13.58 bytes a cycle.
+     - open
    * - O4
      - Distributor writes outranked the streamer, and a 512-byte burst
        outlasted the streamer's slack.
      - medium
-     - The streamer takes the port first when down to its last word, and
-       writes wait in a two-word queue.
-     - ``tputmix``
-       Open: 10.56 bytes a cycle.
+     - The streamer takes the port first when it is down to its last word,
+       and writes wait in a queue.
+     - ``tputmix`` gives 10.56 bytes a cycle.
+     - open
    * - O5
      - A tile's next result could overwrite the previous one while the
        crossbar still used it.
      - medium
-     - Each line slot keeps its own result.
+     - Each line keeps its own result. The line slots that held it are
+       replaced by result words in the ring (S1).
      - ``backpressure`` (``m_axis_tready`` low for 12 cycles and more)
-       Passes.
+       passes.
+     - fixed
 
 Limits, errors and mode changes
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 30 8 27 20 10
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - L1
      - After ``rst_n`` the main side served a read that the fabric side had
        already failed, and its late acknowledge completed the next read with
@@ -79,8 +109,9 @@ Limits, errors and mode changes
      - high
      - After either reset neither side acts until it has seen the other
        side's handshake signal low.
-     - ``resets`` (``rst_n`` during a read, then a read of another register)
-       Passes.
+     - ``resets`` (``rst_n`` during a read, then a read of another
+       register) passes. L6 is the same hazard after ``hresetn``.
+     - fixed
    * - L2
      - Both resets reached the logic late through release synchronizers, so
        the stream handshakes kept working inside the reset and the first AHB
@@ -89,140 +120,153 @@ Limits, errors and mode changes
      - The ``rst_n`` synchronizer asserts at once and gates the stream
        handshakes directly. ``hresetn`` is synchronous to ``hclk``.
      - ``resets`` (a beat and a transfer in the cycle the reset asserts and
-       in the first cycle after it)
-       Passes.
+       in the first cycle after it) passes.
+     - fixed
    * - L3
      - Overlong lines held the input while 2 KB drained through one port.
      - high
      - The rest of an overlong line is cut into 2 KB chunks that take the
        next places in the rotation and leave back to back.
-     - ``tput2049``, ``tput4096``
-       Passes: 14.63 and 15.40 bytes a cycle.
+     - ``tput2049`` and ``tput4096`` give 14.63 and 15.40 bytes a cycle.
+     - fixed
    * - L4
      - Nothing acted on ``s_axis_tlast``, so a stream without a final
        newline never closed its record and disabling never took effect.
      - medium
      - ``s_axis_tlast`` ends an open line, and disabling takes effect at the
        next line end or ``s_axis_tlast``.
-     - ``short``
-       Passes.
+     - ``short`` passes.
+     - fixed
    * - L5
      - ``rst_n`` during a broadcast table write reached only the near tiles.
      - medium
      - The acknowledge returns only when the farthest tile has the word. A
-       write that ends in ERROR leaves its word undefined.
-     - ``resets`` (readback of every tile)
-       Passes.
+       write cut by ``rst_n`` ends in ERROR and leaves its word undefined.
+     - ``resets`` (readback of every tile) passes.
+     - fixed
 
 Budgets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 30 8 27 20 10
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - B1
      - Line-end selection over all 64 states for eight fields was about
        46,800 cells and 57 gates deep.
      - high
      - Each field owns four result slots at fixed state numbers.
-     - First synthesis cell count by module, placed timing of the tile
-       35,676 cells at 48 states; the tile meets timing after routing.
+     - The tile's first synthesis (35,676 cells at 48 states) and its
+       placed and routed timing, which meets the clock.
+     - fixed
    * - B2
      - A 20 um strip over a rotated SRAM had too few east-west tracks for
        the buses, and registering them at every tile cost about 6,300 flops.
      - high
-     - Results stay in the line buffers, the configuration bus runs in the
-       middle channel, strips are about 22 um, and buses are registered only
+     - Results stay in the line buffers, the configuration bus is
+       pipelined, strips are about 22 um, and buses are registered only
        where wire delay needs it.
-     - Top global route (overflow) and cell count
-       The global route leaves 2,758 tracks of congestion, which the
-       detailed route clears with no violation, once M6 over the tiles
-       carries east-west wires (see F2). The cell count stays open: 49,686
-       cells counted by the sign-off command.
+     - The top's global route leaves 2,758 tracks of congestion, which the
+       detailed route clears with no violation once M6 over the tiles
+       carries east-west wires (F2). The sign-off command counts 49,686
+       cells, under the locked limit of 100,000.
+     - fixed
    * - B3
      - The output was budgeted only at the input, so 129-byte lines with
        full fields ran at 12.9 bytes a cycle.
      - high
      - As O3 and L3.
-     - Every throughput run, whose lowest figure is the goal
-       Open: the lowest figure is 5.77 (starve).
+     - Every throughput run, whose lowest figure is held to the limit.
+       The lowest is 5.77 bytes a cycle (``starve``), and 10.53
+       (``tputalt``) among the sustained orders.
+     - open
    * - B4
      - Bumps starting 25 um in left the top tile row with half the bumps.
      - medium
      - The bump lattice starts 10 um in, giving four rows.
-     - Per-instance IR report
-       Not run yet.
+     - ``make check-ir`` gives a worst drop of 1.085% at 1.25 times peak
+       power (``u_tile_7``, VSS, estimate).
+     - fixed
    * - B5
      - Three top chains, one on ``hclk``, could not be balanced together.
      - low
      - Balance is required among chains of one clock only.
-     - Chain report of the scan script
-       Passes: 8,519 and 8,519 flops on clk, 90 on hclk.
+     - ``make check-scan``. The top's own chains are 8,743 flops each on
+       ``clk`` and 90 on ``hclk``. Balance across both levels is S5.
+     - fixed
 
 Second reading
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 30 8 27 20 10
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - R1
      - With results in the ring, a long line's writes and stream reads
        outranked result writes, so a 1024-byte line's result was overwritten
        by the next line's before it reached the ring.
      - high
      - Results are kept in line slots outside the ring, so they never wait
-       for the memory port.
-     - ``starve``
-       Passes functionally. Its figure is 5.77 bytes a cycle (open).
+       for the memory port. The revised plan returns results to the ring
+       with their writes ranked above the distributor's (S1, O9).
+     - ``starve`` checks every record and passes. Its rate of 5.77 bytes a
+       cycle is that of a finite burst ending on a long line.
+     - fixed
    * - R2
      - A 2048-byte line took 130 words with its result, so a ring held only
        one, and the rotation left tiles idle on alternating 2048 and
        1920-byte lines (12 to 13 bytes a cycle).
      - high
-     - Results outside the ring let a ring hold two 2048-byte lines. Among
-       buffers with room, the tile with the fewest bytes left to stream takes
-       the next line, in rotation on ties.
-     - ``tputlong``
-       Passes: 14.65 bytes a cycle.
+     - Among buffers with room, the tile with the least parsing queued
+       takes the next line, in rotation on ties. With results outside the
+       ring a ring holds two 2048-byte lines. With results back in the ring
+       (S1) a ring holding one 2048-byte line takes all of the next but its
+       last four words, which wait until the crossbar starts on the first.
+     - ``tputlong`` gives 14.65 bytes a cycle.
+     - fixed
    * - R3
      - Ranking by capture start is not leftmost-greedy when a repetition
-       precedes the capture (``path=.+/(\w+)`` on ``path=a/b/c`` gave ``b``).
+       precedes the capture (``path=.+/(\w+)`` on ``path=a/b/c`` gave
+       ``b``).
      - high
      - Each state also carries the match start. Candidates rank by match
        start, then by the larger capture start, then by the larger capture
        end. The compiler rejects expressions outside the accepted subset.
-     - ``fields``, and the reference model's comparison with a backtracking
-       matcher
-       Passes.
+     - ``fields`` and the reference model's comparison with a backtracking
+       matcher pass.
+     - fixed
    * - R4
      - A ``rst_n`` pulse shorter than an ``hclk`` period during an access
        could pass unseen by the fabric side and hang the bus.
      - high
      - The main domain keeps a reset flag until the fabric side has
        acknowledged it, and the fabric side ends the access in ERROR.
-     - ``resets`` (0.5 ns pulse during a table read)
-       Passes.
+     - ``resets`` (0.5 ns pulse during a table read) passes.
+     - fixed
    * - R5
      - ``hresetn`` was called both asynchronous and synchronous, with no
        synchronizer and no timing budget.
      - medium
      - ``hresetn`` is released synchronously to ``hclk`` and is timed to
        every flop that it resets with the 1.1 ns AHB input delay.
-     - Constraints (``sdc`` and ``constrained`` checks), ``resets`` (a
-       transfer in the first cycle after ``hresetn``)
-       Passes (early runs of both levels and the resets run).
+     - The sign-off ``sdc`` and ``constrained`` checks pass in the early
+       runs of both levels, and ``resets`` (a transfer in the first cycle
+       after ``hresetn``) passes.
+     - fixed
    * - R6
      - Disabling in mid-beat left the start of the next line inside the
        block with no defined outcome.
@@ -230,8 +274,8 @@ Second reading
      - Bytes after the line end stay in the distributor's input register,
        do not count against draining, and begin the first line after
        enabling again.
-     - ``short``
-       Passes.
+     - ``short`` passes.
+     - fixed
    * - F1
      - The SRAMs were turned (R90 and MYR90) into strips over their tiles.
        Their pins are M4 squares on the west edge inside an M4 obstruction
@@ -242,14 +286,15 @@ Second reading
      - The SRAMs stand upright in two columns at each end of the tile array,
        pin edge toward the array (MY at the west end, R0 at the east end),
        with gaps free of rows for the pin wires.
-     - Top floorplan check (orientation, pin edge), pin access on the placed
-       top, the top's detailed route
-       Pin access passes. Detailed routing not reached.
+     - ``make top-check`` (orientation and pin edge) passes, every SRAM
+       pin is reached, and the top's detailed route ends with no violation
+       (record: Top routed over the tile rows).
+     - fixed
    * - F2
      - Global routing of the strip floorplan overflowed over 56% of the die.
-       Nothing runs east and west over the tiles, and the crossbar took each
-       buffer's read data and head on wires of their own, so 4,908 nets had to
-       cross the edge of one tile column against 3,095 tracks.
+       Nothing ran east and west over the tiles, and the crossbar took each
+       buffer's read data and head on wires of their own, so 4,908 nets had
+       to cross the edge of one tile column against 3,095 tracks.
      - high
      - The west and east groups of buffers each share one read bus and one
        head bus, and the outline gives the strips and the middle channel all
@@ -257,7 +302,241 @@ Second reading
        M2 to M5, so M6 over the tile rows carries the top's east-west wires
        between the tile's supply straps (about 2,290 more tracks across the
        array).
-     - The top's global and detailed route
-       With M6 over the tiles the global route's congestion fell from 47,761
+     - With M6 over the tiles the global route's congestion fell from 47,761
        to 2,758 tracks over capacity, and the detailed route ends with no
        violation (record: Top routed over the tile rows).
+     - fixed
+
+Review of the revised plan
+--------------------------
+
+The first full pass through the flow left the lowest sustained throughput at
+10.53 bytes a cycle, setup at -90.2 ps from the west buffers across the die
+to the crossbar, 111,836 V6 spacing markers at the grid's via arrays, 21 bump
+landings over the M9 width limit and two top scan chains of 8,519 flops. The
+plan was revised for these, and the revised plan was reviewed against the
+requirements alone.
+
+Revision
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Four result registers per buffer bounded the lines that it holds.
+       Repeat one 2048-byte line and 40 lines of 128 bytes. Only 28 short
+       lines can wait in the other buffers' registers, so the next one waits
+       for the long line's 1,031 cycles and the rate is at most 6.95 bytes a
+       cycle, although the waiting bytes (about 900 words) fit in the other
+       seven rings (1,792 words).
+     - high
+     - Results return to the ring as two words per line. A tile takes a new
+       line whenever its ring has three free words, ``s_axis_tready`` drops
+       in mid-line when the ring fills, result writes rank above the
+       distributor's writes, and the tile holds its result until it is
+       written. The order is a throughput run held to 14 bytes a cycle.
+     - ``tputwait`` (each 2048-byte line followed by 40 lines of 128 bytes),
+       the record check of ``starve``, and ``backpressure``
+     - open
+   * - S2
+     - A register stage on the cross-die write path makes the distributor's
+       credit loop to a far buffer about four cycles long. A two-word queue
+       then writes far lines at half a word per cycle, about 10.7 bytes a
+       cycle on 128-byte lines.
+     - high
+     - Each buffer's write queue holds at least the credit loop's length
+       plus two words, and the cycle model includes the register stages.
+     - ``tput128`` and ``tputmix`` on the revised RTL
+     - open
+   * - S3
+     - A bump lattice of ten columns leaves the east 200 um of a 690 um die
+       (tiles 3 and 7, the east SRAMs and the crossbar) without bumps.
+     - high
+     - The grid script derives the columns from the die (14 on this die),
+       and each instance's bumps are reported with its IR figures.
+     - ``make check-ir`` lists the bumps over every instance, and
+       ``u_tile_3`` and ``u_tile_7`` have theirs.
+     - already handled
+   * - S4
+     - With top wires allowed on M6 over the tiles, nothing kept them off
+       the monitor keep-outs, which all lie beside the middle channel where
+       the traffic is heaviest.
+     - medium
+     - The tile's abstract blocks M6 over its keep-out. The top's floorplan
+       check holds every instance's keep-out free of top wires below M7.
+     - ``make top-check`` with ``ROUTED=1`` on the routed top, which must
+       also be seen to fail on a bad input
+     - already handled
+   * - S5
+     - The top's 35 scan ports cannot give chains as short as a tile's.
+       With about 24,000 top flops and tile chains of 1,000 to 2,300 flops,
+       two top chains each shift about 12,000 flops.
+     - medium
+     - Chain counts come from each level's flop count at the freeze, every
+       ``clk`` chain of both levels is within 10% of one length, and the
+       scan port width follows and is frozen with the RTL.
+     - ``make check-scan`` (chain report and shift through every chain),
+       which now fails on 8,743 against 1,161 flops
+     - open
+
+Worked cases
+~~~~~~~~~~~~
+
+The second review of the revised plan worked concrete cases through it. Its
+findings continue the numbering of the first review by kind, and D1 to D6
+are places where the documents disagreed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O6
+     - The streamer takes one port cycle in eight ahead of the writes, so
+       the distributor's writes reach at most 14 bytes a cycle at full
+       input, with no margin.
+     - high
+     - The streamer takes words that are still in the write queue from the
+       queue, without a port cycle.
+     - ``tput128`` and ``tputmix``
+     - open
+   * - O7
+     - A crossbar lane that takes one line at a time spends the round trip
+       through the cross-die register stages on every line and falls behind
+       the output.
+     - high
+     - Each lane takes the next head while it plans the current line, and
+       its word queue holds at least the round trip.
+     - Every throughput run
+     - open
+   * - O8
+     - Records whose fields cover whole lines cannot reach 14 bytes a cycle
+       with 256-word rings on some orders (12 to 13.4 in the cycle model).
+     - high
+     - None in the design. The specification states the fields that each
+       throughput run carries, and the limit holds on those runs.
+     - The throughput runs, with their fields given in Verification
+     - open
+   * - O9
+     - A tile's result register can be overwritten by the results of short
+       lines before the buffer has written it into the ring. Case: seven
+       lines of 2048 bytes, then 40 lines of 1 to 15 bytes.
+     - high
+     - One result in flight per tile, or a two-entry result queue at the
+       buffer.
+     - ``shortburst`` (that case), with an assertion that a result is never
+       written while the register is full
+     - open
+   * - L6
+     - ``hresetn`` during an AHB access in flight lets the next access
+       complete on the acknowledge of the withdrawn one.
+     - high
+     - Each request carries a toggle tag, so the main side tells a new
+       request from a withdrawn one.
+     - ``resets``, with an access in the first cycle after ``hresetn``
+     - open
+   * - L7
+     - A short ``rst_n`` pulse can hang the configuration side.
+     - medium
+     - The reset flag of R4.
+     - ``resets`` (0.5 ns pulse during a read) passes.
+     - already handled
+   * - L8
+     - Sending an overlong line's continuation chunks to the tile with the
+       least parsing queued can hold more than 6 KB of input.
+     - medium
+     - Chunks take the tiles in strict rotation.
+     - ``tput2049`` and ``tput4096``
+     - open
+   * - B6
+     - Balanced scan chains need more top scan ports (as S5).
+     - medium
+     - As S5.
+     - ``make check-scan``
+     - open
+   * - B7
+     - The end columns for two SRAMs each are tight for their pin wires.
+     - medium
+     - None. The columns keep two gaps of at least 2.7 um (38.880 um in
+       all).
+     - ``make top-check`` passes. The global route is crowded at the mouth
+       of the west SRAM columns (up to 167%), and the detailed route clears
+       it (record: Top routed over the tile rows).
+     - already handled
+   * - B8
+     - The tile's T3 loop margin rests on SLVT.
+     - medium
+     - None. The tile is signed off at its targets.
+     - The tile's whole sign-off run passes with setup at +49.2 ps at SS
+       (record: Tile routed on M2 to M5), and ``make check-vt`` gives SLVT
+       at 6.2% of the tile's cells.
+     - already handled
+   * - B9
+     - The ``m_axis_*`` port registers need a clock latency of about 340 ps
+       or less to meet the 470 ps output budget.
+     - low
+     - None. The port budgets count from the mean clock arrival at the port
+       registers, and the block's insertion delay (692 ps at SS) is given
+       to the chip's clock tree in Integration. What the block must hold is
+       the spread of arrivals at its port registers.
+     - The sign-off ``slack``, ``sdc`` and ``clocks`` checks of the top, and
+       ``scripts/clock_tree_report.tcl``
+     - wrong
+   * - D1
+     - The documents did not say which reset copy holds each stream
+       handshake low.
+     - low
+     - Interface and Units state it.
+     - ``resets``
+     - open
+   * - D2
+     - The documents did not say what the output shows of a record cut by
+       ``rst_n``.
+     - low
+     - Interface and Units state it.
+     - ``resets``
+     - open
+   * - D3
+     - One document left a refused table write's word undefined and
+       another left it unchanged.
+     - low
+     - A write refused with ERROR changes nothing. Only a write cut by
+       ``rst_n`` leaves its word undefined.
+     - ``short`` (writes while enabled and while draining) and ``resets``
+     - open
+   * - D4
+     - The configuration bus was placed in the middle channel, while the
+       tiles' ``cfg_`` pins face the strips.
+     - low
+     - The documents place the bus's last stages in the strips beside the
+       pins.
+     - ``make top-check`` (pin sides)
+     - open
+   * - D5
+     - ``hresetn`` was described as asynchronous at the pin in one place and
+       as asserted and released on ``hclk`` edges in another.
+     - low
+     - One wording throughout: asserted asynchronously, released
+       synchronously to ``hclk``.
+     - ``resets``, and the sign-off ``sdc`` and ``constrained`` checks
+     - open
+   * - D6
+     - The documents did not say how a decimal field with leading zeros
+       converts.
+     - low
+     - Interface states it.
+     - ``fields``
+     - open
