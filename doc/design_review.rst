@@ -432,8 +432,8 @@ are places where the documents disagreed.
      - open
    * - O9
      - A tile's result register can be overwritten by the results of short
-       lines before the buffer has written it into the ring. Case: seven
-       lines of 2048 bytes, then 40 lines of 1 to 15 bytes.
+       lines before the buffer has written it into the ring, as with seven
+       lines of 2048 bytes followed by 40 lines of 1 to 15 bytes.
      - high
      - One result in flight per tile, or a two-entry result queue at the
        buffer.
@@ -529,8 +529,8 @@ are places where the documents disagreed.
      - ``hresetn`` was described as asynchronous at the pin in one place and
        as asserted and released on ``hclk`` edges in another.
      - low
-     - One wording throughout: asserted asynchronously, released
-       synchronously to ``hclk``.
+     - Every document says that ``hresetn`` may be asserted asynchronously
+       and is released synchronously to ``hclk``.
      - ``resets``, and the sign-off ``sdc`` and ``constrained`` checks
      - open
    * - D6

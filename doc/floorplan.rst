@@ -16,6 +16,9 @@ the core less the 100 um\ :sup:`2` keep-out:
 
    *W* x *H* = *A* / 0.58 + 100, with *W* = 2\ *H*
 
+The outline was derived at the first RTL freeze, 146.880 by 73.440 um, and is
+held from then on. Later netlists change the utilization, not the outline.
+
 The 10 by 10 um keep-out for the thermal and process monitor sits at the
 south-west corner. It has a placement blockage and routing obstructions on M1
 to M6, so it holds no cell and no tile wire. All signal pins lie on the north
@@ -59,7 +62,8 @@ scan ports on the north edge. Side pins use M4 and M6 and the others M5.
 
 Top signals use M1 to M7, and M8 and M9 carry power only. Over a tile the
 top's wires take M6 east and west, between the tile's supply straps, and M7
-north and south. The keep-outs stay free of top wires below M7. The gaps between SRAM columns and
+north and south. The tile's abstract blocks M6 over its keep-out, so the
+keep-outs stay free of top wires below M7. The gaps between SRAM columns and
 between the inner column and the array hold no rows. They carry only the SRAM
 pin wires, which leave on M4 and climb to M5 and M6, and M6 crosses the inner
 SRAM column for the outer one. The channels between tiles hold no cells,
@@ -72,7 +76,8 @@ Sizes
 The floorplan script derives every size from the netlist and the macros.
 Every east-west wire passes the tile rows in the strips or the middle
 channel, so the outline gives them all the height that 52% utilization
-leaves. Top utilization is the top's cells (flops counted as their scan
+leaves. The outline is derived at each RTL freeze and then held, so later
+netlists change the utilization and not the die. Top utilization is the top's cells (flops counted as their scan
 twins) and the SRAMs over the core less the tile footprints.
 
 .. list-table::
@@ -131,14 +136,21 @@ Power grid
 VDD and VSS bumps alternate on a 50 um checkerboard over the whole die,
 starting 10 um in from its lower-left corner. The grid script derives the
 rows and columns from the die, which gives four rows (y = 10, 60, 110 and
-160 um) and 14 columns (x = 10 to 660 um). Each bump is a 20 um landing on
-M9 that feeds the straps under it. The top row of tiles lies under two bump
-rows and the bottom row under one, so each bottom tile has half the bumps of
-a top tile, and the drop per instance is reported with the bumps over it.
+160 um) and 14 columns (x = 10 to 660 um). M9 may be at most 2 um wide, so
+each bump lands on six parallel M9 stripes, 1.8 um wide and 1.04 um apart
+(16 um across), which feed the straps under them. The top row of tiles lies
+under two bump rows and the bottom row under one, so each bottom tile has
+half the bumps of a top tile, and the drop per instance is reported with the
+bumps over it.
+
 The top grid is M9 (vertical) and M8 (horizontal) from the bumps, and M7
 (vertical) down to the tiles' M6 supply pins and the top's own cell rails.
-The upright SRAMs' M4 supply pins run east and west under the M7 straps and
-are joined to them by stacked vias.
+Every bump column alternates VDD and VSS landings, so the M9 straps stand
+only in the gaps between the columns, and M8 runs under the landings. Every
+via array of the grid, the joins from the M2 rails to M7 included, takes the
+largest cut pitch of the DRC deck among the layers that it stacks. The
+upright SRAMs' M4 supply pins run east and west under the M7 straps and are
+joined to them by stacked vias.
 
 IR drop budget
 --------------
