@@ -192,14 +192,14 @@ synchronously, because ASAP7's scan flops have no asynchronous reset.
 Scan
 ----
 
-Every flop but the two of the ``rst_n`` synchronizer is a mux-D scan flop.
-No chain mixes clocks, so no lockup latch is needed. The longest chain sets the shift time of the whole chip, so
-the chain counts are set from each level's flop count at each RTL freeze to
-bring every ``clk`` chain of both levels within 10% of one length, and the
-scan ports take the width that this gives. At the current freeze each tile
-has four chains on ``clk`` and the top has two on ``clk`` and one on
-``hclk`` (35 scan ports), which does not meet that balance (Design review,
-S5).
+Every flop but the two of the ``rst_n`` synchronizer is a mux-D scan flop. No
+chain mixes clocks, so no lockup latch is needed. The longest chain sets the
+shift time of the whole chip, so the chain counts are set from each level's
+flop count at each RTL freeze to bring every ``clk`` chain of both levels
+within 10% of one length, and the scan ports take the width that this gives.
+At the current freeze each tile has four chains on ``clk`` and the top has two
+on ``clk`` and one on ``hclk`` (35 scan ports), which does not meet that
+balance (Design review, S5).
 
 The clock gates are ICG cells behind ``lfx_clock_gate``, with their test
 enable on ``scan_en``. Synthesis adds gates for registers with an enable, of

@@ -73,12 +73,12 @@ vertical tracks.
 Sizes
 ~~~~~
 
-The floorplan script derives every size from the netlist and the macros.
-Every east-west wire passes the tile rows in the strips or the middle
-channel, so the outline gives them all the height that 52% utilization
-leaves. The outline is derived at each RTL freeze and then held, so later
-netlists change the utilization and not the die. Top utilization is the top's cells (flops counted as their scan
-twins) and the SRAMs over the core less the tile footprints.
+The floorplan script derives every size from the netlist and the macros. Every
+east-west wire passes the tile rows in the strips or the middle channel, so
+the outline gives them all the height that 52% utilization leaves. The outline
+is derived at each RTL freeze and then held, so later netlists change the
+utilization and not the die. Top utilization is the top's cells (flops counted
+as their scan twins) and the SRAMs over the core less the tile footprints.
 
 .. list-table::
    :header-rows: 1
