@@ -372,8 +372,9 @@ Revision
      - medium
      - The tile's abstract blocks M6 over its keep-out. The top's floorplan
        check holds every instance's keep-out free of top wires below M7.
-     - ``make top-check`` with ``ROUTED=1`` on the routed top, which must
-       also be seen to fail on a bad input
+     - ``scripts/check_top_floorplan.tcl`` with ``ROUTED=1`` on the routed
+       top, which no make target runs yet. It must also be seen to fail on a
+       bad input.
      - already handled
    * - S5
      - The top's 35 scan ports cannot give chains as short as a tile's.
