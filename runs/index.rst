@@ -215,3 +215,21 @@ record check holds later whole runs to within 2% of it.
      -
      - 0 (router), 111,857 (deck, two grid rules)
      - 49,686 counted, 13,685 um2
+   * - Clean make signoff at cfd47e1, grid, clock and scan changes on the first freeze's RTL (record: Top route after the grid, clock and scan changes)
+     - top
+     - detailed route, stopped in its fifth iteration
+     - -20.2 ps (placement), -5.3 ps (clock tree)
+     -
+     - +4.7 ps (clock tree)
+     - 6,478 tracks over 115%, 101 gcell edges short
+     - about 5,400 (router, not converging)
+     -
+   * - Revised RTL before the freeze on the outline derived at 52% (same record)
+     - top
+     - global route
+     - -52.5 ps (placement), -635.7 ps (global route estimate)
+     - -404.0 ps (placement)
+     -
+     - 13,136 tracks over 115%, 60 gcell edges short
+     -
+     - 98,943 synthesized, 25,153 um2, 59.4%
