@@ -233,3 +233,12 @@ record check holds later whole runs to within 2% of it.
      - 13,136 tracks over 115%, 60 gcell edges short
      -
      - 98,943 synthesized, 25,153 um2, 59.4%
+   * - Tile whole sign-off on the held outline (record: Tile whole sign-off on the held outline)
+     - tile
+     - whole sign-off run, PASS (27 pass)
+     - +49.2 ps (sign-off)
+     - 0
+     - +7.8 ps (sign-off)
+     -
+     - 0 (router), deck clean in its 36 windows
+     - 42,281 synthesized, 6,286 um2
