@@ -30,6 +30,7 @@
     "rtl/lfx_packer.sv",
     "rtl/lfx_pass_select.sv",
     "rtl/lfx_reset_sync.sv",
+    "rtl/lfx_reset_tree.sv",
     "rtl/lfx_skid_buffer.sv",
     "rtl/lfx_sync.sv",
     "rtl/lfx_tile_chooser.sv",

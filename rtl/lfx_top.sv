@@ -40,12 +40,27 @@ module lfx_top (
 );
 
   // main reset
-  logic rst_sync_n;
+  logic       rst_sync_n;
+  logic       west_rst_n;
+  logic       east_rst_n;
+  logic       middle_rst_n;
+  logic [7:0] tile_rst_n;
 
   lfx_reset_sync u_rst_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .rst_sync_n (rst_sync_n)
+  );
+
+  // west: distributor and buffers 0, 1, 4 and 5; east: crossbar and buffers 2, 3, 6 and 7;
+  // middle: registers, table bus and line order
+  lfx_reset_tree u_rst_tree (
+    .clk          (clk),
+    .rst_sync_n   (rst_sync_n),
+    .west_rst_n   (west_rst_n),
+    .east_rst_n   (east_rst_n),
+    .middle_rst_n (middle_rst_n),
+    .tile_rst_n   (tile_rst_n)
   );
 
   // fabric side and register crossing
@@ -96,7 +111,7 @@ module lfx_top (
 
   lfx_csr u_csr (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (middle_rst_n),
     .hresetn        (hresetn),
     .cross_req      (cross_req),
     .cross_addr     (cross_addr),
@@ -128,7 +143,7 @@ module lfx_top (
 
   lfx_cfg_bus u_cfg_bus (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (middle_rst_n),
     .request     (table_request),
     .write       (cross_write),
     .addr        (cross_addr[8:0]),
@@ -163,7 +178,7 @@ module lfx_top (
 
   lfx_distributor u_distributor (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (west_rst_n),
     .enable        (enable),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
@@ -186,8 +201,8 @@ module lfx_top (
     .idle          (distributor_idle)
   );
 
-  // no beat is taken or offered from the moment rst_n falls
-  assign s_axis_tready = distributor_tready & rst_sync_n;
+  // each stream handshake is held low by the reset copy of the logic behind it
+  assign s_axis_tready = distributor_tready & west_rst_n;
 
   // tiles and their line buffers
   logic [7:0]    line_valid;
@@ -215,7 +230,7 @@ module lfx_top (
 
   lfx_tile u_tile_0 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[0]),
     .line_valid (line_valid[0]),
     .line_data  (line_data[15:0]),
     .line_count (line_count[1:0]),
@@ -237,7 +252,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_0 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (west_rst_n),
     .wr_valid     (wr_valid[0]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[0]),
@@ -274,7 +289,7 @@ module lfx_top (
 
   lfx_tile u_tile_1 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[1]),
     .line_valid (line_valid[1]),
     .line_data  (line_data[31:16]),
     .line_count (line_count[3:2]),
@@ -296,7 +311,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_1 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (west_rst_n),
     .wr_valid     (wr_valid[1]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[1]),
@@ -333,7 +348,7 @@ module lfx_top (
 
   lfx_tile u_tile_2 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[2]),
     .line_valid (line_valid[2]),
     .line_data  (line_data[47:32]),
     .line_count (line_count[5:4]),
@@ -355,7 +370,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_2 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (east_rst_n),
     .wr_valid     (wr_valid[2]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[2]),
@@ -392,7 +407,7 @@ module lfx_top (
 
   lfx_tile u_tile_3 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[3]),
     .line_valid (line_valid[3]),
     .line_data  (line_data[63:48]),
     .line_count (line_count[7:6]),
@@ -414,7 +429,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_3 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (east_rst_n),
     .wr_valid     (wr_valid[3]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[3]),
@@ -451,7 +466,7 @@ module lfx_top (
 
   lfx_tile u_tile_4 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[4]),
     .line_valid (line_valid[4]),
     .line_data  (line_data[79:64]),
     .line_count (line_count[9:8]),
@@ -473,7 +488,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_4 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (west_rst_n),
     .wr_valid     (wr_valid[4]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[4]),
@@ -510,7 +525,7 @@ module lfx_top (
 
   lfx_tile u_tile_5 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[5]),
     .line_valid (line_valid[5]),
     .line_data  (line_data[95:80]),
     .line_count (line_count[11:10]),
@@ -532,7 +547,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_5 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (west_rst_n),
     .wr_valid     (wr_valid[5]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[5]),
@@ -569,7 +584,7 @@ module lfx_top (
 
   lfx_tile u_tile_6 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[6]),
     .line_valid (line_valid[6]),
     .line_data  (line_data[111:96]),
     .line_count (line_count[13:12]),
@@ -591,7 +606,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_6 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (east_rst_n),
     .wr_valid     (wr_valid[6]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[6]),
@@ -628,7 +643,7 @@ module lfx_top (
 
   lfx_tile u_tile_7 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[7]),
     .line_valid (line_valid[7]),
     .line_data  (line_data[127:112]),
     .line_count (line_count[15:14]),
@@ -650,7 +665,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_7 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (east_rst_n),
     .wr_valid     (wr_valid[7]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[7]),
@@ -694,7 +709,7 @@ module lfx_top (
   /* verilator lint_off PINCONNECTEMPTY */
   lfx_order_queue u_order (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (middle_rst_n),
     .push         (push),
     .push_tile    (push_tile),
     .push_chunk   (push_chunk),
@@ -757,7 +772,7 @@ module lfx_top (
 
   lfx_crossbar u_crossbar (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (east_rst_n),
     .field_type    (field_type),
     .order_valid   (order_valid),
     .order_tile    (order_tile),
@@ -782,7 +797,7 @@ module lfx_top (
     .idle          (crossbar_idle)
   );
 
-  assign m_axis_tvalid = crossbar_tvalid & rst_sync_n;
+  assign m_axis_tvalid = crossbar_tvalid & east_rst_n;
 
   // status
   assign running = enable | ~distributor_idle;
