@@ -181,8 +181,16 @@ module lfx_csr #(
     end
   end
 
+  // ENABLE reaches the distributor through a register stage and its idle bit comes back through
+  // another, so DRAINED waits until ENABLE has been low for that whole loop of four cycles.
+  logic [3:0] enable_trail;
+
   always_ff @(posedge clk) begin
-    drained <= ~enable & pipeline_idle;
+    enable_trail <= {enable_trail[2:0], enable};
+  end
+
+  always_ff @(posedge clk) begin
+    drained <= ~enable & ~|enable_trail & pipeline_idle;
   end
 
   always_comb begin

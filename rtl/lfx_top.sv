@@ -133,6 +133,15 @@ module lfx_top (
     .table_rdata    (table_rdata)
   );
 
+  // Enable and field types cross the die to the distributor and crossbar through one register stage.
+  logic        enable_q;
+  logic [15:0] field_type_q;
+
+  always_ff @(posedge clk) begin
+    enable_q     <= enable;
+    field_type_q <= field_type;
+  end
+
   // table bus
   logic [7:0]   cfg_valid;
   logic [7:0]   cfg_write;
@@ -179,7 +188,7 @@ module lfx_top (
   lfx_distributor u_distributor (
     .clk           (clk),
     .rst_n         (west_rst_n),
-    .enable        (enable),
+    .enable        (enable_q),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tlast  (s_axis_tlast),
@@ -768,12 +777,13 @@ module lfx_top (
 
   // output crossbar
   logic crossbar_tvalid;
+  logic crossbar_record_done;
   logic crossbar_idle;
 
   lfx_crossbar u_crossbar (
     .clk           (clk),
     .rst_n         (east_rst_n),
-    .field_type    (field_type),
+    .field_type    (field_type_q),
     .order_valid   (order_valid),
     .order_tile    (order_tile),
     .order_pop     (order_pop),
@@ -793,15 +803,30 @@ module lfx_top (
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tvalid (crossbar_tvalid),
     .m_axis_tready (m_axis_tready),
-    .record_done   (record_done),
+    .record_done   (crossbar_record_done),
     .idle          (crossbar_idle)
   );
 
   assign m_axis_tvalid = crossbar_tvalid & east_rst_n;
 
+  // Status comes back through one register stage. Every bit takes the same stage, so that a line
+  // moving between two units is never missed by DRAINED.
+  logic       distributor_idle_q;
+  logic       order_idle_q;
+  logic       crossbar_idle_q;
+  logic [7:0] buffer_idle_q;
+
+  always_ff @(posedge clk) begin
+    record_done        <= crossbar_record_done;
+    distributor_idle_q <= distributor_idle;
+    order_idle_q       <= order_idle;
+    crossbar_idle_q    <= crossbar_idle;
+    buffer_idle_q      <= buffer_idle;
+  end
+
   // status
-  assign running = enable | ~distributor_idle;
-  assign pipeline_idle = distributor_idle & order_idle & crossbar_idle & (&buffer_idle);
+  assign running = enable | ~distributor_idle_q;
+  assign pipeline_idle = distributor_idle_q & order_idle_q & crossbar_idle_q & (&buffer_idle_q);
 
   // top chains stay open until scan insertion
   assign scan_out[34:32] = 3'd0;
