@@ -264,17 +264,50 @@ or ERROR, and ERROR is the usual two-cycle response. ``ahb_hburst`` and
 Resets
 ------
 
-``rst_n`` alone resets the main domain. Its synchronizer asserts at once and
-releases after two ``clk`` edges, and while it is asserted ``s_axis_tready``
-and ``m_axis_tvalid`` are low, so no beat is taken or offered from the moment
-the pin falls. Lines in the block and a record in progress are lost. Tables
-and ``FIELD_TYPE`` keep their contents. An AHB access that is in flight, or
-that starts while the main domain is in reset, ends in ERROR. The main
-domain keeps a flag set from ``rst_n`` until the fabric side has seen it, so
-even a pulse shorter than an ``hclk`` period ends the access in flight.
-Because the fabric side sees the main reset through synchronizers, an access
-that starts up to three ``hclk`` cycles after ``rst_n`` is released can still
-end in ERROR. Software retries such an access.
+``rst_n`` alone resets the main domain. It passes through one synchronizer,
+which asserts as soon as the pin falls and releases two ``clk`` edges after
+the pin rises, and then through two levels of registers to one copy for
+each region of the block: west (the distributor and the buffers of tiles 0,
+1, 4 and 5), east (the crossbar and the buffers of tiles 2, 3, 6 and 7),
+middle (the registers, the table bus and the line-order queue) and each
+tile. Every copy lies at the same depth, so the whole main domain enters and
+leaves reset on the same edges. Counted in rising ``clk`` edges from the
+pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Rising ``clk`` edge
+   * - The region copies fall
+     - 2nd after ``rst_n`` falls
+   * - First edge on which the logic is reset
+     - 3rd after ``rst_n`` falls
+   * - The region copies rise
+     - 4th after ``rst_n`` rises
+   * - First edge on which the logic runs again
+     - 5th after ``rst_n`` rises
+
+A pulse shorter than a ``clk`` period still resets the logic on two edges.
+An edge of ``rst_n`` close to a ``clk`` edge can move these by one edge.
+Each tile registers its copy at its boundary like its other inputs, so the
+tile's own logic follows one edge later. No line reaches a tile before
+``ENABLE`` is set, so the later edge cannot be seen at the ports.
+
+``s_axis_tready`` is held low by the west copy and ``m_axis_tvalid`` by the
+east copy, so neither port passes a beat while the logic behind it is in
+reset. A beat can still pass on the edges before the copies fall. Lines in
+the block, beats taken on those edges among them, and a record in progress
+are lost. Tables and ``FIELD_TYPE`` keep their contents.
+
+An AHB access that is in flight when the registers are reset, or that starts
+while they are in reset, ends in ERROR. The registers keep a flag set from
+their reset until the fabric side has seen it, so even a pulse shorter than
+an ``hclk`` period ends the access in flight. An access that the registers
+acknowledged before they were reset can still end OKAY. Because the fabric
+side sees the flag through synchronizers, an access that starts up to four
+``hclk`` cycles after ``rst_n`` rises can still end in ERROR. Software
+retries such an access.
 
 ``hresetn`` alone resets the fabric domain. It is released synchronously to
 ``hclk``, so the transfer in the first cycle after it is taken. An access
@@ -310,8 +343,9 @@ Requests that meet
      - ``rst_n``, AHB access in flight
      - The access ends in ERROR.
    * - Main domain
-     - ``rst_n``, beat offered in the same cycle
-     - The beat is not taken (``s_axis_tready`` is low).
+     - ``rst_n``, beat offered as it falls
+     - The beat is taken only before the region copies fall, and is then
+       lost with the other lines in the block.
    * - Fabric domain
      - ``hresetn``, access in flight
      - The access is dropped. The main domain completes it and discards the

@@ -164,8 +164,77 @@ buffers, so it never overflows. The crossbar sees the first two entries
 Control and status
 ------------------
 
-``lfx_csr`` drives ``enable`` to the distributor and ``field_type`` (16) to the
-crossbar. ``DRAINED`` is ``enable`` low and the ``idle`` outputs of the
-distributor, every line buffer, every tile's pipeline (as seen by its buffer)
-and the crossbar all high. The crossbar counts records for ``RECORDS``
-(``record_done`` pulse).
+``lfx_csr`` sits at the south edge near the middle of the die, and the units
+that it controls sit at its ends. Every control and status signal between
+them passes one register stage in ``lfx_top``, with only wire before and
+after it, so that the stage can be placed near the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Stage register
+   * - ``enable``
+     - ``lfx_csr``
+     - distributor
+     - ``enable_q``
+   * - ``field_type`` (16)
+     - ``lfx_csr``
+     - crossbar
+     - ``field_type_q``
+   * - ``idle``
+     - distributor, each line buffer, line-order queue, crossbar
+     - ``lfx_csr``
+     - ``distributor_idle_q``, ``buffer_idle_q``, ``order_idle_q``,
+       ``crossbar_idle_q``
+   * - ``record_done``
+     - crossbar
+     - ``lfx_csr``
+     - ``record_done``
+
+``DRAINED`` is ``ENABLE`` low and every staged ``idle`` bit high. The idle
+bits share one stage, so a line that passes from one unit to the next is seen
+in one of them in every cycle. ``ENABLE`` takes one stage to the distributor
+and its idle bit one stage back, a loop of four cycles with the distributor's
+own registers, so ``DRAINED`` also waits until ``ENABLE`` has been low for
+four cycles. ``RECORDS`` counts the staged ``record_done`` pulses, which
+arrive no later than the crossbar's idle bit.
+
+``lfx_cfg_bus`` carries table accesses to the tiles along the middle
+channel. Its entry stage feeds the column registers of columns 1 and 2
+directly and those of columns 0 and 3 through a west and an east stage.
+Each column register drives the two tiles of its column, tile *c* and tile
+*c* + 4. Read data is registered where it leaves each tile, and that of the
+outer columns passes one more stage on its way back. Every access ends seven
+cycles after its request, when the tiles of the outer columns have the word
+and their read data is back.
+
+``rst_n`` reaches the units through a register tree (``u_rst_tree``) of
+equal depth to every region: one register (``root_rst_n``) beside the
+synchronizer ``u_rst_sync``, then one register for each region. The tree
+registers are scan flops without reset. The cycles are given in Interface,
+under Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Resets
+     - Also holds low
+   * - ``west_rst_n``
+     - ``u_distributor``, ``u_lbuf_0``, ``u_lbuf_1``, ``u_lbuf_4``,
+       ``u_lbuf_5``
+     - ``s_axis_tready``
+   * - ``east_rst_n``
+     - ``u_crossbar``, ``u_lbuf_2``, ``u_lbuf_3``, ``u_lbuf_6``,
+       ``u_lbuf_7``
+     - ``m_axis_tvalid``
+   * - ``middle_rst_n``
+     - ``u_csr`` (with its reset flag to the fabric side), ``u_cfg_bus``,
+       ``u_order``
+     -
+   * - ``tile_rst_n[t]``
+     - ``u_tile_t``
+     -
