@@ -40,12 +40,27 @@ module lfx_top (
 );
 
   // main reset
-  logic rst_sync_n;
+  logic       rst_sync_n;
+  logic       west_rst_n;
+  logic       east_rst_n;
+  logic       middle_rst_n;
+  logic [7:0] tile_rst_n;
 
   lfx_reset_sync u_rst_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .rst_sync_n (rst_sync_n)
+  );
+
+  // west: distributor and buffers 0, 1, 4 and 5; east: crossbar and buffers 2, 3, 6 and 7;
+  // middle: registers, table bus and line order
+  lfx_reset_tree u_rst_tree (
+    .clk          (clk),
+    .rst_sync_n   (rst_sync_n),
+    .west_rst_n   (west_rst_n),
+    .east_rst_n   (east_rst_n),
+    .middle_rst_n (middle_rst_n),
+    .tile_rst_n   (tile_rst_n)
   );
 
   // fabric side and register crossing
@@ -96,7 +111,7 @@ module lfx_top (
 
   lfx_csr u_csr (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (middle_rst_n),
     .hresetn        (hresetn),
     .cross_req      (cross_req),
     .cross_addr     (cross_addr),
@@ -118,6 +133,15 @@ module lfx_top (
     .table_rdata    (table_rdata)
   );
 
+  // Enable and field types cross the die to the distributor and crossbar through one register stage.
+  logic        enable_q;
+  logic [15:0] field_type_q;
+
+  always_ff @(posedge clk) begin
+    enable_q     <= enable;
+    field_type_q <= field_type;
+  end
+
   // table bus
   logic [7:0]   cfg_valid;
   logic [7:0]   cfg_write;
@@ -128,7 +152,7 @@ module lfx_top (
 
   lfx_cfg_bus u_cfg_bus (
     .clk         (clk),
-    .rst_n       (rst_sync_n),
+    .rst_n       (middle_rst_n),
     .request     (table_request),
     .write       (cross_write),
     .addr        (cross_addr[8:0]),
@@ -163,8 +187,8 @@ module lfx_top (
 
   lfx_distributor u_distributor (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
-    .enable        (enable),
+    .rst_n         (west_rst_n),
+    .enable        (enable_q),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tlast  (s_axis_tlast),
@@ -186,8 +210,8 @@ module lfx_top (
     .idle          (distributor_idle)
   );
 
-  // no beat is taken or offered from the moment rst_n falls
-  assign s_axis_tready = distributor_tready & rst_sync_n;
+  // each stream handshake is held low by the reset copy of the logic behind it
+  assign s_axis_tready = distributor_tready & west_rst_n;
 
   // tiles and their line buffers
   logic [7:0]    line_valid;
@@ -215,7 +239,7 @@ module lfx_top (
 
   lfx_tile u_tile_0 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[0]),
     .line_valid (line_valid[0]),
     .line_data  (line_data[15:0]),
     .line_count (line_count[1:0]),
@@ -237,7 +261,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_0 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (west_rst_n),
     .wr_valid     (wr_valid[0]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[0]),
@@ -274,7 +298,7 @@ module lfx_top (
 
   lfx_tile u_tile_1 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[1]),
     .line_valid (line_valid[1]),
     .line_data  (line_data[31:16]),
     .line_count (line_count[3:2]),
@@ -296,7 +320,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_1 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (west_rst_n),
     .wr_valid     (wr_valid[1]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[1]),
@@ -333,7 +357,7 @@ module lfx_top (
 
   lfx_tile u_tile_2 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[2]),
     .line_valid (line_valid[2]),
     .line_data  (line_data[47:32]),
     .line_count (line_count[5:4]),
@@ -355,7 +379,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_2 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (east_rst_n),
     .wr_valid     (wr_valid[2]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[2]),
@@ -392,7 +416,7 @@ module lfx_top (
 
   lfx_tile u_tile_3 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[3]),
     .line_valid (line_valid[3]),
     .line_data  (line_data[63:48]),
     .line_count (line_count[7:6]),
@@ -414,7 +438,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_3 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (east_rst_n),
     .wr_valid     (wr_valid[3]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[3]),
@@ -451,7 +475,7 @@ module lfx_top (
 
   lfx_tile u_tile_4 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[4]),
     .line_valid (line_valid[4]),
     .line_data  (line_data[79:64]),
     .line_count (line_count[9:8]),
@@ -473,7 +497,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_4 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (west_rst_n),
     .wr_valid     (wr_valid[4]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[4]),
@@ -510,7 +534,7 @@ module lfx_top (
 
   lfx_tile u_tile_5 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[5]),
     .line_valid (line_valid[5]),
     .line_data  (line_data[95:80]),
     .line_count (line_count[11:10]),
@@ -532,7 +556,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_5 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (west_rst_n),
     .wr_valid     (wr_valid[5]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[5]),
@@ -569,7 +593,7 @@ module lfx_top (
 
   lfx_tile u_tile_6 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[6]),
     .line_valid (line_valid[6]),
     .line_data  (line_data[111:96]),
     .line_count (line_count[13:12]),
@@ -591,7 +615,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_6 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (east_rst_n),
     .wr_valid     (wr_valid[6]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[6]),
@@ -628,7 +652,7 @@ module lfx_top (
 
   lfx_tile u_tile_7 (
     .clk        (clk),
-    .rst_n      (rst_sync_n),
+    .rst_n      (tile_rst_n[7]),
     .line_valid (line_valid[7]),
     .line_data  (line_data[127:112]),
     .line_count (line_count[15:14]),
@@ -650,7 +674,7 @@ module lfx_top (
 
   lfx_line_buffer u_lbuf_7 (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (east_rst_n),
     .wr_valid     (wr_valid[7]),
     .wr_data      (wr_data),
     .wr_first     (wr_first[7]),
@@ -694,7 +718,7 @@ module lfx_top (
   /* verilator lint_off PINCONNECTEMPTY */
   lfx_order_queue u_order (
     .clk          (clk),
-    .rst_n        (rst_sync_n),
+    .rst_n        (middle_rst_n),
     .push         (push),
     .push_tile    (push_tile),
     .push_chunk   (push_chunk),
@@ -753,12 +777,13 @@ module lfx_top (
 
   // output crossbar
   logic crossbar_tvalid;
+  logic crossbar_record_done;
   logic crossbar_idle;
 
   lfx_crossbar u_crossbar (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
-    .field_type    (field_type),
+    .rst_n         (east_rst_n),
+    .field_type    (field_type_q),
     .order_valid   (order_valid),
     .order_tile    (order_tile),
     .order_pop     (order_pop),
@@ -778,15 +803,30 @@ module lfx_top (
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tvalid (crossbar_tvalid),
     .m_axis_tready (m_axis_tready),
-    .record_done   (record_done),
+    .record_done   (crossbar_record_done),
     .idle          (crossbar_idle)
   );
 
-  assign m_axis_tvalid = crossbar_tvalid & rst_sync_n;
+  assign m_axis_tvalid = crossbar_tvalid & east_rst_n;
+
+  // Status comes back through one register stage. Every bit takes the same stage, so that a line
+  // moving between two units is never missed by DRAINED.
+  logic       distributor_idle_q;
+  logic       order_idle_q;
+  logic       crossbar_idle_q;
+  logic [7:0] buffer_idle_q;
+
+  always_ff @(posedge clk) begin
+    record_done        <= crossbar_record_done;
+    distributor_idle_q <= distributor_idle;
+    order_idle_q       <= order_idle;
+    crossbar_idle_q    <= crossbar_idle;
+    buffer_idle_q      <= buffer_idle;
+  end
 
   // status
-  assign running = enable | ~distributor_idle;
-  assign pipeline_idle = distributor_idle & order_idle & crossbar_idle & (&buffer_idle);
+  assign running = enable | ~distributor_idle_q;
+  assign pipeline_idle = distributor_idle_q & order_idle_q & crossbar_idle_q & (&buffer_idle_q);
 
   // top chains stay open until scan insertion
   assign scan_out[34:32] = 3'd0;
