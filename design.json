@@ -22,6 +22,7 @@
     "rtl/lfx_digit_reader.sv",
     "rtl/lfx_hex_reader.sv",
     "rtl/lfx_distributor.sv",
+    "rtl/lfx_fetch_lane.sv",
     "rtl/lfx_field_planner.sv",
     "rtl/lfx_hex_converter.sv",
     "rtl/lfx_line_buffer.sv",

@@ -28,9 +28,12 @@ Module list
      - Tile numbers in line order
    * - ``lfx_crossbar``
      - ``u_crossbar``
-     - Field order, word fetch, byte slicing, converters and packer
+     - Field order, two fetch lanes, byte slicing and packer
+   * - ``lfx_fetch_lane``
+     - ``u_lane`` twice, inside the crossbar
+     - Word fetch of one line, read data, word queue and converters
    * - ``lfx_dec_converter``, ``lfx_hex_converter``
-     - inside the crossbar
+     - inside each fetch lane
      - Digit strings to binary
    * - ``lfx_ahb_slave``
      - ``u_ahb``
@@ -112,13 +115,16 @@ Line buffers to crossbar
 ------------------------
 
 Each buffer drives the signals below. The buffers sit in two groups, west
-(tiles 0, 1, 4 and 5) and east (tiles 2, 3, 6 and 7). Because the crossbar
-reads one word per cycle and takes one head at a time, each group ORs its
-buffers' read data (zero while a buffer's ``rd_valid`` is low) and selects
-the head of the buffer that the crossbar names with ``head_select``, so one
-read bus and one head bus of each group reach the crossbar. Both are
-registered once near the crossbar, so the crossbar sees read data three
-cycles after ``rd_gnt``.
+(tiles 0, 1, 4 and 5) and east (tiles 2, 3, 6 and 7). The crossbar works on
+two lines at once in two fetch lanes, which take the lines in turn, and its
+records leave in the same turn. It reads at most one word per cycle from each
+group and takes one head at a time. Each group therefore ORs its buffers'
+read data (zero while a buffer's ``rd_valid`` is low) and selects the head of
+the buffer that the crossbar names with ``head_select``, so one read bus and
+one head bus of each group reach the crossbar. Both are registered once near
+the crossbar, so the crossbar sees read data three cycles after ``rd_gnt``.
+When both lanes want a word from the same group, the lane with the older line
+reads first. Each group has its own ``rd_addr``.
 
 .. list-table::
    :header-rows: 1

@@ -60,6 +60,10 @@ module lfx_digit_reader (
   logic        final_flags;
   logic        counting;
   logic [63:0] counted_value;
+  logic [7:0]  counted_high;
+  logic [7:0]  counted_high_carried;
+  logic        counted_carry;
+  logic        counted_decimal;
   logic        counted_convert;
 
   // lane walk: aligned groups while whole, then single digits, from the lane set as the word arrives
@@ -179,13 +183,19 @@ module lfx_digit_reader (
   end
 
   // the sum is added up, then its bytes counted a cycle later, fewest bytes and at least one
+  // Both high sums of the bits above 2^64 are registered here, and the carry of the low half picks one
+  // a cycle later, to keep the carry select off the flag.
   always_ff @(posedge clk) begin
     if (finishing) begin
-      counted_convert <= final_flags | (final_decimal && (|final_sum[71:64] || |final_carry[71:64] || |value[71:64]));
+      counted_convert <= final_flags | (final_decimal && (|final_sum[71:64] || |final_carry[71:64]));
+      counted_high <= high_value[35:28];
+      counted_high_carried <= high_value_carried[35:28];
+      counted_carry <= low_value[36];
+      counted_decimal <= final_decimal;
       counted_value <= value[63:0];
     end
     if (counting) begin
-      result_convert <= counted_convert;
+      result_convert <= counted_convert || (counted_decimal && (counted_carry ? counted_high_carried : counted_high) != 8'd0);
       result_value <= counted_value;
       result_count <= 5'd1;
       for (int b = 1; b < 8; b++) begin

@@ -29,20 +29,15 @@ module lfx_field_planner (
   output logic [95:0]  plan_start,
   output logic [95:0]  plan_last,
   output logic [63:0]  plan_value_end,
-  output logic [7:0]   pass_in_pass,
-  output logic [7:0]   pass_last_rank,
-  output logic [7:0]   pass_first_word,
   output logic [7:0]   pass_end_word,
-  output logic         pass_integer,
-  output logic         pass_hex,
-  output logic [2:0]   pass_column,
   output logic         pass_no_words,
-  output logic         pass_final
+  output logic         pass_direct
 );
 
   logic        loaded;
   logic        selected;
   logic        captured;
+  logic        weighed;
   logic [7:0]  value_short_now;
   logic [63:0] value_stop_now;
   logic [7:0]  value_short;
@@ -50,6 +45,12 @@ module lfx_field_planner (
   logic        ordered;
   logic [63:0] earlier_by_field;
   logic [63:0] compared;
+  logic [63:0] start_before_now;
+  logic [63:0] end_after_start_now;
+  logic [63:0] end_after_word_now;
+  logic [63:0] start_before;
+  logic [63:0] end_after_start;
+  logic [63:0] end_after_word;
   logic [7:0]  used_now;
   logic [7:0]  empty_now;
   logic [7:0]  overlapped_now;
@@ -82,15 +83,6 @@ module lfx_field_planner (
   logic [8:1]  end_rank;
   logic [7:0]  raw_words;
 
-  logic [7:0]  first_in_pass;
-  logic [7:0]  first_last_rank;
-  logic [7:0]  first_first_word;
-  logic [7:0]  first_end_word;
-  logic        first_integer;
-  logic        first_hex;
-  logic [2:0]  first_column;
-  logic        first_no_words;
-  logic        first_final;
 
   // the next tile number is held one-hot ahead of the head select
   assign order_pop = order_valid && (!next_valid || take_line);
@@ -148,7 +140,7 @@ module lfx_field_planner (
     end
   end
 
-  // the plan takes four cycles: head, comparisons, order, then ready
+  // the plan takes five cycles: head, comparisons, their combination, order, then ready
   // The head, the comparisons and the types stay as they are until the next line is taken,
   // which is after the plan is taken, so only the order is registered.
   always_ff @(posedge clk) begin
@@ -156,6 +148,7 @@ module lfx_field_planner (
       loaded <= 1'b0;
       selected <= 1'b0;
       captured <= 1'b0;
+      weighed <= 1'b0;
       ordered <= 1'b0;
       ready <= 1'b0;
     end else begin
@@ -166,7 +159,8 @@ module lfx_field_planner (
       end
       selected <= take_line;
       captured <= selected;
-      ordered <= captured;
+      weighed <= captured;
+      ordered <= weighed;
       if (plan_take) begin
         ready <= 1'b0;
       end else if (ordered) begin
@@ -192,7 +186,7 @@ module lfx_field_planner (
     assign integer_field[f] = types[2*f +: 2] == 2'd1 || types[2*f +: 2] == 2'd2;
     assign hex_field[f] = types[2*f +: 2] == 2'd2;
     assign empty_now[f] = stop <= start;
-    assign used_now[f] = found[f] && (integer_field[f] || !empty_now[f]);
+    assign used_now[f] = found[f] && (integer_field[f] || !empty_field[f]);
 
     // one below the end, with the borrow of each bit as a reduction so that it does not ripple
     for (genvar b = 0; b < 12; b++) begin : g_bit
@@ -211,16 +205,19 @@ module lfx_field_planner (
 
     for (genvar g = 0; g < 8; g++) begin : g_other
       if (g < f) begin : g_lower
-        assign compared[8*f + g] = used_now[g] && plan_start[12*g +: 12] <= start;
+        assign start_before_now[8*f + g] = plan_start[12*g +: 12] <= start;
       end else if (g > f) begin : g_higher
-        assign compared[8*f + g] = used_now[g] && plan_start[12*g +: 12] < start;
+        assign start_before_now[8*f + g] = plan_start[12*g +: 12] < start;
       end else begin : g_self
-        assign compared[8*f + g] = 1'b0;
+        assign start_before_now[8*f + g] = 1'b0;
       end
+      assign end_after_start_now[8*f + g] = field_end[12*g +: 12] > start;
+      assign end_after_word_now[8*f + g] = field_end[12*g +: 12] > {start[11:4], 4'd0};
+
       // two integer fields may not share a word within a pass, so the word start is compared for them
-      assign covers[g] = compared[8*f + g] && field_end[12*g +: 12] > start;
-      assign shares[g] = compared[8*f + g] && integer_field[g] && integer_field[f]
-                      && field_end[12*g +: 12] > {start[11:4], 4'd0};
+      assign compared[8*f + g] = used_now[g] && start_before[8*f + g];
+      assign covers[g] = compared[8*f + g] && end_after_start[8*f + g];
+      assign shares[g] = compared[8*f + g] && integer_field[g] && integer_field[f] && end_after_word[8*f + g];
     end
 
     assign overlapped_now[f] = |covers;
@@ -234,14 +231,19 @@ module lfx_field_planner (
     end
   end
 
-  // comparisons are registered ahead of the ranks
+  // the offset compares are registered, then combined with the fields in use, then ranked
   always_ff @(posedge clk) begin
     if (captured) begin
-      earlier_by_field <= compared;
+      start_before <= start_before_now;
+      end_after_start <= end_after_start_now;
+      end_after_word <= end_after_word_now;
       value_short <= value_short_now;
       value_stop_word <= value_stop_now;
-      used <= used_now;
       empty_field <= empty_now;
+    end
+    if (weighed) begin
+      earlier_by_field <= compared;
+      used <= used_now;
       overlapped <= overlapped_now;
       shared <= shared_now;
     end
@@ -295,60 +297,11 @@ module lfx_field_planner (
     end
   end
 
-  // first pass of the line, taken by the fetcher with the plan
-  lfx_pass_select u_first_pass (
-    .first_rank    (8'd1),
-    .end_rank      (plan_end_rank),
-    .rank_fields   (plan_rank_fields),
-    .break_by_rank (plan_break_by_rank),
-    .integer_field (plan_integer),
-    .hex_field     (plan_hex),
-    .empty_field   (plan_empty),
-    .field_start   (plan_start),
-    .field_last    (plan_last),
-    .in_pass       (first_in_pass),
-    .last_rank     (first_last_rank),
-    .first_word    (first_first_word),
-    .last_word     (first_end_word),
-    .pass_integer  (first_integer),
-    .pass_hex      (first_hex),
-    .pass_column   (first_column),
-    .no_words      (first_no_words),
-    .final_pass    (first_final)
-  );
+  // An overlong line or chunk, and a line with no field, have one pass, and only its last word and
+  // whether it has words come from here. The fetcher finds the passes of other lines itself.
+  assign pass_direct = plan_raw || plan_end_rank == '0;
 
-  always_comb begin
-    if (plan_raw) begin
-      pass_in_pass = '0;
-      pass_last_rank = 8'd1;
-      pass_first_word = '0;
-      pass_end_word = raw_words - 8'd1;
-      pass_integer = 1'b0;
-      pass_hex = 1'b0;
-      pass_column = '0;
-      pass_no_words = raw_words == 8'd0;
-      pass_final = 1'b1;
-    end else if (plan_end_rank == '0) begin
-      pass_in_pass = '0;
-      pass_last_rank = 8'd1;
-      pass_first_word = '0;
-      pass_end_word = '0;
-      pass_integer = 1'b0;
-      pass_hex = 1'b0;
-      pass_column = '0;
-      pass_no_words = 1'b1;
-      pass_final = 1'b1;
-    end else begin
-      pass_in_pass = first_in_pass;
-      pass_last_rank = first_last_rank;
-      pass_first_word = first_first_word;
-      pass_end_word = first_end_word;
-      pass_integer = first_integer;
-      pass_hex = first_hex;
-      pass_column = first_column;
-      pass_no_words = first_no_words;
-      pass_final = first_final;
-    end
-  end
+  assign pass_end_word = raw_words - 8'd1;
+  assign pass_no_words = !plan_raw || raw_words == 8'd0;
 
 endmodule

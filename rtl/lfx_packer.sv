@@ -28,6 +28,7 @@ module lfx_packer (
   logic [127:0] part_data;
   logic [63:0]  part_user;
   logic         record_convert;
+  logic         record_tlast;
 
   logic         flush_valid;
   logic [15:0]  flush_keep;
@@ -99,7 +100,7 @@ module lfx_packer (
   assign fill_ready = !(flush_valid && full);
   assign flush_emit = flush_valid && !full;
   assign beat_valid = flush_emit || (in_accept && would_emit);
-  assign in_flags = {in_tlast, record_convert || in_convert, in_overlong};
+  assign in_flags = {record_tlast || in_tlast, record_convert || in_convert, in_overlong};
 
   // a flush sends the remainder held in the partial beat
   // Kept lanes come from the item's own count rotated with its bytes, so the sum of fill and count
@@ -132,6 +133,7 @@ module lfx_packer (
       room <= 5'd16;
       flush_valid <= 1'b0;
       record_convert <= 1'b0;
+      record_tlast <= 1'b0;
     end else begin
       if (flush_emit) begin
         flush_valid <= 1'b0;
@@ -141,11 +143,13 @@ module lfx_packer (
           fill <= '0;
           room <= 5'd16;
           record_convert <= 1'b0;
+          record_tlast <= 1'b0;
           flush_valid <= emit_full;
         end else begin
           fill <= emit_full ? 5'(total - 6'd16) : total[4:0];
           room <= emit_full ? 5'(6'd32 - total) : 5'(6'd16 - total);
           record_convert <= record_convert || in_convert;
+          record_tlast <= record_tlast || in_tlast;
         end
       end
     end

@@ -206,7 +206,8 @@ module lfx_top (
   logic [767:0]  head_start;
   logic [767:0]  head_end;
   logic [7:0]    rd_req;
-  logic [7:0]    rd_addr;
+  logic [7:0]    rd_addr_west;
+  logic [7:0]    rd_addr_east;
   logic [7:0]    rd_gnt;
   logic [7:0]    rd_valid;
   logic [1023:0] rd_data;
@@ -264,7 +265,7 @@ module lfx_top (
     .head_start   (head_start[95:0]),
     .head_end     (head_end[95:0]),
     .rd_req       (rd_req[0]),
-    .rd_addr      (rd_addr),
+    .rd_addr      (rd_addr_west),
     .rd_gnt       (rd_gnt[0]),
     .rd_valid     (rd_valid[0]),
     .rd_data      (rd_data[127:0]),
@@ -323,7 +324,7 @@ module lfx_top (
     .head_start   (head_start[191:96]),
     .head_end     (head_end[191:96]),
     .rd_req       (rd_req[1]),
-    .rd_addr      (rd_addr),
+    .rd_addr      (rd_addr_west),
     .rd_gnt       (rd_gnt[1]),
     .rd_valid     (rd_valid[1]),
     .rd_data      (rd_data[255:128]),
@@ -382,7 +383,7 @@ module lfx_top (
     .head_start   (head_start[287:192]),
     .head_end     (head_end[287:192]),
     .rd_req       (rd_req[2]),
-    .rd_addr      (rd_addr),
+    .rd_addr      (rd_addr_east),
     .rd_gnt       (rd_gnt[2]),
     .rd_valid     (rd_valid[2]),
     .rd_data      (rd_data[383:256]),
@@ -441,7 +442,7 @@ module lfx_top (
     .head_start   (head_start[383:288]),
     .head_end     (head_end[383:288]),
     .rd_req       (rd_req[3]),
-    .rd_addr      (rd_addr),
+    .rd_addr      (rd_addr_east),
     .rd_gnt       (rd_gnt[3]),
     .rd_valid     (rd_valid[3]),
     .rd_data      (rd_data[511:384]),
@@ -500,7 +501,7 @@ module lfx_top (
     .head_start   (head_start[479:384]),
     .head_end     (head_end[479:384]),
     .rd_req       (rd_req[4]),
-    .rd_addr      (rd_addr),
+    .rd_addr      (rd_addr_west),
     .rd_gnt       (rd_gnt[4]),
     .rd_valid     (rd_valid[4]),
     .rd_data      (rd_data[639:512]),
@@ -559,7 +560,7 @@ module lfx_top (
     .head_start   (head_start[575:480]),
     .head_end     (head_end[575:480]),
     .rd_req       (rd_req[5]),
-    .rd_addr      (rd_addr),
+    .rd_addr      (rd_addr_west),
     .rd_gnt       (rd_gnt[5]),
     .rd_valid     (rd_valid[5]),
     .rd_data      (rd_data[767:640]),
@@ -618,7 +619,7 @@ module lfx_top (
     .head_start   (head_start[671:576]),
     .head_end     (head_end[671:576]),
     .rd_req       (rd_req[6]),
-    .rd_addr      (rd_addr),
+    .rd_addr      (rd_addr_east),
     .rd_gnt       (rd_gnt[6]),
     .rd_valid     (rd_valid[6]),
     .rd_data      (rd_data[895:768]),
@@ -677,7 +678,7 @@ module lfx_top (
     .head_start   (head_start[767:672]),
     .head_end     (head_end[767:672]),
     .rd_req       (rd_req[7]),
-    .rd_addr      (rd_addr),
+    .rd_addr      (rd_addr_east),
     .rd_gnt       (rd_gnt[7]),
     .rd_valid     (rd_valid[7]),
     .rd_data      (rd_data[1023:896]),
@@ -710,8 +711,8 @@ module lfx_top (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // shared buses of the west (tiles 0, 1, 4, 5) and east (2, 3, 6, 7) buffer groups
-  // The crossbar reads one word a cycle and plans one line at a time, so each group sends one read
-  // word and the head of the selected tile, and zero when neither is its own.
+  // The crossbar reads at most one word a cycle from each group and plans one line at a time, so each
+  // group sends one read word and the head of the selected tile, and zero when neither is its own.
   logic [7:0]   head_select;
   logic [223:0] head_west_bus;
   logic [223:0] head_east_bus;
@@ -767,7 +768,8 @@ module lfx_top (
     .head_west     (head_west),
     .head_east     (head_east),
     .rd_req        (rd_req),
-    .rd_addr       (rd_addr),
+    .rd_addr_west  (rd_addr_west),
+    .rd_addr_east  (rd_addr_east),
     .rd_gnt        (rd_gnt),
     .read_west     (read_west),
     .read_east     (read_east),

@@ -19,15 +19,9 @@ module lfx_word_fetcher (
   input  logic [95:0]  plan_start,
   input  logic [95:0]  plan_last,
   input  logic [63:0]  plan_value_end,
-  input  logic [7:0]   pass_in_pass,
-  input  logic [7:0]   pass_last_rank,
-  input  logic [7:0]   pass_first_word,
   input  logic [7:0]   pass_end_word,
-  input  logic         pass_integer_in,
-  input  logic         pass_hex_in,
-  input  logic [2:0]   pass_column_in,
   input  logic         pass_no_words,
-  input  logic         pass_final,
+  input  logic         pass_direct,
   input  logic         space,
   input  logic [1:0]   converter_space,
   input  logic         read_granted,
@@ -44,6 +38,10 @@ module lfx_word_fetcher (
   output logic         issue_hex,
   output logic         issue_digits_last,
   output logic         issue_release,
+  output logic         spare_valid,
+  output logic         spare_queue,
+  output logic         spare_digits,
+  output logic         spare_converter,
   output logic         busy
 );
 
@@ -64,10 +62,8 @@ module lfx_word_fetcher (
   logic [95:0] field_start;
   logic [95:0] field_last;
   logic [63:0] value_end;
-  logic        raw_tlast;
 
   logic [7:0]  in_pass;
-  logic [7:0]  last_rank;
   logic [7:0]  word;
   logic [7:0]  end_word;
   logic        pass_integer;
@@ -85,6 +81,12 @@ module lfx_word_fetcher (
   logic [2:0]  next_column;
   logic        next_no_words;
   logic        next_final;
+  logic [7:0]  lookahead_rank;
+  logic        lookahead_ready;
+  logic        pass_ready;
+  logic        pass_start;
+  logic        pass_switch;
+  logic        pass_ends;
 
   logic        load;
   logic        last_word;
@@ -104,11 +106,27 @@ module lfx_word_fetcher (
   logic        digits_touched;
   logic        string_touched;
   logic        to_converter;
-  logic        item_tlast;
+  logic [106:0] fresh_item;
+  logic [7:0]  next_word;
+  logic [7:0]  from_start_word;
+  logic [7:0]  on_start_word;
+  logic [7:0]  to_stop_word;
+  logic [7:0]  on_stop_word;
+  logic [7:0]  to_value_word;
+  logic [7:0]  on_value_word;
+  logic [132:0] fresh;
+  logic [132:0] slot_entry [2];
+  logic         slot_write;
+  logic         slot_read;
+  logic [1:0]   slot_count;
+  logic [132:0] spare;
 
-  // next pass of the current line
+  // The next pass of the line is looked up a cycle ahead from the rank after the current pass, and the
+  // first pass the same way from rank 0. An overlong line or one with no field takes its only pass
+  // from the plan.
   lfx_pass_select u_next_pass (
-    .first_rank    ({last_rank[6:0], 1'b0}),
+    .clk           (clk),
+    .first_rank    (lookahead_rank),
     .end_rank      (end_rank),
     .rank_fields   (rank_fields),
     .break_by_rank (break_by_rank),
@@ -129,20 +147,50 @@ module lfx_word_fetcher (
   );
 
   // issue slot
+  // The slot holds two entries, and a word is loaded while one is free, so the grant, which crosses
+  // the die, only moves the read side. A word waits for queue space and for both converters whatever
+  // its bytes are, which keeps its field compares off the load. Every item ahead of it drains without
+  // a new word, so the wait always ends. The last word of a pass also waits until the next pass is known.
   assign issue_leaving = issue_valid && (!issue_read || read_granted);
-  assign load = (!issue_valid || issue_leaving) && active && (space || !to_queue)
-             && (converter_space[digit_hex] || !to_converter);
   assign last_word = no_words || word == end_word;
+  assign load = !spare_valid && active && pass_ready && space && (&converter_space)
+             && (lookahead_ready || !last_word || final_pass);
   assign line_end = last_word && final_pass;
   assign record_end = line_end && (!raw || raw_last);
-  assign plan_take = plan_ready && (!active || (load && line_end));
-  assign busy = active || issue_valid;
+  assign plan_take = plan_ready && !active;
+  assign pass_start = active && !pass_ready && lookahead_ready;
+  assign pass_ends = last_word && !final_pass;
+  assign pass_switch = load && pass_ends;
+  assign busy = active || issue_valid || spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_ready <= 1'b0;
+      lookahead_ready <= 1'b0;
+    end else begin
+      if (plan_take) begin
+        pass_ready <= pass_direct;
+      end else if (pass_start) begin
+        pass_ready <= 1'b1;
+      end
+      lookahead_ready <= !(plan_take || pass_start || pass_switch);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_take) begin
+      lookahead_rank <= 8'd1;
+    end else if (pass_start || pass_switch) begin
+      lookahead_rank <= {next_last_rank[6:0], 1'b0};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      issue_valid <= 1'b0;
-      raw_tlast <= 1'b0;
+      slot_write <= 1'b0;
+      slot_read <= 1'b0;
+      slot_count <= '0;
     end else begin
       if (plan_take) begin
         active <= 1'b1;
@@ -150,15 +198,12 @@ module lfx_word_fetcher (
         active <= 1'b0;
       end
       if (load) begin
-        issue_valid <= 1'b1;
-      end else if (issue_leaving) begin
-        issue_valid <= 1'b0;
+        slot_write <= !slot_write;
       end
-      if (load && record_end) begin
-        raw_tlast <= 1'b0;
-      end else if (load && raw && tlast) begin
-        raw_tlast <= 1'b1;
+      if (issue_leaving) begin
+        slot_read <= !slot_read;
       end
+      slot_count <= slot_count + {1'b0, load} - {1'b0, issue_leaving};
     end
   end
 
@@ -181,27 +226,52 @@ module lfx_word_fetcher (
       field_start <= plan_start;
       field_last <= plan_last;
       value_end <= plan_value_end;
-      in_pass <= pass_in_pass;
-      last_rank <= pass_last_rank;
-      word <= pass_first_word;
+      in_pass <= '0;
+      word <= '0;
       end_word <= pass_end_word;
-      pass_integer <= pass_integer_in;
-      pass_hex <= pass_hex_in;
-      pass_column <= pass_column_in;
+      pass_integer <= 1'b0;
+      pass_hex <= 1'b0;
+      pass_column <= '0;
       no_words <= pass_no_words;
-      final_pass <= pass_final;
-    end else if (load && last_word) begin
-      in_pass <= next_in_pass;
-      last_rank <= next_last_rank;
-      word <= next_first_word;
-      end_word <= next_end_word;
-      pass_integer <= next_integer;
-      pass_hex <= next_hex;
-      pass_column <= next_column;
-      no_words <= next_no_words;
-      final_pass <= next_final;
-    end else if (load) begin
-      word <= word + 8'd1;
+      final_pass <= 1'b1;
+    end else begin
+      if (pass_start || pass_switch) begin
+        in_pass <= next_in_pass;
+        end_word <= next_end_word;
+        pass_integer <= next_integer;
+        pass_hex <= next_hex;
+        pass_column <= next_column;
+        no_words <= next_no_words;
+        final_pass <= next_final;
+      end
+      // the load only enables the word, and the choice of the next word comes from flops
+      if (pass_start || load) begin
+        word <= (pass_start || pass_ends) ? next_first_word : word + 8'd1;
+      end
+    end
+  end
+
+  // Where the word lies against each field is kept in flags, so that the lanes of a word start from
+  // flops. Both next words are compared, and the load only enables the flags. Before the first pass
+  // the flags are not used.
+  assign next_word = word + 8'd1;
+
+  for (genvar f = 0; f < 8; f++) begin : g_place
+    logic [5:0] following;
+    logic [5:0] passing;
+
+    assign following = {next_word >= field_start[12*f + 4 +: 8], next_word == field_start[12*f + 4 +: 8],
+                        next_word <= field_last[12*f + 4 +: 8], next_word == field_last[12*f + 4 +: 8],
+                        next_word <= value_end[8*f +: 8], next_word == value_end[8*f +: 8]};
+    assign passing = {next_first_word >= field_start[12*f + 4 +: 8], next_first_word == field_start[12*f + 4 +: 8],
+                      next_first_word <= field_last[12*f + 4 +: 8], next_first_word == field_last[12*f + 4 +: 8],
+                      next_first_word <= value_end[8*f +: 8], next_first_word == value_end[8*f +: 8]};
+
+    always_ff @(posedge clk) begin
+      if (pass_start || load) begin
+        {from_start_word[f], on_start_word[f], to_stop_word[f], on_stop_word[f], to_value_word[f], on_value_word[f]}
+          <= (pass_start || pass_ends) ? passing : following;
+      end
     end
   end
 
@@ -219,39 +289,35 @@ module lfx_word_fetcher (
     digits_touched = 1'b0;
     string_touched = 1'b0;
     for (int f = 0; f < 8; f++) begin
-      logic [7:0]  start_word;
-      logic [7:0]  stop_word;
       logic        value_word;
       logic        touched;
       logic [15:0] from_start;
       logic [15:0] to_last;
       logic [15:0] covered;
 
-      start_word = field_start[12*f + 4 +: 8];
-      stop_word = field_last[12*f + 4 +: 8];
-      touched = in_pass[f] && word >= start_word && word <= stop_word;
-      from_start = word == start_word ? 16'hFFFF << field_start[12*f +: 4] : 16'hFFFF;
-      to_last = word == stop_word ? 16'hFFFF >> (4'd15 - field_last[12*f +: 4]) : 16'hFFFF;
+      touched = in_pass[f] && from_start_word[f] && to_stop_word[f];
+      from_start = on_start_word[f] ? 16'hFFFF << field_start[12*f +: 4] : 16'hFFFF;
+      to_last = on_stop_word[f] ? 16'hFFFF >> (4'd15 - field_last[12*f +: 4]) : 16'hFFFF;
       covered = {16{touched}} & from_start & to_last;
       mask = mask | covered;
-      starts = starts | ({16{touched && word == start_word}} & (16'd1 << field_start[12*f +: 4]));
+      starts = starts | ({16{touched && on_start_word[f]}} & (16'd1 << field_start[12*f +: 4]));
       for (int l = 0; l < 16; l++) begin
         columns[3*l +: 3] = columns[3*l +: 3] | ({3{covered[l]}} & 3'(f));
       end
 
       // a word of a pass holds digits of one integer field at most
-      value_word = in_pass[f] && integer_field[f] && word >= start_word && word <= value_end[8*f +: 8];
+      value_word = in_pass[f] && integer_field[f] && from_start_word[f] && to_value_word[f];
       // a field of a pass holds bytes in every word from its first to its last
       digits_touched = digits_touched | (touched && integer_field[f]);
       string_touched = string_touched | (touched && !integer_field[f]);
       if (integer_field[f]) begin
         digit_lanes = digit_lanes | covered;
         digit_hex = digit_hex | (touched && hex_field[f]);
-        digit_last = digit_last | (touched && word == stop_word);
+        digit_last = digit_last | (touched && on_stop_word[f]);
       end
       value_use = value_use | value_word;
-      value_pop = value_pop | (value_word && word == value_end[8*f +: 8]);
-      value_offset = value_offset | ({5{value_word}} & {word != start_word, field_start[12*f +: 4]});
+      value_pop = value_pop | (value_word && on_value_word[f]);
+      value_offset = value_offset | ({5{value_word}} & {!on_start_word[f], field_start[12*f +: 4]});
     end
   end
 
@@ -261,46 +327,52 @@ module lfx_word_fetcher (
 
   assign raw_mask = (word != end_word || raw_tail == 4'd0) ? 16'hFFFF : ~(16'hFFFF << raw_tail);
 
-  assign item_tlast = raw ? raw_tlast || tlast : tlast;
-
   // item: value use, value pop, value offset, digit lanes, mask, columns, starts, record last, overlong, tlast
+  always_comb begin
+    fresh_item[106] = digit_hex;
+    fresh_item[105] = value_use && !raw && !no_words;
+    fresh_item[104] = value_pop && !raw && !no_words;
+    fresh_item[103:99] = value_offset;
+    // an empty integer field leaves as one zero byte, which a word that is not read supplies
+    if (no_words) begin
+      fresh_item[98:83] = '0;
+      fresh_item[82:67] = {15'd0, pass_integer};
+      fresh_item[66:19] = {16{pass_column}};
+      fresh_item[18:3] = {15'd0, pass_integer};
+    end else if (raw) begin
+      fresh_item[98:83] = '0;
+      fresh_item[82:67] = raw_mask;
+      fresh_item[66:19] = '0;
+      fresh_item[18:3] = {15'd0, raw_head && word == 8'd0};
+    end else begin
+      fresh_item[98:83] = digit_lanes;
+      fresh_item[82:67] = mask;
+      fresh_item[66:19] = columns;
+      fresh_item[18:3] = starts;
+    end
+    fresh_item[2] = record_end;
+    fresh_item[1] = raw;
+    // the chunks of an overlong line each mark their own end, and the packer keeps the flag for the record
+    fresh_item[0] = tlast && line_end;
+  end
+
+  assign fresh = {!no_words && (to_queue || to_converter), to_queue, to_converter, digit_hex, digit_hex, digit_last,
+                  line_end, tile, 8'd1 << tile, first + word, fresh_item};
+
   always_ff @(posedge clk) begin
     if (load) begin
-      issue_read <= !no_words && (to_queue || to_converter);
-      issue_queue <= to_queue;
-      issue_digits <= to_converter;
-      issue_converter <= digit_hex;
-      issue_hex <= digit_hex;
-      issue_digits_last <= digit_last;
-      issue_release <= line_end;
-      issue_tile <= tile;
-      issue_tile_hot <= 8'd1 << tile;
-      issue_address <= first + word;
-      issue_item[106] <= digit_hex;
-      issue_item[105] <= value_use && !raw && !no_words;
-      issue_item[104] <= value_pop && !raw && !no_words;
-      issue_item[103:99] <= value_offset;
-      // an empty integer field leaves as one zero byte, which a word that is not read supplies
-      if (no_words) begin
-        issue_item[98:83] <= '0;
-        issue_item[82:67] <= {15'd0, pass_integer};
-        issue_item[66:19] <= {16{pass_column}};
-        issue_item[18:3] <= {15'd0, pass_integer};
-      end else if (raw) begin
-        issue_item[98:83] <= '0;
-        issue_item[82:67] <= raw_mask;
-        issue_item[66:19] <= '0;
-        issue_item[18:3] <= {15'd0, raw_head && word == 8'd0};
-      end else begin
-        issue_item[98:83] <= digit_lanes;
-        issue_item[82:67] <= mask;
-        issue_item[66:19] <= columns;
-        issue_item[18:3] <= starts;
-      end
-      issue_item[2] <= record_end;
-      issue_item[1] <= raw;
-      issue_item[0] <= item_tlast && record_end;
+      slot_entry[slot_write] <= fresh;
     end
   end
+
+  assign issue_valid = slot_count != 2'd0;
+  assign spare_valid = slot_count == 2'd2;
+  assign {issue_read, issue_queue, issue_digits, issue_converter, issue_hex, issue_digits_last, issue_release,
+          issue_tile, issue_tile_hot, issue_address, issue_item} = slot_entry[slot_read];
+  assign spare = slot_entry[!slot_read];
+
+  assign spare_queue = spare[131];
+  assign spare_digits = spare[130];
+  assign spare_converter = spare[129];
 
 endmodule
