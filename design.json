@@ -29,6 +29,8 @@
     "rtl/lfx_line_ram.sv",
     "rtl/lfx_order_queue.sv",
     "rtl/lfx_packer.sv",
+    "rtl/lfx_read_port.sv",
+    "rtl/lfx_read_stage.sv",
     "rtl/lfx_pass_select.sv",
     "rtl/lfx_reset_sync.sv",
     "rtl/lfx_skid_buffer.sv",

@@ -26,12 +26,20 @@ Module list
    * - ``lfx_order_queue``
      - ``u_order``
      - Tile numbers in line order
+   * - ``lfx_read_port``
+     - ``u_read_west``, ``u_read_east``
+     - Request queue, local read grant, release and head select of one
+       group of four buffers
+   * - ``lfx_read_stage``
+     - ``u_read_stage_west``
+     - Register stage near the middle of the die on the west group's read
+       path, both ways
    * - ``lfx_crossbar``
      - ``u_crossbar``
-     - Field order, two fetch lanes, byte slicing and packer
+     - Field order, two fetch lanes, request credits, byte slicing and packer
    * - ``lfx_fetch_lane``
      - ``u_lane`` twice, inside the crossbar
-     - Word fetch of one line, read data, word queue and converters
+     - Word fetch of one line, flight queue, word queue and converters
    * - ``lfx_dec_converter``, ``lfx_hex_converter``
      - inside each fetch lane
      - Digit strings to binary
@@ -115,16 +123,11 @@ Line buffers to crossbar
 ------------------------
 
 Each buffer drives the signals below. The buffers sit in two groups, west
-(tiles 0, 1, 4 and 5) and east (tiles 2, 3, 6 and 7). The crossbar works on
-two lines at once in two fetch lanes, which take the lines in turn, and its
-records leave in the same turn. It reads at most one word per cycle from each
-group and takes one head at a time. Each group therefore ORs its buffers'
-read data (zero while a buffer's ``rd_valid`` is low) and selects the head of
-the buffer that the crossbar names with ``head_select``, so one read bus and
-one head bus of each group reach the crossbar. Both are registered once near
-the crossbar, so the crossbar sees read data three cycles after ``rd_gnt``.
-When both lanes want a word from the same group, the lane with the older line
-reads first. Each group has its own ``rd_addr``.
+(tiles 0, 1, 4 and 5) and east (tiles 2, 3, 6 and 7), and each group has a
+read port (``lfx_read_port``) placed beside its buffers. The port drives the
+buffers' ``rd_req``, ``rd_addr`` and ``release`` and takes their ``rd_gnt``
+in the same cycle, so no grant leaves the group. Its own signals to the
+crossbar are described in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +149,7 @@ reads first. Each group has its own ``rd_addr``.
      - buffer
      - The tile's result for the line
    * - ``rd_req``, ``rd_addr`` (8)
-     - crossbar
+     - read port
      - Read a ring word. Held until granted.
    * - ``rd_gnt``
      - buffer
@@ -156,8 +159,60 @@ reads first. Each group has its own ``rd_addr``.
      - Read data, exactly two cycles after ``rd_gnt``. ``rd_data`` is the
        SRAM's output and holds only while ``rd_valid`` is high.
    * - ``release``
-     - crossbar
+     - read port
      - One-cycle pulse. The oldest line slot is done and its words are free.
+
+Group read ports to crossbar
+----------------------------
+
+The crossbar sends each read request, and the release that follows a line's
+last read, to the port of the tile's group. A request names the buffer (2),
+the ring address (8), whether a word is read, whether the line is released,
+and a tag (5) that names the fetch lane and the item's entry in that lane's
+flight queue. The port queues it, presents the oldest request to its buffer,
+and removes it when the buffer grants the read, or at once for a release
+alone. Requests of both lanes share the queue, so each lane's requests leave
+in the order sent. A release reaches the buffer two cycles after its grant,
+with the last word's read data, and the port reports it on ``released`` one
+cycle later.
+
+Every cycle in which a request leaves the queue, the port returns one credit.
+The crossbar sends a request only while it holds a credit for that port, and
+starts with as many credits as the queue has entries. Read data returns
+with its tag, registered in the port, and each lane writes it into the entry
+that the tag names. Items leave the flight queue in the order they were
+sent, so words from the two groups, which return after different delays,
+reach the word queue and the converters in line order.
+
+The port also registers the head of the buffer that ``head_select`` names
+and all four ``head_valid`` flags. The west group's requests, head select,
+credits, read data and heads pass through ``lfx_read_stage`` near the middle
+of the die, and both groups' read data and heads are registered once more
+beside the crossbar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, in cycles
+     - West group
+     - East group
+   * - Request sent to grant, with the queue empty and the buffer free
+     - 3
+     - 2
+   * - Grant to read data in the flight queue
+     - 6
+     - 4
+   * - Credit used to credit back, with the buffer free
+     - 6
+     - 3
+   * - ``head_select`` to the head at the planner
+     - 5
+     - 3
+
+The port queue holds 8 requests, the west loop's 6 cycles plus two, so
+either lane can read one word per cycle from the far group. Each lane's
+flight queue holds 12 items and its word queue 12 entries, which covers the
+west group's 11 cycles from a request to its word in the word queue.
 
 Distributor to order queue to crossbar
 --------------------------------------

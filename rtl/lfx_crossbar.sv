@@ -1,4 +1,6 @@
-module lfx_crossbar (
+module lfx_crossbar #(
+  parameter int PORT_DEPTH = 8
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic [15:0]   field_type,
@@ -9,13 +11,17 @@ module lfx_crossbar (
   output logic [7:0]    head_select,
   input  logic [223:0]  head_west,
   input  logic [223:0]  head_east,
-  output logic [7:0]    rd_req,
-  output logic [7:0]    rd_addr_west,
-  output logic [7:0]    rd_addr_east,
-  input  logic [7:0]    rd_gnt,
-  input  logic [127:0]  read_west,
-  input  logic [127:0]  read_east,
-  output logic [7:0]    rd_release,
+  input  logic [7:0]    head_released,
+  output logic          request_west_valid,
+  output logic [16:0]   request_west,
+  input  logic          credit_west,
+  output logic          request_east_valid,
+  output logic [16:0]   request_east,
+  input  logic          credit_east,
+  input  logic          return_west_valid,
+  input  logic [132:0]  return_west,
+  input  logic          return_east_valid,
+  input  logic [132:0]  return_east,
   output logic [127:0]  m_axis_tdata,
   output logic [15:0]   m_axis_tkeep,
   output logic          m_axis_tlast,
@@ -55,10 +61,17 @@ module lfx_crossbar (
   logic [1:0]   lane_request;
   logic [1:0]   lane_sent;
   logic [1:0]   lane_east;
-  logic [7:0]   lane_tile [2];
+  logic [1:0]   lane_buffer [2];
   logic [7:0]   lane_address [2];
+  logic [1:0]   lane_word;
+  logic [1:0]   lane_release;
+  logic [4:0]   lane_tag [2];
   logic [1:0]   lane_granted;
-  logic [7:0]   lane_release [2];
+  logic [16:0]  lane_sending [2];
+  logic [1:0]   credit_ok;
+  logic [$clog2(PORT_DEPTH):0] credits [2];
+  logic         send_west;
+  logic         send_east;
   logic [1:0]   lane_valid;
   logic [1:0]   lane_pop;
   logic [127:0] lane_data [2];
@@ -106,7 +119,7 @@ module lfx_crossbar (
     .head_west          (head_west),
     .head_east          (head_east),
     .field_type         (field_type),
-    .line_release       (rd_release),
+    .line_release       (head_released),
     .plan_take          (plan_take),
     .plan_ready         (plan_ready),
     .plan_busy          (plan_busy),
@@ -156,10 +169,13 @@ module lfx_crossbar (
   assign lane_sent[1] = lane_request[1] && !(!plan_lane && lane_request[0] && lane_east[0] == lane_east[1]);
 
   for (genvar i = 0; i < 2; i++) begin : g_lane
-    assign lane_granted[i] = lane_sent[i] && |(rd_gnt & lane_tile[i]);
+    assign lane_granted[i] = lane_sent[i] && credit_ok[lane_east[i]];
+    assign lane_sending[i] = {lane_buffer[i], lane_address[i], lane_word[i], lane_release[i], lane_tag[i]};
     assign lane_pop[i] = queue_pop && out_lane == 1'(i);
 
-    lfx_fetch_lane u_lane (
+    lfx_fetch_lane #(
+      .LANE (1'(i))
+    ) u_lane (
       .clk                (clk),
       .rst_n              (rst_n),
       .plan_ready         (plan_ready && plan_lane == 1'(i)),
@@ -185,12 +201,16 @@ module lfx_crossbar (
       .pass_direct        (pass_direct),
       .read_request       (lane_request[i]),
       .read_east          (lane_east[i]),
-      .read_tile          (lane_tile[i]),
+      .read_buffer        (lane_buffer[i]),
       .read_address       (lane_address[i]),
+      .read_word          (lane_word[i]),
+      .read_release       (lane_release[i]),
+      .read_tag           (lane_tag[i]),
       .read_granted       (lane_granted[i]),
-      .west_data          (read_west),
-      .east_data          (read_east),
-      .release_tile       (lane_release[i]),
+      .west_valid         (return_west_valid),
+      .west_return        (return_west),
+      .east_valid         (return_east_valid),
+      .east_return        (return_east),
       .out_valid          (lane_valid[i]),
       .out_pop            (lane_pop[i]),
       .out_data           (lane_data[i]),
@@ -205,14 +225,36 @@ module lfx_crossbar (
     );
   end
 
-  // buffer reads, at most one lane in each group
-  for (genvar t = 0; t < 8; t++) begin : g_request
-    assign rd_req[t] = (lane_sent[0] && lane_tile[0][t]) || (lane_sent[1] && lane_tile[1][t]);
+  // Requests to each group read port are registered here, and a request is sent only against a credit
+  // for a place in the port's queue, so no grant comes back from the buffers.
+  assign send_west = (lane_granted[0] && !lane_east[0]) || (lane_granted[1] && !lane_east[1]);
+  assign send_east = (lane_granted[0] && lane_east[0]) || (lane_granted[1] && lane_east[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_west_valid <= 1'b0;
+      request_east_valid <= 1'b0;
+      credits[0] <= ($clog2(PORT_DEPTH)+1)'(PORT_DEPTH);
+      credits[1] <= ($clog2(PORT_DEPTH)+1)'(PORT_DEPTH);
+    end else begin
+      request_west_valid <= send_west;
+      request_east_valid <= send_east;
+      credits[0] <= credits[0] - {$clog2(PORT_DEPTH)'(0), send_west} + {$clog2(PORT_DEPTH)'(0), credit_west};
+      credits[1] <= credits[1] - {$clog2(PORT_DEPTH)'(0), send_east} + {$clog2(PORT_DEPTH)'(0), credit_east};
+    end
   end
 
-  assign rd_addr_west = (lane_sent[1] && !lane_east[1]) ? lane_address[1] : lane_address[0];
-  assign rd_addr_east = (lane_sent[1] && lane_east[1]) ? lane_address[1] : lane_address[0];
-  assign rd_release = lane_release[0] | lane_release[1];
+  assign credit_ok[0] = credits[0] != '0;
+  assign credit_ok[1] = credits[1] != '0;
+
+  always_ff @(posedge clk) begin
+    if (send_west) begin
+      request_west <= (lane_granted[1] && !lane_east[1]) ? lane_sending[1] : lane_sending[0];
+    end
+    if (send_east) begin
+      request_east <= (lane_granted[1] && lane_east[1]) ? lane_sending[1] : lane_sending[0];
+    end
+  end
 
   // the lane of the oldest record feeds the compactor
   assign queue_valid = lane_valid[out_lane];
@@ -275,6 +317,7 @@ module lfx_crossbar (
     .idle          (pack_idle)
   );
 
-  assign idle = !plan_busy && &lane_idle && !item_valid && pack_idle;
+  assign idle = !plan_busy && &lane_idle && !item_valid && pack_idle && !request_west_valid && !request_east_valid
+             && credits[0] == ($clog2(PORT_DEPTH)+1)'(PORT_DEPTH) && credits[1] == ($clog2(PORT_DEPTH)+1)'(PORT_DEPTH);
 
 endmodule

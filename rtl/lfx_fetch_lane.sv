@@ -1,4 +1,6 @@
-module lfx_fetch_lane (
+module lfx_fetch_lane #(
+  parameter logic LANE = 1'b0
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          plan_ready,
@@ -24,12 +26,16 @@ module lfx_fetch_lane (
   input  logic          pass_direct,
   output logic          read_request,
   output logic          read_east,
-  output logic [7:0]    read_tile,
+  output logic [1:0]    read_buffer,
   output logic [7:0]    read_address,
+  output logic          read_word,
+  output logic          read_release,
+  output logic [4:0]    read_tag,
   input  logic          read_granted,
-  input  logic [127:0]  west_data,
-  input  logic [127:0]  east_data,
-  output logic [7:0]    release_tile,
+  input  logic          west_valid,
+  input  logic [132:0]  west_return,
+  input  logic          east_valid,
+  input  logic [132:0]  east_return,
   output logic          out_valid,
   input  logic          out_pop,
   output logic [127:0]  out_data,
@@ -43,7 +49,8 @@ module lfx_fetch_lane (
   output logic          idle
 );
 
-  localparam int Depth = 11;
+  localparam int Depth = 12;
+  localparam int Flight = 12;
 
   logic         space;
   logic         issue_valid;
@@ -64,17 +71,30 @@ module lfx_fetch_lane (
   logic         spare_converter;
   logic         fetch_busy;
 
-  logic         delay_valid [4];
-  logic         delay_queue [4];
-  logic         delay_digits [4];
-  logic         delay_converter [4];
-  logic         delay_hex [4];
-  logic         delay_digits_last [4];
-  logic         delay_east [3];
-  logic [43:0]  delay_head [4];
   logic [43:0]  issue_head;
-  logic         delay_release [2];
-  logic [2:0]   delay_tile [2];
+  logic [Flight-1:0] flight_push;
+  logic [Flight-1:0] flight_pop;
+  logic [Flight-1:0] flight_filled;
+  logic [Flight-1:0] flight_queue;
+  logic [Flight-1:0] flight_digits;
+  logic [Flight-1:0] flight_converter;
+  logic [Flight-1:0] flight_hex;
+  logic [Flight-1:0] flight_digits_last;
+  logic [43:0]  flight_head [Flight];
+  logic [127:0] flight_data [Flight];
+  logic [3:0]   flight_count;
+  logic [3:0]   flight_to_converter [2];
+  logic         flight_leaving;
+  logic         flight_front_filled;
+  logic         flight_front_digits;
+  logic         flight_front_converter;
+  logic         arrive_valid;
+  logic         arrive_queue;
+  logic         arrive_digits;
+  logic         arrive_converter;
+  logic         arrive_hex;
+  logic         arrive_digits_last;
+  logic [43:0]  arrive_head;
   logic [127:0] read_data;
   logic [63:0]  arrived_digits;
   logic [15:0]  arrived_bad;
@@ -91,7 +111,7 @@ module lfx_fetch_lane (
   logic [127:0] head_data;
   logic [3:0]   queue_count;
   logic         queue_written;
-  logic [4:0]   outstanding;
+  logic [5:0]   outstanding;
   logic [1:0]   converter_space;
   logic [3:0]   converter_pending [2];
   logic         value_select;
@@ -150,7 +170,7 @@ module lfx_fetch_lane (
     .issue_valid        (issue_valid),
     .issue_read         (issue_read),
     .issue_tile         (issue_tile),
-    .issue_tile_hot     (read_tile),
+    .issue_tile_hot     (),
     .issue_address      (issue_address),
     .issue_leaving      (issue_leaving),
     .issue_item         (issue_item),
@@ -168,78 +188,118 @@ module lfx_fetch_lane (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // tiles 2, 3, 6 and 7 return their words on the east bus
-  assign read_request = issue_valid && issue_read;
+  // Reads and the line's release go to the group read port of the tile's buffer, tagged with the
+  // lane and the item's place in the flight queue. Tiles 2, 3, 6 and 7 are the east group.
+  assign read_request = issue_valid && (issue_read || issue_release);
   assign read_east = issue_tile[1];
+  assign read_buffer = {issue_tile[2], issue_tile[0]};
   assign read_address = issue_address;
+  assign read_word = issue_read;
+  assign read_release = issue_release;
 
-  // items wait four cycles for their read data, two in the buffer, one in the group register and one
-  // in the lane's own read register
-  // A line's words are freed as its last word leaves the SRAM, two cycles before it reaches the queue.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      delay_valid[0] <= 1'b0;
-      delay_valid[1] <= 1'b0;
-      delay_valid[2] <= 1'b0;
-      delay_valid[3] <= 1'b0;
-      release_tile <= '0;
-    end else begin
-      delay_valid[0] <= issue_leaving;
-      delay_valid[1] <= delay_valid[0];
-      delay_valid[2] <= delay_valid[1];
-      delay_valid[3] <= delay_valid[2];
-      for (int t = 0; t < 8; t++) begin
-        release_tile[t] <= delay_valid[1] && delay_release[1] && delay_tile[1] == 3'(t);
+  always_comb begin
+    read_tag = {LANE, 4'd0};
+    for (int k = 0; k < Flight; k++) begin
+      if (flight_push[k]) begin
+        read_tag = {LANE, 4'(k)};
+      end
+    end
+  end
+
+  // flight queue
+  // Every item waits here in issue order until its word has returned. The two groups return at
+  // different times, so each word is written into its own entry by its tag, and items leave in order.
+  assign issue_head = {issue_release, issue_item[106:67], issue_item[2:0]};
+  assign flight_front_filled = |(flight_pop & flight_filled);
+  assign flight_front_digits = |(flight_pop & flight_digits);
+  assign flight_front_converter = |(flight_pop & flight_converter);
+  assign flight_leaving = flight_count != 4'd0 && flight_front_filled;
+
+  for (genvar k = 0; k < Flight; k++) begin : g_flight
+    logic west_hit;
+    logic east_hit;
+
+    assign west_hit = west_valid && west_return[132:128] == {LANE, 4'(k)};
+    assign east_hit = east_valid && east_return[132:128] == {LANE, 4'(k)};
+
+    always_ff @(posedge clk) begin
+      if (issue_leaving && flight_push[k]) begin
+        flight_head[k] <= issue_head;
+        flight_queue[k] <= issue_queue;
+        flight_digits[k] <= issue_digits;
+        flight_converter[k] <= issue_converter;
+        flight_hex[k] <= issue_hex;
+        flight_digits_last[k] <= issue_digits_last;
+      end
+      if (west_hit || east_hit) begin
+        flight_data[k] <= east_hit ? east_return[127:0] : west_return[127:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flight_filled[k] <= 1'b0;
+      end else if (issue_leaving && flight_push[k]) begin
+        flight_filled[k] <= !issue_read;
+      end else if (west_hit || east_hit) begin
+        flight_filled[k] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    delay_head[0] <= issue_head;
-    delay_queue[0] <= issue_queue;
-    delay_digits[0] <= issue_digits;
-    delay_converter[0] <= issue_converter;
-    delay_hex[0] <= issue_hex;
-    delay_digits_last[0] <= issue_digits_last;
-    delay_east[0] <= issue_tile[1];
-    delay_release[0] <= issue_release;
-    delay_tile[0] <= issue_tile;
-    delay_head[1] <= delay_head[0];
-    delay_queue[1] <= delay_queue[0];
-    delay_digits[1] <= delay_digits[0];
-    delay_converter[1] <= delay_converter[0];
-    delay_hex[1] <= delay_hex[0];
-    delay_digits_last[1] <= delay_digits_last[0];
-    delay_east[1] <= delay_east[0];
-    delay_release[1] <= delay_release[0];
-    delay_tile[1] <= delay_tile[0];
-    delay_head[2] <= delay_head[1];
-    delay_queue[2] <= delay_queue[1];
-    delay_digits[2] <= delay_digits[1];
-    delay_converter[2] <= delay_converter[1];
-    delay_hex[2] <= delay_hex[1];
-    delay_digits_last[2] <= delay_digits_last[1];
-    delay_east[2] <= delay_east[1];
-    delay_head[3] <= delay_head[2];
-    delay_queue[3] <= delay_queue[2];
-    delay_digits[3] <= delay_digits[2];
-    delay_converter[3] <= delay_converter[2];
-    delay_hex[3] <= delay_hex[2];
-    delay_digits_last[3] <= delay_digits_last[2];
+    if (!rst_n) begin
+      flight_push <= Flight'(1);
+      flight_pop <= Flight'(1);
+      flight_count <= '0;
+      flight_to_converter[0] <= '0;
+      flight_to_converter[1] <= '0;
+    end else begin
+      if (issue_leaving) begin
+        flight_push <= {flight_push[Flight-2:0], flight_push[Flight-1]};
+      end
+      if (flight_leaving) begin
+        flight_pop <= {flight_pop[Flight-2:0], flight_pop[Flight-1]};
+      end
+      flight_count <= flight_count + {3'd0, issue_leaving} - {3'd0, flight_leaving};
+      for (int c = 0; c < 2; c++) begin
+        flight_to_converter[c] <= flight_to_converter[c]
+                                + {3'd0, issue_leaving && issue_digits && issue_converter == 1'(c)}
+                                - {3'd0, flight_leaving && flight_front_digits && flight_front_converter == 1'(c)};
+      end
+    end
   end
 
-  // The other lane may use the other group's bus in the same cycle. The chosen word is registered in
-  // the lane, so each group bus drives two registers and not both lanes' queues and decoders.
+  // the oldest item and its word are registered, so the queue and the decoders start from flops
   always_ff @(posedge clk) begin
-    read_data <= delay_east[2] ? east_data : west_data;
+    if (!rst_n) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= flight_leaving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flight_leaving) begin
+      arrive_queue <= |(flight_pop & flight_queue);
+      arrive_digits <= flight_front_digits;
+      arrive_converter <= flight_front_converter;
+      arrive_hex <= |(flight_pop & flight_hex);
+      arrive_digits_last <= |(flight_pop & flight_digits_last);
+      for (int k = 0; k < Flight; k++) begin
+        if (flight_pop[k]) begin
+          arrive_head <= flight_head[k];
+          read_data <= flight_data[k];
+        end
+      end
+    end
   end
 
   // word queue, sized for every item in flight
   // Lane columns are written before the read leaves and the data as it returns, so only the small head
-  // part waits in the delay stages. The head part of the oldest entry is also held in its own register,
+  // part waits in the flight queue. The head part of the oldest entry is also held in its own register,
   // so the compactor's counts start from flops and not from the read select.
-  assign issue_head = {issue_release, issue_item[106:67], issue_item[2:0]};
-  assign queue_written = delay_valid[3] && delay_queue[3];
+  assign queue_written = arrive_valid && arrive_queue;
 
   // The issue slot's entry is reserved by the space count, so its lanes are written while it waits
   // for the grant. That keeps the grant, which crosses the die, off the queue's clock gates.
@@ -250,7 +310,7 @@ module lfx_fetch_lane (
       end
       if (queue_written && queue_write[k]) begin
         queue_data[k] <= read_data;
-        queue_heads[k] <= delay_head[3];
+        queue_heads[k] <= arrive_head;
       end
     end
   end
@@ -264,9 +324,9 @@ module lfx_fetch_lane (
 
   always_ff @(posedge clk) begin
     if (out_pop) begin
-      head_item <= queue_count == 4'd1 ? delay_head[3] : following_head;
+      head_item <= queue_count == 4'd1 ? arrive_head : following_head;
     end else if (queue_count == 4'd0) begin
-      head_item <= delay_head[3];
+      head_item <= arrive_head;
     end
   end
 
@@ -305,16 +365,15 @@ module lfx_fetch_lane (
   assign out_line_end = head_item[43];
 
   // the count leaves out this cycle's pop, to keep the ready chain off the fetcher
-  assign outstanding = {4'd0, issue_valid && issue_queue} + {4'd0, spare_valid && spare_queue}
-                     + {4'd0, delay_valid[0] && delay_queue[0]} + {4'd0, delay_valid[1] && delay_queue[1]}
-                     + {4'd0, delay_valid[2] && delay_queue[2]} + {4'd0, queue_written} + {1'd0, queue_count};
-  assign space = outstanding < 5'(Depth);
+  assign outstanding = {5'd0, issue_valid && issue_queue} + {5'd0, spare_valid && spare_queue}
+                     + {2'd0, flight_count} + {5'd0, queue_written} + {2'd0, queue_count};
+  assign space = outstanding < 6'(Depth) && flight_count < 4'(Flight - 1);
 
   // integer digits are decoded as they arrive and go to the two converters in turn, a field each
   lfx_digit_decoder u_decoder (
     .word   (read_data),
-    .mask   (delay_head[3][34:19]),
-    .hex    (delay_hex[3]),
+    .mask   (arrive_head[34:19]),
+    .hex    (arrive_hex),
     .digits (arrived_digits),
     .bad    (arrived_bad)
   );
@@ -323,15 +382,12 @@ module lfx_fetch_lane (
   for (genvar c = 0; c < 2; c++) begin : g_converter
     logic arriving;
 
-    assign arriving = delay_valid[3] && delay_digits[3] && delay_converter[3] == 1'(c);
+    assign arriving = arrive_valid && arrive_digits && arrive_converter == 1'(c);
 
     // a converter holds three words at most, counted from the issue on
     assign converter_pending[c] = {3'd0, issue_valid && issue_digits && issue_converter == 1'(c)}
                                 + {3'd0, spare_valid && spare_digits && spare_converter == 1'(c)}
-                                + {3'd0, delay_valid[0] && delay_digits[0] && delay_converter[0] == 1'(c)}
-                                + {3'd0, delay_valid[1] && delay_digits[1] && delay_converter[1] == 1'(c)}
-                                + {3'd0, delay_valid[2] && delay_digits[2] && delay_converter[2] == 1'(c)}
-                                + {3'd0, arriving} + {2'd0, digit_held[c]};
+                                + flight_to_converter[c] + {3'd0, arriving} + {2'd0, digit_held[c]};
     assign converter_space[c] = converter_pending[c] < 4'd3;
 
     lfx_digit_queue u_queue (
@@ -340,9 +396,9 @@ module lfx_fetch_lane (
       .in_valid        (arriving),
       .in_digits       (arrived_digits),
       .in_bad          (arrived_bad),
-      .in_mask         (delay_head[3][34:19]),
+      .in_mask         (arrive_head[34:19]),
       .in_hex          (1'(c)),
-      .in_last         (delay_digits_last[3]),
+      .in_last         (arrive_digits_last),
       .out_valid       (digit_valid[c]),
       .out_consume     (digit_consume[c]),
       .out_data        (digit_data[c]),
@@ -417,7 +473,7 @@ module lfx_fetch_lane (
   assign value_count = result_count[value_select];
   assign value_convert = result_convert[value_select];
 
-  assign idle = !fetch_busy && !delay_valid[0] && !delay_valid[1] && !delay_valid[2] && !delay_valid[3]
+  assign idle = !fetch_busy && flight_count == 4'd0 && !arrive_valid
              && queue_count == 4'd0
              && digit_valid == '0 && digit_held[0] == '0 && digit_held[1] == '0 && result_pending == '0;
 

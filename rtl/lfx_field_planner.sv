@@ -36,6 +36,8 @@ module lfx_field_planner (
 
   logic        loaded;
   logic        selected;
+  logic [3:1]  waiting;
+  logic        line_east;
   logic        captured;
   logic        weighed;
   logic [7:0]  value_short_now;
@@ -109,6 +111,7 @@ module lfx_field_planner (
   always_ff @(posedge clk) begin
     if (take_line) begin
       line_tile <= next_tile;
+      line_east <= |(next_tile & 8'hCC);
       types <= field_type;
     end
   end
@@ -116,9 +119,11 @@ module lfx_field_planner (
   // each buffer group returns the head of the selected tile, and zero when it holds none of it
   assign head_select = line_tile;
 
-  // Each group's head arrives registered, one cycle after the select. It holds while the select
-  // and the buffer's oldest slot do, which is until the next line is taken.
-  assign head = head_west | head_east;
+  // The head of an east tile arrives two cycles after the select, through its group read port and
+  // a register here, and that of a west tile four cycles after it, through the die's middle stage
+  // both ways. It holds while the select and the buffer's oldest slot do, which is until the next
+  // line is taken.
+  assign head = line_east ? head_east : head_west;
 
   assign {plan_first, length, flags, found, plan_start, field_end} = head;
 
@@ -140,13 +145,15 @@ module lfx_field_planner (
     end
   end
 
-  // the plan takes five cycles: head, comparisons, their combination, order, then ready
+  // the plan takes five cycles after the head arrives: head, comparisons, their combination, order,
+  // then ready
   // The head, the comparisons and the types stay as they are until the next line is taken,
   // which is after the plan is taken, so only the order is registered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded <= 1'b0;
       selected <= 1'b0;
+      waiting <= '0;
       captured <= 1'b0;
       weighed <= 1'b0;
       ordered <= 1'b0;
@@ -158,7 +165,8 @@ module lfx_field_planner (
         loaded <= 1'b0;
       end
       selected <= take_line;
-      captured <= selected;
+      waiting <= {waiting[2:1], selected};
+      captured <= line_east ? waiting[1] : waiting[3];
       weighed <= captured;
       ordered <= weighed;
       if (plan_take) begin

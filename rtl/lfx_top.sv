@@ -710,46 +710,181 @@ module lfx_top (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // shared buses of the west (tiles 0, 1, 4, 5) and east (2, 3, 6, 7) buffer groups
-  // The crossbar reads at most one word a cycle from each group and plans one line at a time, so each
-  // group sends one read word and the head of the selected tile, and zero when neither is its own.
+  // group read ports
+  // Each group of four buffers has a read port beside it, west (tiles 0, 1, 4, 5) and east (2, 3, 6, 7),
+  // which queues the crossbar's requests and grants them against its own buffers. The west group's
+  // traffic crosses the die through a register stage near its middle, both ways.
   logic [7:0]   head_select;
-  logic [223:0] head_west_bus;
-  logic [223:0] head_east_bus;
-  logic [127:0] read_west_bus;
-  logic [127:0] read_east_bus;
-  logic [223:0] head_west;
-  logic [223:0] head_east;
-  logic [127:0] read_west;
-  logic [127:0] read_east;
+  logic [895:0] group_head [2];
+  logic [511:0] group_read [2];
+  logic [3:0]   group_head_valid [2];
+  logic [3:0]   group_rd_req [2];
+  logic [3:0]   group_rd_gnt [2];
+  logic [3:0]   group_rd_valid [2];
+  logic [3:0]   group_release [2];
+  logic [1:0]   port_idle;
 
-  always_comb begin
-    head_west_bus = '0;
-    head_east_bus = '0;
-    read_west_bus = '0;
-    read_east_bus = '0;
-    for (int t = 0; t < 8; t++) begin
-      logic [223:0] head;
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    for (genvar b = 0; b < 4; b++) begin : g_buffer
+      localparam int T = 4 * (b / 2) + 2 * g + b % 2;
 
-      head = {head_first[8*t +: 8], head_length[12*t +: 12], head_flags[4*t +: 4], head_found[8*t +: 8],
-              head_start[96*t +: 96], head_end[96*t +: 96]};
-      if (t % 4 < 2) begin
-        head_west_bus = head_west_bus | ({224{head_select[t]}} & head);
-        read_west_bus = read_west_bus | ({128{rd_valid[t]}} & rd_data[128*t +: 128]);
-      end else begin
-        head_east_bus = head_east_bus | ({224{head_select[t]}} & head);
-        read_east_bus = read_east_bus | ({128{rd_valid[t]}} & rd_data[128*t +: 128]);
-      end
+      assign group_head[g][224*b +: 224] = {head_first[8*T +: 8], head_length[12*T +: 12], head_flags[4*T +: 4],
+                                            head_found[8*T +: 8], head_start[96*T +: 96], head_end[96*T +: 96]};
+      assign group_read[g][128*b +: 128] = rd_data[128*T +: 128];
+      assign group_head_valid[g][b] = head_valid[T];
+      assign group_rd_gnt[g][b] = rd_gnt[T];
+      assign group_rd_valid[g][b] = rd_valid[T];
+      assign rd_req[T] = group_rd_req[g][b];
+      assign rd_release[T] = group_release[g][b];
     end
   end
 
-  // Both group buses cross the die, so each is registered once near the crossbar. The planner
-  // uses the head registers as its own, and the read pipeline counts the read register's cycle.
+  // crossbar side
+  logic         request_west_valid;
+  logic [16:0]  request_west;
+  logic         request_east_valid;
+  logic [16:0]  request_east;
+  logic         credit_west;
+  logic         credit_east;
+  logic         return_west_valid;
+  logic [132:0] return_west;
+  logic         return_east_valid;
+  logic [132:0] return_east;
+  logic [223:0] head_west;
+  logic [223:0] head_east;
+  logic [7:0]   head_ready;
+  logic [7:0]   head_released;
+
+  // west port side
+  logic         west_request_valid;
+  logic [16:0]  west_request;
+  logic [3:0]   west_select;
+  logic         west_credit;
+  logic         west_return_valid;
+  logic [4:0]   west_return_tag;
+  logic [127:0] west_return_data;
+  logic [223:0] west_head;
+  logic [3:0]   west_head_ready;
+  logic [3:0]   west_released;
+  logic         west_credit_seen;
+  logic         west_return_seen;
+  logic [132:0] west_return_stage;
+  logic [223:0] west_head_stage;
+  logic [3:0]   west_head_ready_seen;
+  logic [3:0]   west_released_seen;
+
+  // east port side
+  logic         east_return_valid;
+  logic [4:0]   east_return_tag;
+  logic [127:0] east_return_data;
+  logic [223:0] east_head;
+  logic [3:0]   east_head_ready;
+  logic [3:0]   east_released;
+
+  lfx_read_port u_read_west (
+    .clk               (clk),
+    .rst_n             (rst_sync_n),
+    .request_valid     (west_request_valid),
+    .request_buffer    (west_request[16:15]),
+    .request_address   (west_request[14:7]),
+    .request_read      (west_request[6]),
+    .request_release   (west_request[5]),
+    .request_tag       (west_request[4:0]),
+    .credit            (west_credit),
+    .head_select       (west_select),
+    .return_valid      (west_return_valid),
+    .return_tag        (west_return_tag),
+    .return_data       (west_return_data),
+    .head              (west_head),
+    .head_ready        (west_head_ready),
+    .released          (west_released),
+    .rd_req            (group_rd_req[0]),
+    .rd_addr           (rd_addr_west),
+    .rd_gnt            (group_rd_gnt[0]),
+    .rd_valid          (group_rd_valid[0]),
+    .rd_data           (group_read[0]),
+    .head_release      (group_release[0]),
+    .buffer_head_valid (group_head_valid[0]),
+    .buffer_head       (group_head[0]),
+    .idle              (port_idle[0])
+  );
+
+  lfx_read_stage u_read_stage_west (
+    .clk               (clk),
+    .rst_n             (rst_sync_n),
+    .in_request_valid  (request_west_valid),
+    .in_request        (request_west),
+    .in_head_select    ({head_select[5], head_select[4], head_select[1], head_select[0]}),
+    .out_request_valid (west_request_valid),
+    .out_request       (west_request),
+    .out_head_select   (west_select),
+    .in_credit         (west_credit),
+    .in_return_valid   (west_return_valid),
+    .in_return         ({west_return_tag, west_return_data}),
+    .in_head           (west_head),
+    .in_head_ready     (west_head_ready),
+    .in_released       (west_released),
+    .out_credit        (west_credit_seen),
+    .out_return_valid  (west_return_seen),
+    .out_return        (west_return_stage),
+    .out_head          (west_head_stage),
+    .out_head_ready    (west_head_ready_seen),
+    .out_released      (west_released_seen)
+  );
+
+  lfx_read_port u_read_east (
+    .clk               (clk),
+    .rst_n             (rst_sync_n),
+    .request_valid     (request_east_valid),
+    .request_buffer    (request_east[16:15]),
+    .request_address   (request_east[14:7]),
+    .request_read      (request_east[6]),
+    .request_release   (request_east[5]),
+    .request_tag       (request_east[4:0]),
+    .credit            (credit_east),
+    .head_select       ({head_select[7], head_select[6], head_select[3], head_select[2]}),
+    .return_valid      (east_return_valid),
+    .return_tag        (east_return_tag),
+    .return_data       (east_return_data),
+    .head              (east_head),
+    .head_ready        (east_head_ready),
+    .released          (east_released),
+    .rd_req            (group_rd_req[1]),
+    .rd_addr           (rd_addr_east),
+    .rd_gnt            (group_rd_gnt[1]),
+    .rd_valid          (group_rd_valid[1]),
+    .rd_data           (group_read[1]),
+    .head_release      (group_release[1]),
+    .buffer_head_valid (group_head_valid[1]),
+    .buffer_head       (group_head[1]),
+    .idle              (port_idle[1])
+  );
+
+  assign credit_west = west_credit_seen;
+  assign head_ready = {east_head_ready[3:2], west_head_ready_seen[3:2], east_head_ready[1:0], west_head_ready_seen[1:0]};
+  assign head_released = {east_released[3:2], west_released_seen[3:2], east_released[1:0], west_released_seen[1:0]};
+
+  // Read data and heads of both groups are registered once more beside the crossbar. The planner uses
+  // the head registers as its own.
   always_ff @(posedge clk) begin
-    head_west <= head_west_bus;
-    head_east <= head_east_bus;
-    read_west <= read_west_bus;
-    read_east <= read_east_bus;
+    if (!rst_sync_n) begin
+      return_west_valid <= 1'b0;
+      return_east_valid <= 1'b0;
+    end else begin
+      return_west_valid <= west_return_seen;
+      return_east_valid <= east_return_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (west_return_seen) begin
+      return_west <= west_return_stage;
+    end
+    if (east_return_valid) begin
+      return_east <= {east_return_tag, east_return_data};
+    end
+    head_west <= west_head_stage;
+    head_east <= east_head;
   end
 
   // output crossbar
@@ -763,17 +898,21 @@ module lfx_top (
     .order_valid   (order_valid),
     .order_tile    (order_tile),
     .order_pop     (order_pop),
-    .head_valid    (head_valid),
+    .head_valid    (head_ready),
     .head_select   (head_select),
     .head_west     (head_west),
     .head_east     (head_east),
-    .rd_req        (rd_req),
-    .rd_addr_west  (rd_addr_west),
-    .rd_addr_east  (rd_addr_east),
-    .rd_gnt        (rd_gnt),
-    .read_west     (read_west),
-    .read_east     (read_east),
-    .rd_release    (rd_release),
+    .head_released      (head_released),
+    .request_west_valid (request_west_valid),
+    .request_west       (request_west),
+    .credit_west        (credit_west),
+    .request_east_valid (request_east_valid),
+    .request_east       (request_east),
+    .credit_east        (credit_east),
+    .return_west_valid  (return_west_valid),
+    .return_west        (return_west),
+    .return_east_valid  (return_east_valid),
+    .return_east        (return_east),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tkeep  (m_axis_tkeep),
     .m_axis_tlast  (m_axis_tlast),
@@ -788,7 +927,7 @@ module lfx_top (
 
   // status
   assign running = enable | ~distributor_idle;
-  assign pipeline_idle = distributor_idle & order_idle & crossbar_idle & (&buffer_idle);
+  assign pipeline_idle = distributor_idle & order_idle & crossbar_idle & (&port_idle) & (&buffer_idle);
 
   // top chains stay open until scan insertion
   assign scan_out[34:32] = 3'd0;

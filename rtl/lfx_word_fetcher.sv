@@ -147,11 +147,11 @@ module lfx_word_fetcher (
   );
 
   // issue slot
-  // The slot holds two entries, and a word is loaded while one is free, so the grant, which crosses
-  // the die, only moves the read side. A word waits for queue space and for both converters whatever
+  // The slot holds two entries, and a word is loaded while one is free, so the grant only moves the
+  // read side. A word waits for queue space and for both converters whatever
   // its bytes are, which keeps its field compares off the load. Every item ahead of it drains without
   // a new word, so the wait always ends. The last word of a pass also waits until the next pass is known.
-  assign issue_leaving = issue_valid && (!issue_read || read_granted);
+  assign issue_leaving = issue_valid && (!(issue_read || issue_release) || read_granted);
   assign last_word = no_words || word == end_word;
   assign load = !spare_valid && active && pass_ready && space && (&converter_space)
              && (lookahead_ready || !last_word || final_pass);
