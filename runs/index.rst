@@ -134,6 +134,15 @@ record check holds later whole runs to within 2% of it.
      -
      -
      - 63,094 (synthesis)
+   * - Crossbar lanes and group read ports (record: Crossbar lanes and group read ports)
+     - top
+     - RTL simulation, synthesis
+     - -145.3 ps (synthesis estimate)
+     - -6.76 ns (synthesis estimate)
+     -
+     -
+     -
+     - 78,473 (synthesis)
    * - Tile rebuilt on eight threads, whole sign-off with record (record: Tile sign-off record)
      - tile
      - GDS, whole sign-off runs
