@@ -196,23 +196,23 @@ beside the crossbar.
    * - Path, in cycles
      - West group
      - East group
-   * - Request sent to grant, with the queue empty and the buffer free
+   * - Request sent to its grant, with the queue empty and the buffer free
      - 3
      - 2
-   * - Grant to read data in the flight queue
+   * - Grant to the word in the lane's flight queue
+     - 5
+     - 4
+   * - Credit used to credit usable again, with the buffer free
      - 6
      - 4
-   * - Credit used to credit back, with the buffer free
-     - 6
-     - 3
-   * - ``head_select`` to the head at the planner
-     - 5
-     - 3
+   * - ``head_select`` changed to the head at the planner
+     - 4
+     - 2
 
 The port queue holds 8 requests, the west loop's 6 cycles plus two, so
 either lane can read one word per cycle from the far group. Each lane's
 flight queue holds 12 items and its word queue 12 entries, which covers the
-west group's 11 cycles from a request to its word in the word queue.
+west group's 10 cycles from a request to its word in the word queue.
 
 Distributor to order queue to crossbar
 --------------------------------------

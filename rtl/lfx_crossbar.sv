@@ -162,9 +162,8 @@ module lfx_crossbar #(
 
   assign plan_take = |lane_take;
 
-  // While both lanes are active, the lane that takes the next plan holds the older line. Its read
-  // goes first when both want the same group's bus, and both read registers decide it, so no grant
-  // comes back into the choice.
+  // While both lanes are active, the lane that takes the next plan holds the older line. Its request
+  // goes first when both want the same group's port.
   assign lane_sent[0] = lane_request[0] && !(plan_lane && lane_request[1] && lane_east[1] == lane_east[0]);
   assign lane_sent[1] = lane_request[1] && !(!plan_lane && lane_request[0] && lane_east[0] == lane_east[1]);
 
