@@ -34,17 +34,24 @@ module lfx_field_planner (
   output logic         pass_direct
 );
 
-  logic        loaded;
+  logic        fetching;
   logic        selected;
-  logic [3:1]  waiting;
+  logic [4:1]  waiting;
+  logic        due;
+  logic        arrived;
   logic        line_east;
   logic        captured;
+  logic        copy_valid;
+  logic        compared_now;
   logic        weighed;
+  logic        ordered;
+  logic        plan_load;
+  logic        plan_valid;
+  logic [2:0]  copy_tile;
   logic [7:0]  value_short_now;
   logic [63:0] value_stop_now;
   logic [7:0]  value_short;
   logic [63:0] value_stop_word;
-  logic        ordered;
   logic [63:0] earlier_by_field;
   logic [63:0] compared;
   logic [63:0] start_before_now;
@@ -58,7 +65,6 @@ module lfx_field_planner (
   logic [7:0]  overlapped_now;
   logic [7:0]  shared_now;
   logic [7:0]  shared;
-  logic        ready;
   logic [7:0]  in_use;
   logic [7:0]  release_seen;
   logic        take_line;
@@ -66,10 +72,14 @@ module lfx_field_planner (
   logic [7:0]  next_tile;
   logic        next_ready;
   logic [223:0] head;
+  logic [223:0] head_copy;
+  logic [7:0]  field_found;
+  logic [95:0] field_start;
   logic [7:0]  line_tile;
   logic [3:0]  flags;
   logic [11:0] length;
-  logic [7:0]  found;
+  logic [2:0]  line_number;
+  logic [7:0]  first;
   logic [95:0] field_end;
   logic [15:0] types;
   logic [7:0]  used;
@@ -105,14 +115,12 @@ module lfx_field_planner (
 
   // take the next line once its buffer shows it
   assign next_ready = |(next_tile & head_valid & ~in_use);
-  assign take_line = next_valid && next_ready && !loaded;
+  assign take_line = next_valid && next_ready && (!fetching || captured);
 
-  // the line's head stays in its buffer until release, so it is selected, not copied
   always_ff @(posedge clk) begin
     if (take_line) begin
       line_tile <= next_tile;
       line_east <= |(next_tile & 8'hCC);
-      types <= field_type;
     end
   end
 
@@ -121,18 +129,26 @@ module lfx_field_planner (
 
   // The head of an east tile arrives two cycles after the select, through its group read port and
   // a register here, and that of a west tile four cycles after it, through the die's middle stage
-  // both ways. It holds while the select and the buffer's oldest slot do, which is until the next
-  // line is taken.
+  // both ways. It holds while the select does, and is copied here, so the next line's select can
+  // go out while this one is planned.
   assign head = line_east ? head_east : head_west;
 
-  assign {plan_first, length, flags, found, plan_start, field_end} = head;
-
   always_comb begin
-    plan_tile = '0;
+    line_number = '0;
     for (int t = 0; t < 8; t++) begin
-      plan_tile = plan_tile | ({3{line_tile[t]}} & 3'(t));
+      line_number = line_number | ({3{line_tile[t]}} & 3'(t));
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (captured) begin
+      head_copy <= head;
+      copy_tile <= line_number;
+      types <= field_type;
+    end
+  end
+
+  assign {first, length, flags, field_found, field_start, field_end} = head_copy;
 
   // a buffer's head moves on the cycle after its release is seen
   always_ff @(posedge clk) begin
@@ -145,40 +161,60 @@ module lfx_field_planner (
     end
   end
 
-  // the plan takes five cycles after the head arrives: head, comparisons, their combination, order,
-  // then ready
-  // The head, the comparisons and the types stay as they are until the next line is taken,
-  // which is after the plan is taken, so only the order is registered.
+  // A line is selected, its head copied when it arrives and a copy is free, then compared, combined
+  // and ordered into the plan registers. The copy stays until the plan is loaded, and the plan until
+  // a lane takes it, so up to three lines are in the planner.
+  assign due = line_east ? waiting[2] : waiting[4];
+  assign captured = fetching && (arrived || due) && (!copy_valid || plan_load);
+  assign plan_load = ordered && (!plan_valid || plan_take);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loaded <= 1'b0;
+      fetching <= 1'b0;
       selected <= 1'b0;
       waiting <= '0;
-      captured <= 1'b0;
+      arrived <= 1'b0;
+      copy_valid <= 1'b0;
+      compared_now <= 1'b0;
       weighed <= 1'b0;
       ordered <= 1'b0;
-      ready <= 1'b0;
+      plan_valid <= 1'b0;
     end else begin
       if (take_line) begin
-        loaded <= 1'b1;
-      end else if (plan_take) begin
-        loaded <= 1'b0;
+        fetching <= 1'b1;
+      end else if (captured) begin
+        fetching <= 1'b0;
       end
       selected <= take_line;
-      waiting <= {waiting[2:1], selected};
-      captured <= line_east ? waiting[1] : waiting[3];
-      weighed <= captured;
-      ordered <= weighed;
-      if (plan_take) begin
-        ready <= 1'b0;
-      end else if (ordered) begin
-        ready <= 1'b1;
+      // a new select drops what is left of the last line's wait, whose group may differ
+      waiting <= take_line ? '0 : {waiting[3:1], selected};
+      if (take_line || captured) begin
+        arrived <= 1'b0;
+      end else if (due) begin
+        arrived <= 1'b1;
+      end
+      if (captured) begin
+        copy_valid <= 1'b1;
+      end else if (plan_load) begin
+        copy_valid <= 1'b0;
+      end
+      compared_now <= captured;
+      weighed <= compared_now;
+      if (weighed) begin
+        ordered <= 1'b1;
+      end else if (plan_load) begin
+        ordered <= 1'b0;
+      end
+      if (plan_load) begin
+        plan_valid <= 1'b1;
+      end else if (plan_take) begin
+        plan_valid <= 1'b0;
       end
     end
   end
 
-  assign plan_ready = ready;
-  assign plan_busy = loaded || next_valid;
+  assign plan_ready = plan_valid;
+  assign plan_busy = next_valid || fetching || copy_valid || plan_valid;
 
   // field order by capture start, then field number
   for (genvar f = 0; f < 8; f++) begin : g_field
@@ -189,12 +225,12 @@ module lfx_field_planner (
     logic [11:0] borrow;
     logic [11:0] value_stop;
 
-    assign start = plan_start[12*f +: 12];
+    assign start = field_start[12*f +: 12];
     assign stop = field_end[12*f +: 12];
     assign integer_field[f] = types[2*f +: 2] == 2'd1 || types[2*f +: 2] == 2'd2;
     assign hex_field[f] = types[2*f +: 2] == 2'd2;
     assign empty_now[f] = stop <= start;
-    assign used_now[f] = found[f] && (integer_field[f] || !empty_field[f]);
+    assign used_now[f] = field_found[f] && (integer_field[f] || !empty_field[f]);
 
     // one below the end, with the borrow of each bit as a reduction so that it does not ripple
     for (genvar b = 0; b < 12; b++) begin : g_bit
@@ -213,9 +249,9 @@ module lfx_field_planner (
 
     for (genvar g = 0; g < 8; g++) begin : g_other
       if (g < f) begin : g_lower
-        assign start_before_now[8*f + g] = plan_start[12*g +: 12] <= start;
+        assign start_before_now[8*f + g] = field_start[12*g +: 12] <= start;
       end else if (g > f) begin : g_higher
-        assign start_before_now[8*f + g] = plan_start[12*g +: 12] < start;
+        assign start_before_now[8*f + g] = field_start[12*g +: 12] < start;
       end else begin : g_self
         assign start_before_now[8*f + g] = 1'b0;
       end
@@ -241,7 +277,7 @@ module lfx_field_planner (
 
   // the offset compares are registered, then combined with the fields in use, then ranked
   always_ff @(posedge clk) begin
-    if (captured) begin
+    if (compared_now) begin
       start_before <= start_before_now;
       end_after_start <= end_after_start_now;
       end_after_word <= end_after_word_now;
@@ -282,34 +318,34 @@ module lfx_field_planner (
   end
 
   // overlong heads and chunks pass as raw bytes
-
-  assign plan_integer = integer_field;
-  assign plan_hex = hex_field;
-  assign plan_empty = empty_field;
-  assign plan_last = field_last;
-  assign plan_raw = |flags[2:0];
-  assign plan_raw_head = flags[0];
-  assign plan_raw_last = flags[2];
-  assign plan_tlast = flags[3];
   assign raw_words = 8'((length + 12'd15) >> 4);
-  assign plan_raw_tail = length[3:0];
 
   always_ff @(posedge clk) begin
-    if (ordered) begin
+    if (plan_load) begin
+      plan_tile <= copy_tile;
+      plan_first <= first;
+      plan_start <= field_start;
+      plan_last <= field_last;
+      plan_integer <= integer_field;
+      plan_hex <= hex_field;
+      plan_empty <= empty_field;
+      plan_raw <= |flags[2:0];
+      plan_raw_head <= flags[0];
+      plan_raw_last <= flags[2];
+      plan_tlast <= flags[3];
+      plan_raw_tail <= length[3:0];
       plan_rank_fields <= rank_fields;
       plan_break_by_rank <= break_by_rank;
       plan_end_rank <= end_rank;
       for (int f = 0; f < 8; f++) begin
         plan_value_end[8*f +: 8] <= value_short[f] ? value_stop_word[8*f +: 8] : field_last[12*f + 4 +: 8];
       end
+      // An overlong line or chunk, and a line with no field, have one pass, and only its last word and
+      // whether it has words come from here. The fetcher finds the passes of other lines itself.
+      pass_direct <= |flags[2:0] || end_rank == '0;
+      pass_end_word <= raw_words - 8'd1;
+      pass_no_words <= !(|flags[2:0]) || raw_words == 8'd0;
     end
   end
-
-  // An overlong line or chunk, and a line with no field, have one pass, and only its last word and
-  // whether it has words come from here. The fetcher finds the passes of other lines itself.
-  assign pass_direct = plan_raw || plan_end_rank == '0;
-
-  assign pass_end_word = raw_words - 8'd1;
-  assign pass_no_words = !plan_raw || raw_words == 8'd0;
 
 endmodule
