@@ -1,5 +1,8 @@
 module lfx_fetch_lane #(
-  parameter logic LANE = 1'b0
+  parameter logic LANE = 1'b0,
+  parameter int   DEPTH = 16,
+  parameter int   FLIGHT = 12,
+  parameter int   RESULTS = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -49,8 +52,15 @@ module lfx_fetch_lane #(
   output logic          idle
 );
 
-  localparam int Depth = 12;
-  localparam int Flight = 12;
+  localparam int QW = $clog2(DEPTH + 1);
+  localparam int FW = $clog2(FLIGHT + 1);
+  localparam int OW = $clog2(DEPTH + FLIGHT + 4);
+  localparam int VW = $clog2(RESULTS + 3);
+
+  // the return tag holds the flight entry in four bits
+  if (FLIGHT > 16) begin : g_flight_check
+    $error("FLIGHT must fit the 4-bit return tag");
+  end
 
   logic         space;
   logic         issue_valid;
@@ -61,82 +71,57 @@ module lfx_fetch_lane #(
   logic [106:0] issue_item;
   logic         issue_queue;
   logic         issue_digits;
-  logic         issue_converter;
   logic         issue_hex;
   logic         issue_digits_last;
+  logic [3:0]   issue_end_lane;
   logic         issue_release;
   logic         spare_valid;
   logic         spare_queue;
   logic         spare_digits;
-  logic         spare_converter;
+  logic         spare_digits_last;
   logic         fetch_busy;
 
   logic [43:0]  issue_head;
-  logic [Flight-1:0] flight_push;
-  logic [Flight-1:0] flight_pop;
-  logic [Flight-1:0] flight_filled;
-  logic [Flight-1:0] flight_queue;
-  logic [Flight-1:0] flight_digits;
-  logic [Flight-1:0] flight_converter;
-  logic [Flight-1:0] flight_hex;
-  logic [Flight-1:0] flight_digits_last;
-  logic [43:0]  flight_head [Flight];
-  logic [127:0] flight_data [Flight];
-  logic [3:0]   flight_count;
-  logic [3:0]   flight_to_converter [2];
+  logic [FLIGHT-1:0] flight_push;
+  logic [FLIGHT-1:0] flight_pop;
+  logic [FLIGHT-1:0] flight_filled;
+  logic [FLIGHT-1:0] flight_queue;
+  logic [FLIGHT-1:0] flight_digits;
+  logic [FLIGHT-1:0] flight_hex;
+  logic [FLIGHT-1:0] flight_digits_last;
+  logic [3:0]   flight_end_lane [FLIGHT];
+  logic [43:0]  flight_head [FLIGHT];
+  logic [127:0] flight_data [FLIGHT];
+  logic [FW-1:0] flight_count;
   logic         flight_leaving;
   logic         flight_front_filled;
   logic         flight_front_digits;
-  logic         flight_front_converter;
   logic         arrive_valid;
   logic         arrive_queue;
   logic         arrive_digits;
-  logic         arrive_converter;
   logic         arrive_hex;
   logic         arrive_digits_last;
+  logic [3:0]   arrive_end_lane;
   logic [43:0]  arrive_head;
   logic [127:0] read_data;
-  logic [63:0]  arrived_digits;
-  logic [15:0]  arrived_bad;
 
-  logic [63:0]  queue_lanes [Depth];
-  logic [127:0] queue_data [Depth];
-  logic [43:0]  queue_heads [Depth];
-  logic [Depth-1:0] queue_read;
-  logic [Depth-1:0] queue_allocate;
-  logic [Depth-1:0] queue_write;
+  logic [63:0]  queue_lanes [DEPTH];
+  logic [127:0] queue_data [DEPTH];
+  logic [43:0]  queue_heads [DEPTH];
+  logic [DEPTH-1:0] queue_read;
+  logic [DEPTH-1:0] queue_allocate;
+  logic [DEPTH-1:0] queue_write;
   logic [43:0]  following_head;
   logic [43:0]  head_item;
   logic [63:0]  head_lanes;
   logic [127:0] head_data;
-  logic [3:0]   queue_count;
+  logic [QW-1:0] queue_count;
   logic         queue_written;
-  logic [5:0]   outstanding;
-  logic [1:0]   converter_space;
-  logic [3:0]   converter_pending [2];
-  logic         value_select;
-
-  logic [1:0]   digit_valid;
-  logic [120:0] digit_data [2];
-  logic [15:0]  digit_mask [2];
-  logic [3:0]   digit_high_lane [2];
-  logic [4:0]   digit_width [2];
-  logic [15:0]  digit_lost [2];
-  logic [1:0]   digit_hex;
-  logic [1:0]   digit_last;
-  logic [1:0]   digit_loading;
-  logic [3:0]   digit_next_start [2];
-  logic [3:0]   digit_next_high [2];
-  logic [1:0]   digit_next_empty;
-  logic [1:0]   digit_next_hex;
-  logic [1:0]   digit_consume;
-  logic [1:0]   digit_held [2];
-  logic [1:0]   result_pending;
-  logic [1:0]   result_valid;
-  logic [1:0]   result_accept;
-  logic [63:0]  result_value [2];
-  logic [4:0]   result_count [2];
-  logic [1:0]   result_convert;
+  logic [OW-1:0] outstanding;
+  logic         value_space;
+  logic [VW-1:0] fields_issued;
+  logic [VW-1:0] fields_pending;
+  logic         converter_idle;
 
   // word reads of one line at a time
   /* verilator lint_off PINCONNECTEMPTY */
@@ -165,7 +150,7 @@ module lfx_fetch_lane #(
     .pass_no_words      (pass_no_words),
     .pass_direct        (pass_direct),
     .space              (space),
-    .converter_space    (converter_space),
+    .value_space        (value_space),
     .read_granted       (read_granted),
     .issue_valid        (issue_valid),
     .issue_read         (issue_read),
@@ -176,14 +161,14 @@ module lfx_fetch_lane #(
     .issue_item         (issue_item),
     .issue_queue        (issue_queue),
     .issue_digits       (issue_digits),
-    .issue_converter    (issue_converter),
     .issue_hex          (issue_hex),
     .issue_digits_last  (issue_digits_last),
+    .issue_end_lane     (issue_end_lane),
     .issue_release      (issue_release),
     .spare_valid        (spare_valid),
     .spare_queue        (spare_queue),
     .spare_digits       (spare_digits),
-    .spare_converter    (spare_converter),
+    .spare_digits_last  (spare_digits_last),
     .busy               (fetch_busy)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -199,7 +184,7 @@ module lfx_fetch_lane #(
 
   always_comb begin
     read_tag = {LANE, 4'd0};
-    for (int k = 0; k < Flight; k++) begin
+    for (int k = 0; k < FLIGHT; k++) begin
       if (flight_push[k]) begin
         read_tag = {LANE, 4'(k)};
       end
@@ -212,10 +197,9 @@ module lfx_fetch_lane #(
   assign issue_head = {issue_release, issue_item[106:67], issue_item[2:0]};
   assign flight_front_filled = |(flight_pop & flight_filled);
   assign flight_front_digits = |(flight_pop & flight_digits);
-  assign flight_front_converter = |(flight_pop & flight_converter);
-  assign flight_leaving = flight_count != 4'd0 && flight_front_filled;
+  assign flight_leaving = flight_count != '0 && flight_front_filled;
 
-  for (genvar k = 0; k < Flight; k++) begin : g_flight
+  for (genvar k = 0; k < FLIGHT; k++) begin : g_flight
     logic west_hit;
     logic east_hit;
 
@@ -227,9 +211,9 @@ module lfx_fetch_lane #(
         flight_head[k] <= issue_head;
         flight_queue[k] <= issue_queue;
         flight_digits[k] <= issue_digits;
-        flight_converter[k] <= issue_converter;
         flight_hex[k] <= issue_hex;
         flight_digits_last[k] <= issue_digits_last;
+        flight_end_lane[k] <= issue_end_lane;
       end
       if (west_hit || east_hit) begin
         flight_data[k] <= east_hit ? east_return[127:0] : west_return[127:0];
@@ -249,24 +233,17 @@ module lfx_fetch_lane #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flight_push <= Flight'(1);
-      flight_pop <= Flight'(1);
+      flight_push <= FLIGHT'(1);
+      flight_pop <= FLIGHT'(1);
       flight_count <= '0;
-      flight_to_converter[0] <= '0;
-      flight_to_converter[1] <= '0;
     end else begin
       if (issue_leaving) begin
-        flight_push <= {flight_push[Flight-2:0], flight_push[Flight-1]};
+        flight_push <= {flight_push[FLIGHT-2:0], flight_push[FLIGHT-1]};
       end
       if (flight_leaving) begin
-        flight_pop <= {flight_pop[Flight-2:0], flight_pop[Flight-1]};
+        flight_pop <= {flight_pop[FLIGHT-2:0], flight_pop[FLIGHT-1]};
       end
-      flight_count <= flight_count + {3'd0, issue_leaving} - {3'd0, flight_leaving};
-      for (int c = 0; c < 2; c++) begin
-        flight_to_converter[c] <= flight_to_converter[c]
-                                + {3'd0, issue_leaving && issue_digits && issue_converter == 1'(c)}
-                                - {3'd0, flight_leaving && flight_front_digits && flight_front_converter == 1'(c)};
-      end
+      flight_count <= flight_count + FW'(issue_leaving) - FW'(flight_leaving);
     end
   end
 
@@ -283,12 +260,12 @@ module lfx_fetch_lane #(
     if (flight_leaving) begin
       arrive_queue <= |(flight_pop & flight_queue);
       arrive_digits <= flight_front_digits;
-      arrive_converter <= flight_front_converter;
       arrive_hex <= |(flight_pop & flight_hex);
       arrive_digits_last <= |(flight_pop & flight_digits_last);
-      for (int k = 0; k < Flight; k++) begin
+      for (int k = 0; k < FLIGHT; k++) begin
         if (flight_pop[k]) begin
           arrive_head <= flight_head[k];
+          arrive_end_lane <= flight_end_lane[k];
           read_data <= flight_data[k];
         end
       end
@@ -303,7 +280,7 @@ module lfx_fetch_lane #(
 
   // The issue slot's entry is reserved by the space count, so its lanes are written while it waits
   // for the grant. That keeps the grant, which crosses the die, off the queue's clock gates.
-  for (genvar k = 0; k < Depth; k++) begin : g_queue
+  for (genvar k = 0; k < DEPTH; k++) begin : g_queue
     always_ff @(posedge clk) begin
       if (issue_valid && issue_queue && queue_allocate[k]) begin
         queue_lanes[k] <= issue_item[66:3];
@@ -317,164 +294,91 @@ module lfx_fetch_lane #(
 
   always_comb begin
     following_head = '0;
-    for (int k = 0; k < Depth; k++) begin
-      following_head = following_head | ({44{queue_read[(k + Depth - 1) % Depth]}} & queue_heads[k]);
+    for (int k = 0; k < DEPTH; k++) begin
+      following_head = following_head | ({44{queue_read[(k + DEPTH - 1) % DEPTH]}} & queue_heads[k]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_pop) begin
-      head_item <= queue_count == 4'd1 ? arrive_head : following_head;
-    end else if (queue_count == 4'd0) begin
+      head_item <= queue_count == QW'(1) ? arrive_head : following_head;
+    end else if (queue_count == '0) begin
       head_item <= arrive_head;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_read <= Depth'(1);
-      queue_allocate <= Depth'(1);
-      queue_write <= Depth'(1);
+      queue_read <= DEPTH'(1);
+      queue_allocate <= DEPTH'(1);
+      queue_write <= DEPTH'(1);
       queue_count <= '0;
     end else begin
       if (issue_leaving && issue_queue) begin
-        queue_allocate <= {queue_allocate[Depth-2:0], queue_allocate[Depth-1]};
+        queue_allocate <= {queue_allocate[DEPTH-2:0], queue_allocate[DEPTH-1]};
       end
       if (queue_written) begin
-        queue_write <= {queue_write[Depth-2:0], queue_write[Depth-1]};
+        queue_write <= {queue_write[DEPTH-2:0], queue_write[DEPTH-1]};
       end
       if (out_pop) begin
-        queue_read <= {queue_read[Depth-2:0], queue_read[Depth-1]};
+        queue_read <= {queue_read[DEPTH-2:0], queue_read[DEPTH-1]};
       end
-      queue_count <= queue_count + {3'd0, queue_written} - {3'd0, out_pop};
+      queue_count <= queue_count + QW'(queue_written) - QW'(out_pop);
     end
   end
 
   always_comb begin
     head_lanes = '0;
     head_data = '0;
-    for (int k = 0; k < Depth; k++) begin
+    for (int k = 0; k < DEPTH; k++) begin
       head_lanes = head_lanes | ({64{queue_read[k]}} & queue_lanes[k]);
       head_data = head_data | ({128{queue_read[k]}} & queue_data[k]);
     end
   end
 
-  assign out_valid = queue_count != 4'd0;
+  assign out_valid = queue_count != '0;
   assign out_data = head_data;
   assign out_item = {head_item[42:3], head_lanes, head_item[2:0]};
   assign out_line_end = head_item[43];
 
   // the count leaves out this cycle's pop, to keep the ready chain off the fetcher
-  assign outstanding = {5'd0, issue_valid && issue_queue} + {5'd0, spare_valid && spare_queue}
-                     + {2'd0, flight_count} + {5'd0, queue_written} + {2'd0, queue_count};
-  assign space = outstanding < 6'(Depth) && flight_count < 4'(Flight - 1);
+  assign outstanding = OW'(issue_valid && issue_queue) + OW'(spare_valid && spare_queue)
+                     + OW'(flight_count) + OW'(queue_written) + OW'(queue_count);
+  assign space = outstanding < OW'(DEPTH) && flight_count < FW'(FLIGHT - 1);
 
-  // integer digits are decoded as they arrive and go to the two converters in turn, a field each
-  lfx_digit_decoder u_decoder (
-    .word   (read_data),
-    .mask   (arrive_head[34:19]),
-    .hex    (arrive_hex),
-    .digits (arrived_digits),
-    .bad    (arrived_bad)
-  );
-
-  // decimal digits go to the digit walk and hex digits to the word converter
-  for (genvar c = 0; c < 2; c++) begin : g_converter
-    logic arriving;
-
-    assign arriving = arrive_valid && arrive_digits && arrive_converter == 1'(c);
-
-    // a converter holds three words at most, counted from the issue on
-    assign converter_pending[c] = {3'd0, issue_valid && issue_digits && issue_converter == 1'(c)}
-                                + {3'd0, spare_valid && spare_digits && spare_converter == 1'(c)}
-                                + flight_to_converter[c] + {3'd0, arriving} + {2'd0, digit_held[c]};
-    assign converter_space[c] = converter_pending[c] < 4'd3;
-
-    lfx_digit_queue u_queue (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .in_valid        (arriving),
-      .in_digits       (arrived_digits),
-      .in_bad          (arrived_bad),
-      .in_mask         (arrive_head[34:19]),
-      .in_hex          (1'(c)),
-      .in_last         (arrive_digits_last),
-      .out_valid       (digit_valid[c]),
-      .out_consume     (digit_consume[c]),
-      .out_data        (digit_data[c]),
-      .out_mask        (digit_mask[c]),
-      .out_high_lane   (digit_high_lane[c]),
-      .out_width       (digit_width[c]),
-      .out_lost        (digit_lost[c]),
-      .out_hex         (digit_hex[c]),
-      .out_last        (digit_last[c]),
-      .next_loading    (digit_loading[c]),
-      .next_start_lane (digit_next_start[c]),
-      .next_high_lane  (digit_next_high[c]),
-      .next_empty      (digit_next_empty[c]),
-      .next_hex        (digit_next_hex[c]),
-      .held            (digit_held[c])
-    );
-
-    assign result_accept[c] = value_accept && value_select == 1'(c);
+  // Integer digits go to the converter as they arrive, beside the word queue. Each field's value keeps
+  // a place in the converter's results from the issue of its last word until the compactor takes it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fields_issued <= '0;
+    end else begin
+      fields_issued <= fields_issued + VW'(issue_leaving && issue_digits && issue_digits_last) - VW'(value_accept);
+    end
   end
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  lfx_digit_reader u_decimal (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .item_valid          (digit_valid[0]),
-    .item_data           (digit_data[0]),
-    .item_mask           (digit_mask[0]),
-    .item_loading        (digit_loading[0]),
-    .item_start_lane     (digit_next_start[0]),
-    .item_high_lane      (digit_high_lane[0]),
-    .next_high_lane      (digit_next_high[0]),
-    .next_empty          (digit_next_empty[0]),
-    .next_hex            (1'b0),
-    .item_column         (3'd0),
-    .item_hex            (1'b0),
-    .item_last           (digit_last[0]),
-    .item_record_flags   (3'd0),
-    .item_consume        (digit_consume[0]),
-    .result_pending      (result_pending[0]),
-    .result_valid        (result_valid[0]),
-    .result_accept       (result_accept[0]),
-    .result_value        (result_value[0]),
-    .result_count        (result_count[0]),
-    .result_column       (),
-    .result_record_flags (),
-    .result_convert      (result_convert[0])
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  assign fields_pending = fields_issued + VW'(issue_valid && issue_digits && issue_digits_last)
+                        + VW'(spare_valid && spare_digits && spare_digits_last);
+  assign value_space = fields_pending < VW'(RESULTS);
 
-  lfx_hex_reader u_hex (
+  lfx_value_converter #(
+    .RESULTS (RESULTS)
+  ) u_converter (
     .clk            (clk),
     .rst_n          (rst_n),
-    .item_valid     (digit_valid[1]),
-    .item_data      (digit_data[1]),
-    .item_high_lane (digit_high_lane[1]),
-    .item_width     (digit_width[1]),
-    .item_lost      (digit_lost[1]),
-    .item_last      (digit_last[1]),
-    .item_consume   (digit_consume[1]),
-    .result_pending (result_pending[1]),
-    .result_valid   (result_valid[1]),
-    .result_accept  (result_accept[1]),
-    .result_value   (result_value[1]),
-    .result_count   (result_count[1]),
-    .result_convert (result_convert[1])
+    .in_valid       (arrive_valid && arrive_digits),
+    .in_word        (read_data),
+    .in_mask        (arrive_head[34:19]),
+    .in_hex         (arrive_hex),
+    .in_last        (arrive_digits_last),
+    .in_end_lane    (arrive_end_lane),
+    .result_valid   (value_valid),
+    .result_accept  (value_accept),
+    .result_value   (value_data),
+    .result_count   (value_count),
+    .result_convert (value_convert),
+    .idle           (converter_idle)
   );
 
-  // each value comes from the converter of its field's type
-  assign value_select = head_item[42];
-  assign value_valid = result_valid[value_select];
-  assign value_data = result_value[value_select];
-  assign value_count = result_count[value_select];
-  assign value_convert = result_convert[value_select];
-
-  assign idle = !fetch_busy && flight_count == 4'd0 && !arrive_valid
-             && queue_count == 4'd0
-             && digit_valid == '0 && digit_held[0] == '0 && digit_held[1] == '0 && result_pending == '0;
+  assign idle = !fetch_busy && flight_count == '0 && !arrive_valid && queue_count == '0 && converter_idle;
 
 endmodule

@@ -23,7 +23,7 @@ module lfx_word_fetcher (
   input  logic         pass_no_words,
   input  logic         pass_direct,
   input  logic         space,
-  input  logic [1:0]   converter_space,
+  input  logic         value_space,
   input  logic         read_granted,
   output logic         issue_valid,
   output logic         issue_read,
@@ -34,14 +34,14 @@ module lfx_word_fetcher (
   output logic [106:0] issue_item,
   output logic         issue_queue,
   output logic         issue_digits,
-  output logic         issue_converter,
   output logic         issue_hex,
   output logic         issue_digits_last,
+  output logic [3:0]   issue_end_lane,
   output logic         issue_release,
   output logic         spare_valid,
   output logic         spare_queue,
   output logic         spare_digits,
-  output logic         spare_converter,
+  output logic         spare_digits_last,
   output logic         busy
 );
 
@@ -99,6 +99,7 @@ module lfx_word_fetcher (
   logic [15:0] digit_lanes;
   logic        digit_hex;
   logic        digit_last;
+  logic [3:0]  digit_end_lane;
   logic        value_use;
   logic        value_pop;
   logic [4:0]  value_offset;
@@ -114,12 +115,12 @@ module lfx_word_fetcher (
   logic [7:0]  on_stop_word;
   logic [7:0]  to_value_word;
   logic [7:0]  on_value_word;
-  logic [132:0] fresh;
-  logic [132:0] slot_entry [2];
+  logic [135:0] fresh;
+  logic [135:0] slot_entry [2];
   logic         slot_write;
   logic         slot_read;
   logic [1:0]   slot_count;
-  logic [132:0] spare;
+  logic [135:0] spare;
 
   // The next pass of the line is looked up a cycle ahead from the rank after the current pass, and the
   // first pass the same way from rank 0. An overlong line or one with no field takes its only pass
@@ -148,12 +149,12 @@ module lfx_word_fetcher (
 
   // issue slot
   // The slot holds two entries, and a word is loaded while one is free, so the grant only moves the
-  // read side. A word waits for queue space and for both converters whatever
+  // read side. A word waits for queue space and for a place for a value whatever
   // its bytes are, which keeps its field compares off the load. Every item ahead of it drains without
   // a new word, so the wait always ends. The last word of a pass also waits until the next pass is known.
   assign issue_leaving = issue_valid && (!(issue_read || issue_release) || read_granted);
   assign last_word = no_words || word == end_word;
-  assign load = !spare_valid && active && pass_ready && space && (&converter_space)
+  assign load = !spare_valid && active && pass_ready && space && value_space
              && (lookahead_ready || !last_word || final_pass);
   assign line_end = last_word && final_pass;
   assign record_end = line_end && (!raw || raw_last);
@@ -283,6 +284,7 @@ module lfx_word_fetcher (
     digit_lanes = '0;
     digit_hex = 1'b0;
     digit_last = 1'b0;
+    digit_end_lane = '0;
     value_use = 1'b0;
     value_pop = 1'b0;
     value_offset = '0;
@@ -314,6 +316,7 @@ module lfx_word_fetcher (
         digit_lanes = digit_lanes | covered;
         digit_hex = digit_hex | (touched && hex_field[f]);
         digit_last = digit_last | (touched && on_stop_word[f]);
+        digit_end_lane = digit_end_lane | ({4{touched}} & field_last[12*f +: 4]);
       end
       value_use = value_use | value_word;
       value_pop = value_pop | (value_word && on_value_word[f]);
@@ -321,7 +324,7 @@ module lfx_word_fetcher (
     end
   end
 
-  // digits go to the converters, and only words with bytes to pack go to the queue
+  // digits go to the converter, and only words with bytes to pack go to the queue
   assign to_converter = !raw && !no_words && digits_touched;
   assign to_queue = raw || no_words || line_end || value_use || string_touched;
 
@@ -356,7 +359,7 @@ module lfx_word_fetcher (
     fresh_item[0] = tlast && line_end;
   end
 
-  assign fresh = {!no_words && (to_queue || to_converter), to_queue, to_converter, digit_hex, digit_hex, digit_last,
+  assign fresh = {!no_words && (to_queue || to_converter), to_queue, to_converter, digit_hex, digit_last, digit_end_lane,
                   line_end, tile, 8'd1 << tile, first + word, fresh_item};
 
   always_ff @(posedge clk) begin
@@ -367,12 +370,12 @@ module lfx_word_fetcher (
 
   assign issue_valid = slot_count != 2'd0;
   assign spare_valid = slot_count == 2'd2;
-  assign {issue_read, issue_queue, issue_digits, issue_converter, issue_hex, issue_digits_last, issue_release,
+  assign {issue_read, issue_queue, issue_digits, issue_hex, issue_digits_last, issue_end_lane, issue_release,
           issue_tile, issue_tile_hot, issue_address, issue_item} = slot_entry[slot_read];
   assign spare = slot_entry[!slot_read];
 
-  assign spare_queue = spare[131];
-  assign spare_digits = spare[130];
-  assign spare_converter = spare[129];
+  assign spare_queue = spare[134];
+  assign spare_digits = spare[133];
+  assign spare_digits_last = spare[131];
 
 endmodule
