@@ -39,10 +39,11 @@ Module list
      - Field order, two fetch lanes, request credits, byte slicing and packer
    * - ``lfx_fetch_lane``
      - ``u_lane`` twice, inside the crossbar
-     - Word fetch of one line, flight queue, word queue and converters
-   * - ``lfx_dec_converter``, ``lfx_hex_converter``
-     - inside each fetch lane
-     - Digit strings to binary
+     - Word fetch of one line, flight queue, word queue and converter
+   * - ``lfx_value_converter``
+     - ``u_converter`` in each fetch lane
+     - Decimal and hex digits to binary, one field per cycle, and the
+       values waiting for the compactor
    * - ``lfx_ahb_slave``
      - ``u_ahb``
      - AHB-Lite slave and the fabric side of the handshake
@@ -208,11 +209,34 @@ beside the crossbar.
    * - ``head_select`` changed to the head at the planner
      - 4
      - 2
+   * - Word loaded into a lane's issue slot to its word queue place free
+       again, with the buffer free and the output taking every word
+     - 13
+     - 11
 
 The port queue holds 8 requests, the west loop's 6 cycles plus two, so
 either lane can read one word per cycle from the far group. Each lane's
-flight queue holds 12 items and its word queue 12 entries, which covers the
-west group's 10 cycles from a request to its word in the word queue.
+flight queue holds 12 items and its word queue 16 entries. A word's place in
+the word queue is counted from the cycle the word enters the issue slot, so
+16 entries cover the west group's 13-cycle loop and the compactor's three
+stages, and a lane reads one word per cycle from the far group while the
+output takes its words.
+
+The planner copies each head as it arrives, so the next line's
+``head_select`` goes out in the same cycle. A west line then occupies the
+select for 5 cycles and an east line for 3, and the comparisons and the
+order of the copied head take 3 more cycles beside the next select. The plan
+waits in registers until its lane takes it, so the planner holds up to three
+lines.
+
+Each lane's converter takes the words that hold integer digits from the
+flight queue's output, beside the word queue. It regroups a field's digits
+into chunks of 16 that end at the field's last digit, converts a chunk in
+three pipeline stages, and adds it to the value, scaled by 10\ :sup:`16`, in
+one cycle. A hex value is its last chunk, and any earlier nonzero digit is an
+overflow. Values wait in a queue of 4 until the compactor takes them, and a
+field's place in that queue is counted from the issue of its last word, so
+the converter never holds a word back.
 
 Distributor to order queue to crossbar
 --------------------------------------
