@@ -26,12 +26,24 @@ Module list
    * - ``lfx_order_queue``
      - ``u_order``
      - Tile numbers in line order
+   * - ``lfx_read_port``
+     - ``u_read_west``, ``u_read_east``
+     - Request queue, local read grant, release and head select of one
+       group of four buffers
+   * - ``lfx_read_stage``
+     - ``u_read_stage_west``
+     - Register stage near the middle of the die on the west group's read
+       path, both ways
    * - ``lfx_crossbar``
      - ``u_crossbar``
-     - Field order, word fetch, byte slicing, converters and packer
-   * - ``lfx_dec_converter``, ``lfx_hex_converter``
-     - inside the crossbar
-     - Digit strings to binary
+     - Field order, two fetch lanes, request credits, byte slicing and packer
+   * - ``lfx_fetch_lane``
+     - ``u_lane`` twice, inside the crossbar
+     - Word fetch of one line, flight queue, word queue and converter
+   * - ``lfx_value_converter``
+     - ``u_converter`` in each fetch lane
+     - Decimal and hex digits to binary, one field per cycle, and the
+       values waiting for the compactor
    * - ``lfx_ahb_slave``
      - ``u_ahb``
      - AHB-Lite slave and the fabric side of the handshake
@@ -112,13 +124,11 @@ Line buffers to crossbar
 ------------------------
 
 Each buffer drives the signals below. The buffers sit in two groups, west
-(tiles 0, 1, 4 and 5) and east (tiles 2, 3, 6 and 7). Because the crossbar
-reads one word per cycle and takes one head at a time, each group ORs its
-buffers' read data (zero while a buffer's ``rd_valid`` is low) and selects
-the head of the buffer that the crossbar names with ``head_select``, so one
-read bus and one head bus of each group reach the crossbar. Both are
-registered once near the crossbar, so the crossbar sees read data three
-cycles after ``rd_gnt``.
+(tiles 0, 1, 4 and 5) and east (tiles 2, 3, 6 and 7), and each group has a
+read port (``lfx_read_port``) placed beside its buffers. The port drives the
+buffers' ``rd_req``, ``rd_addr`` and ``release`` and takes their ``rd_gnt``
+in the same cycle, so no grant leaves the group. Its own signals to the
+crossbar are described in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +150,7 @@ cycles after ``rd_gnt``.
      - buffer
      - The tile's result for the line
    * - ``rd_req``, ``rd_addr`` (8)
-     - crossbar
+     - read port
      - Read a ring word. Held until granted.
    * - ``rd_gnt``
      - buffer
@@ -150,8 +160,83 @@ cycles after ``rd_gnt``.
      - Read data, exactly two cycles after ``rd_gnt``. ``rd_data`` is the
        SRAM's output and holds only while ``rd_valid`` is high.
    * - ``release``
-     - crossbar
+     - read port
      - One-cycle pulse. The oldest line slot is done and its words are free.
+
+Group read ports to crossbar
+----------------------------
+
+The crossbar sends each read request, and the release that follows a line's
+last read, to the port of the tile's group. A request names the buffer (2),
+the ring address (8), whether a word is read, whether the line is released,
+and a tag (5) that names the fetch lane and the item's entry in that lane's
+flight queue. The port queues it, presents the oldest request to its buffer,
+and removes it when the buffer grants the read, or at once for a release
+alone. Requests of both lanes share the queue, so each lane's requests leave
+in the order sent. A release reaches the buffer two cycles after its grant,
+with the last word's read data, and the port reports it on ``released`` one
+cycle later.
+
+Every cycle in which a request leaves the queue, the port returns one credit.
+The crossbar sends a request only while it holds a credit for that port, and
+starts with as many credits as the queue has entries. Read data returns
+with its tag, registered in the port, and each lane writes it into the entry
+that the tag names. Items leave the flight queue in the order they were
+sent, so words from the two groups, which return after different delays,
+reach the word queue and the converters in line order.
+
+The port also registers the head of the buffer that ``head_select`` names
+and all four ``head_valid`` flags. The west group's requests, head select,
+credits, read data and heads pass through ``lfx_read_stage`` near the middle
+of the die, and both groups' read data and heads are registered once more
+beside the crossbar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, in cycles
+     - West group
+     - East group
+   * - Request sent to its grant, with the queue empty and the buffer free
+     - 3
+     - 2
+   * - Grant to the word in the lane's flight queue
+     - 5
+     - 4
+   * - Credit used to credit usable again, with the buffer free
+     - 6
+     - 4
+   * - ``head_select`` changed to the head at the planner
+     - 4
+     - 2
+   * - Word loaded into a lane's issue slot to its word queue place free
+       again, with the buffer free and the output taking every word
+     - 13
+     - 11
+
+The port queue holds 8 requests, the west loop's 6 cycles plus two, so
+either lane can read one word per cycle from the far group. Each lane's
+flight queue holds 12 items and its word queue 16 entries. A word's place in
+the word queue is counted from the cycle the word enters the issue slot, so
+16 entries cover the west group's 13-cycle loop and the compactor's three
+stages, and a lane reads one word per cycle from the far group while the
+output takes its words.
+
+The planner copies each head as it arrives, so the next line's
+``head_select`` goes out in the same cycle. A west line then occupies the
+select for 5 cycles and an east line for 3, and the comparisons and the
+order of the copied head take 3 more cycles beside the next select. The plan
+waits in registers until its lane takes it, so the planner holds up to three
+lines.
+
+Each lane's converter takes the words that hold integer digits from the
+flight queue's output, beside the word queue. It regroups a field's digits
+into chunks of 16 that end at the field's last digit, converts a chunk in
+three pipeline stages, and adds it to the value, scaled by 10\ :sup:`16`, in
+one cycle. A hex value is its last chunk, and any earlier nonzero digit is an
+overflow. Values wait in a queue of 4 until the compactor takes them, and a
+field's place in that queue is counted from the issue of its last word, so
+the converter never holds a word back.
 
 Distributor to order queue to crossbar
 --------------------------------------

@@ -29,33 +29,42 @@ module lfx_field_planner (
   output logic [95:0]  plan_start,
   output logic [95:0]  plan_last,
   output logic [63:0]  plan_value_end,
-  output logic [7:0]   pass_in_pass,
-  output logic [7:0]   pass_last_rank,
-  output logic [7:0]   pass_first_word,
   output logic [7:0]   pass_end_word,
-  output logic         pass_integer,
-  output logic         pass_hex,
-  output logic [2:0]   pass_column,
   output logic         pass_no_words,
-  output logic         pass_final
+  output logic         pass_direct
 );
 
-  logic        loaded;
+  logic        fetching;
   logic        selected;
+  logic [4:1]  waiting;
+  logic        due;
+  logic        arrived;
+  logic        line_east;
   logic        captured;
+  logic        copy_valid;
+  logic        compared_now;
+  logic        weighed;
+  logic        ordered;
+  logic        plan_load;
+  logic        plan_valid;
+  logic [2:0]  copy_tile;
   logic [7:0]  value_short_now;
   logic [63:0] value_stop_now;
   logic [7:0]  value_short;
   logic [63:0] value_stop_word;
-  logic        ordered;
   logic [63:0] earlier_by_field;
   logic [63:0] compared;
+  logic [63:0] start_before_now;
+  logic [63:0] end_after_start_now;
+  logic [63:0] end_after_word_now;
+  logic [63:0] start_before;
+  logic [63:0] end_after_start;
+  logic [63:0] end_after_word;
   logic [7:0]  used_now;
   logic [7:0]  empty_now;
   logic [7:0]  overlapped_now;
   logic [7:0]  shared_now;
   logic [7:0]  shared;
-  logic        ready;
   logic [7:0]  in_use;
   logic [7:0]  release_seen;
   logic        take_line;
@@ -63,10 +72,14 @@ module lfx_field_planner (
   logic [7:0]  next_tile;
   logic        next_ready;
   logic [223:0] head;
+  logic [223:0] head_copy;
+  logic [7:0]  field_found;
+  logic [95:0] field_start;
   logic [7:0]  line_tile;
   logic [3:0]  flags;
   logic [11:0] length;
-  logic [7:0]  found;
+  logic [2:0]  line_number;
+  logic [7:0]  first;
   logic [95:0] field_end;
   logic [15:0] types;
   logic [7:0]  used;
@@ -82,15 +95,6 @@ module lfx_field_planner (
   logic [8:1]  end_rank;
   logic [7:0]  raw_words;
 
-  logic [7:0]  first_in_pass;
-  logic [7:0]  first_last_rank;
-  logic [7:0]  first_first_word;
-  logic [7:0]  first_end_word;
-  logic        first_integer;
-  logic        first_hex;
-  logic [2:0]  first_column;
-  logic        first_no_words;
-  logic        first_final;
 
   // the next tile number is held one-hot ahead of the head select
   assign order_pop = order_valid && (!next_valid || take_line);
@@ -111,31 +115,40 @@ module lfx_field_planner (
 
   // take the next line once its buffer shows it
   assign next_ready = |(next_tile & head_valid & ~in_use);
-  assign take_line = next_valid && next_ready && !loaded;
+  assign take_line = next_valid && next_ready && (!fetching || captured);
 
-  // the line's head stays in its buffer until release, so it is selected, not copied
   always_ff @(posedge clk) begin
     if (take_line) begin
       line_tile <= next_tile;
-      types <= field_type;
+      line_east <= |(next_tile & 8'hCC);
     end
   end
 
   // each buffer group returns the head of the selected tile, and zero when it holds none of it
   assign head_select = line_tile;
 
-  // Each group's head arrives registered, one cycle after the select. It holds while the select
-  // and the buffer's oldest slot do, which is until the next line is taken.
-  assign head = head_west | head_east;
-
-  assign {plan_first, length, flags, found, plan_start, field_end} = head;
+  // The head of an east tile arrives two cycles after the select, through its group read port and
+  // a register here, and that of a west tile four cycles after it, through the die's middle stage
+  // both ways. It holds while the select does, and is copied here, so the next line's select can
+  // go out while this one is planned.
+  assign head = line_east ? head_east : head_west;
 
   always_comb begin
-    plan_tile = '0;
+    line_number = '0;
     for (int t = 0; t < 8; t++) begin
-      plan_tile = plan_tile | ({3{line_tile[t]}} & 3'(t));
+      line_number = line_number | ({3{line_tile[t]}} & 3'(t));
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (captured) begin
+      head_copy <= head;
+      copy_tile <= line_number;
+      types <= field_type;
+    end
+  end
+
+  assign {first, length, flags, field_found, field_start, field_end} = head_copy;
 
   // a buffer's head moves on the cycle after its release is seen
   always_ff @(posedge clk) begin
@@ -148,35 +161,60 @@ module lfx_field_planner (
     end
   end
 
-  // the plan takes four cycles: head, comparisons, order, then ready
-  // The head, the comparisons and the types stay as they are until the next line is taken,
-  // which is after the plan is taken, so only the order is registered.
+  // A line is selected, its head copied when it arrives and a copy is free, then compared, combined
+  // and ordered into the plan registers. The copy stays until the plan is loaded, and the plan until
+  // a lane takes it, so up to three lines are in the planner.
+  assign due = line_east ? waiting[2] : waiting[4];
+  assign captured = fetching && (arrived || due) && (!copy_valid || plan_load);
+  assign plan_load = ordered && (!plan_valid || plan_take);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loaded <= 1'b0;
+      fetching <= 1'b0;
       selected <= 1'b0;
-      captured <= 1'b0;
+      waiting <= '0;
+      arrived <= 1'b0;
+      copy_valid <= 1'b0;
+      compared_now <= 1'b0;
+      weighed <= 1'b0;
       ordered <= 1'b0;
-      ready <= 1'b0;
+      plan_valid <= 1'b0;
     end else begin
       if (take_line) begin
-        loaded <= 1'b1;
-      end else if (plan_take) begin
-        loaded <= 1'b0;
+        fetching <= 1'b1;
+      end else if (captured) begin
+        fetching <= 1'b0;
       end
       selected <= take_line;
-      captured <= selected;
-      ordered <= captured;
-      if (plan_take) begin
-        ready <= 1'b0;
-      end else if (ordered) begin
-        ready <= 1'b1;
+      // a new select drops what is left of the last line's wait, whose group may differ
+      waiting <= take_line ? '0 : {waiting[3:1], selected};
+      if (take_line || captured) begin
+        arrived <= 1'b0;
+      end else if (due) begin
+        arrived <= 1'b1;
+      end
+      if (captured) begin
+        copy_valid <= 1'b1;
+      end else if (plan_load) begin
+        copy_valid <= 1'b0;
+      end
+      compared_now <= captured;
+      weighed <= compared_now;
+      if (weighed) begin
+        ordered <= 1'b1;
+      end else if (plan_load) begin
+        ordered <= 1'b0;
+      end
+      if (plan_load) begin
+        plan_valid <= 1'b1;
+      end else if (plan_take) begin
+        plan_valid <= 1'b0;
       end
     end
   end
 
-  assign plan_ready = ready;
-  assign plan_busy = loaded || next_valid;
+  assign plan_ready = plan_valid;
+  assign plan_busy = next_valid || fetching || copy_valid || plan_valid;
 
   // field order by capture start, then field number
   for (genvar f = 0; f < 8; f++) begin : g_field
@@ -187,12 +225,12 @@ module lfx_field_planner (
     logic [11:0] borrow;
     logic [11:0] value_stop;
 
-    assign start = plan_start[12*f +: 12];
+    assign start = field_start[12*f +: 12];
     assign stop = field_end[12*f +: 12];
     assign integer_field[f] = types[2*f +: 2] == 2'd1 || types[2*f +: 2] == 2'd2;
     assign hex_field[f] = types[2*f +: 2] == 2'd2;
     assign empty_now[f] = stop <= start;
-    assign used_now[f] = found[f] && (integer_field[f] || !empty_now[f]);
+    assign used_now[f] = field_found[f] && (integer_field[f] || !empty_field[f]);
 
     // one below the end, with the borrow of each bit as a reduction so that it does not ripple
     for (genvar b = 0; b < 12; b++) begin : g_bit
@@ -211,16 +249,19 @@ module lfx_field_planner (
 
     for (genvar g = 0; g < 8; g++) begin : g_other
       if (g < f) begin : g_lower
-        assign compared[8*f + g] = used_now[g] && plan_start[12*g +: 12] <= start;
+        assign start_before_now[8*f + g] = field_start[12*g +: 12] <= start;
       end else if (g > f) begin : g_higher
-        assign compared[8*f + g] = used_now[g] && plan_start[12*g +: 12] < start;
+        assign start_before_now[8*f + g] = field_start[12*g +: 12] < start;
       end else begin : g_self
-        assign compared[8*f + g] = 1'b0;
+        assign start_before_now[8*f + g] = 1'b0;
       end
+      assign end_after_start_now[8*f + g] = field_end[12*g +: 12] > start;
+      assign end_after_word_now[8*f + g] = field_end[12*g +: 12] > {start[11:4], 4'd0};
+
       // two integer fields may not share a word within a pass, so the word start is compared for them
-      assign covers[g] = compared[8*f + g] && field_end[12*g +: 12] > start;
-      assign shares[g] = compared[8*f + g] && integer_field[g] && integer_field[f]
-                      && field_end[12*g +: 12] > {start[11:4], 4'd0};
+      assign compared[8*f + g] = used_now[g] && start_before[8*f + g];
+      assign covers[g] = compared[8*f + g] && end_after_start[8*f + g];
+      assign shares[g] = compared[8*f + g] && integer_field[g] && integer_field[f] && end_after_word[8*f + g];
     end
 
     assign overlapped_now[f] = |covers;
@@ -234,14 +275,19 @@ module lfx_field_planner (
     end
   end
 
-  // comparisons are registered ahead of the ranks
+  // the offset compares are registered, then combined with the fields in use, then ranked
   always_ff @(posedge clk) begin
-    if (captured) begin
-      earlier_by_field <= compared;
+    if (compared_now) begin
+      start_before <= start_before_now;
+      end_after_start <= end_after_start_now;
+      end_after_word <= end_after_word_now;
       value_short <= value_short_now;
       value_stop_word <= value_stop_now;
-      used <= used_now;
       empty_field <= empty_now;
+    end
+    if (weighed) begin
+      earlier_by_field <= compared;
+      used <= used_now;
       overlapped <= overlapped_now;
       shared <= shared_now;
     end
@@ -272,82 +318,33 @@ module lfx_field_planner (
   end
 
   // overlong heads and chunks pass as raw bytes
-
-  assign plan_integer = integer_field;
-  assign plan_hex = hex_field;
-  assign plan_empty = empty_field;
-  assign plan_last = field_last;
-  assign plan_raw = |flags[2:0];
-  assign plan_raw_head = flags[0];
-  assign plan_raw_last = flags[2];
-  assign plan_tlast = flags[3];
   assign raw_words = 8'((length + 12'd15) >> 4);
-  assign plan_raw_tail = length[3:0];
 
   always_ff @(posedge clk) begin
-    if (ordered) begin
+    if (plan_load) begin
+      plan_tile <= copy_tile;
+      plan_first <= first;
+      plan_start <= field_start;
+      plan_last <= field_last;
+      plan_integer <= integer_field;
+      plan_hex <= hex_field;
+      plan_empty <= empty_field;
+      plan_raw <= |flags[2:0];
+      plan_raw_head <= flags[0];
+      plan_raw_last <= flags[2];
+      plan_tlast <= flags[3];
+      plan_raw_tail <= length[3:0];
       plan_rank_fields <= rank_fields;
       plan_break_by_rank <= break_by_rank;
       plan_end_rank <= end_rank;
       for (int f = 0; f < 8; f++) begin
         plan_value_end[8*f +: 8] <= value_short[f] ? value_stop_word[8*f +: 8] : field_last[12*f + 4 +: 8];
       end
-    end
-  end
-
-  // first pass of the line, taken by the fetcher with the plan
-  lfx_pass_select u_first_pass (
-    .first_rank    (8'd1),
-    .end_rank      (plan_end_rank),
-    .rank_fields   (plan_rank_fields),
-    .break_by_rank (plan_break_by_rank),
-    .integer_field (plan_integer),
-    .hex_field     (plan_hex),
-    .empty_field   (plan_empty),
-    .field_start   (plan_start),
-    .field_last    (plan_last),
-    .in_pass       (first_in_pass),
-    .last_rank     (first_last_rank),
-    .first_word    (first_first_word),
-    .last_word     (first_end_word),
-    .pass_integer  (first_integer),
-    .pass_hex      (first_hex),
-    .pass_column   (first_column),
-    .no_words      (first_no_words),
-    .final_pass    (first_final)
-  );
-
-  always_comb begin
-    if (plan_raw) begin
-      pass_in_pass = '0;
-      pass_last_rank = 8'd1;
-      pass_first_word = '0;
-      pass_end_word = raw_words - 8'd1;
-      pass_integer = 1'b0;
-      pass_hex = 1'b0;
-      pass_column = '0;
-      pass_no_words = raw_words == 8'd0;
-      pass_final = 1'b1;
-    end else if (plan_end_rank == '0) begin
-      pass_in_pass = '0;
-      pass_last_rank = 8'd1;
-      pass_first_word = '0;
-      pass_end_word = '0;
-      pass_integer = 1'b0;
-      pass_hex = 1'b0;
-      pass_column = '0;
-      pass_no_words = 1'b1;
-      pass_final = 1'b1;
-    end else begin
-      pass_in_pass = first_in_pass;
-      pass_last_rank = first_last_rank;
-      pass_first_word = first_first_word;
-      pass_end_word = first_end_word;
-      pass_integer = first_integer;
-      pass_hex = first_hex;
-      pass_column = first_column;
-      pass_no_words = first_no_words;
-      pass_final = first_final;
+      // An overlong line or chunk, and a line with no field, have one pass, and only its last word and
+      // whether it has words come from here. The fetcher finds the passes of other lines itself.
+      pass_direct <= |flags[2:0] || end_rank == '0;
+      pass_end_word <= raw_words - 8'd1;
+      pass_no_words <= !(|flags[2:0]) || raw_words == 8'd0;
     end
   end
 
