@@ -34,6 +34,7 @@
     "rtl/lfx_sync.sv",
     "rtl/lfx_tile_chooser.sv",
     "rtl/lfx_word_fetcher.sv",
+    "rtl/lfx_write_stage.sv",
     "rtl/lfx_top.sv"
   ],
   "inc": [],

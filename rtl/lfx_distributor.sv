@@ -1,5 +1,9 @@
 module lfx_distributor #(
-  parameter int TILES = 8
+  parameter int               TILES = 8,
+  parameter logic [TILES-1:0] FAR = 8'hcc,
+  parameter int               NEAR_QUEUE = 6,
+  parameter int               FAR_QUEUE = 8,
+  parameter int               ORDER = 128
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -11,25 +15,29 @@ module lfx_distributor #(
   input  logic                s_axis_tvalid,
   output logic                s_axis_tready,
 
-  input  logic [TILES-1:0]    room,
-  input  logic [16*TILES-1:0] stream_left,
-  input  logic [TILES-1:0]    wr_ready,
-  output logic [TILES-1:0]    wr_valid,
-  output logic [127:0]        wr_data,
-  output logic [TILES-1:0]    wr_first,
-  output logic                wr_chunk,
-  output logic [TILES-1:0]    end_valid,
-  output logic [11:0]         end_length,
-  output logic [3:0]          end_flags,
+  input  logic [9*TILES-1:0]  free_at,
+  input  logic [9*TILES-1:0]  stream_at,
+  input  logic [TILES-1:0]    wr_credit,
+  output logic                send_valid,
+  output logic [2:0]          send_tile,
+  output logic                send_word,
+  output logic                send_first,
+  output logic                send_chunk,
+  output logic                send_end,
+  output logic [11:0]         send_length,
+  output logic [3:0]          send_flags,
+  output logic [127:0]        send_data,
 
   output logic                push,
   output logic [2:0]          push_tile,
   output logic                push_chunk,
+  input  logic                order_popped,
 
   output logic                idle
 );
 
-  localparam int ENTRY = 3*TILES + 1 + 128 + 12 + 4;
+  localparam int ENTRY = 3 + 4 + 128 + 12 + 4;
+  localparam int OW = $clog2(ORDER + 1);
 
   // input register
   logic         input_space;
@@ -277,24 +285,86 @@ module lfx_distributor #(
   logic             emit;
   logic             step_go;
   logic [2:0]       step_tile;
+  logic             step_open;
   logic [TILES-1:0] step_onehot;
   logic             out_space;
   logic             out_valid;
   logic [ENTRY-1:0] out_entry;
   logic             out_pop;
-  logic [TILES-1:0] out_word;
-  logic [TILES-1:0] out_first;
-  logic [TILES-1:0] out_end;
-  logic [TILES-1:0] first_sent;
+  logic [2:0]       out_tile;
 
   assign emit = step_word || step_end;
   assign step_tile = seg_tiled ? seg_tile : choice_tile;
+  assign step_open = !seg_tiled;
 
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
-      step_onehot[tile] = step_tile == 3'(tile);
+      step_onehot[tile] = step_go && emit && (step_tile == 3'(tile));
     end
   end
+
+  // Ring words of each buffer, counted here as they are sent: two result
+  // words when a line opens and one for each data word. The buffer returns
+  // its free pointer and its streamer's place, registered at both ends and
+  // once more in the middle of the die for the far group. The flags take
+  // one more register, so they keep three words for the step before.
+  logic [8:0]       write_at [TILES];
+  logic [8:0]       free_seen [TILES];
+  logic [8:0]       stream_seen [TILES];
+  logic [TILES-1:0] can_word;
+  logic [TILES-1:0] can_open;
+  logic [9*TILES-1:0] load;
+
+  always_ff @(posedge clk) begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      free_seen[tile] <= free_at[9*tile +: 9];
+      stream_seen[tile] <= stream_at[9*tile +: 9];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        write_at[tile] <= 9'd0;
+      end
+      can_word <= '0;
+      can_open <= '0;
+    end else begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (step_onehot[tile]) begin
+          write_at[tile] <= write_at[tile] + (step_open ? 9'd2 : 9'd0) + {8'd0, step_word};
+        end
+        can_word[tile] <= 9'(write_at[tile] - free_seen[tile]) <= 9'd252;
+        can_open[tile] <= 9'(write_at[tile] - free_seen[tile]) <= 9'd250;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      load[9*tile +: 9] = write_at[tile] - stream_seen[tile];
+    end
+  end
+
+  // Order queue entries, counted here as pushed and freed as pops return
+  // through the die's middle stage. The flag is a cycle late, so it keeps
+  // one entry for the push before.
+  logic [OW-1:0] order_count;
+  logic          order_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_count <= '0;
+      order_room <= 1'b0;
+    end else begin
+      order_count <= order_count + OW'(step_go && emit && step_open) - OW'(order_popped);
+      order_room <= order_count <= OW'(ORDER - 2);
+    end
+  end
+
+  logic ring_ok;
+
+  assign ring_ok = seg_tiled ? (!step_word || can_word[seg_tile]) : (can_open[choice_tile] && order_room);
 
   // Clearing ENABLE stops the input at the next line end, so after it a line
   // may still start and run to its end.
@@ -313,8 +383,9 @@ module lfx_distributor #(
 
   assign stopped = !enable && !stopping;
 
-  // A segment starts only while running, and waits for a tile and for queue space.
-  assign step_go = beat_valid && !(boundary && stopped) && !(emit && !out_space) && !(emit && !seg_tiled && !choice_valid);
+  // A segment starts only while running, and waits for a tile, ring words and queue space.
+  assign step_go = beat_valid && !(boundary && stopped) && !(emit && !out_space) && !(emit && !seg_tiled && !choice_valid)
+                   && !(emit && !ring_ok);
   assign beat_pop = step_go && !step_hold;
 
   lfx_tile_chooser #(
@@ -322,11 +393,11 @@ module lfx_distributor #(
   ) u_chooser (
     .clk          (clk),
     .rst_n        (rst_n),
-    .room         (room),
-    .stream_left  (stream_left),
-    .take         (step_go && emit && !seg_tiled),
+    .room         (can_open),
+    .load         (load),
+    .written      (step_onehot),
+    .take         (step_go && emit && step_open),
     .take_tile    (choice_tile),
-    .first_sent   (first_sent),
     .choice_valid (choice_valid),
     .choice_tile  (choice_tile)
   );
@@ -379,42 +450,53 @@ module lfx_distributor #(
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (step_go && emit),
-    .push_data  ({step_word ? step_onehot : '0,
-                  seg_tiled ? '0 : step_onehot,
-                  step_end ? step_onehot : '0,
-                  seg_chunk,
-                  funnel,
-                  step_length,
-                  step_flags}),
+    .push_data  ({step_tile, step_word, step_open, seg_chunk, step_end, funnel, step_length, step_flags}),
     .space      (out_space),
     .pop        (out_pop),
     .head_valid (out_valid),
     .head_data  (out_entry)
   );
 
-  assign out_word = out_entry[ENTRY-1 -: TILES];
-  assign out_first = out_entry[ENTRY-1-TILES -: TILES];
-  assign out_end = out_entry[ENTRY-1-2*TILES -: TILES];
+  // Every entry goes to its buffer's write queue against a credit, which
+  // the buffer returns as the entry leaves its queue.
+  logic [3:0]       credit [TILES];
+  logic [TILES-1:0] credit_home;
 
-  // an entry with a word waits for its buffer's queue
-  assign out_pop = out_valid && (!(|out_word) || (|(out_word & wr_ready)));
-  assign first_sent = out_pop ? out_first : '0;
+  assign out_tile = out_entry[ENTRY-1 -: 3];
+  assign out_pop = out_valid && (credit[out_tile] != 4'd0);
 
-  assign wr_valid = out_valid ? out_word : '0;
-  assign wr_first = out_valid ? out_first : '0;
-  assign wr_chunk = out_entry[144];
-  assign end_valid = out_valid ? out_end : '0;
-
-  // The word goes to the SRAM in the cycle after its buffer takes it, from this
-  // one register that all buffers share.
   always_ff @(posedge clk) begin
-    if (|(out_word & wr_ready) && out_valid) begin
-      wr_data <= out_entry[143:16];
+    if (!rst_n) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        credit[tile] <= FAR[tile] ? 4'(FAR_QUEUE) : 4'(NEAR_QUEUE);
+      end
+    end else begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        credit[tile] <= credit[tile] - 4'(out_pop && (out_tile == 3'(tile))) + 4'(wr_credit[tile]);
+      end
     end
   end
 
-  assign end_length = out_entry[15:4];
-  assign end_flags = out_entry[3:0];
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      credit_home[tile] = credit[tile] == (FAR[tile] ? 4'(FAR_QUEUE) : 4'(NEAR_QUEUE));
+    end
+  end
+
+  // send register at the west end, shared by all buffers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_valid <= 1'b0;
+    end else begin
+      send_valid <= out_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_pop) begin
+      {send_tile, send_word, send_first, send_chunk, send_end, send_data, send_length, send_flags} <= out_entry;
+    end
+  end
 
   // order queue
   always_ff @(posedge clk) begin
@@ -423,7 +505,7 @@ module lfx_distributor #(
       push_tile <= 3'd0;
       push_chunk <= 1'b0;
     end else begin
-      push <= step_go && emit && !seg_tiled;
+      push <= step_go && emit && step_open;
       push_tile <= choice_tile;
       push_chunk <= seg_chunk;
     end
@@ -460,11 +542,27 @@ module lfx_distributor #(
 
   assign s_axis_tready = ready;
 
+  // Idle once every sent entry has left its buffer's queue, which is after
+  // its order push has reached the queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= boundary && !out_valid && !push;
+      idle <= boundary && !out_valid && !push && !send_valid && (&credit_home);
+    end
+  end
+
+  // credits and ring counts stay within their queues and rings
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        assert (9'(write_at[tile] - free_seen[tile]) <= 9'd256)
+          else $error("ring of tile %0d overfilled", tile);
+        assert (credit[tile] <= (FAR[tile] ? 4'(FAR_QUEUE) : 4'(NEAR_QUEUE)))
+          else $error("credit of tile %0d above its queue", tile);
+      end
+      assert (order_count <= OW'(ORDER))
+        else $error("order queue overfilled");
     end
   end
 

@@ -1,19 +1,21 @@
 module lfx_line_buffer #(
-  parameter int SLOTS = 3
+  parameter int QUEUE = 8,
+  parameter bit FREE_ON_READ = 1'b1
 ) (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         wr_valid,
-  input  logic [127:0] wr_data,
+  input  logic         wr_word,
   input  logic         wr_first,
   input  logic         wr_chunk,
-  input  logic         end_valid,
-  input  logic [11:0]  end_length,
-  input  logic [3:0]   end_flags,
-  output logic         wr_ready,
-  output logic         room,
-  output logic [15:0]  stream_left,
+  input  logic         wr_end,
+  input  logic [11:0]  wr_length,
+  input  logic [3:0]   wr_flags,
+  input  logic [127:0] wr_data,
+  output logic         wr_credit,
+  output logic [8:0]   free_at,
+  output logic [8:0]   stream_at,
 
   output logic         line_valid,
   output logic [15:0]  line_data,
@@ -41,73 +43,128 @@ module lfx_line_buffer #(
   output logic         idle
 );
 
-  localparam int SW = $clog2(SLOTS);
+  localparam int QW = $clog2(QUEUE);
+  localparam int ENTRY = 148;
 
-  // line slots
-  logic [8:0]    slot_first [SLOTS];
-  logic [11:0]   slot_length [SLOTS];
-  logic [3:0]    slot_flags [SLOTS];
-  logic [SLOTS-1:0] slot_ended;
-  logic [SLOTS-1:0] slot_chunk;
-  logic [SLOTS-1:0] slot_done;
-  logic [SLOTS-1:0] slot_plain;
-  logic [7:0]    slot_found [SLOTS];
-  logic [95:0]   slot_start [SLOTS];
-  logic [95:0]   slot_end [SLOTS];
-
-  logic [SW-1:0] alloc_ptr;
-  logic [SW-1:0] oldest_ptr;
-  logic [SW-1:0] read_ptr;
-  logic          line_open;
-  logic [SW-1:0] open_slot;
-  logic [SW-1:0] alloc_slot;
+  // Ring pointers carry a ninth bit, so that a full ring and an empty one
+  // differ. A line takes two result words and then its bytes from a fresh
+  // word. Result word 0 is {length, flags, found, start} and word 1 holds
+  // the capture ends.
   logic [8:0]    wr_ptr;
+  logic [8:0]    free_ptr;
+  logic [8:0]    open_start;
+  logic          line_open;
+  logic          open_chunk;
+  logic [7:0]    lines_held;
+  logic [8:0]    oldest_start;
 
-  // The result pointers count up to SLOTS and then flip their top bit,
-  // because SLOTS need not be a power of two.
-  function automatic logic [SW:0] advance(input logic [SW:0] pointer);
-    if (pointer[SW-1:0] == SW'(SLOTS - 1)) begin
-      return {~pointer[SW], {SW{1'b0}}};
-    end
-    return pointer + 1'b1;
+  function automatic logic [7:0] line_words(input logic [11:0] length);
+    return 8'((length + 12'd15) >> 4);
   endfunction
 
-  function automatic logic [SW-1:0] next_slot(input logic [SW-1:0] slot);
-    if (slot == SW'(SLOTS - 1)) begin
+  function automatic logic [127:0] result_word0(input logic [11:0] length, input logic [3:0] flags,
+                                                input logic [7:0] found, input logic [95:0] start);
+    return {8'd0, length, flags, found, start};
+  endfunction
+
+  // write queue
+  logic [ENTRY-1:0] queue_entry [QUEUE];
+  logic [QW-1:0]    queue_put;
+  logic [QW-1:0]    queue_get;
+  logic [QW:0]      queue_count;
+  logic             queue_valid;
+  logic             queue_pop;
+  logic [ENTRY-1:0] queue_head;
+
+  function automatic logic [QW-1:0] queue_next(input logic [QW-1:0] index);
+    if (index == QW'(QUEUE - 1)) begin
       return '0;
     end
-    return slot + 1'b1;
+    return index + 1'b1;
   endfunction
 
-  assign alloc_slot = alloc_ptr;
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      queue_entry[queue_put] <= {wr_word, wr_first, wr_chunk, wr_end, wr_length, wr_flags, wr_data};
+    end
+  end
 
-  // port choice, one cycle ahead of the SRAM
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_put <= '0;
+      queue_get <= '0;
+      queue_count <= '0;
+    end else begin
+      if (wr_valid) begin
+        queue_put <= queue_next(queue_put);
+      end
+      if (queue_pop) begin
+        queue_get <= queue_next(queue_get);
+      end
+      queue_count <= queue_count + (QW+1)'(wr_valid) - (QW+1)'(queue_pop);
+    end
+  end
+
+  assign queue_valid = queue_count != '0;
+  assign queue_head = queue_entry[queue_get];
+
+  logic          q_word;
+  logic          q_first;
+  logic          q_chunk;
+  logic          q_end;
+  logic [11:0]   q_length;
+  logic [3:0]    q_flags;
+  logic [127:0]  q_data;
+  logic          word_done;
+  logic          q_write_word;
+  logic          q_empty_line;
+
+  assign {q_word, q_first, q_chunk, q_end, q_length, q_flags, q_data} = queue_head;
+  assign q_write_word = q_word && !word_done;
+  assign q_empty_line = q_first && !q_word;
+
+  // port users, in order: streamer, result write, head prefetch, distributor writes, crossbar reads
   logic          stream_go;
-  logic          starving;
-  logic [2:0]    hungry;
-  logic          write_go;
+  logic          describe_go;
+  logic          stream_port;
+  logic          result_want;
+  logic          result_go;
+  logic          prefetch_want;
+  logic          prefetch_go;
+  logic          queue_go;
   logic          cross_go;
-  logic          event_take;
-  logic          open_take;
-  logic          end_take;
-  logic [SW-1:0] end_slot;
-  logic [7:0]    stream_addr;
 
-  assign wr_ready = !starving;
-  assign write_go = wr_valid && wr_ready;
-  assign cross_go = rd_req && !wr_valid && !stream_go;
+  assign stream_port = stream_go || describe_go;
+  assign result_go = result_want && !stream_port;
+  assign prefetch_go = prefetch_want && !stream_port && !result_want;
+  assign queue_go = queue_valid && !stream_port && !result_want && !prefetch_want;
+  assign cross_go = rd_req && !stream_port && !result_want && !prefetch_want && !queue_valid;
   assign rd_gnt = cross_go;
 
-  assign event_take = !wr_valid || wr_ready;
-  assign open_take = wr_first && event_take;
-  assign end_take = end_valid && event_take;
-  assign end_slot = open_take ? alloc_slot : open_slot;
+  // queue entry steps: its word, then the line's descriptor at its end
+  logic [8:0]    data_address;
+  logic [8:0]    close_address;
+  logic          close_go;
 
+  assign data_address = q_first ? wr_ptr + 9'd2 : wr_ptr;
+  assign close_address = q_empty_line ? wr_ptr : open_start;
+  assign close_go = queue_go && !q_write_word && q_end;
+  assign queue_pop = queue_go && !(q_write_word && q_end);
+
+  // SRAM port, one cycle after the choice
   logic          port_enable;
   logic          port_write;
   logic          port_cross;
   logic [7:0]    port_addr;
+  logic [127:0]  port_data;
   logic [127:0]  ram_read;
+  logic          result_second;
+  logic [8:0]    result_start;
+  logic [11:0]   result_length;
+  logic [3:0]    result_flags;
+  logic [8:0]    stream_start;
+  logic [7:0]    read_index;
+  logic [1:0]    prefetch_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,29 +172,42 @@ module lfx_line_buffer #(
       port_write <= 1'b0;
       port_cross <= 1'b0;
     end else begin
-      port_enable <= stream_go || write_go || cross_go;
-      port_write <= write_go;
+      port_enable <= stream_port || result_go || prefetch_go || queue_go || cross_go;
+      port_write <= result_go || queue_go;
       port_cross <= cross_go;
     end
   end
 
   always_ff @(posedge clk) begin
     if (stream_go) begin
-      port_addr <= stream_addr;
-    end else if (write_go) begin
-      port_addr <= wr_ptr[7:0];
+      port_addr <= 8'(stream_start + 9'd2) + read_index;
+    end else if (describe_go) begin
+      port_addr <= stream_start[7:0];
+    end else if (result_go) begin
+      port_addr <= result_start[7:0] + 8'(result_second);
+    end else if (prefetch_go) begin
+      port_addr <= oldest_start[7:0] + 8'(prefetch_sent[0]);
+    end else if (queue_go) begin
+      port_addr <= q_write_word ? data_address[7:0] : close_address[7:0];
     end else if (cross_go) begin
       port_addr <= rd_addr;
     end
   end
 
-  // write data comes from the distributor's own port register
+  always_ff @(posedge clk) begin
+    if (result_go) begin
+      port_data <= result_second ? {32'd0, res_end} : result_word0(result_length, result_flags, res_found, res_start);
+    end else if (queue_go) begin
+      port_data <= q_write_word ? q_data : result_word0(q_length, q_flags, 8'd0, 96'd0);
+    end
+  end
+
   lfx_line_ram u_ram (
     .clk        (clk),
     .enable     (port_enable),
     .write      (port_write),
     .address    (port_addr),
-    .write_data (wr_data),
+    .write_data (port_data),
     .read_data  (ram_read)
   );
 
@@ -153,199 +223,131 @@ module lfx_line_buffer #(
 
   assign rd_data = ram_read;
 
-  // slot bookkeeping
+  // write side
+  logic          head_loaded;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_ptr <= '0;
       wr_ptr <= 9'd0;
+      open_start <= 9'd0;
       line_open <= 1'b0;
-      open_slot <= '0;
-    end else begin
-      if (write_go) begin
-        wr_ptr <= wr_ptr + 9'd1;
-      end
-      if (open_take) begin
-        alloc_ptr <= next_slot(alloc_ptr);
-        open_slot <= alloc_slot;
-      end
-      if (end_take) begin
+      open_chunk <= 1'b0;
+      word_done <= 1'b0;
+    end else if (queue_go) begin
+      if (q_write_word) begin
+        wr_ptr <= data_address + 9'd1;
+        word_done <= q_end;
+        if (q_first) begin
+          open_start <= wr_ptr;
+          line_open <= 1'b1;
+          open_chunk <= q_chunk;
+        end
+      end else begin
+        word_done <= 1'b0;
         line_open <= 1'b0;
-      end else if (open_take) begin
-        line_open <= 1'b1;
+        if (q_empty_line) begin
+          wr_ptr <= wr_ptr + 9'd2;
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (open_take && (alloc_slot == SW'(slot))) begin
-        slot_first[slot] <= wr_ptr;
-      end
-      if (end_take && (end_slot == SW'(slot))) begin
-        slot_length[slot] <= end_length;
-        slot_flags[slot] <= end_flags;
-      end
-    end
-  end
+  logic          line_opens;
 
-  // results come back in line order; those of cut lines are dropped
-  logic [SW:0]   result_fifo [SLOTS];
-  logic [SW:0]   result_put;
-  logic [SW:0]   result_get;
-  logic          result_empty;
-  logic [SW:0]   result_head;
-  logic          result_take;
-  logic          send;
-  logic          send_last;
-  logic          word_keep;
-  logic [SW-1:0] word_slot;
-
-  assign result_empty = result_put == result_get;
-  assign result_head = result_fifo[result_get[SW-1:0]];
-  assign result_take = res_valid && !result_empty && result_head[SW];
+  assign line_opens = queue_go && (q_first && q_write_word || q_empty_line);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_put <= '0;
-      result_get <= '0;
-    end else begin
-      if (send && send_last) begin
-        result_put <= advance(result_put);
-      end
-      if (res_valid && !result_empty) begin
-        result_get <= advance(result_get);
-      end
+      lines_held <= 8'd0;
+    end else if (line_opens && !head_release) begin
+      lines_held <= lines_held + 8'd1;
+    end else if (head_release && !line_opens) begin
+      lines_held <= lines_held - 8'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send && send_last) begin
-      result_fifo[result_put[SW-1:0]] <= {word_keep, word_slot};
-    end
-  end
+  // streamer line: its descriptor comes from the line's end as it is
+  // written, or from result word 0 once the line is closed
+  logic          stream_known;
+  logic [11:0]   stream_length;
+  logic [3:0]    stream_flags;
+  logic [7:0]    stream_words;
+  logic          stream_live;
+  logic          stream_has;
+  logic          describe_port;
+  logic          describe_data;
+  logic          result_pending;
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (result_take && (result_head[SW-1:0] == SW'(slot))) begin
-        slot_found[slot] <= res_found;
-        slot_start[slot] <= res_start;
-        slot_end[slot] <= res_end;
-      end
-    end
-  end
+  assign stream_live = line_open && (open_start == stream_start);
+  assign stream_has = line_open || (stream_start != wr_ptr);
+  assign describe_go = stream_has && !stream_live && !stream_known && !describe_port && !describe_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_ended <= '0;
-      slot_chunk <= '0;
-      slot_done <= '0;
+      describe_port <= 1'b0;
+      describe_data <= 1'b0;
     end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (open_take && (alloc_slot == SW'(slot))) begin
-          slot_ended[slot] <= 1'b0;
-          slot_chunk[slot] <= wr_chunk;
-          slot_done[slot] <= 1'b0;
-        end
-        if (end_take && (end_slot == SW'(slot))) begin
-          slot_ended[slot] <= 1'b1;
-        end
-        if (result_take && (result_head[SW-1:0] == SW'(slot))) begin
-          slot_done[slot] <= 1'b1;
-        end
-      end
+      describe_port <= describe_go;
+      describe_data <= describe_port;
     end
   end
 
-  // A plain slot is streamed word by word: not a chunk, not cut and not
-  // empty. The flag is kept beside the descriptor, so that the read grant
-  // does not wait for the descriptor's mux and compares.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_plain <= '1;
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (open_take && (alloc_slot == SW'(slot))) begin
-          slot_plain[slot] <= !wr_chunk && !(end_take && (end_flags[0] || (end_length == 12'd0)));
-        end else if (end_take && (end_slot == SW'(slot))) begin
-          slot_plain[slot] <= !slot_chunk[slot] && !end_flags[0] && (end_length != 12'd0);
-        end
-      end
-    end
-  end
-
-  // The streamer holds one word. The next is read when three pairs or fewer
-  // are left, so that it lands as the last pair goes out. The gap cycle after
-  // a two-byte line end sends nothing, so it counts as one more pair.
-  logic [SW-1:0] read_slot;
-  logic          read_has_slot;
-  logic [8:0]    read_first;
-  logic          read_ended;
-  logic [11:0]   read_length;
   logic          read_skip;
   logic          read_cut;
-  logic [7:0]    read_index;
-  logic [7:0]    read_words;
   logic [11:0]   read_remain;
   logic [4:0]    read_bytes;
   logic [8:0]    read_written;
   logic          read_available;
+  logic          plain_read;
   logic          fetch_free;
   logic [3:0]    word_pairs;
 
   logic          plan_read;
   logic          plan_fake;
   logic          plan_last;
-  logic          plan_keep;
   logic [4:0]    plan_bytes;
-  logic          plan_next_slot;
+  logic          plan_next_line;
   logic          plan_skip;
 
-  logic [SW:0]   unread_slots;
+  assign read_cut = stream_known && stream_flags[0];
+  assign read_skip = stream_known && (stream_flags[1] || (stream_flags[0] && (read_index == 8'd0)));
+  assign read_remain = stream_length - {read_index, 4'b0000};
+  assign read_bytes = (read_remain >= 12'd16) ? 5'd16 : read_remain[4:0];
+  assign read_written = wr_ptr - stream_start - 9'd2;
 
-  // The slots waiting for the streamer and those in use are counted, not
-  // compared from the pointers, which fan out too widely to reach the room,
-  // head and stream registers in time.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      unread_slots <= '0;
-    end else if (open_take && !(plan_skip || plan_next_slot)) begin
-      unread_slots <= unread_slots + 1'b1;
-    end else if ((plan_skip || plan_next_slot) && !open_take) begin
-      unread_slots <= unread_slots - 1'b1;
+  // A word of a line still being written is read only once the next word is
+  // written, so it is never the last word.
+  always_comb begin
+    if (stream_known) begin
+      read_available = read_index < stream_words;
+    end else begin
+      read_available = stream_live && !open_chunk && ((read_written - {1'b0, read_index}) >= 9'd2);
     end
   end
 
-  assign read_slot = read_ptr;
-  assign read_has_slot = unread_slots != '0;
-  assign read_first = slot_first[read_slot];
-  assign read_ended = slot_ended[read_slot];
-  assign read_length = slot_length[read_slot];
-  assign read_cut = read_ended && slot_flags[read_slot][0];
-  assign read_skip = slot_chunk[read_slot] || (read_cut && (read_index == 8'd0));
-  assign read_words = 8'((read_length + 12'd15) >> 4);
-  assign read_remain = read_length - {read_index, 4'b0000};
-  assign read_bytes = (read_remain >= 12'd16) ? 5'd16 : read_remain[4:0];
-  assign read_written = wr_ptr - read_first;
-  assign read_available = read_ended ? (read_index < read_words)
-                                     : ((read_written - {1'b0, read_index}) >= 9'd2);
+  always_comb begin
+    if (stream_known) begin
+      plain_read = !stream_flags[1] && !stream_flags[0] && (stream_words != 8'd0);
+    end else begin
+      plain_read = stream_live && !open_chunk;
+    end
+  end
 
   // The read check is registered to keep it off the grant path. It is one
-  // cycle late, so it is not used in the cycle after the slot moves on or
-  // opens, nor while a read is in flight.
+  // cycle late, so it is not used in the cycle after the line moves on, nor
+  // while a read is in flight.
   logic          available_seen;
-  logic          slot_moved;
+  logic          line_moved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       available_seen <= 1'b0;
-      slot_moved <= 1'b0;
+      line_moved <= 1'b0;
     end else begin
-      available_seen <= read_has_slot && read_available;
-      slot_moved <= plan_skip || plan_next_slot;
+      available_seen <= stream_has && read_available;
+      line_moved <= plan_skip || plan_next_line;
     end
   end
-
-  assign stream_addr = 8'(read_first) + read_index;
 
   logic          fetch_port;
   logic          fetch_data;
@@ -353,78 +355,86 @@ module lfx_line_buffer #(
 
   assign fetch_free = !fetch_port && !fetch_data && ((word_pairs + {3'd0, gap}) <= 4'd3);
 
-  assign plan_read = read_has_slot && slot_plain[read_slot] && fetch_free && available_seen && !slot_moved;
+  // The last word of a line waits until the previous line's result is in
+  // its ring words, so the tile never overwrites a result that is still
+  // needed.
+  assign plan_read = stream_has && plain_read && fetch_free && available_seen && !line_moved
+                     && !(plan_last && result_pending);
+  assign stream_go = plan_read;
 
   // An empty line and the early end of an overlong head pass through the
   // fetch pipeline without a read, as a word of one pair.
   always_comb begin
     plan_fake = 1'b0;
     plan_last = 1'b0;
-    plan_keep = 1'b1;
     plan_bytes = 5'd16;
-    plan_next_slot = 1'b0;
+    plan_next_line = 1'b0;
     plan_skip = 1'b0;
-    if (read_has_slot) begin
+    if (stream_has && stream_known) begin
       if (read_skip) begin
         plan_skip = 1'b1;
       end else if (read_cut) begin
-        plan_fake = fetch_free;
+        plan_fake = fetch_free && !result_pending;
         plan_last = 1'b1;
-        plan_keep = 1'b0;
         plan_bytes = 5'd2;
-        plan_next_slot = fetch_free;
-      end else if (read_ended && (read_words == 8'd0)) begin
-        plan_fake = fetch_free;
+        plan_next_line = plan_fake;
+      end else if (stream_words == 8'd0) begin
+        plan_fake = fetch_free && !result_pending;
         plan_last = 1'b1;
         plan_bytes = 5'd0;
-        plan_next_slot = fetch_free;
+        plan_next_line = plan_fake;
       end else begin
-        plan_last = read_ended && (read_index == (read_words - 8'd1));
-        plan_bytes = read_ended ? read_bytes : 5'd16;
-        plan_next_slot = stream_go && plan_last;
+        plan_last = read_index == (stream_words - 8'd1);
+        plan_bytes = plan_last ? read_bytes : 5'd16;
+        plan_next_line = stream_go && plan_last;
       end
     end
   end
 
-  // During a write burst into this buffer the tile waits. A stream read goes
-  // ahead of a write only after it has waited seven cycles, which the burst of
-  // a 128-byte line never reaches.
-  assign starving = hungry == 3'd7;
-  assign stream_go = plan_read && (!wr_valid || starving);
+  logic [8:0]    stream_next;
+
+  assign stream_next = stream_start + 9'd2 + {1'b0, stream_words};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hungry <= 3'd0;
-    end else if (plan_read && !stream_go) begin
-      hungry <= hungry + 3'd1;
+      stream_start <= 9'd0;
+      read_index <= 8'd0;
+      stream_known <= 1'b0;
     end else begin
-      hungry <= 3'd0;
+      if (plan_skip || plan_next_line) begin
+        stream_start <= stream_next;
+        read_index <= 8'd0;
+        stream_known <= 1'b0;
+      end else begin
+        if (stream_go) begin
+          read_index <= read_index + 8'd1;
+        end
+        if (describe_data || (close_go && (close_address == stream_start))) begin
+          stream_known <= 1'b1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_ptr <= '0;
-      read_index <= 8'd0;
-    end else if (plan_skip || plan_next_slot) begin
-      read_ptr <= next_slot(read_ptr);
-      read_index <= 8'd0;
-    end else if (stream_go) begin
-      read_index <= read_index + 8'd1;
+    if (describe_data) begin
+      stream_length <= ram_read[119:108];
+      stream_flags <= ram_read[107:104];
+      stream_words <= line_words(ram_read[119:108]);
+    end else if (close_go && (close_address == stream_start) && !stream_known) begin
+      stream_length <= q_length;
+      stream_flags <= q_flags;
+      stream_words <= line_words(q_length);
     end
   end
 
   // fetch pipeline: port cycle, then data cycle
   logic [4:0]    port_bytes;
   logic          port_last;
-  logic          port_keep;
   logic          port_read;
-  logic [SW-1:0] port_slot;
   logic [4:0]    data_bytes;
   logic          data_last;
-  logic          data_keep;
   logic          data_read;
-  logic [SW-1:0] data_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -440,16 +450,12 @@ module lfx_line_buffer #(
     if (stream_go || plan_fake) begin
       port_bytes <= plan_bytes;
       port_last <= plan_last;
-      port_keep <= plan_keep;
       port_read <= stream_go;
-      port_slot <= read_slot;
     end
     if (fetch_port) begin
       data_bytes <= port_bytes;
       data_last <= port_last;
-      data_keep <= port_keep;
       data_read <= port_read;
-      data_slot <= port_slot;
     end
   end
 
@@ -459,6 +465,8 @@ module lfx_line_buffer #(
   logic [1:0]    word_final_count;
   logic          word_last;
   logic [1:0]    send_count;
+  logic          send;
+  logic          send_last;
 
   assign send = (word_pairs != 4'd0) && !gap;
   assign send_count = (word_pairs == 4'd1) ? word_final_count : 2'd2;
@@ -491,8 +499,6 @@ module lfx_line_buffer #(
     if (fetch_data) begin
       word_final_count <= (data_bytes == 5'd0) ? 2'd0 : (data_bytes[0] ? 2'd1 : 2'd2);
       word_last <= data_last;
-      word_keep <= data_keep;
-      word_slot <= data_slot;
     end
     if (fetch_data && data_read) begin
       word_data <= ram_read;
@@ -502,138 +508,167 @@ module lfx_line_buffer #(
     end
   end
 
+  // result of the line last streamed, written into its two ring words
+  logic          result_arrived;
+
+  assign result_want = result_arrived;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_pending <= 1'b0;
+      result_arrived <= 1'b0;
+      result_second <= 1'b0;
+    end else begin
+      if (plan_next_line) begin
+        result_pending <= 1'b1;
+      end else if (result_go && result_second) begin
+        result_pending <= 1'b0;
+      end
+      if (res_valid) begin
+        result_arrived <= 1'b1;
+      end else if (result_go && result_second) begin
+        result_arrived <= 1'b0;
+      end
+      if (result_go) begin
+        result_second <= !result_second;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (plan_next_line) begin
+      result_start <= stream_start;
+      result_length <= stream_length;
+      result_flags <= stream_flags;
+    end
+  end
+
   // oldest line to the crossbar
-  logic [SW-1:0] oldest_slot;
-  logic [SW:0]   used_slots;
-  logic          oldest_in_use;
-  logic          oldest_ready;
+  // Its head is read from its result words once the streamer has left it
+  // and its result is written, or taken from the result as it is written.
+  logic          oldest_done;
+  logic          prefetch_ready;
+  logic          prefetch_port;
+  logic          prefetch_data;
+  logic          prefetch_word_port;
+  logic          prefetch_word_data;
+  logic          head_bypass;
+  logic [8:0]    head_next;
+
+  assign oldest_done = (lines_held != 8'd0) && !(line_open && (open_start == oldest_start))
+                       && (stream_start != oldest_start) && !(result_pending && (result_start == oldest_start));
+  assign prefetch_want = prefetch_ready && !head_loaded && (prefetch_sent != 2'd2);
+  assign head_bypass = result_go && result_second && (result_start == oldest_start) && !head_loaded;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used_slots <= '0;
-    end else if (open_take && !head_release) begin
-      used_slots <= used_slots + 1'b1;
-    end else if (head_release && !open_take) begin
-      used_slots <= used_slots - 1'b1;
-    end
-  end
-
-  assign oldest_slot = oldest_ptr;
-  assign oldest_in_use = used_slots != '0;
-  assign oldest_ready = oldest_in_use && slot_ended[oldest_slot]
-                        && (slot_done[oldest_slot] || slot_chunk[oldest_slot] || slot_flags[oldest_slot][0]);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      oldest_ptr <= '0;
-      head_valid <= 1'b0;
+      prefetch_ready <= 1'b0;
+      prefetch_sent <= 2'd0;
+      prefetch_port <= 1'b0;
+      prefetch_data <= 1'b0;
     end else begin
-      if (head_release) begin
-        oldest_ptr <= next_slot(oldest_ptr);
+      prefetch_ready <= oldest_done && !head_loaded && !head_release;
+      prefetch_port <= prefetch_go;
+      prefetch_data <= prefetch_port;
+      if (prefetch_go) begin
+        prefetch_sent <= prefetch_sent + 2'd1;
+      end else if (head_loaded) begin
+        prefetch_sent <= 2'd0;
       end
-      head_valid <= oldest_ready && !head_release;
     end
   end
 
-  // The head bus is selected by seven copies of a one-hot oldest slot, each
-  // driving 32 bits, because a single select cannot fan out to all of them in
-  // time.
-  localparam int HEAD = 224;
-  localparam int COPIES = HEAD / 32;
-
-  logic [SLOTS-1:0] oldest_select [COPIES];
-  logic [HEAD-1:0]  slot_head [SLOTS];
-  logic [HEAD-1:0]  head;
+  always_ff @(posedge clk) begin
+    if (prefetch_go) begin
+      prefetch_word_port <= prefetch_sent[0];
+    end
+    if (prefetch_port) begin
+      prefetch_word_data <= prefetch_word_port;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int copy = 0; copy < COPIES; copy++) begin
-        oldest_select[copy] <= SLOTS'(1);
-      end
+      head_loaded <= 1'b0;
     end else if (head_release) begin
-      for (int copy = 0; copy < COPIES; copy++) begin
-        oldest_select[copy] <= {oldest_select[copy][SLOTS-2:0], oldest_select[copy][SLOTS-1]};
-      end
+      head_loaded <= 1'b0;
+    end else if (head_bypass || (prefetch_data && prefetch_word_data)) begin
+      head_loaded <= 1'b1;
     end
   end
 
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_head[slot] = {slot_first[slot][7:0], slot_length[slot], slot_flags[slot], slot_found[slot],
-                         slot_start[slot], slot_end[slot]};
+  always_ff @(posedge clk) begin
+    if (head_bypass) begin
+      head_length <= result_length;
+      head_flags <= result_flags;
+      head_found <= res_found;
+      head_start <= res_start;
+      head_end <= res_end;
+      head_first <= oldest_start[7:0] + 8'd2;
+      head_next <= oldest_start + 9'd2 + {1'b0, line_words(result_length)};
+    end else if (prefetch_data && !prefetch_word_data) begin
+      head_length <= ram_read[119:108];
+      head_flags <= ram_read[107:104];
+      head_found <= ram_read[103:96];
+      head_start <= ram_read[95:0];
+      head_first <= oldest_start[7:0] + 8'd2;
+      head_next <= oldest_start + 9'd2 + {1'b0, line_words(ram_read[119:108])};
+    end else if (prefetch_data) begin
+      head_end <= ram_read[95:0];
     end
   end
 
-  always_comb begin
-    head = '0;
-    for (int copy = 0; copy < COPIES; copy++) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        head[32*copy +: 32] = head[32*copy +: 32] | ({32{oldest_select[copy][slot]}} & slot_head[slot][32*copy +: 32]);
-      end
-    end
-  end
+  assign head_valid = head_loaded;
 
-  assign head_first = head[216 +: 8];
-  assign head_length = head[204 +: 12];
-  assign head_flags = head[200 +: 4];
-  assign head_found = head[192 +: 8];
-  assign head_start = head[96 +: 96];
-  assign head_end = head[0 +: 96];
-
-  // An open line reserves the longest line's words until its end is known.
-  // Room takes two register stages. The chooser applies it one cycle later
-  // than its other inputs, so that its age there is unchanged.
-  logic [8:0]    free_from;
-  logic [8:0]    reserved_to;
-  logic [8:0]    free_from_seen;
-  logic [8:0]    reserved_to_seen;
-  logic          slots_full_seen;
-
-  assign free_from = oldest_in_use ? slot_first[oldest_slot] : wr_ptr;
-  assign reserved_to = line_open ? (slot_first[open_slot] + 9'd128) : wr_ptr;
-
+  // Words are freed as the crossbar reads the oldest line in address order,
+  // and the rest of the line when it is released.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slots_full_seen <= 1'b1;
-    end else begin
-      slots_full_seen <= used_slots == (SW+1)'(SLOTS);
+      oldest_start <= 9'd0;
+      free_ptr <= 9'd0;
+    end else if (head_release) begin
+      oldest_start <= head_next;
+      free_ptr <= head_next;
+    end else if (FREE_ON_READ && cross_go) begin
+      free_ptr <= free_ptr + {1'b0, rd_addr - free_ptr[7:0]} + 9'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    free_from_seen <= free_from;
-    reserved_to_seen <= reserved_to;
-  end
-
-  // The next word for the streamer is kept as an address of its own, so
-  // that the stream count needs no slot mux or adder.
-  logic [SW-1:0] read_next;
-  logic [8:0]    read_from;
-
-  assign read_next = next_slot(read_ptr);
-
-  always_ff @(posedge clk) begin
-    if (!read_has_slot || plan_skip || plan_next_slot) begin
-      if (open_take && (alloc_slot == (read_has_slot ? read_next : read_ptr))) begin
-        read_from <= wr_ptr;
-      end else begin
-        read_from <= slot_first[read_has_slot ? read_next : read_ptr];
-      end
-    end else if (stream_go) begin
-      read_from <= read_from + 9'd1;
-    end
-  end
-
+  // status to the distributor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room <= 1'b0;
-      stream_left <= 16'd0;
+      wr_credit <= 1'b0;
+      free_at <= 9'd0;
+      stream_at <= 9'd0;
       idle <= 1'b0;
     end else begin
-      room <= (9'(reserved_to_seen - free_from_seen) <= 9'd128) && !slots_full_seen;
-      stream_left <= {3'd0, read_has_slot ? 9'(wr_ptr - read_from) : 9'd0, 4'd0};
-      idle <= !oldest_in_use && !line_open && !fetch_port && !fetch_data
-              && (word_pairs == 4'd0) && result_empty;
+      wr_credit <= queue_pop;
+      free_at <= free_ptr;
+      stream_at <= stream_start + {1'b0, read_index};
+      idle <= (lines_held == 8'd0) && !queue_valid && !fetch_port && !fetch_data && (word_pairs == 4'd0)
+              && !result_pending;
+    end
+  end
+
+  // queue indices wrap below QUEUE, and the ring never holds more than 256 words
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (({1'b0, queue_put} < (QW+1)'(QUEUE)) && ({1'b0, queue_get} < (QW+1)'(QUEUE)))
+        else $error("write queue index out of range");
+      assert (!(wr_valid && !queue_pop && (queue_count == (QW+1)'(QUEUE))))
+        else $error("write queue overflow");
+      assert (9'(wr_ptr - free_ptr) <= 9'd256)
+        else $error("ring overfilled");
+      assert (!(res_valid && (!result_pending || result_arrived)))
+        else $error("result without a line waiting for it");
+      assert (!(head_release && !head_loaded))
+        else $error("release without a head");
+      assert (!(cross_go && (8'(rd_addr - oldest_start[7:0]) >= 8'(head_next - oldest_start))))
+        else $error("read outside the oldest line");
+      assert (!(FREE_ON_READ && cross_go && (8'(rd_addr - free_ptr[7:0]) >= 8'(head_next - free_ptr))))
+        else $error("read of a freed word");
+      assert (!(line_opens && line_open))
+        else $error("line opened while another is open");
     end
   end
 

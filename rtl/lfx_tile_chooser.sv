@@ -4,10 +4,10 @@ module lfx_tile_chooser #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic [TILES-1:0]      room,
-  input  logic [16*TILES-1:0]   stream_left,
+  input  logic [9*TILES-1:0]    load,
+  input  logic [TILES-1:0]      written,
   input  logic                  take,
   input  logic [2:0]            take_tile,
-  input  logic [TILES-1:0]      first_sent,
   output logic                  choice_valid,
   output logic [2:0]            choice_tile
 );
@@ -21,7 +21,7 @@ module lfx_tile_chooser #(
 
   logic [TILES-1:0]  room_seen;
   logic [8:0]        load_seen [TILES];
-  logic [2:0]        hold [TILES];
+  logic [1:0]        hold [TILES];
   logic [TILES-1:0]  pending;
   logic [TILES-1:0]  pending_seen;
   logic [2:0]        last_tile;
@@ -46,27 +46,23 @@ module lfx_tile_chooser #(
 
   always_ff @(posedge clk) begin
     for (int tile = 0; tile < TILES; tile++) begin
-      load_seen[tile] <= stream_left[16*tile+4 +: 9];
+      load_seen[tile] <= load[9*tile +: 9];
     end
   end
 
-  // A chosen tile stays out of the choice until its buffer has seen the
-  // first word and its room has come back through both pipelines.
+  // A tile stays out of the choice for three cycles after each word sent to
+  // it, until its load and room have come through the registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int tile = 0; tile < TILES; tile++) begin
-        hold[tile] <= 3'd0;
+        hold[tile] <= 2'd0;
       end
     end else begin
       for (int tile = 0; tile < TILES; tile++) begin
-        if (take && (take_tile == 3'(tile))) begin
-          hold[tile] <= 3'd7;
-        end else if (hold[tile] == 3'd7) begin
-          if (first_sent[tile]) begin
-            hold[tile] <= 3'd6;
-          end
-        end else if (hold[tile] != 3'd0) begin
-          hold[tile] <= hold[tile] - 3'd1;
+        if (written[tile]) begin
+          hold[tile] <= 2'd3;
+        end else if (hold[tile] != 2'd0) begin
+          hold[tile] <= hold[tile] - 2'd1;
         end
       end
     end
@@ -74,7 +70,7 @@ module lfx_tile_chooser #(
 
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
-      pending[tile] = hold[tile] != 3'd0;
+      pending[tile] = hold[tile] != 2'd0;
     end
   end
 

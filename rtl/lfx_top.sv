@@ -145,23 +145,45 @@ module lfx_top (
   );
 
   // distributor
+  // Buffers 2, 3, 6 and 7 lie across the die, so their write entries, order pushes and returns pass a
+  // register stage in its middle, and their write queues cover the longer credit loop.
+  localparam logic [7:0] FAR = 8'hcc;
+  localparam int NEAR_QUEUE = 6;
+  localparam int FAR_QUEUE = 8;
+  localparam int ORDER = 128;
+  // The crossbar may read a line's words more than once and out of order, so words are freed only at release.
+  localparam bit FREE_ON_READ = 1'b0;
+
   logic         distributor_tready;
   logic         distributor_idle;
-  logic [7:0]   room;
-  logic [127:0] stream_left;
-  logic [7:0]   wr_ready;
-  logic [7:0]   wr_valid;
-  logic [127:0] wr_data;
-  logic [7:0]   wr_first;
-  logic         wr_chunk;
-  logic [7:0]   end_valid;
-  logic [11:0]  end_length;
-  logic [3:0]   end_flags;
+  logic [71:0]  free_at;
+  logic [71:0]  stream_at;
+  logic [7:0]   wr_credit;
+  logic [71:0]  free_seen;
+  logic [71:0]  stream_seen;
+  logic [7:0]   credit_seen;
+  logic         send_valid;
+  logic [150:0] send_entry;
+  logic [2:0]   send_tile;
+  logic         send_word;
+  logic         send_first;
+  logic         send_chunk;
+  logic         send_end;
+  logic [11:0]  send_length;
+  logic [3:0]   send_flags;
+  logic [127:0] send_data;
   logic         push;
   logic [2:0]   push_tile;
   logic         push_chunk;
+  logic         order_popped;
+  logic         popped_seen;
 
-  lfx_distributor u_distributor (
+  lfx_distributor #(
+    .FAR        (FAR),
+    .NEAR_QUEUE (NEAR_QUEUE),
+    .FAR_QUEUE  (FAR_QUEUE),
+    .ORDER      (ORDER)
+  ) u_distributor (
     .clk           (clk),
     .rst_n         (rst_sync_n),
     .enable        (enable),
@@ -170,21 +192,85 @@ module lfx_top (
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (distributor_tready),
-    .room          (room),
-    .stream_left   (stream_left),
-    .wr_ready      (wr_ready),
-    .wr_valid      (wr_valid),
-    .wr_data       (wr_data),
-    .wr_first      (wr_first),
-    .wr_chunk      (wr_chunk),
-    .end_valid     (end_valid),
-    .end_length    (end_length),
-    .end_flags     (end_flags),
+    .free_at       (free_seen),
+    .stream_at     (stream_seen),
+    .wr_credit     (credit_seen),
+    .send_valid    (send_valid),
+    .send_tile     (send_tile),
+    .send_word     (send_word),
+    .send_first    (send_first),
+    .send_chunk    (send_chunk),
+    .send_end      (send_end),
+    .send_length   (send_length),
+    .send_flags    (send_flags),
+    .send_data     (send_data),
     .push          (push),
     .push_tile     (push_tile),
     .push_chunk    (push_chunk),
+    .order_popped  (popped_seen),
     .idle          (distributor_idle)
   );
+
+  assign send_entry = {send_tile, send_word, send_first, send_chunk, send_end, send_data, send_length, send_flags};
+
+  // middle of the die
+  logic         far_valid;
+  logic [150:0] far_entry;
+  logic         far_push;
+  logic [3:0]   far_push_entry;
+  logic [3:0]   far_credit;
+  logic [35:0]  far_free_at;
+  logic [35:0]  far_stream_at;
+  logic [3:0]   mid_credit;
+  logic [35:0]  mid_free_at;
+  logic [35:0]  mid_stream_at;
+
+  lfx_write_stage u_write_mid (
+    .clk            (clk),
+    .rst_n          (rst_sync_n),
+    .send_valid_in  (send_valid),
+    .send_in        (send_entry),
+    .send_valid_out (far_valid),
+    .send_out       (far_entry),
+    .push_in        (push),
+    .push_entry_in  ({push_chunk, push_tile}),
+    .push_out       (far_push),
+    .push_entry_out (far_push_entry),
+    .credit_in      (far_credit),
+    .free_at_in     (far_free_at),
+    .stream_at_in   (far_stream_at),
+    .popped_in      (order_popped),
+    .credit_out     (mid_credit),
+    .free_at_out    (mid_free_at),
+    .stream_at_out  (mid_stream_at),
+    .popped_out     (popped_seen)
+  );
+
+  assign far_credit = {wr_credit[7:6], wr_credit[3:2]};
+  assign far_free_at = {free_at[71:54], free_at[35:18]};
+  assign far_stream_at = {stream_at[71:54], stream_at[35:18]};
+  assign credit_seen = {mid_credit[3:2], wr_credit[5:4], mid_credit[1:0], wr_credit[1:0]};
+  assign free_seen = {mid_free_at[35:18], free_at[53:36], mid_free_at[17:0], free_at[17:0]};
+  assign stream_seen = {mid_stream_at[35:18], stream_at[53:36], mid_stream_at[17:0], stream_at[17:0]};
+
+  // write entries of each group
+  logic [7:0]   wr_valid;
+  logic [2:0]   far_tile;
+  logic         far_word;
+  logic         far_first;
+  logic         far_chunk;
+  logic         far_end;
+  logic [11:0]  far_length;
+  logic [3:0]   far_flags;
+  logic [127:0] far_data;
+
+  assign {far_tile, far_word, far_first, far_chunk, far_end, far_data, far_length, far_flags} = far_entry;
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      wr_valid[t] = FAR[t] ? (far_valid && far_tile == 3'(t)) : (send_valid && send_tile == 3'(t));
+    end
+  end
 
   // no beat is taken or offered from the moment rst_n falls
   assign s_axis_tready = distributor_tready & rst_sync_n;
@@ -235,19 +321,23 @@ module lfx_top (
     .scan_out   (scan_out[3:0])
   );
 
-  lfx_line_buffer u_lbuf_0 (
+  lfx_line_buffer #(
+    .FREE_ON_READ (FREE_ON_READ),
+    .QUEUE (FAR[0] ? FAR_QUEUE : NEAR_QUEUE)
+  ) u_lbuf_0 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .wr_valid     (wr_valid[0]),
-    .wr_data      (wr_data),
-    .wr_first     (wr_first[0]),
-    .wr_chunk     (wr_chunk),
-    .end_valid    (end_valid[0]),
-    .end_length   (end_length),
-    .end_flags    (end_flags),
-    .wr_ready     (wr_ready[0]),
-    .room         (room[0]),
-    .stream_left  (stream_left[15:0]),
+    .wr_word      (send_word),
+    .wr_first     (send_first),
+    .wr_chunk     (send_chunk),
+    .wr_end       (send_end),
+    .wr_length    (send_length),
+    .wr_flags     (send_flags),
+    .wr_data      (send_data),
+    .wr_credit    (wr_credit[0]),
+    .free_at      (free_at[8:0]),
+    .stream_at    (stream_at[8:0]),
     .line_valid   (line_valid[0]),
     .line_data    (line_data[15:0]),
     .line_count   (line_count[1:0]),
@@ -294,19 +384,23 @@ module lfx_top (
     .scan_out   (scan_out[7:4])
   );
 
-  lfx_line_buffer u_lbuf_1 (
+  lfx_line_buffer #(
+    .FREE_ON_READ (FREE_ON_READ),
+    .QUEUE (FAR[1] ? FAR_QUEUE : NEAR_QUEUE)
+  ) u_lbuf_1 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .wr_valid     (wr_valid[1]),
-    .wr_data      (wr_data),
-    .wr_first     (wr_first[1]),
-    .wr_chunk     (wr_chunk),
-    .end_valid    (end_valid[1]),
-    .end_length   (end_length),
-    .end_flags    (end_flags),
-    .wr_ready     (wr_ready[1]),
-    .room         (room[1]),
-    .stream_left  (stream_left[31:16]),
+    .wr_word      (send_word),
+    .wr_first     (send_first),
+    .wr_chunk     (send_chunk),
+    .wr_end       (send_end),
+    .wr_length    (send_length),
+    .wr_flags     (send_flags),
+    .wr_data      (send_data),
+    .wr_credit    (wr_credit[1]),
+    .free_at      (free_at[17:9]),
+    .stream_at    (stream_at[17:9]),
     .line_valid   (line_valid[1]),
     .line_data    (line_data[31:16]),
     .line_count   (line_count[3:2]),
@@ -353,19 +447,23 @@ module lfx_top (
     .scan_out   (scan_out[11:8])
   );
 
-  lfx_line_buffer u_lbuf_2 (
+  lfx_line_buffer #(
+    .FREE_ON_READ (FREE_ON_READ),
+    .QUEUE (FAR[2] ? FAR_QUEUE : NEAR_QUEUE)
+  ) u_lbuf_2 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .wr_valid     (wr_valid[2]),
-    .wr_data      (wr_data),
-    .wr_first     (wr_first[2]),
-    .wr_chunk     (wr_chunk),
-    .end_valid    (end_valid[2]),
-    .end_length   (end_length),
-    .end_flags    (end_flags),
-    .wr_ready     (wr_ready[2]),
-    .room         (room[2]),
-    .stream_left  (stream_left[47:32]),
+    .wr_word      (far_word),
+    .wr_first     (far_first),
+    .wr_chunk     (far_chunk),
+    .wr_end       (far_end),
+    .wr_length    (far_length),
+    .wr_flags     (far_flags),
+    .wr_data      (far_data),
+    .wr_credit    (wr_credit[2]),
+    .free_at      (free_at[26:18]),
+    .stream_at    (stream_at[26:18]),
     .line_valid   (line_valid[2]),
     .line_data    (line_data[47:32]),
     .line_count   (line_count[5:4]),
@@ -412,19 +510,23 @@ module lfx_top (
     .scan_out   (scan_out[15:12])
   );
 
-  lfx_line_buffer u_lbuf_3 (
+  lfx_line_buffer #(
+    .FREE_ON_READ (FREE_ON_READ),
+    .QUEUE (FAR[3] ? FAR_QUEUE : NEAR_QUEUE)
+  ) u_lbuf_3 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .wr_valid     (wr_valid[3]),
-    .wr_data      (wr_data),
-    .wr_first     (wr_first[3]),
-    .wr_chunk     (wr_chunk),
-    .end_valid    (end_valid[3]),
-    .end_length   (end_length),
-    .end_flags    (end_flags),
-    .wr_ready     (wr_ready[3]),
-    .room         (room[3]),
-    .stream_left  (stream_left[63:48]),
+    .wr_word      (far_word),
+    .wr_first     (far_first),
+    .wr_chunk     (far_chunk),
+    .wr_end       (far_end),
+    .wr_length    (far_length),
+    .wr_flags     (far_flags),
+    .wr_data      (far_data),
+    .wr_credit    (wr_credit[3]),
+    .free_at      (free_at[35:27]),
+    .stream_at    (stream_at[35:27]),
     .line_valid   (line_valid[3]),
     .line_data    (line_data[63:48]),
     .line_count   (line_count[7:6]),
@@ -471,19 +573,23 @@ module lfx_top (
     .scan_out   (scan_out[19:16])
   );
 
-  lfx_line_buffer u_lbuf_4 (
+  lfx_line_buffer #(
+    .FREE_ON_READ (FREE_ON_READ),
+    .QUEUE (FAR[4] ? FAR_QUEUE : NEAR_QUEUE)
+  ) u_lbuf_4 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .wr_valid     (wr_valid[4]),
-    .wr_data      (wr_data),
-    .wr_first     (wr_first[4]),
-    .wr_chunk     (wr_chunk),
-    .end_valid    (end_valid[4]),
-    .end_length   (end_length),
-    .end_flags    (end_flags),
-    .wr_ready     (wr_ready[4]),
-    .room         (room[4]),
-    .stream_left  (stream_left[79:64]),
+    .wr_word      (send_word),
+    .wr_first     (send_first),
+    .wr_chunk     (send_chunk),
+    .wr_end       (send_end),
+    .wr_length    (send_length),
+    .wr_flags     (send_flags),
+    .wr_data      (send_data),
+    .wr_credit    (wr_credit[4]),
+    .free_at      (free_at[44:36]),
+    .stream_at    (stream_at[44:36]),
     .line_valid   (line_valid[4]),
     .line_data    (line_data[79:64]),
     .line_count   (line_count[9:8]),
@@ -530,19 +636,23 @@ module lfx_top (
     .scan_out   (scan_out[23:20])
   );
 
-  lfx_line_buffer u_lbuf_5 (
+  lfx_line_buffer #(
+    .FREE_ON_READ (FREE_ON_READ),
+    .QUEUE (FAR[5] ? FAR_QUEUE : NEAR_QUEUE)
+  ) u_lbuf_5 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .wr_valid     (wr_valid[5]),
-    .wr_data      (wr_data),
-    .wr_first     (wr_first[5]),
-    .wr_chunk     (wr_chunk),
-    .end_valid    (end_valid[5]),
-    .end_length   (end_length),
-    .end_flags    (end_flags),
-    .wr_ready     (wr_ready[5]),
-    .room         (room[5]),
-    .stream_left  (stream_left[95:80]),
+    .wr_word      (send_word),
+    .wr_first     (send_first),
+    .wr_chunk     (send_chunk),
+    .wr_end       (send_end),
+    .wr_length    (send_length),
+    .wr_flags     (send_flags),
+    .wr_data      (send_data),
+    .wr_credit    (wr_credit[5]),
+    .free_at      (free_at[53:45]),
+    .stream_at    (stream_at[53:45]),
     .line_valid   (line_valid[5]),
     .line_data    (line_data[95:80]),
     .line_count   (line_count[11:10]),
@@ -589,19 +699,23 @@ module lfx_top (
     .scan_out   (scan_out[27:24])
   );
 
-  lfx_line_buffer u_lbuf_6 (
+  lfx_line_buffer #(
+    .FREE_ON_READ (FREE_ON_READ),
+    .QUEUE (FAR[6] ? FAR_QUEUE : NEAR_QUEUE)
+  ) u_lbuf_6 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .wr_valid     (wr_valid[6]),
-    .wr_data      (wr_data),
-    .wr_first     (wr_first[6]),
-    .wr_chunk     (wr_chunk),
-    .end_valid    (end_valid[6]),
-    .end_length   (end_length),
-    .end_flags    (end_flags),
-    .wr_ready     (wr_ready[6]),
-    .room         (room[6]),
-    .stream_left  (stream_left[111:96]),
+    .wr_word      (far_word),
+    .wr_first     (far_first),
+    .wr_chunk     (far_chunk),
+    .wr_end       (far_end),
+    .wr_length    (far_length),
+    .wr_flags     (far_flags),
+    .wr_data      (far_data),
+    .wr_credit    (wr_credit[6]),
+    .free_at      (free_at[62:54]),
+    .stream_at    (stream_at[62:54]),
     .line_valid   (line_valid[6]),
     .line_data    (line_data[111:96]),
     .line_count   (line_count[13:12]),
@@ -648,19 +762,23 @@ module lfx_top (
     .scan_out   (scan_out[31:28])
   );
 
-  lfx_line_buffer u_lbuf_7 (
+  lfx_line_buffer #(
+    .FREE_ON_READ (FREE_ON_READ),
+    .QUEUE (FAR[7] ? FAR_QUEUE : NEAR_QUEUE)
+  ) u_lbuf_7 (
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .wr_valid     (wr_valid[7]),
-    .wr_data      (wr_data),
-    .wr_first     (wr_first[7]),
-    .wr_chunk     (wr_chunk),
-    .end_valid    (end_valid[7]),
-    .end_length   (end_length),
-    .end_flags    (end_flags),
-    .wr_ready     (wr_ready[7]),
-    .room         (room[7]),
-    .stream_left  (stream_left[127:112]),
+    .wr_word      (far_word),
+    .wr_first     (far_first),
+    .wr_chunk     (far_chunk),
+    .wr_end       (far_end),
+    .wr_length    (far_length),
+    .wr_flags     (far_flags),
+    .wr_data      (far_data),
+    .wr_credit    (wr_credit[7]),
+    .free_at      (free_at[71:63]),
+    .stream_at    (stream_at[71:63]),
     .line_valid   (line_valid[7]),
     .line_data    (line_data[127:112]),
     .line_count   (line_count[15:14]),
@@ -692,12 +810,14 @@ module lfx_top (
   logic       order_idle;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  lfx_order_queue u_order (
+  lfx_order_queue #(
+    .DEPTH (ORDER)
+  ) u_order (
     .clk          (clk),
     .rst_n        (rst_sync_n),
-    .push         (push),
-    .push_tile    (push_tile),
-    .push_chunk   (push_chunk),
+    .push         (far_push),
+    .push_tile    (far_push_entry[2:0]),
+    .push_chunk   (far_push_entry[3]),
     .pop          (order_pop),
     .first_valid  (order_valid),
     .first_tile   (order_tile),
@@ -705,6 +825,7 @@ module lfx_top (
     .second_valid (),
     .second_tile  (),
     .second_chunk (),
+    .popped       (order_popped),
     .idle         (order_idle)
   );
   /* verilator lint_on PINCONNECTEMPTY */
