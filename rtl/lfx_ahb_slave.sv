@@ -67,6 +67,19 @@ module lfx_ahb_slave (
     end
   end
 
+  // The main side can still accept a request withdrawn by hresetn for up to three clk cycles, and
+  // its acknowledge takes two more hclk cycles to be seen here. No request is raised until four
+  // cycles after hresetn, so such a late acknowledge is always seen and waited out first.
+  logic [3:0] settled;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      settled <= 4'd0;
+    end else begin
+      settled <= {settled[2:0], 1'b1};
+    end
+  end
+
   // address phase
   logic transfer;
   logic legal;
@@ -118,7 +131,7 @@ module lfx_ahb_slave (
           end else if (!cross_req) begin
             // the request rises two cycles after the address phase at the earliest. After
             // either reset, that delay lets a late acknowledge of the other domain settle first.
-            cross_req <= ~ack_synced & ~reset_flag_ack & ~flag_ack_held;
+            cross_req <= ~ack_synced & ~reset_flag_ack & ~flag_ack_held & settled[3];
           end else if (ack_synced) begin
             cross_req     <= 1'b0;
             ahb_hresp     <= cross_error;

@@ -293,8 +293,14 @@ module lfx_distributor #(
   logic             out_pop;
   logic [2:0]       out_tile;
 
+  // The chunks of one overlong line go to the tiles after its head in strict rotation, so that no
+  // tile collects the whole line. Every other segment takes the chooser's tile.
+  logic [2:0]       rotation_tile;
+  logic             rotation;
+
+  assign rotation = seg_chunk && !seg_tiled;
   assign emit = step_word || step_end;
-  assign step_tile = seg_tiled ? seg_tile : choice_tile;
+  assign step_tile = seg_tiled ? seg_tile : (rotation ? rotation_tile : choice_tile);
   assign step_open = !seg_tiled;
 
   always_comb begin
@@ -364,7 +370,7 @@ module lfx_distributor #(
 
   logic ring_ok;
 
-  assign ring_ok = seg_tiled ? (!step_word || can_word[seg_tile]) : (can_open[choice_tile] && order_room);
+  assign ring_ok = seg_tiled ? (!step_word || can_word[seg_tile]) : (can_open[step_tile] && order_room);
 
   // Clearing ENABLE stops the input at the next line end, so after it a line
   // may still start and run to its end.
@@ -384,7 +390,7 @@ module lfx_distributor #(
   assign stopped = !enable && !stopping;
 
   // A segment starts only while running, and waits for a tile, ring words and queue space.
-  assign step_go = beat_valid && !(boundary && stopped) && !(emit && !out_space) && !(emit && !seg_tiled && !choice_valid)
+  assign step_go = beat_valid && !(boundary && stopped) && !(emit && !out_space) && !(emit && !seg_tiled && !rotation && !choice_valid)
                    && !(emit && !ring_ok);
   assign beat_pop = step_go && !step_hold;
 
@@ -397,10 +403,18 @@ module lfx_distributor #(
     .load         (load),
     .written      (step_onehot),
     .take         (step_go && emit && step_open),
-    .take_tile    (choice_tile),
+    .take_tile    (step_tile),
     .choice_valid (choice_valid),
     .choice_tile  (choice_tile)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotation_tile <= 3'd0;
+    end else if (step_go && emit && step_open) begin
+      rotation_tile <= step_tile + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -506,7 +520,7 @@ module lfx_distributor #(
       push_chunk <= 1'b0;
     end else begin
       push <= step_go && emit && step_open;
-      push_tile <= choice_tile;
+      push_tile <= step_tile;
       push_chunk <= seg_chunk;
     end
   end

@@ -381,4 +381,16 @@ module lfx_fetch_lane #(
 
   assign idle = !fetch_busy && flight_count == '0 && !arrive_valid && queue_count == '0 && converter_idle;
 
+  // every count stays within its queue, and the sum of them within the width of outstanding
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (32'(queue_count) <= DEPTH && 32'(flight_count) <= FLIGHT)
+        else $error("lane queue count out of range");
+      assert (32'(flight_count) + 32'(queue_count) + 3 < 2 ** OW)
+        else $error("lane outstanding count too narrow");
+      assert (32'(fields_issued) <= RESULTS)
+        else $error("value results out of range");
+    end
+  end
+
 endmodule

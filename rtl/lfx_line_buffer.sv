@@ -659,8 +659,10 @@ module lfx_line_buffer #(
         else $error("write queue overflow");
       assert (9'(wr_ptr - free_ptr) <= 9'd256)
         else $error("ring overfilled");
-      assert (!(res_valid && (!result_pending || result_arrived)))
+      assert (!(res_valid && !result_pending))
         else $error("result without a line waiting for it");
+      assert (!(res_valid && result_arrived))
+        else $error("result arrived while the last one is unwritten");
       assert (!(head_release && !head_loaded))
         else $error("release without a head");
       assert (!(cross_go && (8'(rd_addr - oldest_start[7:0]) >= 8'(head_next - oldest_start))))

@@ -158,4 +158,14 @@ module lfx_read_port #(
 
   assign idle = count == '0 && !release_delay && head_release == '0;
 
+  // the crossbar's credits keep the queue within its entries
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (32'(write_pointer) < DEPTH && 32'(read_pointer) < DEPTH && 32'(count) <= DEPTH)
+        else $error("read port queue index out of range");
+      assert (!(request_valid && !pop && 32'(count) == DEPTH))
+        else $error("read port queue overflow");
+    end
+  end
+
 endmodule

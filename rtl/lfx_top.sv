@@ -52,8 +52,8 @@ module lfx_top (
     .rst_sync_n (rst_sync_n)
   );
 
-  // west: distributor and buffers 0, 1, 4 and 5; east: crossbar and buffers 2, 3, 6 and 7;
-  // middle: registers, table bus and line order
+  // west: distributor and buffers 0, 1, 4 and 5; east: crossbar, line order and buffers 2, 3, 6 and 7;
+  // middle: registers, table bus and the cross-die stages
   lfx_reset_tree u_rst_tree (
     .clk          (clk),
     .rst_sync_n   (rst_sync_n),
@@ -829,6 +829,9 @@ module lfx_top (
   );
 
   // line order
+  // The queue sits beside the crossbar, which pops it combinationally. Its pushes come from the
+  // middle write stage and its pops return through that stage, so no wire of it crosses more than
+  // half the die unregistered.
   logic       order_valid;
   logic [2:0] order_tile;
   logic       order_pop;
@@ -839,7 +842,7 @@ module lfx_top (
     .DEPTH (ORDER)
   ) u_order (
     .clk          (clk),
-    .rst_n        (middle_rst_n),
+    .rst_n        (east_rst_n),
     .push         (far_push),
     .push_tile    (far_push_entry[2:0]),
     .push_chunk   (far_push_entry[3]),
