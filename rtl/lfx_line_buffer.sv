@@ -137,8 +137,13 @@ module lfx_line_buffer #(
   assign stream_port = stream_go || describe_go;
   assign result_go = result_want && !stream_port;
   assign prefetch_go = prefetch_want && !stream_port && !result_want;
-  assign queue_go = queue_valid && !stream_port && !result_want && !prefetch_want;
-  assign cross_go = rd_req && !stream_port && !result_want && !prefetch_want && !queue_valid;
+  // Once the ring has no room for a longest line (2,048 bytes and its two result words), the line
+  // being written may have to wait for the oldest line's release, so the crossbar's reads of that
+  // line then go ahead of the distributor's writes. The check is registered, off the grant path.
+  logic          ring_tight;
+
+  assign queue_go = queue_valid && !stream_port && !result_want && !prefetch_want && !(ring_tight && rd_req);
+  assign cross_go = rd_req && !stream_port && !result_want && !prefetch_want && !(queue_valid && !ring_tight);
   assign rd_gnt = cross_go;
 
   // queue entry steps: its word, then the line's descriptor at its end
@@ -631,6 +636,14 @@ module lfx_line_buffer #(
       free_ptr <= head_next;
     end else if (FREE_ON_READ && cross_go) begin
       free_ptr <= free_ptr + {1'b0, rd_addr - free_ptr[7:0]} + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_tight <= 1'b0;
+    end else begin
+      ring_tight <= 9'(wr_ptr - free_ptr) > 9'd126;
     end
   end
 
