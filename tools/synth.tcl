@@ -33,9 +33,10 @@ if {$top eq "lfx_tile"} {
 }
 
 # design
+# The top's units carry simulation assertions on their queue counts and indices, which build no logic.
 set sources [split [string trim [read [open $source_list]]] "\n"]
 if {$top eq "lfx_top"} {
-    read_rtl -top $top -blackbox lfx_tile {*}$sources
+    read_rtl -top $top -blackbox lfx_tile -ignore_assertions {*}$sources
 } else {
     read_rtl -top $top {*}$sources
 }
