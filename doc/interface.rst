@@ -316,7 +316,11 @@ dropped.
 
 After either reset, the main side serves no request until it has seen the
 request low, and the fabric side raises none until it has seen the
-acknowledge low.
+acknowledge low. The main side can still accept a request that ``hresetn``
+withdrew for up to three ``clk`` cycles, so the fabric side raises no request
+for four ``hclk`` cycles after ``hresetn`` and waits out such an
+acknowledge first. An access in the first cycle after ``hresetn`` is taken
+and completes after that wait.
 
 Requests that meet
 ------------------
@@ -328,11 +332,13 @@ Requests that meet
      - Requests
      - Outcome
    * - Line buffer port
-     - stream read, distributor write, crossbar read
-     - The distributor's write wins, then the stream read, then the
-       crossbar's read. A stream read that has waited 7 cycles takes the
-       port ahead of the write. Results are kept in line slots outside the
-       SRAM, so they never wait for the port.
+     - stream read, result write, head read, distributor write, crossbar
+       read
+     - The stream read wins, then the result write, then the head read for
+       the crossbar, then the distributor's write, then the crossbar's read.
+       While the ring holds more than 126 words, the crossbar's read goes
+       ahead of the distributor's write. The streamer reads only when down
+       to its last held word, once every eight cycles at most.
    * - ``TABLE`` word
      - AHB write, tile read by the NFA
      - A write is accepted only while drained, when no line is in a tile.
@@ -348,8 +354,8 @@ Requests that meet
        lost with the other lines in the block.
    * - Fabric domain
      - ``hresetn``, access in flight
-     - The access is dropped. The main domain completes it and discards the
-       acknowledge.
+     - The access is dropped. The main domain may still complete it, and its
+       acknowledge never completes the next access.
 
 Tile ports
 ----------

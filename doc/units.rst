@@ -18,14 +18,21 @@ Module list
      - Input register, newline finder, rotator, tile choice, overlong chunks
    * - ``lfx_line_buffer``
      - ``u_lbuf_0`` to ``u_lbuf_7``
-     - Ring of 256 words, write queue, streamer, port arbitration, line
-       descriptors and results
+     - Ring of 256 words holding lines with their result words, write
+       queue, streamer, port arbitration
    * - ``lfx_line_ram``
      - ``u_ram`` in each line buffer
      - Wrapper around ``fakeram_256x128``
    * - ``lfx_order_queue``
      - ``u_order``
-     - Tile numbers in line order
+     - Tile numbers in line order, beside the crossbar
+   * - ``lfx_write_stage``
+     - ``u_write_mid``
+     - Register stage near the middle of the die on the far buffers' write
+       path and the line-order pushes, both ways
+   * - ``lfx_tile_chooser``
+     - ``u_chooser`` in the distributor
+     - Tile with room whose queued bytes end first
    * - ``lfx_read_port``
      - ``u_read_west``, ``u_read_east``
      - Request queue, local read grant, release and head select of one
@@ -66,8 +73,11 @@ Module list
 Distributor to line buffers
 ---------------------------
 
-Signals of buffer *t* carry the suffix ``[t]`` as unpacked arrays or
-flattened vectors.
+The distributor sends one entry a cycle from its send register at the west
+end. Entries for buffers 2, 3, 6 and 7 and the line-order pushes pass
+``lfx_write_stage`` near the middle of the die, and the buffers' credits and
+ring pointers come back through the same stage. Signals of buffer *t* carry
+the suffix ``[t]`` as flattened vectors.
 
 .. list-table::
    :header-rows: 1
@@ -75,50 +85,64 @@ flattened vectors.
    * - Signal
      - From
      - Meaning
-   * - ``room``
-     - buffer
-     - The buffer can take a new line: 128 free ring words and a free line
-       slot. It lags the buffer's state by two cycles, and the chooser
-       applies it one cycle after the other inputs of a choice.
-   * - ``stream_left`` (16)
-     - buffer
-     - Bytes written and not yet streamed to the tile
-   * - ``wr_ready``
-     - buffer
-     - The buffer takes the word offered this cycle. It depends only on the
-       buffer's registers.
    * - ``wr_valid``
      - distributor
-     - A word of the current line or chunk is offered
-   * - ``wr_data`` (128)
+     - An entry for this buffer's write queue
+   * - ``wr_word``
      - distributor
-     - The distributor's shared write register, byte 0 first, valid in the
-       cycle after ``wr_valid`` and ``wr_ready`` and written to the SRAM then
+     - The entry holds a data word (``wr_data``, 128 bits, byte 0 first)
    * - ``wr_first``
      - distributor
-     - First word of a line or chunk. It opens a line slot.
+     - First entry of a line or chunk. The buffer reserves the two result
+       words ahead of its first data word.
    * - ``wr_chunk``
      - distributor
      - Comes with ``wr_first`` and marks a continuation chunk, which is never
        streamed
-   * - ``end_valid``
+   * - ``wr_end``, ``wr_length`` (12), ``wr_flags`` (4)
      - distributor
-     - The open line or chunk is complete. May come with or after its last
-       word, and for an empty line with no word at all.
-   * - ``end_length`` (12)
-     - distributor
-     - Bytes in the line or chunk, 0 to 2048
-   * - ``end_flags`` (4)
-     - distributor
-     - 0 overlong head, 1 continuation chunk, 2 last chunk of an overlong
-       line, 3 ended by ``s_axis_tlast``
+     - The line or chunk is complete, with its length (0 to 2048) and flags
+       (0 overlong head, 1 continuation chunk, 2 last chunk of an overlong
+       line, 3 ended by ``s_axis_tlast``). The buffer writes them into the
+       line's first result word.
+   * - ``wr_credit``
+     - buffer
+     - An entry has left the write queue
+   * - ``free_at`` (9)
+     - buffer
+     - Ring pointer of the oldest word still held
+   * - ``stream_at`` (9)
+     - buffer
+     - Ring pointer of the streamer's next word
 
-An empty line opens and closes its slot with ``wr_first`` and ``end_valid`` in
-one cycle and no ``wr_valid``. A line slot holds its descriptor (first word,
-length, flags) and its result. The streamer streams heads and normal lines and
-skips continuation chunks. It ends an overlong head early, and its result is
-dropped. It streams a line while it is being written, and never sends the word
-that it has not yet seen written, or the last word before ``end_valid``.
+Each line takes two result words and then its bytes from a fresh word, so
+the number of lines that a ring holds is bounded by its 256 words alone. The
+distributor counts the words that it has sent to each ring against the
+returned ``free_at``. It opens a line in a ring with at least three free
+words and sends a word only while its ring has room, so ``s_axis_tready``
+falls in mid-line when the ring is full. It sends an entry only against a
+credit for the buffer's write queue. The near buffers' queues hold 6 entries
+and the far buffers' 8, which is each credit loop (4 and 6 cycles) plus two,
+so a line is written at one word per cycle to any buffer.
+
+A new line goes to the tile with room whose queued bytes (written and not
+yet streamed) end first, in rotation after the last tile on ties. The
+chunks of an overlong line take the tiles after its head in strict rotation.
+The streamer streams heads and normal lines and skips continuation chunks.
+It ends an overlong head early, and its result is dropped. It streams a line
+while it is being written, and never sends a word before the next one is
+written, or the last word before the line is complete. It sends a line's
+last word only when the previous line's result is in its ring words, so the
+tile holds one result at a time and its result register is never
+overwritten.
+
+The buffer's single SRAM port has five users, in this order: the streamer,
+the result write, the head read for the crossbar, the distributor's writes
+and the crossbar's reads. The streamer reads one word every eight cycles and
+holds two. While the ring holds more than 126 words, so that it has no room
+for a longest line and its result words, the crossbar's reads go ahead of
+the distributor's writes, because the line being written may then wait for
+the oldest line's release.
 
 Line buffers to crossbar
 ------------------------
@@ -214,13 +238,14 @@ beside the crossbar.
      - 13
      - 11
 
-The port queue holds 8 requests, the west loop's 6 cycles plus two, so
-either lane can read one word per cycle from the far group. Each lane's
-flight queue holds 12 items and its word queue 16 entries. A word's place in
-the word queue is counted from the cycle the word enters the issue slot, so
-16 entries cover the west group's 13-cycle loop and the compactor's three
-stages, and a lane reads one word per cycle from the far group while the
-output takes its words.
+The port queue holds 8 requests, the west loop's 6 cycles plus two, so either
+lane can read one word per cycle from the far group. Each lane's flight queue
+holds 16 items, of which 15 may be in flight against the west group's read
+loop of 13 cycles, and its word queue 16 entries. A word's place in the word
+queue is counted from the cycle the word enters the issue slot, so 16 entries
+cover the west group's 13-cycle loop and the compactor's three stages, and a
+lane reads one word per cycle from the far group while the output takes its
+words.
 
 The planner copies each head as it arrives, so the next line's
 ``head_select`` goes out in the same cycle. A west line then occupies the
@@ -241,10 +266,12 @@ the converter never holds a word back.
 Distributor to order queue to crossbar
 --------------------------------------
 
-The distributor pushes (``push``, ``push_tile`` (3), ``push_chunk``) with each
-``wr_first``. The queue holds 64 entries, more than the line slots of all
-buffers, so it never overflows. The crossbar sees the first two entries
-(``valid``, ``tile``, ``chunk`` for each) and pops them.
+The distributor pushes (``push``, ``push_tile`` (3), ``push_chunk``) as it
+opens each line or chunk, through the middle write stage. The queue sits
+beside the crossbar and holds 128 entries. The distributor counts its
+entries and frees them as pops return through the middle stage, and opens no
+line while it counts the queue full, so the queue never overflows. The
+crossbar sees the first entry (``valid``, ``tile``) and pops it.
 
 Control and status
 ------------------
