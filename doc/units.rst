@@ -240,7 +240,7 @@ beside the crossbar.
 
 The port queue holds 8 requests, the west loop's 6 cycles plus two, so either
 lane can read one word per cycle from the far group. Each lane's flight queue
-holds 16 items, of which 15 may be in flight against the west group's read
+holds 14 items, of which 13 may be in flight against the west group's read
 loop of 13 cycles, and its word queue 16 entries. A word's place in the word
 queue is counted from the cycle the word enters the issue slot, so 16 entries
 cover the west group's 13-cycle loop and the compactor's three stages, and a

@@ -172,12 +172,12 @@ module lfx_crossbar #(
     assign lane_sending[i] = {lane_buffer[i], lane_address[i], lane_word[i], lane_release[i], lane_tag[i]};
     assign lane_pop[i] = queue_pop && out_lane == 1'(i);
 
-    // The west group's read loop is 13 cycles, so the flight queue holds 15 items in flight and the
+    // The west group's read loop is 13 cycles, so the flight queue lets 13 items be in flight and the
     // lane still reads one word a cycle.
     lfx_fetch_lane #(
       .LANE   (1'(i)),
       .DEPTH  (16),
-      .FLIGHT (16)
+      .FLIGHT (14)
     ) u_lane (
       .clk                (clk),
       .rst_n              (rst_n),
