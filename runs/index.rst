@@ -224,3 +224,12 @@ record check holds later whole runs to within 2% of it.
      -
      - 0 (router), 111,857 (deck, two grid rules)
      - 49,686 counted, 13,685 um2
+   * - Top after the merge of reset tree, read ports and ring-bounded buffers (record: Top integration and sustained throughput)
+     - top
+     - synthesis, tile as a black box
+     - -145.2 ps (ideal clocks)
+     - -45.8 ns (ideal clocks)
+     -
+     -
+     -
+     - 99,030 (synthesis), 38,369 registers
