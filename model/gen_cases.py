@@ -167,34 +167,42 @@ def workload_line(rng, length):
 
 # cases
 
-def case_tput128(rng):
-    lines = [log_line(rng, 128) for _ in range(300)]
-    return LOG_FIELDS, [(line + b"\n", None) for line in lines]
+# Each sustained case is a lead-in, the measured lines and a tail, each a
+# whole number of repetitions of its pattern. The tail holds more bytes
+# than the eight line buffers, so that the input still runs when the last
+# measured record leaves.
+BUFFER_BYTES = 8 * 256 * 16
+TAIL_BYTES = 36 * 1024
+LONG_SHORT = [2048] + [128] * 40
+
+SUSTAINED = {
+    "tput128": ([128], 32, 768, 288),
+    "tputmix": (None, 8, 96, 40),
+    "tputalt": ([512, 128], 16, 304, 116),
+    "tput2049": ([2049], 4, 48, 18),
+    "tput4096": ([4096], 2, 24, 9),
+    "tputlong": ([2048, 1920], 4, 50, 20),
+    "tputlongshort": (LONG_SHORT, 41, 574, 246),
+}
 
 
-def case_tputmix(rng):
-    lines = [log_line(rng, rng.randint(128, 2048)) for _ in range(48)]
-    return LOG_FIELDS, [(line + b"\n", None) for line in lines]
+def sustained_lengths(rng, name):
+    pattern, lead_in, measured, tail = SUSTAINED[name]
+    lines = lead_in + measured + tail
+    if pattern is None:
+        lengths = [rng.randint(128, 2048) for _ in range(lines)]
+    else:
+        if any(count % len(pattern) for count in (lead_in, measured, tail)):
+            raise SystemExit(f"{name}: a part of the case is not a whole number of repetitions")
+        lengths = pattern * (lines // len(pattern))
+    if sum(length + 1 for length in lengths[lead_in + measured:]) < max(TAIL_BYTES, BUFFER_BYTES):
+        raise SystemExit(f"{name}: the tail is shorter than {TAIL_BYTES} bytes")
+    return lengths
 
 
-def case_tputalt(rng):
-    lines = [log_line(rng, 512 if index % 2 == 0 else 128) for index in range(110)]
-    return LOG_FIELDS, [(line + b"\n", None) for line in lines]
-
-
-def case_tput2049(rng):
-    lines = [log_line(rng, 2049) for _ in range(24)]
-    return LOG_FIELDS, [(line + b"\n", None) for line in lines]
-
-
-def case_tput4096(rng):
-    lines = [log_line(rng, 4096) for _ in range(12)]
-    return LOG_FIELDS, [(line + b"\n", None) for line in lines]
-
-
-def case_tputlong(rng):
-    lines = [log_line(rng, 2048 if index % 2 == 0 else 1920) for index in range(24)]
-    return WHOLE_FIELDS, [(line + b"\n", None) for line in lines]
+def sustained_case(rng, name, fields=LOG_FIELDS):
+    lines = [log_line(rng, length) for length in sustained_lengths(rng, name)]
+    return fields, [(line + b"\n", None) for line in lines]
 
 
 def case_starve(rng):
@@ -785,12 +793,13 @@ def case_random_set(number, states):
 
 
 CASES = {
-    "tput128": case_tput128,
-    "tputmix": case_tputmix,
-    "tputalt": case_tputalt,
-    "tput2049": case_tput2049,
-    "tput4096": case_tput4096,
-    "tputlong": case_tputlong,
+    "tput128": functools.partial(sustained_case, name="tput128"),
+    "tputmix": functools.partial(sustained_case, name="tputmix"),
+    "tputalt": functools.partial(sustained_case, name="tputalt"),
+    "tput2049": functools.partial(sustained_case, name="tput2049"),
+    "tput4096": functools.partial(sustained_case, name="tput4096"),
+    "tputlong": functools.partial(sustained_case, name="tputlong", fields=WHOLE_FIELDS),
+    "tputlongshort": functools.partial(sustained_case, name="tputlongshort"),
     "starve": case_starve,
     "workload": case_workload,
     "fields": case_fields,
@@ -890,6 +899,11 @@ def case_files(name, states):
         if detail:
             rows.append(f"  {printable(result.line.data, 72)}")
     files["lines.txt"] = rows
+
+    # lines of the lead-in and measured lines, for the sustained throughput window
+    if name in SUSTAINED:
+        _, lead_in, measured, _ = SUSTAINED[name]
+        files["window.hex"] = [HEADER, f"{lead_in:08X}", f"{measured:08X}"]
     return {file_name: "\n".join(rows) + "\n" for file_name, rows in files.items()}
 
 
