@@ -1,5 +1,7 @@
 # floorplan
 set utilization 0.52
+# core width and height held since the RTL freeze; empty derives them at the utilization above
+set core_outline {684.720 185.220}
 set max_utilization 0.70
 set channel_min 5.0
 set channel_target 6.0
@@ -38,18 +40,32 @@ set m9_pairs 4
 set m9_clearance 3.0
 set bump_origin 10.0
 set bump_pitch 50.0
-set bump_size 20.0
+set bump_size 16.0
+# M9 may be at most 2 um wide, so a landing is a group of upright stripes 1.04 um apart, over the 1 um that
+# long M9 edges need
+set landing_width 1.8
+set landing_spacing 1.04
+set m9_max_width 2.0
 set supply_volts 0.70
+# cut pitch of each via layer, the cut's width and the deck's least spacing added; a stacked via takes the
+# largest of its layers. V8 keeps 0.114, above the deck's 0.097, which the grid has passed the GDS checks with.
+set cut_pitch {V1 0.036 V2 0.036 V3 0.036 V4 0.057 V5 0.057 V6 0.078 V7 0.078 V8 0.114}
 
 # scan
 set scan_twin_prefix SDFH
 set scan_exclude {u_rst_sync.*}
-set chains {clk {32 33} hclk {34}}
+# The top's clk chains come nearest the tile's chains of 1,161 flops, its clk flops over that length, so that
+# every clk chain of both levels is within the tolerance of one length. The scan ports take this width at
+# the RTL freeze, and the stitch follows the ports of the netlist that it is given.
+set top_clk_chains 15
+set hclk_chains 1
 set chain_tolerance 0.10
 set scan_enable_fanout 16
 
 # placement
 set signal_layers M2-M7
+set result_pins res_*
+set result_buffer BUFx4_ASAP7_75t_L
 set clock_layers M4-M7
 # the scan twins fill 62% of the free area, so the target density sits above that share
 set place_density 0.68
@@ -75,9 +91,18 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 25
+# registers that exchange data, across the tile boundary and between distant units, must see one arrival
+set exchange_skew 30
 set ram_master fakeram_256x128
 set ram_clock_pin clk
 set ram_clock_buffer BUFx12_ASAP7_75t_L
+set ram_tap_choices 12
+# ps for each um from the tap to the SRAM, about what that wire loses at the fast corner
+set ram_tap_wire_cost 0.3
+# a tile that arrives early takes up to four of these, about 25 ps each at the slow corner
+set tile_trim_buffer BUFx4_ASAP7_75t_L
+set tile_trim_step 25
+set tile_trim_limit 4
 set setup_margin 10
 set hold_margin 5
 
