@@ -133,34 +133,38 @@ of Design review that the run covers.
      - Covers
      - Findings
    * - ``tput128``
-     - 300 log lines of exactly 128 bytes, eight fields
+     - Log lines of exactly 128 bytes, eight fields
      - Throughput on the shortest lines that the limit covers
-     - O1, O3, B3
+     - O1, O3, B3, S2
    * - ``tputmix``
-     - 48 lines with lengths drawn evenly from 128 to 2048 bytes
+     - Lines with lengths drawn independently and evenly from 128 to 2048
+       bytes
      - Throughput on mixed lengths, port priority
-     - O2, O4, B3
+     - O2, O4, B3, S2
    * - ``tputalt``
-     - 110 lines alternating between 512 and 128 bytes
+     - Lines alternating between 512 and 128 bytes
      - Throughput with tiles out of step
      - O2, B3
    * - ``tput2049``
-     - 24 overlong lines of 2049 bytes
+     - Overlong lines of 2049 bytes
      - Overlong heads and one-byte chunks at full rate
      - L3, B3
    * - ``tput4096``
-     - 12 overlong lines of 4096 bytes
+     - Overlong lines of 4096 bytes
      - Overlong lines of several chunks
      - L3, B3
    * - ``tputlong``
-     - 24 lines alternating between 2048 and 1920 bytes, one field that
+     - Lines alternating between 2048 and 1920 bytes, one field that
        captures the whole line
      - Two long lines in one ring, tile choice by bytes left
      - R2, B3
    * - ``starve``
-     - One 1024-byte line, 55 lines of 128 bytes and one of 2048 bytes
-     - Results of short lines while a long line holds its buffer
-     - R1
+     - A 2048-byte line followed by 40 lines of 128 bytes, repeated, as a
+       sustained case. Then one 1024-byte line, 55 lines of 128 bytes and
+       one of 2048 bytes, as a record check.
+     - Short lines waiting in the other rings while a long line is parsed,
+       results of short lines while a long line holds its buffer
+     - R1, S1
    * - ``workload``
      - 300 lines of 128 bytes of alternating letter and digit runs, with
        tables that use every state and fields that overlap
@@ -182,9 +186,12 @@ of Design review that the run covers.
        while draining and while drained
      - L4, R6
    * - ``backpressure``
-     - The ``tput128`` case with ``m_axis_tready`` held low for 12 to 41
-       cycles, at least three times, then mixed lines with input gaps
-     - Output back-pressure
+     - The first 300 lines of the ``tput128`` case with ``m_axis_tready``
+       held low for 12 to 41 cycles, at least three times, then mixed lines
+       with input gaps, the directed lines of the ``fields`` case three
+       times over and the ``tags`` case, all with such stalls
+     - Output back-pressure, with records of every field type and flag
+       waiting behind it
      - O5
    * - ``resets``
      - Mixed lines with a random ``m_axis_tready``. ``rst_n`` during a table
@@ -196,18 +203,87 @@ of Design review that the run covers.
      - Each reset alone in mid-traffic, and fresh traffic after them
      - L1, L2, L5, R4, R5
 
-The six runs whose names begin with ``tput`` and the ``starve`` run print a
-line ``FIGURE throughput_bytes_per_cycle`` followed by the sustained rate with
-three decimals. The sustained rate is the input bytes after the first line,
-newlines included, divided by the cycles from the end of the first record to
-the end of the last record, so the latency of the first line through an empty
-block is left out and the wait for the last line is counted. The output is
-always ready in these runs. The runs also print the whole-stream rate (all
-input bytes over the cycles from the first input beat to the last output
-beat). The sign-off command takes the lowest figure of all runs, which must
-be at least 14.0. The ``workload`` run prints its rate, but not as a figure.
 Every run prints ``FIGURE cycles``, and the ``workload`` run gives the
 activity for power.
+
+Sustained throughput
+~~~~~~~~~~~~~~~~~~~~
+
+The six runs whose names begin with ``tput`` and the first case of the
+``starve`` run are sustained runs. Each streams one case with the input
+offered in every cycle and ``m_axis_tready`` held high. The case is a
+lead-in, the measured lines and a tail, each a whole number of repetitions
+of the run's line pattern, so that the window below starts and ends at the
+same place in the pattern.
+
+The window opens in the ``clk`` cycle in which the last beat of the record
+of the lead-in's last line is taken, and closes in the cycle in which the
+last beat of the record of the last measured line is taken. The sustained
+rate is the bytes of the measured lines, newlines included, divided by the
+cycles from the opening to the closing of the window. The run prints it as
+``FIGURE throughput_bytes_per_cycle`` with three decimals, and the sign-off
+goal holds the lowest of these figures to at least 14.0. The testbench does
+not fail a run for its rate.
+
+The lead-in leaves out the fill of the empty block. The tail holds at least
+36 KB, more than the 32 KB that the eight line buffers can hold, so the
+input is still taken when the window closes and the drain is left out as
+well. A run fails when its input took its last beat before the window
+closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Line pattern (bytes before the newline)
+     - Lead-in lines
+     - Measured lines
+     - Tail lines
+   * - ``tput128``
+     - 128
+     - 32
+     - 768
+     - 288
+   * - ``tputmix``
+     - One length drawn from 128 to 2048
+     - 8
+     - 96
+     - 40
+   * - ``tputalt``
+     - 512, 128
+     - 16
+     - 304
+     - 116
+   * - ``tput2049``
+     - 2049
+     - 4
+     - 48
+     - 18
+   * - ``tput4096``
+     - 4096
+     - 2
+     - 24
+     - 9
+   * - ``tputlong``
+     - 2048, 1920
+     - 4
+     - 50
+     - 20
+   * - ``starve``
+     - 2048, then 128 forty times
+     - 41
+     - 574
+     - 246
+
+The second case of the ``starve`` run is a record check and has no window.
+Its last line of 2048 bytes is parsed alone for 1,024 cycles after the
+input has ended, so most of its time is drain and its rate is no measure of
+the sustained throughput. It prints the rate of the whole stream (input
+bytes over the cycles from the first input beat taken to the last output
+beat taken) as ``FIGURE burst_bytes_per_cycle``, which no goal bounds.
+Every run that streams a case prints that whole-stream rate as a plain
+line. It is the only rate that the ``workload`` run prints, because its fields
+overlap and the output sets its rate.
 
 Coverage and mutants
 --------------------

@@ -451,6 +451,8 @@ module lfx_tb;
   task automatic load_case(input string name);
     case_name = name;
     case_folder = {"tests/cases/", name, "/"};
+    u_sink.window_open_record = 0;
+    u_sink.window_close_record = 0;
     u_source.load({case_folder, "in.hex"});
     u_sink.load({case_folder, "out.hex"});
     load_tables({case_folder, "tables.hex"});
@@ -525,37 +527,104 @@ module lfx_tb;
     check_records_register(when);
   endtask
 
-  // The figure is the rate at which lines are completed once the first record
-  // has left, so it leaves out the latency of the first line and counts the
-  // wait for the last one. The whole-stream rate is printed beside it.
-  task automatic report_throughput(input bit figure);
+  // rates
+  localparam int SUSTAINED = 0;
+  localparam int BURST = 1;
+  localparam int PLAIN = 2;
+
+  logic [31:0] window_lines [0:1];
+
+  // lead-in and measured lines of a sustained case
+  task automatic load_window();
+    window_lines[0] = '1;
+    window_lines[1] = '1;
+    $readmemh({case_folder, "window.hex"}, window_lines);
+    if ($isunknown(window_lines[0]) || $isunknown(window_lines[1]) || window_lines[0] == 0
+        || window_lines[1] == 0 || window_lines[0] + window_lines[1] > u_sink.records_expected) begin
+      fail($sformatf("%swindow.hex does not give the lead-in and measured lines", case_folder));
+      finish_run();
+    end
+    u_sink.window_open_record = window_lines[0];
+    u_sink.window_close_record = window_lines[0] + window_lines[1];
+  endtask
+
+  // bytes of lines first + 1 to last, newlines included
+  task automatic line_bytes(input int first, input int last, output longint total);
+    int ends;
+    logic [147:0] beat;
+    total = 0;
+    ends = 0;
+    for (int i = 0; i < u_source.count && ends < last; i++) begin
+      beat = u_source.beats[i];
+      for (int lane = 0; lane < 16 && ends < last; lane++) begin
+        if (beat[128 + lane]) begin
+          if (ends >= first)
+            total++;
+          if (beat[8*lane +: 8] == 8'h0A)
+            ends++;
+        end
+      end
+    end
+    if (ends < last)
+      fail($sformatf("%s holds %0d newlines, fewer than the %0d lines of its window", case_name, ends, last));
+  endtask
+
+  task automatic report_stream(output real rate);
     longint cycles;
-    longint steady_cycles;
-    real rate;
-    real steady_rate;
     cycles = u_sink.last_cycle - u_source.first_cycle + 1;
     rate = real'(u_source.bytes) / real'(cycles);
-    steady_cycles = u_sink.last_cycle - u_sink.first_record_cycle;
-    if (steady_cycles <= 0)
-      fail($sformatf("%s: no cycles between the first and the last record", case_name));
-    steady_rate = real'(u_source.bytes - u_source.first_line_bytes) / real'(steady_cycles);
     $display("%s: %0d bytes in %0d cycles, %0.3f bytes per cycle from the first beat in to the last beat out",
              case_name, u_source.bytes, cycles, rate);
-    $display("%s: %0d bytes after the first line in %0d cycles after the first record", case_name,
-             u_source.bytes - u_source.first_line_bytes, steady_cycles);
-    if (figure)
-      $display("FIGURE throughput_bytes_per_cycle %0.3f", steady_rate);
+  endtask
+
+  task automatic report_window();
+    longint cycles;
+    longint bytes;
+    if (u_sink.window_open_cycle < 0 || u_sink.window_close_cycle < 0) begin
+      fail($sformatf("%s: records %0d and %0d, which bound the window, were not both seen", case_name,
+                     u_sink.window_open_record, u_sink.window_close_record));
+      return;
+    end
+    cycles = u_sink.window_close_cycle - u_sink.window_open_cycle;
+    line_bytes(u_sink.window_open_record, u_sink.window_close_record, bytes);
+    $display("%s: window from record %0d at cycle %0d to record %0d at cycle %0d, %0d bytes in %0d cycles",
+             case_name, u_sink.window_open_record, u_sink.window_open_cycle, u_sink.window_close_record,
+             u_sink.window_close_cycle, bytes, cycles);
+    if (u_source.last_cycle <= u_sink.window_close_cycle)
+      fail($sformatf("%s: the input took its last beat at cycle %0d, before the window closed, so the window holds the drain",
+                     case_name, u_source.last_cycle));
+    if (cycles <= 0)
+      fail($sformatf("%s: the window is empty", case_name));
     else
-      $display("rate %0.3f bytes per cycle (not a throughput figure)", steady_rate);
+      $display("FIGURE throughput_bytes_per_cycle %0.3f", real'(bytes) / real'(cycles));
   endtask
 
   // runs
-  task automatic run_throughput(input string name, input bit figure);
-    bring_up(name);
+  task automatic stream_and_measure(input int kind);
+    real rate;
+    if (kind == SUSTAINED)
+      load_window();
     start_stream(0, READY_ALWAYS, 100);
-    finish_stream(40000);
-    report_throughput(figure);
+    finish_stream(60000);
+    report_stream(rate);
+    if (kind == SUSTAINED)
+      report_window();
+    else if (kind == BURST)
+      $display("FIGURE burst_bytes_per_cycle %0.3f", rate);
     settle_and_drain("after the stream");
+  endtask
+
+  task automatic run_throughput(input string name, input int kind);
+    bring_up(name);
+    stream_and_measure(kind);
+  endtask
+
+  // a long line followed by many short ones, sustained and then as a burst
+  task automatic run_starve();
+    bring_up("tputlongshort");
+    stream_and_measure(SUSTAINED);
+    reload("starve");
+    stream_and_measure(BURST);
   endtask
 
   // The first beat from this one on with a newline before its last valid
@@ -1049,8 +1118,46 @@ module lfx_tb;
     write_expect(TABLE + 16'(4 * written[0]), table_value[written[0]], OKAY);
   endtask
 
+  // Keeps the first lines of the loaded case, and cuts the beat that ends
+  // the last of them after its newline.
+  task automatic keep_lines(input int lines);
+    logic [147:0] beat;
+    int ends;
+    int records;
+    ends = 0;
+    for (int i = 0; i < u_source.count; i++) begin
+      beat = u_source.beats[i];
+      for (int lane = 0; lane < 16; lane++) begin
+        if (beat[128 + lane] && beat[8*lane +: 8] == 8'h0A) begin
+          ends++;
+          if (ends == lines) begin
+            for (int rest = lane + 1; rest < 16; rest++)
+              beat[128 + rest] = 1'b0;
+            beat[144] = 1'b1;
+            u_source.beats[i] = beat;
+            u_source.count = i + 1;
+            records = 0;
+            for (int k = 0; k < u_sink.count; k++) begin
+              if (u_sink.expected[k][216]) begin
+                records++;
+                if (records == lines) begin
+                  u_sink.count = k + 1;
+                  break;
+                end
+              end
+            end
+            u_sink.records_expected = lines;
+            return;
+          end
+        end
+      end
+    end
+    fail($sformatf("%s has fewer than %0d lines", case_name, lines));
+  endtask
+
   task automatic run_backpressure();
     bring_up("tput128");
+    keep_lines(300);
     start_stream(0, READY_STALLS, 75);
     finish_stream(40000);
     if (u_sink.long_stalls < 3)
@@ -1063,6 +1170,20 @@ module lfx_tb;
     finish_stream(40000);
     $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
     settle_and_drain("after mixed lines");
+
+    // every conversion and flag, and integers ending in every lane, held at the output
+    reload("fields");
+    repeat_case(3);
+    start_stream(0, READY_STALLS, 60);
+    finish_stream(40000);
+    $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
+    settle_and_drain("after the directed lines");
+
+    reload("tags");
+    start_stream(0, READY_STALLS, 60);
+    finish_stream(40000);
+    $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
+    settle_and_drain("after the tag lines");
   endtask
 
   // resets
@@ -1297,11 +1418,11 @@ module lfx_tb;
     startup_reset();
     case (test_name)
       "tput128", "tputmix", "tputalt", "tput2049", "tput4096", "tputlong":
-        run_throughput(test_name, 1);
+        run_throughput(test_name, SUSTAINED);
       "starve":
-        run_throughput(test_name, 1);
+        run_starve();
       "workload":
-        run_throughput(test_name, 0);
+        run_throughput(test_name, PLAIN);
       "fields":
         run_fields();
       "short":

@@ -36,7 +36,11 @@ module lfx_tb_sink (
   int stall_length;
   int long_stalls;
   longint last_cycle;
-  longint first_record_cycle;
+  int window_open_record;
+  int window_close_record;
+  longint window_open_cycle;
+  longint window_close_cycle;
+  bit in_window;
   int learn_records;
   int learned_beats;
 
@@ -56,7 +60,11 @@ module lfx_tb_sink (
     stall_length = 0;
     long_stalls = 0;
     last_cycle = 0;
-    first_record_cycle = 0;
+    window_open_record = 0;
+    window_close_record = 0;
+    window_open_cycle = -1;
+    window_close_cycle = -1;
+    in_window = 0;
     learn_records = 0;
     learned_beats = 0;
     tready = 1'b1;
@@ -91,6 +99,9 @@ module lfx_tb_sink (
     records = 0;
     beat_in_record = 0;
     learned_beats = 0;
+    window_open_cycle = -1;
+    window_close_cycle = -1;
+    in_window = 0;
     armed = 1;
   endtask
 
@@ -153,10 +164,16 @@ module lfx_tb_sink (
       beat_in_record++;
       last_cycle = cycle;
       if (tlast === 1'b1) begin
-        if (records == 0)
-          first_record_cycle = cycle;
         records++;
         beat_in_record = 0;
+        if (window_close_record > 0 && records == window_open_record) begin
+          window_open_cycle = cycle;
+          in_window = 1;
+        end
+        if (window_close_record > 0 && records == window_close_record) begin
+          window_close_cycle = cycle;
+          in_window = 0;
+        end
       end
     end
   end

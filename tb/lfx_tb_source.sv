@@ -22,8 +22,6 @@ module lfx_tb_source (
   longint first_cycle;
   longint last_cycle;
   longint bytes;
-  longint first_line_bytes;
-  bit first_line_done;
   int load_errors;
 
   initial begin
@@ -36,8 +34,6 @@ module lfx_tb_source (
     first_cycle = 0;
     last_cycle = 0;
     bytes = 0;
-    first_line_bytes = 0;
-    first_line_done = 0;
     load_errors = 0;
     tvalid = 1'b0;
     tdata = '0;
@@ -70,26 +66,11 @@ module lfx_tb_source (
     return $countones(keep);
   endfunction
 
-  // bytes of the first line, newline included, which the throughput figure leaves out
-  task automatic count_first_line();
-    for (int lane = 0; lane < 16 && !first_line_done; lane++) begin
-      if (tkeep[lane]) begin
-        first_line_bytes++;
-        if (tdata[8*lane +: 8] == 8'h0A)
-          first_line_done = 1;
-      end
-    end
-    if (tlast === 1'b1)
-      first_line_done = 1;
-  endtask
-
   task automatic restart(input int first_beat, input int gaps);
     next_beat = first_beat;
     gap_percent = gaps;
     any_accepted = 0;
     bytes = 0;
-    first_line_bytes = 0;
-    first_line_done = 0;
     pause_at = -1;
     active = 1;
     present(first_beat);
@@ -122,7 +103,6 @@ module lfx_tb_source (
       any_accepted = 1;
       last_cycle = cycle;
       bytes += byte_count(tkeep);
-      count_first_line();
       next_beat++;
       if (gap_percent > 0 && $urandom_range(99) < gap_percent)
         tvalid <= 1'b0;
