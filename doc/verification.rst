@@ -115,11 +115,10 @@ programs the tables over AHB-Lite, reads back ``CONFIG`` and table words of
 every tile through ``TILE_SEL``, streams the input and compares every output
 beat (``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and
 ``m_axis_tlast``) with the model's. It ends by disabling the block, waiting
-for ``DRAINED`` and checking ``RECORDS``. Assertions check that
-``s_axis_tready`` and ``m_axis_tvalid`` are low while ``rst_n`` is asserted
-and that no stream control output is unknown once a reset has acted. A run
-passes when it prints ``BENCH PASS`` and no ``BENCH FAIL``. A watchdog ends
-a run that hangs as a failure.
+for ``DRAINED`` and checking ``RECORDS``. Assertions check the reset rules
+below and that no stream control output is unknown once a reset has acted.
+A run passes when it prints ``BENCH PASS`` and no ``BENCH FAIL``. A watchdog
+ends a run that hangs as a failure.
 
 A run is chosen with ``+test=NAME``. The Findings column names the entries
 of Design review that the run covers.
@@ -284,6 +283,27 @@ beat taken) as ``FIGURE burst_bytes_per_cycle``, which no goal bounds.
 Every run that streams a case prints that whole-stream rate as a plain
 line. It is the only rate that the ``workload`` run prints, because its fields
 overlap and the output sets its rate.
+
+Resets
+~~~~~~
+
+The reset checks take their cycle counts from the reset section of the
+interface specification, and the testbench holds them in one place: the
+``clk`` edges after ``rst_n`` rises on which the synchronizer releases (2),
+the levels of the register tree that copies it to every region (2), and the
+``hclk`` edges after ``rst_n`` rises on which an access may still start and
+end in ERROR (4). From them the testbench models the regions' copy of the
+main reset, which falls on the 2nd ``clk`` edge after ``rst_n`` falls and
+rises on the 4th after it rises. ``s_axis_tready`` and ``m_axis_tvalid``
+must be low in every cycle in which that copy is asserted, and the output is
+not judged from the moment ``rst_n`` falls until the copy is released.
+Beats taken before the copy falls belong to lines that are lost, and so do
+records cut by ``rst_n``. The input then restarts from the first beat of
+its case, and every record after the reset must match the model's exactly.
+A read whose address phase falls after the 4th ``hclk`` edge after
+``rst_n`` rises fails the run if it ends in ERROR. With the copies expected
+on the 1st edge, the ``resets`` run failed on the RTL with the reset tree,
+because a stream handshake was still open on the 2nd edge.
 
 Coverage and mutants
 --------------------

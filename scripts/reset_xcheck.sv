@@ -68,13 +68,45 @@ module reset_xcheck_tb;
   always #0.4715 clk = ~clk;
   always #1.25 hclk = ~hclk;
 
+  // main reset rule
+  // The region copies of rst_n fall on the 2nd rising clk edge after it falls
+  // and rise on the 4th after it rises, and the logic is reset from the 3rd
+  // edge after it falls. Until the copies fall a control output may still be
+  // unknown.
+  localparam int COPIES_FALL_EDGE = 2;
+  localparam int LOGIC_RESET_EDGE = 3;
+  localparam int COPIES_RISE_EDGE = 4;
+
+  int fall_edges = 0;
+  int rise_edges = 0;
+  bit copies_low = 0;
+
+  always @(negedge rst_n)
+    fall_edges = 0;
+
   // unknown outputs
-  // Each domain's outputs are judged from the first edge of its own clock after its reset has fallen.
+  // The fabric domain's outputs are judged from the first hclk edge in reset.
   bit main_acted = 0;
   bit fabric_acted = 0;
   int unknowns = 0;
+  int open_handshakes = 0;
   int main_samples = 0;
   int fabric_samples = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      fall_edges++;
+      rise_edges = 0;
+      if (fall_edges == COPIES_FALL_EDGE)
+        copies_low = 1;
+      if (fall_edges == LOGIC_RESET_EDGE)
+        main_acted = 1;
+    end else if (copies_low) begin
+      rise_edges++;
+      if (rise_edges == COPIES_RISE_EDGE)
+        copies_low = 0;
+    end
+  end
 
   task automatic judge_main(input string when);
     main_samples++;
@@ -82,6 +114,14 @@ module reset_xcheck_tb;
       unknowns++;
       $error("%s at %0t: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b", when, $realtime,
              s_axis_tready, m_axis_tvalid, m_axis_tlast);
+    end
+  endtask
+
+  task automatic judge_copies(input string when);
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+      open_handshakes++;
+      $error("%s at %0t, rst_n %b: s_axis_tready %b m_axis_tvalid %b while the reset copies are low", when,
+             $realtime, rst_n, s_axis_tready, m_axis_tvalid);
     end
   endtask
 
@@ -93,28 +133,22 @@ module reset_xcheck_tb;
     end
   endtask
 
-  always @(negedge rst_n) begin
-    #0.01;
-    if ($isunknown({s_axis_tready, m_axis_tvalid})) begin
-      unknowns++;
-      $error("s_axis_tready %b m_axis_tvalid %b as rst_n falls", s_axis_tready, m_axis_tvalid);
-    end
-    @(posedge clk);
-    main_acted = 1;
-  end
-
   always @(posedge hclk) begin
     if (hresetn === 1'b0)
       fabric_acted <= 1;
   end
 
   always @(negedge clk) begin
+    if (copies_low)
+      judge_copies("clk low");
     if (main_acted)
       judge_main("clk low");
   end
 
   always @(posedge clk) begin
     #0.05;
+    if (copies_low)
+      judge_copies("clk high");
     if (main_acted)
       judge_main("clk high");
   end
@@ -314,9 +348,10 @@ module reset_xcheck_tb;
       default: $error("no case %s", name);
     endcase
 
-    $display("XCHECK %s: %0d main and %0d fabric samples, %0d unknown, %0d beats in, %0d records out, %0d bus errors",
-             name, main_samples, fabric_samples, unknowns, beats_in, records_out, bus_errors);
-    if (unknowns == 0 && (main_samples > 0 || fabric_samples > 0) && (name != "traffic" || records_out > 0))
+    $display("XCHECK %s: %0d main and %0d fabric samples, %0d unknown, %0d open in reset, %0d beats in, %0d records out, %0d bus errors",
+             name, main_samples, fabric_samples, unknowns, open_handshakes, beats_in, records_out, bus_errors);
+    if (unknowns == 0 && open_handshakes == 0 && (main_samples > 0 || fabric_samples > 0)
+        && (name != "traffic" || records_out > 0))
       $display("XCHECK PASS %s", name);
     else
       $display("XCHECK FAIL %s", name);

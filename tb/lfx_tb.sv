@@ -99,13 +99,50 @@ module lfx_tb;
     .scan_out(scan_out)
   );
 
+  // main reset rule
+  // The checks of rst_n follow these numbers alone. The synchronizer asserts
+  // at once and releases on the RESET_SYNC_EDGES-th clk edge after rst_n
+  // rises. A register tree of RESET_TREE_LEVELS copies it to every region,
+  // so the copies fall on the 2nd clk edge after rst_n falls and rise on the
+  // 4th after it rises. s_axis_tready and m_axis_tvalid must be low while
+  // the copies are low. An access whose address phase falls on one of the
+  // first RESET_AHB_ERROR_CYCLES hclk edges after rst_n rises may still end
+  // in ERROR.
+  localparam int RESET_SYNC_EDGES = 2;
+  localparam int RESET_TREE_LEVELS = 2;
+  localparam int RESET_AHB_ERROR_CYCLES = 4;
+
+  logic [RESET_SYNC_EDGES-1:0] reset_sync_model;
+  logic [RESET_TREE_LEVELS-1:0] reset_tree_model;
+  logic region_reset_n;
+  logic main_in_reset;
+  int hclk_since_release;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_sync_model <= '0;
+    else
+      reset_sync_model <= {reset_sync_model[RESET_SYNC_EDGES-2:0], 1'b1};
+  end
+
+  always @(posedge clk)
+    reset_tree_model <= {reset_tree_model[RESET_TREE_LEVELS-2:0], reset_sync_model[RESET_SYNC_EDGES-1]};
+
+  assign region_reset_n = reset_tree_model[RESET_TREE_LEVELS-1];
+  assign main_in_reset = reset_sync_model[RESET_SYNC_EDGES-1] !== 1'b1 || region_reset_n !== 1'b1;
+
+  always @(posedge hclk or negedge rst_n) begin
+    if (!rst_n)
+      hclk_since_release <= 0;
+    else if (hclk_since_release < 1000)
+      hclk_since_release <= hclk_since_release + 1;
+  end
+
   // reset tracking
   int main_low_edges;
   int fabric_low_edges;
   bit main_acted;
   bit fabric_acted;
-  logic main_reset_window;
-  int release_count;
   logic judge;
 
   initial begin
@@ -113,8 +150,6 @@ module lfx_tb;
     fabric_low_edges = 0;
     main_acted = 0;
     fabric_acted = 0;
-    release_count = 0;
-    main_reset_window = 1'b1;
     cycle = 0;
   end
 
@@ -122,7 +157,7 @@ module lfx_tb;
     cycle <= cycle + 1;
     if (rst_n === 1'b0) begin
       main_low_edges++;
-      if (main_low_edges >= 2)
+      if (main_low_edges >= 3)
         main_acted = 1;
     end
   end
@@ -135,18 +170,7 @@ module lfx_tb;
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_count <= 0;
-      main_reset_window <= 1'b1;
-    end else if (release_count < 3) begin
-      release_count <= release_count + 1;
-    end else begin
-      main_reset_window <= 1'b0;
-    end
-  end
-
-  assign judge = main_acted && rst_n === 1'b1;
+  assign judge = main_acted && !main_in_reset;
 
   lfx_tb_ahb u_ahb (
     .hclk(hclk),
@@ -180,7 +204,7 @@ module lfx_tb;
     .clk(clk),
     .cycle(cycle),
     .judge(judge),
-    .reset_window(main_reset_window),
+    .reset_window(main_in_reset),
     .tdata(m_axis_tdata),
     .tkeep(m_axis_tkeep),
     .tlast(m_axis_tlast),
@@ -203,19 +227,6 @@ module lfx_tb;
     forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
-  // reset rules
-  assert property (@(posedge clk) main_acted |-> !$isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast}))
-    else $error("s_axis_tready, m_axis_tvalid or m_axis_tlast unknown after rst_n");
-
-  assert property (@(posedge clk) main_acted && !rst_n |-> !s_axis_tready && !m_axis_tvalid)
-    else $error("stream handshake open while rst_n is asserted");
-
-  always @(negedge rst_n) begin
-    #0.001;
-    if (main_acted && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
-      fail("s_axis_tready or m_axis_tvalid still high just after rst_n fell");
-  end
-
   // verdict
   int failures;
 
@@ -235,6 +246,13 @@ module lfx_tb;
     if (failures >= FAILURE_LIMIT)
       finish_run();
   endtask
+
+  // reset rules
+  assert property (@(posedge clk) main_acted |-> !$isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast}))
+    else fail("s_axis_tready, m_axis_tvalid or m_axis_tlast unknown after rst_n");
+
+  assert property (@(posedge clk) main_acted && region_reset_n === 1'b0 |-> !s_axis_tready && !m_axis_tvalid)
+    else fail("stream handshake open while the main reset's region copies are asserted");
 
   initial begin
     #(WATCHDOG_NS);
@@ -279,15 +297,31 @@ module lfx_tb;
       fail($sformatf("%s read %h, expected %h (mask %h)", what, data, want, mask));
   endtask
 
-  // after rst_n the fabric side may still see the main reset for a few hclk cycles
+  // After rst_n the fabric side may still see the main reset for a few hclk
+  // cycles. The edge count is read just after the edge, so that it already
+  // holds that edge.
   task automatic read_after_reset(input logic [15:0] address, output logic [31:0] data);
     int outcome;
-    for (int attempt = 0; attempt < 4; attempt++) begin
-      ahb_access(1'b0, address, 32'h0, data, outcome);
-      if (outcome == OKAY)
+    int address_edge;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      @(posedge hclk);
+      #0.05;
+      address_edge = hclk_since_release + 1;
+      u_ahb.access(1'b0, address, 32'h0, 3'd2, NONSEQ, data, outcome);
+      if (outcome == OKAY) begin
+        $display("read of %h after rst_n: OKAY with its address phase on hclk edge %0d after rst_n rose, after %0d in ERROR",
+                 address, address_edge, attempt);
         return;
-      if (outcome != ERROR)
+      end
+      if (outcome != ERROR) begin
         fail($sformatf("read of %h after rst_n ended %s", address, outcome_name(outcome)));
+        return;
+      end
+      if (address_edge > RESET_AHB_ERROR_CYCLES) begin
+        fail($sformatf("read of %h with its address phase on hclk edge %0d after rst_n rose ended in ERROR", address,
+                       address_edge));
+        return;
+      end
     end
     fail($sformatf("read of %h still ends in ERROR long after rst_n", address));
   endtask
@@ -1198,6 +1232,30 @@ module lfx_tb;
     rst_n = 1'b0;
   endtask
 
+  // The source restarts only once the input is held, or a beat taken on the
+  // edge where the copies fall would be counted against the new stream.
+  task automatic wait_regions_in_reset();
+    for (int waited = 0; region_reset_n !== 1'b0; waited++) begin
+      if (waited > 8) begin
+        fail("the main reset's region copies never fell");
+        finish_run();
+      end
+      @(posedge clk);
+    end
+    @(posedge clk);
+    #(clk_period * 0.25);
+  endtask
+
+  task automatic wait_regions_released();
+    for (int waited = 0; region_reset_n !== 1'b1; waited++) begin
+      if (waited > 16) begin
+        fail("the main reset's region copies never rose");
+        finish_run();
+      end
+      @(posedge clk);
+    end
+  endtask
+
   task automatic check_after_main_reset();
     logic [31:0] data;
     for (int i = 0; i < 16; i++) begin
@@ -1235,7 +1293,7 @@ module lfx_tb;
         $display("rst_n asserted at %t after %0d records, beat %0d offered", $realtime, u_sink.records,
                  u_source.next_beat);
         assert_main_reset();
-        repeat (2) @(posedge clk);
+        wait_regions_in_reset();
         u_source.restart(0, 0);
         repeat (3) @(posedge clk);
       end
@@ -1258,6 +1316,17 @@ module lfx_tb;
       fail($sformatf("CONFIG read just after rst_n returned %h, expected %h", data, config_value));
     else if (outcome != OKAY && outcome != ERROR)
       fail($sformatf("CONFIG read just after rst_n ended %s", outcome_name(outcome)));
+    read_after_reset(CONFIG, data);
+    if (data !== config_value)
+      fail($sformatf("CONFIG after rst_n reads %h, expected %h", data, config_value));
+
+    // the same in the first hclk cycle after the region copies rise
+    assert_main_reset();
+    wait_regions_in_reset();
+    @(posedge hclk);
+    #0.2;
+    rst_n = 1'b1;
+    wait_regions_released();
     read_after_reset(CONFIG, data);
     if (data !== config_value)
       fail($sformatf("CONFIG after rst_n reads %h, expected %h", data, config_value));
