@@ -118,7 +118,10 @@ beat (``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and
 for ``DRAINED`` and checking ``RECORDS``. Assertions check the reset rules
 below and that no stream control output is unknown once a reset has acted.
 A run passes when it prints ``BENCH PASS`` and no ``BENCH FAIL``. A watchdog
-ends a run that hangs as a failure.
+ends a run that hangs as a failure. On the RTL with the reset tree and both
+fetch lanes, the twelve runs took 18 s in Verilator, four at a time on four
+threads (39 s of processor time), and 45 s one after another in the sign-off
+command's bench check.
 
 A run is chosen with ``+test=NAME``. The Findings column names the entries
 of Design review that the run covers.
@@ -160,9 +163,12 @@ of Design review that the run covers.
    * - ``starve``
      - A 2048-byte line followed by 40 lines of 128 bytes, repeated, as a
        sustained case. Then one 1024-byte line, 55 lines of 128 bytes and
-       one of 2048 bytes, as a record check.
+       one of 2048 bytes, as a record check. Then the ``shortburst`` case,
+       seven lines of 2048 bytes followed by 40 lines of 1 to 15 bytes,
+       twice, as a record check.
      - Short lines waiting in the other rings while a long line is parsed,
-       results of short lines while a long line holds its buffer
+       results of short lines while a long line holds its buffer, results
+       that a tile gives in quick succession
      - R1, S1
    * - ``workload``
      - 300 lines of 128 bytes of alternating letter and digit runs, with
@@ -171,8 +177,8 @@ of Design review that the run covers.
      -
    * - ``fields``
      - Directed lines for every matching rule, conversion and flag, lines of
-       2048 and 2049 bytes, disabling in mid-stream, a table write while
-       drained, then the rest of the stream. Then the tag, tie, anchor and
+       2048 and 2049 bytes, eight times over, disabling in mid-stream,
+       a table write while drained, then the rest of the stream. Then the tag, tie, anchor and
        classifier cases and seven drawn table sets, each checked record by
        record against the model.
      - Matching and records
@@ -180,7 +186,8 @@ of Design review that the run covers.
    * - ``short``
      - 400 short and empty lines, lines split across beats or ended by
        ``s_axis_tlast``, empty beats, input gaps and a random
-       ``m_axis_tready``
+       ``m_axis_tready``, then overlong lines of 4200 and 2100 bytes ended
+       by ``s_axis_tlast``
      - Many line ends per beat, ERROR cases, table writes while enabled,
        while draining and while drained
      - L4, R6
@@ -188,7 +195,8 @@ of Design review that the run covers.
      - The first 300 lines of the ``tput128`` case with ``m_axis_tready``
        held low for 12 to 41 cycles, at least three times, then mixed lines
        with input gaps, the directed lines of the ``fields`` case three
-       times over and the ``tags`` case, all with such stalls
+       times over, the ``tags`` case and the first 61 lines of the
+       ``workload`` case, all with such stalls
      - Output back-pressure, with records of every field type and flag
        waiting behind it
      - O5
@@ -196,14 +204,26 @@ of Design review that the run covers.
      - Mixed lines with a random ``m_axis_tready``. ``rst_n`` during a table
        read, a transfer in the first ``hclk`` cycle after ``rst_n``,
        ``hresetn`` during a read with a write offered in reset, a transfer
-       in the first cycle after ``hresetn``, ``rst_n`` in the cycle a write
-       starts, a 0.5 ns ``rst_n`` pulse during a read, and ``rst_n`` during
+       in the first cycle after ``hresetn``, ``hresetn`` during 16 reads at
+       different points of their data phase, each followed by an access in
+       the first cycle after it, ``rst_n`` in the cycle a write starts, a 0.5 ns ``rst_n`` pulse during a read, and ``rst_n`` during
        a table write at five delays with readback of every tile
      - Each reset alone in mid-traffic, and fresh traffic after them
      - L1, L2, L5, R4, R5
 
 Every run prints ``FIGURE cycles``, and the ``workload`` run gives the
 activity for power.
+
+The crossbar's two fetch lanes take lines and overlong chunks in turn, so a
+line meets the second lane only at an odd place in the order since the last
+``rst_n``. A line that a case holds once (an overlong head, an integer field
+that overflows, fields that overlap) is therefore sent where it meets both
+lanes. The directed lines of the ``fields`` case come to an odd number of
+lines and chunks, and are sent eight times in ``fields`` and three times in
+``backpressure``, so each copy starts on the other lane. The overlong lines
+of ``short`` take three places and then two, so their heads fall on both
+lanes. In ``tput2049`` and ``tput4096`` every line takes two places and
+every head meets the first lane.
 
 Sustained throughput
 ~~~~~~~~~~~~~~~~~~~~
@@ -304,6 +324,18 @@ A read whose address phase falls after the 4th ``hclk`` edge after
 ``rst_n`` rises fails the run if it ends in ERROR. With the copies expected
 on the 1st edge, the ``resets`` run failed on the RTL with the reset tree,
 because a stream handshake was still open on the 2nd edge.
+
+``hresetn`` is asserted on an ``hclk`` edge 0 to 11 cycles into the data
+phase of a table read, and 0 to 3 cycles into that of a ``CONFIG`` read,
+for one or two cycles. Where the read is still waiting, it is dropped, and
+a read or write of ``TILE_SEL`` is offered in the first cycle after
+``hresetn`` rises. It must be taken in that cycle and end OKAY with its own
+response. ``TILE_SEL`` holds a value that neither read can return, and a
+write is read back, so an access completed by the acknowledge of the
+withdrawn read fails the run. At least eight reads must be caught in flight.
+A copy of the RTL whose AHB slave kept its request up through ``hresetn``
+failed here: the write after the reset was completed by the old read's
+acknowledge, and a later read hung.
 
 Coverage and mutants
 --------------------

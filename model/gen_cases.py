@@ -210,6 +210,18 @@ def case_starve(rng):
     return LOG_FIELDS, [(line + b"\n", None) for line in lines]
 
 
+# Seven long lines hold seven tiles while the short lines after them close
+# in quick succession on the rest, twice over.
+def case_shortburst(rng):
+    lines = []
+    for _ in range(2):
+        lines += [log_line(rng, 2048) for _ in range(7)]
+        for _ in range(40):
+            text = " ".join([timestamp(rng)[:rng.randint(1, 10)], rng.choice(LEVELS), f"p={rng.randint(0, 999)}"])
+            lines.append(text[:rng.randint(1, 15)].rstrip().encode() or b"-")
+    return LOG_FIELDS, [(line + b"\n", None) for line in lines]
+
+
 def case_workload(rng, states):
     lines = [workload_line(rng, 128) for _ in range(300)]
     return workload_fields(states), [(line + b"\n", None) for line in lines]
@@ -291,6 +303,8 @@ def case_fields(rng):
     lines.append(long_line)
     lines.append(b"x=1 " + b"#" * 2045)
     lines.append(b"path=" + b"q/" * 1021 + b"r")
+    # hex digits beyond 16 that are leading zeros, which also makes the lines and chunks odd in number
+    lines.append(b"x=0000000000000000000ff")
     segments = [(line + b"\n", None) for line in lines]
     segments.append((b"path=q/r", "tlast"))
     return DIRECTED_FIELDS, segments
@@ -801,6 +815,7 @@ CASES = {
     "tputlong": functools.partial(sustained_case, name="tputlong", fields=WHOLE_FIELDS),
     "tputlongshort": functools.partial(sustained_case, name="tputlongshort"),
     "starve": case_starve,
+    "shortburst": case_shortburst,
     "workload": case_workload,
     "fields": case_fields,
     "tags": case_tags,

@@ -653,12 +653,16 @@ module lfx_tb;
     stream_and_measure(kind);
   endtask
 
-  // a long line followed by many short ones, sustained and then as a burst
+  // A long line followed by many short ones, sustained and then as a burst.
+  // Then short lines that end in quick succession while seven tiles parse
+  // long lines.
   task automatic run_starve();
     bring_up("tputlongshort");
     stream_and_measure(SUSTAINED);
     reload("starve");
     stream_and_measure(BURST);
+    reload("shortburst");
+    stream_and_measure(PLAIN);
   endtask
 
   // The first beat from this one on with a newline before its last valid
@@ -799,16 +803,47 @@ module lfx_tb;
     fail("no beat of the case ends a line opened in a partial beat");
   endtask
 
-  // The case is sent several times over, so that with an odd number of lines
-  // each line meets a different tile every time.
+  // Lines and chunks of overlong lines in beats [0, upto). A chunk starts at
+  // every 2049th byte of a segment that is not its newline.
+  function automatic int order_entries_before(input int upto);
+    logic [147:0] beat;
+    int entries;
+    int position;
+    entries = 0;
+    position = 0;
+    for (int i = 0; i < upto; i++) begin
+      beat = u_source.beats[i];
+      for (int lane = 0; lane < 16; lane++) begin
+        if (beat[128 + lane]) begin
+          if (position > 0 && position % 2048 == 0 && beat[8*lane +: 8] != 8'h0A)
+            entries++;
+          position++;
+          if (beat[8*lane +: 8] == 8'h0A) begin
+            entries++;
+            position = 0;
+          end
+        end
+      end
+      if (beat[144] && position > 0) begin
+        entries++;
+        position = 0;
+      end
+    end
+    return entries;
+  endfunction
+
+  // The case is sent several times over. Lines and chunks take the crossbar's
+  // two fetch lanes in turn, so with an odd number of them every line meets
+  // both lanes and a different tile each time.
   task automatic repeat_case(input int times);
     int beats;
     int outputs;
     bit line_open;
     beats = u_source.count;
     outputs = u_sink.count;
-    if (line_ends_before(beats, line_open) % 2 == 0 || line_open)
-      fail($sformatf("case %s must end its last line and hold an odd number of lines", case_name));
+    void'(line_ends_before(beats, line_open));
+    if (order_entries_before(beats) % 2 == 0 || line_open)
+      fail($sformatf("case %s must end its last line and hold an odd number of lines and chunks", case_name));
     for (int copy = 1; copy < times; copy++) begin
       for (int i = 0; i < beats; i++)
         u_source.beats[copy * beats + i] = u_source.beats[i];
@@ -1062,6 +1097,8 @@ module lfx_tb;
     bring_up("short");
     if (u_source.beats[u_source.count - 1][144] !== 1'b1)
       fail("the short case does not end its stream with s_axis_tlast");
+    // a head and two chunks, then a head and one, so that the heads take both lanes
+    append_overlong_line(4200);
     append_overlong_line(2100);
     word = written[written_count / 2];
     value = table_value[word];
@@ -1218,6 +1255,14 @@ module lfx_tb;
     finish_stream(40000);
     $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
     settle_and_drain("after the tag lines");
+
+    // overlapping fields, whose records are longer than their lines
+    reload("workload");
+    keep_lines(61);
+    start_stream(0, READY_STALLS, 60);
+    finish_stream(40000);
+    $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
+    settle_and_drain("after overlapping fields");
   endtask
 
   // resets
@@ -1266,6 +1311,84 @@ module lfx_tb;
     read_check(CTRL, 32'h0, '1, "CTRL after rst_n");
     wait_drained("after rst_n");
     read_check(RECORDS, 32'h0, '1, "RECORDS after rst_n");
+  endtask
+
+  // hresetn for the given hclk cycles, starting that many cycles into the data
+  // phase of a read, then an access in the first cycle after it. The read's
+  // acknowledge may still come from the main domain, and must not end the
+  // new access. TILE_SEL holds a value that neither read can return.
+  task automatic fabric_reset_during_read(input logic [15:0] address, input int delay, input int width,
+                                          input bit write_after, inout int hits);
+    logic [31:0] data;
+    int outcome;
+    bit in_flight;
+    in_flight = 0;
+    fork
+      begin
+        @(posedge hclk);
+        u_ahb.access(1'b0, address, 32'h0, 3'd2, NONSEQ, data, outcome);
+      end
+      begin
+        wait_data_phase();
+        repeat (delay) @(posedge hclk);
+        #0.05;
+        if (u_ahb.data_phase && ahb_hreadyout === 1'b0) begin
+          in_flight = 1;
+          #0.05;
+          hresetn = 1'b0;
+        end
+      end
+    join
+    if (!in_flight)
+      return;
+    hits++;
+    if (outcome != DROPPED)
+      fail($sformatf("read of %h in flight at hresetn ended %s", address, outcome_name(outcome)));
+    repeat (width - 1) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    if (write_after) begin
+      u_ahb.access(1'b1, TILE_SEL, 32'h5, 3'd2, NONSEQ, data, outcome);
+      if (outcome != OKAY || u_ahb.address_waits != 1)
+        fail($sformatf("write of TILE_SEL in the first cycle after hresetn ended %s after %0d address cycles",
+                       outcome_name(outcome), u_ahb.address_waits));
+      read_check(TILE_SEL, 32'h5, '1, "TILE_SEL written just after hresetn");
+      select_tile(6);
+    end else begin
+      u_ahb.access(1'b0, TILE_SEL, 32'h0, 3'd2, NONSEQ, data, outcome);
+      if (outcome != OKAY || u_ahb.address_waits != 1)
+        fail($sformatf("read of TILE_SEL in the first cycle after hresetn ended %s after %0d address cycles",
+                       outcome_name(outcome), u_ahb.address_waits));
+      else if (data !== 32'h6)
+        fail($sformatf("read of TILE_SEL just after hresetn during a read of %h returned %h, expected 6", address,
+                       data));
+    end
+  endtask
+
+  task automatic fabric_resets_in_flight();
+    int hits;
+    int word;
+    logic [31:0] value;
+    logic [31:0] mask;
+    hits = 0;
+    word = -1;
+    for (int k = 0; k < written_count && word < 0; k++) begin
+      word_expectation(written[k], value, mask);
+      if ((value & mask) != 32'h5 && (value & mask) != 32'h6 && mask[2:0] == 3'b111)
+        word = written[k];
+    end
+    if (word < 0) begin
+      fail("no table word of the case can be told from the values of TILE_SEL");
+      return;
+    end
+    select_tile(6);
+    for (int delay = 0; delay < 12; delay++)
+      fabric_reset_during_read(TABLE + 16'(4 * word), delay, 1 + delay % 2, delay % 3 == 2, hits);
+    for (int delay = 0; delay < 4; delay++)
+      fabric_reset_during_read(CONFIG, delay, 1, delay % 2 == 1, hits);
+    $display("hresetn during %0d reads in flight, each followed by an access in the first cycle after it", hits);
+    if (hits < 8)
+      fail($sformatf("only %0d reads were still in flight when hresetn was asserted", hits));
   endtask
 
   task automatic run_resets();
@@ -1363,6 +1486,7 @@ module lfx_tb;
       fail($sformatf("transfer in the first cycle after hresetn ended %s", outcome_name(outcome)));
     else if (data[0] !== 1'b1)
       fail($sformatf("CTRL reads %h after hresetn: the write offered in reset was taken", data));
+    fabric_resets_in_flight();
     finish_stream(40000);
     settle_and_drain("after hresetn");
 
