@@ -337,6 +337,24 @@ A copy of the RTL whose AHB slave kept its request up through ``hresetn``
 failed here: the write after the reset was completed by the old read's
 acknowledge, and a later read hung.
 
+Probe of internal nets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off testbench sees the ports alone. ``lfx_tb_probe`` instantiates
+it unchanged and adds checks and counts on nets inside ``lfx_top``, and runs
+outside the sign-off command. For each tile it queues every result that the
+tile gives (``res_*``) and compares the oldest with the head that the
+tile's buffer shows when the crossbar releases the line, leaving out chunks,
+which have no result, and cut heads, whose result is dropped. A result
+replaced before it was read, as by the results of short lines that a tile
+closes in quick succession, fails the run where it happens, even when the
+record that follows would hide it. A copy of the RTL that wrote each result
+into the buffer's open line slot failed this check in the first case of the
+``starve`` run.
+Inside the window of each sustained run the probe also counts, cycle by
+cycle, where each tile and each fetch lane spends its time and why the input
+or the output waits.
+
 Coverage and mutants
 --------------------
 
