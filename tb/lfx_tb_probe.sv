@@ -102,8 +102,9 @@ module lfx_tb_probe;
   longint output_stalls;
   longint no_beat;
   longint beats_in;
-  longint no_room;
-  longint write_held;
+  longint no_tile;
+  longint ring_full;
+  longint write_full;
   longint input_other;
 
   task automatic clear();
@@ -130,8 +131,9 @@ module lfx_tb_probe;
     output_stalls = 0;
     no_beat = 0;
     beats_in = 0;
-    no_room = 0;
-    write_held = 0;
+    no_tile = 0;
+    ring_full = 0;
+    write_full = 0;
     input_other = 0;
   endtask
 
@@ -169,6 +171,18 @@ module lfx_tb_probe;
     assign queue_space[i] = bench.dut.u_crossbar.g_lane[i].u_lane.space;
     assign value_space[i] = bench.dut.u_crossbar.g_lane[i].u_lane.value_space;
   end
+
+  // the distributor's step, whose wait holds the input
+  logic step_emit;
+  logic step_no_tile;
+  logic step_ring_ok;
+  logic step_out_space;
+
+  assign step_emit = bench.dut.u_distributor.emit;
+  assign step_no_tile = !bench.dut.u_distributor.seg_tiled && !bench.dut.u_distributor.rotation
+                        && !bench.dut.u_distributor.choice_valid;
+  assign step_ring_ok = bench.dut.u_distributor.ring_ok;
+  assign step_out_space = bench.dut.u_distributor.out_space;
 
   assign plan_lane = bench.dut.u_crossbar.plan_lane;
   assign plan_valid = bench.dut.u_crossbar.u_planner.plan_valid;
@@ -223,10 +237,12 @@ module lfx_tb_probe;
 
       if (bench.s_axis_tvalid && bench.s_axis_tready)
         beats_in++;
-      else if (bench.s_axis_tvalid && bench.dut.room == '0)
-        no_room++;
-      else if (bench.s_axis_tvalid && |(bench.dut.wr_valid & ~bench.dut.wr_ready))
-        write_held++;
+      else if (bench.s_axis_tvalid && step_emit && step_no_tile)
+        no_tile++;
+      else if (bench.s_axis_tvalid && step_emit && !step_ring_ok)
+        ring_full++;
+      else if (bench.s_axis_tvalid && step_emit && !step_out_space)
+        write_full++;
       else if (bench.s_axis_tvalid)
         input_other++;
     end
@@ -247,8 +263,8 @@ module lfx_tb_probe;
     end
     $display("counters %s output: beats %0d, back-pressure %0d, no beat %0d", bench.case_name, beats_out,
              output_stalls, no_beat);
-    $display("counters %s input: beats %0d, held with no tile room %0d, held behind a write %0d, held otherwise %0d",
-             bench.case_name, beats_in, no_room, write_held, input_other);
+    $display("counters %s input: beats %0d, held with no tile chosen %0d, ring or line order full %0d, write queue full %0d, otherwise %0d",
+             bench.case_name, beats_in, no_tile, ring_full, write_full, input_other);
     clear();
   end
 endmodule
