@@ -99,13 +99,50 @@ module lfx_tb;
     .scan_out(scan_out)
   );
 
+  // main reset rule
+  // The checks of rst_n follow these numbers alone. The synchronizer asserts
+  // at once and releases on the RESET_SYNC_EDGES-th clk edge after rst_n
+  // rises. A register tree of RESET_TREE_LEVELS copies it to every region,
+  // so the copies fall on the 2nd clk edge after rst_n falls and rise on the
+  // 4th after it rises. s_axis_tready and m_axis_tvalid must be low while
+  // the copies are low. An access whose address phase falls on one of the
+  // first RESET_AHB_ERROR_CYCLES hclk edges after rst_n rises may still end
+  // in ERROR.
+  localparam int RESET_SYNC_EDGES = 2;
+  localparam int RESET_TREE_LEVELS = 2;
+  localparam int RESET_AHB_ERROR_CYCLES = 4;
+
+  logic [RESET_SYNC_EDGES-1:0] reset_sync_model;
+  logic [RESET_TREE_LEVELS-1:0] reset_tree_model;
+  logic region_reset_n;
+  logic main_in_reset;
+  int hclk_since_release;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_sync_model <= '0;
+    else
+      reset_sync_model <= {reset_sync_model[RESET_SYNC_EDGES-2:0], 1'b1};
+  end
+
+  always @(posedge clk)
+    reset_tree_model <= {reset_tree_model[RESET_TREE_LEVELS-2:0], reset_sync_model[RESET_SYNC_EDGES-1]};
+
+  assign region_reset_n = reset_tree_model[RESET_TREE_LEVELS-1];
+  assign main_in_reset = reset_sync_model[RESET_SYNC_EDGES-1] !== 1'b1 || region_reset_n !== 1'b1;
+
+  always @(posedge hclk or negedge rst_n) begin
+    if (!rst_n)
+      hclk_since_release <= 0;
+    else if (hclk_since_release < 1000)
+      hclk_since_release <= hclk_since_release + 1;
+  end
+
   // reset tracking
   int main_low_edges;
   int fabric_low_edges;
   bit main_acted;
   bit fabric_acted;
-  logic main_reset_window;
-  int release_count;
   logic judge;
 
   initial begin
@@ -113,8 +150,6 @@ module lfx_tb;
     fabric_low_edges = 0;
     main_acted = 0;
     fabric_acted = 0;
-    release_count = 0;
-    main_reset_window = 1'b1;
     cycle = 0;
   end
 
@@ -122,7 +157,7 @@ module lfx_tb;
     cycle <= cycle + 1;
     if (rst_n === 1'b0) begin
       main_low_edges++;
-      if (main_low_edges >= 2)
+      if (main_low_edges >= 3)
         main_acted = 1;
     end
   end
@@ -135,18 +170,7 @@ module lfx_tb;
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_count <= 0;
-      main_reset_window <= 1'b1;
-    end else if (release_count < 3) begin
-      release_count <= release_count + 1;
-    end else begin
-      main_reset_window <= 1'b0;
-    end
-  end
-
-  assign judge = main_acted && rst_n === 1'b1;
+  assign judge = main_acted && !main_in_reset;
 
   lfx_tb_ahb u_ahb (
     .hclk(hclk),
@@ -180,7 +204,7 @@ module lfx_tb;
     .clk(clk),
     .cycle(cycle),
     .judge(judge),
-    .reset_window(main_reset_window),
+    .reset_window(main_in_reset),
     .tdata(m_axis_tdata),
     .tkeep(m_axis_tkeep),
     .tlast(m_axis_tlast),
@@ -203,19 +227,6 @@ module lfx_tb;
     forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
-  // reset rules
-  assert property (@(posedge clk) main_acted |-> !$isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast}))
-    else $error("s_axis_tready, m_axis_tvalid or m_axis_tlast unknown after rst_n");
-
-  assert property (@(posedge clk) main_acted && !rst_n |-> !s_axis_tready && !m_axis_tvalid)
-    else $error("stream handshake open while rst_n is asserted");
-
-  always @(negedge rst_n) begin
-    #0.001;
-    if (main_acted && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
-      fail("s_axis_tready or m_axis_tvalid still high just after rst_n fell");
-  end
-
   // verdict
   int failures;
 
@@ -235,6 +246,13 @@ module lfx_tb;
     if (failures >= FAILURE_LIMIT)
       finish_run();
   endtask
+
+  // reset rules
+  assert property (@(posedge clk) main_acted |-> !$isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast}))
+    else fail("s_axis_tready, m_axis_tvalid or m_axis_tlast unknown after rst_n");
+
+  assert property (@(posedge clk) main_acted && region_reset_n === 1'b0 |-> !s_axis_tready && !m_axis_tvalid)
+    else fail("stream handshake open while the main reset's region copies are asserted");
 
   initial begin
     #(WATCHDOG_NS);
@@ -279,15 +297,31 @@ module lfx_tb;
       fail($sformatf("%s read %h, expected %h (mask %h)", what, data, want, mask));
   endtask
 
-  // after rst_n the fabric side may still see the main reset for a few hclk cycles
+  // After rst_n the fabric side may still see the main reset for a few hclk
+  // cycles. The edge count is read just after the edge, so that it already
+  // holds that edge.
   task automatic read_after_reset(input logic [15:0] address, output logic [31:0] data);
     int outcome;
-    for (int attempt = 0; attempt < 4; attempt++) begin
-      ahb_access(1'b0, address, 32'h0, data, outcome);
-      if (outcome == OKAY)
+    int address_edge;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      @(posedge hclk);
+      #0.05;
+      address_edge = hclk_since_release + 1;
+      u_ahb.access(1'b0, address, 32'h0, 3'd2, NONSEQ, data, outcome);
+      if (outcome == OKAY) begin
+        $display("read of %h after rst_n: OKAY with its address phase on hclk edge %0d after rst_n rose, after %0d in ERROR",
+                 address, address_edge, attempt);
         return;
-      if (outcome != ERROR)
+      end
+      if (outcome != ERROR) begin
         fail($sformatf("read of %h after rst_n ended %s", address, outcome_name(outcome)));
+        return;
+      end
+      if (address_edge > RESET_AHB_ERROR_CYCLES) begin
+        fail($sformatf("read of %h with its address phase on hclk edge %0d after rst_n rose ended in ERROR", address,
+                       address_edge));
+        return;
+      end
     end
     fail($sformatf("read of %h still ends in ERROR long after rst_n", address));
   endtask
@@ -451,6 +485,8 @@ module lfx_tb;
   task automatic load_case(input string name);
     case_name = name;
     case_folder = {"tests/cases/", name, "/"};
+    u_sink.window_open_record = 0;
+    u_sink.window_close_record = 0;
     u_source.load({case_folder, "in.hex"});
     u_sink.load({case_folder, "out.hex"});
     load_tables({case_folder, "tables.hex"});
@@ -525,37 +561,108 @@ module lfx_tb;
     check_records_register(when);
   endtask
 
-  // The figure is the rate at which lines are completed once the first record
-  // has left, so it leaves out the latency of the first line and counts the
-  // wait for the last one. The whole-stream rate is printed beside it.
-  task automatic report_throughput(input bit figure);
+  // rates
+  localparam int SUSTAINED = 0;
+  localparam int BURST = 1;
+  localparam int PLAIN = 2;
+
+  logic [31:0] window_lines [0:1];
+
+  // lead-in and measured lines of a sustained case
+  task automatic load_window();
+    window_lines[0] = '1;
+    window_lines[1] = '1;
+    $readmemh({case_folder, "window.hex"}, window_lines);
+    if ($isunknown(window_lines[0]) || $isunknown(window_lines[1]) || window_lines[0] == 0
+        || window_lines[1] == 0 || window_lines[0] + window_lines[1] > u_sink.records_expected) begin
+      fail($sformatf("%swindow.hex does not give the lead-in and measured lines", case_folder));
+      finish_run();
+    end
+    u_sink.window_open_record = window_lines[0];
+    u_sink.window_close_record = window_lines[0] + window_lines[1];
+  endtask
+
+  // bytes of lines first + 1 to last, newlines included
+  task automatic line_bytes(input int first, input int last, output longint total);
+    int ends;
+    logic [147:0] beat;
+    total = 0;
+    ends = 0;
+    for (int i = 0; i < u_source.count && ends < last; i++) begin
+      beat = u_source.beats[i];
+      for (int lane = 0; lane < 16 && ends < last; lane++) begin
+        if (beat[128 + lane]) begin
+          if (ends >= first)
+            total++;
+          if (beat[8*lane +: 8] == 8'h0A)
+            ends++;
+        end
+      end
+    end
+    if (ends < last)
+      fail($sformatf("%s holds %0d newlines, fewer than the %0d lines of its window", case_name, ends, last));
+  endtask
+
+  task automatic report_stream(output real rate);
     longint cycles;
-    longint steady_cycles;
-    real rate;
-    real steady_rate;
     cycles = u_sink.last_cycle - u_source.first_cycle + 1;
     rate = real'(u_source.bytes) / real'(cycles);
-    steady_cycles = u_sink.last_cycle - u_sink.first_record_cycle;
-    if (steady_cycles <= 0)
-      fail($sformatf("%s: no cycles between the first and the last record", case_name));
-    steady_rate = real'(u_source.bytes - u_source.first_line_bytes) / real'(steady_cycles);
     $display("%s: %0d bytes in %0d cycles, %0.3f bytes per cycle from the first beat in to the last beat out",
              case_name, u_source.bytes, cycles, rate);
-    $display("%s: %0d bytes after the first line in %0d cycles after the first record", case_name,
-             u_source.bytes - u_source.first_line_bytes, steady_cycles);
-    if (figure)
-      $display("FIGURE throughput_bytes_per_cycle %0.3f", steady_rate);
+  endtask
+
+  task automatic report_window();
+    longint cycles;
+    longint bytes;
+    if (u_sink.window_open_cycle < 0 || u_sink.window_close_cycle < 0) begin
+      fail($sformatf("%s: records %0d and %0d, which bound the window, were not both seen", case_name,
+                     u_sink.window_open_record, u_sink.window_close_record));
+      return;
+    end
+    cycles = u_sink.window_close_cycle - u_sink.window_open_cycle;
+    line_bytes(u_sink.window_open_record, u_sink.window_close_record, bytes);
+    $display("%s: window from record %0d at cycle %0d to record %0d at cycle %0d, %0d bytes in %0d cycles",
+             case_name, u_sink.window_open_record, u_sink.window_open_cycle, u_sink.window_close_record,
+             u_sink.window_close_cycle, bytes, cycles);
+    if (u_source.last_cycle <= u_sink.window_close_cycle)
+      fail($sformatf("%s: the input took its last beat at cycle %0d, before the window closed, so the window holds the drain",
+                     case_name, u_source.last_cycle));
+    if (cycles <= 0)
+      fail($sformatf("%s: the window is empty", case_name));
     else
-      $display("rate %0.3f bytes per cycle (not a throughput figure)", steady_rate);
+      $display("FIGURE throughput_bytes_per_cycle %0.3f", real'(bytes) / real'(cycles));
   endtask
 
   // runs
-  task automatic run_throughput(input string name, input bit figure);
-    bring_up(name);
+  task automatic stream_and_measure(input int kind);
+    real rate;
+    if (kind == SUSTAINED)
+      load_window();
     start_stream(0, READY_ALWAYS, 100);
-    finish_stream(40000);
-    report_throughput(figure);
+    finish_stream(60000);
+    report_stream(rate);
+    if (kind == SUSTAINED)
+      report_window();
+    else if (kind == BURST)
+      $display("FIGURE burst_bytes_per_cycle %0.3f", rate);
     settle_and_drain("after the stream");
+  endtask
+
+  task automatic run_throughput(input string name, input int kind);
+    bring_up(name);
+    stream_and_measure(kind);
+  endtask
+
+  // A long line followed by many short ones, sustained and then as a burst.
+  // Then short lines that end in quick succession while seven tiles parse
+  // long lines.
+  task automatic run_starve();
+    bring_up("tputlongshort");
+    stream_and_measure(SUSTAINED);
+    reload("starve");
+    stream_and_measure(BURST);
+    reload("shortburst");
+    stream_and_measure(PLAIN);
   endtask
 
   // The first beat from this one on with a newline before its last valid
@@ -696,16 +803,47 @@ module lfx_tb;
     fail("no beat of the case ends a line opened in a partial beat");
   endtask
 
-  // The case is sent several times over, so that with an odd number of lines
-  // each line meets a different tile every time.
+  // Lines and chunks of overlong lines in beats [0, upto). A chunk starts at
+  // every 2049th byte of a segment that is not its newline.
+  function automatic int order_entries_before(input int upto);
+    logic [147:0] beat;
+    int entries;
+    int position;
+    entries = 0;
+    position = 0;
+    for (int i = 0; i < upto; i++) begin
+      beat = u_source.beats[i];
+      for (int lane = 0; lane < 16; lane++) begin
+        if (beat[128 + lane]) begin
+          if (position > 0 && position % 2048 == 0 && beat[8*lane +: 8] != 8'h0A)
+            entries++;
+          position++;
+          if (beat[8*lane +: 8] == 8'h0A) begin
+            entries++;
+            position = 0;
+          end
+        end
+      end
+      if (beat[144] && position > 0) begin
+        entries++;
+        position = 0;
+      end
+    end
+    return entries;
+  endfunction
+
+  // The case is sent several times over. Lines and chunks take the crossbar's
+  // two fetch lanes in turn, so with an odd number of them every line meets
+  // both lanes and a different tile each time.
   task automatic repeat_case(input int times);
     int beats;
     int outputs;
     bit line_open;
     beats = u_source.count;
     outputs = u_sink.count;
-    if (line_ends_before(beats, line_open) % 2 == 0 || line_open)
-      fail($sformatf("case %s must end its last line and hold an odd number of lines", case_name));
+    void'(line_ends_before(beats, line_open));
+    if (order_entries_before(beats) % 2 == 0 || line_open)
+      fail($sformatf("case %s must end its last line and hold an odd number of lines and chunks", case_name));
     for (int copy = 1; copy < times; copy++) begin
       for (int i = 0; i < beats; i++)
         u_source.beats[copy * beats + i] = u_source.beats[i];
@@ -959,6 +1097,8 @@ module lfx_tb;
     bring_up("short");
     if (u_source.beats[u_source.count - 1][144] !== 1'b1)
       fail("the short case does not end its stream with s_axis_tlast");
+    // a head and two chunks, then a head and one, so that the heads take both lanes
+    append_overlong_line(4200);
     append_overlong_line(2100);
     word = written[written_count / 2];
     value = table_value[word];
@@ -1049,8 +1189,46 @@ module lfx_tb;
     write_expect(TABLE + 16'(4 * written[0]), table_value[written[0]], OKAY);
   endtask
 
+  // Keeps the first lines of the loaded case, and cuts the beat that ends
+  // the last of them after its newline.
+  task automatic keep_lines(input int lines);
+    logic [147:0] beat;
+    int ends;
+    int records;
+    ends = 0;
+    for (int i = 0; i < u_source.count; i++) begin
+      beat = u_source.beats[i];
+      for (int lane = 0; lane < 16; lane++) begin
+        if (beat[128 + lane] && beat[8*lane +: 8] == 8'h0A) begin
+          ends++;
+          if (ends == lines) begin
+            for (int rest = lane + 1; rest < 16; rest++)
+              beat[128 + rest] = 1'b0;
+            beat[144] = 1'b1;
+            u_source.beats[i] = beat;
+            u_source.count = i + 1;
+            records = 0;
+            for (int k = 0; k < u_sink.count; k++) begin
+              if (u_sink.expected[k][216]) begin
+                records++;
+                if (records == lines) begin
+                  u_sink.count = k + 1;
+                  break;
+                end
+              end
+            end
+            u_sink.records_expected = lines;
+            return;
+          end
+        end
+      end
+    end
+    fail($sformatf("%s has fewer than %0d lines", case_name, lines));
+  endtask
+
   task automatic run_backpressure();
     bring_up("tput128");
+    keep_lines(300);
     start_stream(0, READY_STALLS, 75);
     finish_stream(40000);
     if (u_sink.long_stalls < 3)
@@ -1063,6 +1241,28 @@ module lfx_tb;
     finish_stream(40000);
     $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
     settle_and_drain("after mixed lines");
+
+    // every conversion and flag, and integers ending in every lane, held at the output
+    reload("fields");
+    repeat_case(3);
+    start_stream(0, READY_STALLS, 60);
+    finish_stream(40000);
+    $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
+    settle_and_drain("after the directed lines");
+
+    reload("tags");
+    start_stream(0, READY_STALLS, 60);
+    finish_stream(40000);
+    $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
+    settle_and_drain("after the tag lines");
+
+    // overlapping fields, whose records are longer than their lines
+    reload("workload");
+    keep_lines(61);
+    start_stream(0, READY_STALLS, 60);
+    finish_stream(40000);
+    $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
+    settle_and_drain("after overlapping fields");
   endtask
 
   // resets
@@ -1077,6 +1277,30 @@ module lfx_tb;
     rst_n = 1'b0;
   endtask
 
+  // The source restarts only once the input is held, or a beat taken on the
+  // edge where the copies fall would be counted against the new stream.
+  task automatic wait_regions_in_reset();
+    for (int waited = 0; region_reset_n !== 1'b0; waited++) begin
+      if (waited > 8) begin
+        fail("the main reset's region copies never fell");
+        finish_run();
+      end
+      @(posedge clk);
+    end
+    @(posedge clk);
+    #(clk_period * 0.25);
+  endtask
+
+  task automatic wait_regions_released();
+    for (int waited = 0; region_reset_n !== 1'b1; waited++) begin
+      if (waited > 16) begin
+        fail("the main reset's region copies never rose");
+        finish_run();
+      end
+      @(posedge clk);
+    end
+  endtask
+
   task automatic check_after_main_reset();
     logic [31:0] data;
     for (int i = 0; i < 16; i++) begin
@@ -1087,6 +1311,84 @@ module lfx_tb;
     read_check(CTRL, 32'h0, '1, "CTRL after rst_n");
     wait_drained("after rst_n");
     read_check(RECORDS, 32'h0, '1, "RECORDS after rst_n");
+  endtask
+
+  // hresetn for the given hclk cycles, starting that many cycles into the data
+  // phase of a read, then an access in the first cycle after it. The read's
+  // acknowledge may still come from the main domain, and must not end the
+  // new access. TILE_SEL holds a value that neither read can return.
+  task automatic fabric_reset_during_read(input logic [15:0] address, input int delay, input int width,
+                                          input bit write_after, inout int hits);
+    logic [31:0] data;
+    int outcome;
+    bit in_flight;
+    in_flight = 0;
+    fork
+      begin
+        @(posedge hclk);
+        u_ahb.access(1'b0, address, 32'h0, 3'd2, NONSEQ, data, outcome);
+      end
+      begin
+        wait_data_phase();
+        repeat (delay) @(posedge hclk);
+        #0.05;
+        if (u_ahb.data_phase && ahb_hreadyout === 1'b0) begin
+          in_flight = 1;
+          #0.05;
+          hresetn = 1'b0;
+        end
+      end
+    join
+    if (!in_flight)
+      return;
+    hits++;
+    if (outcome != DROPPED)
+      fail($sformatf("read of %h in flight at hresetn ended %s", address, outcome_name(outcome)));
+    repeat (width - 1) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    if (write_after) begin
+      u_ahb.access(1'b1, TILE_SEL, 32'h5, 3'd2, NONSEQ, data, outcome);
+      if (outcome != OKAY || u_ahb.address_waits != 1)
+        fail($sformatf("write of TILE_SEL in the first cycle after hresetn ended %s after %0d address cycles",
+                       outcome_name(outcome), u_ahb.address_waits));
+      read_check(TILE_SEL, 32'h5, '1, "TILE_SEL written just after hresetn");
+      select_tile(6);
+    end else begin
+      u_ahb.access(1'b0, TILE_SEL, 32'h0, 3'd2, NONSEQ, data, outcome);
+      if (outcome != OKAY || u_ahb.address_waits != 1)
+        fail($sformatf("read of TILE_SEL in the first cycle after hresetn ended %s after %0d address cycles",
+                       outcome_name(outcome), u_ahb.address_waits));
+      else if (data !== 32'h6)
+        fail($sformatf("read of TILE_SEL just after hresetn during a read of %h returned %h, expected 6", address,
+                       data));
+    end
+  endtask
+
+  task automatic fabric_resets_in_flight();
+    int hits;
+    int word;
+    logic [31:0] value;
+    logic [31:0] mask;
+    hits = 0;
+    word = -1;
+    for (int k = 0; k < written_count && word < 0; k++) begin
+      word_expectation(written[k], value, mask);
+      if ((value & mask) != 32'h5 && (value & mask) != 32'h6 && mask[2:0] == 3'b111)
+        word = written[k];
+    end
+    if (word < 0) begin
+      fail("no table word of the case can be told from the values of TILE_SEL");
+      return;
+    end
+    select_tile(6);
+    for (int delay = 0; delay < 12; delay++)
+      fabric_reset_during_read(TABLE + 16'(4 * word), delay, 1 + delay % 2, delay % 3 == 2, hits);
+    for (int delay = 0; delay < 4; delay++)
+      fabric_reset_during_read(CONFIG, delay, 1, delay % 2 == 1, hits);
+    $display("hresetn during %0d reads in flight, each followed by an access in the first cycle after it", hits);
+    if (hits < 8)
+      fail($sformatf("only %0d reads were still in flight when hresetn was asserted", hits));
   endtask
 
   task automatic run_resets();
@@ -1114,7 +1416,7 @@ module lfx_tb;
         $display("rst_n asserted at %t after %0d records, beat %0d offered", $realtime, u_sink.records,
                  u_source.next_beat);
         assert_main_reset();
-        repeat (2) @(posedge clk);
+        wait_regions_in_reset();
         u_source.restart(0, 0);
         repeat (3) @(posedge clk);
       end
@@ -1137,6 +1439,17 @@ module lfx_tb;
       fail($sformatf("CONFIG read just after rst_n returned %h, expected %h", data, config_value));
     else if (outcome != OKAY && outcome != ERROR)
       fail($sformatf("CONFIG read just after rst_n ended %s", outcome_name(outcome)));
+    read_after_reset(CONFIG, data);
+    if (data !== config_value)
+      fail($sformatf("CONFIG after rst_n reads %h, expected %h", data, config_value));
+
+    // the same in the first hclk cycle after the region copies rise
+    assert_main_reset();
+    wait_regions_in_reset();
+    @(posedge hclk);
+    #0.2;
+    rst_n = 1'b1;
+    wait_regions_released();
     read_after_reset(CONFIG, data);
     if (data !== config_value)
       fail($sformatf("CONFIG after rst_n reads %h, expected %h", data, config_value));
@@ -1173,6 +1486,7 @@ module lfx_tb;
       fail($sformatf("transfer in the first cycle after hresetn ended %s", outcome_name(outcome)));
     else if (data[0] !== 1'b1)
       fail($sformatf("CTRL reads %h after hresetn: the write offered in reset was taken", data));
+    fabric_resets_in_flight();
     finish_stream(40000);
     settle_and_drain("after hresetn");
 
@@ -1297,11 +1611,11 @@ module lfx_tb;
     startup_reset();
     case (test_name)
       "tput128", "tputmix", "tputalt", "tput2049", "tput4096", "tputlong":
-        run_throughput(test_name, 1);
+        run_throughput(test_name, SUSTAINED);
       "starve":
-        run_throughput(test_name, 1);
+        run_starve();
       "workload":
-        run_throughput(test_name, 0);
+        run_throughput(test_name, PLAIN);
       "fields":
         run_fields();
       "short":
