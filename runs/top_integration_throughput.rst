@@ -84,6 +84,10 @@ the short-line cases is unchanged, because their rings never fill that far.
      - 5.697
      - 5.694
 
+With the testbench's next commits merged (the reset tree's timing, a burst
+of tile results, ``hresetn`` during reads in flight), all twelve runs pass
+on the final RTL with the window figures of the last column.
+
 The limit of 14.0 is missed on ``tputmix`` (12.246) and on the long cases
 (13.428 and 13.384). What remains on ``tputmix`` is the line order: the
 input waits for a full ring while the oldest line still parses on another
@@ -91,10 +95,10 @@ tile. On the long cases the port of the buffer that takes the next line is
 still shared by that line's writes and its oldest line's reads.
 
 The strict rotation of an overlong line's chunks and the four-cycle wait
-of the fabric side after ``hresetn`` left every figure unchanged. The bench
-has no run yet that resets the fabric side while an acknowledge is on its
-way, so the late-acknowledge case is covered only by the argument in the
-specification.
+of the fabric side after ``hresetn`` left every figure unchanged. The reset
+run's ``hresetn`` during reads in flight passes, but no run places the reset
+inside the three-cycle window in which the main side can still acknowledge,
+so that case rests on the argument in the specification.
 
 Synthesis of the top with the tile as a black box (``make top-synth``, with
 the tile's timing view of the signed-off tile) gives 99,030 cells and
