@@ -115,11 +115,13 @@ programs the tables over AHB-Lite, reads back ``CONFIG`` and table words of
 every tile through ``TILE_SEL``, streams the input and compares every output
 beat (``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and
 ``m_axis_tlast``) with the model's. It ends by disabling the block, waiting
-for ``DRAINED`` and checking ``RECORDS``. Assertions check that
-``s_axis_tready`` and ``m_axis_tvalid`` are low while ``rst_n`` is asserted
-and that no stream control output is unknown once a reset has acted. A run
-passes when it prints ``BENCH PASS`` and no ``BENCH FAIL``. A watchdog ends
-a run that hangs as a failure.
+for ``DRAINED`` and checking ``RECORDS``. Assertions check the reset rules
+below and that no stream control output is unknown once a reset has acted.
+A run passes when it prints ``BENCH PASS`` and no ``BENCH FAIL``. A watchdog
+ends a run that hangs as a failure. On the RTL with the reset tree and both
+fetch lanes, the twelve runs took 18 s in Verilator, four at a time on four
+threads (39 s of processor time), and 45 s one after another in the sign-off
+command's bench check.
 
 A run is chosen with ``+test=NAME``. The Findings column names the entries
 of Design review that the run covers.
@@ -133,34 +135,41 @@ of Design review that the run covers.
      - Covers
      - Findings
    * - ``tput128``
-     - 300 log lines of exactly 128 bytes, eight fields
+     - Log lines of exactly 128 bytes, eight fields
      - Throughput on the shortest lines that the limit covers
-     - O1, O3, B3
+     - O1, O3, B3, S2
    * - ``tputmix``
-     - 48 lines with lengths drawn evenly from 128 to 2048 bytes
+     - Lines with lengths drawn independently and evenly from 128 to 2048
+       bytes
      - Throughput on mixed lengths, port priority
-     - O2, O4, B3
+     - O2, O4, B3, S2
    * - ``tputalt``
-     - 110 lines alternating between 512 and 128 bytes
+     - Lines alternating between 512 and 128 bytes
      - Throughput with tiles out of step
      - O2, B3
    * - ``tput2049``
-     - 24 overlong lines of 2049 bytes
+     - Overlong lines of 2049 bytes
      - Overlong heads and one-byte chunks at full rate
      - L3, B3
    * - ``tput4096``
-     - 12 overlong lines of 4096 bytes
+     - Overlong lines of 4096 bytes
      - Overlong lines of several chunks
      - L3, B3
    * - ``tputlong``
-     - 24 lines alternating between 2048 and 1920 bytes, one field that
+     - Lines alternating between 2048 and 1920 bytes, one field that
        captures the whole line
      - Two long lines in one ring, tile choice by bytes left
      - R2, B3
    * - ``starve``
-     - One 1024-byte line, 55 lines of 128 bytes and one of 2048 bytes
-     - Results of short lines while a long line holds its buffer
-     - R1
+     - A 2048-byte line followed by 40 lines of 128 bytes, repeated, as a
+       sustained case. Then one 1024-byte line, 55 lines of 128 bytes and
+       one of 2048 bytes, as a record check. Then the ``shortburst`` case,
+       seven lines of 2048 bytes followed by 40 lines of 1 to 15 bytes,
+       twice, as a record check.
+     - Short lines waiting in the other rings while a long line is parsed,
+       results of short lines while a long line holds its buffer, results
+       that a tile gives in quick succession
+     - R1, S1
    * - ``workload``
      - 300 lines of 128 bytes of alternating letter and digit runs, with
        tables that use every state and fields that overlap
@@ -168,8 +177,8 @@ of Design review that the run covers.
      -
    * - ``fields``
      - Directed lines for every matching rule, conversion and flag, lines of
-       2048 and 2049 bytes, disabling in mid-stream, a table write while
-       drained, then the rest of the stream. Then the tag, tie, anchor and
+       2048 and 2049 bytes, eight times over, disabling in mid-stream,
+       a table write while drained, then the rest of the stream. Then the tag, tie, anchor and
        classifier cases and seven drawn table sets, each checked record by
        record against the model.
      - Matching and records
@@ -177,37 +186,174 @@ of Design review that the run covers.
    * - ``short``
      - 400 short and empty lines, lines split across beats or ended by
        ``s_axis_tlast``, empty beats, input gaps and a random
-       ``m_axis_tready``
+       ``m_axis_tready``, then overlong lines of 4200 and 2100 bytes ended
+       by ``s_axis_tlast``
      - Many line ends per beat, ERROR cases, table writes while enabled,
        while draining and while drained
      - L4, R6
    * - ``backpressure``
-     - The ``tput128`` case with ``m_axis_tready`` held low for 12 to 41
-       cycles, at least three times, then mixed lines with input gaps
-     - Output back-pressure
+     - The first 300 lines of the ``tput128`` case with ``m_axis_tready``
+       held low for 12 to 41 cycles, at least three times, then mixed lines
+       with input gaps, the directed lines of the ``fields`` case three
+       times over, the ``tags`` case and the first 61 lines of the
+       ``workload`` case, all with such stalls
+     - Output back-pressure, with records of every field type and flag
+       waiting behind it
      - O5
    * - ``resets``
      - Mixed lines with a random ``m_axis_tready``. ``rst_n`` during a table
        read, a transfer in the first ``hclk`` cycle after ``rst_n``,
        ``hresetn`` during a read with a write offered in reset, a transfer
-       in the first cycle after ``hresetn``, ``rst_n`` in the cycle a write
-       starts, a 0.5 ns ``rst_n`` pulse during a read, and ``rst_n`` during
+       in the first cycle after ``hresetn``, ``hresetn`` during 16 reads at
+       different points of their data phase, each followed by an access in
+       the first cycle after it, ``rst_n`` in the cycle a write starts, a 0.5 ns ``rst_n`` pulse during a read, and ``rst_n`` during
        a table write at five delays with readback of every tile
      - Each reset alone in mid-traffic, and fresh traffic after them
      - L1, L2, L5, R4, R5
 
-The six runs whose names begin with ``tput`` and the ``starve`` run print a
-line ``FIGURE throughput_bytes_per_cycle`` followed by the sustained rate with
-three decimals. The sustained rate is the input bytes after the first line,
-newlines included, divided by the cycles from the end of the first record to
-the end of the last record, so the latency of the first line through an empty
-block is left out and the wait for the last line is counted. The output is
-always ready in these runs. The runs also print the whole-stream rate (all
-input bytes over the cycles from the first input beat to the last output
-beat). The sign-off command takes the lowest figure of all runs, which must
-be at least 14.0. The ``workload`` run prints its rate, but not as a figure.
 Every run prints ``FIGURE cycles``, and the ``workload`` run gives the
 activity for power.
+
+The crossbar's two fetch lanes take lines and overlong chunks in turn, so a
+line meets the second lane only at an odd place in the order since the last
+``rst_n``. A line that a case holds once (an overlong head, an integer field
+that overflows, fields that overlap) is therefore sent where it meets both
+lanes. The directed lines of the ``fields`` case come to an odd number of
+lines and chunks, and are sent eight times in ``fields`` and three times in
+``backpressure``, so each copy starts on the other lane. The overlong lines
+of ``short`` take three places and then two, so their heads fall on both
+lanes. In ``tput2049`` and ``tput4096`` every line takes two places and
+every head meets the first lane.
+
+Sustained throughput
+~~~~~~~~~~~~~~~~~~~~
+
+The six runs whose names begin with ``tput`` and the first case of the
+``starve`` run are sustained runs. Each streams one case with the input
+offered in every cycle and ``m_axis_tready`` held high. The case is a
+lead-in, the measured lines and a tail, each a whole number of repetitions
+of the run's line pattern, so that the window below starts and ends at the
+same place in the pattern.
+
+The window opens in the ``clk`` cycle in which the last beat of the record
+of the lead-in's last line is taken, and closes in the cycle in which the
+last beat of the record of the last measured line is taken. The sustained
+rate is the bytes of the measured lines, newlines included, divided by the
+cycles from the opening to the closing of the window. The run prints it as
+``FIGURE throughput_bytes_per_cycle`` with three decimals, and the sign-off
+goal holds the lowest of these figures to at least 14.0. The testbench does
+not fail a run for its rate.
+
+The lead-in leaves out the fill of the empty block. The tail holds at least
+36 KB, more than the 32 KB that the eight line buffers can hold, so the
+input is still taken when the window closes and the drain is left out as
+well. A run fails when its input took its last beat before the window
+closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Line pattern (bytes before the newline)
+     - Lead-in lines
+     - Measured lines
+     - Tail lines
+   * - ``tput128``
+     - 128
+     - 32
+     - 768
+     - 288
+   * - ``tputmix``
+     - One length drawn from 128 to 2048
+     - 8
+     - 96
+     - 40
+   * - ``tputalt``
+     - 512, 128
+     - 16
+     - 304
+     - 116
+   * - ``tput2049``
+     - 2049
+     - 4
+     - 48
+     - 18
+   * - ``tput4096``
+     - 4096
+     - 2
+     - 24
+     - 9
+   * - ``tputlong``
+     - 2048, 1920
+     - 4
+     - 50
+     - 20
+   * - ``starve``
+     - 2048, then 128 forty times
+     - 41
+     - 574
+     - 246
+
+The second case of the ``starve`` run is a record check and has no window.
+Its last line of 2048 bytes is parsed alone for 1,024 cycles after the
+input has ended, so most of its time is drain and its rate is no measure of
+the sustained throughput. It prints the rate of the whole stream (input
+bytes over the cycles from the first input beat taken to the last output
+beat taken) as ``FIGURE burst_bytes_per_cycle``, which no goal bounds.
+Every run that streams a case prints that whole-stream rate as a plain
+line. It is the only rate that the ``workload`` run prints, because its fields
+overlap and the output sets its rate.
+
+Resets
+~~~~~~
+
+The reset checks take their cycle counts from the reset section of the
+interface specification, and the testbench holds them in one place: the
+``clk`` edges after ``rst_n`` rises on which the synchronizer releases (2),
+the levels of the register tree that copies it to every region (2), and the
+``hclk`` edges after ``rst_n`` rises on which an access may still start and
+end in ERROR (4). From them the testbench models the regions' copy of the
+main reset, which falls on the 2nd ``clk`` edge after ``rst_n`` falls and
+rises on the 4th after it rises. ``s_axis_tready`` and ``m_axis_tvalid``
+must be low in every cycle in which that copy is asserted, and the output is
+not judged from the moment ``rst_n`` falls until the copy is released.
+Beats taken before the copy falls belong to lines that are lost, and so do
+records cut by ``rst_n``. The input then restarts from the first beat of
+its case, and every record after the reset must match the model's exactly.
+A read whose address phase falls after the 4th ``hclk`` edge after
+``rst_n`` rises fails the run if it ends in ERROR. With the copies expected
+on the 1st edge, the ``resets`` run failed on the RTL with the reset tree,
+because a stream handshake was still open on the 2nd edge.
+
+``hresetn`` is asserted on an ``hclk`` edge 0 to 11 cycles into the data
+phase of a table read, and 0 to 3 cycles into that of a ``CONFIG`` read,
+for one or two cycles. Where the read is still waiting, it is dropped, and
+a read or write of ``TILE_SEL`` is offered in the first cycle after
+``hresetn`` rises. It must be taken in that cycle and end OKAY with its own
+response. ``TILE_SEL`` holds a value that neither read can return, and a
+write is read back, so an access completed by the acknowledge of the
+withdrawn read fails the run. At least eight reads must be caught in flight.
+A copy of the RTL whose AHB slave kept its request up through ``hresetn``
+failed here: the write after the reset was completed by the old read's
+acknowledge, and a later read hung.
+
+Probe of internal nets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off testbench sees the ports alone. ``lfx_tb_probe`` instantiates
+it unchanged and adds checks and counts on nets inside ``lfx_top``, and runs
+outside the sign-off command. For each tile it queues every result that the
+tile gives (``res_*``) and compares the oldest with the head that the
+tile's buffer shows when the crossbar releases the line, leaving out chunks,
+which have no result, and cut heads, whose result is dropped. A result
+replaced before it was read, as by the results of short lines that a tile
+closes in quick succession, fails the run where it happens, even when the
+record that follows would hide it. A copy of the RTL that wrote each result
+into the buffer's open line slot failed this check in the first case of the
+``starve`` run.
+Inside the window of each sustained run the probe also counts, cycle by
+cycle, where each tile and each fetch lane spends its time and why the input
+or the output waits.
 
 Coverage and mutants
 --------------------

@@ -134,6 +134,15 @@ record check holds later whole runs to within 2% of it.
      -
      -
      - 63,094 (synthesis)
+   * - Crossbar lanes and group read ports (record: Crossbar lanes and group read ports)
+     - top
+     - RTL simulation, synthesis
+     - -145.3 ps (synthesis estimate)
+     - -6.76 ns (synthesis estimate)
+     -
+     -
+     -
+     - 78,473 (synthesis)
    * - Tile rebuilt on eight threads, whole sign-off with record (record: Tile sign-off record)
      - tile
      - GDS, whole sign-off runs
@@ -242,3 +251,12 @@ record check holds later whole runs to within 2% of it.
      -
      - 0 (router), deck clean in its 36 windows
      - 42,281 synthesized, 6,286 um2
+   * - Top after the merge of reset tree, read ports and ring-bounded buffers (record: Top integration and sustained throughput)
+     - top
+     - synthesis, tile as a black box
+     - -145.2 ps (ideal clocks)
+     - -45.8 ns (ideal clocks)
+     -
+     -
+     -
+     - 99,030 (synthesis), 38,369 registers
