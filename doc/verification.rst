@@ -118,10 +118,11 @@ beat (``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and
 for ``DRAINED`` and checking ``RECORDS``. Assertions check the reset rules
 below and that no stream control output is unknown once a reset has acted.
 A run passes when it prints ``BENCH PASS`` and no ``BENCH FAIL``. A watchdog
-ends a run that hangs as a failure. On the RTL with the reset tree and both
-fetch lanes, the twelve runs took 18 s in Verilator, four at a time on four
-threads (39 s of processor time), and 45 s one after another in the sign-off
-command's bench check.
+ends a run that hangs as a failure. On the RTL with the reset tree, both
+fetch lanes and buffers bounded by their ring words, the twelve runs took
+20 s in Verilator, four at a time on four threads (41 s of processor time),
+and 39 s one after another in the sign-off command's bench check, with
+``short`` stopping at its failed check after 4.8 us.
 
 A run is chosen with ``+test=NAME``. The Findings column names the entries
 of Design review that the run covers.
@@ -177,10 +178,11 @@ of Design review that the run covers.
      -
    * - ``fields``
      - Directed lines for every matching rule, conversion and flag, lines of
-       2048 and 2049 bytes, eight times over, disabling in mid-stream,
-       a table write while drained, then the rest of the stream. Then the tag, tie, anchor and
-       classifier cases and seven drawn table sets, each checked record by
-       record against the model.
+       2048 and 2049 bytes, eight times over, disabling in mid-stream with a
+       line open (``RUNNING`` must stay set), a table write while drained,
+       then the rest of the stream. Then the tag, tie, anchor and classifier
+       cases and seven drawn table sets, each checked record by record
+       against the model.
      - Matching and records
      - R3
    * - ``short``
@@ -189,14 +191,17 @@ of Design review that the run covers.
        ``m_axis_tready``, then overlong lines of 4200 and 2100 bytes ended
        by ``s_axis_tlast``
      - Many line ends per beat, ERROR cases, table writes while enabled,
-       while draining and while drained
+       while draining and while drained, ``RUNNING`` while a line whose
+       only byte so far came in a one-byte beat is open
      - L4, R6
    * - ``backpressure``
      - The first 300 lines of the ``tput128`` case with ``m_axis_tready``
        held low for 12 to 41 cycles, at least three times, then mixed lines
        with input gaps, the directed lines of the ``fields`` case three
        times over, the ``tags`` case and the first 61 lines of the
-       ``workload`` case, all with such stalls
+       ``workload`` case, all with such stalls. The last two records are
+       then held for 200 cycles with ``ENABLE`` clear, and ``DRAINED`` must
+       stay low.
      - Output back-pressure, with records of every field type and flag
        waiting behind it
      - O5
@@ -351,6 +356,7 @@ closes in quick succession, fails the run where it happens, even when the
 record that follows would hide it. A copy of the RTL that wrote each result
 into the buffer's open line slot failed this check in the first case of the
 ``starve`` run.
+
 Inside the window of each sustained run the probe also counts, cycle by
 cycle, where each tile and each fetch lane spends its time and why the input
 or the output waits.

@@ -297,7 +297,7 @@ def case_fields(rng):
         b"[DEBUG] user=bob@corp n=77 x=beef t=q9 path=/srv/data/blob tail",
     ]
     for pad in range(1, 18):
-        lines.append(b"." * pad + b" n=4294967296 x=cafe path=/p/q/leaf_" + str(pad).encode() + b" t=7")
+        lines.append(b"." * pad + b" n=4294967296 x=CaFe path=/p/q/leaf_" + str(pad).encode() + b" t=7")
     long_line = b"INFO " + b"-" * 2020
     long_line += b" path=/a/" + b"z" * (2048 - len(long_line) - 9)
     lines.append(long_line)

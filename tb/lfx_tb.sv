@@ -751,6 +751,7 @@ module lfx_tb;
   end
 
   // The input must be paused with no line end left in the distributor.
+  // RUNNING stays set while the distributor holds the open line.
   task automatic clear_enable_paused();
     int unused;
     unused = line_ends_before(u_source.next_beat, stop_line_open);
@@ -759,6 +760,8 @@ module lfx_tb;
     write_expect(CTRL, 32'h0, OKAY);
     stop_watch = 1;
     $display("ENABLE cleared at %t with the input paused before beat %0d", $realtime, u_source.next_beat);
+    if (stop_line_open)
+      read_check(STATUS, 32'h1, 32'h1, "STATUS with ENABLE clear and a line open in the distributor");
     u_source.pause_at = -1;
   endtask
 
@@ -831,6 +834,22 @@ module lfx_tb;
     end
     return entries;
   endfunction
+
+  // As above, but the beat before it is full and holds no newline, so that
+  // a line is open with whole words of it in the distributor.
+  task automatic find_open_full_line(input int from, output int index);
+    logic [147:0] previous;
+    bit line_open;
+    for (int i = from; i < u_source.count; i++) begin
+      find_mid_beat_line_end(i, index);
+      previous = u_source.beats[index - 1];
+      if (previous[143:128] === 16'hFFFF && previous[144] === 1'b0
+          && line_ends_in(previous[127:0], previous[143:128], 1'b0, line_open) == 0)
+        return;
+      i = index;
+    end
+    fail("no beat of the case ends a line opened in a full beat");
+  endtask
 
   // The case is sent several times over. Lines and chunks take the crossbar's
   // two fetch lanes in turn, so with an odd number of them every line meets
@@ -970,7 +989,7 @@ module lfx_tb;
     logic [31:0] status;
     bring_up("fields");
     repeat_case(TILES);
-    find_mid_beat_line_end(u_source.count / 8, pause_at);
+    find_open_full_line(u_source.count / 8, pause_at);
     start_stream(0, READY_ALWAYS, 100);
     pause_input(pause_at);
 
@@ -1260,9 +1279,34 @@ module lfx_tb;
     reload("workload");
     keep_lines(61);
     start_stream(0, READY_STALLS, 60);
+    hold_last_records(2);
     finish_stream(40000);
     $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
     settle_and_drain("after overlapping fields");
+  endtask
+
+  // The output is held with the last records of the stream inside the
+  // crossbar, long enough for their buffers to be read and released, and
+  // with ENABLE clear DRAINED must stay low until they have left.
+  task automatic hold_last_records(input int records);
+    logic [31:0] status;
+    for (int waited = 0; !u_source.done() || u_sink.records < u_sink.records_expected - records; waited++) begin
+      if (waited >= 40000) begin
+        fail($sformatf("only %0d of %0d records before the last ones were held", u_sink.records,
+                       u_sink.records_expected));
+        finish_run();
+      end
+      @(posedge clk);
+    end
+    u_sink.hold = 1;
+    write_expect(CTRL, 32'h0, OKAY);
+    repeat (200) @(posedge clk);
+    if (u_sink.records >= u_sink.records_expected)
+      fail("the last records left while the output was held");
+    read_expect(STATUS, status, OKAY);
+    if (status[1] !== 1'b0)
+      fail($sformatf("STATUS %h is DRAINED while records are held in the crossbar", status));
+    u_sink.hold = 0;
   endtask
 
   // resets
