@@ -1,7 +1,7 @@
 # floorplan
 set utilization 0.52
 # core width and height held since the RTL freeze; empty derives them at the utilization above
-set core_outline {684.720 185.220}
+set core_outline {684.720 214.920}
 set max_utilization 0.70
 set channel_min 5.0
 set channel_target 6.0
