@@ -238,6 +238,8 @@ if {$middle_density < 1.0} {
     $middle setMaxDensity [expr {100 * $middle_density}]
 }
 
+source flow/lfx_top/fences.tcl
+
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo

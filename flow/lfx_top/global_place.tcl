@@ -27,6 +27,23 @@ dict for {side patterns} $pin_sides {
     set_io_pin_constraint -region $region -pin_names [ports_matching $patterns]
 }
 
+# fences
+# Every fence of the floorplan must still hold its unit's flops, which the scan swap has replaced.
+foreach region [$block getRegions] {
+    set flops 0
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            if {[string match ${scan_twin_prefix}* [[$inst getMaster] getName]]} {
+                incr flops
+            }
+        }
+    }
+    if {!$flops} {
+        error "global placement: fence [$region getName] holds no scan flop"
+    }
+    puts "global placement: fence [$region getName] holds $flops scan flops"
+}
+
 # pins follow the first placement within their sides
 global_placement -skip_io -density $place_density
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layer_v -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks

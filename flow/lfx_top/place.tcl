@@ -6,10 +6,20 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# fences off
+# The floorplan's fences guide global placement alone. Cells that repair adds join no fence, and the
+# legalizer would move every one that lands inside a fence out of it, so the fences go before repair.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # result port buffers
 # A tile's result outputs come from its own small port drivers and cross the strip to the line buffer, so
 # each gets a buffer of its own beside the pin, which takes the wire and the loads off the tile.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set result_buffers 0
 foreach inst [$block getInsts] {

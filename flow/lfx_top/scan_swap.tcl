@@ -36,8 +36,13 @@ foreach inst [$block getInsts] {
     foreach term {CLK D QN} {
         dict set nets $term [[$inst findITerm $term] getNet]
     }
+    # the twin takes the flop's place in its floorplan fence
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+        $group addInst $flop
+    }
     dict for {term net} $nets {
         if {$net ne "NULL"} {
             [$flop findITerm $term] connect $net

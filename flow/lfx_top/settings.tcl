@@ -14,6 +14,10 @@ set east_units {^u_(crossbar|order)\.}
 set die_margin 2.16
 set keepout_size 10.0
 set macro_halo 1.0
+# global placement keeps the line buffers at their SRAMs and the cross-die stages at the middle of the die,
+# in fences of this density
+set fence_density 0.50
+set cross_die_stages {^u_(write_mid|read_stage_west)\W}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_sides {
