@@ -1,7 +1,6 @@
 # unit fences
 # Each pair of line buffers whose SRAMs stand at one corner of the tile array is fenced beside them, in the
-# end of the strip next to the SRAM columns and the half of the band between the SRAM rows on its side. The
-# SRAM's read data then reaches its registers within the corner. The registers of the cross-die stages are
+# end of the strip next to the SRAM columns, so the SRAM's read data reaches its registers within the corner. The registers of the cross-die stages are
 # fenced in the middle channel at the middle of the die, so that each half of a crossing bus has the same
 # length. The fences are sized from their cells with scan flops at the fence density. Global placement keeps
 # every member inside and lets other cells use the room that is left, and the place stage removes the fences
@@ -77,19 +76,24 @@ proc fence_create {name members boxes} {
 # line buffer corners
 foreach {corner indices} {north_west {0 1} north_east {2 3} south_west {4 5} south_east {6 7}} {
     lassign [split $corner _] row side
-    set band_y0 [tcl::mathfunc::max {*}[lmap index {4 5 6 7} {fence_um [[dict get $fence_rams $index] yMax]}]]
-    set band_y1 [tcl::mathfunc::min {*}[lmap index {0 1 2 3} {fence_um [[dict get $fence_rams $index] yMin]}]]
-    set band_mid [expr {($band_y0 + $band_y1) / 2}]
-    lassign [expr {$side eq "west" ? [list [fence_um [$fence_core xMin]] $fence_x0] : [list $fence_x1 [fence_um [$fence_core xMax]]]}] end_x0 end_x1
-    set band [expr {$row eq "north" ? [list $end_x0 $band_mid $end_x1 $band_y1] : [list $end_x0 $band_y0 $end_x1 $band_mid]}]
     lassign [fence_members "^u_lbuf_\[[join $indices {}]\]\\W"] members area
     lassign [expr {$row eq "north" ? $fence_north : $fence_south}] strip_y0 strip_y1
-    set band_area [expr {($end_x1 - $end_x0) * abs([lindex $band 3] - [lindex $band 1])}]
-    set length [expr {max(0.0, $area / $fence_density - $band_area) / ($strip_y1 - $strip_y0)}]
-    set length [expr {ceil($length / $fence_site_w) * $fence_site_w}]
+    set length [expr {ceil($area / $fence_density / ($strip_y1 - $strip_y0) / $fence_site_w) * $fence_site_w}]
     set strip [expr {$side eq "west" ? [list $fence_x0 $strip_y0 [expr {$fence_x0 + $length}] $strip_y1]
                                      : [list [expr {$fence_x1 - $length}] $strip_y0 $fence_x1 $strip_y1]}]
-    fence_create line_buffers_$corner $members [list $strip $band]
+    fence_create line_buffers_$corner $members [list $strip]
+}
+
+# group read ports
+# Each group's read port serves the buffers of both rows at its end, so it stands in the band between the
+# SRAM rows there, where the streams' pins are too.
+set band_y0 [tcl::mathfunc::max {*}[lmap index {4 5 6 7} {fence_um [[dict get $fence_rams $index] yMax]}]]
+set band_y1 [tcl::mathfunc::min {*}[lmap index {0 1 2 3} {fence_um [[dict get $fence_rams $index] yMin]}]]
+dict for {side pattern} $read_ports {
+    lassign [fence_members $pattern] members area
+    set band [expr {$side eq "west" ? [list [fence_um [$fence_core xMin]] $band_y0 $fence_x0 $band_y1]
+                                    : [list $fence_x1 $band_y0 [fence_um [$fence_core xMax]] $band_y1]}]
+    fence_create read_port_$side $members [list $band]
 }
 
 # cross-die stages

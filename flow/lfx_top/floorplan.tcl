@@ -278,8 +278,8 @@ foreach row [$block getRows] {
 puts "floorplan: $removed rows removed beside the SRAMs and between tiles"
 
 # pins by interface
-# The streams enter and leave in the band between the upper and lower SRAMs, which lines up with the middle
-# channel. AHB-Lite is on the south edge and the scan ports take the north edge.
+# The streams enter and leave over the whole band between the upper and lower SRAMs, which holds the middle
+# channel and the group read ports. AHB-Lite is on the south edge and the scan ports take the north edge.
 proc ports_matching {patterns} {
     set found {}
     foreach pattern $patterns {
@@ -300,7 +300,9 @@ foreach bterm [$block getBTerms] {
         error "floorplan: port [$bterm getName] has no side"
     }
 }
-set band "[expr {$bottom_y + $tile_h}]-$top_y"
+set band_y0 [tcl::mathfunc::max {*}[lmap index {4 5 6 7} {um [[[dict get $rams $index] getBBox] yMax]}]]
+set band_y1 [tcl::mathfunc::min {*}[lmap index {0 1 2 3} {um [[[dict get $rams $index] getBBox] yMin]}]]
+set band "$band_y0-$band_y1"
 set_io_pin_constraint -region left:$band -pin_names [dict get $ports left]
 set_io_pin_constraint -region right:$band -pin_names [dict get $ports right]
 set_io_pin_constraint -region bottom:* -pin_names [dict get $ports bottom]

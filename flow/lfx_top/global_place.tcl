@@ -8,11 +8,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # pin sides
 # The constraints live only in the session, so the floorplan's are set again, with the streams in the band
-# between the tile rows.
+# between the SRAM rows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set band_y0 [expr {double([[[$block findInst u_tile_4] getBBox] yMax]) / $dbu}]
-set band_y1 [expr {double([[[$block findInst u_tile_0] getBBox] yMin]) / $dbu}]
+set ram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_lbuf_([0-7])\W.*u_ram} [$inst getName] -> index]} {
+        dict set ram_boxes $index [$inst getBBox]
+    }
+}
+if {[dict size $ram_boxes] != 8} {
+    error "global placement: found [dict size $ram_boxes] line buffer SRAMs, expected 8"
+}
+set band_y0 [expr {[tcl::mathfunc::max {*}[lmap index {4 5 6 7} {[dict get $ram_boxes $index] yMax}]] / double($dbu)}]
+set band_y1 [expr {[tcl::mathfunc::min {*}[lmap index {0 1 2 3} {[dict get $ram_boxes $index] yMin}]] / double($dbu)}]
 proc ports_matching {patterns} {
     set found {}
     foreach pattern $patterns {

@@ -18,6 +18,7 @@ set macro_halo 1.0
 # in fences of this density
 set fence_density 0.50
 set cross_die_stages {^u_(write_mid|read_stage_west)\W}
+set read_ports {west {^u_read_west\W} east {^u_read_east\W}}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_sides {
