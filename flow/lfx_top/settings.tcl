@@ -1,7 +1,7 @@
 # floorplan
 set utilization 0.52
 # core width and height held since the RTL freeze; empty derives them at the utilization above
-set core_outline {684.720 185.220}
+set core_outline {684.720 214.920}
 set max_utilization 0.70
 set channel_min 5.0
 set channel_target 6.0
@@ -14,6 +14,11 @@ set east_units {^u_(crossbar|order)\.}
 set die_margin 2.16
 set keepout_size 10.0
 set macro_halo 1.0
+# global placement keeps the line buffers at their SRAMs and the cross-die stages at the middle of the die,
+# in fences of this density
+set fence_density 0.50
+set cross_die_stages {^u_(write_mid|read_stage_west)\W}
+set read_ports {west {^u_read_west\W} east {^u_read_east\W}}
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_sides {
