@@ -121,8 +121,7 @@ A run passes when it prints ``BENCH PASS`` and no ``BENCH FAIL``. A watchdog
 ends a run that hangs as a failure. On the RTL with the reset tree, both
 fetch lanes and buffers bounded by their ring words, the twelve runs took
 20 s in Verilator, four at a time on four threads (41 s of processor time),
-and 39 s one after another in the sign-off command's bench check, with
-``short`` stopping at its failed check after 4.8 us.
+and 39 s one after another in the sign-off command's bench check.
 
 A run is chosen with ``+test=NAME``. The Findings column names the entries
 of Design review that the run covers.

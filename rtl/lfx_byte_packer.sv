@@ -12,7 +12,8 @@ module lfx_byte_packer (
   output logic [15:0]  out_newline,
   output logic [4:0]   out_count,
   output logic         out_last,
-  output logic         flushing
+  output logic         flushing,
+  output logic         holding
 );
 
   logic [3:0]   fill;
@@ -131,5 +132,6 @@ module lfx_byte_packer (
   end
 
   assign flushing = flush;
+  assign holding = flush || (fill != 4'd0);
 
 endmodule

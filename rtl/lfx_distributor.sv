@@ -67,6 +67,7 @@ module lfx_distributor #(
   logic [4:0]   packed_count;
   logic         packed_last;
   logic         packer_flushing;
+  logic         packer_holding;
 
   lfx_byte_packer u_packer (
     .clk         (clk),
@@ -82,7 +83,8 @@ module lfx_distributor #(
     .out_newline (packed_newline),
     .out_count   (packed_count),
     .out_last    (packed_last),
-    .flushing    (packer_flushing)
+    .flushing    (packer_flushing),
+    .holding     (packer_holding)
   );
 
   logic         beat_valid;
@@ -557,12 +559,18 @@ module lfx_distributor #(
   assign s_axis_tready = ready;
 
   // Idle once every sent entry has left its buffer's queue, which is after
-  // its order push has reached the queue.
+  // its order push has reached the queue. Bytes that wait ahead of the segment
+  // logic keep it busy only until the line end that stops the input, because
+  // the bytes after that end are held for the next enable.
+  logic bytes_waiting;
+
+  assign bytes_waiting = input_valid || packer_holding || beat_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= boundary && !out_valid && !push && !send_valid && (&credit_home);
+      idle <= boundary && !(stopping && bytes_waiting) && !out_valid && !push && !send_valid && (&credit_home);
     end
   end
 
