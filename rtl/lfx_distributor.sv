@@ -475,20 +475,37 @@ module lfx_distributor #(
 
   // Every entry goes to its buffer's write queue against a credit, which
   // the buffer returns as the entry leaves its queue.
+  // A flag beside each count says whether it is nonzero, and both next values are formed ahead of
+  // the pop, so the pop that the head's tile selects reaches the counts through a mux alone.
   logic [3:0]       credit [TILES];
+  logic [TILES-1:0] credit_left;
   logic [TILES-1:0] credit_home;
+  logic [TILES-1:0] credit_take;
 
   assign out_tile = out_entry[ENTRY-1 -: 3];
-  assign out_pop = out_valid && (credit[out_tile] != 4'd0);
+  assign out_pop = out_valid && credit_left[out_tile];
+
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      credit_take[tile] = out_pop && (out_tile == 3'(tile));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int tile = 0; tile < TILES; tile++) begin
         credit[tile] <= FAR[tile] ? 4'(FAR_QUEUE) : 4'(NEAR_QUEUE);
+        credit_left[tile] <= 1'b1;
       end
     end else begin
       for (int tile = 0; tile < TILES; tile++) begin
-        credit[tile] <= credit[tile] - 4'(out_pop && (out_tile == 3'(tile))) + 4'(wr_credit[tile]);
+        if (credit_take[tile] && !wr_credit[tile]) begin
+          credit[tile] <= credit[tile] - 4'd1;
+          credit_left[tile] <= credit[tile] != 4'd1;
+        end else if (wr_credit[tile] && !credit_take[tile]) begin
+          credit[tile] <= credit[tile] + 4'd1;
+          credit_left[tile] <= 1'b1;
+        end
       end
     end
   end
@@ -582,6 +599,8 @@ module lfx_distributor #(
           else $error("ring of tile %0d overfilled", tile);
         assert (credit[tile] <= (FAR[tile] ? 4'(FAR_QUEUE) : 4'(NEAR_QUEUE)))
           else $error("credit of tile %0d above its queue", tile);
+        assert (credit_left[tile] == (credit[tile] != 4'd0))
+          else $error("credit flag of tile %0d disagrees with its count", tile);
       end
       assert (order_count <= OW'(ORDER))
         else $error("order queue overfilled");
