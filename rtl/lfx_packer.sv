@@ -38,6 +38,7 @@ module lfx_packer (
   logic [216:0] held_beat [2];
   logic         write_slot;
   logic         read_slot;
+  logic [13:0]  read_copy;
   logic [1:0]   held_count;
   logic         out_valid;
   logic         held_last;
@@ -180,6 +181,7 @@ module lfx_packer (
     if (!rst_n) begin
       write_slot <= 1'b0;
       read_slot <= 1'b0;
+      read_copy <= '0;
       held_count <= '0;
     end else begin
       if (beat_valid) begin
@@ -187,6 +189,7 @@ module lfx_packer (
       end
       if (taken) begin
         read_slot <= !read_slot;
+        read_copy <= {14{!read_slot}};
       end
       held_count <= held_count + {1'b0, beat_valid} - {1'b0, taken};
     end
@@ -199,7 +202,25 @@ module lfx_packer (
     end
   end
 
-  assign {m_axis_tdata, m_axis_tkeep, held_last, m_axis_tuser} = held_beat[read_slot];
+  // Each group of 16 output bits has its own copy of the read slot, because one register could not
+  // drive all 217 selects and still leave the output port its budget.
+  logic [216:0] out_beat;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 217; bit_index++) begin
+      out_beat[bit_index] = held_beat[read_copy[bit_index / 16]][bit_index];
+    end
+  end
+
+  assign {m_axis_tdata, m_axis_tkeep, held_last, m_axis_tuser} = out_beat;
+
+  // the copies always equal the slot they stand for
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (read_copy == {14{read_slot}})
+        else $error("a copy of the read slot differs from it");
+    end
+  end
 
   // the held beats have no reset, so tlast is gated to stay known after reset
   assign m_axis_tlast = held_last && m_axis_tvalid;
