@@ -257,7 +257,7 @@ lines.
 Each lane's converter takes the words that hold integer digits from the
 flight queue's output, beside the word queue. It regroups a field's digits
 into chunks of 16 that end at the field's last digit, converts a chunk in
-three pipeline stages, and adds it to the value, scaled by 10\ :sup:`16`, in
+five pipeline stages, each multiply by a constant ahead of its add, and adds it to the value, scaled by 10\ :sup:`16`, in
 one cycle. A hex value is its last chunk, and any earlier nonzero digit is an
 overflow. Values wait in a queue of 4 until the compactor takes them, and a
 field's place in that queue is counted from the issue of its last word, so

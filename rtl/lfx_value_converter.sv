@@ -49,6 +49,16 @@ module lfx_value_converter #(
   logic         quad_bad;
   logic [4:0]   significant_now;
 
+  logic         scale_valid;
+  logic [53:0]  scale_product;
+  logic [27:0]  scale_addend;
+  logic [63:0]  scale_chunk;
+  logic [4:0]   scale_significant;
+  logic         scale_hex;
+  logic         scale_last;
+  logic         scale_first;
+  logic         scale_bad;
+
   logic         octet_valid;
   logic [53:0]  octets;
   logic [63:0]  octet_chunk;
@@ -57,6 +67,16 @@ module lfx_value_converter #(
   logic         octet_last;
   logic         octet_first;
   logic         octet_bad;
+
+  logic         wide_valid;
+  logic [53:0]  wide_product;
+  logic [26:0]  wide_addend;
+  logic [63:0]  wide_chunk;
+  logic [4:0]   wide_significant;
+  logic         wide_hex;
+  logic         wide_last;
+  logic         wide_first;
+  logic         wide_bad;
 
   logic         part_valid;
   logic [63:0]  part;
@@ -142,12 +162,16 @@ module lfx_value_converter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quad_valid <= 1'b0;
+      scale_valid <= 1'b0;
       octet_valid <= 1'b0;
+      wide_valid <= 1'b0;
       part_valid <= 1'b0;
     end else begin
       quad_valid <= chunk_valid;
-      octet_valid <= quad_valid;
-      part_valid <= octet_valid;
+      scale_valid <= quad_valid;
+      octet_valid <= scale_valid;
+      wide_valid <= octet_valid;
+      part_valid <= wide_valid;
     end
   end
 
@@ -164,23 +188,45 @@ module lfx_value_converter #(
       quad_first <= chunk_first;
       quad_bad <= chunk_bad;
     end
+    // each multiply by a constant has a stage of its own, ahead of the add
     if (quad_valid) begin
-      octets[27 +: 27] <= 27'(quads[0 +: 14]) * 27'd10000 + 27'(quads[14 +: 14]);
-      octets[0 +: 27] <= 27'(quads[28 +: 14]) * 27'd10000 + 27'(quads[42 +: 14]);
-      octet_chunk <= quad_chunk;
-      octet_significant <= quad_significant;
-      octet_hex <= quad_hex;
-      octet_last <= quad_last;
-      octet_first <= quad_first;
-      octet_bad <= quad_bad;
+      scale_product[27 +: 27] <= 27'(quads[0 +: 14]) * 27'd10000;
+      scale_product[0 +: 27] <= 27'(quads[28 +: 14]) * 27'd10000;
+      scale_addend <= {quads[14 +: 14], quads[42 +: 14]};
+      scale_chunk <= quad_chunk;
+      scale_significant <= quad_significant;
+      scale_hex <= quad_hex;
+      scale_last <= quad_last;
+      scale_first <= quad_first;
+      scale_bad <= quad_bad;
+    end
+    if (scale_valid) begin
+      octets[27 +: 27] <= scale_product[27 +: 27] + 27'(scale_addend[14 +: 14]);
+      octets[0 +: 27] <= scale_product[0 +: 27] + 27'(scale_addend[0 +: 14]);
+      octet_chunk <= scale_chunk;
+      octet_significant <= scale_significant;
+      octet_hex <= scale_hex;
+      octet_last <= scale_last;
+      octet_first <= scale_first;
+      octet_bad <= scale_bad;
     end
     if (octet_valid) begin
-      part <= octet_hex ? octet_chunk : 64'(54'(octets[27 +: 27]) * 54'd100000000 + 54'(octets[0 +: 27]));
-      part_significant <= octet_significant;
-      part_hex <= octet_hex;
-      part_last <= octet_last;
-      part_first <= octet_first;
-      part_bad <= octet_bad;
+      wide_product <= 54'(octets[27 +: 27]) * 54'd100000000;
+      wide_addend <= octets[0 +: 27];
+      wide_chunk <= octet_chunk;
+      wide_significant <= octet_significant;
+      wide_hex <= octet_hex;
+      wide_last <= octet_last;
+      wide_first <= octet_first;
+      wide_bad <= octet_bad;
+    end
+    if (wide_valid) begin
+      part <= wide_hex ? wide_chunk : 64'(wide_product + 54'(wide_addend));
+      part_significant <= wide_significant;
+      part_hex <= wide_hex;
+      part_last <= wide_last;
+      part_first <= wide_first;
+      part_bad <= wide_bad;
     end
   end
 
@@ -283,6 +329,6 @@ module lfx_value_converter #(
   assign result_count = fifo_count[read_pointer];
   assign result_convert = fifo_convert[read_pointer];
 
-  assign idle = !chunk_valid && !quad_valid && !octet_valid && !part_valid && !finishing && held == '0 && !in_field;
+  assign idle = !chunk_valid && !quad_valid && !scale_valid && !octet_valid && !wide_valid && !part_valid && !finishing && held == '0 && !in_field;
 
 endmodule
