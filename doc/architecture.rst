@@ -197,9 +197,10 @@ chain mixes clocks, so no lockup latch is needed. The longest chain sets the
 shift time of the whole chip, so the chain counts are set from each level's
 flop count at each RTL freeze to bring every ``clk`` chain of both levels
 within 10% of one length, and the scan ports take the width that this gives.
-At the current freeze each tile has four chains on ``clk`` and the top has two
-on ``clk`` and one on ``hclk`` (35 scan ports), which does not meet that
-balance (Design review, S5).
+At the current freeze each tile has four chains of 1,161 flops on ``clk``.
+The top's 39,013 synthesized registers hold about 38,900 ``clk`` flops, which
+make 34 chains of about 1,145, and its ``hclk`` flops one more chain, so the
+block has 67 scan ports (Design review, S5).
 
 The clock gates are ICG cells behind ``lfx_clock_gate``, with their test
 enable on ``scan_en``. Synthesis adds gates for registers with an enable, of

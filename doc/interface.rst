@@ -105,10 +105,10 @@ Top-level ports
      - Scan shift enable, also the clock gates' test enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 35
+     - 67
      -
      - Chains 0 to 31 are the tiles' (tile *t* owns chains 4\ *t* to
-       4\ *t*\ +3), chains 32 and 33 are the top's ``clk`` chains and chain 34
+       4\ *t*\ +3), chains 32 to 65 are the top's ``clk`` chains and chain 66
        is the top's ``hclk`` chain. The outputs are tied low in the RTL.
 
 Input stream

@@ -32,11 +32,13 @@ module lfx_top (
   output logic [31:0]  ahb_hrdata,
   output logic         ahb_hresp,
 
+  // Chains 0 to 31 are the tiles' four each. The top's clk flops make 34 chains near the tiles'
+  // length of 1,161, and chain 66 holds the hclk flops.
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [34:0]  scan_in,
+  input  logic [66:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [34:0]  scan_out
+  output logic [66:0]  scan_out
 );
 
   // main reset
@@ -1096,6 +1098,6 @@ module lfx_top (
   assign pipeline_idle = distributor_idle_q & order_idle_q & crossbar_idle_q & (&port_idle_q) & (&buffer_idle_q);
 
   // top chains stay open until scan insertion
-  assign scan_out[34:32] = 3'd0;
+  assign scan_out[66:32] = '0;
 
 endmodule

@@ -63,8 +63,8 @@ module lfx_tb;
   logic [31:0] ahb_hrdata;
   logic ahb_hresp;
   logic scan_en;
-  logic [34:0] scan_in;
-  logic [34:0] scan_out;
+  logic [66:0] scan_in;
+  logic [66:0] scan_out;
 
   lfx_top dut (
     .clk(clk),

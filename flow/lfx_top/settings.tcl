@@ -62,7 +62,7 @@ set scan_exclude {u_rst_sync.*}
 # The top's clk chains come nearest the tile's chains of 1,161 flops, its clk flops over that length, so that
 # every clk chain of both levels is within the tolerance of one length. The scan ports take this width at
 # the RTL freeze, and the stitch follows the ports of the netlist that it is given.
-set top_clk_chains 15
+set top_clk_chains 34
 set hclk_chains 1
 set chain_tolerance 0.10
 set scan_enable_fanout 16
