@@ -26,8 +26,7 @@ command. The status is one of these:
      - The design met the case before the finding, and the test named
        shows it.
    * - open
-     - The fix or its test is planned but not done, or the test does not
-       pass yet.
+     - The fix or its test is not done, or the test does not pass yet.
    * - wrong
      - The case does not fail, for the reason given.
 
@@ -54,31 +53,32 @@ Ordinary operation
      - Each word that holds field bytes is read once, in address order.
        Fields leave in start-offset order, and two lines can be in
        progress.
-     - ``tput128`` gives 13.58 bytes a cycle.
-     - open
+     - ``tput128`` gives 15.879 bytes a cycle.
+     - fixed
    * - O2
      - Strict rotation with two fixed slots per tile gave about 10 bytes a
        cycle on lines alternating 512 and 128 bytes.
      - high
      - Each buffer is a ring of whole lines, the tile choice passes over a
        buffer without room, and a line-order queue feeds the crossbar.
-     - ``tputmix`` and ``tputalt`` give 10.56 and 10.53 bytes a cycle.
-     - open
+     - ``tputalt`` (lines alternating 512 and 128 bytes) gives 14.547 bytes
+       a cycle. ``tputmix`` gives 12.087, which B3 keeps open.
+     - fixed
    * - O3
      - A descriptor beat per record used the whole 12.5% margin.
      - medium
      - Descriptors travel in ``m_axis_tuser``, and integers leave in the
        fewest bytes, so a record never exceeds the text of its fields.
-     - ``tput128``, whose fields fill the line, gives 13.58 bytes a cycle.
-     - open
+     - ``tput128``, whose fields fill the line, gives 15.879 bytes a cycle.
+     - fixed
    * - O4
      - Distributor writes outranked the streamer, and a 512-byte burst
        outlasted the streamer's slack.
      - medium
-     - The streamer takes the port first when it is down to its last word,
-       and writes wait in a queue.
-     - ``tputmix`` gives 10.56 bytes a cycle.
-     - open
+     - The streamer's read takes the port ahead of every other user, and
+       writes wait in a queue.
+     - ``tputalt`` gives 14.547 bytes a cycle on 512-byte bursts.
+     - fixed
    * - O5
      - A tile's next result could overwrite the previous one while the
        crossbar still used it.
@@ -127,7 +127,7 @@ Limits, errors and mode changes
      - high
      - The rest of an overlong line is cut into 2 KB chunks that take the
        next places in the rotation and leave back to back.
-     - ``tput2049`` and ``tput4096`` give 14.63 and 15.40 bytes a cycle.
+     - ``tput2049`` and ``tput4096`` give 14.029 and 15.058 bytes a cycle.
      - fixed
    * - L4
      - Nothing acted on ``s_axis_tlast``, so a stream without a final
@@ -163,8 +163,9 @@ Budgets
        46,800 cells and 57 gates deep.
      - high
      - Each field owns four result slots at fixed state numbers.
-     - The tile's first synthesis (35,676 cells at 48 states) and its
-       placed and routed timing, which meets the clock.
+     - The tile's first synthesis (35,676 cells at 48 states), and its
+       whole sign-off run, which passes (record: Tile whole sign-off on the
+       held outline).
      - fixed
    * - B2
      - A 20 um strip over a rotated SRAM had too few east-west tracks for
@@ -173,33 +174,39 @@ Budgets
      - Results stay in the line buffers, the configuration bus is
        pipelined, strips are about 22 um, and buses are registered only
        where wire delay needs it.
-     - The top's global route leaves 2,758 tracks of congestion, which the
-       detailed route clears with no violation once M6 over the tiles
-       carries east-west wires (F2). The sign-off command counts 49,686
-       cells, under the locked limit of 100,000.
-     - fixed
+     - The top's global route and its cell count. On the first freeze the
+       detailed route ended with no violation (F2). The revised RTL
+       synthesizes to 99,822 cells, under the locked limit of 100,000, but
+       the global route of its placement overflows over 24% of the die
+       (36,185 tracks over 115%, 1,332 gcell edges short, worst 207% near
+       (643.0, 30.8) um in the fence of the south-east line buffers).
+     - open
    * - B3
      - The output was budgeted only at the input, so 129-byte lines with
        full fields ran at 12.9 bytes a cycle.
      - high
      - As O3 and L3.
-     - Every throughput run, whose lowest figure is held to the limit.
-       The lowest is 5.77 bytes a cycle (``starve``), and 10.53
-       (``tputalt``) among the sustained orders.
+     - Every throughput run, whose lowest figure is held to the limit of
+       14.0. ``tputmix`` gives 12.087, ``tputlong`` 13.428 and the
+       long-then-short case of ``starve`` 13.393, listed in
+       ``signoff/pending`` under goals.
      - open
    * - B4
      - Bumps starting 25 um in left the top tile row with half the bumps.
      - medium
      - The bump lattice starts 10 um in, giving four rows.
-     - ``make check-ir`` gives a worst drop of 1.085% at 1.25 times peak
-       power (``u_tile_7``, VSS, estimate).
-     - fixed
+     - ``make check-ir`` gave a worst drop of 1.085% at 1.25 times peak
+       power on the first freeze's routed top (``u_tile_7``, VSS,
+       estimate). The revised die has five bump rows, with one over each
+       tile row, and has not been routed or measured yet.
+     - open
    * - B5
      - Three top chains, one on ``hclk``, could not be balanced together.
      - low
      - Balance is required among chains of one clock only.
-     - ``make check-scan``. The top's own chains are 8,743 flops each on
-       ``clk`` and 90 on ``hclk``. Balance across both levels is S5.
+     - ``make check-scan``. After stitching, the top's ``clk`` chains hold
+       1,144 or 1,145 flops and its ``hclk`` chain 94. Balance across both
+       levels is S5.
      - fixed
 
 Second reading
@@ -223,8 +230,9 @@ Second reading
      - Results are kept in line slots outside the ring, so they never wait
        for the memory port. The revised plan returns results to the ring
        with their writes ranked above the distributor's (S1, O9).
-     - ``starve`` checks every record and passes. Its rate of 5.77 bytes a
-       cycle is that of a finite burst ending on a long line.
+     - ``starve`` checks every record and passes. Its second case gives
+       5.687 bytes a cycle, the rate of a finite burst ending on a long
+       line.
      - fixed
    * - R2
      - A 2048-byte line took 130 words with its result, so a ring held only
@@ -236,8 +244,9 @@ Second reading
        ring a ring holds two 2048-byte lines. With results back in the ring
        (S1) a ring holding one 2048-byte line takes all of the next but its
        last four words, which wait until the crossbar starts on the first.
-     - ``tputlong`` gives 14.65 bytes a cycle.
-     - fixed
+     - ``tputlong`` gives 13.428 bytes a cycle, listed in
+       ``signoff/pending`` under goals.
+     - open
    * - R3
      - Ranking by capture start is not leftmost-greedy when a repetition
        precedes the capture (``path=.+/(\w+)`` on ``path=a/b/c`` gave
@@ -286,9 +295,10 @@ Second reading
      - The SRAMs stand upright in two columns at each end of the tile array,
        pin edge toward the array (MY at the west end, R0 at the east end),
        with gaps free of rows for the pin wires.
-     - ``make top-check`` (orientation and pin edge) passes, every SRAM
-       pin is reached, and the top's detailed route ends with no violation
-       (record: Top routed over the tile rows).
+     - On the first freeze ``make top-check`` (orientation and pin edge)
+       passed, every SRAM pin was reached and the detailed route ended with
+       no violation (record: Top routed over the tile rows). The
+       revised floorplan keeps the same SRAM columns and orientations.
      - fixed
    * - F2
      - Global routing of the strip floorplan overflowed over 56% of the die.
@@ -303,9 +313,10 @@ Second reading
        between the tile's supply straps (about 2,290 more tracks across the
        array).
      - With M6 over the tiles the global route's congestion fell from 47,761
-       to 2,758 tracks over capacity, and the detailed route ends with no
-       violation (record: Top routed over the tile rows).
-     - fixed
+       to 2,758 tracks over capacity, and the detailed route ended with no
+       violation (record: Top routed over the tile rows). The revised top
+       overflows again (B2).
+     - open
 
 Review of the revised plan
 --------------------------
@@ -343,8 +354,11 @@ Revision
        in mid-line when the ring fills, result writes rank above the
        distributor's writes, and the tile holds its result until it is
        written. The order is a throughput run held to 14 bytes a cycle.
-     - ``tputwait`` (each 2048-byte line followed by 40 lines of 128 bytes),
-       the record check of ``starve``, and ``backpressure``
+     - ``starve``, whose first case repeats each 2048-byte line and 40
+       lines of 128 bytes and gives 13.393 bytes a cycle against 14.0
+       (listed in ``signoff/pending`` under goals). Its second case, the
+       record check, and ``backpressure`` pass. The rings hold whole lines
+       with their result words in the RTL.
      - open
    * - S2
      - A register stage on the cross-die write path makes the distributor's
@@ -354,16 +368,23 @@ Revision
      - high
      - Each buffer's write queue holds at least the credit loop's length
        plus two words, and the cycle model includes the register stages.
-     - ``tput128`` and ``tputmix`` on the revised RTL
-     - open
+     - The RTL meets the rule. A credit comes back to the distributor 4
+       cycles after it is spent for a near buffer (send register, write
+       queue, credit register) and 6 cycles for a far one, whose entries and
+       credits also pass ``u_write_mid``. The queues hold 6 and 8 entries
+       (``NEAR_QUEUE`` and ``FAR_QUEUE`` in ``lfx_top``). ``tput128``
+       gives 15.879 bytes a cycle. ``tputmix`` gives 12.087, which the line
+       order sets (B3).
+     - fixed
    * - S3
      - A bump lattice of ten columns leaves the east 200 um of a 690 um die
        (tiles 3 and 7, the east SRAMs and the crossbar) without bumps.
      - high
      - The grid script derives the columns from the die (14 on this die),
        and each instance's bumps are reported with its IR figures.
-     - ``make check-ir`` lists the bumps over every instance, and
-       ``u_tile_3`` and ``u_tile_7`` have theirs.
+     - The grid's bump list for the revised die has 14 columns (x = 10 to
+       660 um), with three bumps over each of ``u_tile_3`` and ``u_tile_7``.
+       ``make check-ir`` lists the bumps over every instance with its drop.
      - already handled
    * - S4
      - With top wires allowed on M6 over the tiles, nothing kept them off
@@ -373,9 +394,10 @@ Revision
      - The tile's abstract blocks M6 over its keep-out. The top's floorplan
        check holds every instance's keep-out free of top wires below M7.
      - ``scripts/check_top_floorplan.tcl`` with ``ROUTED=1`` on the routed
-       top, which no make target runs yet. It must also be seen to fail on a
-       bad input.
-     - already handled
+       top. No make target runs it yet, it has not been seen to fail on a
+       bad input, and the revised top has no routed layout. It is not yet
+       listed in ``signoff/pending``.
+     - open
    * - S5
      - The top's 35 scan ports cannot give chains as short as a tile's.
        With about 24,000 top flops and tile chains of 1,000 to 2,300 flops,
@@ -384,9 +406,11 @@ Revision
      - Chain counts come from each level's flop count at the freeze, every
        ``clk`` chain of both levels is within 10% of one length, and the
        scan port width follows and is frozen with the RTL.
-     - ``make check-scan`` (chain report and shift through every chain),
-       which now fails on 8,743 against 1,161 flops
-     - open
+     - ``make check-scan`` (chain report and shift through every chain).
+       The scan ports are 67 wide. After stitching, the top's 34 ``clk``
+       chains hold 1,145 flops (21 chains) or 1,144 (13), against the
+       tiles' 1,161, and its ``hclk`` chain holds 94.
+     - fixed
 
 Worked cases
 ~~~~~~~~~~~~
@@ -412,7 +436,11 @@ are places where the documents disagreed.
      - high
      - The streamer takes words that are still in the write queue from the
        queue, without a port cycle.
-     - ``tput128`` and ``tputmix``
+     - ``tput128``, ``tputlong`` and ``starve``. The bypass is not in the
+       RTL, where every stream read takes a port cycle ahead of the writes.
+       ``tput128`` gives 15.879 bytes a cycle, but the long cases stay under
+       14.0 (``tputlong`` 13.428, the first case of ``starve`` 13.393),
+       listed in ``signoff/pending`` under goals.
      - open
    * - O7
      - A crossbar lane that takes one line at a time spends the round trip
@@ -421,15 +449,20 @@ are places where the documents disagreed.
      - high
      - Each lane takes the next head while it plans the current line, and
        its word queue holds at least the round trip.
-     - Every throughput run
-     - open
+     - Every throughput run. The planner sends the next line's head select
+       while it plans the current one, and each lane keeps 13 reads in
+       flight against the west group's 13-cycle loop. ``tput128`` gives
+       15.879 bytes a cycle.
+     - fixed
    * - O8
      - Records whose fields cover whole lines cannot reach 14 bytes a cycle
        with 256-word rings on some orders (12 to 13.4 in the cycle model).
      - high
      - None in the design. The specification states the fields that each
        throughput run carries, and the limit holds on those runs.
-     - The throughput runs, with their fields given in Verification
+     - The throughput runs, with their fields given in Verification. The
+       fields of these runs cover nearly every byte of their lines, and ``tputmix``,
+       ``tputlong`` and the first case of ``starve`` stay under 14.0 (B3).
      - open
    * - O9
      - A tile's result register can be overwritten by the results of short
@@ -438,17 +471,24 @@ are places where the documents disagreed.
      - high
      - One result in flight per tile, or a two-entry result queue at the
        buffer.
-     - ``shortburst`` (that case), with an assertion that a result is never
-       written while the register is full
-     - open
+     - ``starve``, whose third case (``shortburst``) is that order, passes.
+       The streamer holds a line's last word until the previous result is
+       in its ring words, and an assertion in ``lfx_line_buffer`` fails a
+       run when a result arrives before the last one is written.
+     - fixed
    * - L6
      - ``hresetn`` during an AHB access in flight lets the next access
        complete on the acknowledge of the withdrawn one.
      - high
-     - Each request carries a toggle tag, so the main side tells a new
-       request from a withdrawn one.
-     - ``resets``, with an access in the first cycle after ``hresetn``
-     - open
+     - The fabric side raises no request for four ``hclk`` cycles after
+       ``hresetn``, so a late acknowledge of a withdrawn request is seen and
+       waited out first. This replaced the toggle tag first proposed.
+     - ``resets`` (``hresetn`` at 0 to 11 cycles into the data phase of 16
+       reads, each followed by an access in the first cycle after it)
+       passes. No run places the reset inside the three ``clk`` cycles in
+       which the main side can still take the withdrawn request, so that
+       case rests on the argument in Interface, section Resets.
+     - fixed
    * - L7
      - A short ``rst_n`` pulse can hang the configuration side.
      - medium
@@ -460,38 +500,41 @@ are places where the documents disagreed.
        least parsing queued can hold more than 6 KB of input.
      - medium
      - Chunks take the tiles in strict rotation.
-     - ``tput2049`` and ``tput4096``
-     - open
+     - ``tput2049`` and ``tput4096`` give 14.029 and 15.058 bytes a cycle.
+     - fixed
    * - B6
      - Balanced scan chains need more top scan ports (as S5).
      - medium
      - As S5.
-     - ``make check-scan``
-     - open
+     - As S5
+     - fixed
    * - B7
      - The end columns for two SRAMs each are tight for their pin wires.
      - medium
      - None. The columns keep two gaps of at least 2.7 um (38.880 um in
        all).
-     - ``make top-check`` passes. The global route is crowded at the mouth
-       of the west SRAM columns (up to 167%), and the detailed route clears
-       it (record: Top routed over the tile rows).
-     - already handled
+     - ``make top-check``. On the first freeze the global route was crowded
+       at the mouth of the west SRAM columns (up to 167%), and the detailed
+       route cleared it (record: Top routed over the tile rows). The revised
+       top's global route has its worst gcell (207%) beside the south-east
+       SRAM column (B2), and no detailed route has been run.
+     - open
    * - B8
      - The tile's T3 loop margin rests on SLVT.
      - medium
      - None. The tile is signed off at its targets.
-     - The tile's whole sign-off run passes with setup at +49.2 ps at SS
-       (record: Tile routed on M2 to M5), and ``make check-vt`` gives SLVT
-       at 6.2% of the tile's cells.
+     - The tile's whole sign-off run passes all 27 checks with setup at
+       +49.2 ps at SS (record: Tile whole sign-off on the held outline), and
+       ``make check-vt`` gives SLVT at 6.2% of the tile's cells.
      - already handled
    * - B9
      - The ``m_axis_*`` port registers need a clock latency of about 340 ps
        or less to meet the 470 ps output budget.
      - low
      - None. The port budgets count from the mean clock arrival at the port
-       registers, and the block's insertion delay (692 ps at SS) is given
-       to the chip's clock tree in Integration. What the block must hold is
+       registers, and the block's insertion delay (692 ps at SS on the first
+       freeze's routed top) is given to the chip's clock tree in
+       Integration. What the block must hold is
        the spread of arrivals at its port registers.
      - The sign-off ``slack``, ``sdc`` and ``clocks`` checks of the top, and
        ``scripts/clock_tree_report.tcl``
@@ -501,15 +544,16 @@ are places where the documents disagreed.
        handshake low.
      - low
      - Interface and Units state it.
-     - ``resets``
-     - open
+     - ``resets`` (both handshakes low while the region copies are
+       asserted) passes.
+     - fixed
    * - D2
      - The documents did not say what the output shows of a record cut by
        ``rst_n``.
      - low
-     - Interface and Units state it.
-     - ``resets``
-     - open
+     - Interface states it.
+     - ``resets`` passes.
+     - fixed
    * - D3
      - One document left a refused table write's word undefined and
        another left it unchanged.
@@ -517,15 +561,16 @@ are places where the documents disagreed.
      - A write refused with ERROR changes nothing. Only a write cut by
        ``rst_n`` leaves its word undefined.
      - ``short`` (writes while enabled and while draining) and ``resets``
-     - open
+       pass.
+     - fixed
    * - D4
      - The configuration bus was placed in the middle channel, while the
        tiles' ``cfg_`` pins face the strips.
      - low
-     - The documents place the bus's last stages in the strips beside the
-       pins.
+     - The documents say that each column register of the bus drives the
+       ``cfg_`` pins of its two tiles, which face the strips.
      - ``make top-check`` (pin sides)
-     - open
+     - fixed
    * - D5
      - ``hresetn`` was described as asynchronous at the pin in one place and
        as asserted and released on ``hclk`` edges in another.
@@ -533,11 +578,12 @@ are places where the documents disagreed.
      - Every document says that ``hresetn`` may be asserted asynchronously
        and is released synchronously to ``hclk``.
      - ``resets``, and the sign-off ``sdc`` and ``constrained`` checks
-     - open
+     - fixed
    * - D6
      - The documents did not say how a decimal field with leading zeros
        converts.
      - low
      - Interface states it.
-     - ``fields``
-     - open
+     - ``fields`` (decimal and hex values with up to 29 leading zeros)
+       passes.
+     - fixed
