@@ -36,7 +36,8 @@ Top-level ports
      - in
      - 1
      - ``hclk``
-     - Fabric reset, active low, asserted and released on ``hclk`` edges
+     - Fabric reset, active low, may be asserted asynchronously, released
+       synchronously to ``hclk``
    * - ``s_axis_tdata``
      - in
      - 128
@@ -148,6 +149,8 @@ bytes that hold the value and at least one byte.
   ``f`` and ``A`` to ``F``.
 * The value is the digits read most significant first, modulo 2\ :sup:`64`,
   so an integer field is at most 8 bytes.
+* Leading zeros add nothing to the value and are not counted against the
+  overflow, so ``007`` leaves as the single byte 0x07.
 * A byte that is not a digit counts as digit 0 and sets the record's
   ``CONVERT`` flag. A value of 2\ :sup:`64` or more also sets it.
 * The result is never longer than the field's text, because a value of
@@ -298,7 +301,10 @@ tile's own logic follows one edge later. No line reaches a tile before
 east copy, so neither port passes a beat while the logic behind it is in
 reset. A beat can still pass on the edges before the copies fall. Lines in
 the block, beats taken on those edges among them, and a record in progress
-are lost. Tables and ``FIELD_TYPE`` keep their contents.
+are lost. A record cut in this way has no ``m_axis_tlast`` beat, and the
+first record after the reset follows its last beat directly, so the receiver
+of ``m_axis_*`` must be reset with the block or discard the partial record.
+Tables and ``FIELD_TYPE`` keep their contents.
 
 An AHB access that is in flight when the registers are reset, or that starts
 while they are in reset, ends in ERROR. The registers keep a flag set from
@@ -309,8 +315,9 @@ side sees the flag through synchronizers, an access that starts up to four
 ``hclk`` cycles after ``rst_n`` rises can still end in ERROR. Software
 retries such an access.
 
-``hresetn`` alone resets the fabric domain. It is released synchronously to
-``hclk``, so the transfer in the first cycle after it is taken. An access
+``hresetn`` alone resets the fabric domain. It may be asserted
+asynchronously, and must be released synchronously to ``hclk``, so the
+transfer in the first cycle after it is taken. An access
 that the main domain has started completes there, and its response is
 dropped.
 
@@ -337,8 +344,9 @@ Requests that meet
      - The stream read wins, then the result write, then the head read for
        the crossbar, then the distributor's write, then the crossbar's read.
        While the ring holds more than 126 words, the crossbar's read goes
-       ahead of the distributor's write. The streamer reads only when down
-       to its last held word, once every eight cycles at most.
+       ahead of the distributor's write. The streamer holds one word and
+       reads the next when three of its eight byte pairs are left, so it
+       reads at most once every eight cycles.
    * - ``TABLE`` word
      - AHB write, tile read by the NFA
      - A write is accepted only while drained, when no line is in a tile.

@@ -138,8 +138,9 @@ overwritten.
 
 The buffer's single SRAM port has five users, in this order: the streamer,
 the result write, the head read for the crossbar, the distributor's writes
-and the crossbar's reads. The streamer reads one word every eight cycles and
-holds two. While the ring holds more than 126 words, so that it has no room
+and the crossbar's reads. The streamer holds one word and reads the next
+when three of its eight byte pairs are left, one read every eight cycles,
+and the word arrives as the last pair leaves. While the ring holds more than 126 words, so that it has no room
 for a longest line and its result words, the crossbar's reads go ahead of
 the distributor's writes, because the line being written may then wait for
 the oldest line's release.
@@ -256,8 +257,11 @@ lines.
 
 Each lane's converter takes the words that hold integer digits from the
 flight queue's output, beside the word queue. It regroups a field's digits
-into chunks of 16 that end at the field's last digit, converts a chunk in
-five pipeline stages, each multiply by a constant ahead of its add, and adds it to the value, scaled by 10\ :sup:`16`, in
+into chunks of 16 that end at the field's last digit, and converts a chunk
+in five pipeline stages: groups of four digits, the multiply of every other
+group by 10,000, its add, the multiply by 10\ :sup:`8` and its add. Each
+multiply by a constant has a stage of its own ahead of its add, to meet the
+clock. The chunk is then added to the value, scaled by 10\ :sup:`16`, in
 one cycle. A hex value is its last chunk, and any earlier nonzero digit is an
 overflow. Values wait in a queue of 4 until the compactor takes them, and a
 field's place in that queue is counted from the issue of its last word, so
@@ -314,11 +318,12 @@ own registers, so ``DRAINED`` also waits until ``ENABLE`` has been low for
 four cycles. ``RECORDS`` counts the staged ``record_done`` pulses, which
 arrive no later than the crossbar's idle bit.
 
-``lfx_cfg_bus`` carries table accesses to the tiles along the middle
-channel. Its entry stage feeds the column registers of columns 1 and 2
+``lfx_cfg_bus`` carries table accesses from ``lfx_csr`` to the tiles. Its
+entry stage feeds the column registers of columns 1 and 2
 directly and those of columns 0 and 3 through a west and an east stage.
-Each column register drives the two tiles of its column, tile *c* and tile
-*c* + 4. Read data is registered where it leaves each tile, and that of the
+Each column register drives the ``cfg_`` pins of the two tiles of its
+column, tile *c* and tile *c* + 4, which face the strips north and south of
+the array. Read data is registered where it leaves each tile, and that of the
 outer columns passes one more stage on its way back. Every access ends seven
 cycles after its request, when the tiles of the outer columns have the word
 and their read data is back.
