@@ -55,24 +55,36 @@ and leaves in line order. The tile holds its result until the buffer has
 written it into the line's result words, and the buffer lets no later result
 reach the tile's result register before then.
 
-The SRAM port has four users, in this order of priority:
+The SRAM port has five users, in this order of priority:
 
-1. The streamer, when it is down to its last word. It reads one word every
-   eight cycles, holds two words and feeds the tile two bytes per cycle.
+1. The streamer. It holds one word and feeds the tile two bytes per cycle,
+   and it reads the next word when three of the eight byte pairs are left,
+   so it reads once every eight cycles.
 2. The result write, two words for each line.
-3. The distributor's writes, which reach the buffer through a write queue.
-4. The crossbar's reads.
+3. The head read, which fetches the oldest line's result words for the
+   crossbar.
+4. The distributor's writes, which reach the buffer through a write queue.
+5. The crossbar's reads.
 
-The streamer takes a word that is still in the write queue from the queue,
-without a port cycle. Otherwise a line streamed while it is written would
-leave its writes seven port cycles in eight, which is exactly 14 bytes per
-cycle. The distributor sends a word only against a credit for the write
-queue. A far buffer's credit loop runs through the cross-die register stages
-both ways, so each queue holds at least the loop's length in cycles plus two
-words, and a far line is still written at one word per cycle.
+While the ring holds more than 126 words, it has no room for a longest line
+and its result words, so the line being written may have to wait for the
+oldest line's release. The crossbar's reads then go ahead of the
+distributor's writes.
 
-A 128-byte line costs at most 2 result writes, 8 data writes, 8 stream reads
-and 10 crossbar reads, 28 of the 65 port cycles that its tile spends on it.
+Every stream read takes a port cycle, so a line streamed while it is written
+gets at most seven port cycles in eight for its writes, which is 14 bytes per
+cycle. The write queue hides this on short lines, but not on long ones
+(Design review, O6).
+
+The distributor sends a word only against a credit for the write queue. The
+credit loop is 4 cycles to a near buffer and 6 to a far one, whose entries
+and credits pass the cross-die register stage both ways. Each queue holds
+the loop's length plus two words (6 and 8 entries), so a line is written at
+one word per cycle to any buffer.
+
+A 128-byte line takes 8 data writes, a descriptor write, 2 result writes,
+8 stream reads, up to 3 reads of its result words and at most 10 crossbar
+reads, at most 32 of the 65 port cycles that its tile spends on it.
 
 The crossbar has two fetch lanes that take lines in turn. Each lane reads the
 words of a line that hold field bytes once each, in address order, and the
@@ -184,9 +196,9 @@ farthest tile has the word.
 
 ``rst_n`` is asynchronous at the pin. Its synchronizer asserts at once and
 releases after two ``clk`` edges, and its output holds ``s_axis_tready`` and
-``m_axis_tvalid`` low directly. ``hresetn`` is released synchronously to
-``hclk`` and reaches the fabric flops directly, so the transfer in the first
-cycle after it is taken. Every other register with a reset uses it
+``m_axis_tvalid`` low directly. ``hresetn`` may be asserted asynchronously
+and is released synchronously to ``hclk``. It reaches the fabric flops
+directly, so the transfer in the first cycle after it is taken. Every other register with a reset uses it
 synchronously, because ASAP7's scan flops have no asynchronous reset.
 
 Scan
@@ -198,9 +210,9 @@ shift time of the whole chip, so the chain counts are set from each level's
 flop count at each RTL freeze to bring every ``clk`` chain of both levels
 within 10% of one length, and the scan ports take the width that this gives.
 At the current freeze each tile has four chains of 1,161 flops on ``clk``.
-The top's 39,013 synthesized registers hold about 38,900 ``clk`` flops, which
-make 34 chains of about 1,145, and its ``hclk`` flops one more chain, so the
-block has 67 scan ports (Design review, S5).
+The top's 39,013 synthesized registers make 34 ``clk`` chains of 1,144 or
+1,145 flops and one ``hclk`` chain of 94, so the block has 67 scan ports
+(Design review, S5).
 
 The clock gates are ICG cells behind ``lfx_clock_gate``, with their test
 enable on ``scan_en``. Synthesis adds gates for registers with an enable, of
@@ -220,26 +232,30 @@ Size
      - Locked limit
    * - Tile
      - 25,000 cells
-     - 35,676 cells at 48 states
+     - 42,281 cells at 48 states
      - 50,000 cells
    * - Top
      - 14,000 cells
-     - 49,803 standard cells
+     - 99,822 cells, 39,013 of them registers
      - 100,000 cells
 
 ``NFA_STATES`` may lie between 48 and 80. It was set after the first
-synthesis to the size that brings the tile nearest 25,000 cells, which is
-48. The NFA takes about 570 cells a state rather than the 300 first
-estimated, because each state carries the match start that leftmost-greedy
-needs beside its capture offsets. The top holds the line buffers' control
-and the crossbar's converters, which the estimate did not foresee. Both
-levels are reported at their synthesized size with their function whole,
-and no logic was removed or added to meet an estimate.
+synthesis (35,676 cells at 48 states) to the size that brings the tile
+nearest 25,000 cells, which is 48. The signed-off tile counts 42,281 cells in
+the sign-off size check. The NFA takes about 570 cells a state rather than
+the 300 first estimated, because each state carries the match start that
+leftmost-greedy needs beside its capture offsets. The top holds the line
+buffers' control and the crossbar's converters, which the estimate did not
+foresee. The revised top doubled the first freeze's 49,803 cells with its
+two fetch lanes, the group read ports and the rings that hold their lines'
+results. Both levels are reported at their synthesized size with their
+function whole, and no logic was removed or added to meet an estimate.
 
 The top's cells by unit are listed below. Tiles and SRAMs are macros and are
-not counted. The table is generated by ``scripts/cells_by_unit.py`` from the
-top's synthesized netlist at commit cfd47e1, whose RTL is that of the freeze
-at commit 1b86fdd, and is generated again at each RTL freeze.
+not counted. The table is generated by ``scripts/cells_by_unit.py`` from a
+synthesized netlist of the top. It still holds the first freeze (commit
+1b86fdd, synthesized at commit cfd47e1) and has not yet been generated for
+the revised RTL, whose units differ.
 
 .. list-table::
    :header-rows: 1
