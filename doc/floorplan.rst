@@ -50,15 +50,28 @@ pins are M4 squares on its west edge inside an obstruction of M1 to M4 over
 the whole macro, and only an upright SRAM lets horizontal M4 reach them.
 
 A strip north of the top row and one south of the bottom row hold the line
-buffer controllers beside their tiles, with each tile's ``line_``, ``res_``
-and ``cfg_`` pins facing them. The middle channel carries the nets between
-the west and east groups of units and holds the distributor and most of the
-crossbar. No region holds a unit, and placement draws each toward its
-neighbours and its stream pins. The streams enter and leave in the band
-between the upper and lower SRAMs, which lines up with the middle channel:
-``s_axis_*``, ``clk`` and ``rst_n`` on the west edge and ``m_axis_*`` on the
-east edge. AHB-Lite, ``hclk`` and ``hresetn`` are on the south edge and the
-scan ports on the north edge. Side pins use M4 and M6 and the others M5.
+buffer controllers, with each tile's ``line_``, ``res_`` and ``cfg_`` pins
+facing them. The middle channel carries the nets between the west and east
+groups of units. Global placement keeps three kinds of unit in fences, which
+the place stage removes before repair:
+
+* each pair of line buffers whose SRAMs share a corner of the array, in the
+  end of the strip next to those SRAMs, so that the SRAM's read data reaches
+  its registers within the corner
+* each group read port, in the band between the upper and lower SRAMs at its
+  end of the die
+* the registers of the cross-die stages (``u_write_mid`` and
+  ``u_read_stage_west``), in the middle channel at the middle of the die, so
+  that both halves of a crossing bus have the same length
+
+Each fence is sized from its cells, with flops counted as their scan twins,
+at a density of 0.5. The distributor and the crossbar have no fence, and
+placement draws them toward their stream pins. The streams enter and leave
+in the band between the upper and lower SRAMs (y = 86.2 to 131.8 um), which
+holds the middle channel: ``s_axis_*``, ``clk`` and ``rst_n`` on the west
+edge and ``m_axis_*`` on the east edge. AHB-Lite, ``hclk`` and ``hresetn``
+are on the south edge and the scan ports on the north edge. Side pins use M4
+and M6 and the others M5.
 
 Top signals use M1 to M7, and M8 and M9 carry power only. Over a tile the
 top's wires take M6 east and west, between the tile's supply straps, and M7
@@ -102,46 +115,51 @@ as their scan twins) and the SRAMs over the core less the tile footprints.
      - Half the core height that 52% utilization gives, less the tile rows
        and the middle channel, in whole rows. An SRAM must fit beside a tile
        row and its strip.
-     - 13.230 um
+     - 28.080 um
    * - Core
      - Array width plus both ends, by two tile rows, two strips and the
        middle channel, 2.16 um inside the die
-     - 684.720 x 185.220 um
+     - 684.720 x 214.920 um
    * - Die
      - Core plus 2.16 um on each side
-     - given in Integration, section Outline
+     - 689.040 x 219.240 um
 
-The netlist of the final synthesis has 9,888 um\ :sup:`2` of top cells with
-scan flops and 11,236 um\ :sup:`2` of SRAM, which gives 52.1% over the
-40,530 um\ :sup:`2` beside the tiles.
+The revised RTL needed twice the first freeze's cell area, which would have
+filled the first outline (strips of 13.230 um) to 78%, so the outline was
+derived again at 52% from its synthesis before the freeze and is held from
+then on. The core less the tile footprints is 60,865 um\ :sup:`2`, of which
+the SRAMs take 11,236 um\ :sup:`2`.
 
 Routing capacity
 ~~~~~~~~~~~~~~~~
 
-The strips and the middle channel together are 38.3 um high. The global
-router counts about 2,400 tracks of M2, M4 and M6 across any north-south
-cut through the array there before its reserve. M6 over the two tile rows
-adds about 2,290 tracks at its 64 nm pitch, less the tile's supply straps
-(0.288 um every 5.4 um). With the strips and the middle channel alone the
-global route overflowed by about 51,000 tracks, and with M6 over the tiles
-it left a few crowded places at the west SRAM columns (run record: Top
-routed over the tile rows). An earlier outline with 10.8 um strips and a
-7.8 um middle channel, at the same utilization, left 29.4 um for the strips
-and the middle channel, and wider gaps beside the SRAMs took the
-difference.
+The strips and the middle channel together are 68.0 um high, against
+38.3 um on the first freeze's outline. M6 over the two tile rows adds about
+2,290 east-west tracks at its 64 nm pitch, less the tile's supply straps
+(0.288 um every 5.4 um). On the first freeze the strips and the middle
+channel alone overflowed the global route by about 51,000 tracks, and with
+M6 over the tiles it left a few crowded places at the west SRAM columns,
+which the detailed route cleared (run record: Top routed over the tile
+rows).
+
+The global route of the revised top's placement overflows. 24% of the die is
+over capacity, 36,185 tracks are over 115% and 1,332 gcell edges are short,
+and the worst gcell (207%) lies near (643.0, 30.8) um in the fence of the
+south-east line buffers. The revised top has not been routed in detail.
 
 Power grid
 ----------
 
 VDD and VSS bumps alternate on a 50 um checkerboard over the whole die,
 starting 10 um in from its lower-left corner. The grid script derives the
-rows and columns from the die, which gives four rows (y = 10, 60, 110 and
-160 um) and 14 columns (x = 10 to 660 um). M9 may be at most 2 um wide, so
+rows and columns from the die, which gives five rows (y = 10 to 210 um) and
+14 columns (x = 10 to 660 um). M9 may be at most 2 um wide, so
 each bump lands on six parallel M9 stripes, 1.8 um wide and 1.04 um apart
-(16 um across), which feed the straps under them. The top row of tiles lies
-under two bump rows and the bottom row under one, so each bottom tile has
-half the bumps of a top tile, and the drop per instance is reported with the
-bumps over it.
+(16 um across), which feed the straps under them. Each row of tiles lies
+under one bump row (y = 160 um over the top row and y = 60 um over the
+bottom row), and the rows at y = 10, 110 and 210 um lie over the strips and
+the middle channel. The drop per instance is reported with the bumps over
+it.
 
 The top grid is M9 (vertical) and M8 (horizontal) from the bumps, and M7
 (vertical) down to the tiles' M6 supply pins and the top's own cell rails.
