@@ -4,15 +4,16 @@ Integration
 Nefyn-LFX is handed to chip integration as one hard block, ``lfx_top``, with
 the eight tiles and the eight line buffer SRAMs inside it. Its ports,
 registers and records are specified in Interface, and its floorplan is
-derived in Floorplan and power. This document gives what the chip needs to
-place, feed, clock and time the block, as built by the current routed top.
-The figures come from the top's layout and its sign-off runs named in the
-last section.
+derived in Floorplan and power. The outline, bumps, keep-outs and scan
+chains below belong to the frozen RTL on its held floorplan. The revised top
+has been placed but not yet routed, so its clock insertion delays and its
+hand-off views are not yet available, and the delays given are those of the
+first freeze's routed top.
 
 Outline
 -------
 
-The block is a rectangle of 689.040 by 189.540 um. Every coordinate below
+The block is a rectangle of 689.040 by 219.240 um. Every coordinate below
 is in um from its lower-left corner, which is the origin of its LEF and GDS.
 The core lies 2.16 um inside the outline. The block has no pads, and every
 signal pin lies on its edge.
@@ -26,23 +27,24 @@ signal pin lies on its edge.
      - Layers
    * - West
      - ``s_axis_*`` (147), ``clk``, ``rst_n``
-     - y = 88.8 to 100.7
+     - within y = 86.2 to 131.8
      - M4 and M6
    * - East
      - ``m_axis_*`` (219)
-     - y = 88.8 to 100.3
+     - within y = 86.2 to 131.8
      - M4 and M6
    * - South
      - ``ahb_*`` (97), ``hclk``, ``hresetn``
      - x = 4.0 to 685.0
      - M5
    * - North
-     - ``scan_en``, ``scan_in[34:0]``, ``scan_out[34:0]``
+     - ``scan_en``, ``scan_in[66:0]``, ``scan_out[66:0]``
      - x = 4.0 to 685.0
      - M5
 
-The streams enter and leave in the band of the middle channel, between the
-two rows of tiles. The pin order within each edge is in the block's LEF.
+The streams enter and leave in the band between the lower and upper SRAMs,
+which holds the middle channel between the two rows of tiles. The pin order
+and places within each edge are in the block's LEF.
 
 Supplies and layers
 -------------------
@@ -50,10 +52,11 @@ Supplies and layers
 The block takes VDD and VSS from bumps alone, at 0.7 V nominal (0.63 V at
 the SS corner). The bumps stand on a 50 um checkerboard that starts at the
 origin's corner, with centres at x = 10 + 50\ *i* (*i* = 0 to 13) and y = 10
-+ 50\ *j* (*j* = 0 to 3). A bump is VDD where *i* + *j* is even and VSS
-where it is odd, which gives 28 bumps of each. Each bump is a 20 by 20 um
-landing on M9, drawn as a VDD or VSS pin shape in the LEF. The chip's bump
-array must match these positions.
++ 50\ *j* (*j* = 0 to 4). A bump is VDD where *i* + *j* is even and VSS
+where it is odd, which gives 35 bumps of each. Each bump lands on M9 as a
+16 by 16 um group of six stripes, 1.8 um wide and 1.04 um apart, drawn as
+one VDD or VSS pin in the LEF. The chip's bump array must match these
+positions.
 
 Signals of the block use M1 to M7, and M8 and M9 carry only its grid from
 the bumps, so every layer over the block is taken by the block.
@@ -70,42 +73,41 @@ each instance are these:
      - VDD bumps
      - VSS bumps
    * - ``u_tile_0``
-     - (41.040, 100.710) to (187.920, 174.150)
-     - (60, 160), (110, 110), (160, 160)
-     - (60, 110), (110, 160), (160, 110)
+     - (41.040, 115.560) to (187.920, 189.000)
+     - (60, 160), (160, 160)
+     - (110, 160)
    * - ``u_tile_1``
-     - (194.400, 100.710) to (341.280, 174.150)
-     - (210, 110), (260, 160), (310, 110)
-     - (210, 160), (260, 110), (310, 160)
+     - (194.400, 115.560) to (341.280, 189.000)
+     - (260, 160)
+     - (210, 160), (310, 160)
    * - ``u_tile_2``
-     - (347.760, 100.710) to (494.640, 174.150)
-     - (360, 160), (410, 110), (460, 160)
-     - (360, 110), (410, 160), (460, 110)
+     - (347.760, 115.560) to (494.640, 189.000)
+     - (360, 160), (460, 160)
+     - (410, 160)
    * - ``u_tile_3``
-     - (501.120, 100.710) to (648.000, 174.150)
-     - (510, 110), (560, 160), (610, 110)
-     - (510, 160), (560, 110), (610, 160)
+     - (501.120, 115.560) to (648.000, 189.000)
+     - (560, 160)
+     - (510, 160), (610, 160)
    * - ``u_tile_4``
-     - (41.040, 15.390) to (187.920, 88.830)
+     - (41.040, 30.240) to (187.920, 103.680)
      - (60, 60), (160, 60)
      - (110, 60)
    * - ``u_tile_5``
-     - (194.400, 15.390) to (341.280, 88.830)
+     - (194.400, 30.240) to (341.280, 103.680)
      - (260, 60)
      - (210, 60), (310, 60)
    * - ``u_tile_6``
-     - (347.760, 15.390) to (494.640, 88.830)
+     - (347.760, 30.240) to (494.640, 103.680)
      - (360, 60), (460, 60)
      - (410, 60)
    * - ``u_tile_7``
-     - (501.120, 15.390) to (648.000, 88.830)
+     - (501.120, 30.240) to (648.000, 103.680)
      - (560, 60)
      - (510, 60), (610, 60)
 
-The bottom row has half the bumps of the top row over its tiles, because its
-tiles lie between the bump rows at y = 10 and y = 110 with only the row at
-y = 60 over them. ``make check-ir`` prints this table with each instance's
-power and drop.
+Each tile row lies under one bump row, and the rows at y = 10, 110 and
+210 um feed the strips and the middle channel. ``make check-ir`` prints this
+table with each instance's power and drop.
 
 Monitor keep-outs
 -----------------
@@ -123,21 +125,21 @@ straps on M7 to M9 may cross it.
    * - Instance
      - Keep-out
    * - ``u_tile_0``
-     - (41.040, 100.710) to (51.040, 110.710)
+     - (41.040, 115.560) to (51.040, 125.560)
    * - ``u_tile_1``
-     - (194.400, 100.710) to (204.400, 110.710)
+     - (194.400, 115.560) to (204.400, 125.560)
    * - ``u_tile_2``
-     - (347.760, 100.710) to (357.760, 110.710)
+     - (347.760, 115.560) to (357.760, 125.560)
    * - ``u_tile_3``
-     - (501.120, 100.710) to (511.120, 110.710)
+     - (501.120, 115.560) to (511.120, 125.560)
    * - ``u_tile_4``
-     - (41.040, 78.830) to (51.040, 88.830)
+     - (41.040, 93.680) to (51.040, 103.680)
    * - ``u_tile_5``
-     - (194.400, 78.830) to (204.400, 88.830)
+     - (194.400, 93.680) to (204.400, 103.680)
    * - ``u_tile_6``
-     - (347.760, 78.830) to (357.760, 88.830)
+     - (347.760, 93.680) to (357.760, 103.680)
    * - ``u_tile_7``
-     - (501.120, 78.830) to (511.120, 88.830)
+     - (501.120, 93.680) to (511.120, 103.680)
 
 Clocks
 ------
@@ -163,11 +165,12 @@ Clocks
      - While ``scan_en`` is high
 
 The insertion delay is the mean clock arrival from the pin at the registers
-behind the ports, which the chip's clock tree must allow for. The Liberty
-views give the range over all registers as each clock pin's clock tree
-path. Inside each tile the clock arrives 217 ps after the tile's own pin at
-SS (159 ps at TT and 126 ps at FF), and the top's tree counts that delay at
-each tile's clock pin.
+behind the ports, which the chip's clock tree must allow for. The figures
+above were measured on the first freeze's routed top and will change with
+the revised top's clock tree. The Liberty views give the range over all
+registers as each clock pin's clock tree path. Inside each tile the clock
+arrives 217 ps after the tile's own pin at SS (159 ps at TT and 126 ps at
+FF), and the top's tree counts that delay at each tile's clock pin.
 
 Resets
 ------
@@ -181,15 +184,16 @@ Both resets are active low. The full rules are in Interface, section Resets.
      - Timing at the pin
      - What it does alone
    * - ``rst_n``
-     - Asynchronous, any pulse width. The block synchronizes its release,
-       which takes two ``clk`` edges.
-     - Resets the main domain. ``s_axis_tready`` and ``m_axis_tvalid`` are
-       low from the moment the pin falls. Lines in the block and a record in
-       progress are lost, and the tables keep their contents. An AHB access
-       in flight ends in ERROR. The fabric domain goes on.
+     - Asynchronous, any pulse width. The block synchronizes it and copies
+       it to every region through a register tree.
+     - Resets the main domain from the 3rd ``clk`` edge after the pin falls
+       to the 4th after it rises. ``s_axis_tready`` and ``m_axis_tvalid``
+       are low while the region copies are asserted. Lines in the block and
+       a record in progress are lost, and the tables keep their contents.
+       An AHB access in flight ends in ERROR. The fabric domain goes on.
    * - ``hresetn``
-     - Asserted and released on ``hclk`` edges, as an AHB-Lite fabric
-       provides it, within the AHB-Lite budget
+     - May be asserted asynchronously. Released synchronously to ``hclk``,
+       within the AHB-Lite budget.
      - Resets the AHB-Lite slave. The transfer in the first cycle after
        the release is taken. An access that the main domain has started
        completes there, and its response is dropped. Extraction goes on.
@@ -222,7 +226,7 @@ is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
      - ``hclk``
      - 1.1 ns
    * - ``scan_*``
-     - ``clk`` (``scan_in[34]`` and ``scan_out[34]`` on ``hclk``)
+     - ``clk`` (``scan_in[66]`` and ``scan_out[66]`` on ``hclk``)
      - 283 ps (30% of the ``clk`` period)
    * - ``rst_n``
      - none
@@ -234,7 +238,7 @@ Scan
 ----
 
 Every flop except the two of the ``rst_n`` synchronizer is a mux-D scan flop
-on one of 35 chains. ``scan_en`` high selects shift for the whole block and
+on one of 67 chains. ``scan_en`` high selects shift for the whole block and
 turns on every clock gate. Chains are stitched by placement, and no chain
 mixes clocks.
 
@@ -247,15 +251,15 @@ mixes clocks.
    * - 0 to 31, four in each tile (``u_tile_t`` has 4\ *t* to 4\ *t*\ +3)
      - ``clk``
      - 1,161 each
-   * - 32 and 33, top
+   * - 32 to 65, top
      - ``clk``
-     - 8,743 each
-   * - 34, top
+     - 1,145 (21 chains) or 1,144 (13 chains)
+   * - 66, top
      - ``hclk``
-     - 90
+     - 94
 
-The top's two ``clk`` chains set the shift time, 8,743 shift cycles
-(87.4 us at 100 MHz).
+The tiles' chains set the shift time, 1,161 shift cycles (11.6 us at
+100 MHz).
 
 Hand-off views
 --------------
@@ -308,10 +312,8 @@ addresses and data. The responses to other accesses are given in Interface.
 Limits
 ------
 
-The block is not signed off. These limits of the current routed top were
-measured by the runs named, which are recorded in ``runs/``, and each stands
-in ``signoff/pending`` until it is closed. Figures that the README's table of
-targets holds are not repeated here.
+The block is not signed off. The limits below stand for the frozen RTL.
+Figures that the README's table of targets holds are not repeated here.
 
 .. list-table::
    :header-rows: 1
@@ -319,28 +321,27 @@ targets holds are not repeated here.
    * - Limit
      - Cause
      - Run
-   * - Setup at SS misses the 943 ps period on 74 endpoints.
-     - The west group's read and head registers drive the crossbar's
-       converters across the die, about 360 ps of wire, and the capture
-       clock arrives about 76 ps before the launch clock.
-     - Top whole sign-off on a clean route, second run
-   * - Nine pins are over the 320 ps slew limit at SS (worst 412 ps).
-     - A tile's result port drives its line buffer's three result slots.
-     - Top whole sign-off on a clean route, second run
-   * - The DRC deck finds 111,836 V6 spacing markers and 21 M9 width
-       markers.
-     - The grid joins the M2 rails to M7 with via arrays at the default cut
-       pitch, and each bump landing is wider than the 2 um limit of M9.
-     - Top whole sign-off on a clean route
-   * - Throughput falls below 14 bytes per cycle on several orders of
-       lines.
-     - The crossbar reads one word per cycle, records wait in line order
-       for a long line's parse, and each buffer has three line slots.
-     - Testbench on the integrated top, Crossbar in two lanes (not merged)
-   * - Scan shift takes 8,743 cycles, not about 1,200.
-     - The top's flops form two ``clk`` chains, each over seven times a
-       tile chain, so the scan ports are too few for chains of one length.
-     - Top routed over the tile rows
+   * - Sustained throughput falls below 14.0 bytes per cycle on three
+       orders: 12.087 on ``tputmix``, 13.428 on ``tputlong`` and 13.393 on a
+       2048-byte line followed by 40 lines of 128 bytes.
+     - On mixed lengths the input waits for a full ring while the oldest
+       line still parses on another tile. On long lines the buffer that
+       takes the next line shares its port between that line's writes and
+       its oldest line's reads.
+     - The twelve testbench runs at the freeze. The causes were measured
+       before it (record: Top integration and sustained throughput).
+   * - The global route of the placed top overflows over 24% of the die.
+     - The worst gcell (207%) lies in the fence of the south-east line
+       buffers. The cause is not yet found.
+     - Placement of the frozen RTL
+   * - Setup after the clock tree misses by 2.1 ps.
+     - Not yet analysed. Placed setup met by 20.8 ps.
+     - Placement and clock tree of the frozen RTL
+   * - Routed timing, slew, DRC, LVS and IR drop are unknown.
+     - The revised top has not been routed. The first freeze's routed top
+       missed on setup, slew and two grid rules, which the flow has since
+       changed (record: Top whole sign-off on a clean route).
+     -
    * - Power, drop and SRAM timing are estimates.
      - The SRAM has a typical-only model and counts at 3 mW.
-     - Top whole sign-off on a clean route
+     -
