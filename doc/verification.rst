@@ -137,29 +137,29 @@ of Design review that the run covers.
    * - ``tput128``
      - Log lines of exactly 128 bytes, eight fields
      - Throughput on the shortest lines that the limit covers
-     - O1, O3, B3, S2
+     - O1, O3, O6, O7, B3, S2
    * - ``tputmix``
      - Lines with lengths drawn independently and evenly from 128 to 2048
        bytes
      - Throughput on mixed lengths, port priority
-     - O2, O4, B3, S2
+     - O2, O8, B3, S2
    * - ``tputalt``
      - Lines alternating between 512 and 128 bytes
      - Throughput with tiles out of step
-     - O2, B3
+     - O2, O4, B3
    * - ``tput2049``
      - Overlong lines of 2049 bytes
      - Overlong heads and one-byte chunks at full rate
-     - L3, B3
+     - L3, L8, B3
    * - ``tput4096``
      - Overlong lines of 4096 bytes
      - Overlong lines of several chunks
-     - L3, B3
+     - L3, L8, B3
    * - ``tputlong``
      - Lines alternating between 2048 and 1920 bytes, one field that
        captures the whole line
      - Two long lines in one ring, tile choice by bytes left
-     - R2, B3
+     - R2, O6, O8, B3
    * - ``starve``
      - A 2048-byte line followed by 40 lines of 128 bytes, repeated, as a
        sustained case. Then one 1024-byte line, 55 lines of 128 bytes and
@@ -169,7 +169,7 @@ of Design review that the run covers.
      - Short lines waiting in the other rings while a long line is parsed,
        results of short lines while a long line holds its buffer, results
        that a tile gives in quick succession
-     - R1, S1
+     - R1, S1, O6, O9
    * - ``workload``
      - 300 lines of 128 bytes of alternating letter and digit runs, with
        tables that use every state and fields that overlap
@@ -183,7 +183,7 @@ of Design review that the run covers.
        cases and seven drawn table sets, each checked record by record
        against the model.
      - Matching and records
-     - R3
+     - R3, D6
    * - ``short``
      - 400 short and empty lines, lines split across beats or ended by
        ``s_axis_tlast``, empty beats, input gaps and a random
@@ -192,7 +192,7 @@ of Design review that the run covers.
      - Many line ends per beat, ERROR cases, table writes while enabled,
        while draining and while drained, ``RUNNING`` while a line whose
        only byte so far came in a one-byte beat is open
-     - L4, R6
+     - L4, R6, D3
    * - ``backpressure``
      - The first 300 lines of the ``tput128`` case with ``m_axis_tready``
        held low for 12 to 41 cycles, at least three times, then mixed lines
@@ -203,17 +203,18 @@ of Design review that the run covers.
        stay low.
      - Output back-pressure, with records of every field type and flag
        waiting behind it
-     - O5
+     - O5, S1
    * - ``resets``
      - Mixed lines with a random ``m_axis_tready``. ``rst_n`` during a table
        read, a transfer in the first ``hclk`` cycle after ``rst_n``,
        ``hresetn`` during a read with a write offered in reset, a transfer
        in the first cycle after ``hresetn``, ``hresetn`` during 16 reads at
        different points of their data phase, each followed by an access in
-       the first cycle after it, ``rst_n`` in the cycle a write starts, a 0.5 ns ``rst_n`` pulse during a read, and ``rst_n`` during
-       a table write at five delays with readback of every tile
+       the first cycle after it, ``rst_n`` in the cycle a write starts, a
+       0.5 ns ``rst_n`` pulse during a read, and ``rst_n`` during a table
+       write at five delays with readback of every tile
      - Each reset alone in mid-traffic, and fresh traffic after them
-     - L1, L2, L5, R4, R5
+     - L1, L2, L5, L6, L7, R4, R5, D1, D2, D3, D5
 
 Every run prints ``FIGURE cycles``, and the ``workload`` run gives the
 activity for power.
@@ -247,6 +248,13 @@ cycles from the opening to the closing of the window. The run prints it as
 ``FIGURE throughput_bytes_per_cycle`` with three decimals, and the sign-off
 goal holds the lowest of these figures to at least 14.0. The testbench does
 not fail a run for its rate.
+
+Every sustained case but ``tputlong`` carries the eight log fields of the
+model's case generator (timestamp, level, host, a decimal process number,
+user, path, a hex id and a message to the end of the line), so its fields
+cover nearly every byte of each line. ``tputlong`` has one field that
+captures the whole line, and the overlong lines of ``tput2049`` and
+``tput4096`` leave as raw bytes.
 
 The lead-in leaves out the fill of the empty block. The tail holds at least
 36 KB, more than the 32 KB that the eight line buffers can hold, so the
@@ -298,6 +306,40 @@ closed.
      - 574
      - 246
 
+All twelve runs pass on the frozen RTL (commit 8283757), with these
+figures in bytes per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figure
+     - Against 14.0
+   * - ``tput128``
+     - 15.879
+     - met
+   * - ``tputmix``
+     - 12.087
+     - missed
+   * - ``tputalt``
+     - 14.547
+     - met
+   * - ``tput2049``
+     - 14.029
+     - met
+   * - ``tput4096``
+     - 15.058
+     - met
+   * - ``tputlong``
+     - 13.428
+     - missed
+   * - ``starve``, first case
+     - 13.393
+     - missed
+   * - ``starve``, second case (burst)
+     - 5.687
+     - not bounded
+
 The second case of the ``starve`` run is a record check and has no window.
 Its last line of 2048 bytes is parsed alone for 1,024 cycles after the
 input has ended, so most of its time is drain and its rate is no measure of
@@ -311,21 +353,19 @@ overlap and the output sets its rate.
 Resets
 ~~~~~~
 
-The reset checks take their cycle counts from the reset section of the
-interface specification, and the testbench holds them in one place: the
-``clk`` edges after ``rst_n`` rises on which the synchronizer releases (2),
-the levels of the register tree that copies it to every region (2), and the
-``hclk`` edges after ``rst_n`` rises on which an access may still start and
-end in ERROR (4). From them the testbench models the regions' copy of the
-main reset, which falls on the 2nd ``clk`` edge after ``rst_n`` falls and
-rises on the 4th after it rises. ``s_axis_tready`` and ``m_axis_tvalid``
+The testbench takes the reset's cycle counts from Interface, section
+Resets, and holds them in one place. They are the synchronizer's release
+edges, the levels of the register tree that copies the reset to every
+region, and the ``hclk`` edges after ``rst_n`` rises in which an access may
+still end in ERROR. From them the testbench models the regions' copy of the
+main reset. ``s_axis_tready`` and ``m_axis_tvalid``
 must be low in every cycle in which that copy is asserted, and the output is
 not judged from the moment ``rst_n`` falls until the copy is released.
 Beats taken before the copy falls belong to lines that are lost, and so do
 records cut by ``rst_n``. The input then restarts from the first beat of
 its case, and every record after the reset must match the model's exactly.
-A read whose address phase falls after the 4th ``hclk`` edge after
-``rst_n`` rises fails the run if it ends in ERROR. With the copies expected
+A read whose address phase falls after those ``hclk`` edges fails the run
+if it ends in ERROR. With the copies expected
 on the 1st edge, the ``resets`` run failed on the RTL with the reset tree,
 because a stream handshake was still open on the 2nd edge.
 
@@ -338,8 +378,8 @@ response. ``TILE_SEL`` holds a value that neither read can return, and a
 write is read back, so an access completed by the acknowledge of the
 withdrawn read fails the run. At least eight reads must be caught in flight.
 A copy of the RTL whose AHB slave kept its request up through ``hresetn``
-failed here: the write after the reset was completed by the old read's
-acknowledge, and a later read hung.
+failed this check. The write after the reset was completed by the old
+read's acknowledge, and a later read hung.
 
 Probe of internal nets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -365,8 +405,7 @@ Coverage and mutants
 
 The sign-off command runs all twelve runs on the RTL, and on the
 synthesized and final netlists from three random starting states and from
-all ones.
-All runs together must reach 90% of the RTL's lines and branches. Of the
+all ones. All runs together must reach 90% of the RTL's lines and branches. Of the
 mutants that it draws from the RTL, the runs must catch 26 of 30 over all
 modules and 14 of 20 in control logic. A mutant that survives is answered
 with a better test where one can show it, and the mutant record gives every
@@ -390,7 +429,7 @@ measure. Each of them fails when it cannot run or cannot read a report.
      - What it does
    * - Scan shift
      - Simulates shift mode on the netlist of each level. A pattern is
-       shifted through every one of the 35 chains of the top and the four of
+       shifted through every one of the 67 chains of the top and the four of
        the tile and must arrive at ``scan_out`` after exactly the chain's
        length. Chain lengths of one clock within a level must lie within
        10% of each other.
