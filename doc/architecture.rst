@@ -198,8 +198,9 @@ farthest tile has the word.
 releases after two ``clk`` edges, and its output holds ``s_axis_tready`` and
 ``m_axis_tvalid`` low directly. ``hresetn`` may be asserted asynchronously
 and is released synchronously to ``hclk``. It reaches the fabric flops
-directly, so the transfer in the first cycle after it is taken. Every other register with a reset uses it
-synchronously, because ASAP7's scan flops have no asynchronous reset.
+directly, so the transfer in the first cycle after it is taken. Every other
+register with a reset uses it synchronously, because ASAP7's scan flops have
+no asynchronous reset.
 
 Scan
 ----

@@ -461,8 +461,9 @@ are places where the documents disagreed.
      - None in the design. The specification states the fields that each
        throughput run carries, and the limit holds on those runs.
      - The throughput runs, with their fields given in Verification. The
-       fields of these runs cover nearly every byte of their lines, and ``tputmix``,
-       ``tputlong`` and the first case of ``starve`` stay under 14.0 (B3).
+       fields of these runs cover nearly every byte of their lines, and
+       ``tputmix``, ``tputlong`` and the first case of ``starve`` stay under
+       14.0 (B3).
      - open
    * - O9
      - A tile's result register can be overwritten by the results of short

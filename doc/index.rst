@@ -8,8 +8,10 @@ tile runs a bit-parallel NFA, compiled from named-capture expressions, over
 its line at two bytes per cycle. The winning captures of up to eight fields
 are sliced out of the line buffers into typed columns (string, decimal or
 hex integer) on a 128-bit output stream, in line order. Pattern tables are
-loaded over a 32-bit AHB-Lite slave. The block sustains 14 bytes per cycle
-on lines of 128 bytes or more.
+loaded over a 32-bit AHB-Lite slave. The goal is a sustained 14 bytes per
+cycle on lines of 128 bytes or more, which the frozen RTL meets on four of
+its seven sustained runs (Verification, Sustained throughput). The block is
+not yet signed off, and Integration lists what is still open.
 
 Documents
 ---------

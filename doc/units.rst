@@ -140,10 +140,10 @@ The buffer's single SRAM port has five users, in this order: the streamer,
 the result write, the head read for the crossbar, the distributor's writes
 and the crossbar's reads. The streamer holds one word and reads the next
 when three of its eight byte pairs are left, one read every eight cycles,
-and the word arrives as the last pair leaves. While the ring holds more than 126 words, so that it has no room
-for a longest line and its result words, the crossbar's reads go ahead of
-the distributor's writes, because the line being written may then wait for
-the oldest line's release.
+and the word arrives as the last pair leaves. While the ring holds more than
+126 words, so that it has no room for a longest line and its result words,
+the crossbar's reads go ahead of the distributor's writes, because the line
+being written may then wait for the oldest line's release.
 
 Line buffers to crossbar
 ------------------------

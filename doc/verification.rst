@@ -22,8 +22,8 @@ regenerated.
    * - Comparison with a backtracking matcher
      - The tables of every compiled case, and of 250 random accepted
        expressions, give the same found flag and capture offsets as Python's
-       ``re`` module on every line. Each case adds 200 mutated and 200 random lines
-       to its own, and each random expression gets 60 random lines.
+       ``re`` module on every line. Each case adds 200 mutated and 200 random
+       lines to its own, and each random expression gets 60 random lines.
    * - Leftmost-greedy example
      - ``path=.+/(\w+)`` on ``path=a/b/c`` gives offsets 9 to 10
    * - Broken table
@@ -405,9 +405,9 @@ Coverage and mutants
 
 The sign-off command runs all twelve runs on the RTL, and on the
 synthesized and final netlists from three random starting states and from
-all ones. All runs together must reach 90% of the RTL's lines and branches. Of the
-mutants that it draws from the RTL, the runs must catch 26 of 30 over all
-modules and 14 of 20 in control logic. A mutant that survives is answered
+all ones. All runs together must reach 90% of the RTL's lines and branches.
+Of the mutants that it draws from the RTL, the runs must catch 26 of 30 over
+all modules and 14 of 20 in control logic. A mutant that survives is answered
 with a better test where one can show it, and the mutant record gives every
 survivor with its reason. Exclusions and mutants kept out of the draw are
 listed in the sign-off configuration, each with its reason.
