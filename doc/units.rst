@@ -163,8 +163,8 @@ crossbar are described in the next section.
      - Meaning
    * - ``head_valid``
      - buffer
-     - The oldest line slot is complete: all bytes written and its result
-       in, or no result needed (overlong head, chunk)
+     - The oldest line in the ring is complete, with all its bytes written
+       and its result in, or with no result needed (overlong head, chunk)
    * - ``head_first`` (8)
      - buffer
      - Ring address of the line's first word
@@ -186,7 +186,7 @@ crossbar are described in the next section.
        SRAM's output and holds only while ``rd_valid`` is high.
    * - ``release``
      - read port
-     - One-cycle pulse. The oldest line slot is done and its words are free.
+     - One-cycle pulse. The oldest line is done and its words are free.
 
 Group read ports to crossbar
 ----------------------------
