@@ -195,8 +195,11 @@ all tiles over a pipelined configuration bus, which reaches each tile's
 farthest tile has the word.
 
 ``rst_n`` is asynchronous at the pin. Its synchronizer asserts at once and
-releases after two ``clk`` edges, and its output holds ``s_axis_tready`` and
-``m_axis_tvalid`` low directly. ``hresetn`` may be asserted asynchronously
+releases after two ``clk`` edges, and a register tree of equal depth copies
+it to every region, so the whole main domain leaves reset on one edge. The
+west copy holds ``s_axis_tready`` low and the east copy ``m_axis_tvalid``,
+so neither port passes a beat while the logic behind it is in reset.
+``hresetn`` may be asserted asynchronously
 and is released synchronously to ``hclk``. It reaches the fabric flops
 directly, so the transfer in the first cycle after it is taken. Every other
 register with a reset uses it synchronously, because ASAP7's scan flops have
