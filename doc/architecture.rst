@@ -128,7 +128,9 @@ moving, and the output link, which can send one beat per cycle, recovers the
 time lost behind the long line. Records whose fields cover whole lines fall
 short of 14 bytes per cycle on some such orders (12 to 13.4 in a cycle model
 of the plan), so the limit holds on the fields that Verification gives each
-throughput run.
+throughput run. On the frozen RTL the mixed-length run, the run of 2048 and
+1920-byte lines and the long line followed by short ones stay below 14 bytes
+per cycle (Verification, Sustained throughput).
 
 Tile pipeline
 -------------
