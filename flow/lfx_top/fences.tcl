@@ -53,6 +53,21 @@ proc fence_members {pattern} {
     list $members $area
 }
 
+# row area that a box leaves to cells, after the halos round the macros
+proc fence_free {box} {
+    lassign $box x0 y0 x1 y1
+    set free 0.0
+    foreach row [$::fence_block getRows] {
+        set shape [$row getBBox]
+        set dx [expr {min($x1, [fence_um [$shape xMax]]) - max($x0, [fence_um [$shape xMin]])}]
+        set dy [expr {min($y1, [fence_um [$shape yMax]]) - max($y0, [fence_um [$shape yMin]])}]
+        if {$dx > 0 && $dy > 0} {
+            set free [expr {$free + $dx * $dy}]
+        }
+    }
+    return $free
+}
+
 proc fence_create {name members boxes} {
     set region [odb::dbRegion_create $::fence_block $name]
     $region setRegionType INCLUSIVE
@@ -69,18 +84,23 @@ proc fence_create {name members boxes} {
         lassign $box x0 y0 x1 y1
         set total [expr {$total + ($x1 - $x0) * ($y1 - $y0)}]
     }
-    puts [format "fences: %s holds %d cells in %.0f um2 (%s)" $name [llength $members] $total \
+    puts [format "fences: %s holds %d cells in %.0f um2, %.0f um2 of rows (%s)" $name [llength $members] $total \
+        [tcl::mathop::+ {*}[lmap box $boxes {fence_free $box}]] \
         [join [lmap box $boxes {format "%.2f %.2f %.2f %.2f" {*}$box}] ", "]]
 }
 
 # line buffer corners
-foreach {corner indices} {north_west {0 1} north_east {2 3} south_west {4 5} south_east {6 7}} {
+foreach {corner indices} [expr {$line_buffer_density > 0 ? {north_west {0 1} north_east {2 3} south_west {4 5} south_east {6 7}} : {}}] {
     lassign [split $corner _] row side
     lassign [fence_members "^u_lbuf_\[[join $indices {}]\]\\W"] members area
     lassign [expr {$row eq "north" ? $fence_north : $fence_south}] strip_y0 strip_y1
-    set length [expr {ceil($area / $fence_density / ($strip_y1 - $strip_y0) / $fence_site_w) * $fence_site_w}]
-    set strip [expr {$side eq "west" ? [list $fence_x0 $strip_y0 [expr {$fence_x0 + $length}] $strip_y1]
-                                     : [list [expr {$fence_x1 - $length}] $strip_y0 $fence_x1 $strip_y1]}]
+    set length 0.0
+    while 1 {
+        set length [expr {$length + 8 * $fence_site_w}]
+        set strip [expr {$side eq "west" ? [list $fence_x0 $strip_y0 [expr {$fence_x0 + $length}] $strip_y1]
+                                         : [list [expr {$fence_x1 - $length}] $strip_y0 $fence_x1 $strip_y1]}]
+        if {[fence_free $strip] * $line_buffer_density >= $area} break
+    }
     fence_create line_buffers_$corner $members [list $strip]
 }
 
@@ -100,5 +120,10 @@ dict for {side pattern} $read_ports {
 lassign [fence_members $cross_die_stages] members area
 lassign $fence_middle middle_y0 middle_y1
 set centre [expr {([fence_um [[dict get $fence_tiles 1] xMax]] + [fence_um [[dict get $fence_tiles 2] xMin]]) / 2}]
-set half [expr {ceil($area / $fence_density / ($middle_y1 - $middle_y0) / 2 / $fence_site_w) * $fence_site_w}]
-fence_create cross_die_stages $members [list [list [expr {$centre - $half}] $middle_y0 [expr {$centre + $half}] $middle_y1]]
+set half 0.0
+while 1 {
+    set half [expr {$half + 4 * $fence_site_w}]
+    set box [list [expr {$centre - $half}] $middle_y0 [expr {$centre + $half}] $middle_y1]
+    if {[fence_free $box] * $fence_density >= $area} break
+}
+fence_create cross_die_stages $members [list $box]

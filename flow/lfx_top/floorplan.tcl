@@ -238,8 +238,6 @@ if {$middle_density < 1.0} {
     $middle setMaxDensity [expr {100 * $middle_density}]
 }
 
-source flow/lfx_top/fences.tcl
-
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -276,6 +274,10 @@ foreach row [$block getRows] {
     }
 }
 puts "floorplan: $removed rows removed beside the SRAMs and between tiles"
+
+if {$unit_fences} {
+    source flow/lfx_top/fences.tcl
+}
 
 # pins by interface
 # The streams enter and leave over the whole band between the upper and lower SRAMs, which holds the middle

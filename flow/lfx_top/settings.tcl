@@ -1,7 +1,7 @@
 # floorplan
 set utilization 0.52
 # core width and height held since the RTL freeze; empty derives them at the utilization above
-set core_outline {684.720 214.920}
+set core_outline {684.720 217.080}
 set max_utilization 0.70
 set channel_min 5.0
 set channel_target 6.0
@@ -14,9 +14,11 @@ set east_units {^u_(crossbar|order)\.}
 set die_margin 2.16
 set keepout_size 10.0
 set macro_halo 1.0
-# global placement keeps the line buffers at their SRAMs and the cross-die stages at the middle of the die,
-# in fences of this density
-set fence_density 0.50
+# Unit fences for global placement are off. With the line buffers fenced at the strip ends, placement met
+# setup but the strips overflowed in global routing.
+set unit_fences 0
+set fence_density 0.48
+set line_buffer_density 0.48
 set cross_die_stages {^u_(write_mid|read_stage_west)\W}
 set read_ports {west {^u_read_west\W} east {^u_read_east\W}}
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -72,8 +74,9 @@ set signal_layers M2-M7
 set result_pins res_*
 set result_buffer BUFx4_ASAP7_75t_L
 set clock_layers M4-M7
-# the scan twins fill 62% of the free area, so the target density sits above that share
-set place_density 0.68
+# cells with their scan twins fill about 53% of the free area, and a target just above that spreads them
+# evenly, which the strips need for routing
+set place_density 0.55
 
 # messages
 # After global placement the timer notes that a tile's line_count[1] and line_valid pins switch together,
