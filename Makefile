@@ -151,7 +151,7 @@ $(TOP)/synth/lfx_top.v: $(TOP_TILE_SLOW).sum \
 	|| { tail -20 $(TOP)/synth/log.txt; exit 1; }
 
 # lfx_top layout
-.PHONY: top-floorplan top-grid top-scan top-gpl top-place top-check top-bumps top-picture
+.PHONY: top-floorplan top-grid top-scan top-gpl top-place top-check top-check-routed top-bumps top-picture
 TOP_FLOW := flow/libraries.tcl flow/lfx_top/settings.tcl flow/lfx_top/views.tcl $(TOP_SDC) tools/stage.tcl
 TOP_TILE_LEF := $(TILE)/views/lfx_tile.lef
 TOP_TILE_LIB := $(TOP_TILE_SLOW)
@@ -192,6 +192,10 @@ $(TOP)/6_place.odb: $(TOP)/5_stitch.odb.sum $(TOP_TILE_LEF).sum $(TOP_TILE_LIB).
 
 top-check: $(TOP)/6_place.odb scripts/check_top_floorplan.tcl flow/lfx_top/settings.tcl
 	STAGE=scripts/check_top_floorplan.tcl INPUT=$< PNR_CHECKS="$(PNR_CHECKS_check)" $(PNR_RUN)
+
+# the same check on the final top, where it also holds the keep-outs free of top wires below M7
+top-check-routed: $(TOP)/9_final.odb scripts/check_top_floorplan.tcl flow/lfx_top/settings.tcl
+	STAGE=scripts/check_top_floorplan.tcl INPUT=$< ROUTED=1 PNR_CHECKS="$(PNR_CHECKS_check)" $(PNR_RUN)
 
 # The grid step writes the feed points of its landings and stops when they differ from the committed list.
 top-bumps:
@@ -265,7 +269,7 @@ FLAT_TOP ?= build/signoff/lfx_top
 FLAT_SPEF_slow := SS.spef
 FLAT_SPEF_fast := FF.spef
 
-project-checks: check-scan check-reset check-reset-netlist check-vt check-flat check-ir
+project-checks: check-scan check-reset check-reset-netlist check-vt check-flat check-ir top-check-routed
 
 check-scan:
 	SIM_RUN=$(SIM_RUN) python3 scripts/scan_shift_sim.py --top lfx_tile --netlist $(CHECK_TILE_NETLIST) \
@@ -304,7 +308,7 @@ check-ir:
 	--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
 
 # tests, early constraint checks, sign-off and hand-off
-.PHONY: test early early-tile early-top signoff handoff
+.PHONY: test early early-tile early-top signoff signoff-tile signoff-top handoff
 
 test:
 	python3 -m pytest -q model
@@ -324,12 +328,21 @@ early-top: $(TOP)/synth/lfx_top.v $(TILE_VIEWS)
 
 # Every check runs, and the target fails at the end if any of them failed. The sub-make has a line of its
 # own, because make -n runs every line that names it.
-signoff: tile-gds tile-views top-gds
-	mkdir -p $(CHECKS)
-	signoff run signoff/lfx_tile.toml; echo $$? > $(CHECKS)/signoff_lfx_tile.status
-	signoff run signoff/lfx_top.toml; echo $$? > $(CHECKS)/signoff_lfx_top.status
+# Each level is judged once its own GDS is built, so that with -k a level that fails to build leaves the
+# other's verdict standing, and with -j 2 the two run side by side on their own cores.
+signoff: signoff-tile signoff-top
 	$(MAKE) -k project-checks; echo $$? > $(CHECKS)/project_checks.status
 	! grep -qv '^0$$' $(CHECKS)/signoff_lfx_tile.status $(CHECKS)/signoff_lfx_top.status $(CHECKS)/project_checks.status
+
+signoff-tile: tile-gds tile-views
+	mkdir -p $(CHECKS)
+	signoff run -j 5 signoff/lfx_tile.toml > $(CHECKS)/signoff_lfx_tile.log 2>&1; echo $$? > $(CHECKS)/signoff_lfx_tile.status
+	tail -n 4 $(CHECKS)/signoff_lfx_tile.log
+
+signoff-top: top-gds
+	mkdir -p $(CHECKS)
+	signoff run -j 9 signoff/lfx_top.toml > $(CHECKS)/signoff_lfx_top.log 2>&1; echo $$? > $(CHECKS)/signoff_lfx_top.status
+	tail -n 4 $(CHECKS)/signoff_lfx_top.log
 
 # Both levels' views from their final databases, renamed after the level. The kit's extraction rules hold one
 # corner, so each level has one SPEF, which serves the SS, TT and FF timing corners alike.
