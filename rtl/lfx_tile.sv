@@ -32,6 +32,15 @@ module lfx_tile #(
     return slot * (NFA_STATES / 4) + NFA_STATES / 4 - 1 - (7 - field) * NFA_STATES / 32;
   endfunction
 
+  // every result slot names a state
+  for (genvar f = 0; f < 8; f++) begin : g_slot_check
+    for (genvar k = 0; k < 4; k++) begin : g_slot
+      if (slot_state(f, k) < 0 || slot_state(f, k) >= NFA_STATES) begin : g_outside
+        $error("result slot %0d of field %0d lies outside the states", k, f);
+      end
+    end
+  end
+
   assign scan_out = '0;
 
   // the reset is registered at the boundary like every other tile input
