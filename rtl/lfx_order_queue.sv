@@ -20,6 +20,10 @@ module lfx_order_queue #(
   // DEPTH is a power of two, so the pointers wrap by themselves
   localparam int AW = $clog2(DEPTH);
 
+  if (DEPTH != 2 ** AW) begin : g_depth_check
+    $error("DEPTH must be a power of two");
+  end
+
   logic [3:0]  entries [DEPTH];
   logic [AW-1:0] read_pointer;
   logic [AW-1:0] write_pointer;
