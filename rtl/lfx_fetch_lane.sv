@@ -381,9 +381,14 @@ module lfx_fetch_lane #(
 
   assign idle = !fetch_busy && flight_count == '0 && !arrive_valid && queue_count == '0 && converter_idle;
 
-  // every count stays within its queue, and the sum of them within the width of outstanding
+  // every count stays within its queue, the sum of them within the width of outstanding, and every
+  // returned tag of this lane names a flight entry
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!(west_valid && west_return[132] == LANE && 32'(west_return[131:128]) >= FLIGHT))
+        else $error("west return tag beyond the flight queue");
+      assert (!(east_valid && east_return[132] == LANE && 32'(east_return[131:128]) >= FLIGHT))
+        else $error("east return tag beyond the flight queue");
       assert (32'(queue_count) <= DEPTH && 32'(flight_count) <= FLIGHT)
         else $error("lane queue count out of range");
       assert (32'(flight_count) + 32'(queue_count) + 3 < 2 ** OW)
