@@ -192,4 +192,12 @@ module lfx_byte_compactor (
     end
   end
 
+  // the value has eight bytes, so the three-bit byte index covers every lane that takes it
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(in_valid && value_use && value_valid && value_count > 5'd8))
+        else $error("value longer than eight bytes");
+    end
+  end
+
 endmodule

@@ -331,4 +331,12 @@ module lfx_value_converter #(
 
   assign idle = !chunk_valid && !quad_valid && !scale_valid && !octet_valid && !wide_valid && !part_valid && !finishing && held == '0 && !in_field;
 
+  // result pointers wrap below RESULTS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (32'(write_pointer) < RESULTS && 32'(read_pointer) < RESULTS && 32'(held) <= RESULTS)
+        else $error("value result index out of range");
+    end
+  end
+
 endmodule
