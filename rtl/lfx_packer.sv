@@ -214,11 +214,13 @@ module lfx_packer (
 
   assign {m_axis_tdata, m_axis_tkeep, held_last, m_axis_tuser} = out_beat;
 
-  // the copies always equal the slot they stand for
+  // the copies always equal the slot they stand for, and the rotation takes the fill modulo 16
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (read_copy == {14{read_slot}})
         else $error("a copy of the read slot differs from it");
+      assert (fill <= 5'd16)
+        else $error("packer fill beyond one beat");
     end
   end
 
