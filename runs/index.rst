@@ -6,9 +6,11 @@ FF for hold, in the func mode, from the flow's own timing unless the row
 says the sign-off command. Cells are placed cells without fill and taps,
 except at synthesis.
 
-The RTL is frozen at commit 1b86fdd, the line buffer and chooser rework.
-Every layout and sign-off run after it reads that RTL, and a later RTL
-change needs a reason from a report, a review or a failing test.
+The first RTL freeze was commit 1b86fdd, the line buffer and chooser rework.
+The revised top (ring-bounded buffers, two crossbar fetch lanes, group read
+ports, the reset tree) is frozen at commit 8283757, and later RTL commits add
+assertions alone. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run --record``)
 and holds the main figures of the last recorded whole run of each level. The
@@ -260,3 +262,30 @@ record check holds later whole runs to within 2% of it.
      -
      -
      - 99,030 (synthesis), 38,369 registers
+   * - Revised RTL at 1a70f2c on the fenced floorplan (record: Top RTL freeze and route)
+     - top
+     - global route, stopped
+     - -107.0 ps (placement), -123.9 ps (clock tree)
+     - -1,573.5 ps (placement)
+     - +5.0 ps (clock tree)
+     - 36,805 tracks over 115%, 1,010 gcell edges short
+     -
+     - 100,046 synthesized, 72.2% of rows
+   * - RTL freeze 8283757 on the fenced floorplan (same record)
+     - top
+     - global route, stopped
+     - +20.8 ps (placement), -2.1 ps (clock tree)
+     - 0 (placement)
+     - +5.3 ps (clock tree)
+     - 36,185 tracks over 115%, 1,332 gcell edges short
+     -
+     - 99,822 synthesized, 61.4%
+   * - 1c98dd2, held outline 684.720 x 217.080 um, no fences (same record)
+     - top
+     - detailed route, stopped at its one-hour limit
+     - -3.3 ps (placement), -72.9 ps (clock tree)
+     - -3.3 ps (placement)
+     - +5.2 ps (clock tree)
+     - 4,169 tracks over 115%, 0 gcell edges short
+     - 1,155 (router)
+     - 99,822 synthesized, 59.3%
