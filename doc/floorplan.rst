@@ -52,8 +52,17 @@ the whole macro, and only an upright SRAM lets horizontal M4 reach them.
 A strip north of the top row and one south of the bottom row hold the line
 buffer controllers, with each tile's ``line_``, ``res_`` and ``cfg_`` pins
 facing them. The middle channel carries the nets between the west and east
-groups of units. Global placement keeps three kinds of unit in fences, which
-the place stage removes before repair:
+groups of units. Global placement runs at a target density of 0.55 without
+unit fences, and placement draws the distributor and the crossbar toward
+their stream pins. The streams enter and leave in the band between the upper
+and lower SRAMs (y = 86.2 to 133.9 um), which holds the middle channel:
+``s_axis_*``, ``clk`` and ``rst_n`` on the west edge and ``m_axis_*`` on the
+east edge. AHB-Lite, ``hclk`` and ``hresetn`` are on the south edge and the
+scan ports on the north edge. Side pins use M4 and M6 and the others M5.
+
+The flow can also keep three kinds of unit in fences during global placement,
+behind the ``unit_fences`` setting, and the place stage then removes the
+fences before repair:
 
 * each pair of line buffers whose SRAMs share a corner of the array, in the
   end of the strip next to those SRAMs, so that the SRAM's read data reaches
@@ -65,18 +74,17 @@ the place stage removes before repair:
   that both halves of a crossing bus have the same length
 
 Each fence is sized from its cells, with flops counted as their scan twins,
-at a density of 0.5. The distributor and the crossbar have no fence, and
-placement draws them toward their stream pins. The streams enter and leave
-in the band between the upper and lower SRAMs (y = 86.2 to 131.8 um), which
-holds the middle channel: ``s_axis_*``, ``clk`` and ``rst_n`` on the west
-edge and ``m_axis_*`` on the east edge. AHB-Lite, ``hclk`` and ``hresetn``
-are on the south edge and the scan ports on the north edge. Side pins use M4
-and M6 and the others M5.
+at a density of 0.48. The setting is off. With the line buffers fenced,
+placement of the frozen RTL met setup, but packing 7,000 to 8,000 cells a
+pair into the strip ends overflowed both ends of both strips in global
+routing. Fences for the read ports crowd the band between the SRAM rows,
+where the stream pins are too.
 
 Top signals use M1 to M7, and M8 and M9 carry power only. Over a tile the
 top's wires take M6 east and west, between the tile's supply straps, and M7
 north and south. The tile's abstract blocks M6 over its keep-out, so the
-keep-outs stay free of top wires below M7. The gaps between SRAM columns and
+keep-outs stay free of top wires below M7. The top's floorplan check
+confirms this on the final database. The gaps between SRAM columns and
 between the inner column and the array hold no rows. They carry only the SRAM
 pin wires, which leave on M4 and climb to M5 and M6, and M6 crosses the inner
 SRAM column for the outer one. The channels between tiles hold no cells,
@@ -115,25 +123,27 @@ as their scan twins) and the SRAMs over the core less the tile footprints.
      - Half the core height that 52% utilization gives, less the tile rows
        and the middle channel, in whole rows. An SRAM must fit beside a tile
        row and its strip.
-     - 28.080 um
+     - 29.160 um
    * - Core
      - Array width plus both ends, by two tile rows, two strips and the
        middle channel, 2.16 um inside the die
-     - 684.720 x 214.920 um
+     - 684.720 x 217.080 um
    * - Die
      - Core plus 2.16 um on each side
-     - 689.040 x 219.240 um
+     - 689.040 x 221.400 um
 
-The revised RTL needed twice the first freeze's cell area, which would have
-filled the first outline (strips of 13.230 um) to 78%, so the outline was
-derived again at 52% from its synthesis before the freeze and is held from
-then on. The core less the tile footprints is 60,865 um\ :sup:`2`, of which
-the SRAMs take 11,236 um\ :sup:`2`.
+The revised RTL needs about twice the first freeze's cell area, which would
+have filled the first outline (strips of 13.230 um) to 78%, so the outline
+was derived again at 52%. A netlist from before the freeze gave a core of
+684.720 x 214.920 um with strips of 28.080 um. The frozen netlist gives the
+sizes above at 51.9% utilization, and they are held from then on. The core
+less the tile footprints is 62,344 um\ :sup:`2`, of which the SRAMs take
+11,236 um\ :sup:`2`.
 
 Routing capacity
 ~~~~~~~~~~~~~~~~
 
-The strips and the middle channel together are 68.0 um high, against
+The strips and the middle channel together are 70.2 um high, against
 38.3 um on the first freeze's outline. M6 over the two tile rows adds about
 2,290 east-west tracks at its 64 nm pitch, less the tile's supply straps
 (0.288 um every 5.4 um). On the first freeze the strips and the middle
@@ -142,10 +152,41 @@ M6 over the tiles it left a few crowded places at the west SRAM columns,
 which the detailed route cleared (run record: Top routed over the tile
 rows).
 
-The global route of the revised top's placement overflows. 24% of the die is
-over capacity, 36,185 tracks are over 115% and 1,332 gcell edges are short,
-and the worst gcell (207%) lies near (643.0, 30.8) um in the fence of the
-south-east line buffers. The revised top has not been routed in detail.
+The global route of the revised top's placement has 10% of the die over
+capacity, with 4,169 tracks over 115%, no gcell edge short and the worst
+gcell (178%) at (508.4, 95.8) um. The detailed route stopped at its one-hour
+limit with 1,155 violations, so the revised top has no final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violation
+     - Layer
+     - Count
+   * - End-of-line keep-out
+     - M2
+     - 270
+   * - Short
+     - M7
+     - 239
+   * - End-of-line spacing
+     - M2
+     - 95
+   * - Cut spacing
+     - V6
+     - 83
+   * - Other kinds and layers
+     -
+     - 468
+
+Most of them lie in the east half of the middle channel (x = 440 to 640 um,
+y = 100 to 120 um), where the east group's read port and the crossbar sit
+and where the wires to the east buffers in both strips cross a tile row.
+Over a tile those north-south wires can take only M7 between the grid's
+straps. A floorplan that brings each group's read port and its buffers to
+one side of a tile row, or a grid with fewer M7 straps over the east half of
+the channel, would reduce that crossing. Neither has been tried (run record:
+Top RTL freeze and route).
 
 Power grid
 ----------
