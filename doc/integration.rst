@@ -6,14 +6,15 @@ the eight tiles and the eight line buffer SRAMs inside it. Its ports,
 registers and records are specified in Interface, and its floorplan is
 derived in Floorplan and power. The outline, bumps, keep-outs and scan
 chains below belong to the frozen RTL on its held floorplan. The revised top
-has been placed but not yet routed, so its clock insertion delays and its
-hand-off views are not yet available, and the delays given are those of the
-first freeze's routed top.
+has been placed and routed, but its detailed route stopped at its time limit
+with design rule violations, so it has no final database. Its clock
+insertion delays and hand-off views are therefore not available, and the
+delays given are those of the first freeze's routed top.
 
 Outline
 -------
 
-The block is a rectangle of 689.040 by 219.240 um. Every coordinate below
+The block is a rectangle of 689.040 by 221.400 um. Every coordinate below
 is in um from its lower-left corner, which is the origin of its LEF and GDS.
 The core lies 2.16 um inside the outline. The block has no pads, and every
 signal pin lies on its edge.
@@ -27,11 +28,11 @@ signal pin lies on its edge.
      - Layers
    * - West
      - ``s_axis_*`` (147), ``clk``, ``rst_n``
-     - within y = 86.2 to 131.8
+     - within y = 86.2 to 133.9
      - M4 and M6
    * - East
      - ``m_axis_*`` (219)
-     - within y = 86.2 to 131.8
+     - within y = 86.2 to 133.9
      - M4 and M6
    * - South
      - ``ahb_*`` (97), ``hclk``, ``hresetn``
@@ -73,35 +74,35 @@ each instance are these:
      - VDD bumps
      - VSS bumps
    * - ``u_tile_0``
-     - (41.040, 115.560) to (187.920, 189.000)
+     - (41.040, 116.640) to (187.920, 190.080)
      - (60, 160), (160, 160)
      - (110, 160)
    * - ``u_tile_1``
-     - (194.400, 115.560) to (341.280, 189.000)
+     - (194.400, 116.640) to (341.280, 190.080)
      - (260, 160)
      - (210, 160), (310, 160)
    * - ``u_tile_2``
-     - (347.760, 115.560) to (494.640, 189.000)
+     - (347.760, 116.640) to (494.640, 190.080)
      - (360, 160), (460, 160)
      - (410, 160)
    * - ``u_tile_3``
-     - (501.120, 115.560) to (648.000, 189.000)
+     - (501.120, 116.640) to (648.000, 190.080)
      - (560, 160)
      - (510, 160), (610, 160)
    * - ``u_tile_4``
-     - (41.040, 30.240) to (187.920, 103.680)
+     - (41.040, 31.320) to (187.920, 104.760)
      - (60, 60), (160, 60)
      - (110, 60)
    * - ``u_tile_5``
-     - (194.400, 30.240) to (341.280, 103.680)
+     - (194.400, 31.320) to (341.280, 104.760)
      - (260, 60)
      - (210, 60), (310, 60)
    * - ``u_tile_6``
-     - (347.760, 30.240) to (494.640, 103.680)
+     - (347.760, 31.320) to (494.640, 104.760)
      - (360, 60), (460, 60)
      - (410, 60)
    * - ``u_tile_7``
-     - (501.120, 30.240) to (648.000, 103.680)
+     - (501.120, 31.320) to (648.000, 104.760)
      - (560, 60)
      - (510, 60), (610, 60)
 
@@ -125,21 +126,27 @@ straps on M7 to M9 may cross it.
    * - Instance
      - Keep-out
    * - ``u_tile_0``
-     - (41.040, 115.560) to (51.040, 125.560)
+     - (41.040, 116.640) to (51.040, 126.640)
    * - ``u_tile_1``
-     - (194.400, 115.560) to (204.400, 125.560)
+     - (194.400, 116.640) to (204.400, 126.640)
    * - ``u_tile_2``
-     - (347.760, 115.560) to (357.760, 125.560)
+     - (347.760, 116.640) to (357.760, 126.640)
    * - ``u_tile_3``
-     - (501.120, 115.560) to (511.120, 125.560)
+     - (501.120, 116.640) to (511.120, 126.640)
    * - ``u_tile_4``
-     - (41.040, 93.680) to (51.040, 103.680)
+     - (41.040, 94.760) to (51.040, 104.760)
    * - ``u_tile_5``
-     - (194.400, 93.680) to (204.400, 103.680)
+     - (194.400, 94.760) to (204.400, 104.760)
    * - ``u_tile_6``
-     - (347.760, 93.680) to (357.760, 103.680)
+     - (347.760, 94.760) to (357.760, 104.760)
    * - ``u_tile_7``
-     - (501.120, 93.680) to (511.120, 103.680)
+     - (501.120, 94.760) to (511.120, 104.760)
+
+``make top-check-routed`` holds every keep-out free of top cells and of top
+wires and vias below M7 on the final database. On the revised top's routed
+database, whose detailed route stopped with violations, it read 182,060
+routed nets and passed. No final database of the revised top exists, so its
+keep-outs are not yet judged.
 
 Clocks
 ------
@@ -266,7 +273,8 @@ Hand-off views
 
 ``make handoff`` builds every view of both levels from their final
 databases into ``build/handoff``, one folder for each level, with the
-digests of the files in ``contents.sha1``.
+digests of the files in ``contents.sha1``. No view of the revised top has
+been built, because it has no final database.
 
 .. list-table::
    :header-rows: 1
@@ -330,17 +338,25 @@ Figures that the README's table of targets holds are not repeated here.
        its oldest line's reads.
      - The twelve testbench runs at the freeze. The causes were measured
        before it (record: Top integration and sustained throughput).
-   * - The global route of the placed top overflows over 24% of the die.
-     - The worst gcell (207%) lies in the fence of the south-east line
-       buffers. The cause is not yet found.
-     - Placement of the frozen RTL
-   * - Setup after the clock tree misses by 2.1 ps.
-     - Not yet analysed. Placed setup met by 20.8 ps.
+   * - The detailed route of the top stopped at its one-hour limit with
+       1,155 violations. The global route leaves 10% of the die over
+       capacity, with the worst gcell at 178%.
+     - Most violations lie in the east half of the middle channel, where
+       the wires to the east buffers in both strips cross a tile row and
+       can take only M7 over the tiles.
+     - Placement and route of the frozen RTL, without unit fences
+   * - Setup after the clock tree misses by 72.9 ps, and placed setup by
+       3.3 ps. Hold is met by 5.2 ps.
+     - The worst paths end at the clock gate enables of ``u_lbuf_6`` and
+       ``u_lbuf_7`` and run from the east copy of ``rst_n`` to
+       ``m_axis_tvalid``.
      - Placement and clock tree of the frozen RTL
-   * - Routed timing, slew, DRC, LVS and IR drop are unknown.
-     - The revised top has not been routed. The first freeze's routed top
-       missed on setup, slew and two grid rules, which the flow has since
-       changed (record: Top whole sign-off on a clean route).
+   * - Routed timing, slew, DRC, LVS, IR drop and the keep-outs' wires of
+       a final top are unknown.
+     - The revised top has no final database, GDS, whole sign-off run, flat
+       timing, per-instance drop or hand-off views. The first freeze's
+       routed top missed on setup, slew and two grid rules, which the flow
+       has since changed (record: Top whole sign-off on a clean route).
      -
    * - Power, drop and SRAM timing are estimates.
      - The SRAM has a typical-only model and counts at 3 mW.
