@@ -174,12 +174,13 @@ Budgets
      - Results stay in the line buffers, the configuration bus is
        pipelined, strips are about 22 um, and buses are registered only
        where wire delay needs it.
-     - The top's global route and its cell count. On the first freeze the
+     - The top's route and its cell count. On the first freeze the
        detailed route ended with no violation (F2). The revised RTL
-       synthesizes to 99,822 cells, under the locked limit of 100,000, but
-       the global route of its placement overflows over 24% of the die
-       (36,185 tracks over 115%, 1,332 gcell edges short, worst 207% near
-       (643.0, 30.8) um in the fence of the south-east line buffers).
+       synthesizes to 99,822 cells, under the locked limit of 100,000. Its
+       global route leaves 10% of the die over capacity (4,169 tracks over
+       115%, no gcell edge short, worst 178% at (508.4, 95.8) um), and the
+       detailed route stopped at its one-hour limit with 1,155 violations,
+       most in the east half of the middle channel.
      - open
    * - B3
      - The output was budgeted only at the input, so 129-byte lines with
@@ -198,7 +199,8 @@ Budgets
      - ``make check-ir`` gave a worst drop of 1.085% at 1.25 times peak
        power on the first freeze's routed top (``u_tile_7``, VSS,
        estimate). The revised die has five bump rows, with one over each
-       tile row, and has not been routed or measured yet.
+       tile row. Its drop has not been measured, because its route did not
+       finish.
      - open
    * - B5
      - Three top chains, one on ``hclk``, could not be balanced together.
@@ -314,8 +316,8 @@ Second reading
        array).
      - With M6 over the tiles the global route's congestion fell from 47,761
        to 2,758 tracks over capacity, and the detailed route ended with no
-       violation (record: Top routed over the tile rows). The revised top
-       overflows again (B2).
+       violation (record: Top routed over the tile rows). The revised top's
+       detailed route stopped with 1,155 violations (B2).
      - open
 
 Review of the revised plan
@@ -393,11 +395,14 @@ Revision
      - medium
      - The tile's abstract blocks M6 over its keep-out. The top's floorplan
        check holds every instance's keep-out free of top wires below M7.
-     - ``scripts/check_top_floorplan.tcl`` with ``ROUTED=1`` on the routed
-       top. No make target runs it yet, it has not been seen to fail on a
-       bad input, and the revised top has no routed layout. It is not yet
-       listed in ``signoff/pending``.
-     - open
+     - ``make top-check-routed``, one of the project checks, which runs
+       ``scripts/check_top_floorplan.tcl`` with ``ROUTED=1`` on the final
+       top. On the revised top's routed database, whose detailed route
+       stopped with violations, it read 182,060 routed nets and passed. It
+       failed on a copy with one M4 VSS wire in the keep-out of
+       ``u_tile_0`` (``scripts/keepout_wire_fault.tcl``). The revised top
+       has no final database, so its keep-outs are not yet judged.
+     - fixed
    * - S5
      - The top's 35 scan ports cannot give chains as short as a tile's.
        With about 24,000 top flops and tile chains of 1,000 to 2,300 flops,
@@ -517,8 +522,9 @@ are places where the documents disagreed.
      - ``make top-check``. On the first freeze the global route was crowded
        at the mouth of the west SRAM columns (up to 167%), and the detailed
        route cleared it (record: Top routed over the tile rows). The revised
-       top's global route has its worst gcell (207%) beside the south-east
-       SRAM column (B2), and no detailed route has been run.
+       top's global route has its worst gcell (178%) over ``u_tile_7``, not
+       at the SRAM columns, and its detailed route stopped with violations
+       (B2).
      - open
    * - B8
      - The tile's T3 loop margin rests on SLVT.
