@@ -420,6 +420,10 @@ slow and fast corners, port budgets, electrical limits, the layout, the
 power grid and static IR drop, DRC and LVS are checked by the sign-off
 command at each level. The project's own scripts cover what it does not
 measure. Each of them fails when it cannot run or cannot read a report.
+``make signoff`` judges each level as soon as its own GDS is built
+(``signoff-tile`` and ``signoff-top``) and then runs the project checks.
+With ``make -k -j 2 signoff`` a level that fails to build leaves the other
+level's verdict standing.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +464,10 @@ measure. Each of them fails when it cannot run or cannot read a report.
        the tile's outline at 2:1, the keep-out with no cell, pin sides,
        macro orientations, routing layers (tile M1 to M6, top to M7) and the
        scan chains. It runs in CI after global placement.
+   * - Keep-out wires
+     - The same floorplan check on the final top with ``ROUTED=1`` (``make
+       top-check-routed``). No top wire or via below M7 may overlap a tile
+       instance's keep-out.
 
 A check that has not passed yet is listed with its figure among the pending
 items of the sign-off configuration until it does.
