@@ -465,9 +465,9 @@ level's verdict standing.
        macro orientations, routing layers (tile M1 to M6, top to M7) and the
        scan chains. It runs in CI after global placement.
    * - Keep-out wires
-     - The same floorplan check on the final top with ``ROUTED=1`` (``make
-       top-check-routed``). No top wire or via below M7 may overlap a tile
-       instance's keep-out.
+     - The same floorplan check on the final top with ``ROUTED=1``
+       (``make top-check-routed``). No top wire or via below M7 may overlap
+       a tile instance's keep-out.
 
 A check that has not passed yet is listed with its figure among the pending
 items of the sign-off configuration until it does.
