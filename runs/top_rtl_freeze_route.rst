@@ -123,8 +123,8 @@ end-of-line spacings on M2 and 83 cut spacings on V6. Most lie in the east
 half of the middle channel, x = 440 to 640 um and y = 100 to 120 um, where the
 east group's read port and the crossbar sit and where the wires to the east
 buffers in both strips must cross a tile row. The tile's abstract blocks M1
-to M6, so over a tile those vertical wires all take M7 between the grid's
-straps. The
+to M5 over its whole area, and M6 runs east and west, so over a tile those
+vertical wires all take M7 between the grid's straps. The
 cause is the amount of vertical wiring between the middle channel and the
 strips, which no placement setting above removed. A floorplan that brings
 each group's read port and its buffers to one side of a tile row, or a grid
