@@ -33,24 +33,25 @@
       "rtl/lfx_compact_step.sv",
       "rtl/lfx_crossbar.sv",
       "rtl/lfx_csr.sv",
-      "rtl/lfx_dec_converter.sv",
       "rtl/lfx_digit_decoder.sv",
-      "rtl/lfx_digit_queue.sv",
-      "rtl/lfx_digit_reader.sv",
-      "rtl/lfx_hex_reader.sv",
       "rtl/lfx_distributor.sv",
+      "rtl/lfx_fetch_lane.sv",
       "rtl/lfx_field_planner.sv",
-      "rtl/lfx_hex_converter.sv",
       "rtl/lfx_line_buffer.sv",
       "rtl/lfx_line_ram.sv",
       "rtl/lfx_order_queue.sv",
       "rtl/lfx_packer.sv",
+      "rtl/lfx_read_port.sv",
+      "rtl/lfx_read_stage.sv",
       "rtl/lfx_pass_select.sv",
       "rtl/lfx_reset_sync.sv",
+      "rtl/lfx_reset_tree.sv",
       "rtl/lfx_skid_buffer.sv",
       "rtl/lfx_sync.sv",
       "rtl/lfx_tile_chooser.sv",
+      "rtl/lfx_value_converter.sv",
       "rtl/lfx_word_fetcher.sv",
+      "rtl/lfx_write_stage.sv",
       "rtl/lfx_top.sv",
       "tb/lfx_tb_ahb.sv",
       "tb/lfx_tb_source.sv",
