@@ -467,6 +467,47 @@ def case_anchors(on_slots, states):
     return tables, [(line + b"\n", None) for line in lines]
 
 
+# a repeat that beats a skip candidate by one on the capture end
+
+def case_repeats(states):
+    # Each chain ends at an in-use slot. Its first state opens the capture on
+    # "a" and repeats, the second repeats outside the capture, the third takes
+    # "b" back into the capture, and the fourth takes a repeat and a skip
+    # over the third. On "aabcd" the path that went through the third state
+    # reaches the fourth first and repeats there with a capture end one
+    # above the skip candidate's, at the same match and capture start. The
+    # result state does not take "d", so it sees only what the fourth state
+    # chose. The padding puts the choice at both places of a word and every
+    # low bit of the end into play.
+    classifier = [0] * 256
+    for byte_class, value in enumerate(b"abcd", start=1):
+        classifier[value] = byte_class
+    flags = [0] * states
+    reach = [0] * 16
+    slot_word = 0
+    for number, slot in ((6, 0), (2, 1), (4, 2), (0, 3)):
+        result = slot_state(number, slot, states)
+        first = result - 4
+        if first < 0 or any(flags[state] for state in range(first, result + 1)):
+            raise SystemExit(f"the repeat chains do not fit {states} states")
+        slot_word |= 1 << (4 * number + slot)
+        flags[first] = ENTRY | SELF | CAP_OPEN | CAP_IN
+        flags[first + 1] = PREV | SELF
+        flags[first + 2] = PREV | CAP_IN
+        flags[first + 3] = PREV | SELF | SKIP
+        flags[result] = PREV | SELF
+        for byte_class, chain in ((1, [0, 1]), (2, [1, 2]), (3, [1, 3]), (4, [3])):
+            for place in chain:
+                reach[byte_class] |= 1 << (first + place)
+        for byte_class in range(16):
+            if byte_class != 4:
+                reach[byte_class] |= 1 << result
+    fields = [Field(f"r{number}", "string", "repeat against skip") for number in range(8)]
+    tables = Tables(states, classifier, 16, reach, flags, slot_word, 0, fields, [])
+    lines = [b"-" * pad + b"aabcd" for pad in range(49)]
+    return tables, [(line + b"\n", None) for line in lines]
+
+
 # every byte value through the classifier
 
 def case_classes(inverted, states):
@@ -827,13 +868,14 @@ CASES = {
     "anchors2": functools.partial(case_anchors, True),
     "classes": functools.partial(case_classes, False),
     "classes2": functools.partial(case_classes, True),
+    "repeats": case_repeats,
 }
 CASES["random"] = case_random
 for number in range(RANDOM_SETS):
     CASES[f"random{number + 2}"] = functools.partial(case_random_set, number)
 
 # cases whose tables are drawn directly, with no expression to compile or to give to re
-DRAWN_CASES = ["anchors", "anchors2", "classes", "classes2"]
+DRAWN_CASES = ["anchors", "anchors2", "classes", "classes2", "repeats"]
 DRAWN_CASES += [name for name in CASES if name.startswith("random")]
 
 

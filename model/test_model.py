@@ -220,6 +220,42 @@ def test_anchors_hold_back_every_anchored_edge():
         assert any(tile.run(line) != unanchored.run(line) for line in lines)
 
 
+class SkipOverRepeat(TileModel):
+    """A tile in which these states take the skip candidate over a repeat that is one ahead on the capture end."""
+
+    def __init__(self, words, chosen):
+        super().__init__(words)
+        self.chosen = chosen
+
+    def step(self, active, tags, offset, reach, close):
+        new_active, new_tags = super().step(active, tags, offset, reach, close)
+        for state in self.chosen:
+            if close or not (new_active >> state & active >> state & active >> (state - 2) & 1):
+                continue
+            repeat, skipped = tags[state], tags[state - 2]
+            if new_tags[state] == repeat and repeat[:2] == skipped[:2] and repeat[2] == skipped[2] + 1:
+                new_tags[state] = skipped
+        return new_active, new_tags
+
+
+def test_repeats_decide_every_chain_at_both_places():
+    tables, segments = gen_cases.case_repeats(NFA_STATES)
+    words = dict(tables.table_writes())
+    tile = TileModel(words)
+    chains = [number for number in range(8) if tables.slot_word >> (4 * number) & 0xF]
+    fourth = [slot_state(number, slot, NFA_STATES) - 1 for number in chains for slot in range(4)
+              if tables.slot_word >> (4 * number + slot) & 1]
+    changed = SkipOverRepeat(words, fourth)
+    places = set()
+    for data, _ in segments:
+        line = data[:-1]
+        want = tile.run(line)
+        got = changed.run(line)
+        assert all(want[number][0] and got[number] != want[number] for number in chains), line
+        places.add((len(line) - 1) % 2)
+    assert places == {0, 1}
+
+
 ATOMS = ["a", "b", "1", "/", "=", ".", r"\w", r"\d", "[ab]", "[^a]", r"\s", r"\S", "[a1]", r"\W"]
 QUANTIFIERS = ["", "", "?", "*", "+"]
 
