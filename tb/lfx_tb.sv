@@ -1119,6 +1119,11 @@ module lfx_tb;
     // a head and two chunks, then a head and one, so that the heads take both lanes
     append_overlong_line(4200);
     append_overlong_line(2100);
+    // A chunk's head is always read back from its ring words, never taken from a result. Heads on
+    // different tiles, each followed by a chunk of its own length, give every buffer such a read of
+    // a length that differs from the head before it.
+    for (int line = 0; line < TILES; line++)
+      append_overlong_line(2049 + 37 * line);
     word = written[written_count / 2];
     value = table_value[word];
 
