@@ -1035,6 +1035,9 @@ module lfx_tb;
     send_case("anchors", 1);
     send_case("anchors2", 1);
 
+    // a repeat that beats a skip candidate by one on the capture end
+    send_case("repeats", 1);
+
     // every classifier entry at both byte places in every tile, then once inverted
     send_case("classes", TILES);
     send_case("classes2", 1);
