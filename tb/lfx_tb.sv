@@ -1120,13 +1120,12 @@ module lfx_tb;
     if (u_source.beats[u_source.count - 1][144] !== 1'b1)
       fail("the short case does not end its stream with s_axis_tlast");
     // a head and two chunks, then a head and one, so that the heads take both lanes
+    // A chunk's head is always read back from its ring words. A line of nine segments puts a chunk
+    // into every buffer after the short lines, and its last chunk after its head, so every buffer
+    // reads back a length unlike that of the head before it, whichever tile the head takes.
+    append_overlong_line(TILES * 2048 + 77);
     append_overlong_line(4200);
     append_overlong_line(2100);
-    // A chunk's head is always read back from its ring words, never taken from a result. Heads on
-    // different tiles, each followed by a chunk of its own length, give every buffer such a read of
-    // a length that differs from the head before it.
-    for (int line = 0; line < TILES; line++)
-      append_overlong_line(2049 + 37 * line);
     word = written[written_count / 2];
     value = table_value[word];
 
