@@ -42,10 +42,11 @@ regenerated.
    * - Lines
      - Splitting on newlines and ``s_axis_tlast``, empty beats and empty
        lines
-   * - Classifier and anchor cases
+   * - Classifier, anchor and repeat cases
      - Flipping any bit of a classifier entry changes the record of that
-       byte value's line, and dropping ``ANCHOR_END`` changes a record of
-       each anchor case
+       byte value's line, dropping ``ANCHOR_END`` changes a record of each
+       anchor case, and a tile that takes the skip candidate over the
+       repeat changes every record of the ``repeats`` case
    * - Vectors
      - Every committed vector file equals a fresh generation, and a file
        with one changed digit is reported as stale
@@ -87,6 +88,13 @@ gives every record.
      - Fields 0 to 3 are found when a bit of the class of byte 0 is set, and
        fields 4 to 7 for byte 1. The second case inverts every class.
      - Every byte value but the newline, twice
+   * - ``repeats``
+     - Four chains, each ending at an in-use slot, in which a repeating
+       state holds a capture end one above that of its skip candidate at
+       equal starts, because the path that reached it first took one more
+       byte into the capture
+     - The same line after every padding below 49, so that the choice falls
+       in both places of a word
    * - ``random``, ``random2`` to ``random7``
      - Structure flags, capture actions, classes and slots drawn within the
        matching rules
@@ -121,7 +129,10 @@ A run passes when it prints ``BENCH PASS`` and no ``BENCH FAIL``. A watchdog
 ends a run that hangs as a failure. On the RTL with the reset tree, both
 fetch lanes and buffers bounded by their ring words, the twelve runs took
 20 s in Verilator, four at a time on four threads (41 s of processor time),
-and 39 s one after another in the sign-off command's bench check.
+and 39 s one after another in the sign-off command's bench check. With the
+``repeats`` case and the 16,461-byte line of the ``short`` run, two bench
+checks on the revised RTL gave 30 s and 33 s of simulation on a shared
+machine, against 23 s and 29 s without them.
 
 A run is chosen with ``+test=NAME``. The Findings column names the entries
 of Design review that the run covers.
@@ -179,19 +190,21 @@ of Design review that the run covers.
      - Directed lines for every matching rule, conversion and flag, lines of
        2048 and 2049 bytes, eight times over, disabling in mid-stream with a
        line open (``RUNNING`` must stay set), a table write while drained,
-       then the rest of the stream. Then the tag, tie, anchor and classifier
-       cases and seven drawn table sets, each checked record by record
-       against the model.
+       then the rest of the stream. Then the tag, tie, anchor, repeat and
+       classifier cases and seven drawn table sets, each checked record by
+       record against the model.
      - Matching and records
      - R3
    * - ``short``
      - 400 short and empty lines, lines split across beats or ended by
        ``s_axis_tlast``, empty beats, input gaps and a random
-       ``m_axis_tready``, then overlong lines of 4200 and 2100 bytes ended
-       by ``s_axis_tlast``
+       ``m_axis_tready``, then overlong lines of 16,461, 4200 and 2100
+       bytes ended by ``s_axis_tlast``
      - Many line ends per beat, ERROR cases, table writes while enabled,
        while draining and while drained, ``RUNNING`` while a line whose
-       only byte so far came in a one-byte beat is open
+       only byte so far came in a one-byte beat is open, and in every
+       buffer a chunk whose head is read back from the ring with a length
+       unlike that of the head before it
      - L4, R6
    * - ``backpressure``
      - The first 300 lines of the ``tput128`` case with ``m_axis_tready``
@@ -372,6 +385,75 @@ modules and 14 of 20 in control logic. A mutant that survives is answered
 with a better test where one can show it, and the mutant record gives every
 survivor with its reason. Exclusions and mutants kept out of the draw are
 listed in the sign-off configuration, each with its reason.
+
+The survivors below change no output that a test can see. Those marked as
+timing change only when a record leaves, because records leave in line
+order whichever tile or port cycle serves them, and the testbench fails no
+run for its rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Level
+     - Mutant
+     - Why no test catches it
+   * - top
+     - The reach of byte place 0 in a tile takes every state in the close
+       step instead of the in-use slots (``byte_step`` stuck at 1 in the
+       choice of ``close_mask``)
+     - Byte place 0 closes only on an empty line, whose state vector is
+       empty, and on the word after a full last word. The in-use slot states
+       then get the same candidates either way, the field selection reads
+       only in-use slots, and the state vector is cleared at the line end.
+   * - top
+     - ``u_read_stage_west.out_return_valid`` without its reset
+     - The register copies the west read port's ``return_valid`` in every
+       cycle, and that port is reset by a copy of the main reset that
+       asserts on the same edges. Every reset acts on at least two ``clk``
+       edges, so the register holds 0 before the crossbar's copy of it
+       leaves reset.
+   * - top
+     - ``u_lbuf_7.port_read`` stuck at 1
+     - A word that passes without a read then loads the SRAM output into the
+       word register. Only the word of an empty line, whose bytes the tile
+       does not take, and the early end of an overlong head, whose result
+       is dropped, pass without a read.
+   * - top
+     - ``chunk_bad`` in the value converter of fetch lane 1 loaded in every
+       cycle (``in_valid`` stuck at 1 as its enable)
+     - ``chunk_bad`` is read only while ``chunk_valid`` is set, which is
+       ``in_valid`` one cycle later, so only the value loaded with
+       ``in_valid`` is ever read.
+   * - top, timing
+     - Bit 7 of tile 3's queued words stuck at 0 in the chooser's comparison
+       of tiles 3 and 4
+     - The choice changes only when tile 3 has 128 or more words queued and
+       tile 4 is the best of the other tiles with fewer. No run reaches that
+       state, and every run took the same number of cycles with the fault.
+   * - top, timing
+     - ``u_lbuf_0.ring_tight`` stuck at 0
+     - The crossbar's reads of buffer 0 then always wait for the
+       distributor's writes. No sustained window is slower with the fault
+       (13.430 against 13.428 bytes per cycle on ``tputlong``, 12.596
+       against 12.087 on ``tputmix``), and the runs that took longer did so
+       by 1.3% or less under random stalls, so no rate bound can catch it.
+   * - tile
+     - ``reset_q_n`` stuck at 1 in the reset of ``res_valid`` and
+       ``res_found``
+     - ``res_valid`` then copies ``closed_q``, which the tile's registered
+       reset clears on its first edge. After a reset of two edges it can be
+       high for one cycle after the line buffer has left reset, and the
+       buffer then writes two result words at the address of its last
+       result. No ring word has been written since the reset, and every
+       word is written before it is read, so no output changes.
+       ``res_found`` is read only with a result.
+   * - tile
+     - ``line_valid_q`` stuck at 1 as the enable of ``position_q``
+     - The line buffer drives ``line_count`` to 0 whenever ``line_valid`` is
+       low. Inside a line ``position_q`` then keeps its value, and outside a
+       line it becomes 0, which no step reads. The close after a full last
+       word reads ``position_q`` before it is reloaded.
 
 Sign-off checks
 ---------------
