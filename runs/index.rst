@@ -260,3 +260,12 @@ record check holds later whole runs to within 2% of it.
      -
      -
      - 99,030 (synthesis), 38,369 registers
+   * - Mutant check at both levels on the revised RTL, with the repeats case and a chunk in every buffer (record: Mutants)
+     - both
+     - RTL simulation, top 27 of 30 and 17 of 20, tile 30 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -

@@ -145,3 +145,130 @@ Survivors
        tile's ports would show it.
 
 The mutants at the top were not run again with these cases.
+
+Revised RTL
+-----------
+
+Both checks were run again on the RTL with the write credits' nonzero
+flags, the packer's copied read slots and the value converter's multiply
+stages (commit 8283757). The tile's check first stopped on a missing file,
+because its design file still listed the value converter's former files for
+the bench. It now lists the top's present files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - Top, all modules
+     - 27 of 30
+     - 27 of 30
+   * - Top, control
+     - 16 of 20
+     - 17 of 20
+   * - Tile, all modules
+     - 29 of 30
+     - 30 of 30
+   * - Tile, control
+     - 18 of 20
+     - 18 of 20
+
+Two survivors were answered with tests, and each test was seen to fail on
+a copy of the RTL with that one fault.
+
+* The tile's state 36, in the second byte step, compared the skip
+  candidate's capture end with the repeat's with bit 1 of the repeat's end
+  stuck at 0. This shows only where a repeat is exactly one ahead of its
+  skip candidate on the capture end at equal starts, with bit 1 of its end
+  set, and no case had a state 36 with both candidates. The ``repeats``
+  case builds that chain at four slots, one of whose fourth states is 36,
+  and the ``fields`` run sends it once. The faulty copy failed the
+  ``fields`` run at that case with four output mismatches.
+* Buffer 6 kept its head length when a head was read back from its ring
+  words. Only an overlong head or chunk uses the length, a chunk's head is
+  always read back, and no run put a chunk into buffer 6 after a head of
+  another length. The ``short`` run now begins its overlong lines with one
+  of 16,461 bytes, whose seven full chunks land in the seven buffers after
+  the head's, each after a short line, and whose 77-byte chunk lands in the
+  head's own buffer. A first version, eight lines of one chunk each,
+  failed the faulty copy in the project's build, but the command's run,
+  with its own output ready pattern, still let the fault survive, since
+  those chunks land wherever the chooser puts their heads. The single long
+  line covers every buffer whichever tile takes its head, and the faulty
+  copy failed the ``short`` run under both seeds.
+
+The survivors left are listed with their reasons in Verification, Coverage
+and mutants. The command's proof did not run at the top, whose design is
+too large for it, so the four that change no output rest on reading the
+RTL. The other two change only when records leave. They were run on the
+command's mutated build in every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (window rate)
+     - No fault
+     - Chooser bit fault
+     - ``ring_tight`` fault in buffer 0
+   * - ``tput128``
+     - 15.879
+     - 15.879
+     - 15.879
+   * - ``tputmix``
+     - 12.087
+     - 12.087
+     - 12.596
+   * - ``tputalt``
+     - 14.547
+     - 14.547
+     - 14.547
+   * - ``tput2049``
+     - 14.029
+     - 14.029
+     - 14.029
+   * - ``tput4096``
+     - 15.058
+     - 15.058
+     - 15.058
+   * - ``tputlong``
+     - 13.428
+     - 13.428
+     - 13.430
+   * - ``starve``
+     - 13.393
+     - 13.393
+     - 13.468
+
+Every run took the same number of cycles with the chooser fault, so no run
+reaches a state in which tile 3 holds 128 or more queued words and tile 4
+is its only rival. Without the tight-ring priority in buffer 0 no sustained
+window was slower, and ``tputmix`` was 4% faster (17,160 cycles against
+17,793). Of the other runs only ``backpressure`` and ``fields`` took longer,
+by 458 of 35,264 cycles and 37 of 134,292, under random output stalls and
+table reloads that no rate bound describes.
+
+The twelve runs pass, and the command's bench check gave these figures on
+the shared machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench check
+     - Without the new tests
+     - With them
+   * - Simulation, first run
+     - 22.7 s
+     - 30.2 s
+   * - Simulation, second run
+     - 29.1 s
+     - 33.1 s
+   * - ``fields`` run
+     - 130,526 cycles
+     - 134,292 cycles
+   * - ``short`` run
+     - 8,116 cycles
+     - 9,578 cycles
+
+The machine was shared with other runs, which accounts for most of the
+spread. The model's tests (``make test``) pass with the new case.
