@@ -289,3 +289,12 @@ record check holds later whole runs to within 2% of it.
      - 4,169 tracks over 115%, 0 gcell edges short
      - 1,155 (router)
      - 99,822 synthesized, 59.3%
+   * - Mutant check at both levels on the revised RTL, with the repeats case and a chunk in every buffer (record: Mutants)
+     - both
+     - RTL simulation, top 27 of 30 and 17 of 20, tile 30 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1035,6 +1035,9 @@ module lfx_tb;
     send_case("anchors", 1);
     send_case("anchors2", 1);
 
+    // a repeat that beats a skip candidate by one on the capture end
+    send_case("repeats", 1);
+
     // every classifier entry at both byte places in every tile, then once inverted
     send_case("classes", TILES);
     send_case("classes2", 1);
@@ -1117,6 +1120,10 @@ module lfx_tb;
     if (u_source.beats[u_source.count - 1][144] !== 1'b1)
       fail("the short case does not end its stream with s_axis_tlast");
     // a head and two chunks, then a head and one, so that the heads take both lanes
+    // A chunk's head is always read back from its ring words. A line of nine segments puts a chunk
+    // into every buffer after the short lines, and its last chunk after its head, so every buffer
+    // reads back a length unlike that of the head before it, whichever tile the head takes.
+    append_overlong_line(TILES * 2048 + 77);
     append_overlong_line(4200);
     append_overlong_line(2100);
     word = written[written_count / 2];
