@@ -204,7 +204,7 @@ module lfx_tb;
     .clk(clk),
     .cycle(cycle),
     .judge(judge),
-    .reset_window(main_in_reset),
+    .reset_window(main_in_reset || !main_acted),
     .tdata(m_axis_tdata),
     .tkeep(m_axis_tkeep),
     .tlast(m_axis_tlast),
