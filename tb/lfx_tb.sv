@@ -172,6 +172,14 @@ module lfx_tb;
 
   assign judge = main_acted && !main_in_reset;
 
+  // The design's own assertions start once rst_n has acted, because its registers may start at any
+  // value, and one that a reset has not yet cleared can break a rule that holds after reset.
+  initial begin
+    $assertoff(0, dut);
+    wait (judge);
+    $asserton(0, dut);
+  end
+
   lfx_tb_ahb u_ahb (
     .hclk(hclk),
     .hresetn(hresetn),
