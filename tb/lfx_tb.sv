@@ -33,8 +33,8 @@ module lfx_tb;
   localparam real WATCHDOG_NS = 200000.0;
 
   real clk_period;
-  logic clk;
-  logic hclk;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
   logic rst_n;
   logic hresetn;
   longint cycle;
@@ -176,6 +176,7 @@ module lfx_tb;
   // value, and one that a reset has not yet cleared can break a rule that holds after reset.
   initial begin
     $assertoff(0, dut);
+    wait (rst_n === 1'b0);
     wait (judge);
     $asserton(0, dut);
   end
