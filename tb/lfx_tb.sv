@@ -139,10 +139,10 @@ module lfx_tb;
   end
 
   // reset tracking
-  int main_low_edges;
-  int fabric_low_edges;
-  bit main_acted;
-  bit fabric_acted;
+  int main_low_edges = 0;
+  int fabric_low_edges = 0;
+  bit main_acted = 1'b0;
+  bit fabric_acted = 1'b0;
   logic judge;
 
   initial begin
