@@ -176,8 +176,8 @@ module lfx_tb;
   // value, and one that a reset has not yet cleared can break a rule that holds after reset.
   initial begin
     $assertoff(0, dut);
-    wait (rst_n === 1'b0);
-    wait (judge);
+    wait (main_acted);
+    wait (!main_in_reset);
     $asserton(0, dut);
   end
 
