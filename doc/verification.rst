@@ -125,7 +125,10 @@ beat (``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and
 ``m_axis_tlast``) with the model's. It ends by disabling the block, waiting
 for ``DRAINED`` and checking ``RECORDS``. Assertions check the reset rules
 below and that no stream control output is unknown once a reset has acted.
-A run passes when it prints ``BENCH PASS`` and no ``BENCH FAIL``. A watchdog
+The design's own assertions and the output stream's rules are held off until
+``rst_n`` has acted once, because the gate-level runs start every register
+at ones or at random, and a register that no reset has cleared yet can break
+a rule that holds after reset. A run passes when it prints ``BENCH PASS`` and no ``BENCH FAIL``. A watchdog
 ends a run that hangs as a failure. On the RTL with the reset tree, both
 fetch lanes and buffers bounded by their ring words, the twelve runs took
 20 s in Verilator, four at a time on four threads (41 s of processor time),
