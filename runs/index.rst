@@ -298,3 +298,12 @@ record check holds later whole runs to within 2% of it.
      -
      -
      -
+   * - Clean make signoff at 1e818d9, empty build folder (record: Clean make signoff on the frozen RTL)
+     - both
+     - tile whole sign-off run, FAIL (26 pass, gatesim and record fail); top detailed route, stopped at its limit
+     - +49.2 ps (tile sign-off), -72.9 ps (top clock tree)
+     - 0 (tile)
+     - +7.8 ps (tile sign-off), +5.2 ps (top clock tree)
+     - top 4,169 tracks over 115%, 0 gcell edges short
+     - tile 0 (deck), top 1,410 (router)
+     - tile 42,252 counted, top 99,822 synthesized
