@@ -47,6 +47,23 @@ the project checks did not run.
    make: *** Deleting file 'build/lfx_top/8_route.odb'
    make: Target 'signoff' not remade because of errors.
 
+Tile after the fixes
+--------------------
+
+The tile's whole sign-off run with ``--record`` on the same build, at commit
+ca9a211, ended SIGNOFF PASS with 27 checks passing in 1,113 s on twelve
+cores. Its gate-level runs passed from every seed, and it wrote the tile's
+figures to ``signoff.csv``: the bench figures of the revised top's bench
+(15.879 bytes per cycle, burst 5.687) and 5.670 mW of workload power, with
+every layout figure unchanged.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 837 s
+   PASS  mutants      2 of 2 items passed, 1046 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lfx_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
 CI
 --
 

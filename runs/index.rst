@@ -307,3 +307,12 @@ record check holds later whole runs to within 2% of it.
      - top 4,169 tracks over 115%, 0 gcell edges short
      - tile 0 (deck), top 1,410 (router)
      - tile 42,252 counted, top 99,822 synthesized
+   * - Tile whole sign-off with --record at ca9a211 (record: Clean make signoff on the frozen RTL)
+     - tile
+     - whole sign-off run, PASS (27 pass)
+     - +49.2 ps (sign-off)
+     - 0
+     - +7.8 ps (sign-off)
+     -
+     - 0 (router), deck clean in its 36 windows
+     - 42,281 synthesized, 6,286 um2

@@ -1,6 +1,7 @@
 name,figure,value
-lfx_tile,bench_cycles,6959
-lfx_tile,bench_throughput_bytes_per_cycle,13.581
+lfx_tile,bench_burst_bytes_per_cycle,5.687
+lfx_tile,bench_cycles,6882
+lfx_tile,bench_throughput_bytes_per_cycle,15.879
 lfx_tile,cell_area_um2,6286.21
 lfx_tile,core_area_um2,10315.6
 lfx_tile,die_area_um2,10786.9
@@ -8,7 +9,7 @@ lfx_tile,excepted_endpoints,0
 lfx_tile,exceptions,2
 lfx_tile,hold_slack_ns,0.007773
 lfx_tile,period_ns,0.943
-lfx_tile,power_mw,5.62689
+lfx_tile,power_mw,5.67011
 lfx_tile,setup_slack_ns,0.049171
 lfx_tile,synth_cells,42281
 lfx_tile,timed_endpoints,19304
