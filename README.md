@@ -45,8 +45,8 @@ which the revised top replaces.
 | Channels between tiles | at most 12 um | 6.48 um, middle channel 11.88 um | top-check |
 | Keep-outs free of top wires below M7 | every tile instance | check in place and seen to fail on a bad input, passes on the revised top's unfinished route | Top RTL freeze and route |
 | Layers | tile signals M1 to M6, top to M7, M8 and M9 power | tile M2 to M5, top route on M2 to M7 not finished | Top RTL freeze and route |
-| Static IR drop per instance | 3% at 1.25 times peak on each rail | not run on the revised top; *first freeze*: worst u_tile_7 VSS 0.868% at peak, 1.085% at 1.25 times (*estimate*) | check-ir |
-| Peak-workload power | reported per instance | tile 5.670 mW on the workload (sign-off); top not run on the revised RTL; *first freeze*: 116.8 mW in all (*estimate*) | Clean make signoff on the frozen RTL, check-ir |
+| Static IR drop per instance | 3% at 1.25 times peak on each rail | not run on the revised top; *first freeze*: worst u_tile_7 VSS 0.868% at peak, 1.085% at 1.25 times (*estimate*), each instance in the record | check-ir in Top whole sign-off on a clean route |
+| Peak-workload power | reported per instance | tile 5.670 mW on the workload (sign-off); top not run on the revised RTL; *first freeze*: 116.8 mW in all (*estimate*) | Clean make signoff on the frozen RTL, Top whole sign-off on a clean route |
 | Throughput, lines of 128 bytes or more | at least 14.0 bytes per cycle | lowest 12.087 (tputmix), 13.393 (2048 then 40 x 128), 13.428 (tputlong), 14.029 (tput2049), 14.547 (tputalt), 15.058 (tput4096), 15.879 (tput128) | Top RTL freeze and route |
 | Result latency from the last word | at most 8 cycles | 5 to 6 cycles | tile directed test |
 | Cells | locked ceilings 75,000 (tile) and 100,000 (top) | tile 42,252 counted by sign-off, top 99,822 synthesized | Clean make signoff on the frozen RTL, Top RTL freeze and route |
