@@ -68,7 +68,8 @@ CI
 --
 
 ``.ci/run`` ran in a clean clone at commit b129c66 with an empty ``HOME``
-and passed in 648 s: the model tests (105), the function checks of both
+and passed in 648 s, and again at commit e3bca8a, after the bench's last
+reset fix, in 576 s. It runs the model tests (105), the function checks of both
 levels (lock, design, bench, coverage, mutants), the tile through global
 placement with its equivalence and floorplan checks, the early constraint
 checks of both levels, and the top through placement with its outline,
