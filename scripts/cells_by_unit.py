@@ -1,23 +1,48 @@
 #!/usr/bin/env python3
-"""Print the top's synthesized cells by unit as a reStructuredText table.
-
-usage: cells_by_unit.py NETLIST
-
-Counts the standard cells of the flat synthesized netlist by the first level of
-their hierarchical instance names (the second level inside the crossbar and the
-distributor). Tiles and SRAMs are hard macros and are left out.
-"""
+import argparse
+import glob
+import os
 import re
 import sys
-from collections import Counter
+from collections import defaultdict
 
-if len(sys.argv) != 2:
-    sys.exit("usage: cells_by_unit.py NETLIST")
+parser = argparse.ArgumentParser(
+    description="Print the top's synthesized standard cells, flops, clock gates and cell area by unit "
+                "as a reStructuredText table.")
+parser.add_argument("netlist", help="flat synthesized netlist of lfx_top")
+parser.add_argument("--lef-dir", help="the kit's LEF folder (default: $FLOW_HOME/platforms/asap7/lef)")
+args = parser.parse_args()
 
+# cell sizes from the kit's LEF
+lef_dir = args.lef_dir or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
+areas = {}
+for vt in ("L", "SL", "R"):
+    found = glob.glob(os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_*.lef"))
+    if len(found) != 1:
+        sys.exit(f"FAIL expected one {vt} cell LEF in {lef_dir}, found {len(found)}")
+    macro = None
+    for line in open(found[0]):
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+        elif words[:1] == ["SIZE"] and macro:
+            areas[macro] = float(words[1]) * float(words[3])
+            macro = None
+    if not any(name.endswith(f"_ASAP7_75t_{vt}") for name in areas):
+        sys.exit(f"FAIL no cell size read from {found[0]}")
+
+flop = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+clock_gate = re.compile(r"^ICG")
+latch = re.compile(r"^(DHL|DLL)")
+
+# cells by unit
 cell = re.compile(r"^\s+(\w+)\s+(\\?\S+)\s*\($")
-units = Counter()
+cells = defaultdict(int)
+flops = defaultdict(int)
+gates = defaultdict(int)
+area = defaultdict(float)
 macros = 0
-for line in open(sys.argv[1]):
+for line in open(args.netlist):
     match = cell.match(line)
     if not match:
         continue
@@ -25,8 +50,10 @@ for line in open(sys.argv[1]):
     if master in ("lfx_tile", "fakeram_256x128"):
         macros += 1
         continue
-    if not re.search(r"_ASAP7_75t_[A-Z]+$", master):
-        sys.exit(f"unknown master {master} for {name}")
+    if master not in areas:
+        sys.exit(f"FAIL unknown master {master} for {name}")
+    if latch.match(master):
+        sys.exit(f"FAIL latch {master} for {name}, which the table has no column for")
     parts = name.lstrip("\\").split(".")
     if len(parts) == 1:
         unit = "top level (bus registers and glue)"
@@ -34,24 +61,35 @@ for line in open(sys.argv[1]):
         unit = re.sub(r"\[\d+\]", "[*]", parts[0] + "." + parts[1])
     else:
         unit = re.sub(r"_\d+$", "_*", parts[0])
-    units[unit] += 1
+    cells[unit] += 1
+    area[unit] += areas[master]
+    if flop.match(master):
+        flops[unit] += 1
+    elif clock_gate.match(master):
+        gates[unit] += 1
 
 if macros != 16:
-    sys.exit(f"expected 8 tiles and 8 SRAMs, found {macros} macros")
-if not units:
-    sys.exit("no standard cells found")
+    sys.exit(f"FAIL expected 8 tiles and 8 SRAMs, found {macros} macros")
+if not cells:
+    sys.exit("FAIL no standard cells found")
 
-total = sum(units.values())
+# table
+total_area = sum(area.values())
 print(".. list-table::")
 print("   :header-rows: 1")
 print()
-print("   * - Unit")
-print("     - Cells")
-print("     - Share")
-for unit, cells in sorted(units.items(), key=lambda item: -item[1]):
+for heading in ("Unit", "Cells", "Flops", "Clock gates", "Area (um2)", "Share of area"):
+    print(f"   {'*' if heading == 'Unit' else ' '} - {heading}")
+for unit in sorted(cells, key=lambda unit: -area[unit]):
     print(f"   * - ``{unit}``" if not unit.startswith("top") else f"   * - {unit}")
-    print(f"     - {cells:,}")
-    print(f"     - {100.0 * cells / total:.1f}%")
+    print(f"     - {cells[unit]:,}")
+    print(f"     - {flops[unit]:,}")
+    print(f"     - {gates[unit]:,}")
+    print(f"     - {area[unit]:,.1f}")
+    print(f"     - {100.0 * area[unit] / total_area:.1f}%")
 print("   * - Total")
-print(f"     - {total:,}")
+print(f"     - {sum(cells.values()):,}")
+print(f"     - {sum(flops.values()):,}")
+print(f"     - {sum(gates.values()):,}")
+print(f"     - {total_area:,.1f}")
 print("     - 100%")
