@@ -416,6 +416,23 @@ Inside the window of each sustained run the probe also counts, cycle by
 cycle, where each tile and each fetch lane spends its time and why the input
 or the output waits.
 
+Write queue indices
+~~~~~~~~~~~~~~~~~~~
+
+The write queue of a near line buffer has six entries (``NEAR_QUEUE``) behind
+three-bit indices, so synthesis warns that the read of ``queue_entry`` at
+``queue_get`` can pass the end of the array. Simulation would give X there
+and the netlist an arbitrary entry. The assertion ``write queue index out of
+range`` in ``lfx_line_buffer`` holds ``queue_put`` and ``queue_get`` below
+``QUEUE`` in every cycle out of reset, which covers every write and read of
+the array. It held in the ``short``, ``resets``, ``tputmix``,
+``backpressure`` and ``starve`` runs at commit 45cfc9a in the four-state
+simulator. A copy of the buffer whose indices reached 6 before they wrapped
+to 0 failed it in ``u_lbuf_0`` at 3,967 ns of the ``short`` run, well
+before the bench found the lost records. Synthesis builds no logic from the
+assertions, and the top synthesized at 45cfc9a matched the frozen netlist
+byte for byte.
+
 Coverage and mutants
 --------------------
 
