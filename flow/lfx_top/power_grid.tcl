@@ -115,6 +115,71 @@ add_pdn_connect -grid rams -layers {M4 M7} -cut_pitch [stack_pitch M4 M7]
 
 pdngen -dont_add_pins
 
+# rail joins
+# The rails carry little current, so they join M7 only under every few strap pairs. A via stack under every
+# strap in every row took the M3 and M5 tracks under the straps and a horizontal M4 and M6 track at every rail,
+# across the whole strip. Stacks over the tiles and SRAMs stay, and so do those under the straps kept.
+if {$rail_join_every > 1} {
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set removed 0
+    set kept_columns 0
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        set columns {}
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M7"} {
+                    dict set columns [$sbox xCenter] 1
+                }
+            }
+        }
+        set keep {}
+        set index 0
+        foreach x [lsort -integer [dict keys $columns]] {
+            if {$index % $rail_join_every == 0} {
+                dict set keep $x 1
+                incr kept_columns
+            }
+            incr index
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getBlockVia]
+                    set via [expr {$via ne "NULL" ? $via : [$sbox getTechVia]}]
+                    set bottom [[$via getBottomLayer] getRoutingLevel]
+                    if {$bottom < 2 || $bottom > 6} continue
+                } else {
+                    # the stack's own patches between its vias
+                    set level [[$sbox getTechLayer] getRoutingLevel]
+                    if {$level < 3 || $level > 6 || [$sbox getDY] > [dbu 0.2]} continue
+                }
+                set x [$sbox xCenter]
+                if {![dict exists $columns $x] || [dict exists $keep $x]} continue
+                set y [$sbox yCenter]
+                set over_macro 0
+                foreach box $macro_boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                        set over_macro 1
+                        break
+                    }
+                }
+                if {$over_macro} continue
+                odb::dbSBox_destroy $sbox
+                incr removed
+            }
+        }
+    }
+    puts "power grid: rails join M7 under $kept_columns of the strap columns, $removed stack vias removed"
+}
+
 foreach name {VDD VSS} {
     check_power_grid -net $name
 }

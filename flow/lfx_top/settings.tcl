@@ -37,7 +37,11 @@ set rail_width 0.018
 set m7_width 0.544
 set m7_pitch 10.8
 set m7_spacing 1.0
-set m7_shifts {0.0 0.333 0.667}
+# One VDD and VSS pair every strap pitch carries the tiles' current (about 8 mA a tile at peak); three took a
+# third of M7 over the tile rows.
+set m7_shifts {0.0}
+# the rails join M7 under every third strap pair
+set rail_join_every 3
 set m8_width 1.6
 set m8_pitch 5.2
 set m9_width 1.6
