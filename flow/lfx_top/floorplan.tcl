@@ -228,16 +228,6 @@ dict for {index inst} $tiles {
     }
 }
 
-# middle channel
-# The middle channel carries the nets between the west and east groups, so cells may fill only part of it.
-set middle_y0 [expr {$bottom_y + $tile_h}]
-set middle_y1 $top_y
-if {$middle_density < 1.0} {
-    set middle [odb::dbBlockage_create $block [dbu $array_x0] [dbu $middle_y0] [dbu [expr {$array_x0 + $array_w}]] [dbu $middle_y1]]
-    $middle setSoft
-    $middle setMaxDensity [expr {100 * $middle_density}]
-}
-
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -275,10 +265,6 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $removed rows removed beside the SRAMs and between tiles"
 
-if {$unit_fences} {
-    source flow/lfx_top/fences.tcl
-}
-
 # pins by interface
 # The streams enter and leave over the whole band between the upper and lower SRAMs, which holds the middle
 # channel and the group read ports. AHB-Lite is on the south edge and the scan ports take the north edge.
@@ -310,6 +296,8 @@ set_io_pin_constraint -region right:$band -pin_names [dict get $ports right]
 set_io_pin_constraint -region bottom:* -pin_names [dict get $ports bottom]
 set_io_pin_constraint -region top:* -pin_names [dict get $ports top]
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layer_v -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks
+
+source flow/lfx_top/regions.tcl
 
 report_design_area
 write_db $::env(OUTPUT)

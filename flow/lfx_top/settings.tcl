@@ -6,7 +6,6 @@ set max_utilization 0.70
 set channel_min 5.0
 set channel_target 6.0
 set channel_max 12.0
-set middle_density 1.0
 set ram_gap_min 2.7
 set bus_layers {M4 M6}
 set west_units {^u_distributor\.}
@@ -14,13 +13,38 @@ set east_units {^u_(crossbar|order)\.}
 set die_margin 2.16
 set keepout_size 10.0
 set macro_halo 1.0
-# Unit fences for global placement are off. With the line buffers fenced at the strip ends, placement met
-# setup but the strips overflowed in global routing.
-set unit_fences 0
-set fence_density 0.48
-set line_buffer_density 0.48
-set cross_die_stages {^u_(write_mid|read_stage_west)\W}
-set read_ports {west {^u_read_west\W} east {^u_read_east\W}}
+# unit regions: name, cells, place (north or south strip, band, centre) and end (west or east)
+# The line buffers sit at their SRAMs' end of their own strip, the read ports in the bands between the SRAM
+# rows with the stream ports, the distributor's input register and line-end finder beside s_axis_* and the
+# rest of it at the west end of the north strip, and the crossbar's lanes and other units in both strips
+# from the east end west. The compactor reads every entry of both lanes' output queues (about 3,400 wires a
+# lane), so those queues stand with it, and only their write buses (about 210 wires a lane) leave the lanes.
+# The cross-die stages and the middle reset copy stand at the middle of the die.
+set unit_regions {
+    {line_buffers_nw  {^u_lbuf_[01]\W}                                   north west}
+    {distributor      {^u_distributor\.(?!u_input\W|u_packer\W)}        north west}
+    {line_buffers_sw  {^u_lbuf_[45]\W}                                   south west}
+    {line_buffers_ne  {^u_lbuf_[23]\W}                                   north east}
+    {planner          {^u_(crossbar\.u_planner\W|order\W|crossbar\.[^gu])} north east}
+    {line_buffers_se  {^u_lbuf_[67]\W}                                   south east}
+    {compactor        {^u_crossbar\.(u_compactor\W|g_lane\W+[01]\W+u_lane\.(queue_(data|lanes|read)\W|head_item\W|u_converter\.(fifo_|read_pointer)))} south east}
+    {lane_0           {^u_crossbar\.g_lane\W+0\W}                          north east}
+    {lane_1           {^u_crossbar\.g_lane\W+1\W}                          south east}
+    {port_west        {^(u_read_west\W|u_distributor\.u_(input|packer)\W|u_rst_tree\.west_rst_n)} band west}
+    {port_east        {^(u_read_east\W|u_crossbar\.u_packer\W|u_rst_tree\.east_rst_n)} band east}
+    {cross_die_stages {^(u_write_mid\W|u_read_stage_west\W|u_rst_tree\.(middle|root)_rst_n)} centre centre}
+}
+set region_density 0.60
+# The regions are printed and judged, but made no fences. Fenced as listed, the top placed at -341 ps (a line
+# buffer's grant logic into its read port across the column) and its global route found 65% of the die
+# over capacity. With the read ports in the middle channel it placed at -250 ps, and with only
+# the crossbar fenced at -101 ps (a lane stretched along its strip). Unfenced on the thinned grid it placed
+# within the target and routed globally with one gcell edge short.
+set region_fences 0
+# cell density in the middle channel outside the cross-die stages
+set middle_density 0.25
+# an edge whose wires take more of its tracks than this is redesigned before placement
+set region_track_limit 0.70
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_sides {
@@ -79,7 +103,7 @@ set result_pins res_*
 set result_buffer BUFx4_ASAP7_75t_L
 set clock_layers M4-M7
 # cells with their scan twins fill about 53% of the free area, and a target just above that spreads them
-# evenly, which the strips need for routing
+# evenly, which the strips need for routing; fenced regions at 60% need 0.62
 set place_density 0.55
 
 # messages
