@@ -151,7 +151,7 @@ $(TOP)/synth/lfx_top.v: $(TOP_TILE_SLOW).sum \
 	|| { tail -20 $(TOP)/synth/log.txt; exit 1; }
 
 # lfx_top layout
-.PHONY: top-floorplan top-grid top-scan top-gpl top-place top-check top-check-routed top-bumps top-picture
+.PHONY: top-floorplan top-grid top-scan top-gpl top-place top-check top-check-routed top-regions top-bumps top-picture
 TOP_FLOW := flow/libraries.tcl flow/lfx_top/settings.tcl flow/lfx_top/views.tcl $(TOP_SDC) tools/stage.tcl
 TOP_TILE_LEF := $(TILE)/views/lfx_tile.lef
 TOP_TILE_LIB := $(TOP_TILE_SLOW)
@@ -196,6 +196,14 @@ top-check: $(TOP)/6_place.odb scripts/check_top_floorplan.tcl flow/lfx_top/setti
 # the same check on the final top, where it also holds the keep-outs free of top wires below M7
 top-check-routed: $(TOP)/9_final.odb scripts/check_top_floorplan.tcl flow/lfx_top/settings.tcl
 	STAGE=scripts/check_top_floorplan.tcl INPUT=$< ROUTED=1 PNR_CHECKS="$(PNR_CHECKS_check)" $(PNR_RUN)
+
+# Region table of the placed top: cells, density, global route demand, the grid's share of the tracks and
+# the nets that cross the tile rows. REGIONS_DB names a later database, whose tables take its name.
+REGIONS_DB ?= $(TOP)/6_place.odb
+top-regions: $(REGIONS_DB) scripts/region_report.tcl flow/lfx_top/settings.tcl
+	STAGE=scripts/region_report.tcl INPUT=$< SDC=$(TOP_SDC) TILE_LEF=$(TOP_TILE_LEF) TILE_LIB="$(TOP_TILE_LIB)" REPORTS=$(TOP)/reports \
+	REGIONS=$(TOP)/reports/regions$(if $(filter-out $(TOP)/6_place.odb,$(REGIONS_DB)),_$(basename $(notdir $(REGIONS_DB)))) \
+	PNR_CHECKS="$(PNR_CHECKS_check)" $(PNR_RUN)
 
 # The grid step writes the feed points of its landings and stops when they differ from the committed list.
 top-bumps:
