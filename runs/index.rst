@@ -316,3 +316,12 @@ record check holds later whole runs to within 2% of it.
      -
      - 0 (router), deck clean in its 36 windows
      - 42,281 synthesized, 6,286 um2
+   * - Region table of the 1c98dd2 layout, placed and clock tree databases (record: Top region demand)
+     - top
+     - global route, measured by region
+     -
+     -
+     -
+     - 4,124 tracks over 115% (clock tree), 1,600 (placed)
+     -
+     - 99,822 synthesized, strips 58.7% to 70.1% after the clock tree
