@@ -40,6 +40,9 @@ PNR_ALLOW_top_route := STA-1556 DRT-9890
 # first repairs leave the nets they change without wires (GRT-1347) for its own rounds to route again.
 PNR_ALLOW_top_eco := STA-1556 DRT-9890 ANT-9700 GRT-1347
 PNR_ALLOW_top_final := STA-1556 DRT-9890
+# The scripted repair after the ECO runs the same rounds on the routed top.
+PNR_CHECKS_top_fix := placement power_grid clocked routed route_violations timed
+PNR_ALLOW_top_fix := STA-1556 DRT-9890 ANT-9700 GRT-1347
 # Flat timing reads netlists that may hold tap cells, which have no timing view.
 PNR_FLAT_RUN = $(PNR) --no-guess --allow STA-0198 -exit -no_splash -threads $(PNR_THREADS) tools/stage.tcl
 
