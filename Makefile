@@ -214,7 +214,7 @@ top-picture:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/top_picture.tcl > $(TOP)/picture.log 2>&1
 
 # lfx_top from the clock tree to GDS
-.PHONY: top-cts top-route top-eco top-final top-gds
+.PHONY: top-cts top-route top-eco top-fix top-final top-gds
 TOP_SHIFT_SDC := constraints/lfx_top_shift.sdc
 TOP_TILE_VIEWS := $(TILE)/views
 TOP_LATE_FLOW := flow/lfx_top/settings.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) tools/stage.tcl
@@ -229,6 +229,7 @@ endef
 top-cts: $(TOP)/7_cts.odb
 top-route: $(TOP)/8_route.odb
 top-eco: $(TOP)/8_eco.odb
+top-fix: $(TOP)/8_fix.odb
 top-final: $(TOP)/9_final.odb
 top-gds: $(TOP)/lfx_top.gds
 
@@ -242,8 +243,12 @@ $(TOP)/8_route.odb: $(TOP)/7_cts.odb.sum $(TOP_LATE_VIEWS) $(call top_late_stamp
 $(TOP)/8_eco.odb: $(TOP)/8_route.odb.sum $(TOP_LATE_VIEWS) $(call top_late_stamp,top_eco,eco,tools/routed_repair.tcl)
 	$(call top_late_stage,top_eco,eco,$<,$@)
 
+# the last violations that the ECO's rounds leave, each by a scripted repair
+$(TOP)/8_fix.odb: $(TOP)/8_eco.odb.sum $(TOP_LATE_VIEWS) $(call top_late_stamp,top_fix,eco_fix,tools/routed_repair.tcl)
+	$(call top_late_stage,top_fix,eco_fix,$<,$@)
+
 # also writes 9_final.def, 9_final.v and 9_final.spef
-$(TOP)/9_final.odb: $(TOP)/8_eco.odb.sum $(TOP_LATE_VIEWS) $(call top_late_stamp,top_final,finish)
+$(TOP)/9_final.odb: $(TOP)/8_fix.odb.sum $(TOP_LATE_VIEWS) $(call top_late_stamp,top_final,finish)
 	$(call top_late_stage,top_final,finish,$<,$@)
 
 # The kit has no layout of the SRAM, so it stays an empty cell of its own name, as a black box.

@@ -67,19 +67,27 @@ detailed_placement
 # so the ECO keeps more hold in hand than the earlier stages.
 source tools/routed_repair.tcl
 set eco_hold_margin 12
+set eco_setup_margin 0
+set shift_hold_margin 3
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set route_args [list -bottom_routing_layer $routing_bottom -top_routing_layer $routing_top \
     -droute_time_limit $route_time_limit]
-routed_repair $eco_hold_margin $extract_args $route_args
+routed_repair $eco_setup_margin $eco_hold_margin $extract_args $route_args
 
 # shift hold
+# The shift constraints see no functional setup, so their hold repair keeps a small margin only. With the
+# functional margin it inserted some 8,500 buffers on paths that met shift hold, and functional setup lost
+# about 140 ps.
 delete_clock [all_clocks]
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
-routed_repair $eco_hold_margin $extract_args $route_args -skip_design
+routed_repair 0 $shift_hold_margin $extract_args $route_args -skip_design
 delete_clock [all_clocks]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# functional setup once more, after the shift buffers, without touching hold
+routed_repair $eco_setup_margin $eco_hold_margin $extract_args $route_args -skip_hold -skip_design
 
 file mkdir $::env(REPORTS)
 report_checks -path_delay min_max -format end -group_path_count 5 -digits 1 > $::env(REPORTS)/eco_func.txt

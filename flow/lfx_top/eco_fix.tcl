@@ -1,0 +1,101 @@
+source flow/lfx_top/settings.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# technology, cells, macros and corners
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/$ram_master.lef
+read_lef $::env(TILE_LEF)
+define_corners {*}[dict keys $corners]
+dict for {corner suffix} $corners {
+    foreach flavour {LVT SLVT RVT} {
+        foreach group $corner_groups {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $suffix]
+        }
+    }
+    # The SRAM has a typical view only, which serves both corners under its own derate. A library is read
+    # once, so later corners read a copy of it under a name of their own.
+    set ram_lib $platform/lib/NLDM/$ram_master.lib
+    if {$corner ne [lindex [dict keys $corners] 0]} {
+        set source [open $ram_lib]
+        set text [read $source]
+        close $source
+        regsub {library\s*\(\s*(\w+)\s*\)} $text "library (\\1_$corner)" text
+        set ram_lib [file dirname $::env(OUTPUT)]/${ram_master}_$corner.lib
+        set target [open $ram_lib w]
+        puts -nonewline $target $text
+        close $target
+    }
+    read_liberty -corner $corner $ram_lib
+    read_liberty -corner $corner $::env(TILE_VIEWS)/lfx_tile_$corner.lib
+}
+set_dont_use $dont_use_cells
+read_db $::env(INPUT)
+
+# the tree is built, so port delays count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.147
+set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.147
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_bottom-$routing_top $routing_adjustment
+
+# scan enable tree
+# The ECO's rounds read the functional constraints, which hold scan_en at 0 and so hide its tree, and their
+# new buffers and wires left some of its leaf nets over the slew limit (76 pins at sign-off, among them a
+# tile's scan_en pin and 57 of a lane's queue flops). With the case analysis lifted and every other net left
+# untouched, a round repairs the tree alone on the extracted layout.
+proc scan_enable_nets {} {
+    set block [ord::get_db_block]
+    set found {}
+    set queue [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $found $net]} continue
+        dict set found $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [lmap net [dict keys $found] {$net getName}]
+}
+set tree [scan_enable_nets]
+puts "eco fix: scan_en tree of [llength $tree] nets"
+unset_case_analysis [get_ports scan_en]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets $tree]
+source tools/routed_repair.tcl
+set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set route_args [list -bottom_routing_layer $routing_bottom -top_routing_layer $routing_top \
+    -droute_time_limit $route_time_limit]
+routed_repair 0 0 $extract_args $route_args -skip_hold
+unset_dont_touch [get_nets *]
+
+# what is left over the limits, with the case analysis still lifted
+extract_parasitics {*}$extract_args
+set report $::env(REPORTS)/eco_fix_slew.txt
+file mkdir $::env(REPORTS)
+report_check_types -max_slew -max_capacitance -violators > $report
+set source [open $report]
+set violators [regexp -all {VIOLATED} [read $source]]
+close $source
+puts "eco fix: $violators pins over the slew or capacitance limit with scan_en free ([file tail $report])"
+
+delete_clock [all_clocks]
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+global_connect
+write_db $::env(OUTPUT)
