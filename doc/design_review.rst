@@ -594,3 +594,86 @@ are places where the documents disagreed.
      - ``fields`` (decimal and hex values with up to 29 leading zeros)
        passes.
      - fixed
+
+Review of the revision for the top's route
+------------------------------------------
+
+The frozen top placed within its target, but its detailed route stopped at
+its one-hour limit with about 1,000 to 1,400 violations in the east half of
+the middle channel. The plan was revised for the route (regions from the
+data flow, a grid sized from the IR budget, a corrected account of
+throughput) and the revision was read once more against the requirements
+and the layout's measured figures. The runs named below are recorded in
+``runs/top_route_redesign.rst`` and ``runs/top_region_demand.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - The crossbar's lanes and other units in the east halves of the
+       strips fill them to 78% with the east line buffers, while the
+       frozen top failed its route at 52% on average.
+     - high
+     - Regions sized at 60%, the crossbar's reaching west to about
+       x = 250 um in both strips. The floorplan prints them (the
+       crossbar's lanes reach x = 286 and 147 um) but does not fence
+       them: fenced, the top placed at -341 ps and its global route found
+       65% of the die over capacity, and with only the crossbar fenced a
+       lane stretched along its strip placed at -101 ps. The failed route
+       came from the grid rather than from density: on the thinned grid
+       the unfenced top, at 59.4%, routes with no violations.
+     - The floorplan's region table; runs A, C and U of the route record.
+     - open
+   * - T2
+     - The distributor and the west read port in the west band fill it
+       to 90% beside the stream pins.
+     - high
+     - Only the input register and line-end finder in the band, the rest
+       of the distributor at the west end of the north strip. Printed as
+       regions, not fenced, for the reason under T1.
+     - The floorplan's region table; run U routes with no violations.
+     - open
+   * - T3
+     - Every cross-die bus in the middle channel needs 600 to 1,400 wires
+       at the middle of the die against 762 raw tracks, and the failed
+       route's worst gcell lay in tile 7's keep-out.
+     - high
+     - Each strip carries its own row's heads and write data with a
+       register stage at mid-strip. That needs the write stage and read
+       ports split by row, an RTL change that was not made: with the
+       grid thinned, the unfenced top's global route has one gcell edge
+       short and its detailed route ends clean, and the routed keep-out
+       check passes.
+     - Run U's global and detailed route; ``make top-check-routed``.
+     - open
+   * - T4
+     - Between the east band and the top strip about 1,130 tracks remain
+       after straps and SRAM vias; the SRAMs' pin wires, the east read port,
+       a lane's output and its read data take 82% of them before the far
+       write bus turns there.
+     - high
+     - The region table counts the SRAM pin wires and the read interfaces
+       at each end column (west north 113%, east south 85% by the plan's
+       placement). With one strap pair per pitch the columns keep more M7,
+       and the unfenced placement spreads the ports' traffic; lane outputs
+       were not moved into the channels between tiles.
+     - The floorplan's region table; run U's global route.
+     - open
+   * - T5
+     - The throughput account named a port conflict that the stated port
+       order could not cause and missed the streamer's share.
+     - medium
+     - The pending list states the RTL's order and both causes: the
+       streamer's read in eight cycles, which caps a line written into a
+       parsing tile's buffer at 14.03 bytes a cycle before any conflict,
+       and dispatch to the tile whose finished line the crossbar is about
+       to read.
+     - The throughput runs; ``signoff/pending`` under goals.
+     - fixed
