@@ -66,13 +66,14 @@ foreach bump $bumps {
 define_pdn_grid -existing -name bumps
 
 # core grid
-# Rails on M1 and M2 join M7 directly. M8 runs under the landings, and M9 stands only in the gaps between
-# bump columns, because every column alternates VDD and VSS landings.
+# Rails on M1 and M2 join M7 through via stacks, which the rail joins below thin out. M8 runs under the
+# landings, and M9 stands only in the gaps between bump columns, because every column alternates VDD and VSS
+# landings.
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 
-# One VDD and VSS pair of M7 straps lies in the middle of every channel between tiles. Two more sets at a
-# third of the pitch carry the tiles' current.
+# One VDD and VSS pair of M7 straps lies in the middle of every channel between tiles, and the others follow
+# at the strap pitch; the settings may add sets at a fraction of it.
 set channel_center [expr {([um [[[$block findInst u_tile_0] getBBox] xMax]] + [um [[[$block findInst u_tile_1] getBBox] xMin]]) / 2}]
 set m7_pitch [[odb::dbDoubleProperty_find $block m7_strap_pitch] getValue]
 set m7_offset [expr {fmod($channel_center - $core_x0 - $m7_width - $m7_spacing / 2, $m7_pitch)}]
