@@ -97,5 +97,35 @@ puts "eco fix: $violators pins over the slew or capacitance limit with scan_en f
 delete_clock [all_clocks]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# last setup misses
+# The sign-off command read one clock gate enable 0.1 ps short after the ECO, on a path that the flow's own
+# extraction reads a few ps better. Every LVT or RVT cell on a data path within vt_swap_slack of its setup
+# at the slow corner takes its SLVT twin, which has the same footprint and pins, so no wire moves.
+set swapped 0
+set seen {}
+foreach path_end [find_timing_paths -path_delay max -corner [lindex [dict keys $corners] 0] \
+        -group_path_count 5000 -endpoint_path_count 1 -slack_max $vt_swap_slack] {
+    foreach point [get_property $path_end points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} continue
+        set name [get_full_name $cell]
+        if {$name eq "" || [dict exists $seen $name]} continue
+        dict set seen $name 1
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL"} {
+            error "eco fix: no instance of $name in the database"
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|ASYNC)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+        set twin [[ord::get_db] findMaster ${stem}SL]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        incr swapped
+    }
+}
+puts "eco fix: $swapped cells on paths within $vt_swap_slack ps of setup took their SLVT twins"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 global_connect
 write_db $::env(OUTPUT)

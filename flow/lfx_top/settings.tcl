@@ -140,6 +140,8 @@ set tile_trim_buffer BUFx4_ASAP7_75t_L
 set tile_trim_step 25
 set tile_trim_limit 4
 set setup_margin 10
+# cells on paths within this setup slack, in ps, after the routed repair take their SLVT twins
+set vt_swap_slack 20
 set hold_margin 5
 
 # routing
