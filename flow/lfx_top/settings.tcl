@@ -64,8 +64,9 @@ set m7_spacing 1.0
 # One VDD and VSS pair every strap pitch carries the tiles' current (about 8 mA a tile at peak); three took a
 # third of M7 over the tile rows.
 set m7_shifts {0.0}
-# the rails join M7 under every third strap pair
-set rail_join_every 3
+# The rails join M7 under every strap pair. Joined under every third pair, the top's cells at the ends of
+# the tile array, where the rails end, dropped 3.3% on VDD and 3.5% on VSS at sign-off against 1.6%.
+set rail_join_every 1
 set m8_width 1.6
 set m8_pitch 5.2
 set m9_width 1.6
