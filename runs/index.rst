@@ -325,3 +325,39 @@ record check holds later whole runs to within 2% of it.
      - 4,124 tracks over 115% (clock tree), 1,600 (placed)
      -
      - 99,822 synthesized, strips 58.7% to 70.1% after the clock tree
+   * - Fenced regions as planned, A (record: Top route: regions and grid)
+     - top
+     - clock tree, global route
+     - -341.2 ps (placed)
+     -
+     -
+     - 65% of the die over, 705,883 tracks over 115%
+     -
+     - 99,822 synthesized, regions at 60%
+   * - Read ports in the middle channel (B) and only the crossbar fenced (C) (record: Top route: regions and grid)
+     - top
+     - placement
+     - -250.3 ps (B), -101.4 ps (C)
+     -
+     -
+     -
+     -
+     - 99,822 synthesized
+   * - Unfenced on the thinned grid, U, commit d9fd551 (record: Top route: regions and grid)
+     - top
+     - detailed route, ECO, final
+     - -37.7 ps (placed), -59.9 ps (clock tree), -0.02 ps (sign-off's slack check after the ECO)
+     - -0.02 ps (sign-off)
+     - +9.5 ps (sign-off)
+     - one gcell edge short
+     - 0 (router)
+     - 59.4% after placement
+   * - Clock gates and reset copies moved, U2 to U4 (record: Top route: regions and grid)
+     - top
+     - final
+     - -58.6 to -75.8 ps (placed), -101.5 to -132.9 ps (clock tree), -107.3 and -153.3 ps (final, flow)
+     -
+     -
+     -
+     - 0 (router)
+     - 59.3% to 59.4% after placement
