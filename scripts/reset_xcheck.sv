@@ -108,6 +108,16 @@ module reset_xcheck_tb;
     end
   end
 
+  // The design's own assertions start once rst_n has acted and its copies have risen again, because its
+  // registers start unknown here, and one that no reset has yet cleared can break a rule that holds after
+  // reset.
+  initial begin
+    $assertoff(0, dut);
+    wait (main_acted);
+    wait (rst_n === 1'b1 && !copies_low);
+    $asserton(0, dut);
+  end
+
   task automatic judge_main(input string when);
     main_samples++;
     if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast})) begin
