@@ -30,7 +30,13 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design $top
-set tiles [get_cells u_tile_*]
+# the tile instances, not the clock tree's trim buffers named after them
+set tiles {}
+foreach cell [get_cells u_tile_*] {
+    if {[get_property $cell ref_name] eq "lfx_tile"} {
+        lappend tiles $cell
+    }
+}
 if {![llength $tiles]} {
     error "flat timing: $top holds no tile instance"
 }

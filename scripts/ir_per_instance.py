@@ -238,7 +238,8 @@ def main():
     parser.add_argument("--tile", required=True, help="the tile's sign-off folder")
     parser.add_argument("--bumps", required=True, help="the bump feed points of the top's grid (TOML)")
     parser.add_argument("--liberty", required=True, help="a Liberty file of the power corner, for the supply")
-    parser.add_argument("--instances", default="u_tile_*", help="instance names")
+    parser.add_argument("--instances", default="u_tile_[0-7]",
+                        help="instance names, which the clock tree's trim buffers (u_tile_N_clock_trim...) do not match")
     parser.add_argument("--count", type=int, default=8, help="instances that must be found")
     parser.add_argument("--buffer", default="u_lbuf_{index}", help="the line buffer of instance u_tile_{index}")
     parser.add_argument("--ram", default="*.u_ram.u_sram", help="the SRAM inside a line buffer")
