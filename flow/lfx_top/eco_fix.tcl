@@ -103,6 +103,7 @@ set_propagated_clock [all_clocks]
 # extraction reads a few ps better. Every LVT or RVT cell on a data path within vt_swap_slack of its setup
 # at the slow corner takes its SLVT twin, which has the same footprint and pins, so no wire moves.
 set swapped 0
+set swaps {}
 set seen {}
 foreach path_end [find_timing_paths -path_delay max -corner [lindex [dict keys $corners] 0] \
         -group_path_count 5000 -endpoint_path_count 1 -slack_max $vt_swap_slack] {
@@ -120,11 +121,46 @@ foreach path_end [find_timing_paths -path_delay max -corner [lindex [dict keys $
         if {[regexp {^(SDF|DFF|ICG|ASYNC)} $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
         set twin [[ord::get_db] findMaster ${stem}SL]
         if {$twin eq "NULL"} continue
+        lappend swaps $inst [$inst getMaster] $cell
         $inst swapMaster $twin
         incr swapped
     }
 }
 puts "eco fix: $swapped cells on paths within $vt_swap_slack ps of setup took their SLVT twins"
+
+# clock gates whose enables stay short
+# A line buffer's clock gate stands near the root of its branch, so its enable has the least time of any
+# path, and the sign-off command read four of them 1 to 21 ps short after the swaps above. The gate's SLVT
+# twin needs about 20 ps less setup and passes the clock about 8 ps sooner to the few registers behind it.
+set gates 0
+foreach path_end [find_timing_paths -path_delay max -corner [lindex [dict keys $corners] 0] \
+        -group_path_count 5000 -endpoint_path_count 1 -slack_max $vt_swap_slack] {
+    set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![regexp {^(ICGx\d+_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    incr gates
+}
+puts "eco fix: $gates clock gates with short enables took their SLVT twins"
+
+# A faster cell on a path that is also short, such as a stream port's, can break hold at the fast corner, so
+# a swapped cell whose output keeps less than vt_swap_hold of hold takes its own master back.
+set restored 0
+foreach {inst master cell} $swaps {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $vt_swap_hold} {
+            $inst swapMaster $master
+            incr restored
+            break
+        }
+    }
+}
+puts "eco fix: $restored of them took their own masters back for hold"
+
+# hold after the swaps and the scan enable repair, with every net free again
+routed_repair 0 $fix_hold_margin $extract_args $route_args -skip_design
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_connect

@@ -142,7 +142,11 @@ set tile_trim_step 25
 set tile_trim_limit 4
 set setup_margin 10
 # cells on paths within this setup slack, in ps, after the routed repair take their SLVT twins
-set vt_swap_slack 20
+set vt_swap_slack 40
+# and keep at least this hold, in ps, at their outputs
+set vt_swap_hold 12
+# hold that the last repair after them aims for, in ps
+set fix_hold_margin 12
 set hold_margin 5
 
 # routing
