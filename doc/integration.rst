@@ -5,11 +5,10 @@ Nefyn-LFX is handed to chip integration as one hard block, ``lfx_top``, with
 the eight tiles and the eight line buffer SRAMs inside it. Its ports,
 registers and records are specified in Interface, and its floorplan is
 derived in Floorplan and power. The outline, bumps, keep-outs and scan
-chains below belong to the frozen RTL on its held floorplan. The revised top
-has been placed and routed, but its detailed route stopped at its time limit
-with design rule violations, so it has no final database. Its clock
-insertion delays and hand-off views are therefore not available, and the
-delays given are those of the first freeze's routed top.
+chains below belong to the frozen RTL on its held floorplan. The top is
+routed to a final database at commit 0238d32, and its figures below come
+from that layout unless marked. It is not signed off: the open items are in
+Limits.
 
 Outline
 -------
@@ -59,8 +58,9 @@ where it is odd, which gives 35 bumps of each. Each bump lands on M9 as a
 one VDD or VSS pin in the LEF. The chip's bump array must match these
 positions.
 
-Signals of the block use M1 to M7, and M8 and M9 carry only its grid from
-the bumps, so every layer over the block is taken by the block.
+Signals of the block use M2 to M7, M1 and M2 carry the rails, and M8 and M9
+carry only its grid from the bumps, so every layer over the block is taken by
+the block.
 
 The tile pitch (153.36 um) is not a multiple of the bump pitch, so each tile
 instance has bumps at other places over it. The bumps whose centres lie over
@@ -110,6 +110,35 @@ Each tile row lies under one bump row, and the rows at y = 10, 110 and
 210 um feed the strips and the middle channel. ``make check-ir`` prints this
 table with each instance's power and drop.
 
+On the whole sign-off run of commit 1cba4bf, whose grid the final top keeps,
+the table read as below. The top's share is its drop at the instance's pins,
+the tile's share the tile's own worst drop, and the limit is 3% at 1.25 times
+peak on each rail. Every figure marked * rests on the SRAM's 3 mW and its
+typical-only model and is an estimate.
+
+.. code-block:: text
+
+   instance   rail  top mV   top % tile %  peak % x1.25 %  verdict
+   u_tile_0   VDD     0.60  0.086*  0.318  0.404*  0.505*  pass
+   u_tile_0   VSS     0.50  0.071*  0.402  0.473*  0.591*  pass
+   u_tile_1   VDD     0.23  0.032*  0.318  0.350*  0.437*  pass
+   u_tile_1   VSS     0.25  0.036*  0.402  0.437*  0.547*  pass
+   u_tile_2   VDD     0.19  0.027*  0.318  0.344*  0.430*  pass
+   u_tile_2   VSS     0.17  0.024*  0.402  0.426*  0.532*  pass
+   u_tile_3   VDD     0.50  0.072*  0.318  0.390*  0.487*  pass
+   u_tile_3   VSS     0.52  0.074*  0.402  0.476*  0.595*  pass
+   u_tile_4   VDD     0.52  0.074*  0.318  0.392*  0.490*  pass
+   u_tile_4   VSS     0.45  0.065*  0.402  0.466*  0.583*  pass
+   u_tile_5   VDD     0.25  0.035*  0.318  0.353*  0.441*  pass
+   u_tile_5   VSS     0.27  0.039*  0.402  0.440*  0.551*  pass
+   u_tile_6   VDD     0.22  0.032*  0.318  0.350*  0.437*  pass
+   u_tile_6   VSS     0.21  0.029*  0.402  0.431*  0.539*  pass
+   u_tile_7   VDD     0.53  0.076*  0.318  0.394*  0.492*  pass
+   u_tile_7   VSS     0.57  0.081*  0.402  0.483*  0.603*  pass
+
+The top's own cells dropped at most 1.35% on VDD and 1.05% on VSS in the
+same run, against 1.6%.
+
 Monitor keep-outs
 -----------------
 
@@ -143,10 +172,8 @@ straps on M7 to M9 may cross it.
      - (501.120, 94.760) to (511.120, 104.760)
 
 ``make top-check-routed`` holds every keep-out free of top cells and of top
-wires and vias below M7 on the final database. On the revised top's routed
-database, whose detailed route stopped with violations, it read 182,060
-routed nets and passed. No final database of the revised top exists, so its
-keep-outs are not yet judged.
+wires and vias below M7 on the final database. On the final top of commit
+0238d32 it read 210,175 routed nets and passed.
 
 Clocks
 ------
@@ -160,7 +187,7 @@ Clocks
      - Notes
    * - ``clk``
      - 943 ps
-     - 692, 520 and 421 ps
+     - 765, 572 and 462 ps
      - 30 ps setup and 8 ps hold uncertainty
    * - ``hclk``
      - 2.5 ns
@@ -171,13 +198,18 @@ Clocks
      - as above
      - While ``scan_en`` is high
 
-The insertion delay is the mean clock arrival from the pin at the registers
-behind the ports, which the chip's clock tree must allow for. The figures
-above were measured on the first freeze's routed top and will change with
-the revised top's clock tree. The Liberty views give the range over all
-registers as each clock pin's clock tree path. Inside each tile the clock
-arrives 217 ps after the tile's own pin at SS (159 ps at TT and 126 ps at
-FF), and the top's tree counts that delay at each tile's clock pin.
+The insertion delay is the mean clock arrival from the pin at the top's
+ungated registers, which the chip's clock tree must allow for. The ``clk``
+figures come from the final top of commit 0238d32 with its extracted
+parasitics (``scripts/clock_tree_report.tcl``); the ``hclk`` figures were
+measured on the first freeze's routed top. Across the top's registers the
+arrivals at SS span 54 ps (ungated) and 100 ps (gated), and the registers on
+either side of the tile boundary see up to 49 ps of skew, over the plan's
+30 ps on 250 of 3,240 boundary paths; the timing checks include that skew.
+The Liberty views give the range over all registers as each clock pin's
+clock tree path. Inside each tile the clock arrives 217 ps after the tile's
+own pin at SS (159 ps at TT and 126 ps at FF), and the top's tree counts
+that delay at each tile's clock pin.
 
 Resets
 ------
@@ -273,8 +305,8 @@ Hand-off views
 
 ``make handoff`` builds every view of both levels from their final
 databases into ``build/handoff``, one folder for each level, with the
-digests of the files in ``contents.sha1``. No view of the revised top has
-been built, because it has no final database.
+digests of the files in ``contents.sha1``. On the final top of commit
+0238d32 it built all nine files of each level.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +352,9 @@ addresses and data. The responses to other accesses are given in Interface.
 Limits
 ------
 
-The block is not signed off. The limits below stand for the frozen RTL.
-Figures that the README's table of targets holds are not repeated here.
+The block is not signed off. The limits below stand for the frozen RTL on
+the layout of commit 0238d32 unless a row names another. Figures that the
+README's table of targets holds are not repeated here.
 
 .. list-table::
    :header-rows: 1
@@ -332,32 +365,26 @@ Figures that the README's table of targets holds are not repeated here.
    * - Sustained throughput falls below 14.0 bytes per cycle on three
        orders: 12.087 on ``tputmix``, 13.428 on ``tputlong`` and 13.393 on a
        2048-byte line followed by 40 lines of 128 bytes.
-     - On mixed lengths the input waits for a full ring while the oldest
-       line still parses on another tile. On long lines the buffer that
-       takes the next line shares its port between that line's writes and
-       its oldest line's reads.
-     - The twelve testbench runs at the freeze. The causes were measured
-       before it (record: Top integration and sustained throughput).
-   * - The detailed route of the top stopped at its one-hour limit with
-       1,155 violations. The global route leaves 10% of the die over
-       capacity, with the worst gcell at 178%.
-     - Most violations lie in the east half of the middle channel, where
-       the wires to the east buffers in both strips cross a tile row and
-       can take only M7 over the tiles.
-     - Placement and route of the frozen RTL, without unit fences
-   * - Setup after the clock tree misses by 72.9 ps, and placed setup by
-       3.3 ps. Hold is met by 5.2 ps.
-     - The worst paths end at the clock gate enables of ``u_lbuf_6`` and
-       ``u_lbuf_7`` and run from the east copy of ``rst_n`` to
-       ``m_axis_tvalid``.
-     - Placement and clock tree of the frozen RTL
-   * - Routed timing, slew, DRC, LVS, IR drop and the keep-outs' wires of
-       a final top are unknown.
-     - The revised top has no final database, GDS, whole sign-off run, flat
-       timing, per-instance drop or hand-off views. The first freeze's
-       routed top missed on setup, slew and two grid rules, which the flow
-       has since changed (record: Top whole sign-off on a clean route).
-     -
-   * - Power, drop and SRAM timing are estimates.
-     - The SRAM has a typical-only model and counts at 3 mW.
-     -
+     - While a tile parses, its streamer takes one port cycle in eight, so
+       a line written into that buffer enters at seven words in eight once
+       its write queue is full. Dispatch by earliest parse end sends the
+       next line to the tile whose finished line the crossbar is about to
+       read, so writes and reads meet on one port.
+     - The twelve testbench runs at the freeze (records: Top integration
+       and sustained throughput, Top RTL freeze and route).
+   * - Setup at SS misses by 0.3 ps on one SRAM read path, from
+       ``u_lbuf_2.u_ram.u_sram`` to ``u_lbuf_2.head_next[7]``. Hold is met
+       by 9.4 ps.
+     - The path's last cells are SLVT, and its last stage is a hold buffer
+       that the repair placed for the SRAM's hold at the fast corner. The
+       line buffers' clock gate enables, which missed by 20.8 ps before the
+       last repair stage, now meet setup by 0.4 ps.
+     - The sign-off command's slack and electrical checks on the layout of
+       0238d32 (record: Release 1.1). No whole sign-off run of that commit
+       was made.
+   * - Flat timing of both levels misses setup in ``func`` at SS by 17.8 ps
+       over the whole design; across the tile boundary it has 118.9 ps, and
+       hold at FF has 7.8 ps.
+     - The flat run times each tile's inside with its own parasitics, where
+       the sign-off command times the tiles by their views.
+     - ``make check-flat`` on the layout of 0238d32 (record: Release 1.1)

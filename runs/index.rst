@@ -361,3 +361,30 @@ record check holds later whole runs to within 2% of it.
      -
      - 0 (router)
      - 59.3% to 59.4% after placement
+   * - Clean make signoff at 7f23055, empty build folder (record: Release 1.1)
+     - both
+     - tile whole run PASS (28); top whole run FAIL (24 pass; drop 3.31% and 3.52%, two stale pending rows; setup open)
+     - +49.2 ps (tile), -0.12 ps (top, sign-off)
+     - -0.12 ps (top)
+     - +7.8 ps (tile), +8.4 ps (top)
+     - one gcell edge short
+     - 0 (router and deck)
+     - tile 42,281 and top 99,806 synthesized; top cell area 31,583 um2
+   * - Rails joined under every strap pair, R2, commit 1cba4bf (record: Release 1.1)
+     - top
+     - whole sign-off run, FAIL on slack alone (drop 1.35% and 1.05%)
+     - -20.8 ps (sign-off)
+     - -37.2 ps (5 endpoints)
+     - -2.5 ps (sign-off)
+     - 7% of the die over, 1,839 tracks over 115%, no edge short
+     - 0 (router and deck)
+     - 99,806 synthesized
+   * - Last repair stage widened, R5, commit 0238d32 (record: Release 1.1)
+     - top
+     - slack and electrical checks
+     - -0.3 ps (sign-off)
+     - -0.3 ps (1 endpoint)
+     - +9.4 ps (sign-off)
+     - as R2
+     - 0 (router)
+     - 99,806 synthesized

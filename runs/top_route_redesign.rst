@@ -289,3 +289,89 @@ but the 2,827 nets of the scan enable tree marked untouchable, so that
 only the tree is repaired: 15,314 pins at or over a limit fell to 14 in
 three rounds, the stage's own check found none over, and the flow read
 setup at -16.6 ps and hold at +9.6 ps at FF after it.
+
+Rail joins and the last repairs
+-------------------------------
+
+The clean make signoff at 7f23055 (record: Release 1.1) passed the routed
+top's DRC, LVS and electrical checks, but read the top's own drop at 3.31%
+on VDD and 3.52% on VSS against 1.6%, at cells where the rails end beside
+the SRAM columns, and one clock gate enable 0.12 ps short. Commit 1cba4bf
+joins the rails to M7 under every strap pair of the single set, a third of
+the old grid's stacks. On the same netlist (run R2) the global route put 7%
+of the die over capacity, with 1,839 tracks over 115% at worst 141% and no
+gcell edge short of free tracks, and the detailed route went from 26,841
+violations to none in 14 iterations. Placed setup was -23.4 ps and -68.7 ps
+after the tree (``u_lbuf_7`` clock gate enable).
+
+The scripted stage after the ECO (``flow/lfx_top/eco_fix.tcl``) then grew
+in three steps, each judged by the sign-off command's slack check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage after the ECO
+     - Sign-off slack at SS, hold at FF
+   * - R2 (commit 1cba4bf)
+     - scan enable tree; 326 cells within 20 ps of setup to SLVT
+     - -20.8 ps (``u_lbuf_7`` clock gate enable, 5 endpoints), hold
+       -2.5 ps (a lane's ``read_data`` into its queue)
+   * - R4
+     - as R2, cells within 40 ps (1,284), a swap given back where its
+       output keeps under 12 ps of hold (9), and a hold round after
+     - not run (the flow read -16.7 ps on the same gate enable)
+   * - R5
+     - as R4, and the 26 clock gates on those paths to their SLVT twins,
+       which need about 20 ps less setup
+     - -0.3 ps on one SRAM read path into ``u_lbuf_2.head_next[7]``
+       (the gate enables now +0.4 ps), hold +9.4 ps, no pin over a limit
+       (slack and electrical checks only, commit 0238d32)
+
+A last try gave the capture register of that path its SLVT twin when its
+path lay within 10 ps of setup by the flow's own extraction, but a fresh
+extraction read the top's worst setup at +62 ps, far from the sign-off
+command's figure, and it chose no register; that step was not kept.
+
+Clock tree across the hierarchy
+-------------------------------
+
+``scripts/clock_tree_report.tcl`` gives the arrival of ``clk`` at every sink
+class, each tile's registers counted as its pin's arrival plus the middle of
+its own insertion delay from its timing view, and the skew between
+registers that exchange data across the tile boundary and between distant
+units. At SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Ungated registers, mean and span
+     - Gated registers, mean and span
+     - Tiles' registers, mean and span
+     - Boundary paths over 30 ps
+     - Cross paths over 30 ps
+   * - 1c98dd2, after the tree (placement estimate)
+     - 766.0 ps, 27.8 ps
+     - 770.8 ps, 41.4 ps
+     - 771.8 ps, 21.9 ps
+     - 0 of 3,240
+     - 98 of 10,068
+   * - U, after the tree (placement estimate)
+     - 717.0 ps, 27.6 ps
+     - 718.0 ps, 33.7 ps
+     - 718.8 ps, 22.3 ps
+     - 0 of 3,240
+     - 260 of 9,862
+   * - 0238d32, final (extracted)
+     - 764.7 ps, 54.1 ps
+     - 779.5 ps, 100.1 ps
+     - 775.5 ps, 42.9 ps
+     - 250 of 3,240 (at most 48.9 ps)
+     - 3,221 of 9,961 (at most 82.9 ps)
+
+The tree itself meets the plan's 30 ps between exchanging registers before
+routing, but not on the extracted final layout, where the ECO's hold
+buffers and repairs and the routed clock wires spread the arrivals. The
+timing checks count that skew, and the report's own check fails on it; it
+stays listed as a weakness of the tree.
