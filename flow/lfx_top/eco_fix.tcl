@@ -161,6 +161,36 @@ puts "eco fix: $restored of them took their own masters back for hold"
 
 # hold after the swaps and the scan enable repair, with every net free again
 routed_repair 0 $fix_hold_margin $extract_args $route_args -skip_design
+
+# registers that capture SRAM reads
+# After the hold round the sign-off command read one SRAM read path 0.3 ps short, whose cells were already
+# SLVT and whose last stage is a hold buffer. The SRAM has a typical view only, under twice the usual derate,
+# so the registers at the ends of its read paths within flop_swap_slack of setup take their SLVT twins, which
+# need about 4 ps less setup, unless their outputs then keep under vt_swap_hold of hold.
+set flops 0
+set rams [get_cells -quiet -filter "ref_name == $ram_master" *]
+foreach path_end [find_timing_paths -from $rams -path_delay max -corner [lindex [dict keys $corners] 0] \
+        -group_path_count 5000 -endpoint_path_count 1 -slack_max $flop_swap_slack] {
+    set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL"} continue
+    set master [$inst getMaster]
+    if {![regexp {^(SDFH\w*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    set kept 1
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $vt_swap_hold} {
+            $inst swapMaster $master
+            set kept 0
+            break
+        }
+    }
+    incr flops $kept
+}
+puts "eco fix: $flops registers at the ends of SRAM reads within $flop_swap_slack ps of setup took their SLVT twins"
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_connect

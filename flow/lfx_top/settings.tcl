@@ -147,6 +147,8 @@ set vt_swap_slack 40
 set vt_swap_hold 12
 # hold that the last repair after them aims for, in ps
 set fix_hold_margin 12
+# registers that capture SRAM reads within this setup slack, in ps, take their SLVT twins
+set flop_swap_slack 20
 set hold_margin 5
 
 # routing
