@@ -7,7 +7,8 @@ registers and records are specified in Interface, and its floorplan is
 derived in Floorplan and power. The outline, bumps, keep-outs and scan
 chains below belong to the frozen RTL on its held floorplan. The top is
 routed to a final database at commit 0238d32, and its figures below come
-from that layout unless marked. It is not signed off: the open items are in
+from that layout unless marked; commit ba7f6d5 changes only the Vt flavour
+of 13 registers. It is not signed off: the open items are in
 Limits.
 
 Outline
@@ -372,15 +373,14 @@ README's table of targets holds are not repeated here.
        read, so writes and reads meet on one port.
      - The twelve testbench runs at the freeze (records: Top integration
        and sustained throughput, Top RTL freeze and route).
-   * - Setup at SS misses by 0.3 ps on one SRAM read path, from
-       ``u_lbuf_2.u_ram.u_sram`` to ``u_lbuf_2.head_next[7]``. Hold is met
-       by 9.4 ps.
-     - The path's last cells are SLVT, and its last stage is a hold buffer
-       that the repair placed for the SRAM's hold at the fast corner. The
-       line buffers' clock gate enables, which missed by 20.8 ps before the
-       last repair stage, now meet setup by 0.4 ps.
+   * - Setup at SS is met by only 0.4 ps, on a line buffer's clock gate
+       enable, and hold by +9.4 ps at FF.
+     - The gate stands near the root of its branch, so its enable has the
+       least time of any path; its SLVT twin and the last repair stage's
+       swaps closed it. An enable register beside each gate would give
+       margin, which is an RTL change.
      - The sign-off command's slack and electrical checks on the layout of
-       0238d32 (record: Release 1.1). No whole sign-off run of that commit
+       ba7f6d5 (record: Release 1.1). No whole sign-off run of that commit
        was made.
    * - Flat timing of both levels misses setup in ``func`` at SS by 17.8 ps
        over the whole design; across the tile boundary it has 118.9 ps, and

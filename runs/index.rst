@@ -388,3 +388,12 @@ record check holds later whole runs to within 2% of it.
      - as R2
      - 0 (router)
      - 99,806 synthesized
+   * - Registers of SRAM reads to SLVT, R6, commit ba7f6d5 (record: Release 1.1)
+     - top
+     - slack and electrical checks
+     - +0.4 ps (sign-off)
+     - 0
+     - +9.4 ps (sign-off)
+     - as R2
+     - 0 (router)
+     - 99,806 synthesized

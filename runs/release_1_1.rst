@@ -183,5 +183,18 @@ On the same layout the project's checks gave:
    * - ``make handoff``
      - built all nine views of each level
 
-No whole sign-off run of 0238d32 was made, so release 1.1 has no SIGNOFF
-verdict for the top at its last commit.
+Commit ba7f6d5 then gives the 13 registers that capture SRAM reads within
+20 ps of setup their SLVT twins. The same slack and electrical checks on its
+layout read:
+
+.. code-block:: text
+
+   func SS  setup +0.4 ps  u_lbuf_7.stream_words[1] to u_lbuf_7.clockgate$_53 (ENA)
+            next +3.3 ps   u_lbuf_2.u_ram.u_sram to u_lbuf_2.head_next[7]
+   func FF  hold  +9.4 ps
+   shift    setup +183.8 ps, hold +9.4 ps
+   slew, capacitance: no pin over its limit at any corner
+
+No whole sign-off run of ba7f6d5 (or of 0238d32) was made, so release 1.1
+has no SIGNOFF verdict for the top at its last commit; the figures of the
+project's checks above are those of the layout of 0238d32.

@@ -328,10 +328,14 @@ in three steps, each judged by the sign-off command's slack check:
        (the gate enables now +0.4 ps), hold +9.4 ps, no pin over a limit
        (slack and electrical checks only, commit 0238d32)
 
-A last try gave the capture register of that path its SLVT twin when its
-path lay within 10 ps of setup by the flow's own extraction, but a fresh
-extraction read the top's worst setup at +62 ps, far from the sign-off
-command's figure, and it chose no register; that step was not kept.
+A first try at the last path chose capture registers by the flow's own
+extraction in a fresh session, which read the top's worst setup at +62 ps,
+far from the sign-off command's figure, and chose none; it was not kept.
+Commit ba7f6d5 instead swaps, in the same session as the repair rounds, the
+registers at the ends of SRAM read paths within 20 ps of setup: 13 took
+SLVT flops, and the slack and electrical checks on that layout (run R6) read
+setup at +0.4 ps on a clock gate enable of ``u_lbuf_7``, the SRAM path at
++3.3 ps, hold at +9.4 ps, and no pin over a limit.
 
 Clock tree across the hierarchy
 -------------------------------

@@ -14,7 +14,8 @@ from VDD and VSS bumps on a 50 um checkerboard.
 
 <img src="doc/images/lfx_top_routed.png" width="640" alt="The routed top with its signal layers hidden: two rows of four tiles, SRAM columns at both ends, cells in the strips and the middle channel, M7 straps, M9 stripes and bump landings">
 
-The picture is the routed top at commit 0238d32, drawn by `make top-picture`
+The picture is the routed top at commit 0238d32 (ba7f6d5 changes only the
+Vt flavour of 13 registers), drawn by `make top-picture`
 from its final database with the signal layers hidden and scaled to half
 size.
 
@@ -31,9 +32,9 @@ typical-only model.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +49.2 ps; top -0.3 ps on one SRAM read path into `u_lbuf_2.head_next[7]` (sign-off slack check at 0238d32; -20.8 ps in the whole run at 1cba4bf) | Release 1.1 |
+| Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +49.2 ps; top +0.4 ps on a line buffer's clock gate enable (sign-off slack check at ba7f6d5; -0.3 ps at 0238d32 and -20.8 ps in the whole run at 1cba4bf) | Release 1.1 |
 | Placed setup of the top before routing | no worse than -47 ps | -23.4 ps | Top route: regions and grid (R2) |
-| Hold at FF | slack >= 0 | tile +7.8 ps; top +9.4 ps (0238d32) | Release 1.1 |
+| Hold at FF | slack >= 0 | tile +7.8 ps; top +9.4 ps (ba7f6d5) | Release 1.1 |
 | Fabric clock and scan shift clock | 400 MHz and 100 MHz | constrained in both modes; the sdc, constrained and clocks checks pass at both levels | Release 1.1 |
 | Clock uncertainty | setup 30 ps, hold 8 ps | in every SDC; the sdc check passes at both levels | Release 1.1 |
 | Port delays | stream in 400 ps, stream out 470 ps, AHB-Lite and hresetn 1.1 ns | in every SDC; the constrained check passes at both levels | Release 1.1 |
@@ -73,12 +74,14 @@ written again, as the record Release 1.1 explains).
 Commit 0238d32 widens the last repair stage (SLVT cells and clock gates on
 the short paths, a hold guard and a hold round): the sign-off command's
 slack and electrical checks on its layout read setup at -0.3 ps on one SRAM
-read path, hold at +9.4 ps and no pin over a limit. No whole sign-off run of
-0238d32 was made, so the top has no SIGNOFF verdict at its last commit, and
-no recorded figures in `runs/signoff.csv`. The open items, each with its
-figure and cause, are in `signoff/pending`: the throughput goal (lowest
-12.087 against 14.0, after three attempts), setup, the record and flat
-timing (-17.8 ps over the whole design in func at SS on the layout of
+read path, hold at +9.4 ps and no pin over a limit. Commit ba7f6d5 gives
+the 13 registers that capture those SRAM reads SLVT flops, and the same
+checks on its layout read setup at +0.4 ps, hold at +9.4 ps and no pin
+over a limit. No whole sign-off run of ba7f6d5 was made, so the top has no
+SIGNOFF verdict at its last commit, and no recorded figures in
+`runs/signoff.csv`. The open items, each with its figure and cause, are in
+`signoff/pending`: the throughput goal (lowest 12.087 against 14.0, after
+three attempts), the record and flat timing (-17.8 ps over the whole design in func at SS on the layout of
 0238d32, +118.9 ps across the tile boundary).
 
 Closed: the specification and its review tables, the reference model with
