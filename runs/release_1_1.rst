@@ -194,6 +194,10 @@ layout read:
    func FF  hold  +9.4 ps
    shift    setup +183.8 ps, hold +9.4 ps
    slew, capacitance: no pin over its limit at any corner
+   figures: period_ns=0.943 setup_slack_ns=0.000356 hold_slack_ns=0.009447
+
+That run's slack check still failed on the pending list, whose row for the
+top's slack had nothing under it any more; commit e08866c removes the row.
 
 No whole sign-off run of ba7f6d5 (or of 0238d32) was made, so release 1.1
 has no SIGNOFF verdict for the top at its last commit; the figures of the
