@@ -352,9 +352,13 @@ signoff-tile: tile-gds tile-views
 	signoff run -j 5 signoff/lfx_tile.toml > $(CHECKS)/signoff_lfx_tile.log 2>&1; echo $$? > $(CHECKS)/signoff_lfx_tile.status
 	tail -n 4 $(CHECKS)/signoff_lfx_tile.log
 
-signoff-top: top-gds
+# The top's power counts each tile with the power of the tile's own run under build/signoff, and its levels
+# check needs that run's verdict, so the top is judged only after the tile's run has ended. A run with
+# SIGNOFF_TOP_FLAGS=--record writes the top's figures to runs/signoff.csv.
+SIGNOFF_TOP_FLAGS ?=
+signoff-top: top-gds | signoff-tile
 	mkdir -p $(CHECKS)
-	signoff run -j 9 signoff/lfx_top.toml > $(CHECKS)/signoff_lfx_top.log 2>&1; echo $$? > $(CHECKS)/signoff_lfx_top.status
+	signoff run -j 9 signoff/lfx_top.toml $(SIGNOFF_TOP_FLAGS) > $(CHECKS)/signoff_lfx_top.log 2>&1; echo $$? > $(CHECKS)/signoff_lfx_top.status
 	tail -n 4 $(CHECKS)/signoff_lfx_top.log
 
 # Both levels' views from their final databases, renamed after the level. The kit's extraction rules hold one
