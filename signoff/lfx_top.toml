@@ -14,11 +14,11 @@ sdc = ["constraints/lfx_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/lfx_top_shift.sdc"]
 
-# The power-virus run gives the peak workload, and each line buffer SRAM counts at the specification's 3 mW,
-# so the power and drop figures are estimates.
+# The power-virus run gives the peak workload. Each line buffer SRAM counts at the plan's 3 mW (Power grid and
+# IR drop): its Liberty view alone gives 3.01 mW an instance on that run, and power.macro_mw would be added on
+# top of it, so none is set. The SRAM has no power of its own beyond that view, so power and drop are estimates.
 [power]
 workload = "test=workload"
-macro_mw.fakeram_256x128 = 3.0
 
 [[timing.port]]
 name = "*"
