@@ -282,7 +282,7 @@ FLAT_TOP ?= build/signoff/lfx_top
 FLAT_SPEF_slow := SS.spef
 FLAT_SPEF_fast := FF.spef
 
-project-checks: check-scan check-reset check-reset-netlist check-vt check-flat check-ir top-check-routed
+project-checks: check-scan check-reset check-reset-netlist check-vt check-flat check-ir power-breakdown top-check-routed
 
 check-scan:
 	SIM_RUN=$(SIM_RUN) python3 scripts/scan_shift_sim.py --top lfx_tile --netlist $(CHECK_TILE_NETLIST) \
@@ -319,6 +319,11 @@ check-flat:
 check-ir:
 	python3 scripts/ir_per_instance.py --top $(FLAT_TOP) --tile $(FLAT_TILE) --bumps flow/lfx_top/bump_sources.toml \
 	--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
+
+# the top's power by part (SRAMs, tiles, clock tree, registers, the rest), from both levels' sign-off runs
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py --top $(FLAT_TOP) --tile $(FLAT_TILE)
 
 # tests, early constraint checks, sign-off and hand-off
 .PHONY: test early early-tile early-top signoff signoff-tile signoff-top handoff
