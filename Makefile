@@ -271,6 +271,30 @@ $(TOP)/views/lfx_top_%.lib: $(TOP)/9_final.odb.sum $(TOP_TILE_LEF).sum $(addsuff
 
 $(TOP)/views/lfx_top.lef: $(TOP)/views/lfx_top_ss.lib ;
 
+# The top's clock tree by branch: as built on placement estimates, as routed, after the repairs and on the final
+# top at each corner, with the arrival and skew report on the first and last. The final top's parasitics are
+# those of its sign-off run, and the routed top is extracted in the session, into a file removed after it.
+.PHONY: top-clock-branches
+CLOCK_REPORTS ?= $(TOP)/reports/clock
+CLOCK_SPEFS ?= $(FLAT_TOP)/parasitics
+clock_session = STAGE=scripts/$(1).tcl REPORT=$(CLOCK_REPORTS)/$(2).rpt TILE_LEF=$(TOP_TILE_LEF) TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	$(3) PNR_CHECKS="$(PNR_CHECKS_check)" $(PNR_RUN) > $(CLOCK_REPORTS)/$(2).log 2>&1 || { tail -20 $(CLOCK_REPORTS)/$(2).log; exit 1; }
+
+top-clock-branches:
+	mkdir -p $(CLOCK_REPORTS)
+	$(call clock_session,clock_tree_branches,cts,INPUT=$(TOP)/7_cts.odb TABLE=$(CLOCK_REPORTS)/cts.table)
+	$(call clock_session,clock_tree_branches,route,INPUT=$(TOP)/8_route.odb EXTRACT=$(CLOCK_REPORTS)/8_route.spef \
+	    TABLE=$(CLOCK_REPORTS)/route.table COMPARE=$(CLOCK_REPORTS)/cts.table)
+	rm -f $(CLOCK_REPORTS)/8_route.spef
+	$(call clock_session,clock_tree_branches,repairs,INPUT=$(TOP)/9_final.odb SPEF=$(TOP)/9_final.spef \
+	    COMPARE=$(CLOCK_REPORTS)/route.table)
+	$(call clock_session,clock_tree_branches,final_ss,INPUT=$(TOP)/9_final.odb SPEF=$(CLOCK_SPEFS)/SS.spef \
+	    COMPARE=$(CLOCK_REPORTS)/cts.table)
+	$(call clock_session,clock_tree_branches,final_tt,INPUT=$(TOP)/9_final.odb SPEF=$(CLOCK_SPEFS)/TT.spef CORNER=tt)
+	$(call clock_session,clock_tree_branches,final_ff,INPUT=$(TOP)/9_final.odb SPEF=$(CLOCK_SPEFS)/FF.spef CORNER=ff)
+	$(call clock_session,clock_tree_report,skew_cts,INPUT=$(TOP)/7_cts.odb)
+	$(call clock_session,clock_tree_report,skew_final,INPUT=$(TOP)/9_final.odb SPEF=$(CLOCK_SPEFS)/SS.spef)
+
 # project checks
 .PHONY: project-checks check-scan check-reset check-reset-netlist check-vt check-flat check-ir
 CHECKS := build/checks
