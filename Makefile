@@ -209,9 +209,10 @@ top-regions: $(REGIONS_DB) scripts/region_report.tcl flow/lfx_top/settings.tcl
 top-bumps:
 	cp $(TOP)/2_grid.bumps.toml flow/lfx_top/bump_sources.toml
 
+# The README's picture, drawn from the final top that the build holds.
 top-picture:
-	TOP_DEF=$(lastword $(wildcard $(TOP)/[1-6]_*.def $(TOP)/9_final.def)) TILE_LEF=$(TOP_TILE_LEF) TOP_IMAGE=$(TOP)/layout.png \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/top_picture.tcl > $(TOP)/picture.log 2>&1
+	TOP_DEF=$(TOP)/9_final.def TILE_LEF=$(TOP_TILE_LEF) TOP_IMAGE=doc/images/lfx_top_routed.png QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash scripts/top_picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
 
 # lfx_top from the clock tree to GDS
 .PHONY: top-cts top-route top-eco top-fix top-final top-gds

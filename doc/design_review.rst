@@ -603,8 +603,21 @@ its one-hour limit with about 1,000 to 1,400 violations in the east half of
 the middle channel. The plan was revised for the route (regions from the
 data flow, a grid sized from the IR budget, a corrected account of
 throughput) and the revision was read once more against the requirements
-and the layout's measured figures. The runs named below are recorded in
-``runs/top_route_redesign.rst`` and ``runs/top_region_demand.rst``.
+and the layout's measured figures. The route was then made by thinning the
+grid. The plan's remedies for T1 to T4 were tried as runs A to C or not
+made, and none was adopted. The runs named below are recorded in the run
+records Top route: regions and grid, Top region demand and Release 1.1.
+
+The grid change is commit 9145578, which leaves one VDD and VSS strap pair
+in every M7 pitch, and since commit 1cba4bf the rails join M7 under every
+strap pair. On the thinned grid the unfenced top (run U, commit d9fd551)
+routed with no violation. With the rails joined under every pair (run R2)
+the global route put 7% of the die over capacity (worst 141%, no gcell edge
+short of tracks), and the detailed route went from 26,841 violations to none
+in 14 iterations. The whole sign-off run at 1cba4bf passed its routing and
+DRC checks, the clean ``make signoff`` at 7f23055 found the router and the
+deck clean, and the layout of ba7f6d5 keeps the route of R2 with no
+violation from the router. No whole sign-off run was made at ba7f6d5.
 
 .. list-table::
    :header-rows: 1
@@ -621,51 +634,67 @@ and the layout's measured figures. The runs named below are recorded in
        strips fill them to 78% with the east line buffers, while the
        frozen top failed its route at 52% on average.
      - high
-     - Regions sized at 60%, the crossbar's reaching west to about
-       x = 250 um in both strips. The floorplan prints them (the
-       crossbar's lanes reach x = 286 and 147 um) but does not fence
-       them: fenced, the top placed at -341 ps and its global route found
-       65% of the die over capacity, and with only the crossbar fenced a
-       lane stretched along its strip placed at -101 ps. The failed route
-       came from the grid rather than from density: on the thinned grid
-       the unfenced top, at 59.4%, routes with no violations.
-     - The floorplan's region table; runs A, C and U of the route record.
-     - open
+     - The plan's remedy, fenced regions at about 60% with the crossbar's
+       regions reaching west to about x = 250 um, was not adopted. Fenced as
+       listed, the top placed at -341.2 ps and its global route found 65%
+       of the die over capacity (run A). With the read ports in the middle
+       channel it placed at -250.3 ps (B), and with only the crossbar's
+       units and the cross-die stages fenced at -101.4 ps, inside a lane
+       stretched along 184 um of strip (C). The regions are printed at
+       every floorplan but not fenced. The failed route came from the
+       grid, and the thinned grid removed it.
+     - Run U and the whole sign-off run at 1cba4bf, whose routing and DRC
+       checks pass. The clean ``make signoff`` at 7f23055 found the router
+       and the deck clean.
+     - fixed
    * - T2
      - The distributor and the west read port in the west band fill it
        to 90% beside the stream pins.
      - high
-     - Only the input register and line-end finder in the band, the rest
-       of the distributor at the west end of the north strip. Printed as
-       regions, not fenced, for the reason under T1.
-     - The floorplan's region table; run U routes with no violations.
-     - open
+     - The plan's split (input register and line-end finder in the band,
+       the rest of the distributor at the west end of the north strip)
+       stands as regions in the table and was not adopted as fences, for
+       the figures under T1. Unfenced, the placer is free to spread the
+       distributor, and the band held 67.1% of its rows on the placement
+       of 1c98dd2. The routed top has no violation in the band since the
+       grid was thinned.
+     - Run U and the whole sign-off run at 1cba4bf (routing and DRC
+       checks pass).
+     - fixed
    * - T3
      - Every cross-die bus in the middle channel needs 600 to 1,400 wires
        at the middle of the die against 762 raw tracks, and the failed
        route's worst gcell lay in tile 7's keep-out.
      - high
-     - Each strip carries its own row's heads and write data with a
-       register stage at mid-strip. That needs the write stage and read
-       ports split by row, an RTL change that was not made: with the
-       grid thinned, the unfenced top's global route has one gcell edge
-       short and its detailed route ends clean, and the routed keep-out
-       check passes.
-     - Run U's global and detailed route; ``make top-check-routed``.
-     - open
+     - The plan's remedy, each strip carrying its own row's heads and
+       write data through a register stage at mid-strip, needs the write
+       stage and read ports split by row. That RTL change was not made.
+       The old grid's via stacks took the M3 and M5 tracks under every
+       strap and, at every rail, an M4 and an M6 track across each strap
+       column. On the thinned grid of run U the middle channel's east half
+       used 80%, 86% and 89% of its free M2, M4 and M6 tracks (88%, 89%
+       and 92% on the old grid), and the shared buses route there.
+     - Run U and the whole sign-off run at 1cba4bf (routing and DRC
+       checks pass). ``make top-check-routed`` found no top wire below M7
+       in a keep-out at 7f23055 and at 0238d32.
+     - fixed
    * - T4
      - Between the east band and the top strip about 1,130 tracks remain
-       after straps and SRAM vias; the SRAMs' pin wires, the east read port,
-       a lane's output and its read data take 82% of them before the far
-       write bus turns there.
+       after straps and SRAM vias. The SRAMs' pin wires, the east read
+       port, a lane's output and its read data take 82% of them before
+       the far write bus turns there.
      - high
      - The region table counts the SRAM pin wires and the read interfaces
-       at each end column (west north 113%, east south 85% by the plan's
-       placement). With one strap pair per pitch the columns keep more M7,
-       and the unfenced placement spreads the ports' traffic; lane outputs
-       were not moved into the channels between tiles.
-     - The floorplan's region table; run U's global route.
-     - open
+       at each end column. By the regions' own placement, which the
+       unfenced placement does not follow, it marks the west column's
+       upper half at 113% and the east column's lower half at 85%. The
+       plan's other remedy, lane outputs and read data moved into the
+       channels between tiles 2 and 3 and between 6 and 7, was not
+       adopted. With one strap pair per pitch the columns keep more M7.
+     - The floorplan's region table. Run U and the whole sign-off run at
+       1cba4bf, whose routes have no violation at the end columns or
+       elsewhere.
+     - fixed
    * - T5
      - The throughput account named a port conflict that the stated port
        order could not cause and missed the streamer's share.
