@@ -335,6 +335,7 @@ check-flat:
 	  STAGE=scripts/flat_timing.tcl FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	  TOP_NETLIST=$(FLAT_TOP)/layout/final.v TILE_NETLIST=$(FLAT_TILE)/layout/final.v \
 	  TOP_SPEF=$(FLAT_TOP)/parasitics/$$spef TILE_SPEF=$(FLAT_TILE)/parasitics/$$spef \
+	  TOP_SDC=$(FLAT_TOP)/timing/$$mode/$${spef%.spef}/effective.sdc \
 	  REPORT=$(CHECKS)/flat/$$mode.$$corner.rpt $(PNR_FLAT_RUN) > $(CHECKS)/flat/$$mode.$$corner.log 2>&1 \
 	  || { tail -3 $(CHECKS)/flat/$$mode.$$corner.log; status=1; }; \
 	  head -3 $(CHECKS)/flat/$$mode.$$corner.rpt 2>/dev/null; \
