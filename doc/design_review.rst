@@ -617,7 +617,9 @@ short of tracks), and the detailed route went from 26,841 violations to none
 in 14 iterations. The whole sign-off run at 1cba4bf passed its routing and
 DRC checks, the clean ``make signoff`` at 7f23055 found the router and the
 deck clean, and the layout of ba7f6d5 keeps the route of R2 with no
-violation from the router. No whole sign-off run was made at ba7f6d5.
+violation from the router. The clean ``make signoff`` at 19cce91, whose
+top is that layout, passed the routing, drc and lvs checks (record: Release
+1.2).
 
 .. list-table::
    :header-rows: 1

@@ -111,34 +111,36 @@ Each tile row lies under one bump row, and the rows at y = 10, 110 and
 210 um feed the strips and the middle channel. ``make check-ir`` prints this
 table with each instance's power and drop.
 
-On the whole sign-off run of commit 1cba4bf, whose grid the final top keeps,
-the table read as below. The top's share is its drop at the instance's pins,
-the tile's share the tile's own worst drop, and the limit is 3% at 1.25 times
-peak on each rail. Every figure marked * rests on the SRAM's 3 mW and its
-typical-only model and is an estimate.
+On the whole sign-off run of the top in the clean ``make signoff`` at
+19cce91 (record: Release 1.2), at the peak power of 103.1 mW, the table read
+as below. The top's share is its drop at the instance's pins, the tile's
+share the tile's own worst drop, and the limit is 2.4% at peak and 3% at
+1.25 times peak on each rail. Every figure marked * rests on the SRAM's
+3 mW and its typical-only model and is an estimate.
 
 .. code-block:: text
 
    instance   rail  top mV   top % tile %  peak % x1.25 %  verdict
-   u_tile_0   VDD     0.60  0.086*  0.318  0.404*  0.505*  pass
-   u_tile_0   VSS     0.50  0.071*  0.402  0.473*  0.591*  pass
-   u_tile_1   VDD     0.23  0.032*  0.318  0.350*  0.437*  pass
-   u_tile_1   VSS     0.25  0.036*  0.402  0.437*  0.547*  pass
-   u_tile_2   VDD     0.19  0.027*  0.318  0.344*  0.430*  pass
-   u_tile_2   VSS     0.17  0.024*  0.402  0.426*  0.532*  pass
-   u_tile_3   VDD     0.50  0.072*  0.318  0.390*  0.487*  pass
-   u_tile_3   VSS     0.52  0.074*  0.402  0.476*  0.595*  pass
-   u_tile_4   VDD     0.52  0.074*  0.318  0.392*  0.490*  pass
-   u_tile_4   VSS     0.45  0.065*  0.402  0.466*  0.583*  pass
-   u_tile_5   VDD     0.25  0.035*  0.318  0.353*  0.441*  pass
-   u_tile_5   VSS     0.27  0.039*  0.402  0.440*  0.551*  pass
-   u_tile_6   VDD     0.22  0.032*  0.318  0.350*  0.437*  pass
-   u_tile_6   VSS     0.21  0.029*  0.402  0.431*  0.539*  pass
-   u_tile_7   VDD     0.53  0.076*  0.318  0.394*  0.492*  pass
-   u_tile_7   VSS     0.57  0.081*  0.402  0.483*  0.603*  pass
+   u_tile_0   VDD     5.44  0.777*  0.318  1.095*  1.369*  pass
+   u_tile_0   VSS     5.51  0.788*  0.402  1.189*  1.487*  pass
+   u_tile_1   VDD     5.00  0.715*  0.318  1.032*  1.290*  pass
+   u_tile_1   VSS     5.84  0.834*  0.402  1.236*  1.545*  pass
+   u_tile_2   VDD     5.32  0.761*  0.318  1.078*  1.348*  pass
+   u_tile_2   VSS     5.34  0.762*  0.402  1.164*  1.455*  pass
+   u_tile_3   VDD     5.23  0.747*  0.318  1.064*  1.330*  pass
+   u_tile_3   VSS     5.96  0.851*  0.402  1.253*  1.566*  pass
+   u_tile_4   VDD     5.29  0.756*  0.318  1.074*  1.342*  pass
+   u_tile_4   VSS     5.38  0.768*  0.402  1.170*  1.462*  pass
+   u_tile_5   VDD     5.16  0.737*  0.318  1.055*  1.318*  pass
+   u_tile_5   VSS     5.88  0.841*  0.402  1.242*  1.553*  pass
+   u_tile_6   VDD     5.37  0.767*  0.318  1.084*  1.355*  pass
+   u_tile_6   VSS     5.32  0.760*  0.402  1.162*  1.452*  pass
+   u_tile_7   VDD     5.36  0.766*  0.318  1.083*  1.354*  pass
+   u_tile_7   VSS     6.06  0.866*  0.402  1.268*  1.584*  pass
 
-The top's own cells dropped at most 1.35% on VDD and 1.05% on VSS in the
-same run, against 1.6%.
+The top's own cells dropped at most 1.213% on VDD and 0.917% on VSS in the
+same run, against 1.6%. Each tile draws 5.67 mW, its own run's figure, and
+each SRAM 3.0 mW by its Liberty view (record: Top peak power).
 
 Monitor keep-outs
 -----------------
@@ -373,18 +375,31 @@ README's table of targets holds are not repeated here.
        read, so writes and reads meet on one port.
      - The twelve testbench runs at the freeze (records: Top integration
        and sustained throughput, Top RTL freeze and route).
-   * - Setup at SS is met by only 0.4 ps, on a line buffer's clock gate
+   * - Setup at SS is met by only 0.356 ps, on a line buffer's clock gate
        enable, and hold by +9.4 ps at FF.
      - The gate stands near the root of its branch, so its enable has the
        least time of any path; its SLVT twin and the last repair stage's
        swaps closed it. An enable register beside each gate would give
        margin, which is an RTL change.
-     - The sign-off command's slack and electrical checks on the layout of
-       ba7f6d5 (record: Release 1.1). No whole sign-off run of that commit
-       was made.
-   * - Flat timing of both levels misses setup in ``func`` at SS by 17.8 ps
-       over the whole design; across the tile boundary it has 118.9 ps, and
-       hold at FF has 7.8 ps.
-     - The flat run times each tile's inside with its own parasitics, where
-       the sign-off command times the tiles by their views.
-     - ``make check-flat`` on the layout of 0238d32 (record: Release 1.1)
+     - The whole sign-off run of the top in the clean ``make signoff`` at
+       19cce91, whose layout is that of ba7f6d5 (record: Release 1.2).
+   * - Flat timing of both levels misses setup in ``func`` at SS by 0.3 ps
+       over the whole design, on the same clock gate enable; across the
+       tile boundary it has 121.0 ps, hold at FF has 7.8 ps, and the shift
+       mode passes.
+     - The router's timer, which the flat run uses, reads that enable path
+       0.6 ps slower than the sign-off command, about 0.5 ps of it because
+       it times a gate's inputs that carry one signal as switching together.
+       The stream outputs' -17.8 ps of release 1.1 came from the flat
+       script's port budgets, which now follow sign-off's.
+     - ``make check-flat`` on the clean run at 19cce91 (records: Flat timing
+       against the sign-off's port budgets, Release 1.2)
+   * - Registers that exchange data see up to 48.9 ps of skew across the
+       tile boundary (250 of 3,240 paths over 30 ps) and up to 82.9 ps along
+       the cross-die stages (3,221 of 9,961).
+     - The tree is the tree builder's own, from a ``clk`` pin on the west
+       edge. It met 30 ps on placement estimates; the router took the east
+       trunk over the top tile row, and the long nets below clock gates
+       spread over up to 521 um came out 22 to 58% longer than their span.
+     - ``make top-clock-branches`` on the layout of ba7f6d5 (record: Top
+       clock tree as built and as routed)

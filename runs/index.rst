@@ -397,3 +397,39 @@ record check holds later whole runs to within 2% of it.
      - as R2
      - 0 (router)
      - 99,806 synthesized
+   * - Clean make signoff at 19cce91 with the top's record, empty build folder (record: Release 1.2)
+     - both
+     - tile whole run PASS (28); top whole run OPEN (28 pass, throughput goal open); drop 1.213% and 0.917% at 103.1 mW
+     - +49.2 ps (tile), +0.356 ps (top, sign-off)
+     - 0
+     - +7.8 ps (tile), +9.4 ps (top)
+     - as R2
+     - 0 (router and deck)
+     - tile 42,281 and top 99,806 synthesized; top cell area 30,402 um2
+   * - Peak power by part on the runs at 7f23055, 1cba4bf and 19cce91 (record: Top peak power)
+     - top
+     - power check read again: tiles left out at 1cba4bf, each SRAM counted twice before 19cce91
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 127.6, 81.6 and 103.1 mW
+   * - Clock tree by branch on the layout of ba7f6d5 (record: Top clock tree as built and as routed)
+     - top
+     - report only: span 23 ps at the tree, 54 ps after the route (ungated); 250 boundary paths over 30 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 10,006 tree cells, 215,651 um of clock wire
+   * - Flat timing against sign-off's port budgets, on the clean run at 19cce91 (record: Flat timing against the sign-off's port budgets)
+     - both
+     - check-flat: func at SS FAIL by 0.3 ps on one clock gate enable; func at FF and shift pass
+     - -0.3 ps (flat, router's timer)
+     - -
+     - +7.8 ps (flat)
+     - -
+     - -
+     - -
