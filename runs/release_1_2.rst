@@ -129,3 +129,10 @@ Open
 * Clock skew (``signoff/pending``, key ``clock_skew``): the tree misses 30 ps
   between registers that exchange data (record: Top clock tree as built and
   as routed).
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of 2295d99, the commit that states
+release 1.2, with an empty home folder, in 782 seconds (exit 0), while
+another sign-off run used the machine.
