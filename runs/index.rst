@@ -433,3 +433,12 @@ record check holds later whole runs to within 2% of it.
      - -
      - -
      - -
+   * - Designed clock tree, attempt 1, T1, branch clock-tree-designed 75fc090 (record: Top clock tree designed from its branch report)
+     - top
+     - whole sign-off run FAIL on slack alone (6 SRAM read endpoints of u_lbuf_5); 5 boundary paths over 30 ps (at most 33.0 ps)
+     - -24.3 ps (sign-off)
+     - -83.9 ps (6 endpoints)
+     - +3.0 ps (sign-off)
+     - -
+     - 0 (router and deck)
+     - cell area 28,724 um2; 848 cells and 8 gates to SLVT after the route
