@@ -9,7 +9,9 @@ clock tree as built and as routed", and each attempt below was judged by
 ``make top-clock-branches`` and by the flow's own timing at the clock tree,
 the route and the last stage. Attempt 1 then had a whole sign-off run, which
 failed on setup, so the tree stays off main: it is kept on the branch
-``clock-tree-designed`` (commit 75fc090), and release 1.2's tree stands.
+``clock-tree-designed`` (commit 75fc090) and as ``runs/clock_tree_attempt1.patch``
+(that commit, written by ``git format-patch``, which applies over e5cc6f0),
+and release 1.2's tree stands.
 
 The baseline is run R6 (commit ba7f6d5, whose layout release 1.2's clean
 run repeats byte for byte). Attempts 1 to 3 ran on a working tree over

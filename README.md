@@ -82,7 +82,8 @@ signed off, because one item stays open in `signoff/pending`:
   exchange data on the final layout (250 of 3,240 boundary paths over it, at
   most 48.9 ps; 3,221 of 9,961 cross-die paths, at most 82.9 ps). The tree
   is the tree builder's own, not the designed tree that the plan asks for.
-  A designed tree on the branch `clock-tree-designed` brings the boundary
+  A designed tree (the patch `runs/clock_tree_attempt1.patch`, branch
+  `clock-tree-designed`) brings the boundary
   paths over 30 ps to 5 (at most 33.0 ps) with fewer SLVT swaps, but its
   whole sign-off run missed setup by 24.3 ps on six SRAM read endpoints, so
   it is not in this release (record: Top clock tree designed from its
