@@ -104,7 +104,8 @@ the suffix ``[t]`` as flattened vectors.
      - The line or chunk is complete, with its length (0 to 2048) and flags
        (0 overlong head, 1 continuation chunk, 2 last chunk of an overlong
        line, 3 ended by ``s_axis_tlast``). The buffer writes them into the
-       line's first result word.
+       line's first result word, with the line's count of 16-byte words
+       in its top byte.
    * - ``wr_credit``
      - buffer
      - An entry has left the write queue

@@ -48,7 +48,7 @@ module lfx_line_buffer #(
 
   // Ring pointers carry a ninth bit, so that a full ring and an empty one
   // differ. A line takes two result words and then its bytes from a fresh
-  // word. Result word 0 is {length, flags, found, start} and word 1 holds
+  // word. Result word 0 is {words, length, flags, found, start} and word 1 holds
   // the capture ends.
   logic [8:0]    wr_ptr;
   logic [8:0]    free_ptr;
@@ -62,9 +62,11 @@ module lfx_line_buffer #(
     return 8'((length + 12'd15) >> 4);
   endfunction
 
+  // The first result word carries the line's word count in its top byte, so that the stream and head
+  // registers take their counts from the SRAM's read data with no logic between them.
   function automatic logic [127:0] result_word0(input logic [11:0] length, input logic [3:0] flags,
                                                 input logic [7:0] found, input logic [95:0] start);
-    return {8'd0, length, flags, found, start};
+    return {line_words(length), length, flags, found, start};
   endfunction
 
   // write queue
@@ -425,7 +427,7 @@ module lfx_line_buffer #(
     if (describe_data) begin
       stream_length <= ram_read[119:108];
       stream_flags <= ram_read[107:104];
-      stream_words <= line_words(ram_read[119:108]);
+      stream_words <= ram_read[127:120];
     end else if (close_go && (close_address == stream_start) && !stream_known) begin
       stream_length <= q_length;
       stream_flags <= q_flags;
@@ -559,6 +561,7 @@ module lfx_line_buffer #(
   logic          prefetch_word_data;
   logic          head_bypass;
   logic [8:0]    head_next;
+  logic [7:0]    head_words;
 
   assign oldest_done = (lines_held != 8'd0) && !(line_open && (open_start == oldest_start))
                        && (stream_start != oldest_start) && !(result_pending && (result_start == oldest_start));
@@ -616,10 +619,12 @@ module lfx_line_buffer #(
       head_flags <= ram_read[107:104];
       head_found <= ram_read[103:96];
       head_start <= ram_read[95:0];
+      head_words <= ram_read[127:120];
       head_first <= oldest_start[7:0] + 8'd2;
-      head_next <= oldest_start + 9'd2 + {1'b0, line_words(ram_read[119:108])};
     end else if (prefetch_data) begin
+      // the second word arrives after the first, and head_loaded rises with it
       head_end <= ram_read[95:0];
+      head_next <= oldest_start + 9'd2 + {1'b0, head_words};
     end
   end
 

@@ -8,9 +8,11 @@ except at synthesis.
 
 The first RTL freeze was commit 1b86fdd, the line buffer and chooser rework.
 The revised top (ring-bounded buffers, two crossbar fetch lanes, group read
-ports, the reset tree) is frozen at commit 8283757, and later RTL commits add
-assertions alone. A later RTL change needs a reason from a report, a review
-or a failing test.
+ports, the reset tree) was frozen at commit 8283757, and later RTL commits
+added assertions alone. The second freeze cuts the logic between the line
+buffer SRAMs' read data and their capture registers (record: Line buffer
+read captures). A later RTL change needs a reason from a report, a review or
+a failing test.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run --record``)
 and holds the main figures of the last recorded whole run of each level. The
