@@ -62,6 +62,96 @@ if {[llength $rams] != 8} {
     error "cts: found [llength $rams] line buffer SRAMs, expected 8"
 }
 
+# clock gates by place
+# A gate whose registers lie far apart gets a copy for each group of them, placed among them, with the
+# gate's own clock, enable and test enable. The long wire then lies above the gates, where the tree builder
+# buffers and balances it, and on the enable, instead of on the gated net below the gate.
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc gate_groups {sinks} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$width <= $::gate_group_width && $height <= $::gate_group_height} {
+        return [list $sinks]
+    }
+    # cut at the widest gap along the axis that is furthest over its limit
+    set axis [expr {$width / $::gate_group_width >= $height / $::gate_group_height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    concat [gate_groups [lrange $sorted 0 $cut-1]] [gate_groups [lrange $sorted $cut end]]
+}
+proc group_center {group} {
+    set count [llength $group]
+    set x 0
+    set y 0
+    foreach sink $group {
+        incr x [lindex $sink 0]
+        incr y [lindex $sink 1]
+    }
+    list [expr {$x / $count}] [expr {$y / $count}]
+}
+set gates 0
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list {*}[pin_center $iterm] $iterm]
+        }
+    }
+    if {[llength $sinks] < 2} continue
+    set groups [gate_groups $sinks]
+    if {[llength $groups] < 2} continue
+    incr gates
+
+    # the gate stays with the group nearest to it
+    lassign [$inst getLocation] gate_x gate_y
+    set nearest {}
+    foreach group $groups {
+        lassign [group_center $group] x y
+        lappend nearest [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $group]
+    }
+    set groups [lmap entry [lsort -integer -index 0 $nearest] {lindex $entry 1}]
+    $inst setLocation {*}[group_center [lindex $groups 0]]
+    set number 0
+    foreach group [lrange $groups 1 end] {
+        incr number
+        set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$number]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$gated getName]_clone_$number]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $group {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setLocation {*}[group_center $group]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+puts "cts: $gates clock gates copied, $clones copies placed with their registers"
+detailed_placement
+
 # clock tree
 # The tiles' views carry their own insertion delay, which the tree builder counts when it balances their
 # clock pins against the top's registers.
@@ -233,6 +323,38 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
+
+# trunk rule
+# The long nets of the tree above the registers take double width and spacing, which the router must find
+# room for along their span and which halves their resistance.
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+set trunks 0
+set queue [list [[$block findBTerm clk] getNet]]
+set seen {}
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(BUF|INV|ICG)} [$master getName]] && ![$master isBlock]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        } elseif {[regexp {^(SDFH|DFF)} [$master getName]]} {
+            incr registers
+        }
+    }
+    set box [$net getTermBBox]
+    if {$registers || [$box dx] + [$box dy] < $trunk_span * $dbu} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+}
+puts "cts: $trunks clock nets above the registers take the trunk rule"
 
 # reports
 estimate_parasitics -placement

@@ -128,6 +128,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 25
+# A clock gate whose registers spread wider or taller than this, in um, gets a copy for each group of them.
+# The strips and the middle channel are under 30 um tall, so no group crosses a tile row.
+set gate_group_width 60
+set gate_group_height 30
+# clock nets above the registers whose pins span this far, in um, take the trunk's rule of double width and
+# spacing
+set trunk_span 100
+set trunk_width {M1:M3 *1 M4:M7 *2 M8:M9 *1 Pad *1}
+set trunk_spacing {M4:M7 *2}
 # registers that exchange data, across the tile boundary and between distant units, must see one arrival
 set exchange_skew 30
 set ram_master fakeram_256x128
