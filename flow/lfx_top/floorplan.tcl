@@ -291,10 +291,11 @@ foreach bterm [$block getBTerms] {
 set band_y0 [tcl::mathfunc::max {*}[lmap index {4 5 6 7} {um [[[dict get $rams $index] getBBox] yMax]}]]
 set band_y1 [tcl::mathfunc::min {*}[lmap index {0 1 2 3} {um [[[dict get $rams $index] getBBox] yMin]}]]
 set band "$band_y0-$band_y1"
-set_io_pin_constraint -region left:$band -pin_names [dict get $ports left]
+# clk stands among the west pins until global placement has ended
+set_io_pin_constraint -region left:$band -pin_names [concat [dict get $ports left] clk]
 set_io_pin_constraint -region right:$band -pin_names [dict get $ports right]
 set_io_pin_constraint -region bottom:* -pin_names [dict get $ports bottom]
-set_io_pin_constraint -region top:* -pin_names [dict get $ports top]
+set_io_pin_constraint -region top:* -pin_names [lsearch -all -inline -not -exact [dict get $ports top] clk]
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layer_v -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks
 
 source flow/lfx_top/regions.tcl

@@ -48,10 +48,10 @@ set region_track_limit 0.70
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_sides {
-    left   {s_axis_* clk rst_n}
+    left   {s_axis_* rst_n}
     right  {m_axis_*}
     bottom {ahb_* hclk hresetn}
-    top    {scan_*}
+    top    {scan_* clk}
 }
 set pin_layers_h {M4 M6}
 set pin_layer_v M5
