@@ -291,12 +291,16 @@ foreach bterm [$block getBTerms] {
 set band_y0 [tcl::mathfunc::max {*}[lmap index {4 5 6 7} {um [[[dict get $rams $index] getBBox] yMax]}]]
 set band_y1 [tcl::mathfunc::min {*}[lmap index {0 1 2 3} {um [[[dict get $rams $index] getBBox] yMin]}]]
 set band "$band_y0-$band_y1"
-# clk stands among the west pins until global placement has ended
-set_io_pin_constraint -region left:$band -pin_names [concat [dict get $ports left] clk]
+set_io_pin_constraint -region left:$band -pin_names [dict get $ports left]
 set_io_pin_constraint -region right:$band -pin_names [dict get $ports right]
 set_io_pin_constraint -region bottom:* -pin_names [dict get $ports bottom]
-set_io_pin_constraint -region top:* -pin_names [lsearch -all -inline -not -exact [dict get $ports top] clk]
+set_io_pin_constraint -region top:* -pin_names [dict get $ports top]
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layer_v -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks
+
+# clock pin
+# clk enters at the middle of the north edge, above the channel between the middle tiles, so that the tree's
+# first split can stand at the centre of the die. place_pin fixes it there, so later pin placement keeps it.
+place_pin -pin_name clk -layer $pin_layer_v -force_to_die_boundary -location [list [expr {$die_w / 2.0}] $die_h]
 
 source flow/lfx_top/regions.tcl
 

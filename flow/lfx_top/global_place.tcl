@@ -31,14 +31,9 @@ proc ports_matching {patterns} {
     }
     return $found
 }
-# clk stays among the west pins until the placement below has ended
 dict for {side patterns} $pin_sides {
     set region [expr {$side in {left right} ? "$side:$band_y0-$band_y1" : "$side:*"}]
-    set names [lsearch -all -inline -not -exact [ports_matching $patterns] clk]
-    if {$side eq "left"} {
-        lappend names clk
-    }
-    set_io_pin_constraint -region $region -pin_names $names
+    set_io_pin_constraint -region $region -pin_names [ports_matching $patterns]
 }
 
 # fences
@@ -63,15 +58,6 @@ global_placement -skip_io -density $place_density
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layer_v -corner_avoidance 4 -min_distance 1 -min_distance_in_tracks
 
 global_placement -timing_driven -routability_driven -density $place_density
-
-# clock pin
-# clk enters at the middle of the north edge, above the channel between the middle tiles, so that the tree's
-# first split can stand at the centre of the die with the registers balanced about it. It moves there only
-# now, because the placer reads the clock net's pins: with clk in the north from the floorplan on, the top
-# placed at -184 ps against -23 ps.
-set die [$block getDieArea]
-place_pin -pin_name clk -layer $pin_layer_v -force_to_die_boundary \
-    -location [list [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] [expr {[$die yMax] / double($dbu)}]]
 
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
