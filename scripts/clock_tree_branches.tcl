@@ -1,4 +1,5 @@
 source flow/lfx_top/settings.tcl
+source flow/lfx_top/clock_nets.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach name {INPUT REPORT TILE_LEF TILE_VIEWS} {
     if {![info exists ::env($name)]} {
@@ -107,37 +108,6 @@ proc unit_of {name} {
 proc center {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-# rectilinear spanning tree of a net's pins, by Prim's method
-proc spanning_length {points} {
-    set count [llength $points]
-    if {$count < 2} {
-        return 0.0
-    }
-    set distance [lrepeat $count 1e18]
-    set done [lrepeat $count 0]
-    set next 0
-    set total 0.0
-    for {set step 0} {$step < $count} {incr step} {
-        lset done $next 1
-        lassign [lindex $points $next] x0 y0
-        set best -1
-        for {set i 0} {$i < $count} {incr i} {
-            if {[lindex $done $i]} continue
-            lassign [lindex $points $i] x y
-            set d [expr {abs($x - $x0) + abs($y - $y0)}]
-            if {$d < [lindex $distance $i]} {
-                lset distance $i $d
-            }
-            if {$best < 0 || [lindex $distance $i] < [lindex $distance $best]} {
-                set best $i
-            }
-        }
-        if {$best < 0} break
-        set total [expr {$total + [lindex $distance $best]}]
-        set next $best
-    }
-    return $total
 }
 proc stats {values} {
     set count [llength $values]
@@ -287,14 +257,68 @@ foreach pin [lsort -dictionary [dict keys $sinks]] {
 }
 puts $report "(arrival: the pin's arrival and the middle of the tile's own insertion delay)"
 
-# SRAM clock pins
-puts $report ""
-puts $report [format "%-24s %8s %11s" "SRAM" buffers "arrival ps"]
-foreach pin [lsort -dictionary [dict keys $sinks]] {
-    set sink [dict get $sinks $pin]
-    if {[lindex $sink 0] ne "sram"} continue
-    puts $report [format "%-24s %8d %11.1f" [string map {\\ {}} [lindex [split $pin /] 0]] [buffers_on [path_to $pin]] [lindex $sink 3]]
+# SRAMs against their own offset
+# An SRAM's error is its arrival less its registers' mean arrival and less the offset that the clock tree
+# stage recorded on it.
+set ram_tolerance 15
+proc worst_slack {delay args} {
+    set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1]
+    if {![llength $paths]} {
+        error "clock branches: no [expr {$delay eq "max" ? "setup" : "hold"}] path [join $args]"
+    }
+    tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]
 }
+set ram_rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $ram_master} continue
+    set name [$inst getName]
+    if {![dict exists $sinks $name/$ram_clock_pin]} {
+        error "clock branches: $name is not clocked from clk"
+    }
+    set property [odb::dbDoubleProperty_find $inst clock_offset_ps]
+    if {$property eq "NULL"} {
+        error "clock branches: $name has no clock_offset_ps property"
+    }
+    set offset [$property getValue]
+    set own [ram_registers $inst]
+    if {![llength $own]} {
+        error "clock branches: $name has no registers"
+    }
+    lassign [stats [lmap register $own {arrival $register CLK}]] count - mean
+    set sink [dict get $sinks $name/$ram_clock_pin]
+    set latency [lindex $sink 3]
+    set clock_pin [get_pins $name/$ram_clock_pin]
+    set inputs [get_pins [lmap pin {addr_in* wd_in* we_in ce_in} {string cat $name / $pin}]]
+    lappend ram_rows [list [lindex $sink 2] [string map {\\ {}} $name] [buffers_on [path_to $name/$ram_clock_pin]] \
+        $count $mean $latency $offset [expr {$latency - $mean - $offset}] \
+        [worst_slack max -from $clock_pin] [worst_slack max -to $inputs] \
+        [worst_slack min -from $clock_pin] [worst_slack min -to $inputs]]
+}
+if {![llength $ram_rows]} {
+    error "clock branches: no $ram_master in the block"
+}
+puts $report ""
+puts $report [format "%-24s %7s %9s %8s %8s %9s %8s %6s %6s %6s %6s" SRAM buffers registers "mean ps" "SRAM ps" \
+    "offset ps" "error ps" read write read write]
+puts $report [format "%-24s %7s %9s %8s %8s %9s %8s %13s %13s" "" "" "" "" "" "" "" "setup ps" "hold ps"]
+set ram_ends [lsort -unique [lmap row $ram_rows {lindex $row 0}]]
+foreach side [concat [lsearch -all -inline $ram_ends "west end"] [lsearch -all -inline $ram_ends "east end"] \
+        [lsearch -all -inline -not -regexp $ram_ends {^(west|east) end$}]] {
+    puts $report $side
+    foreach row [lsort -dictionary -index 1 $ram_rows] {
+        if {[lindex $row 0] ne $side} continue
+        lassign $row - name buffers count mean latency offset error read_setup write_setup read_hold write_hold
+        puts $report [format "  %-22s %7d %9d %8.1f %8.1f %9.1f %+8.1f %6.1f %6.1f %6.1f %6.1f%s" $name $buffers $count \
+            $mean $latency $offset $error $read_setup $write_setup $read_hold $write_hold \
+            [expr {abs($error) > $ram_tolerance ? "  over $ram_tolerance" : ""}]]
+    }
+}
+set off [lmap row $ram_rows {expr {abs([lindex $row 7]) > $ram_tolerance ? [lindex $row 1] : [continue]}}]
+set worst [lindex [lsort -real -decreasing -index end [lmap row $ram_rows {list [lindex $row 1] [expr {abs([lindex $row 7])}]}]] 0]
+puts $report [format "SRAMs off their offset by more than %d ps: %d of %d (worst %.1f ps, %s)" $ram_tolerance \
+    [llength $off] [llength $ram_rows] [lindex $worst 1] [lindex $worst 0]]
+puts $report "(mean: the SRAM's registers, which launch its address, data and enables and capture its reads;\
+    error: SRAM less mean less offset; reads from its clock pin, writes into addr_in, wd_in, we_in and ce_in)"
 
 # registers by unit and by place
 proc group_table {title field} {
@@ -442,6 +466,42 @@ if {$routed_total > 0} {
             {*}[lmap low {M2 M4 M6} {expr {100 * [dict get $pairs $low] / $dbu / $length}}]]
     }
     puts $report [format "(long nets: pins spanning %.0f um or more; leaf nets: nets that feed no tree cell)" $long_net]
+}
+
+# clock nets routed first
+# The trunk and the branches down to the clock gates, the tiles and the SRAMs are routed ahead of the signal
+# nets, so each should keep close to its pins' spanning length.
+set first_limit 10
+set first_nets [first_clock_nets]
+set first_rows {}
+set unwired {}
+foreach net $first_nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        lappend unwired [$net getName]
+        continue
+    }
+    set span [net_span $net]
+    set routed [expr {[$wire getLength] / $dbu}]
+    set percent [expr {$span > 0 ? 100 * ($routed - $span) / $span : "Inf"}]
+    lappend first_rows [list [$net getName] $span $routed $percent]
+}
+puts $report ""
+if {![llength $first_rows]} {
+    puts $report "first clock nets: [llength $first_nets], none has a wire"
+} else {
+    set first_over [lmap row $first_rows {expr {[lindex $row 3] > $first_limit ? $row : [continue]}}]
+    puts $report [format "first clock nets: %d routed, %d over %d%% of their span (worst %.1f%%)" [llength $first_rows] \
+        [llength $first_over] $first_limit [tcl::mathfunc::max {*}[lmap row $first_rows {lindex $row 3}]]]
+    if {[llength $unwired]} {
+        puts $report "first clock nets without a wire: [llength $unwired] ([join [lrange $unwired 0 9] {, }])"
+    }
+    if {[llength $first_over]} {
+        puts $report [format "%-46s %9s %10s %8s" "first clock nets over their span" "span um" "routed um" "over %"]
+        foreach row [lsort -real -decreasing -index 3 $first_over] {
+            puts $report [format "%-46s %9.1f %10.1f %8.1f" {*}$row]
+        }
+    }
 }
 
 # table for a later run

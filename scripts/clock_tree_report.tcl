@@ -124,7 +124,8 @@ dict for {name latency} $pin_latency {
 # arrivals on data paths
 # For each path the skew is the capture arrival less the launch arrival, a tile's insertion delay included on
 # its side. Paths through the tile pins make the boundary group; paths between top registers that lie more
-# than a quarter of the die apart make the cross-die group.
+# than a quarter of the die apart make the cross-die group. The rule holds between registers, so paths that
+# start or end at an SRAM, which is judged against its own offset, or at another macro are left out.
 proc location {pin} {
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} {
@@ -151,6 +152,17 @@ proc path_skew {path_end} {
     }
     expr {[dict get $::arrival $capture] - [dict get $::arrival $launch]}
 }
+proc macro_end {path_end} {
+    foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_full_name $cell] eq ""} continue
+        set master [[$::block findInst [get_full_name $cell]] getMaster]
+        if {[$master getName] eq $::ram_master || ([$master isBlock] && [$master getName] ne "lfx_tile")} {
+            return 1
+        }
+    }
+    return 0
+}
 set die [$block getDieArea]
 set cross_span [expr {[$die dx] / 1000.0 / 4}]
 set tile_pins [get_pins -of_objects [get_cells u_tile_*] -filter "direction!=internal"]
@@ -174,16 +186,28 @@ foreach {group delay} {boundary max boundary min cross max cross min} {
     }
     set skews {}
     set worst {}
+    set macros 0
+    set unclocked 0
     foreach path_end $paths {
+        if {[macro_end $path_end]} {
+            incr macros
+            continue
+        }
         set skew [path_skew $path_end]
-        if {$skew eq ""} continue
+        if {$skew eq ""} {
+            incr unclocked
+            continue
+        }
         lappend skews $skew
         if {![llength $worst] || abs($skew) > abs([lindex $worst 0])} {
             set worst [list $skew [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
         }
     }
+    set left_out [format "  left out: %d with an SRAM or another macro at one end, %d with a port or an unclocked cell at one end" \
+        $macros $unclocked]
     if {![llength $skews]} {
         puts $report "\n$group paths ($delay): none among the $searched worst"
+        puts $report $left_out
         continue
     }
     set over [llength [lmap skew $skews {expr {abs($skew) > $exchange_skew ? 1 : [continue]}}]]
@@ -191,6 +215,7 @@ foreach {group delay} {boundary max boundary min cross max cross min} {
     puts $report [format "%s paths (%s): %d, skew %.1f to %.1f ps, %d over %.0f ps" $group $delay [llength $skews] \
         [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] $over $exchange_skew]
     puts $report [format "  worst %.1f ps from %s to %s" {*}$worst]
+    puts $report $left_out
     if {$over} {
         lappend failures "$over $group paths ($delay) over $exchange_skew ps"
     }
