@@ -159,47 +159,9 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 detailed_placement
 
-# nets of the ungated clk tree that reach registers
-proc register_nets {port} {
-    set block [ord::get_db_block]
-    set found {}
-    set queue [list [[$block findBTerm $port] getNet]]
-    set seen {}
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        if {[dict exists $seen $net]} continue
-        dict set seen $net 1
-        set flops 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            set name [$master getName]
-            if {[regexp {^(BUF|INV)} $name] && ![$master isBlock]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            } elseif {[regexp {^(SDFH|DFF)} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
-                incr flops
-            }
-        }
-        if {$flops} {
-            lappend found $net
-        }
-    }
-    return $found
-}
-
-# SRAMs on the register tree
-# Each SRAM gets a buffer of its own fed from the input net of a tree buffer near it, so that it sees the
-# arrival of the flops around it without slowing their edges. Of the nearest tree buffers, the one that
-# brings the SRAM's arrival closest to the registers' mean at the slow corner is kept. Wire delay does not
-# shrink at the fast corner as the cells' delay does, so each micron of wire to a tap counts against it.
-set leaves [register_nets clk]
-if {![llength $leaves]} {
-    error "cts: no leaf net of the clk tree reaches a register"
-}
+# registers' mean arrival
+# Tiles and SRAMs are left out: the tiles are balanced against this mean below, and the SRAMs against their
+# own registers.
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
@@ -212,7 +174,67 @@ foreach pin $register_pins {
     set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
     incr register_count
 }
+if {!$register_count} {
+    error "cts: no register of the top is clocked by clk"
+}
 set register_mean [expr {$register_sum / $register_count}]
+
+source flow/lfx_top/clock_nets.tcl
+
+# SRAMs as scheduled sinks
+# Each SRAM gets a buffer of its own, fed from the input net of a tree buffer above the clock gates near it.
+# The buffer kept is the one that brings the SRAM nearest its registers' mean arrival plus its offset at the
+# slow corner. A tap on the branch of its own registers was sought first, but the east SRAMs' registers hang
+# on branches 140 um and more away. Wire delay does not
+# shrink at the fast corner as the cells' delay does, so each micron of wire to a tap counts against it, and
+# taps are sought within ram_tap_reach only: a longer leg is routed on the trunk's layers under its rule and
+# came out 100 ps faster than the estimate here, which prices it on the tree's layer.
+proc tap_ram {inst buffer taps target} {
+    set pin [$inst findITerm $::ram_clock_pin]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set near {}
+    foreach tap $taps {
+        lassign [$tap getLocation] tap_x tap_y
+        lappend near [list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap]
+    }
+    set near [lrange [lsort -integer -index 0 $near] 0 [expr {$::ram_tap_choices - 1}]]
+    set within [lmap candidate $near {expr {[lindex $candidate 0] <= $::ram_tap_reach * $::dbu ? $candidate : [continue]}}]
+    set best {}
+    foreach candidate [expr {[llength $within] ? $within : [lrange $near 0 0]}] {
+        lassign $candidate distance tap
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$tap findITerm A] getNet]
+        $buffer setLocation {*}[$tap getLocation]
+        $buffer setPlacementStatus PLACED
+        foreach master $::ram_clock_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins [$inst getName]/$::ram_clock_pin] arrival_max_rise]
+            set cost [expr {abs($arrival - $target) + $::ram_tap_wire_cost * $distance / $::dbu}]
+            if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost $tap $distance $master]
+            }
+        }
+    }
+    lassign $best cost tap distance master
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$tap findITerm A] getNet]
+    $buffer setLocation {*}[$tap getLocation]
+    estimate_parasitics -placement
+    list $tap [expr {$distance / double($::dbu)}] [get_property [get_pins [$inst getName]/$::ram_clock_pin] arrival_max_rise] $master
+}
+proc ram_path_slack {delay args} {
+    set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 1]
+    if {![llength $paths]} {
+        error "cts: no $delay path [join $args]"
+    }
+    get_property [lindex $paths 0] slack
+}
+
+# every buffer of the tree above the clock gates
 set taps {}
 set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue]} {
@@ -220,49 +242,49 @@ while {[llength $queue]} {
     foreach iterm [$net getITerms] {
         set driver [$iterm getInst]
         if {[$iterm isInputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]} {
-            lappend taps $driver
+            dict set taps [$driver getName] $driver
             lappend queue [[$driver findITerm Y] getNet]
         }
     }
 }
+
 set index 0
+set ram_table {}
 foreach inst $rams {
-    set pin [$inst findITerm $ram_clock_pin]
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set near {}
-    foreach tap $taps {
-        lassign [$tap getLocation] driver_x driver_y
-        lappend near [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $tap]
+    set name [$inst getName]
+    set own [ram_registers $inst]
+    set sum 0.0
+    foreach register $own {
+        set sum [expr {$sum + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
     }
-    set buffer [odb::dbInst_create $block [$db findMaster $ram_clock_buffer] ram_clock_buffer_$index]
+    if {![llength $own]} {
+        error "cts: $name has no registers"
+    }
+    set mean [expr {$sum / [llength $own]}]
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $ram_clock_buffers end]] ram_clock_buffer_$index]
     set net [odb::dbNet_create $block ram_clock_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    $pin connect $net
-    set best {}
-    foreach candidate [lrange [lsort -integer -index 0 $near] 0 [expr {$ram_tap_choices - 1}]] {
-        lassign $candidate distance leaf
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-        $buffer setLocation {*}[$leaf getLocation]
-        $buffer setPlacementStatus PLACED
-        estimate_parasitics -placement
-        set error [expr {abs([get_property [get_pins [$inst getName]/$ram_clock_pin] arrival_max_rise] - $register_mean)
-            + $ram_tap_wire_cost * $distance / $dbu}]
-        if {![llength $best] || $error < [lindex $best 0]} {
-            set best [list $error $leaf $distance]
-        }
+    [$inst findITerm $ram_clock_pin] connect $net
+
+    # The offset balances the worst setup slack of the SRAM's reads against that of its writes, and is taken
+    # only where the worse of them is short: an SRAM clocked away from its registers spends their hold.
+    tap_ram $inst $buffer [dict values $taps] $mean
+    set read [ram_path_slack max -from [get_pins $name/$ram_clock_pin]]
+    set write [ram_path_slack max -to [get_pins [lmap pin {addr_in* wd_in* we_in ce_in} {string cat $name / $pin}]]]
+    set offset 0.0
+    if {min($read, $write) < $ram_offset_slack} {
+        set offset [expr {max(-$ram_offset_limit, min($ram_offset_limit, ($read - $write) / 2))}]
     }
-    lassign $best error leaf distance
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    $buffer setLocation {*}[$leaf getLocation]
-    puts [format "cts: %s clocked beside %s, %.1f um away, cost %.1f ps" [$inst getName] \
-        [$leaf getName] [expr {$distance / double($dbu)}] $error]
+    lassign [tap_ram $inst $buffer [dict values $taps] [expr {$mean + $offset}]] tap distance arrival master
+    odb::dbDoubleProperty_create $inst clock_offset_ps $offset
+    puts [format "cts: %s with %d registers (mean %.1f ps) clocked at %.1f ps by %s beside %s, %.1f um\
+        away; offset %.1f ps from read slack %.1f and write slack %.1f ps" $name [llength $own] $mean $arrival \
+        $master [$tap getName] $distance $offset $read $write]
+    lappend ram_table [list $name [llength $own] $mean $arrival $offset $read $write]
     incr index
 }
+
 # tile clock pins
 # The tree builder counts each tile's insertion delay from its view, but coarsely. A tile whose registers,
 # its pin's arrival and the middle of its insertion delay at the slow corner, come earlier than the top's
@@ -302,6 +324,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 file mkdir $::env(REPORTS)
+source flow/lfx_top/port_budgets.tcl
+sign_off_output_budgets $::env(REPORTS) [get_ports $stream_outputs]
 report_clock_skew -include_internal_latency > $::env(REPORTS)/cts_clock_built.txt
 report_clock_latency -include_internal_latency >> $::env(REPORTS)/cts_clock_built.txt
 
@@ -315,12 +339,14 @@ repair_timing -hold -hold_margin $hold_margin
 delete_clock [all_clocks]
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
+sign_off_output_budgets $::env(REPORTS) [get_ports scan_out*]
 repair_timing -hold -hold_margin $hold_margin
 report_checks -path_delay min -format end -group_path_count 5 -digits 1 > $::env(REPORTS)/cts_shift.txt
 
 delete_clock [all_clocks]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+sign_off_output_budgets $::env(REPORTS) [get_ports $stream_outputs]
 detailed_placement
 check_placement
 

@@ -45,6 +45,16 @@ set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.147
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_bottom-$routing_top $routing_adjustment
 
+# output budgets from the extracted clock arrival, as sign-off counts them
+file mkdir $::env(REPORTS)
+source flow/lfx_top/port_budgets.tcl
+set spef $::env(REPORTS)/eco_start.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+file delete $spef
+sign_off_output_budgets $::env(REPORTS) [get_ports $stream_outputs]
+
 # port buffers
 # Sign-off wants a buffer between every port and the logic behind it, and the AHB-Lite inputs had none.
 buffer_ports -inputs -outputs
@@ -59,6 +69,7 @@ repair_design
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 detailed_placement
+sign_off_output_budgets $::env(REPORTS) [get_ports $stream_outputs]
 
 # timing repair on the extracted layout
 # The clock tree's gated branches come out later on routed wires than in the tree builder's estimate, so hold
@@ -81,15 +92,16 @@ routed_repair $eco_setup_margin $eco_hold_margin $extract_args $route_args
 delete_clock [all_clocks]
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
+sign_off_output_budgets $::env(REPORTS) [get_ports scan_out*]
 routed_repair 0 $shift_hold_margin $extract_args $route_args -skip_design
 delete_clock [all_clocks]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+sign_off_output_budgets $::env(REPORTS) [get_ports $stream_outputs]
 
 # functional setup once more, after the shift buffers, without touching hold
 routed_repair $eco_setup_margin $eco_hold_margin $extract_args $route_args -skip_hold -skip_design
 
-file mkdir $::env(REPORTS)
 report_checks -path_delay min_max -format end -group_path_count 5 -digits 1 > $::env(REPORTS)/eco_func.txt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

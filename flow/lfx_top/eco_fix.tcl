@@ -83,6 +83,8 @@ set route_args [list -bottom_routing_layer $routing_bottom -top_routing_layer $r
     -droute_time_limit $route_time_limit]
 routed_repair 0 0 $extract_args $route_args -skip_hold
 unset_dont_touch [get_nets *]
+source flow/lfx_top/clock_nets.tcl
+set_dont_touch [get_nets [lmap net [first_clock_nets] {$net getName}]]
 
 # what is left over the limits, with the case analysis still lifted
 extract_parasitics {*}$extract_args
@@ -97,6 +99,8 @@ puts "eco fix: $violators pins over the slew or capacitance limit with scan_en f
 delete_clock [all_clocks]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+source flow/lfx_top/port_budgets.tcl
+sign_off_output_budgets $::env(REPORTS) [get_ports $stream_outputs]
 
 # last setup misses
 # The sign-off command read one clock gate enable 0.1 ps short after the ECO, on a path that the flow's own

@@ -63,6 +63,8 @@ if {$final_extraction} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $base.spef
     read_spef $base.spef
+    source flow/lfx_top/port_budgets.tcl
+    sign_off_output_budgets $::env(REPORTS) [get_ports $stream_outputs]
 
     # timing on extracted wires, each corner in both modes
     proc report_corners {mode} {
@@ -81,6 +83,7 @@ if {$final_extraction} {
     delete_clock [all_clocks]
     read_sdc $::env(SHIFT_SDC)
     set_propagated_clock [all_clocks]
+    sign_off_output_budgets $::env(REPORTS) [get_ports scan_out*]
     report_corners shift
 }
 report_design_area > $::env(REPORTS)/final_area.txt

@@ -45,6 +45,26 @@ set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.147
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_bottom-$routing_top $routing_adjustment
 
+# clock nets first
+# The trunk and the branches down to the clock gates, the tiles and the SRAMs are routed ahead of the signal
+# nets, each within clock_route_stretch of its pins' spanning length and the long ones on the trunk's layers,
+# so that the signal route cannot detour them. Once wired they are kept as they are.
+source flow/lfx_top/clock_nets.tcl
+source tools/clock_routes.tcl
+set first_nets {}
+set first_lengths {}
+set trunk_nets {}
+foreach net [first_clock_nets] {
+    set span [net_span $net]
+    lappend first_nets [$net getName]
+    lappend first_lengths [expr {max($clock_route_stretch * $span, $span + $clock_route_least)}]
+    if {$span >= $trunk_span} {
+        lappend trunk_nets [$net getName]
+    }
+}
+route_clock_first $first_nets $first_lengths $trunk_nets $trunk_layers
+puts "route: [llength $first_nets] clock nets routed first, [llength $trunk_nets] of them on $trunk_layers"
+
 # global route
 # M6 over the tile rows leaves the global router a few crowded places near the west SRAM columns, which the
 # detailed router clears, so the route goes on from a congested global route.
@@ -54,6 +74,8 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS)/congestio
 # No repair on global routes. The setup repair there ran, but the step after it stayed 25 minutes on one core
 # without a result, so setup, hold and slew are repaired on the extracted layout by the ECO stage.
 estimate_parasitics -global_routing
+source flow/lfx_top/port_budgets.tcl
+sign_off_output_budgets $::env(REPORTS) [get_ports $stream_outputs]
 report_checks -path_delay min_max -format end -group_path_count 5 -digits 1 > $::env(REPORTS)/grt_func.txt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -83,6 +105,18 @@ if {$rule_layers} {
 } else {
     puts "route: no layer has an antenna rule"
 }
+set_dont_touch [get_nets $first_nets]
+set over 0
+foreach name $first_nets length $first_lengths {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire eq "NULL"} {
+        error "route: clock net $name has no wire"
+    }
+    if {[$wire getLength] / double([[ord::get_db_block] getDbUnitsPerMicron]) > $length} {
+        incr over
+    }
+}
+puts "route: $over of [llength $first_nets] clock nets routed first are longer than asked"
 global_connect
 
 write_db $::env(OUTPUT)

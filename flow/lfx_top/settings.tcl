@@ -137,12 +137,28 @@ set gate_group_height 30
 set trunk_span 100
 set trunk_width {M1:M3 *1 M4:M7 *2 M8:M9 *1 Pad *1}
 set trunk_spacing {M4:M7 *2}
+# outputs whose setup slack the port budgets' log follows
+set stream_outputs {m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser* m_axis_tvalid}
+# The clock nets routed first may be this much longer than their pins' spanning length, and no less than
+# the least, in um, which a short net needs to reach its pins. The long ones keep to the trunk's layers.
+set clock_route_stretch 1.05
+set clock_route_least 3
+set trunk_layers M6-M7
 # registers that exchange data, across the tile boundary and between distant units, must see one arrival
 set exchange_skew 30
 set ram_master fakeram_256x128
 set ram_clock_pin clk
-set ram_clock_buffer BUFx12_ASAP7_75t_L
+# each SRAM's clock buffer, of the size that brings it nearest its aim
+set ram_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set ram_tap_choices 12
+# um from an SRAM's clock pin within which its tap is sought; the nearest tap serves if none is so near
+set ram_tap_reach 50
+# an SRAM's registers lie within this many cells of logic from its pins
+set ram_register_depth 6
+# An SRAM takes an offset from its registers only where its read or write setup slack is under this, in ps,
+# and never more than the limit, which its write and read hold must afford.
+set ram_offset_slack 60
+set ram_offset_limit 40
 # ps for each um from the tap to the SRAM, about what that wire loses at the fast corner
 set ram_tap_wire_cost 0.3
 # a tile that arrives early takes up to four of these, about 25 ps each at the slow corner
