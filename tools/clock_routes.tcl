@@ -9,3 +9,10 @@ proc route_clock_first {nets lengths trunk_nets trunk_layers} {
         set_net_routing -layers $trunk_layers [get_nets $net]
     }
 }
+
+# the other clock nets keep to a layer range
+proc route_clock_layers {nets layers} {
+    foreach net $nets {
+        set_net_routing -layers $layers [get_nets $net]
+    }
+}
