@@ -124,3 +124,27 @@ proc ram_registers {ram} {
     }
     dict values $found
 }
+
+# every net of the clk tree, from the port through buffers, inverters and clock gates
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set found {}
+    set queue [list [[$block findBTerm clk] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $found $net]} continue
+        dict set found $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    dict keys $found
+}

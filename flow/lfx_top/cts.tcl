@@ -288,7 +288,8 @@ foreach inst $rams {
 # tile clock pins
 # The tree builder counts each tile's insertion delay from its view, but coarsely. A tile whose registers,
 # its pin's arrival and the middle of its insertion delay at the slow corner, come earlier than the top's
-# mean by more than half a buffer gets buffers ahead of its clock pin, one at a time.
+# mean by more than half a buffer gets buffers ahead of its clock pin, one at a time, each of the size that
+# brings it nearest the mean.
 source flow/lfx_top/clock_views.tcl
 lassign [read_insertion $::env(TILE_VIEWS)/lfx_tile_[lindex [dict keys $corners] 0].lib] insertion_min insertion_max
 proc tile_error {inst} {
@@ -304,11 +305,22 @@ foreach inst [$block getInsts] {
     set error $before
     set added 0
     while {$error < -$tile_trim_step / 2.0 && $added < $tile_trim_limit} {
-        insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell $tile_trim_buffer \
+        insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell [lindex $tile_trim_buffers 0] \
             -buffer_name [$inst getName]_clock_trim -net_name [$inst getName]_clock_trim
         incr added
+        set trim [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        set best {}
+        foreach master $tile_trim_buffers {
+            $trim swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set error [tile_error $inst]
+            if {![llength $best] || abs($error) < abs([lindex $best 0])} {
+                set best [list $error $master]
+            }
+        }
+        lassign $best error master
+        $trim swapMaster [[ord::get_db] findMaster $master]
         estimate_parasitics -placement
-        set error [tile_error $inst]
     }
     puts [format "cts: %s registers %.1f ps from the registers' mean arrival, %.1f ps after %d buffers" \
         [$inst getName] $before $error $added]

@@ -65,6 +65,12 @@ foreach net [first_clock_nets] {
 route_clock_first $first_nets $first_lengths $trunk_nets $trunk_layers
 puts "route: [llength $first_nets] clock nets routed first, [llength $trunk_nets] of them on $trunk_layers"
 
+# The nets below them on M2 and M3 came out 10 to 30 ps slower than the tree builder's estimate on M5, and
+# most in the crowded east half, so they keep to the layers of that estimate.
+set leaf_nets [lmap net [clock_tree_nets] {expr {[$net getName] in $first_nets ? [continue] : [$net getName]}}]
+route_clock_layers $leaf_nets $clock_leaf_layers
+puts "route: [llength $leaf_nets] other clock nets on $clock_leaf_layers"
+
 # global route
 # M6 over the tile rows leaves the global router a few crowded places near the west SRAM columns, which the
 # detailed router clears, so the route goes on from a congested global route.

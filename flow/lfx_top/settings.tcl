@@ -144,6 +144,8 @@ set stream_outputs {m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser* m_axi
 set clock_route_stretch 1.05
 set clock_route_least 3
 set trunk_layers M6-M7
+# The clock nets below them keep to the layers on which the tree builder prices its wires.
+set clock_leaf_layers M4-M5
 # registers that exchange data, across the tile boundary and between distant units, must see one arrival
 set exchange_skew 30
 set ram_master fakeram_256x128
@@ -161,8 +163,9 @@ set ram_offset_slack 60
 set ram_offset_limit 40
 # ps for each um from the tap to the SRAM, about what that wire loses at the fast corner
 set ram_tap_wire_cost 0.3
-# a tile that arrives early takes up to four of these, about 25 ps each at the slow corner
-set tile_trim_buffer BUFx4_ASAP7_75t_L
+# A tile that arrives early takes up to four buffers of about 25 ps each at the slow corner, each of the size
+# in this list that brings it nearest the registers' mean.
+set tile_trim_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set tile_trim_step 25
 set tile_trim_limit 4
 set setup_margin 10
