@@ -708,3 +708,86 @@ top is that layout, passed the routing, drc and lvs checks (record: Release
        to read.
      - The throughput runs; ``signoff/pending`` under goals.
      - fixed
+
+Review of the revision for the top's clock tree
+-----------------------------------------------
+
+The first designed tree (record: Top clock tree designed from its branch
+report) met the plan's 30 ps on nearly every register pair but missed setup
+at sign-off on six SRAM reads, and the plan was revised for release 1.3: a
+trunk from a north ``clk`` pin routed ahead of the signal nets, SRAMs as
+scheduled sinks with offsets, and tile branches balanced with buffers. Two
+readings of that revision gave the findings below. The round's runs are in
+the record Top clock tree, second round, and the RTL change in Line buffer
+read captures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The failing read into ``head_next`` carries about 240 ps of
+       typical-only SRAM access and an add and shift, so an early SRAM
+       clock rests on an estimate and comes out of the write setup.
+     - high
+     - The second RTL freeze takes every SRAM read into its capture
+       register with no logic between them. The reads still cross up to
+       480 um of wire to the head registers in the north strip.
+     - Bench, coverage and mutants on the changed RTL; the read paths' setup
+       on the placed design (20.3 to 236.4 ps at offset 0) and at sign-off
+       (the whole run at 83d877e meets setup; worst SRAM read 33.9 ps).
+     - fixed
+   * - C2
+     - A fixed 15 ps tolerance on an offset is not tied to the slack it
+       protects.
+     - high
+     - Each SRAM's read and write setup at SS and hold at FF on the final
+       layout are reported by ``make top-clock-branches`` and given in
+       Integration beside its offset and error.
+     - The whole run at 83d877e and the branch report on its parasitics.
+     - fixed
+   * - C3
+     - The SRAM legs and their M4 pin access were left to the signal route.
+     - high
+     - The SRAM legs are among the nets routed first and kept. They are
+       7 to 44 um long, under the 100 um from which the trunk rule applies,
+       because longer legs came out 100 ps faster than the tree builder's
+       estimate. Their pin access is not counted in the region table.
+     - The branch report after the route: no SRAM leg over 10% of its span.
+     - open (region table)
+   * - C4
+     - The capture register ``head_next`` was taken to lie in the crossbar.
+     - none
+     - It is a register of the line buffer, not of the crossbar. The
+       unfenced placement still puts the east buffers' head registers 300
+       to 480 um from their SRAMs, in the north strip.
+     - Placement of the line buffers' registers (placement draws of this
+       round).
+     - not a fault
+   * - C5
+     - Branches of equal depth to the tiles and the strips put each tile's
+       registers about 150 ps late, and padding with wire lets the corners
+       drift apart.
+     - medium
+     - The tree builder counts each tile's insertion delay from its view,
+       and a trim buffer sized to the registers' mean sits before each
+       tile's pin.
+     - The branch report at SS and FF: tiles within 1.5 ps of the mean at
+       the tree, and within 17 ps of each other on the final layout at SS,
+       TT and FF; no boundary pair over 30 ps.
+     - fixed
+   * - C6
+     - Each end's read port captures the reads of four SRAMs, so one common
+       branch per end is needed.
+     - medium
+     - Not built. Each SRAM is tapped on the tree within 50 um of its pin;
+       a tap on the branch of its own registers was tried and lay 140 um or
+       more away for the east SRAMs.
+     - The branch report by end.
+     - open

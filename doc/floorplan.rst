@@ -54,10 +54,12 @@ buffer controllers, with each tile's ``line_``, ``res_`` and ``cfg_`` pins
 facing them, and most of the distributor and the crossbar. The middle
 channel carries the nets between the west and east groups of units. The
 streams enter and leave in the band between the upper and lower SRAMs
-(y = 86.2 to 133.9 um), which holds the middle channel: ``s_axis_*``,
-``clk`` and ``rst_n`` on the west edge and ``m_axis_*`` on the east edge.
-AHB-Lite, ``hclk`` and ``hresetn`` are on the south edge and the scan ports
-on the north edge. Side pins use M4 and M6 and the others M5.
+(y = 86.2 to 133.9 um), which holds the middle channel: ``s_axis_*`` and
+``rst_n`` on the west edge and ``m_axis_*`` on the east edge. AHB-Lite,
+``hclk`` and ``hresetn`` are on the south edge and the scan ports on the
+north edge, where ``clk`` stands at the middle (x = 344.5 um), above the
+channel between the middle tiles, so that the clock tree's first split lies
+at the die's centre. Side pins use M4 and M6 and the others M5.
 
 Regions
 ~~~~~~~

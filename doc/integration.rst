@@ -27,7 +27,7 @@ signal pin lies on its edge.
      - Span along the edge
      - Layers
    * - West
-     - ``s_axis_*`` (147), ``clk``, ``rst_n``
+     - ``s_axis_*`` (147), ``rst_n``
      - within y = 86.2 to 133.9
      - M4 and M6
    * - East
@@ -39,7 +39,8 @@ signal pin lies on its edge.
      - x = 4.0 to 685.0
      - M5
    * - North
-     - ``scan_en``, ``scan_in[66:0]``, ``scan_out[66:0]``
+     - ``clk`` at x = 344.5 (fixed), ``scan_en``, ``scan_in[66:0]``,
+       ``scan_out[66:0]``
      - x = 4.0 to 685.0
      - M5
 
@@ -190,7 +191,7 @@ Clocks
      - Notes
    * - ``clk``
      - 943 ps
-     - 765, 572 and 462 ps
+     - 572, 430 and 349 ps
      - 30 ps setup and 8 ps hold uncertainty
    * - ``hclk``
      - 2.5 ns
@@ -203,16 +204,100 @@ Clocks
 
 The insertion delay is the mean clock arrival from the pin at the top's
 ungated registers, which the chip's clock tree must allow for. The ``clk``
-figures come from the final top of commit 0238d32 with its extracted
-parasitics (``scripts/clock_tree_report.tcl``); the ``hclk`` figures were
-measured on the first freeze's routed top. Across the top's registers the
-arrivals at SS span 54 ps (ungated) and 100 ps (gated), and the registers on
-either side of the tile boundary see up to 49 ps of skew, over the plan's
-30 ps on 250 of 3,240 boundary paths; the timing checks include that skew.
-The Liberty views give the range over all registers as each clock pin's
-clock tree path. Inside each tile the clock arrives 217 ps after the tile's
-own pin at SS (159 ps at TT and 126 ps at FF), and the top's tree counts
-that delay at each tile's clock pin.
+figures come from the final top of commit 83d877e with the sign-off
+command's parasitics (``make top-clock-branches``); the ``hclk`` figures
+were measured on the first freeze's routed top. Inside each tile the clock
+arrives 217 ps after the tile's own pin at SS (159 ps at TT and 126 ps at
+FF), and the top's tree counts that delay at each tile's clock pin.
+
+``clk`` enters at the middle of the north edge. A buffered trunk runs from
+it to the die's centre and splits west and east along the middle channel,
+and twelve to fourteen buffers reach every register (nine to the tiles'
+pins, whose own trees make up the rest). Every clock gate sits among its
+registers, and a gate whose registers lie more than 60 um apart or 30 um
+across has a copy (``<gate>_clone_N``) for each group of them. The tree's
+nets that span 100 um or more take a rule of double width and spacing on
+M6 and M7. The nets from the pin down to the clock gates, the tiles' pins
+and the SRAMs' pins are routed ahead of the signal nets and kept, and the
+nets below them keep to M4 and M5. Each tile's clock pin takes a trim
+buffer sized to bring its registers to the mean of the top's.
+
+Across the top's registers the arrivals at SS span 39 ps (ungated) and
+54 ps (gated). Registers on either side of the tile boundary see at most
+26.5 ps of skew, and 63 of 11,189 pairs along the cross-die register stages
+are over 30 ps (at most 39.8 ps); the timing checks include that skew.
+
+Each line buffer SRAM is a sink of its own, clocked by a buffer fed from a
+tree buffer within 50 um of it at the mean arrival of its own registers
+(those that launch its address, data and enables and those that capture its
+reads) plus an offset. The offset balances the worst setup slack of the
+SRAM's reads against that of its writes on the placed design, where the
+worse of the two is under 60 ps, and is at most 40 ps. The table gives the
+derivation and the result at SS on the final layout, where the SRAM's error
+is its arrival less its registers' mean and its offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Read and write setup at offset 0, placed
+     - Offset
+     - Error at SS, final
+     - Read and write setup at SS, final
+     - Read and write hold at FF, final
+   * - ``u_lbuf_0``
+     - 236.4, 661.3 ps
+     - 0
+     - +2.4 ps
+     - 193.0, 535.3 ps
+     - 149.4, 16.5 ps
+   * - ``u_lbuf_1``
+     - 204.0, 491.5 ps
+     - 0
+     - -11.0 ps
+     - 118.0, 442.4 ps
+     - 173.8, 18.6 ps
+   * - ``u_lbuf_2``
+     - 20.3, 233.2 ps
+     - -40.0 ps
+     - -17.0 ps
+     - 50.0, 198.6 ps
+     - 253.4, 125.7 ps
+   * - ``u_lbuf_3``
+     - 76.2, 291.7 ps
+     - 0
+     - -27.2 ps
+     - 63.7, 224.5 ps
+     - 192.5, 35.5 ps
+   * - ``u_lbuf_4``
+     - 176.3, 566.0 ps
+     - 0
+     - -12.1 ps
+     - 155.0, 486.4 ps
+     - 166.4, 23.5 ps
+   * - ``u_lbuf_5``
+     - 215.9, 465.7 ps
+     - 0
+     - -5.1 ps
+     - 140.4, 423.9 ps
+     - 170.4, 17.0 ps
+   * - ``u_lbuf_6``
+     - 55.9, 121.1 ps
+     - -32.6 ps
+     - -1.1 ps
+     - 33.9, 61.0 ps
+     - 210.6, 52.0 ps
+   * - ``u_lbuf_7``
+     - 119.3, 133.6 ps
+     - 0
+     - -23.9 ps
+     - 51.6, 89.8 ps
+     - 185.7, 23.2 ps
+
+Three SRAMs are more than 15 ps early on their offsets at SS, by up to
+27.2 ps (``u_lbuf_3``), because their registers' gated branches came out
+later after the route than the tree builder estimated, while the SRAMs'
+short legs did not. Every read and write meets setup and hold.
 
 Resets
 ------

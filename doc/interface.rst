@@ -21,7 +21,7 @@ Top-level ports
      - in
      - 1
      -
-     - Main clock
+     - Main clock, on the middle of the north edge of the top
    * - ``rst_n``
      - in
      - 1

@@ -52,7 +52,10 @@ The clock pin moves to the north edge only after global placement. With
 the pin there from the floorplan on, the placer, which reads the clock
 net's pins, placed the top at -183.6 ps against R6's -23.4 ps, so the pin
 stands among the west pins until then and the rest of the pins keep R6's
-places. Its new place must go into the interface document.
+places. Its new place must go into the interface document. (The second
+round found both figures to be single placement draws, whose spread is
+about 170 ps whichever edge holds the pin; see Top clock tree, second
+round.)
 
 The gates were copied before the tree was built: 445 gates took 637 copies,
 and no gate is left whose registers spread over 100 um. The copies move the
