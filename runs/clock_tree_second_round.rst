@@ -199,7 +199,7 @@ session that holds both corners kept their reference in attempt A; with the
 north pin's shorter tree none did.
 
 On the same layout: scan shift through all 67 chains of the top (76,227
-flops, the gate copies' registers included) and the tile's 4 chains
+flops, those behind the gate copies included) and the tile's 4 chains
 passes, the four-state reset run passes on the RTL and on both final
 netlists, the Vt mix passes (top 6.7% SLVT), the routed keep-out check
 passes, flat timing passes in both modes at both corners (func SS setup

@@ -444,3 +444,39 @@ record check holds later whole runs to within 2% of it.
      - -
      - 0 (router and deck)
      - cell area 28,724 um2; 848 cells and 8 gates to SLVT after the route
+   * - Second RTL freeze, line buffer read captures, d107a33 (record: Line buffer read captures)
+     - top
+     - bench, coverage and mutants on the RTL; synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 100,396 cells synthesized (99,822 at the first freeze)
+   * - Designed clock tree, second round, attempt A (record: Top clock tree, second round)
+     - top
+     - ECO; after the route 7 of 8 SRAMs 53 to 123 ps early on long legs
+     - +26.8 ps (flow)
+     - 0
+     - +12.1 ps (flow)
+     - -
+     - 0 (router)
+     - placed +26.1 ps
+   * - Designed clock tree, second round, attempt B, ab737e5 (record: Top clock tree, second round)
+     - top
+     - sign-off slack and electrical checks pass; 21 boundary and 211 cross-die pairs over 30 ps after the route
+     - +33.2 ps (sign-off)
+     - 0
+     - +10.6 ps (sign-off)
+     - -
+     - 0 (router)
+     - placed +16.9 ps; 949 cells to SLVT after the route
+   * - Designed clock tree, second round, attempt C, 83d877e (record: Top clock tree, second round)
+     - top
+     - whole sign-off run with --record: SIGNOFF OPEN, goals alone; no boundary pair over 30 ps, 63 cross-die pairs over 30 ps, 3 SRAMs over 15 ps off their offsets
+     - +33.8 ps (sign-off)
+     - 0
+     - +11.2 ps (sign-off)
+     - -
+     - 0 (router and deck)
+     - cell area 28,999 um2; 945 cells, no gate and no register to SLVT after the route; 102.0 mW
