@@ -5,11 +5,10 @@ Nefyn-LFX is handed to chip integration as one hard block, ``lfx_top``, with
 the eight tiles and the eight line buffer SRAMs inside it. Its ports,
 registers and records are specified in Interface, and its floorplan is
 derived in Floorplan and power. The outline, bumps, keep-outs and scan
-chains below belong to the frozen RTL on its held floorplan. The top is
-routed to a final database at commit 0238d32, and its figures below come
-from that layout unless marked; commit ba7f6d5 changes only the Vt flavour
-of 13 registers. It is not signed off: the open items are in
-Limits.
+chains below belong to the RTL of the second freeze on its held
+floorplan. The top is routed to a final database at commit 83d877e, and its
+figures below come from that layout and its whole sign-off run unless
+marked. It is not signed off: the open items are in Limits.
 
 Outline
 -------
@@ -112,9 +111,8 @@ Each tile row lies under one bump row, and the rows at y = 10, 110 and
 210 um feed the strips and the middle channel. ``make check-ir`` prints this
 table with each instance's power and drop.
 
-On the whole sign-off run of the top in the clean ``make signoff`` at
-19cce91 (record: Release 1.2), at the peak power of 103.1 mW, the table read
-as below. The top's share is its drop at the instance's pins, the tile's
+On the whole sign-off run of the top at 83d877e (record: Top clock tree,
+second round), at the peak power of 102.0 mW, the table read as below. The top's share is its drop at the instance's pins, the tile's
 share the tile's own worst drop, and the limit is 2.4% at peak and 3% at
 1.25 times peak on each rail. Every figure marked * rests on the SRAM's
 3 mW and its typical-only model and is an estimate.
@@ -122,24 +120,24 @@ share the tile's own worst drop, and the limit is 2.4% at peak and 3% at
 .. code-block:: text
 
    instance   rail  top mV   top % tile %  peak % x1.25 %  verdict
-   u_tile_0   VDD     5.44  0.777*  0.318  1.095*  1.369*  pass
-   u_tile_0   VSS     5.51  0.788*  0.402  1.189*  1.487*  pass
-   u_tile_1   VDD     5.00  0.715*  0.318  1.032*  1.290*  pass
-   u_tile_1   VSS     5.84  0.834*  0.402  1.236*  1.545*  pass
-   u_tile_2   VDD     5.32  0.761*  0.318  1.078*  1.348*  pass
-   u_tile_2   VSS     5.34  0.762*  0.402  1.164*  1.455*  pass
-   u_tile_3   VDD     5.23  0.747*  0.318  1.064*  1.330*  pass
-   u_tile_3   VSS     5.96  0.851*  0.402  1.253*  1.566*  pass
-   u_tile_4   VDD     5.29  0.756*  0.318  1.074*  1.342*  pass
-   u_tile_4   VSS     5.38  0.768*  0.402  1.170*  1.462*  pass
-   u_tile_5   VDD     5.16  0.737*  0.318  1.055*  1.318*  pass
-   u_tile_5   VSS     5.88  0.841*  0.402  1.242*  1.553*  pass
-   u_tile_6   VDD     5.37  0.767*  0.318  1.084*  1.355*  pass
-   u_tile_6   VSS     5.32  0.760*  0.402  1.162*  1.452*  pass
-   u_tile_7   VDD     5.36  0.766*  0.318  1.083*  1.354*  pass
-   u_tile_7   VSS     6.06  0.866*  0.402  1.268*  1.584*  pass
+   u_tile_0   VDD     5.40  0.771*  0.318  1.088*  1.361*  pass
+   u_tile_0   VSS     5.50  0.786*  0.402  1.188*  1.485*  pass
+   u_tile_1   VDD     5.05  0.721*  0.318  1.039*  1.299*  pass
+   u_tile_1   VSS     5.90  0.844*  0.402  1.245*  1.557*  pass
+   u_tile_2   VDD     5.38  0.768*  0.318  1.086*  1.357*  pass
+   u_tile_2   VSS     5.38  0.769*  0.402  1.170*  1.463*  pass
+   u_tile_3   VDD     5.17  0.739*  0.318  1.056*  1.321*  pass
+   u_tile_3   VSS     5.89  0.841*  0.402  1.243*  1.554*  pass
+   u_tile_4   VDD     5.22  0.746*  0.318  1.064*  1.329*  pass
+   u_tile_4   VSS     5.36  0.766*  0.402  1.168*  1.460*  pass
+   u_tile_5   VDD     5.12  0.732*  0.318  1.050*  1.312*  pass
+   u_tile_5   VSS     5.85  0.836*  0.402  1.238*  1.548*  pass
+   u_tile_6   VDD     5.37  0.767*  0.318  1.084*  1.356*  pass
+   u_tile_6   VSS     5.34  0.763*  0.402  1.165*  1.456*  pass
+   u_tile_7   VDD     5.34  0.762*  0.318  1.080*  1.350*  pass
+   u_tile_7   VSS     6.03  0.862*  0.402  1.264*  1.579*  pass
 
-The top's own cells dropped at most 1.213% on VDD and 0.917% on VSS in the
+The top's own cells dropped at most 1.236% on VDD and 1.201% on VSS in the
 same run, against 1.6%. Each tile draws 5.67 mW, its own run's figure, and
 each SRAM 3.0 mW by its Liberty view (record: Top peak power).
 
@@ -176,8 +174,8 @@ straps on M7 to M9 may cross it.
      - (501.120, 94.760) to (511.120, 104.760)
 
 ``make top-check-routed`` holds every keep-out free of top cells and of top
-wires and vias below M7 on the final database. On the final top of commit
-0238d32 it read 210,175 routed nets and passed.
+wires and vias below M7 on the final database. It passed on the final top
+of commit 83d877e.
 
 Clocks
 ------
@@ -394,7 +392,8 @@ Hand-off views
 ``make handoff`` builds every view of both levels from their final
 databases into ``build/handoff``, one folder for each level, with the
 digests of the files in ``contents.sha1``. On the final top of commit
-0238d32 it built all nine files of each level.
+0238d32 it built all nine files of each level; it was not run on the layout
+of 83d877e.
 
 .. list-table::
    :header-rows: 1
@@ -440,8 +439,8 @@ addresses and data. The responses to other accesses are given in Interface.
 Limits
 ------
 
-The block is not signed off. The limits below stand for the frozen RTL on
-the layout of commit 0238d32 unless a row names another. Figures that the
+The block is not signed off. The limits below stand for the second freeze's
+RTL on the layout of commit 83d877e unless a row names another. Figures that the
 README's table of targets holds are not repeated here.
 
 .. list-table::
@@ -460,31 +459,13 @@ README's table of targets holds are not repeated here.
        read, so writes and reads meet on one port.
      - The twelve testbench runs at the freeze (records: Top integration
        and sustained throughput, Top RTL freeze and route).
-   * - Setup at SS is met by only 0.356 ps, on a line buffer's clock gate
-       enable, and hold by +9.4 ps at FF.
-     - The gate stands near the root of its branch, so its enable has the
-       least time of any path; its SLVT twin and the last repair stage's
-       swaps closed it. An enable register beside each gate would give
-       margin, which is an RTL change.
-     - The whole sign-off run of the top in the clean ``make signoff`` at
-       19cce91, whose layout is that of ba7f6d5 (record: Release 1.2).
-   * - Flat timing of both levels misses setup in ``func`` at SS by 0.3 ps
-       over the whole design, on the same clock gate enable; across the
-       tile boundary it has 121.0 ps, hold at FF has 7.8 ps, and the shift
-       mode passes.
-     - The router's timer, which the flat run uses, reads that enable path
-       0.6 ps slower than the sign-off command, about 0.5 ps of it because
-       it times a gate's inputs that carry one signal as switching together.
-       The stream outputs' -17.8 ps of release 1.1 came from the flat
-       script's port budgets, which now follow sign-off's.
-     - ``make check-flat`` on the clean run at 19cce91 (records: Flat timing
-       against the sign-off's port budgets, Release 1.2)
-   * - Registers that exchange data see up to 48.9 ps of skew across the
-       tile boundary (250 of 3,240 paths over 30 ps) and up to 82.9 ps along
-       the cross-die stages (3,221 of 9,961).
-     - The tree is the tree builder's own, from a ``clk`` pin on the west
-       edge. It met 30 ps on placement estimates; the router took the east
-       trunk over the top tile row, and the long nets below clock gates
-       spread over up to 521 um came out 22 to 58% longer than their span.
-     - ``make top-clock-branches`` on the layout of ba7f6d5 (record: Top
-       clock tree as built and as routed)
+   * - 63 of 11,189 register pairs along the cross-die stages see more
+       than 30 ps of skew (at most 39.8 ps); no pair across the tile
+       boundary does. Three line buffer SRAMs are 17.0 to 27.2 ps early on
+       their offsets, and every read and write of theirs meets setup and
+       hold.
+     - The registers' gated branches came out 3 to 11 ps later after the
+       route than the tree builder's estimate, most in the east half, and
+       the SRAMs' short legs on the ungated tree did not follow.
+     - ``make top-clock-branches`` on the layout of 83d877e with the
+       sign-off command's parasitics (record: Top clock tree, second round)

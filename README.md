@@ -14,95 +14,89 @@ from VDD and VSS bumps on a 50 um checkerboard.
 
 <img src="doc/images/lfx_top_routed.png" width="640" alt="The routed top with its supply nets hidden: two rows of four tiles under the top's wiring, the strips and the middle channel with their cells and signal wiring, SRAM columns at both ends">
 
-The picture is the routed top of the clean run at 19cce91 (its layout is
-that of ba7f6d5, byte for byte), drawn by `make top-picture` from its final
-DEF with the supply nets hidden and the signal layers M2 to M7 drawn faint
-over the cells.
+The picture is the routed top of commit 83d877e, the layout of its whole
+sign-off run, drawn by `make top-picture` from its final DEF with the supply
+nets hidden and the signal layers M2 to M7 drawn faint over the cells.
 
 ## Targets and results
 
-This is release 1.2. The RTL is frozen at commit 8283757. A clean
-`make -k -j 2 signoff SIGNOFF_TOP_FLAGS=--record` ran from an empty build
-folder in a clean clone at commit 19cce91 (record in `runs/`: Release 1.2):
-the tile ended SIGNOFF PASS (28 checks) and the top SIGNOFF OPEN, with 28
-checks passed and only the throughput goal open. The top's layout in that
-run is byte for byte that of ba7f6d5. The figures below are that run's
-unless the last column names another. Later commits change documents,
-records, project check scripts and make targets of reports, and of the
-sign-off configuration only the pending list's rows for the project's own
-checks; no input of the flow changed. Figures marked *estimate* rest on the SRAM's 3 mW
-and its typical-only model.
+The last release is 1.2 (commit 2295d99), whose figures came from a clean
+`make signoff` at 19cce91. Main has since taken a second RTL freeze
+(d107a33, records in `runs/`: Line buffer read captures), which captures the
+line buffer SRAMs' reads with no logic in between, and the designed clock
+tree of the plan's revision (record: Top clock tree, second round). The
+figures below come from commit 83d877e unless the last column names
+another: the tile's whole sign-off run (SIGNOFF PASS, 28 checks, its figures
+unchanged from release 1.2) and the top's whole run with `--record`, both in
+one build folder, where the top ended SIGNOFF OPEN with 28 checks passed and
+only the throughput goal open, and the project's checks on that layout. No
+clean `make signoff` from an empty build folder has been made at this
+commit, so it is not a release. Later commits change documents and records
+only. Figures marked *estimate* rest on the SRAM's 3 mW and its
+typical-only model.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +49.2 ps; top +0.356 ps, on a line buffer's clock gate enable | Release 1.2 |
-| Placed setup of the top before routing | no worse than -47 ps | -23.4 ps | Top route: regions and grid (R2) |
-| Hold at FF | slack >= 0 | tile +7.8 ps; top +9.4 ps | Release 1.2 |
-| Fabric clock and scan shift clock | 400 MHz and 100 MHz | constrained in both modes; the sdc, constrained and clocks checks pass at both levels | Release 1.2 |
-| Clock uncertainty | setup 30 ps, hold 8 ps | in every SDC; the sdc check passes at both levels | Release 1.2 |
-| Port delays | stream in 400 ps, stream out 470 ps, AHB-Lite and hresetn 1.1 ns | in every SDC; the constrained check passes at both levels | Release 1.2 |
-| Skew between registers that exchange data | at most 30 ps (plan, Timing) | **missed**: 250 of 3,240 paths across the tile boundary over it (at most 48.9 ps) and 3,221 of 9,961 cross-die paths (at most 82.9 ps) | Top clock tree as built and as routed |
-| Modes, full scan and clock gating | func and shift, chains within 10% of one length | 67 scan ports, tile chains 4 x 1,161, top clk chains 34 x 1,144 to 1,145 and one hclk chain of 94; the shift simulation passes through every chain of both final netlists | Release 1.2 |
-| Vt mix | SLVT at most 32% of cells | tile 14.6%, top 6.2% | Release 1.2 (check-vt) |
+| Main clock, setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack >= 0 | tile +49.2 ps; top +33.8 ps, on an SRAM read into `u_lbuf_6.stream_words` | Top clock tree, second round |
+| Placed setup of the top before routing | no worse than -47 ps | +16.9 ps | Top clock tree, second round |
+| Hold at FF | slack >= 0 | tile +7.8 ps; top +11.2 ps | Top clock tree, second round |
+| Fabric clock and scan shift clock | 400 MHz and 100 MHz | constrained in both modes; the sdc, constrained and clocks checks pass at both levels | Top clock tree, second round |
+| Clock uncertainty | setup 30 ps, hold 8 ps | in every SDC; the sdc check passes at both levels | Top clock tree, second round |
+| Port delays | stream in 400 ps, stream out 470 ps, AHB-Lite and hresetn 1.1 ns | in every SDC; the constrained check passes at both levels | Top clock tree, second round |
+| Skew between registers that exchange data | at most 30 ps between registers, each SRAM within 15 ps of its offset (plan, Timing) | **missed in part**: no pair across the tile boundary over 30 ps (at most 26.5 ps), 63 of 11,189 cross-die pairs over it (at most 39.8 ps), three SRAMs 17.0 to 27.2 ps early on their offsets; insertion 572 ps at SS | Top clock tree, second round |
+| Flat timing across the hierarchy | setup and hold met in both modes at both corners | pass: func setup at SS +33.9 ps (+131.0 ps across the tile boundary), hold at FF +7.8 ps | Top clock tree, second round (check-flat) |
+| Modes, full scan and clock gating | func and shift, chains within 10% of one length | 67 scan ports, tile chains 4 x 1,161, top clk chains 34 x 1,146 to 1,147 and one hclk chain of 94; the shift simulation passes through every chain of both final netlists | Top clock tree, second round |
+| Vt mix | SLVT at most 32% of cells | tile 14.6%, top 6.7% (945 cells swapped to SLVT after the route, no clock gate or register) | Top clock tree, second round (check-vt) |
 | Starting utilization | tile 58% beside the keep-out, top 52% | tile 58.7%, top 51.9% | tile-check, top-check |
 | Tile outline | 2:1 with a 10 um keep-out at one corner, at most 10,787 um2 | 146.88 x 73.44 um (10,787 um2), keep-out at the south-west corner | tile-check |
 | Top outline | derived once at 52% at the RTL freeze, then held; die at most 152,553.5 um2 | core 684.720 x 217.080 um, die 689.040 x 221.400 um (152,553.5 um2) | goals check |
 | Channels between tiles | at most 12 um | 6.48 um, middle channel 11.88 um | top-check |
-| Keep-outs free of top wires below M7 | every tile instance | pass on the final top (210,175 routed nets read) | Release 1.2 (top-check-routed) |
+| Keep-outs free of top wires below M7 | every tile instance | pass on the final top | Top clock tree, second round (top-check-routed) |
 | Layers | tile signals M1 to M6, top to M7, M8 and M9 power | tile M2 to M5, top M2 to M7, M8 and M9 the grid | routing check |
-| DRC and LVS | no violation | the routing, drc and lvs checks pass at both levels; the deck ran on 318 of the top's 1,587 windows, and its 18 rule classes that stock blocks also break are not judged | Release 1.2 |
-| Static IR drop, the top's share | at most 1.6% at peak on each rail | 1.213% VDD, 0.917% VSS at 103.1 mW | Release 1.2 |
-| Static IR drop per instance | 2.4% at peak and 3% at 1.25 times peak on each rail | pass: worst `u_tile_7` VSS 1.268% at peak and 1.584% at 1.25 times, worst VDD `u_tile_0` 1.095% and 1.369% (*estimate*) | Release 1.2 (check-ir) |
-| Peak-workload power | reported per instance | top 103.1 mW in all (*estimate*): SRAMs 24.2, tiles 8 x 5.67, clock tree 13.7, registers 11.7, the rest 8.3 mW | Release 1.2, Top peak power |
+| DRC and LVS | no violation | the routing, drc and lvs checks pass at both levels; the deck ran on 318 of the top's 1,587 windows, and its 16 rule classes that stock blocks also break are not judged | Top clock tree, second round |
+| Static IR drop, the top's share | at most 1.6% at peak on each rail | 1.236% VDD, 1.201% VSS at 102.0 mW | Top clock tree, second round |
+| Static IR drop per instance | 2.4% at peak and 3% at 1.25 times peak on each rail | pass: worst `u_tile_7` VSS 1.264% at peak and 1.579% at 1.25 times, worst VDD `u_tile_0` 1.088% and 1.361% (*estimate*) | Top clock tree, second round (check-ir) |
+| Peak-workload power | reported per instance | top 102.0 mW in all (*estimate*): SRAMs 24.1, tiles 8 x 5.67, clock tree 13.2, registers 11.7, the rest 7.6 mW | Top clock tree, second round (power-breakdown) |
 | Throughput, lines of 128 bytes or more | at least 14.0 bytes per cycle | **missed**: lowest 12.087 (tputmix), 13.393 (2048 then 40 x 128), 13.428 (tputlong), 14.029 (tput2049), 14.547 (tputalt), 15.058 (tput4096), 15.879 (tput128) | Top RTL freeze and route |
 | Result latency from the last word | at most 8 cycles | 5 to 6 cycles | tile directed test |
-| Cells | the sign-off command's size check allows 1.5 times the locked `cells`: 75,000 for the tile and 150,000 for the top | tile 42,281 and top 99,806 synthesized | size check |
-| Coverage | 90% of lines and branches | tile 100%/100%; top 100% of lines, 99.9% of branches | Release 1.2 |
-| Mutants | 85% of all, 70% of control | tile 30 of 30 and 18 of 20, top 27 of 30 and 17 of 20 | Mutants, Release 1.2 |
-| Testbench | under 60 s together | all twelve pass in the bench check | Release 1.2 |
+| Cells | the sign-off command's size check allows 1.5 times the locked `cells`: 75,000 for the tile and 150,000 for the top | tile 42,281 and top 100,380 synthesized | size check, Top clock tree, second round |
+| Coverage | 90% of lines and branches | tile 100%/100%; top 100% of lines, 99.9% of branches | Line buffer read captures |
+| Mutants | 85% of all, 70% of control | tile 30 of 30 and 18 of 20, top 27 of 30 and 17 of 20 | Mutants, Line buffer read captures |
+| Testbench | under 60 s together | all twelve pass in the bench check | Top clock tree, second round |
 
 ## Closed and open
 
-The tile is signed off: the clean run at 19cce91 ended SIGNOFF PASS with 28
+The tile is signed off: its whole run at 83d877e ended SIGNOFF PASS with 28
 checks, and its figures equal `runs/signoff.csv`.
 
-The top is routed and passes every sign-off check but one: its whole run in
-the clean `make signoff` at 19cce91 ended SIGNOFF OPEN, with the routing,
-drc, lvs, slack, electrical, power, ir, clocks and levels checks among the
-28 passed, and its figures are recorded in `runs/signoff.csv`. It is not
-signed off, because one item stays open in `signoff/pending`:
+The top is routed and passes every sign-off check but one: its whole run at
+83d877e ended SIGNOFF OPEN, with the routing, drc, lvs, slack, electrical,
+power, ir, clocks and levels checks among the 28 passed, and its figures are
+recorded in `runs/signoff.csv`. It is not signed off, because one item stays
+open in `signoff/pending`:
 
 * the throughput goal: lowest 12.087 bytes per cycle against 14.0, after
   three attempts, with its two causes (the streamer's port share and
   dispatch to the tile being read).
 
-`signoff/pending` also lists, under keys of the project's own checks:
+`signoff/pending` also lists, under a key of the project's own checks:
 
-* clock skew: the top's tree misses the plan's 30 ps between registers that
-  exchange data on the final layout (250 of 3,240 boundary paths over it, at
-  most 48.9 ps; 3,221 of 9,961 cross-die paths, at most 82.9 ps). The tree
-  is the tree builder's own, not the designed tree that the plan asks for.
-  A designed tree (the patch `runs/clock_tree_attempt1.patch`, branch
-  `clock-tree-designed`) brings the boundary
-  paths over 30 ps to 5 (at most 33.0 ps) with fewer SLVT swaps, but its
-  whole sign-off run missed setup by 24.3 ps on six SRAM read endpoints, so
-  it is not in this release (record: Top clock tree designed from its
-  branch report).
-* flat timing: both levels timed flat miss setup in func at SS by 0.3 ps,
-  on the line buffer clock gate enable that sign-off meets by 0.356 ps,
-  which the router's timer reads 0.6 ps slower; the shift mode and the fast
-  corner pass. The -17.8 ps of release 1.1 came from the flat script, which
-  counted output budgets differently from sign-off; it now reads sign-off's
-  port budgets (record: Flat timing against the sign-off's port budgets).
+* clock skew: the designed tree meets 30 ps on every register pair across
+  the tile boundary but leaves 63 of 11,189 cross-die pairs over it (at
+  most 39.8 ps), and three line buffer SRAMs are 17.0 to 27.2 ps early on
+  their offsets, whose reads and writes still meet setup and hold. The
+  registers' gated branches came out later after the route than the tree
+  builder's estimate, most in the east half. 46 of the clock nets routed
+  ahead of the signal nets are over 10% longer than their span (record:
+  Top clock tree, second round).
 
-The top's peak power is 103.1 mW. The 81.6 mW of release 1.1 had left out
-the tiles, whose power the top takes from the tile's own run and whose run
-was missing from that build folder, and both earlier figures counted each
-SRAM twice (record: Top peak power). The top's drop at the corrected power
-passes on the same grid.
+Flat timing of both levels passes in both modes at both corners (func at SS
++33.9 ps over the whole design, hold at FF +7.8 ps), so its earlier row is
+gone. The top's clock now enters at the middle of the north edge, and its
+insertion delay at SS fell from 770 ps to 572 ps.
 
 Closed: the specification and its review tables, the reference model with
-its compiler, the RTL of both levels frozen at commit 8283757, the
+its compiler, the RTL of both levels frozen at commit d107a33, the
 testbench, the constraints by mode, the tile from RTL to GDS with its views,
 and the top's outline, grid, scan chains, placement, route, timing, power
 and drop. Each limit, its cause and the run that measured it are given in
