@@ -392,8 +392,7 @@ Hand-off views
 ``make handoff`` builds every view of both levels from their final
 databases into ``build/handoff``, one folder for each level, with the
 digests of the files in ``contents.sha1``. On the final top of commit
-0238d32 it built all nine files of each level; it was not run on the layout
-of 83d877e.
+83d877e it built all nine files of each level.
 
 .. list-table::
    :header-rows: 1

@@ -237,3 +237,7 @@ What failed or went unchecked
   this round's placement is one draw.
 * No clean ``make signoff`` from an empty build folder was made at this
   commit, so release 1.3 is not made.
+
+``make handoff`` built all nine views of each level from this layout.
+``.ci/run`` passed on a clean clone of 2c29b6b with an empty home folder in
+532 s.
