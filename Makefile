@@ -129,6 +129,12 @@ $(TILE)/views/lfx_tile_%.lib: $(TILE)/9_final.odb.sum $(call tile_late_stamp,vie
 
 $(TILE)/views/lfx_tile.lef: $(TILE)/views/lfx_tile_ss.lib ;
 
+# hand-off constraints, one session for each mode and corner
+TILE_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TILE)/views/lfx_tile_$(mode)_$(corner).sdc))
+$(TILE_HANDOFF_SDC): $(TILE)/views/lfx_tile_%.sdc: $(TILE)/9_final.odb.sum $(call tile_late_stamp,views,views)
+	mkdir -p $(TILE)/views
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(call tile_late_stage,views,views,$<,$@)
+
 $(TILE)/layout.png: $(TILE)/9_final.odb.sum $(call stamp,tile_picture,scripts/layout_picture.tcl)
 	LAYOUT_DEF=$(TILE)/9_final.def LAYOUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash scripts/layout_picture.tcl > $(TILE)/picture.log 2>&1 || { tail -20 $(TILE)/picture.log; exit 1; }
@@ -272,6 +278,12 @@ $(TOP)/views/lfx_top_%.lib: $(TOP)/9_final.odb.sum $(TOP_TILE_LEF).sum $(addsuff
 
 $(TOP)/views/lfx_top.lef: $(TOP)/views/lfx_top_ss.lib ;
 
+TOP_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TOP)/views/lfx_top_$(mode)_$(corner).sdc))
+$(TOP_HANDOFF_SDC): $(TOP)/views/lfx_top_%.sdc: $(TOP)/9_final.odb.sum $(TOP_TILE_LEF).sum $(addsuffix .sum,$(TILE_VIEWS)) \
+                                              $(call top_late_stamp,views,handoff_views)
+	mkdir -p $(TOP)/views
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(call top_late_stage,views,handoff_views,$<,$@)
+
 # The top's clock tree by branch: as built on placement estimates, as routed, after the repairs and on the final
 # top at each corner, with the arrival and skew report on the first and last. The final top's parasitics are
 # those of its sign-off run, and the routed top is extracted in the session, into a file removed after it.
@@ -395,7 +407,7 @@ signoff-top: top-gds | signoff-tile
 # Both levels' views from their final databases, renamed after the level. The kit's extraction rules hold one
 # corner, so each level has one SPEF, which serves the SS, TT and FF timing corners alike.
 HANDOFF := build/handoff
-handoff: tile-gds tile-views top-gds top-views
+handoff: tile-gds tile-views top-gds top-views $(TILE_HANDOFF_SDC) $(TOP_HANDOFF_SDC)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in lfx_tile lfx_top; do \
@@ -403,7 +415,7 @@ handoff: tile-gds tile-views top-gds top-views
 	  cp build/$$level/$$level.gds build/$$level/views/$$level.lef build/$$level/views/$${level}_??.lib $(HANDOFF)/$$level/; \
 	  cp build/$$level/9_final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp build/$$level/9_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	  cp build/$$level/views/$${level}_func_??.sdc build/$$level/views/$${level}_shift_??.sdc $(HANDOFF)/$$level/; \
 	done
 	cd $(HANDOFF) && sha1sum */* > contents.sha1
 	cat $(HANDOFF)/contents.sha1

@@ -76,7 +76,8 @@ set_output_delay {*}$fabric -max $scan_budget [get_ports $fabric_scan_out]
 set_output_delay {*}$fabric -min 0 [get_ports $fabric_scan_out]
 
 # resets
-# hresetn is asserted and released on hclk edges, so it takes the bus budget like an ahb_ input
+# The fabric registers sample hresetn on hclk edges. It is released synchronously to hclk and held low for at
+# least two rising edges, so it takes the bus budget like an ahb_ input.
 set_input_delay {*}$fabric -max 1100 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 

@@ -22,6 +22,15 @@ read_liberty $::env(TILE_VIEWS)/lfx_tile_$corner.lib
 read_db $::env(INPUT)
 read_spef [file rootname $::env(INPUT)].spef
 
+# hand-off constraints of one mode at this corner, each budget resolved to the reference register that the
+# corner's own timing takes, as sign-off reads the constraints one mode and corner at a time
+if {[info exists ::env(MODE)]} {
+    set ::clock_tree_built 1
+    read_sdc [expr {$::env(MODE) eq "shift" ? $::env(SHIFT_SDC) : $::env(SDC)}]
+    write_sdc -digits 6 $::env(OUTPUT)
+    return
+}
+
 # The model would count the port driver into every arc, so its set_driving_cell lines are left out.
 set source [open $::env(SDC)]
 set lines [split [read $source] \n]
