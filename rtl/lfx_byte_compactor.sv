@@ -16,7 +16,8 @@ module lfx_byte_compactor (
   output logic [47:0]  out_columns,
   output logic [15:0]  out_starts,
   output logic [4:0]   out_count,
-  output logic [3:0]   out_flags
+  output logic [3:0]   out_flags,
+  output logic         idle
 );
 
   logic         entry_valid;
@@ -88,6 +89,8 @@ module lfx_byte_compactor (
       end
     end
   end
+
+  assign idle = !entry_valid && !middle_valid && !out_valid;
 
   // the value takes the lanes of the field's first digits, little endian, and its other digits are dropped
   for (genvar l = 0; l < 16; l++) begin : g_value

@@ -11,13 +11,12 @@ module lfx_byte_packer (
   output logic [127:0] out_data,
   output logic [15:0]  out_newline,
   output logic [4:0]   out_count,
-  output logic         out_last,
-  output logic         flushing,
-  output logic         holding
+  output logic         out_last
 );
 
   logic [3:0]   fill;
   logic         flush;
+  logic         resend;
   logic [127:0] held_data;
   logic [15:0]  held_newline;
 
@@ -30,6 +29,8 @@ module lfx_byte_packer (
   logic [15:0]  below_fill;
   logic [127:0] merged_data;
   logic [15:0]  merged_newline;
+  logic [15:0]  tail_lanes;
+  logic         tail_newline;
   logic [5:0]   total;
   logic         total_full;
 
@@ -68,7 +69,19 @@ module lfx_byte_packer (
   assign total = {2'b00, fill} + {1'b0, in_count};
   assign total_full = total >= 6'd16;
 
-  // a held tail goes out as a last beat of its own
+  // the bytes left over after a full word
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      tail_lanes[lane] = 4'(lane) < total[3:0];
+    end
+  end
+
+  assign tail_newline = |(rotated_newline & tail_lanes);
+
+  // A held tail goes out as a last beat of its own. A partial word with a new line end in it goes out as
+  // a short word and is kept, so that no line end waits for later input, and so does a tail with a line
+  // end left over after a full word. The word sent once it fills repeats those bytes, and the
+  // distributor resumes after the last line end it has taken.
   always_comb begin
     out_push = 1'b0;
     in_pop = 1'b0;
@@ -82,6 +95,11 @@ module lfx_byte_packer (
       out_newline = held_newline & below_fill;
       out_count = {1'b0, fill};
       out_last = 1'b1;
+    end else if (resend) begin
+      out_push = out_space;
+      out_data = held_data;
+      out_newline = held_newline & below_fill;
+      out_count = {1'b0, fill};
     end else if (in_valid) begin
       if (total_full) begin
         out_push = out_space;
@@ -92,6 +110,10 @@ module lfx_byte_packer (
         in_pop = out_space;
         out_count = total[4:0];
         out_last = 1'b1;
+      end else if (|in_newline) begin
+        out_push = out_space;
+        in_pop = out_space;
+        out_count = total[4:0];
       end else begin
         in_pop = 1'b1;
       end
@@ -102,15 +124,21 @@ module lfx_byte_packer (
     if (!rst_n) begin
       fill <= 4'd0;
       flush <= 1'b0;
+      resend <= 1'b0;
     end else if (flush) begin
       if (out_space) begin
         fill <= 4'd0;
         flush <= 1'b0;
       end
+    end else if (resend) begin
+      if (out_space) begin
+        resend <= 1'b0;
+      end
     end else if (in_pop) begin
       if (total_full) begin
         fill <= total[3:0];
         flush <= in_last && (total != 6'd16);
+        resend <= !in_last && tail_newline;
       end else if (in_last) begin
         fill <= 4'd0;
       end else begin
@@ -120,7 +148,7 @@ module lfx_byte_packer (
   end
 
   always_ff @(posedge clk) begin
-    if (!flush && in_pop) begin
+    if (!flush && !resend && in_pop) begin
       if (total_full) begin
         held_data <= rotated_data;
         held_newline <= rotated_newline;
@@ -130,8 +158,5 @@ module lfx_byte_packer (
       end
     end
   end
-
-  assign flushing = flush;
-  assign holding = flush || (fill != 4'd0);
 
 endmodule

@@ -106,6 +106,7 @@ module lfx_crossbar #(
   logic         item_emits;
   logic         pack_accept;
   logic         pack_idle;
+  logic         compact_idle;
 
   // line order and plan
   lfx_field_planner u_planner (
@@ -285,7 +286,8 @@ module lfx_crossbar #(
     .out_columns   (item_columns),
     .out_starts    (item_starts),
     .out_count     (item_count),
-    .out_flags     (item_flags)
+    .out_flags     (item_flags),
+    .idle          (compact_idle)
   );
 
   assign queue_pop = queue_pop_ready && queue_valid;
@@ -320,7 +322,7 @@ module lfx_crossbar #(
     .idle          (pack_idle)
   );
 
-  assign idle = !plan_busy && &lane_idle && !item_valid && pack_idle && !request_west_valid && !request_east_valid
+  assign idle = !plan_busy && &lane_idle && compact_idle && pack_idle && !request_west_valid && !request_east_valid
              && credits[0] == ($clog2(PORT_DEPTH)+1)'(PORT_DEPTH) && credits[1] == ($clog2(PORT_DEPTH)+1)'(PORT_DEPTH);
 
 endmodule

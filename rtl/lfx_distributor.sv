@@ -42,17 +42,18 @@ module lfx_distributor #(
   // input register
   logic         input_space;
   logic         input_valid;
-  logic [144:0] input_entry;
+  logic [145:0] input_entry;
   logic         input_pop;
   logic         ready;
+  logic         ready_stopping;
 
   lfx_skid_buffer #(
-    .WIDTH (145)
+    .WIDTH (146)
   ) u_input (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (s_axis_tvalid && ready),
-    .push_data  ({s_axis_tlast, s_axis_tkeep, s_axis_tdata}),
+    .push_data  ({ready_stopping, s_axis_tlast, s_axis_tkeep, s_axis_tdata}),
     .space      (input_space),
     .pop        (input_pop),
     .head_valid (input_valid),
@@ -66,8 +67,6 @@ module lfx_distributor #(
   logic [15:0]  packed_newline;
   logic [4:0]   packed_count;
   logic         packed_last;
-  logic         packer_flushing;
-  logic         packer_holding;
 
   lfx_byte_packer u_packer (
     .clk         (clk),
@@ -82,9 +81,7 @@ module lfx_distributor #(
     .out_data    (packed_data),
     .out_newline (packed_newline),
     .out_count   (packed_count),
-    .out_last    (packed_last),
-    .flushing    (packer_flushing),
-    .holding     (packer_holding)
+    .out_last    (packed_last)
   );
 
   logic         beat_valid;
@@ -139,6 +136,10 @@ module lfx_distributor #(
   logic         split;
   logic [4:0]   final_bytes;
   logic         boundary;
+  logic         beat_short;
+
+  // a short word that is not last carries a line end ahead of later bytes, and comes again once full
+  assign beat_short = !beat_last && !beat_count[4];
 
   assign scan_from = seg_in_beat ? seg_start : 4'd0;
 
@@ -224,7 +225,7 @@ module lfx_distributor #(
       step_end = 1'b1;
       after_end = 1'b1;
     end else begin
-      next_in_beat = 1'b0;
+      next_in_beat = beat_short && seg_in_beat;
       if (beat_last) begin
         next_start = 4'd0;
       end
@@ -242,6 +243,9 @@ module lfx_distributor #(
       end else if (beat_last) begin
         next_in_beat = 1'b0;
         next_start = 4'd0;
+      end else if (beat_short) begin
+        next_in_beat = 1'b1;
+        next_start = newline_pos + 4'd1;
       end else if (!enable) begin
         step_hold = 1'b1;
         next_in_beat = 1'b1;
@@ -374,22 +378,87 @@ module lfx_distributor #(
 
   assign ring_ok = seg_tiled ? (!step_word || can_word[seg_tile]) : (can_open[step_tile] && order_room);
 
-  // Clearing ENABLE stops the input at the next line end, so after it a line
-  // may still start and run to its end.
-  logic stopping;
-  logic stopped;
+  // Line ends taken from the input register and not yet reached by the segment logic. Once ENABLE is
+  // clear, a line still open at the input runs to its end, and the bytes of that last beat after the end
+  // are held: their line ends wait in held_ends until ENABLE is set again.
+  logic [15:0]  input_newline;
+  logic [4:0]   input_newlines;
+  logic         input_bytes;
+  logic         input_tail;
+  logic         input_open;
+  logic [4:0]   input_ends;
+  logic         input_stop;
+  logic         open_line;
+  logic         stop_taken;
+  logic         enabled_since;
+  logic         input_open_line;
+  logic [6:0]   lines_ahead;
+  logic [6:0]   lines_added;
+  logic [6:0]   lines_next;
+  logic [4:0]   held_ends;
+  logic         stopped;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stopping <= 1'b0;
-    end else if (enable) begin
-      stopping <= 1'b1;
-    end else if (step_go && after_end) begin
-      stopping <= 1'b0;
+  always_comb begin
+    input_newlines = 5'd0;
+    input_tail = 1'b0;
+    for (int lane = 0; lane < 16; lane++) begin
+      input_newline[lane] = input_entry[128 + lane] && (input_entry[8*lane +: 8] == 8'h0a);
+      input_newlines = input_newlines + 5'(input_newline[lane]);
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      if (input_entry[128 + lane]) begin
+        input_tail = !input_newline[lane];
+      end
     end
   end
 
-  assign stopped = !enable && !stopping;
+  assign input_bytes = input_entry[128];
+  assign input_open = (input_newlines != 5'd0) ? input_tail : (open_line || input_bytes);
+  assign input_ends = input_newlines + 5'(input_entry[144] && input_open);
+  assign input_stop = input_entry[145] && !enable && !enabled_since && !stop_taken && (input_ends != 5'd0);
+
+  always_comb begin
+    lines_added = 7'd0;
+    if (input_pop) begin
+      lines_added = input_stop ? 7'd1 : 7'(input_ends);
+    end
+    if (enable) begin
+      lines_added = lines_added + 7'(held_ends);
+    end
+    lines_next = lines_ahead + lines_added;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_line <= 1'b0;
+      stop_taken <= 1'b0;
+      enabled_since <= 1'b0;
+      held_ends <= 5'd0;
+      lines_ahead <= 7'd0;
+    end else begin
+      if (input_pop) begin
+        open_line <= !input_entry[144] && input_open;
+      end
+      // A beat taken after a write of 0 that is still in the input register when ENABLE is set again
+      // is an ordinary beat. The input register is empty whenever such a beat is taken.
+      if (enable) begin
+        enabled_since <= 1'b1;
+      end else if (!input_valid) begin
+        enabled_since <= 1'b0;
+      end
+      if (enable) begin
+        stop_taken <= 1'b0;
+        held_ends <= 5'd0;
+      end else if (input_pop && input_stop) begin
+        stop_taken <= 1'b1;
+        held_ends <= input_ends - 5'd1;
+      end
+      lines_ahead <= (step_go && after_end) ? lines_next - 7'd1 : lines_next;
+    end
+  end
+
+  assign input_open_line = open_line && !stop_taken;
+  assign stopped = !enable && !input_valid && !input_open_line && (lines_ahead == 7'd0);
 
   // A segment starts only while running, and waits for a tile, ring words and queue space.
   assign step_go = beat_valid && !(boundary && stopped) && !(emit && !out_space) && !(emit && !seg_tiled && !rotation && !choice_valid)
@@ -544,13 +613,10 @@ module lfx_distributor #(
     end
   end
 
-  // Beats are taken while enabled. Once disabled, one beat at a time is taken
-  // until the open line ends, so the bytes left over fit in the input register.
-  logic mid_line;
+  // Beats are taken while enabled. Once disabled, an open line takes one beat at a time until its end,
+  // and with no line open the input stops at once.
   logic ready_if_idle;
   logic ready_if_valid;
-
-  assign mid_line = !boundary || !stopped;
 
   // s_axis_tvalid arrives late, so it only picks between two prepared values
   always_comb begin
@@ -558,7 +624,7 @@ module lfx_distributor #(
       ready_if_idle = (input_pop && input_valid) || input_space;
       ready_if_valid = (input_pop && input_valid) || (input_space && !(ready && input_valid));
     end else begin
-      ready_if_idle = mid_line && !input_valid && !beat_valid && !packed_push && !packer_flushing;
+      ready_if_idle = input_open_line && !input_valid;
       ready_if_valid = ready_if_idle && !ready;
     end
   end
@@ -566,28 +632,22 @@ module lfx_distributor #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
-    end else if (s_axis_tvalid) begin
-      ready <= ready_if_valid;
+      ready_stopping <= 1'b0;
     end else begin
-      ready <= ready_if_idle;
+      ready <= s_axis_tvalid ? ready_if_valid : ready_if_idle;
+      ready_stopping <= !enable;
     end
   end
 
   assign s_axis_tready = ready;
 
-  // Idle once every sent entry has left its buffer's queue, which is after
-  // its order push has reached the queue. Bytes that wait ahead of the segment
-  // logic keep it busy only until the line end that stops the input, because
-  // the bytes after that end are held for the next enable.
-  logic bytes_waiting;
-
-  assign bytes_waiting = input_valid || packer_holding || beat_valid;
-
+  // Idle once the input has stopped, every line taken before the stop has been sent and every sent
+  // entry has left its buffer's queue, which is after its order push has reached the queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= boundary && !(stopping && bytes_waiting) && !out_valid && !push && !send_valid && (&credit_home);
+      idle <= boundary && stopped && !ready && !out_valid && !push && !send_valid && (&credit_home);
     end
   end
 
@@ -604,6 +664,10 @@ module lfx_distributor #(
       end
       assert (order_count <= OW'(ORDER))
         else $error("order queue overfilled");
+      assert (lines_ahead <= 7'd64)
+        else $error("line ends ahead of the segment logic overcounted");
+      assert (!(step_go && after_end) || (lines_next != 7'd0))
+        else $error("a line ended with no line end counted ahead of it");
     end
   end
 
