@@ -37,14 +37,19 @@ parameter ``NFA_STATES``, which is 48.
 Data flow
 ---------
 
-The distributor registers each input beat, finds the newline bytes and
-rotates each line so that it begins at byte 0 of a fresh word. It ends at
-most one line per cycle and holds ``s_axis_tready`` low for a beat that holds
-more. ``s_axis_tlast`` also ends an open line. A tile is offered a new line
-whenever its ring has room for the line's two result words and a first data
-word. Among those tiles, the one whose queued parsing ends first (the bytes
-written to its buffer and not yet parsed) gets the line, in rotation on
-ties. The tile number is pushed into the line-order queue.
+The distributor registers each input beat, packs partial beats into words,
+finds the newline bytes and rotates each line so that it begins at byte 0 of
+a fresh word. Its input buffers take further beats while it works through
+the line ends of a beat, and ``s_axis_tready`` falls only when they are full.
+A partial word that holds a line end is passed on at once, so no record
+waits for later input. ``s_axis_tlast`` also ends an open line. Once
+``ENABLE`` is cleared, the distributor takes beats only up to the end of a
+line open at the input and holds the rest of that beat (Interface, Enabling
+and disabling). A tile is offered a new line whenever its ring has room for
+the line's two result words and a first data word. Among those tiles, the
+one whose queued parsing ends first (the bytes written to its buffer and not
+yet parsed) gets the line, in rotation on ties. The tile number is pushed
+into the line-order queue.
 
 Each line buffer holds one ``fakeram_256x128`` used as a ring of 256 words. A
 line takes two words for its result and then its bytes, so the number of

@@ -62,7 +62,8 @@ Ordinary operation
      - Each buffer is a ring of whole lines, the tile choice passes over a
        buffer without room, and a line-order queue feeds the crossbar.
      - ``tputalt`` (lines alternating 512 and 128 bytes) gives 14.547 bytes
-       a cycle. ``tputmix`` gives 12.087, which B3 keeps open.
+       a cycle. ``tputmix`` gives 11.211 at the lowest of 32 draws, which B3
+       keeps open.
      - fixed
    * - O3
      - A descriptor beat per record used the whole 12.5% margin.
@@ -133,8 +134,9 @@ Limits, errors and mode changes
      - Nothing acted on ``s_axis_tlast``, so a stream without a final
        newline never closed its record and disabling never took effect.
      - medium
-     - ``s_axis_tlast`` ends an open line, and disabling takes effect at the
-       next line end or ``s_axis_tlast``.
+     - ``s_axis_tlast`` ends an open line. Disabling stops the input at once
+       when no line is open, and otherwise after the beat that ends the open
+       line (Interface, Enabling and disabling).
      - ``short`` passes.
      - fixed
    * - L5
@@ -188,9 +190,9 @@ Budgets
      - high
      - As O3 and L3.
      - Every throughput run, whose lowest figure is held to the limit of
-       14.0. ``tputmix`` gives 12.087, ``tputlong`` 13.428 and the
-       long-then-short case of ``starve`` 13.393, listed in
-       ``signoff/pending`` under goals.
+       14.0. ``tputmix`` gives 11.211 at the lowest of 32 draws,
+       ``tputlong`` 13.428 and the long-then-short case of ``starve``
+       13.393, listed in ``signoff/pending`` under goals.
      - open
    * - B4
      - Bumps starting 25 um in left the top tile row with half the bumps.
@@ -282,9 +284,9 @@ Second reading
      - Disabling in mid-beat left the start of the next line inside the
        block with no defined outcome.
      - medium
-     - Bytes after the line end stay in the distributor's input register,
-       do not count against draining, and begin the first line after
-       enabling again.
+     - The bytes after the line end in the beat that ended it, at most 15,
+       stay in the distributor unparsed, do not count against draining, and
+       begin the first line after enabling again.
      - ``short`` passes.
      - fixed
    * - F1
@@ -375,8 +377,8 @@ Revision
        queue, credit register) and 6 cycles for a far one, whose entries and
        credits also pass ``u_write_mid``. The queues hold 6 and 8 entries
        (``NEAR_QUEUE`` and ``FAR_QUEUE`` in ``lfx_top``). ``tput128``
-       gives 15.879 bytes a cycle. ``tputmix`` gives 12.087, which the line
-       order sets (B3).
+       gives 15.879 bytes a cycle. ``tputmix`` gives 11.211 at the lowest
+       of 32 draws, which the line order sets (B3).
      - fixed
    * - S3
      - A bump lattice of ten columns leaves the east 200 um of a 690 um die

@@ -200,6 +200,11 @@ Clocks
      - as above
      - While ``scan_en`` is high
 
+``hclk`` may run at any period of 2.5 ns or more that is at least 2.65
+times the ``clk`` period, and may stop between accesses while extraction
+runs. The handshake between the domains and its cycle counts are given for
+these clocks (Interface, section AHB-Lite slave).
+
 The insertion delay is the mean clock arrival from the pin at the top's
 ungated registers, which the chip's clock tree must allow for. The ``clk``
 figures come from the final top of commit 83d877e with the sign-off
@@ -318,7 +323,8 @@ Both resets are active low. The full rules are in Interface, section Resets.
        An AHB access in flight ends in ERROR. The fabric domain goes on.
    * - ``hresetn``
      - May be asserted asynchronously. Released synchronously to ``hclk``,
-       within the AHB-Lite budget.
+       within the AHB-Lite budget. Low for at least two rising ``hclk``
+       edges, or one cycle when asserted within that budget.
      - Resets the AHB-Lite slave. The transfer in the first cycle after
        the release is taken. An access that the main domain has started
        completes there, and its response is dropped. Extraction goes on.
@@ -413,7 +419,11 @@ digests of the files in ``contents.sha1``. On the final top of commit
      - The parasitics of the final layout. The kit's extraction rules hold
        one corner, which serves SS, TT and FF alike.
    * - SDC
-     - The ``func`` and ``shift`` constraints
+     - The ``func`` and ``shift`` constraints at each of SS, TT and FF
+       (``lfx_top_func_ss.sdc`` and so on), written from the final layout
+       with every port budget resolved to the register whose clock arrival
+       is nearest the mean at that corner, as sign-off applies it. They
+       source no script and stand alone.
 
 The SRAMs have a typical-only model, so every timing, power and drop figure
 that includes them is an estimate.
@@ -425,7 +435,9 @@ The tables have no reset, so they must be loaded after power-up and before
 extraction is enabled:
 
 1. Write 0 to ``CTRL``.
-2. Poll ``STATUS`` until ``DRAINED`` is 1.
+2. Poll ``STATUS`` until ``DRAINED`` is 1. With no line open at the input,
+   this ends without further input. With a line open, the input must first
+   deliver the beats up to that line's end.
 3. Write every ``TABLE`` word and ``FIELD_TYPE``, in any order. Each
    ``TABLE`` write goes to all eight tiles.
 4. Optionally, read words back from each tile after writing its number to
@@ -449,15 +461,18 @@ README's table of targets holds are not repeated here.
      - Cause
      - Run
    * - Sustained throughput falls below 14.0 bytes per cycle on three
-       orders: 12.087 on ``tputmix``, 13.428 on ``tputlong`` and 13.393 on a
-       2048-byte line followed by 40 lines of 128 bytes.
+       orders: 11.211 on ``tputmix`` (the lowest of 32 draws of its
+       definition), 13.428 on ``tputlong`` and 13.393 on a 2048-byte line
+       followed by 40 lines of 128 bytes.
      - While a tile parses, its streamer takes one port cycle in eight, so
        a line written into that buffer enters at seven words in eight once
        its write queue is full. Dispatch by earliest parse end sends the
        next line to the tile whose finished line the crossbar is about to
        read, so writes and reads meet on one port.
      - The twelve testbench runs at the freeze (records: Top integration
-       and sustained throughput, Top RTL freeze and route).
+       and sustained throughput, Top RTL freeze and route), and the 32
+       draws of ``tputmix`` at commit 1c323bf (Verification, Sustained
+       throughput).
    * - 63 of 11,189 register pairs along the cross-die stages see more
        than 30 ps of skew (at most 39.8 ps); no pair across the tile
        boundary does. Three line buffer SRAMs are 17.0 to 27.2 ps early on

@@ -37,7 +37,8 @@ Top-level ports
      - 1
      - ``hclk``
      - Fabric reset, active low, may be asserted asynchronously, released
-       synchronously to ``hclk``
+       synchronously to ``hclk``. Low at two rising edges of ``hclk`` at
+       least, or at one when asserted synchronously (Resets).
    * - ``s_axis_tdata``
      - in
      - 128
@@ -116,14 +117,27 @@ Input stream
 ------------
 
 A line is the bytes between two newline bytes (0x0A). The newline is not part
-of either line. ``s_axis_tlast`` also ends an open line, after the last valid
-byte of its beat, and the record of such a line carries the flag ``TLAST``. A
-beat with ``s_axis_tlast`` and no open line ends nothing. Empty lines are
-records too.
+of either line. A line is open at the input from its first byte until its
+end. ``s_axis_tlast`` also ends an open line, after the last valid byte of
+its beat, and the record of such a line carries the flag ``TLAST``. A beat
+with ``s_axis_tlast`` and no open line ends nothing, so a beat whose last
+valid byte is a newline gives no empty record for its ``s_axis_tlast``.
+Empty lines are records too.
 
-The distributor handles at most one line end per cycle. A beat that holds
-*n* line ends is held with ``s_axis_tready`` low for *n* - 1 extra cycles,
-so short lines are slower but never lost.
+A record never waits for later input. A line end in a beat of fewer than 16
+bytes without ``s_axis_tlast`` is passed on at once, and the bytes after it
+wait for the rest of their line.
+
+Beats wait in input buffers while the distributor works through their line
+ends. From idle, the input takes at least four beats in consecutive cycles
+whatever their line ends, so the beat that follows one with any number of
+line ends (0 to 16) is taken in the next cycle. The distributor then starts
+at most one line every three cycles. In a run of full beats of lines of 0 to
+15 bytes, the block takes one line every 2.7 to 3.3 cycles over the first 60
+beats from idle, every 3.3 to 3.9 cycles over the first 600 beats and every
+3.9 to 4.0 cycles over the first 3,000. After that it takes one line every
+4.0 to 4.1 cycles, the rate at which their records leave. Once the input
+buffers are full, ``s_axis_tready`` is held low, and no line is lost.
 
 A line longer than 2048 bytes is overlong. Its record holds the line's raw
 bytes, as one string in column 0, with the flag ``OVERLONG``. The line is not
@@ -210,10 +224,12 @@ ERROR response and changes nothing.
    * - 0x0004
      - ``STATUS``
      - RO
-     - bit 0 ``RUNNING`` (``ENABLE`` is set or the distributor still holds an
-       open line), bit 1 ``DRAINED`` (disabled, and no line is left in the
-       distributor, the line buffers, the tiles, the line-order queue or the
-       crossbar)
+     - bit 0 ``RUNNING`` (``ENABLE`` is set, or the input still takes the
+       beats of an open line, or the distributor still holds a line accepted
+       before the stop, not counting the bytes held after it), bit 1
+       ``DRAINED`` (the input has stopped, and no line accepted before the
+       stop is left in the distributor, the line buffers, the tiles, the
+       line-order queue or the crossbar)
    * - 0x0008
      - ``FIELD_TYPE``
      - RW, drained only
@@ -228,7 +244,8 @@ ERROR response and changes nothing.
    * - 0x0010
      - ``RECORDS``
      - RO
-     - Records sent since ``rst_n``, modulo 2\ :sup:`32`
+     - Records sent since ``rst_n``, modulo 2\ :sup:`32`. A read counts
+       every record whose last beat was taken before its address phase.
    * - 0x0014
      - ``CONFIG``
      - RO
@@ -239,22 +256,43 @@ ERROR response and changes nothing.
      - Tile table word (address - 0x1000) / 4. A write goes to all eight
        tiles. A read returns the word of the tile in ``TILE_SEL``.
 
+Bits that the table does not list in ``CTRL``, ``STATUS``, ``FIELD_TYPE``,
+``TILE_SEL`` and ``CONFIG`` read as 0 and ignore writes.
+
 Writes to ``FIELD_TYPE`` and ``TABLE`` are accepted only while ``ENABLE`` is 0
 and ``DRAINED`` is 1. Otherwise they get an ERROR response and change
-nothing. A table write that ends in ERROR because of ``rst_n`` leaves its word
-undefined in every tile.
+nothing, and this holds for every word of the ``TABLE`` window, listed in
+Tile tables or not. A table write that ends in ERROR because of ``rst_n``
+leaves its word undefined in every tile, and such a ``FIELD_TYPE`` write
+leaves either the old or the new value.
 
 Enabling and disabling
 ----------------------
 
 After ``rst_n``, ``ENABLE`` is 0 and ``s_axis_tready`` is low. Writing 1
-lets lines in. Writing 0 takes effect at the next line end or
-``s_axis_tlast``, also when no line is open at the time of the write. From
-then on ``s_axis_tready`` stays low. The bytes accepted after that line end
-stay in the distributor, at most 78 bytes from at most five beats. They do
-not count against draining, and they begin the first line after ``ENABLE``
-is set again. ``DRAINED`` rises when every accepted line has
-left as a record.
+lets lines in, and beats are taken while ``ENABLE`` is 1. Writing 0 stops the
+input:
+
+* With no line open (every byte taken so far belongs to a line that has
+  ended), the input stops at once. ``s_axis_tready`` is low from the second
+  ``clk`` edge after ``ENABLE`` falls, and no further beat is taken. Beats
+  taken on the first two edges after ``ENABLE`` falls count as taken before
+  the write.
+* With a line open, the input takes beats one at a time, with
+  ``s_axis_tready`` low for at least one cycle between them, until a beat
+  that ends that line (a newline in it, or ``s_axis_tlast``). After that
+  beat ``s_axis_tready`` stays low.
+
+The bytes that follow the line's end in the beat that ended it, at most 15
+bytes and all from that beat, stay in the distributor and are not parsed,
+even where they hold further newlines or an ``s_axis_tlast`` end. They begin
+the first line after ``ENABLE`` is set again and are parsed with the tables
+then in force. No other byte is held.
+
+The lines accepted before the stop are those of the beats taken while
+``ENABLE`` was 1 and the open line that the last beat ended. Each of them
+leaves as a record before ``DRAINED`` rises, and ``DRAINED`` never rises
+while the input still takes beats.
 
 AHB-Lite slave
 --------------
@@ -263,6 +301,18 @@ Every access to the main domain crosses through a four-phase request and
 acknowledge handshake, so each access has wait states. ``ahb_hresp`` is OKAY
 or ERROR, and ERROR is the usual two-cycle response. ``ahb_hburst`` and
 ``ahb_hprot`` are ignored, and IDLE and BUSY transfers get a zero-wait OKAY.
+
+At the rated clocks a register access has at most 6 wait states and a
+``TABLE`` access at most 9. In the first accesses after either reset these
+become 8 and 11. An ERROR response starts after at most 8 wait states. An
+access that waits longer than this has hung.
+
+The handshake, these wait states and the ``hclk`` cycles counted in Resets
+hold for a ``clk`` period of 943 ps or more and an ``hclk`` period of 2.5 ns
+or more, with the ``hclk`` period at least 2.65 times the ``clk`` period, as
+at the rated clocks. ``hclk`` may stop between accesses, and extraction goes
+on while it is stopped. The four ``hclk`` cycles after ``rst_n`` rises are
+its first four edges, so with ``hclk`` stopped they follow its restart.
 
 Resets
 ------
@@ -317,9 +367,15 @@ retries such an access.
 
 ``hresetn`` alone resets the fabric domain. It may be asserted
 asynchronously, and must be released synchronously to ``hclk``, so the
-transfer in the first cycle after it is taken. An access
-that the main domain has started completes there, and its response is
-dropped.
+transfer in the first cycle after it is taken. An access that the main
+domain has started completes there, and its response is dropped.
+``ahb_hreadyout`` is high from the first ``hclk`` edge with ``hresetn`` low.
+
+``hresetn`` must be low at two rising edges of ``hclk`` at least, or for one
+cycle when it is asserted synchronously within the AHB-Lite input budget.
+An assertion that meets a single edge inside its setup window can reset only
+some of the fabric registers. Those left running can skip the wait below, so
+that a late acknowledge of the withdrawn access completes the next one.
 
 After either reset, the main side serves no request until it has seen the
 request low, and the fabric side raises none until it has seen the
@@ -353,6 +409,11 @@ Requests that meet
    * - ``TABLE`` word
      - AHB write, AHB read
      - AHB accesses are served one at a time in order.
+   * - Stream input
+     - beat offered while the input is stopped, ``TABLE`` or
+       ``FIELD_TYPE`` write
+     - The beat waits with ``s_axis_tready`` low, and the write is
+       accepted once drained.
    * - Main domain
      - ``rst_n``, AHB access in flight
      - The access ends in ERROR.
@@ -445,15 +506,21 @@ Every tile port is registered on both sides of the tile boundary.
      - Scan, outputs tied low in the RTL
 
 After a ``line_last`` word with ``line_count`` of 2, the next cycle must have
-``line_valid`` low. The tile uses that cycle to close the line.
+``line_valid`` low. The tile uses that cycle to close the line. A table read
+in the cycle after a write of the same word returns the new word.
+
+The top holds a tile's ``rst_n`` low for at least two cycles. ``line_valid``
+is low from the cycle after ``rst_n`` falls, and no line reaches the tile
+before ``ENABLE`` is set again.
 
 Tile tables
 -----------
 
 Table words are addressed in 32-bit words. Bits for states at or beyond
 ``NFA_STATES``, and every word of the window that the table below does not
-list, read as 0 and ignore writes, and such accesses get OKAY. The tables
-have no reset.
+list, read as 0 and ignore writes. A read of such a word gets OKAY, and a
+write gets OKAY only while drained, like every ``TABLE`` write (section
+Registers). The tables have no reset.
 
 .. list-table::
    :header-rows: 1

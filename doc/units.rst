@@ -30,6 +30,9 @@ Module list
      - ``u_write_mid``
      - Register stage near the middle of the die on the far buffers' write
        path and the line-order pushes, both ways
+   * - ``lfx_byte_packer``
+     - ``u_packer`` in the distributor
+     - Packs partial input beats into words
    * - ``lfx_tile_chooser``
      - ``u_chooser`` in the distributor
      - Tile with room whose queued bytes end first
@@ -115,6 +118,13 @@ the suffix ``[t]`` as flattened vectors.
    * - ``stream_at`` (9)
      - buffer
      - Ring pointer of the streamer's next word
+
+The byte packer collects the bytes of partial beats into words. A partial
+word that holds a new line end goes out at once as a short word and is kept,
+and so do the bytes left over after a full word when they hold a line end.
+The word sent once later bytes fill it repeats those bytes. The
+distributor resumes after the last line end that it has taken, so no line
+end waits for later input.
 
 Each line takes two result words and then its bytes from a fresh word, so
 the number of lines that a ring holds is bounded by its 256 words alone. The
@@ -311,6 +321,10 @@ after it, so that the stage can be placed near the middle.
      - ``lfx_csr``
      - ``record_done``
 
+``RUNNING`` is ``ENABLE`` high or the distributor's staged ``idle`` bit low.
+The distributor is idle once its input has stopped and every line taken
+before the stop has been sent and has left its buffer's write queue, so the
+bytes that it holds after the stop leave it idle.
 ``DRAINED`` is ``ENABLE`` low and every staged ``idle`` bit high. The idle
 bits share one stage, so a line that passes from one unit to the next is seen
 in one of them in every cycle. ``ENABLE`` takes one stage to the distributor

@@ -202,12 +202,16 @@ of Design review that the run covers.
      - 400 short and empty lines, lines split across beats or ended by
        ``s_axis_tlast``, empty beats, input gaps and a random
        ``m_axis_tready``, then overlong lines of 16,461, 4200 and 2100
-       bytes ended by ``s_axis_tlast``
+       bytes ended by ``s_axis_tlast``. Then the ``stop`` cases: line ends
+       in partial beats with no beat after them, runs of full beats of
+       short lines disabled as their last beat is taken, and a line with
+       ``s_axis_tlast`` offered while the input is stopped.
      - Many line ends per beat, ERROR cases, table writes while enabled,
        while draining and while drained, ``RUNNING`` while a line whose
-       only byte so far came in a one-byte beat is open, and in every
-       buffer a chunk whose head is read back from the ring with a length
-       unlike that of the head before it
+       only byte so far came in a one-byte beat is open, records that leave
+       without later input, the stop with no line open, a stopped input
+       that takes no beat, and in every buffer a chunk whose head is read
+       back from the ring with a length unlike that of the head before it
      - L4, R6, D3
    * - ``backpressure``
      - The first 300 lines of the ``tput128`` case with ``m_axis_tready``
@@ -335,7 +339,7 @@ figures in bytes per cycle:
      - 15.879
      - met
    * - ``tputmix``
-     - 12.087
+     - 11.211 (lowest of 32 draws)
      - missed
    * - ``tputalt``
      - 14.547
@@ -355,6 +359,15 @@ figures in bytes per cycle:
    * - ``starve``, second case (burst)
      - 5.687
      - not bounded
+
+The ``tputmix`` case is one draw of its definition, and its figure depends on
+the draw. ``scripts/tputmix_draws.py`` writes further draws with the case
+generator, each from a seed of its own in place of the generator's, and runs
+each through the testbench in Verilator. At commit 1c323bf (the RTL of the
+second freeze) the committed draw gave 12.087, and seeds 1 to 32 but 15,
+whose tail the generator refuses as shorter than 36 KB, gave 11.211 (seed
+32) to 12.850 (seed 6). The table gives the lowest of these 32 draws. The
+sign-off command's bench check runs the committed draw.
 
 The second case of the ``starve`` run is a record check and has no window.
 Its last line of 2048 bytes is parsed alone for 1,024 cycles after the
