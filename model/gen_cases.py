@@ -254,6 +254,71 @@ def case_short(rng):
     return LOG_FIELDS, segments
 
 
+# Lines of the stop tests, 40 of up to three letters and digits packed into
+# full beats, the last beat with tlast. The opening comes first, and an empty
+# beat with tlast and an empty beat close the case.
+STOP_TEXT = b"acfkvxAFKX0379"
+STOP_LINES = 40
+
+# beats that each end a line at their last byte with no later beat, in groups
+# of one, two, five, two, two and two beats. In the fifth group a full beat
+# follows two bytes, so the line end lies in the bytes left over after a
+# full word. The full beat is closed by the group after it.
+STOP_GROUPS = ([(b"aaaa\n", "beat"), (b"bbbb\n", "beat"), (b"cc\n", "beat")] + [(b"\n", "beat")] * 5
+               + [(b"aaaaaaaaaaaa", "beat"), (b"aa\n", "beat")]
+               + [(b"ab", "beat"), (b"c" * 15 + b"\n", None)]
+               + [(b"aaaaaaaaa\n", "beat"), (b"bbbbbbb\n", "beat")])
+
+# one line in a beat with tlast, offered while the input is stopped
+STOP_WAITING = [(b"aaaa\n", "tlast")]
+
+
+def case_stop(rng, fields, opening):
+    lines = [bytes(rng.choice(STOP_TEXT) for _ in range(rng.randint(0, 3))) for _ in range(STOP_LINES)]
+    segments = list(opening)
+    segments += [(line + b"\n", None) for line in lines[:-1]]
+    segments.append((lines[-1] + b"\n", "tlast"))
+    segments += [(b"", "tlast"), (b"", "beat")]
+    return fields, segments
+
+
+# A line opened by a partial and a full beat and ended by a full beat whose
+# last three bytes begin the next line. The case after it starts with those
+# three bytes in a beat of their own and parses them with other tables.
+HELD_OPENING = [(b"aaaa\n", "beat"), (b"b" * 16, None), (b"c" * 12 + b"\nddd", None)]
+HELD_CLOSING = [(b"ddd", "beat"), (b"=7 k12 v3\n", None), (b"c1f=2 @AB\n", None), (b"_42 %ff", "tlast")]
+
+# Empty lines in full beats, then a line begun by two bytes, a beat that ends
+# it and holds one more line and the start of another, and a beat that ends
+# that one.
+STALE_EMPTY_BEATS = 12
+STALE_CLOSING = [(b"xx", "beat"), (b"y\nr\nss", "beat"), (b"tt\n", "beat")]
+
+
+def case_held(rng):
+    segments = list(HELD_OPENING) + [(b"\n" * 16 * STALE_EMPTY_BEATS, None)] + list(STALE_CLOSING)
+    return LOG_FIELDS, segments
+
+
+def case_held_closing(rng):
+    return TAG_FIELDS, list(HELD_CLOSING)
+
+
+# Lines that each end at the last byte of a beat, so that any run of them can
+# be sent alone. Their lengths spread the time at which a record leaves.
+DRAIN_LINES = 24
+
+
+def case_drain(rng):
+    segments = []
+    for _ in range(DRAIN_LINES):
+        length = rng.randint(150, 300)
+        if (length + 1) % 16 == 0:
+            length += 1
+        segments.append((log_line(rng, length) + b"\n", "beat"))
+    return LOG_FIELDS, segments
+
+
 def case_fields(rng):
     lines = [
         b"path=a/b/c",
@@ -869,6 +934,13 @@ CASES = {
     "classes": functools.partial(case_classes, False),
     "classes2": functools.partial(case_classes, True),
     "repeats": case_repeats,
+    "stop": functools.partial(case_stop, fields=LOG_FIELDS, opening=STOP_GROUPS),
+    "stop2": functools.partial(case_stop, fields=TAG_FIELDS, opening=STOP_WAITING),
+    "stop3": functools.partial(case_stop, fields=DIRECTED_FIELDS, opening=STOP_WAITING),
+    "stop4": functools.partial(case_stop, fields=LOG_FIELDS, opening=STOP_WAITING),
+    "stop5": case_held,
+    "stop6": case_held_closing,
+    "drain": case_drain,
 }
 CASES["random"] = case_random
 for number in range(RANDOM_SETS):
@@ -940,7 +1012,8 @@ def case_files(name, states):
         for state, value in enumerate(tables.flags):
             rows.append(f"// state {state} " + " ".join(label for bit, label in enumerate(labels)
                                                           if value >> bit & 1))
-    detail = name in ["fields", "short", "tags", "ties", "ties2"] + DRAWN_CASES
+    detail = name in ["fields", "short", "tags", "ties", "ties2", "stop", "stop2", "stop3", "stop4", "stop5", "stop6"]
+    detail = detail or name in DRAWN_CASES
     for index, result in enumerate(outcome):
         flags = [label for bit, label in ((64, "OVERLONG"), (65, "CONVERT"), (66, "TLAST"))
                  if result.flags >> bit & 1]

@@ -239,14 +239,24 @@ module lfx_tb;
   // verdict
   int failures;
 
-  task automatic finish_run();
+  // The verdict is given by a process of its own, and callers only wait for it. The simulator copies a
+  // task's body into every call, and the run ends from well over a thousand places.
+  bit run_over = 1'b0;
+
+  initial begin
     int total;
+    wait (run_over);
     total = failures + u_sink.mismatches + u_sink.load_errors + u_source.load_errors;
     $display("FIGURE cycles %0d", cycle);
     if (total != 0)
       $fatal(1, "BENCH FAIL: %0d failed checks", total);
     $display("BENCH PASS");
     $finish;
+  end
+
+  task automatic finish_run();
+    run_over = 1'b1;
+    wait (!run_over);
   endtask
 
   task automatic fail(input string message);
@@ -456,18 +466,26 @@ module lfx_tb;
   endtask
 
   // status
-  task automatic wait_drained(input string when);
+  task automatic poll_drained(input int polls, input string when, output bit drained);
     logic [31:0] status;
-    for (int poll = 0; poll < 400; poll++) begin
+    drained = 0;
+    for (int poll = 0; poll < polls && !drained; poll++) begin
       read_expect(STATUS, status, OKAY);
       if (status[1] === 1'b1) begin
+        drained = 1;
         if (status[0] !== 1'b0)
           fail($sformatf("STATUS %h is DRAINED and RUNNING at once %s", status, when));
-        return;
       end
     end
-    fail($sformatf("DRAINED never rose %s", when));
-    finish_run();
+  endtask
+
+  task automatic wait_drained(input string when);
+    bit drained;
+    poll_drained(400, when, drained);
+    if (!drained) begin
+      fail($sformatf("DRAINED never rose %s", when));
+      finish_run();
+    end
   endtask
 
   task automatic wait_cycles_until_records(input int records, input int limit);
@@ -1222,6 +1240,290 @@ module lfx_tb;
     // the stream ended in mid-line with s_axis_tlast
     settle_and_drain("after a stream ended by s_axis_tlast");
     write_expect(TABLE + 16'(4 * written[0]), table_value[written[0]], OKAY);
+
+    run_stop();
+  endtask
+
+  // stop rule
+  // Every line taken before ENABLE is cleared must leave as a record before
+  // DRAINED rises, with no later input. With no line open, the input stops
+  // at once.
+  localparam int STOP_RECORD_CYCLES = 300;
+  localparam int STOP_HOLD_CYCLES = 2000;
+  localparam int STOP_EMPTY_CYCLES = 1000;
+  localparam int STOP_QUIET_CYCLES = 300;
+  localparam int STOP_ROUNDS = 4;
+  localparam int STOP_ROUND_LINES = 40;
+  localparam int STOP_GROUPS = 4;
+  localparam int STOP_GROUP_BEATS [STOP_GROUPS] = '{1, 2, 5, 2};
+  localparam string STOP_OTHER_TABLES = "tests/cases/workload/tables.hex";
+
+  // output beat of the loaded case where a record starts
+  function automatic int first_beat_of(input int record);
+    int records;
+    records = 0;
+    for (int i = 0; i < u_sink.count; i++) begin
+      if (records == record)
+        return i;
+      if (u_sink.expected[i][216])
+        records++;
+    end
+    return u_sink.count;
+  endfunction
+
+  function automatic int line_ends_between(input int first, input int last);
+    int ends;
+    bit line_open;
+    logic [147:0] beat;
+    ends = 0;
+    line_open = 0;
+    for (int i = first; i < last; i++) begin
+      beat = u_source.beats[i];
+      ends += line_ends_in(beat[127:0], beat[143:128], beat[144], line_open);
+    end
+    return ends;
+  endfunction
+
+  function automatic bit ends_in_partial_beat(input logic [147:0] beat);
+    int count;
+    count = $countones(beat[143:128]);
+    return count > 0 && count < 16 && beat[8*(count-1) +: 8] == 8'h0A;
+  endfunction
+
+  // The lines of a round come in full beats, the last with s_axis_tlast,
+  // and an empty beat with s_axis_tlast and an empty beat close the case.
+  task automatic check_stop_case(input int round_beat, input int opening_records);
+    logic [147:0] beat;
+    bit good;
+    good = u_sink.records_expected == STOP_ROUND_LINES + opening_records && u_source.count >= round_beat + 3;
+    for (int i = round_beat; good && i < u_source.count - 3; i++)
+      good = u_source.beats[i][144:128] === 17'h0_FFFF;
+    beat = u_source.beats[u_source.count - 3];
+    good &= beat[144] === 1'b1 && beat[128] === 1'b1;
+    good &= u_source.beats[u_source.count - 2][144:128] === 17'h1_0000;
+    good &= u_source.beats[u_source.count - 1][144:128] === 17'h0_0000;
+    if (!good) begin
+      fail($sformatf("case %s does not hold %0d lines in full beats from beat %0d, the last with s_axis_tlast, then an empty beat with s_axis_tlast and an empty beat",
+                     case_name, STOP_ROUND_LINES, round_beat));
+      finish_run();
+    end
+  endtask
+
+  // rst_n with both streams idle, so that a stop test starts with nothing
+  // left in the block by the one before
+  task automatic reset_idle();
+    logic [31:0] data;
+    u_source.stop();
+    assert_main_reset();
+    wait_regions_in_reset();
+    rst_n = 1'b1;
+    wait_regions_released();
+    read_after_reset(CONFIG, data);
+    if (data !== config_value)
+      fail($sformatf("CONFIG after rst_n reads %h, expected %h", data, config_value));
+    check_after_main_reset();
+  endtask
+
+  task automatic wait_beats_taken(input int upto, input int limit, input string what, output bit taken);
+    taken = 1;
+    for (int waited = 0; u_source.next_beat < upto; waited++) begin
+      if (waited >= limit) begin
+        fail($sformatf("input at beat %0d of %0d, %0d cycles after %s", u_source.next_beat, upto, limit, what));
+        taken = 0;
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // The offered beat waits with s_axis_tready low, and no record leaves.
+  task automatic expect_held(input int cycles, input string what);
+    int first;
+    bit ready_seen;
+    bit output_seen;
+    first = u_source.next_beat;
+    ready_seen = 0;
+    output_seen = 0;
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk);
+      if (s_axis_tready !== 1'b0 && !ready_seen) begin
+        ready_seen = 1;
+        fail($sformatf("s_axis_tready high %0d cycles after %s", i, what));
+      end
+      if (m_axis_tvalid !== 1'b0 && !output_seen) begin
+        output_seen = 1;
+        fail($sformatf("m_axis_tvalid high %0d cycles after %s", i, what));
+      end
+    end
+    if (u_source.next_beat != first)
+      fail($sformatf("%0d beats taken in the %0d cycles after %s", u_source.next_beat - first, cycles, what));
+  endtask
+
+  task automatic expect_quiet(input int cycles, input string what);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk);
+      if (m_axis_tvalid !== 1'b0) begin
+        fail($sformatf("m_axis_tvalid high %0d cycles after %s", i, what));
+        return;
+      end
+    end
+  endtask
+
+  // Each group ends its last line in a partial beat without s_axis_tlast,
+  // and no beat follows it. Its records must leave, and DRAINED must rise
+  // once ENABLE is cleared. Every group starts from rst_n.
+  task automatic stop_groups(output int next_beat, output int next_record);
+    int first;
+    int last;
+    int lines;
+    longint taken_cycle;
+    bit taken;
+    bit drained;
+    first = 0;
+    next_record = 0;
+    for (int group = 0; group < STOP_GROUPS; group++) begin
+      last = first + STOP_GROUP_BEATS[group];
+      lines = line_ends_between(first, last);
+      if (u_source.beats[last - 1][144] !== 1'b0 || !ends_in_partial_beat(u_source.beats[last - 1]) || lines == 0) begin
+        fail($sformatf("beat %0d of case %s does not end a line in a partial beat without s_axis_tlast", last - 1,
+                       case_name));
+        finish_run();
+      end
+      reset_idle();
+      u_sink.restart_at(first_beat_of(next_record), next_record);
+      records_base = -next_record;
+      write_expect(CTRL, 32'h1, OKAY);
+      u_source.restart(first, 0);
+      u_source.pause_at = last;
+      wait_beats_taken(last, 200, "ENABLE was set", taken);
+      if (taken) begin
+        taken_cycle = u_source.last_cycle;
+        while (u_sink.records < next_record + lines && cycle - taken_cycle < STOP_RECORD_CYCLES)
+          @(posedge clk);
+        if (u_sink.records < next_record + lines)
+          fail($sformatf("%0d of the %0d records of beats %0d to %0d out %0d cycles after the last of them, with no later beat",
+                         u_sink.records - next_record, lines, first, last - 1, STOP_RECORD_CYCLES));
+        else
+          $display("beats %0d to %0d with no later beat: %0d records, the last %0d cycles after the last beat", first,
+                   last - 1, lines, u_sink.last_cycle - taken_cycle);
+      end
+      write_expect(CTRL, 32'h0, OKAY);
+      poll_drained(100, "after a line end in a partial beat", drained);
+      if (!drained)
+        fail($sformatf("DRAINED did not rise after ENABLE was cleared behind beats %0d to %0d", first, last - 1));
+      else
+        check_records_register("after a line end in a partial beat");
+      first = last;
+      next_record += lines;
+    end
+    next_beat = first;
+  endtask
+
+  // ENABLE is cleared as soon as the last beat of the round is taken, while
+  // the distributor still holds many of its line ends.
+  task automatic stop_round(input int first_record);
+    bit taken;
+    wait_beats_taken(u_source.count - 2, 4000, $sformatf("ENABLE was set for the lines of case %s", case_name), taken);
+    if (!taken)
+      finish_run();
+    write_expect(CTRL, 32'h0, OKAY);
+    wait_drained($sformatf("after the lines of case %s", case_name));
+    if (u_sink.records != u_sink.records_expected)
+      fail($sformatf("DRAINED read 1 with %0d of the %0d records of the lines of case %s out",
+                     u_sink.records - first_record, u_sink.records_expected - first_record, case_name));
+    check_records_register($sformatf("after the lines of case %s", case_name));
+    $display("case %s: %0d records out when DRAINED read 1", case_name, u_sink.records - first_record);
+  endtask
+
+  // Other tables, then ENABLE with no input, and nothing may leave. ENABLE
+  // is then cleared with no line open.
+  task automatic stop_other_tables();
+    load_tables(STOP_OTHER_TABLES);
+    program_tables();
+    check_tables(2);
+    write_expect(CTRL, 32'h1, OKAY);
+    expect_quiet(STOP_QUIET_CYCLES, $sformatf("ENABLE was set with other tables after case %s", case_name));
+    write_expect(CTRL, 32'h0, OKAY);
+    wait_drained("with other tables");
+  endtask
+
+  // An empty beat with s_axis_tlast ends nothing, so neither it nor the
+  // empty beat after it may be taken while ENABLE is clear.
+  task automatic stop_empty_beats();
+    bit taken;
+    u_source.pause_at = -1;
+    expect_held(STOP_EMPTY_CYCLES, "two empty beats were offered with ENABLE clear");
+    read_check(STATUS, 32'h2, 32'h3, "STATUS with empty beats waiting");
+    write_expect(CTRL, 32'h1, OKAY);
+    wait_beats_taken(u_source.count, 200, "ENABLE was set behind two empty beats", taken);
+    expect_quiet(STOP_QUIET_CYCLES, "two empty beats were taken");
+    write_expect(CTRL, 32'h0, OKAY);
+    wait_drained("after two empty beats");
+    check_records_register("after two empty beats");
+  endtask
+
+  // After a drained table write, a line in a beat with s_axis_tlast is
+  // offered. It must wait while the rest of the next case's tables are
+  // written, and give that case's record once ENABLE is set.
+  task automatic stop_waiting_line(input string name);
+    u_source.stop();
+    records_base += u_sink.records;
+    load_case(name);
+    check_stop_case(1, 1);
+    if (u_source.beats[0][144] !== 1'b1 || !ends_in_partial_beat(u_source.beats[0])) begin
+      fail($sformatf("case %s does not open with a line in a partial beat with s_axis_tlast", name));
+      finish_run();
+    end
+    u_sink.restart();
+    write_expect(table_lines[0][47:32], table_lines[0][31:0], OKAY);
+    u_source.restart(0, 0);
+    u_source.pause_at = u_source.count - 2;
+    fork
+      expect_held(STOP_HOLD_CYCLES, $sformatf("a line was offered with ENABLE clear and no line open, before case %s",
+                                              name));
+      begin
+        repeat (8) @(posedge clk);
+        for (int i = 1; i < table_count; i++)
+          write_expect(table_lines[i][47:32], table_lines[i][31:0], OKAY);
+        check_tables(2);
+        read_check(STATUS, 32'h2, 32'h3, "STATUS with a line waiting");
+      end
+    join
+    write_expect(CTRL, 32'h1, OKAY);
+  endtask
+
+  task automatic run_stop();
+    int round_beat;
+    int round_record;
+    u_source.stop();
+    records_base += u_sink.records;
+    load_case("stop");
+    program_tables();
+    check_tables(2);
+    u_sink.ready_mode = READY_ALWAYS;
+    u_sink.hold = 0;
+
+    // line ends in partial beats with no later beat
+    stop_groups(round_beat, round_record);
+    check_stop_case(round_beat, round_record);
+
+    // ENABLE cleared with many line ends in the distributor, then other
+    // tables, empty beats and a waiting line between the rounds
+    reset_idle();
+    u_sink.restart_at(first_beat_of(round_record), round_record);
+    records_base = -round_record;
+    write_expect(CTRL, 32'h1, OKAY);
+    u_source.restart(round_beat, 0);
+    u_source.pause_at = u_source.count - 2;
+    stop_round(round_record);
+    for (int round = 2; round <= STOP_ROUNDS; round++) begin
+      stop_other_tables();
+      stop_empty_beats();
+      stop_waiting_line($sformatf("stop%0d", round));
+      stop_round(0);
+    end
+    stop_other_tables();
+    stop_empty_beats();
   endtask
 
   // Keeps the first lines of the loaded case, and cuts the beat that ends

@@ -105,6 +105,13 @@ module lfx_tb_sink (
     armed = 1;
   endtask
 
+  // resumes the case at a record after a reset
+  task automatic restart_at(input int first_beat, input int first_record);
+    restart();
+    next_beat = first_beat;
+    records = first_record;
+  endtask
+
   function automatic logic [127:0] lane_mask(input logic [15:0] keep);
     logic [127:0] mask;
     for (int i = 0; i < 16; i++)
