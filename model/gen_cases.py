@@ -283,40 +283,32 @@ def case_stop(rng, fields, opening):
 
 
 # A line opened by a partial and a full beat and ended by a full beat whose
-# last three bytes begin the next line. The case after it starts with those
-# three bytes in a beat of their own and parses them with other tables.
-HELD_OPENING = [(b"aaaa\n", "beat"), (b"b" * 16, None), (b"c" * 12 + b"\nddd", None)]
+# last three bytes begin the next line. The newline after them only closes
+# the stream for the model, and is never sent. The closing case starts with
+# those three bytes in a beat of their own and parses them with other tables.
+HELD_OPENING = [(b"aaaa\n", "beat"), (b"b" * 16, None), (b"c" * 12 + b"\nddd", None), (b"\n", "beat")]
 HELD_CLOSING = [(b"ddd", "beat"), (b"=7 k12 v3\n", None), (b"c1f=2 @AB\n", None), (b"_42 %ff", "tlast")]
 
 # Empty lines in full beats, then a line begun by two bytes, a beat that ends
 # it and holds one more line and the start of another, and a beat that ends
 # that one.
 STALE_EMPTY_BEATS = 12
-STALE_CLOSING = [(b"xx", "beat"), (b"y\nr\nss", "beat"), (b"tt\n", "beat")]
+STALE_LINES = [(b"\n" * 16 * STALE_EMPTY_BEATS, None), (b"xx", "beat"), (b"y\nr\nss", "beat"), (b"tt\n", "beat")]
 
 
-def case_held(rng):
-    segments = list(HELD_OPENING) + [(b"\n" * 16 * STALE_EMPTY_BEATS, None)] + list(STALE_CLOSING)
-    return LOG_FIELDS, segments
+def case_fixed(_rng, fields, segments):
+    return fields, list(segments)
 
 
-def case_held_closing(rng):
-    return TAG_FIELDS, list(HELD_CLOSING)
-
-
-# Lines that each end at the last byte of a beat, so that any run of them can
-# be sent alone. Their lengths spread the time at which a record leaves.
+# Lines that each end at the last byte of a beat with tlast, so that any run
+# of them can be sent alone. Each record is a single word, the first word of
+# its line as ts, and the lengths spread the time at which it leaves.
 DRAIN_LINES = 24
 
 
 def case_drain(rng):
-    segments = []
-    for _ in range(DRAIN_LINES):
-        length = rng.randint(150, 300)
-        if (length + 1) % 16 == 0:
-            length += 1
-        segments.append((log_line(rng, length) + b"\n", "beat"))
-    return LOG_FIELDS, segments
+    lines = [words_of_length(rng, rng.randint(40, 200)).encode() for _ in range(DRAIN_LINES)]
+    return LOG_FIELDS, [(line + b"\n", "tlast") for line in lines]
 
 
 def case_fields(rng):
@@ -938,8 +930,9 @@ CASES = {
     "stop2": functools.partial(case_stop, fields=TAG_FIELDS, opening=STOP_WAITING),
     "stop3": functools.partial(case_stop, fields=DIRECTED_FIELDS, opening=STOP_WAITING),
     "stop4": functools.partial(case_stop, fields=LOG_FIELDS, opening=STOP_WAITING),
-    "stop5": case_held,
-    "stop6": case_held_closing,
+    "stop5": functools.partial(case_fixed, fields=LOG_FIELDS, segments=HELD_OPENING),
+    "stop6": functools.partial(case_fixed, fields=TAG_FIELDS, segments=HELD_CLOSING),
+    "stop7": functools.partial(case_fixed, fields=LOG_FIELDS, segments=STALE_LINES),
     "drain": case_drain,
 }
 CASES["random"] = case_random
@@ -1012,8 +1005,7 @@ def case_files(name, states):
         for state, value in enumerate(tables.flags):
             rows.append(f"// state {state} " + " ".join(label for bit, label in enumerate(labels)
                                                           if value >> bit & 1))
-    detail = name in ["fields", "short", "tags", "ties", "ties2", "stop", "stop2", "stop3", "stop4", "stop5", "stop6"]
-    detail = detail or name in DRAWN_CASES
+    detail = name.startswith("stop") or name in ["fields", "short", "tags", "ties", "ties2"] + DRAWN_CASES
     for index, result in enumerate(outcome):
         flags = [label for bit, label in ((64, "OVERLONG"), (65, "CONVERT"), (66, "TLAST"))
                  if result.flags >> bit & 1]

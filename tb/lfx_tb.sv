@@ -33,6 +33,7 @@ module lfx_tb;
   localparam real WATCHDOG_NS = 200000.0;
 
   real clk_period;
+  bit rated_clocks = 1'b0;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n;
@@ -107,7 +108,7 @@ module lfx_tb;
   // 4th after it rises. s_axis_tready and m_axis_tvalid must be low while
   // the copies are low. An access whose address phase falls on one of the
   // first RESET_AHB_ERROR_CYCLES hclk edges after rst_n rises may still end
-  // in ERROR.
+  // in ERROR, and is held to the wait-state bounds of an access after a reset.
   localparam int RESET_SYNC_EDGES = 2;
   localparam int RESET_TREE_LEVELS = 2;
   localparam int RESET_AHB_ERROR_CYCLES = 4;
@@ -181,10 +182,14 @@ module lfx_tb;
     $asserton(0, dut);
   end
 
-  lfx_tb_ahb u_ahb (
+  lfx_tb_ahb #(
+    .MAIN_RESET_EDGES(RESET_AHB_ERROR_CYCLES)
+  ) u_ahb (
     .hclk(hclk),
     .hresetn(hresetn),
+    .rst_n(rst_n),
     .fabric_acted(fabric_acted),
+    .rated_clocks(rated_clocks),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
     .htrans(ahb_htrans),
@@ -227,6 +232,8 @@ module lfx_tb;
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 0.943;
+    // The slave's wait-state bounds are given for these clocks only.
+    rated_clocks = clk_period >= 0.943 && HCLK_PERIOD >= 2.65 * clk_period;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
@@ -246,7 +253,8 @@ module lfx_tb;
   initial begin
     int total;
     wait (run_over);
-    total = failures + u_sink.mismatches + u_sink.load_errors + u_source.load_errors;
+    total = failures + u_sink.mismatches + u_sink.load_errors + u_source.load_errors + u_ahb.wait_failures;
+    u_ahb.report_waits();
     $display("FIGURE cycles %0d", cycle);
     if (total != 0)
       $fatal(1, "BENCH FAIL: %0d failed checks", total);
@@ -1254,8 +1262,8 @@ module lfx_tb;
   localparam int STOP_QUIET_CYCLES = 300;
   localparam int STOP_ROUNDS = 4;
   localparam int STOP_ROUND_LINES = 40;
-  localparam int STOP_GROUPS = 4;
-  localparam int STOP_GROUP_BEATS [STOP_GROUPS] = '{1, 2, 5, 2};
+  localparam int STOP_GROUPS = 6;
+  localparam int STOP_GROUP_BEATS [STOP_GROUPS] = '{1, 2, 5, 2, 2, 2};
   localparam string STOP_OTHER_TABLES = "tests/cases/workload/tables.hex";
 
   // output beat of the loaded case where a record starts
@@ -1284,10 +1292,14 @@ module lfx_tb;
     return ends;
   endfunction
 
-  function automatic bit ends_in_partial_beat(input logic [147:0] beat);
+  function automatic bit ends_at_last_byte(input logic [147:0] beat);
     int count;
     count = $countones(beat[143:128]);
-    return count > 0 && count < 16 && beat[8*(count-1) +: 8] == 8'h0A;
+    return count > 0 && beat[8*(count-1) +: 8] == 8'h0A;
+  endfunction
+
+  function automatic bit ends_in_partial_beat(input logic [147:0] beat);
+    return ends_at_last_byte(beat) && beat[143] === 1'b0;
   endfunction
 
   // The lines of a round come in full beats, the last with s_axis_tlast,
@@ -1369,9 +1381,9 @@ module lfx_tb;
     end
   endtask
 
-  // Each group ends its last line in a partial beat without s_axis_tlast,
-  // and no beat follows it. Its records must leave, and DRAINED must rise
-  // once ENABLE is cleared. Every group starts from rst_n.
+  // Each group ends its last line at the last byte of a beat without
+  // s_axis_tlast, and no beat follows it. Its records must leave, and DRAINED
+  // must rise once ENABLE is cleared. Every group starts from rst_n.
   task automatic stop_groups(output int next_beat, output int next_record);
     int first;
     int last;
@@ -1384,8 +1396,8 @@ module lfx_tb;
     for (int group = 0; group < STOP_GROUPS; group++) begin
       last = first + STOP_GROUP_BEATS[group];
       lines = line_ends_between(first, last);
-      if (u_source.beats[last - 1][144] !== 1'b0 || !ends_in_partial_beat(u_source.beats[last - 1]) || lines == 0) begin
-        fail($sformatf("beat %0d of case %s does not end a line in a partial beat without s_axis_tlast", last - 1,
+      if (u_source.beats[last - 1][144] !== 1'b0 || !ends_at_last_byte(u_source.beats[last - 1]) || lines == 0) begin
+        fail($sformatf("beat %0d of case %s does not end a line at its last byte without s_axis_tlast", last - 1,
                        case_name));
         finish_run();
       end
@@ -1408,11 +1420,11 @@ module lfx_tb;
                    last - 1, lines, u_sink.last_cycle - taken_cycle);
       end
       write_expect(CTRL, 32'h0, OKAY);
-      poll_drained(100, "after a line end in a partial beat", drained);
+      poll_drained(100, "after a line end at the last byte of a beat", drained);
       if (!drained)
         fail($sformatf("DRAINED did not rise after ENABLE was cleared behind beats %0d to %0d", first, last - 1));
       else
-        check_records_register("after a line end in a partial beat");
+        check_records_register("after a line end at the last byte of a beat");
       first = last;
       next_record += lines;
     end
@@ -1492,6 +1504,174 @@ module lfx_tb;
     write_expect(CTRL, 32'h1, OKAY);
   endtask
 
+  // A beat taken after a write of 0 can wait in the input register while
+  // ENABLE is set and cleared again. With the output held, empty lines fill
+  // the block, and a line is opened with two bytes. ENABLE is cleared, and
+  // the beat that ends the line, which also holds a whole line and the start
+  // of another, is taken. ENABLE is set, a beat that ends the last line is
+  // taken, and ENABLE is cleared. Every line must leave before DRAINED rises.
+  // The first write of 0 follows the two bytes by up to 30 cycles, while the
+  // distributor still works through the empty lines, so that the beat after
+  // it waits in the input register. The first variant has nine full beats of
+  // empty lines and waits 300 cycles.
+  localparam int STALE_EMPTY_BEATS = 12;
+  localparam int STALE_FIRST_LINES = 144;
+  localparam int STALE_FIRST_WAIT = 300;
+  localparam int STALE_TAKE_CYCLES = 300;
+  localparam int STALE_COUNTS = 3;
+  localparam int STALE_LINES [STALE_COUNTS] = '{100, 150, 192};
+  localparam int STALE_WAITS = 4;
+  localparam int STALE_WAIT_STEP = 10;
+
+  // Waits with the output held for the beats before the given one. If the
+  // block is too full to take them, the output is let go until they are in.
+  task automatic take_while_held(input int upto, inout bit held);
+    for (int waited = 0; u_source.next_beat < upto; waited++) begin
+      if (waited == STALE_TAKE_CYCLES) begin
+        u_sink.hold = 0;
+        held = 0;
+      end
+      if (waited >= 20 * STALE_TAKE_CYCLES) begin
+        fail($sformatf("input at beat %0d of %0d, %0d cycles after the output was let go", u_source.next_beat, upto,
+                       19 * STALE_TAKE_CYCLES));
+        finish_run();
+      end
+      @(posedge clk);
+    end
+    u_sink.hold = 1;
+  endtask
+
+  task automatic stop_stale_beat(input int lines, input int wait_cycles);
+    int first;
+    int skipped;
+    bit held;
+    bit drained;
+    logic [15:0] keep;
+    first = STALE_EMPTY_BEATS - (lines + 15) / 16;
+    skipped = 16 * STALE_EMPTY_BEATS - lines;
+    keep = u_source.beats[first][143:128];
+    u_source.beats[first][143:128] = 16'((1 << (lines - 16 * ((lines + 15) / 16 - 1))) - 1);
+    reset_idle();
+    u_sink.restart_at(first_beat_of(skipped), skipped);
+    records_base = -skipped;
+    u_sink.hold = 1;
+    held = 1;
+    write_expect(CTRL, 32'h1, OKAY);
+    u_source.restart(first, 0);
+    u_source.pause_at = STALE_EMPTY_BEATS + 1;
+    take_while_held(STALE_EMPTY_BEATS + 1, held);
+    repeat (wait_cycles) @(posedge clk);
+
+    // cleared, set and cleared again, with one beat taken after each of the first two
+    for (int step = 0; step < 3; step++) begin
+      write_expect(CTRL, 32'(step % 2), OKAY);
+      if (step < 2) begin
+        u_source.pause_at = STALE_EMPTY_BEATS + 2 + step;
+        take_while_held(STALE_EMPTY_BEATS + 2 + step, held);
+      end
+    end
+    u_sink.hold = 0;
+    poll_drained(400, $sformatf("after %0d empty lines and a stop beat", lines), drained);
+    if (!drained)
+      fail($sformatf("DRAINED never rose after %0d empty lines and a stop beat, with %0d of %0d records out", lines,
+                     u_sink.records - skipped, u_sink.records_expected - skipped));
+    else if (u_sink.records != u_sink.records_expected)
+      fail($sformatf("DRAINED read 1 with %0d of the %0d records of %0d empty lines and three short lines out",
+                     u_sink.records - skipped, u_sink.records_expected - skipped, lines));
+    else
+      check_records_register($sformatf("after %0d empty lines and a stop beat", lines));
+    $display("%0d empty lines, %0s: %0d of %0d records out when DRAINED read %0d", lines,
+             held ? "every beat taken with the output held" : "output let go", u_sink.records - skipped,
+             u_sink.records_expected - skipped, drained);
+    u_source.beats[first][143:128] = keep;
+  endtask
+
+  task automatic run_stale_beats();
+    u_source.stop();
+    load_case("stop7");
+    program_tables();
+    check_tables(2);
+    if (u_source.count != STALE_EMPTY_BEATS + 3 || u_sink.records_expected != 16 * STALE_EMPTY_BEATS + 3) begin
+      fail($sformatf("case %s does not hold %0d beats of empty lines and three short lines", case_name,
+                     STALE_EMPTY_BEATS));
+      finish_run();
+    end
+    for (int variant = -1; variant < STALE_COUNTS * STALE_WAITS; variant++)
+      stop_stale_beat((variant < 0) ? STALE_FIRST_LINES : STALE_LINES[variant / STALE_WAITS],
+                      (variant < 0) ? STALE_FIRST_WAIT : variant % STALE_WAITS * STALE_WAIT_STEP);
+  endtask
+
+  // ENABLE is cleared with a line open over a partial and a full beat, and
+  // the full beat that ends it holds three bytes of the next line. The
+  // line's record must leave with no later beat and DRAINED must rise. The
+  // next case starts with those three bytes, which are not sent again. Its
+  // next beat must wait while its tables are loaded, and once ENABLE is set
+  // the three bytes must begin its first line.
+  task automatic stop_held_bytes();
+    logic [147:0] stop_beat;
+    int newline;
+    int held;
+    int lines;
+    longint taken_cycle;
+    bit taken;
+    bit drained;
+    reset_idle();
+    load_case("stop5");
+    program_tables();
+    check_tables(2);
+    stop_beat = u_source.beats[2];
+    newline = 15;
+    while (newline >= 0 && stop_beat[8*newline +: 8] != 8'h0A)
+      newline--;
+    held = 15 - newline;
+    u_sink.restart();
+    write_expect(CTRL, 32'h1, OKAY);
+    u_source.restart(0, 0);
+    u_source.pause_at = 2;
+    wait_beats_taken(2, 200, "ENABLE was set", taken);
+    write_expect(CTRL, 32'h0, OKAY);
+    u_source.pause_at = 3;
+    wait_beats_taken(3, 200, "ENABLE was cleared with a line open", taken);
+    taken_cycle = u_source.last_cycle;
+    lines = line_ends_between(0, 3);
+    while (u_sink.records < lines && cycle - taken_cycle < STOP_RECORD_CYCLES)
+      @(posedge clk);
+    if (u_sink.records != lines)
+      fail($sformatf("%0d of the %0d records of case %s out %0d cycles after its third beat, with no later beat",
+                     u_sink.records, lines, case_name, STOP_RECORD_CYCLES));
+    poll_drained(100, "after a line end in a full beat with a line open", drained);
+    if (!drained) begin
+      fail("DRAINED did not rise after ENABLE was cleared behind a line end in a full beat");
+      return;
+    end
+    check_records_register("after a line end in a full beat with a line open");
+
+    // other tables, and the held bytes begin the first line
+    u_source.stop();
+    records_base += u_sink.records;
+    load_case("stop6");
+    if (stop_beat[143:128] !== 16'hFFFF || held == 0 || held == 16
+        || u_source.beats[0][144:0] !== {1'b0, 16'((1 << held) - 1), stop_beat[127:0] >> (8 * (newline + 1))}) begin
+      fail($sformatf("case %s does not open with the bytes after the last newline of the full third beat of case stop5",
+                     case_name));
+      finish_run();
+    end
+    u_sink.restart();
+    u_source.restart(1, 0);
+    fork
+      expect_held(STOP_HOLD_CYCLES, $sformatf("bytes were held after a stop beat, before case %s", case_name));
+      begin
+        repeat (8) @(posedge clk);
+        program_tables();
+        check_tables(2);
+        read_check(STATUS, 32'h2, 32'h3, "STATUS with bytes held after a stop beat");
+      end
+    join
+    write_expect(CTRL, 32'h1, OKAY);
+    finish_stream(4000);
+    settle_and_drain($sformatf("after case %s", case_name));
+  endtask
+
   task automatic run_stop();
     int round_beat;
     int round_record;
@@ -1524,6 +1704,12 @@ module lfx_tb;
     end
     stop_other_tables();
     stop_empty_beats();
+
+    // a stop beat that waits in the input register across ENABLE set and cleared
+    run_stale_beats();
+
+    // bytes held after a stop beat that ends a line in the bytes left over after a full word
+    stop_held_bytes();
   endtask
 
   // Keeps the first lines of the loaded case, and cuts the beat that ends
@@ -1601,6 +1787,70 @@ module lfx_tb;
     finish_stream(40000);
     $display("%0d output stalls of 12 to 41 cycles", u_sink.long_stalls);
     settle_and_drain("after overlapping fields");
+
+    // STATUS read back to back while the last record crosses the crossbar
+    poll_while_draining();
+  endtask
+
+  // One line is sent in each round with the output held. ENABLE is cleared
+  // before its last beat, which then ends the line, and after a delay that
+  // differs from round to round STATUS is read back to back while the line's
+  // record crosses the crossbar. DRAINED must not read 1 while that record
+  // is still inside.
+  localparam int DRAIN_ROUNDS = 64;
+  localparam int DRAIN_DELAYS = 22;
+  localparam int DRAIN_POLLS = 12;
+
+  task automatic poll_while_draining();
+    int first;
+    int last;
+    int early;
+    bit taken;
+    logic [31:0] status;
+    reload("drain");
+    u_sink.restart();
+    u_source.restart(0, 0);
+    u_source.pause_at = 0;
+    first = 0;
+    early = 0;
+    for (int round = 0; round < DRAIN_ROUNDS; round++) begin
+      if (first == u_source.count) begin
+        records_base += u_sink.records;
+        u_sink.restart();
+        u_source.restart(0, 0);
+        first = 0;
+      end
+      last = first;
+      while (last < u_source.count - 1 && !ends_at_last_byte(u_source.beats[last]))
+        last++;
+      u_source.pause_at = last;
+      u_sink.hold = 1;
+      write_expect(CTRL, 32'h1, OKAY);
+      wait_beats_taken(last, 400, $sformatf("ENABLE was set for line %0d of case %s", u_sink.records, case_name),
+                       taken);
+      write_expect(CTRL, 32'h0, OKAY);
+      u_source.pause_at = last + 1;
+      wait_beats_taken(last + 1, 400, $sformatf("ENABLE was cleared before the last beat of line %0d of case %s",
+                                                u_sink.records, case_name), taken);
+      repeat ((7 * round) % DRAIN_DELAYS) @(posedge clk);
+      for (int poll = 0; poll < DRAIN_POLLS; poll++) begin
+        read_expect(STATUS, status, OKAY);
+        if (status[1] === 1'b1 && u_sink.records < line_ends_between(0, last + 1)) begin
+          early++;
+          fail($sformatf("STATUS %h is DRAINED with the record of line %0d of case %s still inside", status,
+                         u_sink.records, case_name));
+          break;
+        end
+      end
+      u_sink.hold = 0;
+      wait_drained($sformatf("after line %0d of case %s", u_sink.records, case_name));
+      if (u_sink.records != line_ends_between(0, last + 1))
+        fail($sformatf("DRAINED read 1 with %0d records of case %s out, expected %0d", u_sink.records, case_name,
+                       line_ends_between(0, last + 1)));
+      first = last + 1;
+    end
+    check_records_register($sformatf("after the lines of case %s", case_name));
+    $display("%0d lines sent one at a time, DRAINED read 1 early in %0d rounds", DRAIN_ROUNDS, early);
   endtask
 
   // The output is held with the last records of the stream inside the
@@ -1732,6 +1982,8 @@ module lfx_tb;
     int word;
     logic [31:0] value;
     logic [31:0] mask;
+    logic [31:0] data;
+    int outcome;
     hits = 0;
     word = -1;
     for (int k = 0; k < written_count && word < 0; k++) begin
@@ -1751,6 +2003,21 @@ module lfx_tb;
     $display("hresetn during %0d reads in flight, each followed by an access in the first cycle after it", hits);
     if (hits < 8)
       fail($sformatf("only %0d reads were still in flight when hresetn was asserted", hits));
+
+    // a table read in the first cycle after hresetn
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    #0.1;
+    hresetn = 1'b1;
+    u_ahb.access(1'b0, TABLE + 16'(4 * word), 32'h0, 3'd2, NONSEQ, data, outcome);
+    word_expectation(word, value, mask);
+    if (outcome != OKAY || u_ahb.address_waits != 1)
+      fail($sformatf("table read in the first cycle after hresetn ended %s after %0d address cycles",
+                     outcome_name(outcome), u_ahb.address_waits));
+    else if ((data & mask) !== (value & mask))
+      fail($sformatf("table word %h read just after hresetn as %h, expected %h (mask %h)", word, data, value, mask));
   endtask
 
   task automatic run_resets();

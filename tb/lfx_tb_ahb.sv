@@ -1,7 +1,12 @@
-module lfx_tb_ahb (
+module lfx_tb_ahb #(
+  parameter int MAIN_RESET_EDGES = 4,
+  parameter int FABRIC_RESET_EDGES = 4
+) (
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        rst_n,
   input  logic        fabric_acted,
+  input  logic        rated_clocks,
   output logic        hsel,
   output logic [15:0] haddr,
   output logic [1:0]  htrans,
@@ -195,5 +200,167 @@ module lfx_tb_ahb (
     last_idle <= hresetn === 1'b1 && idle_taken === 1'b1;
     last_waiting <= hresetn === 1'b1 && hsel && htrans != IDLE && hready !== 1'b1;
     last_address_phase <= {hsel, haddr, htrans, hwrite, hsize};
+  end
+
+  // wait-state bounds
+  localparam int KINDS = 5;
+  localparam int REGISTER = 0;
+  localparam int TABLE = 1;
+  localparam int REGISTER_AFTER_RESET = 2;
+  localparam int TABLE_AFTER_RESET = 3;
+  localparam int ERROR_START = 4;
+  localparam int BOUND [KINDS] = '{6, 9, 8, 11, 8};
+  localparam int WAIT_FAILURE_LIMIT = 8;
+
+  int main_edges;
+  int fabric_edges;
+  int wait_failures;
+  int most_waits [KINDS];
+  string summary;
+  bit awaiting_first;
+  bit pending;
+  int pending_kind;
+  int pending_waits;
+  bit pending_error;
+  bit pending_reported;
+  logic pending_write;
+  logic [15:0] pending_address;
+  realtime pending_time;
+
+  initial begin
+    wait_failures = 0;
+    awaiting_first = 1;
+    pending = 0;
+    for (int kind = 0; kind < KINDS; kind++)
+      most_waits[kind] = -1;
+    summary = waits_summary();
+  end
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      REGISTER: return "register";
+      TABLE: return "TABLE";
+      REGISTER_AFTER_RESET: return "register after a reset";
+      TABLE_AFTER_RESET: return "TABLE after a reset";
+      default: return "ERROR start";
+    endcase
+  endfunction
+
+  function automatic string pending_name();
+    string access;
+    access = "read";
+    if (pending_write)
+      access = "write";
+    return $sformatf("%s of %h with its address phase at %t", access, pending_address, pending_time);
+  endfunction
+
+  task automatic wait_fail(input string message);
+    wait_failures++;
+    $display("BENCH FAIL: %s (at %t)", message, $realtime);
+    if (wait_failures >= WAIT_FAILURE_LIMIT)
+      $fatal(1, "BENCH FAIL: stopping after %0d wait-state failures", wait_failures);
+  endtask
+
+  task automatic note_waits(input int kind, input int waits);
+    if (waits > most_waits[kind]) begin
+      most_waits[kind] = waits;
+      summary = waits_summary();
+    end
+    if (rated_clocks !== 1'b1 || waits <= BOUND[kind] || pending_reported)
+      return;
+    if (kind == ERROR_START)
+      wait_fail($sformatf("%s: ERROR response after %0d wait states, more than %0d", pending_name(), waits,
+                          BOUND[kind]));
+    else
+      wait_fail($sformatf("%s: OKAY after %0d wait states, more than the %0d of a %s access", pending_name(), waits,
+                          BOUND[kind], kind_name(kind)));
+  endtask
+
+  // The summary is built whenever a count grows, because the report is
+  // inlined wherever the bench can end a run, and a loop there doubles the
+  // compile time.
+  function automatic string waits_summary();
+    string line;
+    line = "AHB wait states, most seen:";
+    for (int kind = 0; kind < KINDS; kind++) begin
+      if (kind > 0)
+        line = {line, ","};
+      if (most_waits[kind] < 0)
+        line = {line, " ", kind_name(kind), " none"};
+      else
+        line = {line, $sformatf(" %s %0d", kind_name(kind), most_waits[kind])};
+    end
+    return line;
+  endfunction
+
+  task automatic report_waits();
+    if (rated_clocks === 1'b1)
+      $display("%s", summary);
+    else
+      $display("%s (not judged, the clocks are not the rated ones)", summary);
+  endtask
+
+  always @(posedge hclk or negedge rst_n) begin
+    if (!rst_n)
+      main_edges <= 0;
+    else if (main_edges < 1000)
+      main_edges <= main_edges + 1;
+  end
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1)
+      fabric_edges <= 0;
+    else if (fabric_edges < 1000)
+      fabric_edges <= fabric_edges + 1;
+  end
+
+  // An access counts as one after a reset when its address phase falls while
+  // rst_n is low, on one of the first edges after rst_n or hresetn rises, or
+  // when it is the first to start after either reset, however late. The edge
+  // counts are read before this edge updates them, so a count of 0 is the
+  // first edge after a release, or rst_n fell since the last edge. An ERROR
+  // is judged at its first cycle.
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1) begin
+      pending = 0;
+      awaiting_first = 1;
+    end else begin
+      if (rst_n !== 1'b1 || main_edges == 0)
+        awaiting_first = 1;
+      if (pending) begin
+        if (hreadyout === 1'b1) begin
+          if (!pending_error)
+            note_waits(hresp === 1'b1 ? ERROR_START : pending_kind, pending_waits);
+          pending = 0;
+        end else if (hresp === 1'b1) begin
+          if (!pending_error)
+            note_waits(ERROR_START, pending_waits);
+          pending_error = 1;
+        end else begin
+          pending_waits++;
+          if (rated_clocks === 1'b1 && pending_waits > BOUND[ERROR_START] && pending_waits > BOUND[pending_kind]
+              && !pending_reported) begin
+            wait_fail($sformatf("%s: still waiting after %0d wait states, so it has hung", pending_name(),
+                                pending_waits));
+            pending_reported = 1;
+          end
+        end
+      end
+      if (transfer_taken === 1'b1) begin
+        pending = 1;
+        pending_waits = 0;
+        pending_error = 0;
+        pending_reported = 0;
+        pending_write = hwrite;
+        pending_address = haddr;
+        pending_time = $realtime;
+        if (awaiting_first || main_edges < MAIN_RESET_EDGES || fabric_edges < FABRIC_RESET_EDGES)
+          pending_kind = (haddr >= 16'h1000 && haddr <= 16'h17FF) ? TABLE_AFTER_RESET : REGISTER_AFTER_RESET;
+        else
+          pending_kind = (haddr >= 16'h1000 && haddr <= 16'h17FF) ? TABLE : REGISTER;
+        if (rst_n === 1'b1)
+          awaiting_first = 0;
+      end
+    end
   end
 endmodule
