@@ -471,7 +471,7 @@ README's table of targets holds are not repeated here.
        read, so writes and reads meet on one port.
      - The twelve testbench runs at the freeze (records: Top integration
        and sustained throughput, Top RTL freeze and route), and the 32
-       draws of ``tputmix`` at commit 1c323bf (Verification, Sustained
+       draws of ``tputmix`` at commit 3588eaf (Verification, Sustained
        throughput).
    * - 63 of 11,189 register pairs along the cross-die stages see more
        than 30 ps of skew (at most 39.8 ps); no pair across the tile

@@ -303,9 +303,11 @@ or ERROR, and ERROR is the usual two-cycle response. ``ahb_hburst`` and
 ``ahb_hprot`` are ignored, and IDLE and BUSY transfers get a zero-wait OKAY.
 
 At the rated clocks a register access has at most 6 wait states and a
-``TABLE`` access at most 9. In the first accesses after either reset these
-become 8 and 11. An ERROR response starts after at most 8 wait states. An
-access that waits longer than this has hung.
+``TABLE`` access at most 9. These become 8 and 11 for the first access after
+either reset and for an access whose address phase falls while ``rst_n`` is
+low or on one of the first four ``hclk`` edges after either reset's release.
+An ERROR response starts after at most 8 wait states. An access that waits
+longer than this has hung.
 
 The handshake, these wait states and the ``hclk`` cycles counted in Resets
 hold for a ``clk`` period of 943 ps or more and an ``hclk`` period of 2.5 ns

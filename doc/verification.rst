@@ -363,10 +363,11 @@ figures in bytes per cycle:
 The ``tputmix`` case is one draw of its definition, and its figure depends on
 the draw. ``scripts/tputmix_draws.py`` writes further draws with the case
 generator, each from a seed of its own in place of the generator's, and runs
-each through the testbench in Verilator. At commit 1c323bf (the RTL of the
-second freeze) the committed draw gave 12.087, and seeds 1 to 32 but 15,
+each through the testbench in Verilator. At commit 3588eaf (the RTL of the
+third freeze) the committed draw gave 12.087, and seeds 1 to 32 but 15,
 whose tail the generator refuses as shorter than 36 KB, gave 11.211 (seed
-32) to 12.850 (seed 6). The table gives the lowest of these 32 draws. The
+32) to 12.850 (seed 6), each the same as at commit 1c323bf (the second
+freeze). The table gives the lowest of these 32 draws. The
 sign-off command's bench check runs the committed draw.
 
 The second case of the ``starve`` run is a record check and has no window.

@@ -57,7 +57,7 @@ typical-only model.
 | Static IR drop, the top's share | at most 1.6% at peak on each rail | 1.236% VDD, 1.201% VSS at 102.0 mW | Top clock tree, second round |
 | Static IR drop per instance | 2.4% at peak and 3% at 1.25 times peak on each rail | pass: worst `u_tile_7` VSS 1.264% at peak and 1.579% at 1.25 times, worst VDD `u_tile_0` 1.088% and 1.361% (*estimate*) | Top clock tree, second round (check-ir) |
 | Peak-workload power | reported per instance | top 102.0 mW in all (*estimate*): SRAMs 24.1, tiles 8 x 5.67, clock tree 13.2, registers 11.7, the rest 7.6 mW | Top clock tree, second round (power-breakdown) |
-| Throughput, lines of 128 bytes or more | at least 14.0 bytes per cycle | **missed**: lowest 11.211 (tputmix, lowest of 32 draws of its definition; the committed draw 12.087), 13.393 (2048 then 40 x 128), 13.428 (tputlong), 14.029 (tput2049), 14.547 (tputalt), 15.058 (tput4096), 15.879 (tput128) | Top RTL freeze and route; tputmix draws at 1c323bf |
+| Throughput, lines of 128 bytes or more | at least 14.0 bytes per cycle | **missed**: lowest 11.211 (tputmix, lowest of 32 draws of its definition; the committed draw 12.087), 13.393 (2048 then 40 x 128), 13.428 (tputlong), 14.029 (tput2049), 14.547 (tputalt), 15.058 (tput4096), 15.879 (tput128) | Top RTL freeze and route; tputmix draws at 3588eaf |
 | Result latency from the last word | at most 8 cycles | 5 to 6 cycles | tile directed test |
 | Cells | the sign-off command's size check allows 1.5 times the locked `cells`: 75,000 for the tile and 150,000 for the top | tile 42,281 and top 100,380 synthesized | size check, Top clock tree, second round |
 | Coverage | 90% of lines and branches | tile 100%/100%; top 100% of lines, 99.9% of branches | Line buffer read captures |
