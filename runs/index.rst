@@ -480,3 +480,12 @@ record check holds later whole runs to within 2% of it.
      - -
      - 0 (router and deck)
      - cell area 28,999 um2; 945 cells, no gate and no register to SLVT after the route; 102.0 mW
+   * - Third RTL freeze, input path stop and partial words, clean make signoff at 3588eaf (record: Input path stop and partial words)
+     - both
+     - whole sign-off run with --record from an empty build: tile SIGNOFF PASS, top SIGNOFF OPEN, goals alone
+     - +19.6 ps (sign-off)
+     - 0
+     - +10.5 ps (sign-off)
+     - -
+     - 0 (router and deck)
+     - 100,350 cells synthesized; 101.7 mW

@@ -21,18 +21,21 @@ nets hidden and the signal layers M2 to M7 drawn faint over the cells.
 ## Targets and results
 
 The last release is 1.2 (commit 2295d99), whose figures came from a clean
-`make signoff` at 19cce91. Main has since taken a second RTL freeze
-(d107a33, records in `runs/`: Line buffer read captures), which captures the
-line buffer SRAMs' reads with no logic in between, and the designed clock
-tree of the plan's revision (record: Top clock tree, second round). The
-figures below come from commit 83d877e unless the last column names
-another: the tile's whole sign-off run (SIGNOFF PASS, 28 checks, its figures
-unchanged from release 1.2) and the top's whole run with `--record`, both in
-one build folder, where the top ended SIGNOFF OPEN with 28 checks passed and
-only the throughput goal open, and the project's checks on that layout. No
-clean `make signoff` from an empty build folder has been made at this
-commit, so it is not a release. Later commits change documents and records
-only. Figures marked *estimate* rest on the SRAM's 3 mW and its
+`make signoff` at 19cce91. Main has since taken the designed clock tree
+(record: Top clock tree, second round) and a third RTL freeze (3b50cde,
+record: Input path stop and partial words), under which no record waits for
+later input and a write of 0 to `CTRL` stops the input at the line taken
+before it. A whole `make -k -j 2 signoff SIGNOFF_TOP_FLAGS=--record` from an
+empty build folder in a clean clone of commit 3588eaf gave the tile SIGNOFF
+PASS (27 checks) and the top SIGNOFF OPEN (27 checks passed, only the
+throughput goal open): top setup +19.6 ps, hold +10.5 ps, 100,350 cells,
+101.7 mW. The lock check, which found no lock beside the clone, passed when
+run apart. Rows below that name an earlier run still carry that run's
+figures, because the project's checks (flat timing, IR per instance, power
+breakdown) were not yet run on this layout; scan shift, reset, Vt and the
+routed keep-out check passed on it. The bench tests of commit 10bb468 came
+after the run. So this is not yet release 1.3.
+Figures marked *estimate* rest on the SRAM's 3 mW and its
 typical-only model.
 
 | Target | Specification | Measured | Run |
@@ -97,7 +100,7 @@ gone. The top's clock now enters at the middle of the north edge, and its
 insertion delay at SS fell from 770 ps to 572 ps.
 
 Closed: the specification and its review tables, the reference model with
-its compiler, the RTL of both levels frozen at commit d107a33, the
+its compiler, the RTL of both levels frozen at commit 3b50cde, the
 testbench, the constraints by mode, the tile from RTL to GDS with its views,
 and the top's outline, grid, scan chains, placement, route, timing, power
 and drop. Each limit, its cause and the run that measured it are given in
