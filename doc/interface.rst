@@ -134,10 +134,11 @@ whatever their line ends, so the beat that follows one with any number of
 line ends (0 to 16) is taken in the next cycle. The distributor then starts
 at most one line every three cycles. In a run of full beats of lines of 0 to
 15 bytes, the block takes one line every 2.7 to 3.3 cycles over the first 60
-beats from idle, every 3.3 to 3.9 cycles over the first 600 beats and every
-3.9 to 4.0 cycles over the first 3,000. After that it takes one line every
-4.0 to 4.1 cycles, the rate at which their records leave. Once the input
-buffers are full, ``s_axis_tready`` is held low, and no line is lost.
+beats from idle. After that it takes lines at the rate at which their records
+leave, which falls as more fields are found in a line: once the input
+buffers have filled, one line every 4.0 to 4.1 cycles with one field found
+in each line, and about one every 4.8 cycles with four or five. Once the
+input buffers are full, ``s_axis_tready`` is held low, and no line is lost.
 
 A line longer than 2048 bytes is overlong. Its record holds the line's raw
 bytes, as one string in column 0, with the flag ``OVERLONG``. The line is not
@@ -302,19 +303,44 @@ acknowledge handshake, so each access has wait states. ``ahb_hresp`` is OKAY
 or ERROR, and ERROR is the usual two-cycle response. ``ahb_hburst`` and
 ``ahb_hprot`` are ignored, and IDLE and BUSY transfers get a zero-wait OKAY.
 
-At the rated clocks a register access has at most 6 wait states and a
-``TABLE`` access at most 9. These become 8 and 11 for the first access after
-either reset and for an access whose address phase falls while ``rst_n`` is
-low or on one of the first four ``hclk`` edges after either reset's release.
-An ERROR response starts after at most 8 wait states. An access that waits
-longer than this has hung.
+A register access has at most 7 wait states, and at most 6 at the rated
+clocks. A ``TABLE`` access has at most 9. The first two accesses whose
+address phases follow the release of either reset, however late, have at
+most 8 and 10, and so has an access whose address phase falls while
+``rst_n`` is low, which ends in ERROR. An access that ends in ERROR gets its
+response after no more wait states than these bounds allow it. An access
+that waits longer than its bound has hung.
 
-The handshake, these wait states and the ``hclk`` cycles counted in Resets
+The bounds follow from the synchronizer edges of the handshake. Counted in
+``hclk`` edges from the address phase, the request rises on the 2nd edge at
+the earliest. The registers see it on the 2nd ``clk`` edge after it rises and
+acknowledge a register access on the next, 2 to 3 ``clk`` periods after the
+request, and a ``TABLE`` access seven ``clk`` cycles later, 9 to 10 periods
+after it. The fabric side sees the acknowledge on the 2nd ``hclk`` edge after
+it rises and raises ``ahb_hreadyout`` on the next, the edge of the last wait
+state. With the ``hclk`` period at
+least 2.65 times the ``clk`` period, 3 ``clk`` periods end at most two
+``hclk`` edges after the request and 10 at most four, which gives 6 and 8
+wait states. A request waits until the fabric side has seen the previous
+access's acknowledge low, which takes one more edge when 3 ``clk`` periods
+reach past the next ``hclk`` edge, so 7 and 9. At the rated clocks the
+phases that make a register access take that edge and the second edge of its
+own return exclude each other, so it has at most 6. After a reset the request
+waits at most two edges: after ``rst_n`` until the fabric side has seen the
+registers' reset flag fall and its own acknowledge of the flag fall after it
+(Resets), and after ``hresetn`` for its first four edges. An access whose
+request waits in this way has its address phase on the edge on which the
+flag's fall is seen or the one before, or on the first edge after
+``hresetn``. Each access between the release and that edge ends in ERROR
+and takes four edges, and the flag's fall is seen by the 8th edge after
+``rst_n`` rises, so at most one comes before it. This gives 8 and 10.
+
+The handshake, these wait states and the ``hclk`` edges counted in Resets
 hold for a ``clk`` period of 943 ps or more and an ``hclk`` period of 2.5 ns
 or more, with the ``hclk`` period at least 2.65 times the ``clk`` period, as
 at the rated clocks. ``hclk`` may stop between accesses, and extraction goes
-on while it is stopped. The four ``hclk`` cycles after ``rst_n`` rises are
-its first four edges, so with ``hclk`` stopped they follow its restart.
+on while it is stopped. The ``hclk`` edges counted after ``rst_n`` rises are
+edges that ``hclk`` gives, so with ``hclk`` stopped they follow its restart.
 
 Resets
 ------
@@ -363,9 +389,16 @@ while they are in reset, ends in ERROR. The registers keep a flag set from
 their reset until the fabric side has seen it, so even a pulse shorter than
 an ``hclk`` period ends the access in flight. An access that the registers
 acknowledged before they were reset can still end OKAY. Because the fabric
-side sees the flag through synchronizers, an access that starts up to four
-``hclk`` cycles after ``rst_n`` rises can still end in ERROR. Software
-retries such an access.
+side sees the flag through synchronizers, an access whose address phase falls
+on one of the first six ``hclk`` edges after ``rst_n`` rises can still end in
+ERROR, and on one of the first five at the rated clocks. The flag rises on
+the 3rd ``clk`` edge after ``rst_n`` falls, which after a pulse shorter than
+a ``clk`` period can be nearly three ``clk`` periods after ``rst_n`` rises.
+The fabric side sees it on the 2nd ``hclk`` edge after that and acknowledges
+it on the next; the registers clear the flag on the 3rd ``clk`` edge after
+the acknowledge rises, and the fabric side sees the flag low on the 2nd
+``hclk`` edge after that. An access whose data phase reaches its request
+edge by then ends in ERROR. Software retries such an access.
 
 ``hresetn`` alone resets the fabric domain. It may be asserted
 asynchronously, and must be released synchronously to ``hclk``, so the

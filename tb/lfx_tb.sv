@@ -106,12 +106,12 @@ module lfx_tb;
   // rises. A register tree of RESET_TREE_LEVELS copies it to every region,
   // so the copies fall on the 2nd clk edge after rst_n falls and rise on the
   // 4th after it rises. s_axis_tready and m_axis_tvalid must be low while
-  // the copies are low. An access whose address phase falls on one of the
-  // first RESET_AHB_ERROR_CYCLES hclk edges after rst_n rises may still end
-  // in ERROR, and is held to the wait-state bounds of an access after a reset.
+  // the copies are low. At the rated clocks an access whose address phase
+  // falls on one of the first RESET_AHB_ERROR_CYCLES hclk edges after rst_n
+  // rises may still end in ERROR.
   localparam int RESET_SYNC_EDGES = 2;
   localparam int RESET_TREE_LEVELS = 2;
-  localparam int RESET_AHB_ERROR_CYCLES = 4;
+  localparam int RESET_AHB_ERROR_CYCLES = 5;
 
   logic [RESET_SYNC_EDGES-1:0] reset_sync_model;
   logic [RESET_TREE_LEVELS-1:0] reset_tree_model;
@@ -182,9 +182,7 @@ module lfx_tb;
     $asserton(0, dut);
   end
 
-  lfx_tb_ahb #(
-    .MAIN_RESET_EDGES(RESET_AHB_ERROR_CYCLES)
-  ) u_ahb (
+  lfx_tb_ahb u_ahb (
     .hclk(hclk),
     .hresetn(hresetn),
     .rst_n(rst_n),
@@ -344,7 +342,7 @@ module lfx_tb;
         fail($sformatf("read of %h after rst_n ended %s", address, outcome_name(outcome)));
         return;
       end
-      if (address_edge > RESET_AHB_ERROR_CYCLES) begin
+      if (rated_clocks && address_edge > RESET_AHB_ERROR_CYCLES) begin
         fail($sformatf("read of %h with its address phase on hclk edge %0d after rst_n rose ended in ERROR", address,
                        address_edge));
         return;

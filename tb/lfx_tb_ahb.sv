@@ -1,7 +1,4 @@
-module lfx_tb_ahb #(
-  parameter int MAIN_RESET_EDGES = 4,
-  parameter int FABRIC_RESET_EDGES = 4
-) (
+module lfx_tb_ahb (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        rst_n,
@@ -209,15 +206,16 @@ module lfx_tb_ahb #(
   localparam int REGISTER_AFTER_RESET = 2;
   localparam int TABLE_AFTER_RESET = 3;
   localparam int ERROR_START = 4;
-  localparam int BOUND [KINDS] = '{6, 9, 8, 11, 8};
+  // bounds at the rated clocks; an ERROR response is held to the bound of its access, so ERROR_START has none
+  localparam int BOUND [KINDS] = '{6, 9, 8, 10, 0};
+  localparam int ACCESSES_AFTER_RESET = 2;
   localparam int WAIT_FAILURE_LIMIT = 8;
 
   int main_edges;
-  int fabric_edges;
   int wait_failures;
   int most_waits [KINDS];
   string summary;
-  bit awaiting_first;
+  int after_reset_left;
   bit pending;
   int pending_kind;
   int pending_waits;
@@ -229,7 +227,7 @@ module lfx_tb_ahb #(
 
   initial begin
     wait_failures = 0;
-    awaiting_first = 1;
+    after_reset_left = ACCESSES_AFTER_RESET;
     pending = 0;
     for (int kind = 0; kind < KINDS; kind++)
       most_waits[kind] = -1;
@@ -266,11 +264,11 @@ module lfx_tb_ahb #(
       most_waits[kind] = waits;
       summary = waits_summary();
     end
-    if (rated_clocks !== 1'b1 || waits <= BOUND[kind] || pending_reported)
+    if (rated_clocks !== 1'b1 || waits <= BOUND[kind == ERROR_START ? pending_kind : kind] || pending_reported)
       return;
     if (kind == ERROR_START)
-      wait_fail($sformatf("%s: ERROR response after %0d wait states, more than %0d", pending_name(), waits,
-                          BOUND[kind]));
+      wait_fail($sformatf("%s: ERROR response after %0d wait states, more than the %0d of a %s access", pending_name(),
+                          waits, BOUND[pending_kind], kind_name(pending_kind)));
     else
       wait_fail($sformatf("%s: OKAY after %0d wait states, more than the %0d of a %s access", pending_name(), waits,
                           BOUND[kind], kind_name(kind)));
@@ -307,26 +305,19 @@ module lfx_tb_ahb #(
       main_edges <= main_edges + 1;
   end
 
-  always @(posedge hclk) begin
-    if (hresetn !== 1'b1)
-      fabric_edges <= 0;
-    else if (fabric_edges < 1000)
-      fabric_edges <= fabric_edges + 1;
-  end
-
   // An access counts as one after a reset when its address phase falls while
-  // rst_n is low, on one of the first edges after rst_n or hresetn rises, or
-  // when it is the first to start after either reset, however late. The edge
-  // counts are read before this edge updates them, so a count of 0 is the
-  // first edge after a release, or rst_n fell since the last edge. An ERROR
-  // is judged at its first cycle.
+  // rst_n is low, or when it is one of the first ACCESSES_AFTER_RESET whose
+  // address phases follow the release of either reset, however late. The edge
+  // count is read before this edge updates it, so a count of 0 is the first
+  // edge after a release, or rst_n fell since the last edge. An ERROR is
+  // judged at its first cycle, against the bound of its access.
   always @(posedge hclk) begin
     if (hresetn !== 1'b1) begin
       pending = 0;
-      awaiting_first = 1;
+      after_reset_left = ACCESSES_AFTER_RESET;
     end else begin
       if (rst_n !== 1'b1 || main_edges == 0)
-        awaiting_first = 1;
+        after_reset_left = ACCESSES_AFTER_RESET;
       if (pending) begin
         if (hreadyout === 1'b1) begin
           if (!pending_error)
@@ -338,7 +329,7 @@ module lfx_tb_ahb #(
           pending_error = 1;
         end else begin
           pending_waits++;
-          if (rated_clocks === 1'b1 && pending_waits > BOUND[ERROR_START] && pending_waits > BOUND[pending_kind]
+          if (rated_clocks === 1'b1 && pending_waits > BOUND[pending_kind]
               && !pending_reported) begin
             wait_fail($sformatf("%s: still waiting after %0d wait states, so it has hung", pending_name(),
                                 pending_waits));
@@ -354,12 +345,12 @@ module lfx_tb_ahb #(
         pending_write = hwrite;
         pending_address = haddr;
         pending_time = $realtime;
-        if (awaiting_first || main_edges < MAIN_RESET_EDGES || fabric_edges < FABRIC_RESET_EDGES)
+        if (after_reset_left > 0 || rst_n !== 1'b1)
           pending_kind = (haddr >= 16'h1000 && haddr <= 16'h17FF) ? TABLE_AFTER_RESET : REGISTER_AFTER_RESET;
         else
           pending_kind = (haddr >= 16'h1000 && haddr <= 16'h17FF) ? TABLE : REGISTER;
-        if (rst_n === 1'b1)
-          awaiting_first = 0;
+        if (rst_n === 1'b1 && after_reset_left > 0)
+          after_reset_left--;
       end
     end
   end
