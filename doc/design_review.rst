@@ -192,7 +192,7 @@ Budgets
      - Every throughput run, whose lowest figure is held to the limit of
        14.0. ``tputmix`` gives 11.211 at the lowest of 32 draws,
        ``tputlong`` 13.428 and the long-then-short case of ``starve``
-       13.393, listed in ``signoff/pending`` under goals.
+       13.368 at the lowest of 33 draws, listed in ``signoff/pending`` under goals.
      - open
    * - B4
      - Bumps starting 25 um in left the top tile row with half the bumps.
@@ -359,7 +359,8 @@ Revision
        distributor's writes, and the tile holds its result until it is
        written. The order is a throughput run held to 14 bytes a cycle.
      - ``starve``, whose first case repeats each 2048-byte line and 40
-       lines of 128 bytes and gives 13.393 bytes a cycle against 14.0
+       lines of 128 bytes and gives 13.368 bytes a cycle at the lowest of
+       33 draws against 14.0
        (listed in ``signoff/pending`` under goals). Its second case, the
        record check, and ``backpressure`` pass. The rings hold whole lines
        with their result words in the RTL.
@@ -446,7 +447,8 @@ are places where the documents disagreed.
      - ``tput128``, ``tputlong`` and ``starve``. The bypass is not in the
        RTL, where every stream read takes a port cycle ahead of the writes.
        ``tput128`` gives 15.879 bytes a cycle, but the long cases stay under
-       14.0 (``tputlong`` 13.428, the first case of ``starve`` 13.393),
+       14.0 (``tputlong`` 13.428, the first case of ``starve`` 13.368 at the
+       lowest of 33 draws),
        listed in ``signoff/pending`` under goals.
      - open
    * - O7

@@ -462,17 +462,18 @@ README's table of targets holds are not repeated here.
      - Run
    * - Sustained throughput falls below 14.0 bytes per cycle on three
        orders: 11.211 on ``tputmix`` (the lowest of 32 draws of its
-       definition), 13.428 on ``tputlong`` and 13.393 on a 2048-byte line
-       followed by 40 lines of 128 bytes.
+       definition), 13.428 on ``tputlong`` and 13.368 on a 2048-byte line
+       followed by 40 lines of 128 bytes (the lowest of 33 draws of the
+       first case of ``starve``).
      - While a tile parses, its streamer takes one port cycle in eight, so
        a line written into that buffer enters at seven words in eight once
        its write queue is full. Dispatch by earliest parse end sends the
        next line to the tile whose finished line the crossbar is about to
        read, so writes and reads meet on one port.
      - The twelve testbench runs at the freeze (records: Top integration
-       and sustained throughput, Top RTL freeze and route), and the 32
-       draws of ``tputmix`` at commit 3588eaf (Verification, Sustained
-       throughput).
+       and sustained throughput, Top RTL freeze and route), the 32 draws
+       of ``tputmix`` and the 33 of ``starve`` on the RTL of the third
+       freeze (Verification, Sustained throughput).
    * - 63 of 11,189 register pairs along the cross-die stages see more
        than 30 ps of skew (at most 39.8 ps); no pair across the tile
        boundary does. Three line buffer SRAMs are 17.0 to 27.2 ps early on

@@ -354,21 +354,24 @@ figures in bytes per cycle:
      - 13.428
      - missed
    * - ``starve``, first case
-     - 13.393
+     - 13.368 (lowest of 33 draws)
      - missed
    * - ``starve``, second case (burst)
      - 5.687
      - not bounded
 
-The ``tputmix`` case is one draw of its definition, and its figure depends on
-the draw. ``scripts/tputmix_draws.py`` writes further draws with the case
-generator, each from a seed of its own in place of the generator's, and runs
-each through the testbench in Verilator. At commit 3588eaf (the RTL of the
-third freeze) the committed draw gave 12.087, and seeds 1 to 32 but 15,
-whose tail the generator refuses as shorter than 36 KB, gave 11.211 (seed
-32) to 12.850 (seed 6), each the same as at commit 1c323bf (the second
-freeze). The table gives the lowest of these 32 draws. The
-sign-off command's bench check runs the committed draw.
+The ``tputmix`` case and the first case of the ``starve`` run are each one
+draw of their definitions, and their figures depend on the draw.
+``scripts/throughput_draws.py`` writes further draws with the case
+generator, each from a seed of its own in place of the generator's (for
+``starve``, its three cases from the one seed), and runs each through the
+testbench in Verilator. On the RTL of the third freeze (commit 3b50cde) the
+committed ``tputmix`` draw gave 12.087, and seeds 1 to 32 but 15, whose tail
+the generator refuses as shorter than 36 KB, gave 11.211 (seed 32) to 12.850
+(seed 6), each the same as on the second freeze. The committed ``starve``
+draw gave 13.393 and seeds 1 to 32 gave 13.368 (seed 8) to 13.394 (seed 13).
+The table gives the lowest of these 32 and 33 draws. The sign-off command's
+bench check runs the committed draws.
 
 The second case of the ``starve`` run is a record check and has no window.
 Its last line of 2048 bytes is parsed alone for 1,024 cycles after the
@@ -394,8 +397,8 @@ not judged from the moment ``rst_n`` falls until the copy is released.
 Beats taken before the copy falls belong to lines that are lost, and so do
 records cut by ``rst_n``. The input then restarts from the first beat of
 its case, and every record after the reset must match the model's exactly.
-A read whose address phase falls after those ``hclk`` edges fails the run
-if it ends in ERROR. With the copies expected
+At the rated clocks a read whose address phase falls after those ``hclk``
+edges fails the run if it ends in ERROR. With the copies expected
 on the 1st edge, the ``resets`` run failed on the RTL with the reset tree,
 because a stream handshake was still open on the 2nd edge.
 

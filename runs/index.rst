@@ -489,3 +489,12 @@ record check holds later whole runs to within 2% of it.
      - -
      - 0 (router and deck)
      - 100,350 cells synthesized; 101.7 mW
+   * - Starve draws and the AHB-Lite bounds, on the RTL of the third freeze (record: AHB-Lite wait states, reset ERROR edges and the starve draws)
+     - top
+     - testbench in Verilator: 33 draws of the starve run, and the twelve runs with the wait-state check at the derived bounds
+     - -
+     - -
+     - -
+     - -
+     - -
+     - starve lowest 13.368 over 33 draws (committed draw 13.393); all twelve runs pass; two mutants of the AHB-Lite slave fail the check

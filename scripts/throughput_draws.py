@@ -12,10 +12,18 @@ sys.path.insert(0, str(ROOT / "model"))
 import gen_cases
 from params import NFA_STATES
 
-CASE = "tputmix"
+# the cases that each run of the testbench reads, the first of them the one whose figure is measured
+RUNS = {
+    "tputmix": ["tputmix"],
+    "starve": ["tputlongshort", "starve", "shortburst"],
+}
 
-# the committed case and seeds 1 to 32, but 15, whose tail falls short of the case's 36 KB
-DRAWS = [gen_cases.SEED] + [seed for seed in range(1, 33) if seed != 15]
+# The committed draw and seeds 1 to 32. tputmix leaves out seed 15, whose tail falls short of the case's 36 KB;
+# the line lengths of the starve run's cases are fixed, so every seed gives a case.
+DRAWS = {
+    "tputmix": [gen_cases.SEED] + [seed for seed in range(1, 33) if seed != 15],
+    "starve": [gen_cases.SEED] + list(range(1, 33)),
+}
 FIGURE = re.compile(r"^FIGURE throughput_bytes_per_cycle ([0-9.]+)$", re.MULTILINE)
 CLOCK_GATE_CELL = """module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
   logic open_latch;
@@ -53,22 +61,24 @@ def build_bench(folder):
     return bench
 
 
-def run_draw(bench, folder, seed, states):
-    # the bench reads tests/cases/CASE from its working folder
+def run_draw(bench, folder, run, seed, states):
+    # the bench reads tests/cases/CASE from its working folder; every case of the run is drawn from the seed
     gen_cases.SEED = seed
-    try:
-        files = gen_cases.case_files(CASE, states)
-    except SystemExit as error:
-        fail(f"seed {seed}: no case of the run's definition ({error})")
-    case = folder / f"seed{seed}" / "tests" / "cases" / CASE
-    case.mkdir(parents=True, exist_ok=True)
-    for name, text in files.items():
-        (case / name).write_text(text)
+    work = folder / run / f"seed{seed}"
+    for name in RUNS[run]:
+        try:
+            files = gen_cases.case_files(name, states)
+        except SystemExit as error:
+            fail(f"seed {seed}: no {name} case of the run's definition ({error})")
+        case = work / "tests" / "cases" / name
+        case.mkdir(parents=True, exist_ok=True)
+        for file_name, text in files.items():
+            (case / file_name).write_text(text)
 
-    log = folder / f"seed{seed}" / "bench.log"
+    log = work / "bench.log"
     with open(log, "w") as handle:
         try:
-            status = subprocess.run([str(bench), f"+test={CASE}"], cwd=case.parents[2], stdout=handle,
+            status = subprocess.run([str(bench), f"+test={run}"], cwd=work, stdout=handle,
                                     stderr=subprocess.STDOUT, timeout=600).returncode
         except subprocess.TimeoutExpired:
             fail(f"seed {seed}: the run took more than 600 s, see {log}")
@@ -82,10 +92,11 @@ def run_draw(bench, folder, seed, states):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=f"run draws of the {CASE} case through the testbench")
-    parser.add_argument("seeds", nargs="*", type=int, default=DRAWS)
+    parser = argparse.ArgumentParser(description="run draws of a sustained run's cases through the testbench")
+    parser.add_argument("seeds", nargs="*", type=int)
+    parser.add_argument("--run", choices=sorted(RUNS), default="tputmix")
     parser.add_argument("--bench", type=Path, help="a built testbench, else one is built in the work folder")
-    parser.add_argument("--work", type=Path, default=ROOT / "build" / "tputmix_draws")
+    parser.add_argument("--work", type=Path, default=ROOT / "build" / "throughput_draws")
     parser.add_argument("--states", type=int, default=NFA_STATES)
     arguments = parser.parse_args()
 
@@ -93,11 +104,13 @@ def main():
     if not bench.is_file():
         fail(f"{bench} is not a file")
     figures = {}
-    for seed in arguments.seeds:
-        figures[seed] = run_draw(bench.resolve(), arguments.work.resolve(), seed, arguments.states)
+    for seed in arguments.seeds or DRAWS[arguments.run]:
+        figures[seed] = run_draw(bench.resolve(), arguments.work.resolve(), arguments.run, seed, arguments.states)
         print(f"seed {seed} {figures[seed]:.3f}", flush=True)
     lowest = min(figures, key=figures.get)
-    print(f"lowest {figures[lowest]:.3f} at seed {lowest} over {len(figures)} draws")
+    highest = max(figures, key=figures.get)
+    print(f"{arguments.run}: lowest {figures[lowest]:.3f} at seed {lowest}, highest {figures[highest]:.3f} at seed "
+          f"{highest}, over {len(figures)} draws")
     return 0
 
 
