@@ -235,7 +235,7 @@ Second reading
        for the memory port. The revised plan returns results to the ring
        with their writes ranked above the distributor's (S1, O9).
      - ``starve`` checks every record and passes. Its second case gives
-       5.687 bytes a cycle, the rate of a finite burst ending on a long
+       5.723 bytes a cycle, the rate of a finite burst ending on a long
        line.
      - fixed
    * - R2
@@ -744,8 +744,9 @@ read captures.
        register with no logic between them. The reads still cross up to
        480 um of wire to the head registers in the north strip.
      - Bench, coverage and mutants on the changed RTL; the read paths' setup
-       on the placed design (20.3 to 236.4 ps at offset 0) and at sign-off
-       (the whole run at 83d877e meets setup; worst SRAM read 33.9 ps).
+       at the clock tree stage of the final layout (59.5 to 236.8 ps) and
+       on it at sign-off (the whole run at commit 8ff8406 meets setup; the
+       branch report's worst SRAM read 31.2 ps at SS).
      - fixed
    * - C2
      - A fixed 15 ps tolerance on an offset is not tied to the slack it
@@ -754,7 +755,8 @@ read captures.
      - Each SRAM's read and write setup at SS and hold at FF on the final
        layout are reported by ``make top-clock-branches`` and given in
        Integration beside its offset and error.
-     - The whole run at 83d877e and the branch report on its parasitics.
+     - The whole run at commit 8ff8406 and the branch report on its
+       parasitics.
      - fixed
    * - C3
      - The SRAM legs and their M4 pin access were left to the signal route.

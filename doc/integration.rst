@@ -5,10 +5,11 @@ Nefyn-LFX is handed to chip integration as one hard block, ``lfx_top``, with
 the eight tiles and the eight line buffer SRAMs inside it. Its ports,
 registers and records are specified in Interface, and its floorplan is
 derived in Floorplan and power. The outline, bumps, keep-outs and scan
-chains below belong to the RTL of the second freeze on its held
-floorplan. The top is routed to a final database at commit 83d877e, and its
-figures below come from that layout and its whole sign-off run unless
-marked. It is not signed off: the open items are in Limits.
+chains below belong to the RTL of the third freeze (commit 3b50cde) on its
+held floorplan. The top is routed to a final database, and its figures below
+come from that layout and its whole sign-off run, a clean ``make -k -j 2
+signoff`` at commit 8ff8406 (record: Final layout checks), unless marked. It
+is not signed off: the open items are in Limits.
 
 Outline
 -------
@@ -111,33 +112,34 @@ Each tile row lies under one bump row, and the rows at y = 10, 110 and
 210 um feed the strips and the middle channel. ``make check-ir`` prints this
 table with each instance's power and drop.
 
-On the whole sign-off run of the top at 83d877e (record: Top clock tree,
-second round), at the peak power of 102.0 mW, the table read as below. The top's share is its drop at the instance's pins, the tile's
-share the tile's own worst drop, and the limit is 2.4% at peak and 3% at
-1.25 times peak on each rail. Every figure marked * rests on the SRAM's
-3 mW and its typical-only model and is an estimate.
+On the whole sign-off run at commit 8ff8406, at the peak power of 101.7 mW,
+the table read as below. The
+top's share is its drop at the instance's pins, the tile's share the tile's
+own worst drop, and the limit is 2.4% at peak and 3% at 1.25 times peak on
+each rail. Every figure marked * rests on the SRAM's 3 mW and its
+typical-only model and is an estimate.
 
 .. code-block:: text
 
    instance   rail  top mV   top % tile %  peak % x1.25 %  verdict
-   u_tile_0   VDD     5.40  0.771*  0.318  1.088*  1.361*  pass
-   u_tile_0   VSS     5.50  0.786*  0.402  1.188*  1.485*  pass
-   u_tile_1   VDD     5.05  0.721*  0.318  1.039*  1.299*  pass
-   u_tile_1   VSS     5.90  0.844*  0.402  1.245*  1.557*  pass
-   u_tile_2   VDD     5.38  0.768*  0.318  1.086*  1.357*  pass
-   u_tile_2   VSS     5.38  0.769*  0.402  1.170*  1.463*  pass
-   u_tile_3   VDD     5.17  0.739*  0.318  1.056*  1.321*  pass
-   u_tile_3   VSS     5.89  0.841*  0.402  1.243*  1.554*  pass
-   u_tile_4   VDD     5.22  0.746*  0.318  1.064*  1.329*  pass
-   u_tile_4   VSS     5.36  0.766*  0.402  1.168*  1.460*  pass
-   u_tile_5   VDD     5.12  0.732*  0.318  1.050*  1.312*  pass
-   u_tile_5   VSS     5.85  0.836*  0.402  1.238*  1.548*  pass
-   u_tile_6   VDD     5.37  0.767*  0.318  1.084*  1.356*  pass
-   u_tile_6   VSS     5.34  0.763*  0.402  1.165*  1.456*  pass
-   u_tile_7   VDD     5.34  0.762*  0.318  1.080*  1.350*  pass
-   u_tile_7   VSS     6.03  0.862*  0.402  1.264*  1.579*  pass
+   u_tile_0   VDD     5.39  0.770*  0.318  1.087*  1.359*  pass
+   u_tile_0   VSS     5.50  0.785*  0.402  1.187*  1.483*  pass
+   u_tile_1   VDD     5.04  0.720*  0.318  1.038*  1.297*  pass
+   u_tile_1   VSS     5.89  0.842*  0.402  1.243*  1.554*  pass
+   u_tile_2   VDD     5.36  0.765*  0.318  1.083*  1.353*  pass
+   u_tile_2   VSS     5.37  0.767*  0.402  1.169*  1.461*  pass
+   u_tile_3   VDD     5.19  0.741*  0.318  1.058*  1.323*  pass
+   u_tile_3   VSS     5.91  0.844*  0.402  1.246*  1.557*  pass
+   u_tile_4   VDD     5.26  0.751*  0.318  1.068*  1.336*  pass
+   u_tile_4   VSS     5.38  0.769*  0.402  1.171*  1.464*  pass
+   u_tile_5   VDD     5.14  0.735*  0.318  1.052*  1.316*  pass
+   u_tile_5   VSS     5.86  0.837*  0.402  1.239*  1.548*  pass
+   u_tile_6   VDD     5.38  0.768*  0.318  1.086*  1.357*  pass
+   u_tile_6   VSS     5.33  0.762*  0.402  1.164*  1.455*  pass
+   u_tile_7   VDD     5.36  0.766*  0.318  1.084*  1.354*  pass
+   u_tile_7   VSS     6.05  0.865*  0.402  1.266*  1.583*  pass
 
-The top's own cells dropped at most 1.236% on VDD and 1.201% on VSS in the
+The top's own cells dropped at most 1.073% on VDD and 0.901% on VSS in the
 same run, against 1.6%. Each tile draws 5.67 mW, its own run's figure, and
 each SRAM 3.0 mW by its Liberty view (record: Top peak power).
 
@@ -174,8 +176,8 @@ straps on M7 to M9 may cross it.
      - (501.120, 94.760) to (511.120, 104.760)
 
 ``make top-check-routed`` holds every keep-out free of top cells and of top
-wires and vias below M7 on the final database. It passed on the final top
-of commit 83d877e.
+wires and vias below M7 on the final database. It passed on the final
+layout.
 
 Clocks
 ------
@@ -189,7 +191,7 @@ Clocks
      - Notes
    * - ``clk``
      - 943 ps
-     - 572, 430 and 349 ps
+     - 742, 549 and 438 ps
      - 30 ps setup and 8 ps hold uncertainty
    * - ``hclk``
      - 2.5 ns
@@ -207,16 +209,16 @@ these clocks (Interface, section AHB-Lite slave).
 
 The insertion delay is the mean clock arrival from the pin at the top's
 ungated registers, which the chip's clock tree must allow for. The ``clk``
-figures come from the final top of commit 83d877e with the sign-off
-command's parasitics (``make top-clock-branches``); the ``hclk`` figures
-were measured on the first freeze's routed top. Inside each tile the clock
-arrives 217 ps after the tile's own pin at SS (159 ps at TT and 126 ps at
-FF), and the top's tree counts that delay at each tile's clock pin.
+figures come from the final layout with the sign-off command's parasitics
+(``make top-clock-branches``, record: Final layout checks); the ``hclk``
+figures were measured on the first freeze's routed top. Inside each tile the
+clock arrives 191 to 229 ps after the tile's own pin at SS, and the top's
+tree counts the middle of that range at each tile's clock pin.
 
 ``clk`` enters at the middle of the north edge. A buffered trunk runs from
 it to the die's centre and splits west and east along the middle channel,
-and twelve to fourteen buffers reach every register (nine to the tiles'
-pins, whose own trees make up the rest). Every clock gate sits among its
+and 14 to 19 buffers reach every register (11 to 13 and a trim buffer to
+the tiles' pins, whose own trees make up the rest). Every clock gate sits among its
 registers, and a gate whose registers lie more than 60 um apart or 30 um
 across has a copy (``<gate>_clone_N``) for each group of them. The tree's
 nets that span 100 um or more take a rule of double width and spacing on
@@ -225,82 +227,87 @@ and the SRAMs' pins are routed ahead of the signal nets and kept, and the
 nets below them keep to M4 and M5. Each tile's clock pin takes a trim
 buffer sized to bring its registers to the mean of the top's.
 
-Across the top's registers the arrivals at SS span 39 ps (ungated) and
-54 ps (gated). Registers on either side of the tile boundary see at most
-26.5 ps of skew, and 63 of 11,189 pairs along the cross-die register stages
-are over 30 ps (at most 39.8 ps); the timing checks include that skew.
+Across the top's registers the arrivals at SS span 59 ps (ungated) and
+72 ps (gated). 279 of 3,240 register pairs across the tile boundary see more
+than 30 ps of skew (at most 39.3 ps), and 2,179 of 10,732 pairs along the
+cross-die register stages (at most 48.7 ps), against the plan's 30 ps; the
+timing checks include that skew. On the tree builder's placement estimate
+the spans were 21 and 32 ps and no pair was over 30 ps: after the route the
+registers' arrivals rose by 1.8 to 25.2 ps, depending on where they lie
+(Limits).
 
 Each line buffer SRAM is a sink of its own, clocked by a buffer fed from a
 tree buffer within 50 um of it at the mean arrival of its own registers
 (those that launch its address, data and enables and those that capture its
 reads) plus an offset. The offset balances the worst setup slack of the
-SRAM's reads against that of its writes on the placed design, where the
-worse of the two is under 60 ps, and is at most 40 ps. The table gives the
-derivation and the result at SS on the final layout, where the SRAM's error
-is its arrival less its registers' mean and its offset.
+SRAM's reads against that of its writes on the placed design at the clock
+tree stage, where the worse of the two is under 60 ps, and is at most 40 ps.
+The table gives the derivation and the result on the final layout, where
+the SRAM's error is its arrival less its registers' mean and its offset.
 
 .. list-table::
    :header-rows: 1
 
    * - SRAM
-     - Read and write setup at offset 0, placed
+     - Read and write setup at the clock tree stage
      - Offset
      - Error at SS, final
      - Read and write setup at SS, final
      - Read and write hold at FF, final
    * - ``u_lbuf_0``
-     - 236.4, 661.3 ps
+     - 161.9, 657.2 ps
      - 0
-     - +2.4 ps
-     - 193.0, 535.3 ps
-     - 149.4, 16.5 ps
+     - -3.7 ps
+     - 177.5, 579.8 ps
+     - 128.8, 19.2 ps
    * - ``u_lbuf_1``
-     - 204.0, 491.5 ps
+     - 236.8, 450.3 ps
      - 0
-     - -11.0 ps
-     - 118.0, 442.4 ps
-     - 173.8, 18.6 ps
+     - -40.3 ps
+     - 179.1, 393.7 ps
+     - 134.7, 22.7 ps
    * - ``u_lbuf_2``
-     - 20.3, 233.2 ps
-     - -40.0 ps
-     - -17.0 ps
-     - 50.0, 198.6 ps
-     - 253.4, 125.7 ps
+     - 87.8, 191.7 ps
+     - 0
+     - -38.7 ps
+     - 31.2, 183.9 ps
+     - 282.5, 55.6 ps
    * - ``u_lbuf_3``
-     - 76.2, 291.7 ps
+     - 158.2, 243.3 ps
      - 0
-     - -27.2 ps
-     - 63.7, 224.5 ps
-     - 192.5, 35.5 ps
+     - -56.6 ps
+     - 42.7, 156.2 ps
+     - 160.0, 45.4 ps
    * - ``u_lbuf_4``
-     - 176.3, 566.0 ps
+     - 158.3, 535.4 ps
      - 0
-     - -12.1 ps
-     - 155.0, 486.4 ps
-     - 166.4, 23.5 ps
+     - -3.9 ps
+     - 102.8, 492.3 ps
+     - 161.7, 10.8 ps
    * - ``u_lbuf_5``
-     - 215.9, 465.7 ps
+     - 139.0, 533.6 ps
      - 0
-     - -5.1 ps
-     - 140.4, 423.9 ps
-     - 170.4, 17.0 ps
+     - -5.6 ps
+     - 116.3, 495.8 ps
+     - 164.7, 16.6 ps
    * - ``u_lbuf_6``
-     - 55.9, 121.1 ps
-     - -32.6 ps
-     - -1.1 ps
-     - 33.9, 61.0 ps
-     - 210.6, 52.0 ps
-   * - ``u_lbuf_7``
-     - 119.3, 133.6 ps
+     - 73.2, 134.3 ps
      - 0
-     - -23.9 ps
-     - 51.6, 89.8 ps
-     - 185.7, 23.2 ps
+     - -2.7 ps
+     - 35.8, 85.0 ps
+     - 229.2, 47.2 ps
+   * - ``u_lbuf_7``
+     - 59.5, 30.7 ps
+     - +14.4 ps
+     - -6.7 ps
+     - 42.3, 52.5 ps
+     - 180.5, 32.0 ps
 
 Three SRAMs are more than 15 ps early on their offsets at SS, by up to
-27.2 ps (``u_lbuf_3``), because their registers' gated branches came out
-later after the route than the tree builder estimated, while the SRAMs'
-short legs did not. Every read and write meets setup and hold.
+56.6 ps (``u_lbuf_3``). They found no tree buffer within 50 um that arrived
+as late as their registers and were 19 to 28 ps early at the tree already,
+and after the route their registers' arrivals rose while the SRAMs' short
+legs did not. Every read and write meets setup and hold.
 
 Resets
 ------
@@ -397,8 +404,9 @@ Hand-off views
 
 ``make handoff`` builds every view of both levels from their final
 databases into ``build/handoff``, one folder for each level, with the
-digests of the files in ``contents.sha1``. On the final top of commit
-83d877e it built all nine files of each level.
+digests of the files in ``contents.sha1``. On the final layout it built all
+13 files of each level: the GDS, LEF, netlist and SPEF, three Liberty views
+and six constraint files.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +458,9 @@ addresses and data. The responses to other accesses are given in Interface.
 Limits
 ------
 
-The block is not signed off. The limits below stand for the second freeze's
-RTL on the layout of commit 83d877e unless a row names another. Figures that the
+The block is not signed off. The limits below stand for the third freeze's
+RTL on the final layout, whose whole sign-off run was a clean ``make -k -j 2
+signoff`` at commit 8ff8406, unless a row names another run. Figures that the
 README's table of targets holds are not repeated here.
 
 .. list-table::
@@ -470,17 +479,33 @@ README's table of targets holds are not repeated here.
        its write queue is full. Dispatch by earliest parse end sends the
        next line to the tile whose finished line the crossbar is about to
        read, so writes and reads meet on one port.
-     - The twelve testbench runs at the freeze (records: Top integration
-       and sustained throughput, Top RTL freeze and route), the 32 draws
-       of ``tputmix`` and the 33 of ``starve`` on the RTL of the third
-       freeze (Verification, Sustained throughput).
-   * - 63 of 11,189 register pairs along the cross-die stages see more
-       than 30 ps of skew (at most 39.8 ps); no pair across the tile
-       boundary does. Three line buffer SRAMs are 17.0 to 27.2 ps early on
-       their offsets, and every read and write of theirs meets setup and
-       hold.
-     - The registers' gated branches came out 3 to 11 ps later after the
-       route than the tree builder's estimate, most in the east half, and
-       the SRAMs' short legs on the ungated tree did not follow.
-     - ``make top-clock-branches`` on the layout of 83d877e with the
-       sign-off command's parasitics (record: Top clock tree, second round)
+     - The twelve testbench runs on the third freeze's RTL, in the whole
+       sign-off run and in Verilator (records: Top integration and
+       sustained throughput, Input path stop and partial words), and the
+       32 draws of ``tputmix`` and the 33 of ``starve`` (Verification,
+       Sustained throughput).
+   * - 279 of 3,240 register pairs across the tile boundary and 2,179 of
+       10,732 along the cross-die stages see more than 30 ps of skew (at
+       most 39.3 and 48.7 ps). Three line buffer SRAMs are 38.7 to 56.6 ps
+       early on their offsets, and every read and write of theirs meets
+       setup and hold.
+     - On the tree builder's placement estimate no pair was over 30 ps.
+       After the route the registers' arrivals rose by 16.2 ps on average,
+       by 1.8 ps in the north strip's west half and by up to 25.2 ps in the
+       middle channel's east half, mostly on the long nets. The three SRAMs
+       were 19 to 28 ps early at the tree already, with no tree buffer
+       within 50 um that arrived as late as their registers, and their
+       short legs did not follow the registers' rise.
+     - ``make top-clock-branches`` on the final layout with the sign-off
+       command's parasitics (record: Final layout checks)
+   * - The placed top misses the plan's placed setup of about -47 ps: the
+       placement stage reads -76.8 ps, on reads of crossbar lane 0's read
+       data into its value converter's chunk registers.
+     - The read data reaches the converter through a chain of five
+       buffers, then three gates (AO21, AND4, AND3) whose nets carry about 14 fF each and
+       whose outputs slew by 190 ps, then four more buffers. The top's units
+       are not fenced, so each placement splits them differently (record:
+       Top clock tree, second round). The clock tree stage reads -14.2 ps
+       and the final layout +19.6 ps at sign-off.
+     - The flow's placement stage of the final layout (record: Final
+       layout checks)

@@ -326,8 +326,8 @@ closed.
      - 574
      - 246
 
-All twelve runs pass on the frozen RTL (commit 8283757), with these
-figures in bytes per cycle:
+All twelve runs pass on the RTL of the third freeze (commit 3b50cde), in the
+whole sign-off run at commit 8ff8406, with these figures in bytes per cycle:
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,7 @@ figures in bytes per cycle:
      - 13.368 (lowest of 33 draws)
      - missed
    * - ``starve``, second case (burst)
-     - 5.687
+     - 5.723
      - not bounded
 
 The ``tputmix`` case and the first case of the ``starve`` run are each one

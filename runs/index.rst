@@ -498,3 +498,12 @@ record check holds later whole runs to within 2% of it.
      - -
      - -
      - starve lowest 13.368 over 33 draws (committed draw 13.393); all twelve runs pass; two mutants of the AHB-Lite slave fail the check
+   * - Final layout, third RTL freeze, clean make signoff at 8ff8406 (record: Final layout checks)
+     - both
+     - whole sign-off run with --record from an empty build: tile SIGNOFF PASS, top SIGNOFF OPEN, goals alone; every project check passes
+     - +19.6 ps (sign-off)
+     - 0
+     - +10.5 ps (sign-off)
+     - -
+     - 0 (router and deck)
+     - 100,349 cells synthesized; placed -76.8 ps; 101.7 mW; 279 boundary and 2,179 cross-die pairs over 30 ps, 3 SRAMs over 15 ps off their offsets

@@ -1,5 +1,5 @@
 name,figure,value
-lfx_tile,bench_burst_bytes_per_cycle,5.687
+lfx_tile,bench_burst_bytes_per_cycle,5.723
 lfx_tile,bench_cycles,6882
 lfx_tile,bench_throughput_bytes_per_cycle,15.879
 lfx_tile,cell_area_um2,6286.21
