@@ -136,9 +136,9 @@ at most one line every three cycles. In a run of full beats of lines of 0 to
 15 bytes, the block takes one line every 2.7 to 3.3 cycles over the first 60
 beats from idle. After that it takes lines at the rate at which their records
 leave, which falls as more fields are found in a line: once the input
-buffers have filled, one line every 4.0 to 4.1 cycles with one field found
-in each line, and about one every 4.8 cycles with four or five. Once the
-input buffers are full, ``s_axis_tready`` is held low, and no line is lost.
+buffers have filled, one line every 4.0 to 4.1 cycles with up to three
+fields found in each line, and more slowly with more. Once the input
+buffers are full, ``s_axis_tready`` is held low, and no line is lost.
 
 A line longer than 2048 bytes is overlong. Its record holds the line's raw
 bytes, as one string in column 0, with the flag ``OVERLONG``. The line is not

@@ -94,11 +94,25 @@ Short lines
 
 Interface gave rates of one line every 3.3 to 3.9 cycles over the first 600
 beats of short lines and 3.9 to 4.1 after, measured with one field found a
-line. With eight fields, four or five of them found a line, the same stream
-ran at 4.28 cycles a line over the first 600 beats and 4.79 over beats
-3,001 to 6,000 (harness outside the project), with every record right. The
-rate after the first 60 beats is the rate at which records leave, which
-depends on the fields found, and Interface now says so.
+line. With eight fields loaded, a stream of the same lines ran at 4.28
+cycles a line over the first 600 beats and 4.79 over beats 3,001 to 6,000
+(harness outside the project), with every record right. The rate after the
+first 60 beats is the rate at which records leave, which depends on the
+fields found.
+
+Correction. This record first described that stream as one with four or
+five fields found a line, and Interface gave "about one every 4.8 cycles
+with four or five" from it. The stream's lines were not drawn by the number
+of fields found: they held any number of the eight, from none to all, so
+4.79 is the rate of that mix and not of lines with four or five. The harness
+is not kept, so the mix was not counted again here. Rates of lines drawn to
+have exactly k of the same eight fields found, measured outside the project
+over beats 3,001 to 6,000 and not run again here, are 4.000 cycles a line
+for k = 1, 2 and 3, 4.13 for k = 4, 4.55 to 4.58 for k = 5, 5.40 to 5.41
+for k = 6 and 6.30 to 6.36 for k = 7; lines with four or five found, mixed,
+gave 4.35. These figures hold for those tables and lines only. Interface,
+Input stream now gives one line every 4.0 to 4.1 cycles with up to three
+fields found in each line, and says only that the rate is lower with more.
 
 The starve draws
 ----------------

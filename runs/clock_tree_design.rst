@@ -8,10 +8,11 @@ double width and spacing. Each change rests on a figure of the record "Top
 clock tree as built and as routed", and each attempt below was judged by
 ``make top-clock-branches`` and by the flow's own timing at the clock tree,
 the route and the last stage. Attempt 1 then had a whole sign-off run, which
-failed on setup, so the tree stays off main: it is kept on the branch
-``clock-tree-designed`` (commit 75fc090) and as ``runs/clock_tree_attempt1.patch``
-(that commit, written by ``git format-patch``, which applies over e5cc6f0),
-and release 1.2's tree stands.
+failed on setup, so the tree stays off main: it is kept as
+``runs/clock_tree_attempt1.patch``, written by ``git format-patch`` from a
+commit on a branch ``clock-tree-designed`` that is not in this repository's
+history (the patch's header gives that commit, 75fc090); it applies over
+e5cc6f0, and release 1.2's tree stands.
 
 The baseline is run R6 (commit ba7f6d5, whose layout release 1.2's clean
 run repeats byte for byte). Attempts 1 to 3 ran on a working tree over
@@ -232,8 +233,9 @@ Whole sign-off run of attempt 1 (T1)
 ------------------------------------
 
 Attempt 1's changes were committed on the branch ``clock-tree-designed``
-(75fc090, over e5cc6f0) and built from an empty build folder in a clean clone
-with ``make -k -j 2 signoff SIGNOFF_TOP_FLAGS=--record`` at the pinned eight
+(75fc090, over e5cc6f0; the branch did not land, and its commit is kept
+as ``runs/clock_tree_attempt1.patch``) and built from an empty build folder
+in a clean clone with ``make -k -j 2 signoff SIGNOFF_TOP_FLAGS=--record`` at the pinned eight
 threads, from 05:10 on 22 December 2026. The final stage stopped once on a
 full disk (``ODB-0172 ... No space left on device``); space was freed and
 the top's last stage, its GDS and its sign-off run were made again by hand

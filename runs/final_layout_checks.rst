@@ -4,7 +4,7 @@ Final layout checks
 The layout of the third RTL freeze (commit 3b50cde) is the final one: no
 RTL, constraint or flow file has changed since. This record gives the whole
 sign-off run on the testbench as it now stands (the AHB-Lite wait-state
-check of commit 1a30fde among it) and the project's own checks on that
+check of commit 5b1c442 among it) and the project's own checks on that
 layout, which the whole run of commit 3588eaf (record: Input path stop and
 partial words) did not finish.
 

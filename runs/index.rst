@@ -435,7 +435,7 @@ record check holds later whole runs to within 2% of it.
      - -
      - -
      - -
-   * - Designed clock tree, attempt 1, T1, branch clock-tree-designed 75fc090 (record: Top clock tree designed from its branch report)
+   * - Designed clock tree, attempt 1, T1, branch clock-tree-designed 75fc090, kept as runs/clock_tree_attempt1.patch (record: Top clock tree designed from its branch report)
      - top
      - whole sign-off run FAIL on slack alone (6 SRAM read endpoints of u_lbuf_5); 5 boundary paths over 30 ps (at most 33.0 ps)
      - -24.3 ps (sign-off)
