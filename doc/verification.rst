@@ -414,6 +414,32 @@ A copy of the RTL whose AHB slave kept its request up through ``hresetn``
 failed this check. The write after the reset was completed by the old
 read's acknowledge, and a later read hung.
 
+Input from idle
+~~~~~~~~~~~~~~~
+
+Interface, section Input stream, states that from idle the input takes at
+least four beats in consecutive cycles. The testbench counts the block as
+idle after ``rst_n``, and after a drain that follows a stream whose beats
+were all taken and whose last beat ended its line. A stream started in that
+state must have each of its first four beats taken in the cycle after the
+one before, whenever the source offers it in that cycle, and a beat offered
+then with ``s_axis_tready`` low fails the run. A gap in the source ends the
+watch without a verdict. Of the twelve runs, all but ``short`` judge at
+least one stream (33 in all, and one more ended by a gap in
+``backpressure``). ``short`` starts its streams without the bench's common
+start, with input gaps and, in the stop cases, from chosen beats with
+``ENABLE`` set and cleared around them, so the check is not armed there.
+
+A copy of the distributor whose prepared ``s_axis_tready`` for a cycle with
+``s_axis_tvalid`` high was low whenever the ready register or the input
+register's head was set took a beat only every second cycle. It gave 7.999
+bytes per cycle on ``tput128`` against 15.879, yet passed all twelve runs,
+because no run fails for its rate. With this check it failed eleven of them,
+at the second beat of each stream that it started from idle, and still
+passed ``short``, while the design as it stands passed all twelve. These
+runs were made with the bench built in Verilator outside the sign-off
+command.
+
 Probe of internal nets
 ~~~~~~~~~~~~~~~~~~~~~~
 

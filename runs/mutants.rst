@@ -272,3 +272,40 @@ the shared machine:
 
 The machine was shared with other runs, which accounts for most of the
 spread. The model's tests (``make test``) pass with the new case.
+
+Input ready from idle
+---------------------
+
+A one-line fault in the distributor passed all twelve runs at commit
+40d580b: the prepared ``s_axis_tready`` for a cycle with ``s_axis_tvalid``
+high read ``input_space && !(ready || input_valid)`` in place of
+``input_space && !(ready && input_valid)``. The ready register then falls
+in the cycle after every beat taken into an empty input register, and once
+it has fallen the register is never loaded while its head is held, so the
+input takes one beat every second cycle. The records are unchanged, and no
+run fails for its rate.
+
+The testbench now holds every stream started from idle to Interface,
+section Input stream: its first four beats are taken in consecutive cycles
+(Verification, section Input from idle). Runs of the bench built in
+Verilator, outside the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design as it stands
+     - Faulty copy
+   * - ``tput128`` window rate
+     - 15.879
+     - 7.999
+   * - ``tput128`` to ``tputlong``, ``starve``, ``workload``, ``fields``,
+       ``backpressure``, ``resets``
+     - pass, 33 streams judged
+     - fail, each at the second beat of its first stream from idle
+   * - ``short``
+     - pass, no stream judged
+     - pass
+
+``short`` starts its streams with input gaps and, in the stop cases, from
+chosen beats around changes of ``ENABLE``, so the check is not armed there.

@@ -253,6 +253,8 @@ module lfx_tb;
     wait (run_over);
     total = failures + u_sink.mismatches + u_sink.load_errors + u_source.load_errors + u_ahb.wait_failures;
     u_ahb.report_waits();
+    $display("input from idle: %0d streams with their first %0d beats in consecutive cycles, %0d ended by a source gap",
+             idle_judged, IDLE_BEATS, idle_gapped);
     $display("FIGURE cycles %0d", cycle);
     if (total != 0)
       $fatal(1, "BENCH FAIL: %0d failed checks", total);
@@ -539,6 +541,7 @@ module lfx_tb;
     #(clk_period * 0.3);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
+    input_idle = 1;
   endtask
 
   task automatic bring_up(input string name);
@@ -571,6 +574,8 @@ module lfx_tb;
     u_sink.ready_mode = ready_mode;
     u_sink.ready_percent = ready_percent;
     u_sink.restart();
+    idle_watch = input_idle;
+    idle_beats = 0;
     u_source.restart(0, gaps);
     write_expect(CTRL, 32'h1, OKAY);
   endtask
@@ -588,10 +593,18 @@ module lfx_tb;
   endtask
 
   task automatic settle_and_drain(input string when);
+    bit complete;
+    bit left_open;
+    int unused;
+    unused = line_ends_before(u_source.count, left_open);
+    complete = u_source.done() && !left_open;
     repeat (40) @(posedge clk);
     write_expect(CTRL, 32'h0, OKAY);
     wait_drained(when);
     check_records_register(when);
+    // A stream whose beats were all taken and whose last beat ended its line leaves no byte behind once
+    // drained, so the input is idle again.
+    input_idle = complete;
   endtask
 
   // rates
@@ -780,6 +793,48 @@ module lfx_tb;
       end
       stop_beats++;
       stop_line_ends += line_ends_in(s_axis_tdata, s_axis_tkeep, s_axis_tlast, stop_line_open);
+    end
+  end
+
+  // Interface, Input stream: from idle, the input takes at least four beats in consecutive cycles. A
+  // stream started by start_stream with the block idle (after rst_n, or after a drain that left no byte
+  // behind) must have each of its first four beats taken in the cycle after the one before, whenever the
+  // source offers it in that cycle. A gap in the source ends the watch unjudged.
+  localparam int IDLE_BEATS = 4;
+  bit input_idle;
+  bit idle_watch;
+  int idle_beats;
+  int idle_judged;
+  int idle_gapped;
+
+  initial begin
+    input_idle = 0;
+    idle_watch = 0;
+    idle_beats = 0;
+    idle_judged = 0;
+    idle_gapped = 0;
+  end
+
+  always @(posedge clk) begin
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+      input_idle = 0;
+    if (idle_watch && rst_n !== 1'b1) begin
+      idle_watch = 0;
+    end else if (idle_watch) begin
+      if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) begin
+        idle_beats++;
+        if (idle_beats == IDLE_BEATS) begin
+          idle_watch = 0;
+          idle_judged++;
+        end
+      end else if (idle_beats > 0) begin
+        idle_watch = 0;
+        if (s_axis_tvalid === 1'b1)
+          fail($sformatf("%s: beat %0d from idle waited with s_axis_tready low in the cycle after beat %0d was taken",
+                         case_name, idle_beats + 1, idle_beats));
+        else
+          idle_gapped++;
+      end
     end
   end
 
@@ -1332,6 +1387,7 @@ module lfx_tb;
     if (data !== config_value)
       fail($sformatf("CONFIG after rst_n reads %h, expected %h", data, config_value));
     check_after_main_reset();
+    input_idle = 1;
   endtask
 
   task automatic wait_beats_taken(input int upto, input int limit, input string what, output bit taken);
