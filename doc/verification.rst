@@ -135,7 +135,11 @@ fetch lanes and buffers bounded by their ring words, the twelve runs took
 and 39 s one after another in the sign-off command's bench check. With the
 ``repeats`` case and the 16,461-byte line of the ``short`` run, two bench
 checks on the revised RTL gave 30 s and 33 s of simulation on a shared
-machine, against 23 s and 29 s without them.
+machine, against 23 s and 29 s without them. On the RTL of the third
+freeze, the command's bench check of the top, run alone, gave 59 s at
+commit 40d580b and 62 s with the input-from-idle check (d4326db), and the
+same two builds gave 48 to 62 s in runs one after another, so the runs miss
+the target of 60 s together in some runs.
 
 A run is chosen with ``+test=NAME``. The Findings column names the entries
 of Design review that the run covers.

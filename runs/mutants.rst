@@ -309,3 +309,11 @@ Verilator, outside the sign-off command:
 
 ``short`` starts its streams with input gaps and, in the stop cases, from
 chosen beats around changes of ``ENABLE``, so the check is not armed there.
+
+The command's function checks at commit d4326db, which adds the check,
+passed at both levels with the same mutant figures as before (tile 30 of 30
+and 18 of 20, top 27 of 30 and 18 of 20)::
+
+   PASS  bench        16 of 16 items passed, 324 s
+   PASS  coverage     3 of 3 items passed, 412 s
+   PASS  mutants      2 of 2 items passed, 932 s

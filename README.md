@@ -59,8 +59,8 @@ model.
 | Result latency from the last word | at most 8 cycles | 5 to 6 cycles | tile directed test |
 | Cells | the sign-off command's size check allows 1.5 times the locked `cells`: 75,000 for the tile and 150,000 for the top | tile 42,281 and top 100,349 synthesized | sign-off record, 8ff8406 |
 | Coverage | 90% of lines and branches | tile 100% and 100%; top 100% of lines, 99.9% of branches (784 of 785) | sign-off, 8ff8406 |
-| Mutants | 85% of all, 70% of control | tile 30 of 30 and 18 of 20, top 27 of 30 and 18 of 20 | sign-off, 8ff8406 |
-| Testbench | under 60 s together | all twelve pass in the bench check of both levels | sign-off, 8ff8406 |
+| Mutants | 85% of all, 70% of control | tile 30 of 30 and 18 of 20, top 27 of 30 and 18 of 20, also with the input-from-idle check | sign-off, 8ff8406; function checks, d4326db |
+| Testbench | under 60 s together | all twelve pass in the bench check of both levels; **missed**: 62 s by the command's bench check of the top run alone (59 s at 40d580b, before the input-from-idle check), and 48 to 62 s for the same builds run one after another | sign-off, 8ff8406; bench check, d4326db |
 
 ## Closed and open
 
@@ -88,6 +88,10 @@ in `signoff/pending`:
   registers' arrivals rose by 1.8 to 25.2 ps depending on where they lie,
   and the three SRAMs, already 19 to 28 ps early at the tree, did not
   follow. No trim of the tree on the extracted layout was tried.
+
+The twelve testbench runs take about a minute together, 48 to 62 s on
+this machine, and so miss the target of 60 s in some runs. The
+input-from-idle check adds no time that these runs can tell apart.
 
 The placed top misses the plan's placed setup (-76.8 ps against about
 -47 ps, on crossbar lane 0's read data into its value converter); the tree
