@@ -434,15 +434,15 @@ least one stream (33 in all, and one more ended by a gap in
 start, with input gaps and, in the stop cases, from chosen beats with
 ``ENABLE`` set and cleared around them, so the check is not armed there.
 
-A copy of the distributor whose prepared ``s_axis_tready`` for a cycle with
-``s_axis_tvalid`` high was low whenever the ready register or the input
-register's head was set took a beat only every second cycle. It gave 7.999
-bytes per cycle on ``tput128`` against 15.879, yet passed all twelve runs,
-because no run fails for its rate. With this check it failed eleven of them,
-at the second beat of each stream that it started from idle, and still
-passed ``short``, while the design as it stands passed all twelve. These
-runs were made with the bench built in Verilator outside the sign-off
-command.
+The check fails on a copy of the distributor whose prepared
+``s_axis_tready`` for a cycle with ``s_axis_tvalid`` high is low whenever
+the ready register or the input register's head is set. That copy takes a
+beat only every second cycle, and its ``tput128`` rate of 7.999 bytes per
+cycle against 15.879 fails no run, because no run is judged on its rate. It
+fails eleven of the twelve runs, at the second beat of each stream that it
+starts from idle, and passes ``short``. These runs, and those of the design
+as it stands, which pass all twelve, were made with the bench built in
+Verilator outside the sign-off command.
 
 Probe of internal nets
 ~~~~~~~~~~~~~~~~~~~~~~
